@@ -1,0 +1,191 @@
+=========================
+Cheddar-MAC design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it, recomputed
+its budgets, and reported only faults they could show. The first review gave
+findings 1 to 12. The second review, of the plan as fixed, gave cases R2-1 to
+R2-6. Each fix is now part of the specification. Bench runs are named by their
+``test=`` plusarg, and the two protocol models by their titles. Later work
+that changes the architecture is reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A peer aggregate is arriving while the host offers a subframe, so its
+       header waits at the PHY port. The PHY holds ready low while it
+       receives, and the block ack can only follow our data frame, 34 to 2,176
+       cycles after the last received beat against a limit of 10. A host beat
+       accepted just before also misses the 6-cycle bound.
+     - Serious
+     - The link is half duplex. An unaccepted first beat may be withdrawn or
+       replaced, and from ``phy_rx_start`` until the answering ACK's last beat
+       is accepted no data frame starts and ``host_tx_ready`` is low.
+     - ``test=host_stall``, and ``ack_turnaround_cycles`` in every run
+   * - 2
+     - With a fast host the receiver has delivered 0 to 61 when the ACK is
+       taken, so it says SSN 62 with bits 0 and 1. A transmitter that frees
+       only set bits resends 0 to 61 forever. With a slow host the ACK is
+       SSN 0 with all bits set, and a transmitter that counts acknowledged
+       subframes sends 64 to 127 into slots that still hold 0 to 63.
+     - Serious
+     - The window rules. Every number before the SSN is acknowledged, base is
+       the latest accepted SSN, new numbers are issued only within WINDOW of
+       base, bits apply by sequence number, and a probe goes when the window
+       is closed and nothing is unacknowledged.
+     - "Link message model", ``test=host_stall``, ``test=acks``
+   * - 3
+     - Subframe 0 is lost, 1 to 7 are parked, and the ACK is lost. After the
+       timeout the resent copy of 5 has a bit error, overwrites the parked 5
+       and fails its CRC, but the old mark stays and the host gets corrupt
+       data. Also, a header error that the header check misses writes into
+       another slot, and a CRC over the data alone then passes.
+     - Serious
+     - The receiver writes only numbers in [head, head + WINDOW) whose entry
+       is clear, and the CRC-32 covers the header.
+     - ``test=errors``
+   * - 4
+     - ``core_rst_n`` alone in mid-traffic sets our numbers and head to 0
+       while the peer's are near 2,000 and 1,000. Each side then drops the
+       other's traffic as outside its window, for good.
+     - Serious
+     - Every DATA header carries the sender's base. A receiver whose head is
+       not within WINDOW above that base clears its scoreboard and moves its
+       head to the base. Subframes in flight across the reset may be lost,
+       as the specification states.
+     - "Link message model", ``test=resets``, ``test=peer_reset``
+   * - 5
+     - After one COMMAND write the toggle and its core copy are both 1. A core
+       reset alone clears the copy, and the clear fires in the first cycle
+       after the reset. A register reset alone clears the toggle, and it
+       fires in mid-traffic.
+     - Serious
+     - The copy follows the toggle in every cycle and has no reset, and the
+       command is masked while either reset is asserted.
+     - ``test=resets``, ``test=reset_cycles``
+   * - 6
+     - After a 64-subframe aggregate the window stays closed for about 16
+       cycles until the ACK returns, so a whole-run average is
+       (64 × 34 + 16) / 64 = 34.25 cycles, and 34.5 at WINDOW = 32, although
+       the rate is meant not to change with WINDOW.
+     - Serious
+     - The rate figures are the spacing of headers inside transmitted
+       aggregates and of deliveries inside one received aggregate. The time
+       between aggregates is a figure of its own.
+     - ``test=workload``
+   * - 7
+     - The sign-off size check multiplies ``cells`` by 1.5, so 62,000 admits
+       93,000 synthesized cells against an estimate of 31,000.
+     - Serious, not changed
+     - The setting is twice the estimate on purpose, as a ceiling against
+       synthesis settings, which alone move the count by half. The target of
+       31,000 is held by the first synthesis count and the choice of WINDOW.
+     - First synthesis run record
+   * - 8
+     - The SRAM's slow-corner hold is about 1.0 ns on ``A_DIN`` and 0.85 ns on
+       ``A_ADDR``, against about 0.36 ns from a launching flop. About 600 pins
+       need hold delay, 600 to 1,200 cells that the budgets left out.
+     - Minor
+     - The hold cells are counted in the cell, area and channel budgets, and
+       the flow repairs hold at the SRAM pins with an extra margin.
+     - Hold at the SRAM pins at both corners from the clock-tree run on,
+       channel congestion at global route
+   * - 9
+     - The latency figures came from the workload run alone, so a directed
+       run that saw 7 cycles would still pass.
+     - Minor
+     - Every run prints the largest latencies it saw, and the limits bind the
+       largest over all runs.
+     - Every bench run
+   * - 10
+     - The host sends three subframes and stops. The third header leaves
+       about 30 cycles before the aggregator could know that no fourth
+       follows, so a "last subframe" flag cannot be set.
+     - Minor
+     - There is no such flag. An aggregate ends with ``phy_tx_end`` on a CRC
+       beat when no further subframe has been started, and the receiver uses
+       ``phy_rx_end``.
+     - ``test=host_stall``
+   * - 11
+     - ``core_rst_n`` falls while the registered ``host_tx_ready`` is still 1,
+       so a beat completes at the edge that resets the aggregator. Gating
+       ready with the reset input would leave −0.26 ns.
+     - Minor
+     - A reset aborts the transfer that completes at the edge where it is
+       first sampled, and from the next edge on no port of its domain
+       completes a transfer.
+     - ``test=resets``, ``test=reset_cycles``
+   * - 12
+     - A 2,244 × 1,403 um core with 20 um all round gives a die of 1.583:1,
+       and only the die area was to be checked.
+     - Minor
+     - The margins are 32 um east and west and 20 um north and south, giving
+       2,304 × 1,440 um, and a locked goal holds the die ratio between 1.59
+       and 1.61.
+     - Placement run, floorplan check
+   * - R2-1
+     - The ack timer expires while a subframe is still coming in from the
+       host, with only part of it in the retry buffer. Queuing it would read
+       unwritten beats and send them under a fresh, valid CRC.
+     - Serious
+     - An entry is marked sent only when the PHY accepts its CRC beat, and
+       only sent entries are ever queued.
+     - "Window pipeline model", ``test=acks``, ``test=peer_reset``
+   * - R2-2
+     - Our core resets while the peer's head is 5. We number from 0 with base
+       0, which lies inside [head − WINDOW, head], so the peer does not
+       resync. It drops 0 to 4 as old and answers SSN 5, which we ignore
+       because it lies beyond next, and the link stalls.
+     - Serious
+     - After a reset the transmitter sends SYNC until it accepts an ACK and
+       numbers from the SSN it returns. A SYNC clears the receiver's
+       scoreboard and keeps its head, and a fresh receiver adopts the first
+       valid base it sees.
+     - "Link message model", ``test=peer_reset``, ``test=resets``
+   * - R2-3
+     - A header with a far base arrives while the receiver is streaming slot
+       s to the host. The scoreboard clears, head moves, and a new subframe
+       for slot s overwrites it halfway, so the host gets a mixture.
+     - Serious
+     - Head advances when a release starts, a resync or SYNC leaves the
+       release alone, and the released slot takes no writes until the host
+       has taken its last beat.
+     - "Link message model", ``test=peer_reset``
+   * - R2-4
+     - A core reset comes in the middle of one of our frames. The PHY has
+       accepted its start and waits for an end that never comes, and our next
+       frame's start arrives inside it.
+     - Serious
+     - After each core reset the MAC first offers a close beat (end alone,
+       data 0), which closes an open frame and is discarded otherwise.
+     - ``test=resets``, ``test=peer_reset``
+   * - R2-5
+     - Our aggregate ends and the host has more, so we start the next one at
+       once. The peer's ACK, due within 10 cycles, finds the half-duplex link
+       busy, the timers expire, and both sides retransmit.
+     - Serious
+     - From the acceptance of our data frame's last beat until an ACK is
+       accepted or the ack timer expires, no data frame starts and
+       ``host_tx_ready`` is low.
+     - ``test=peer_reset``, ``test=workload``
+   * - R2-6
+     - The receiver has parked 3 to 5 and its ACK marks them acknowledged.
+       The receiver then resets and loses them. A transmitter that freed them
+       on the bitmap never sends them again, and the receiver waits for 3
+       forever.
+     - Serious
+     - Bitmap-acknowledged entries are kept until the SSN passes them, and a
+       later ACK with the bit clear queues them again. A timeout with nothing
+       unacknowledged but next ≠ base sends a probe to draw that ACK.
+     - "Link message model", ``test=peer_reset``, ``test=acks``
+
+Every counterexample that the two protocol models found is replayed by the
+bench run ``test=cases``.

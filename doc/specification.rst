@@ -1,0 +1,862 @@
+=========================
+Cheddar-MAC specification
+=========================
+
+Cheddar-MAC (``cheddar_mac``) is the aggregation and retransmission MAC of our
+link chip. It sits between the baseband PHY and the host bridge. On transmit
+it takes 256-byte subframes from the host, gives each a sequence number, a
+header and a CRC-32, and streams them back to back to the PHY as aggregates,
+while keeping a copy of each in a retry buffer until the peer acknowledges it.
+On receive it checks every subframe, parks the good ones in a reorder buffer,
+hands them to the host strictly in sequence order, and answers every data
+frame with a block ack, a 64-bit bitmap of what has arrived. Configuration,
+status and event counters are on AXI4-Lite.
+
+Each direction sustains one subframe every 34 cycles of the 115 MHz core
+clock, which is 2,048 bits per 34 cycles or about 6.9 Gb/s. The link is half
+duplex, so the PHY either sends or receives.
+
+We build the block flat on IHP SG13G2, as one level of about 31,000 cells and
+eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. At that size a layout run takes
+minutes, so a partition would only add abstracts, budgets and a second
+sign-off. Ports, frame formats and registers are specified in the document
+*Cheddar-MAC interface*.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 14 30
+
+   * - Clock
+     - Source
+     - Period
+     - Clocks
+   * - ``core_clk``
+     - PHY PLL
+     - 8.70 ns
+     - Everything except the registers
+   * - ``reg_clk``
+     - ``core_clk`` divided by two in the chip's clock unit
+     - 17.40 ns
+     - AXI4-Lite slave and register file
+   * - ``scan_clk``
+     - Test pin
+     - 40.0 ns
+     - Every flop, in scan shift only
+
+``reg_clk`` rises with every other rising edge of ``core_clk``. The
+constraints define it as ``core_clk`` divided by two at its own port, so the
+two clocks are timed together and every path between them is an ordinary
+timed path. Nothing in the block is asynchronous and there are no
+synchronizers. The core domain reads CONTROL and ACK_TIMEOUT straight from the
+register flops, and the register domain reads the counters and status straight
+from the core flops. Since these paths are timed synchronously, the core and
+register clock trees are balanced against each other.
+
+A pulse from the register domain lasts two core cycles, so the one command
+(COMMAND[0], clear the counters) crosses as a toggle. The write flips a toggle
+flop in the register domain. The core side keeps a copy that follows the
+toggle in every cycle and has no reset, and the command fires in the core
+domain when the two differ. The command is masked while ``core_rst_n`` is
+asserted and while a register-domain flop, which is 1 whenever ``reg_rst_n``
+is asserted, says the register domain is in reset. For example, after one
+COMMAND write toggle and copy are both 1. A core reset alone then leaves the
+copy at 1, so nothing fires when it ends. A register reset alone
+clears the toggle, the copy follows it one core cycle later, and the mask
+covers that cycle.
+
+Two clock muxes (``mac_clock_mux``, one kit ``sg13g2_mux2_2`` each) at the
+roots of the core and register trees select ``scan_clk`` when ``scan_mode`` is
+1. There are two timing modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Mode
+     - Case analysis
+     - Clocks defined
+   * - ``func``
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+     - ``core_clk``, ``reg_clk``
+   * - ``shift``
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - ``scan_clk``
+
+Resets
+======
+
+``core_rst_n`` and ``reg_rst_n`` are active low and synchronous to their own
+clocks. Every flop that needs a reset uses its own domain's reset input
+directly as a synchronous reset, and data-path registers have none. Either
+reset may be asserted alone, in any cycle, or both together. What happens at
+each port is given under "Resets at the ports" in *Cheddar-MAC interface*.
+
+A core reset alone restarts the protocol state of both directions. The
+transmitter sends the close beat followed by SYNC, and the receiver is fresh.
+Subframes in flight across the reset may be lost. On the transmit side these
+are the subframes in [base, next) that the peer has not yet delivered, and any
+subframe partly taken from the host. On the receive side they are the parked
+subframes and the rest of any subframe being released. A fresh receiver takes
+its head from the peer's base, which can lie behind the head it had, so
+subframes delivered shortly before the reset may be delivered to the host
+again. No subframe is ever corrupted, and delivery after the reset is again in
+sequence order. The counters and TX_STATUS read 0 and RX_STATUS shows a fresh
+receiver. The register domain carries on meanwhile, the RW registers keep
+their values, and a COMMAND write during the reset does not fire.
+
+A register reset alone returns the RW registers to their reset values, and the
+core domain uses those values (tx_enable = 1, ack timeout 0x200) from the
+first ``reg_clk`` edge of the reset. AXI4-Lite transfers in flight are
+dropped. The core domain keeps running and counting, and a COMMAND whose
+toggle is cleared by the reset does not fire.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Minimum length
+   * - ``core_rst_n``
+     - 2 ``core_clk`` cycles
+   * - ``reg_rst_n``
+     - 2 ``reg_clk`` cycles (4 ``core_clk`` cycles)
+
+The first edge that samples a reset clears every control flop of the domain:
+valid bits, beat and frame counters, window and scoreboard state, and the
+handshake flops of its ports. A register without reset may be loaded one
+cycle after the control that steers it, for example an SRAM enable, a skid
+register or a stage of the ACK pipeline. The second edge loads such registers
+under control flops that are already at their reset values, so no SRAM access and
+no stale beat or pulse reaches the first cycle after the reset. We allow no
+deeper chain of registers without reset behind a reset flop, so two edges of
+the domain's own clock clear it.
+
+For ``reg_rst_n`` the same argument gives two ``reg_clk`` edges (the AXI
+handshake and response flops, then the read and write data registers behind
+them). The core domain depends on the register reset only through the command
+toggle. The toggle clears at the first ``reg_clk`` edge of the reset, the core
+copy follows at the next ``core_clk`` edge, and the mask flop is 1 from that
+first ``reg_clk`` edge until the edge after the reset ends. One ``reg_clk``
+cycle of reset would already cover the copy's lag of one core cycle, so the
+crossing needs nothing beyond the two cycles of the domain itself.
+
+Frames
+======
+
+A subframe on the PHY is 34 beats: a header, the 256 data bytes in 32 beats,
+and a CRC beat over header and data. The header carries a signature, the
+type, the sequence number, the sender's window base, a retry flag and its own
+CRC-8 check. An aggregate is one PHY frame of 1 to WINDOW subframes back to
+back, and a block ack (ACK) or SYNC is a control frame of its own, 3 beats
+long. The bit-level formats are in *Cheddar-MAC interface*, section "Frames".
+
+Some choices in the format matter for the protocol:
+
+* Subframes sit at fixed offsets of 34 beats, so a corrupted header loses
+  only its own subframe.
+* The CRC-32 covers the header too. A header error that slips past the CRC-8
+  would otherwise send data into the wrong slot under a good CRC.
+* Every DATA header carries the sender's base, which lets a receiver notice
+  that the sender has restarted.
+* There is no "last subframe" flag. Under cut-through the third header of a
+  three-subframe burst leaves about 30 cycles before the aggregator could know
+  that no fourth follows. An aggregate ends with ``phy_tx_end`` on a CRC beat
+  when no further subframe has been started, and the receiver uses
+  ``phy_rx_end``.
+
+Window rules
+============
+
+Sequence numbers count modulo 4096, and every difference below is taken
+modulo 4096. ``WINDOW`` (32 or 64) is the span of sequence numbers that may be
+outstanding, the largest aggregate, and the number of entries tracked in
+flops on each side. The SRAMs hold 64 subframes whatever ``WINDOW`` is.
+
+The receiver's head is the next sequence number owed to the host, and the SSN
+of a block ack is that head. Every number before the SSN counts as
+acknowledged. The transmitter's base is the latest SSN it has accepted. Bitmap
+bit i always applies to the subframe numbered SSN + i, never to whatever
+occupies a slot.
+
+Transmit rules
+--------------
+
+After a core reset the transmitter is unsynced, base = next = 0, and every
+entry is empty.
+
+1. After the close beat, an unsynced transmitter sends a SYNC frame, and sends
+   another at each ack timer expiry until it accepts a block ack. The first
+   valid ACK it accepts while unsynced sets base and next to the SSN and makes
+   it synced, and its bitmap is ignored. Nothing new is numbered while
+   unsynced.
+2. A new subframe takes the number next when the host's first beat of it is
+   accepted, and next then increments. New numbers are only issued while
+   synced and while next − base < WINDOW.
+3. Each number s in [base, next) has an entry, indexed s mod WINDOW, with three
+   bits: sent, acked and queued. sent is set when the PHY accepts the CRC beat
+   of the subframe's first transmission. Only sent entries are ever queued,
+   so the retry buffer is never read for a subframe that is still being
+   written.
+4. A valid ACK received while synced is accepted when SSN − base ≤
+   next − base, and ignored otherwise. On acceptance the entries in
+   [base, SSN) are freed and base becomes SSN. Each sent entry s in
+   [SSN, next) gets acked = bitmap[s − SSN] and queued = not acked. Entries
+   not yet sent are left alone. An acknowledged entry is kept until the SSN
+   passes it, and a later ACK with its bit clear makes it unacknowledged and
+   queues it again.
+5. Queued entries are retransmitted in sequence order, nearest to base first,
+   with the retry flag set, the current base in the header and a fresh CRC.
+   An entry's queued bit is cleared when its retransmission's header is
+   committed to the PHY.
+6. The ack timer counts ``core_clk`` cycles up to ACK_TIMEOUT (at least 64).
+   It restarts when the PHY accepts the last beat of each data or SYNC frame
+   and at each accepted ACK. It counts while no frame is being sent and the
+   transmitter is waiting for an ack, or is unsynced, or has next ≠ base with
+   nothing queued. On expiry an unsynced transmitter sends SYNC. Otherwise, if
+   any entry is sent and not acked, all such entries are queued. Otherwise, if
+   next ≠ base, the entry at base is queued as a probe, which carries the
+   retry flag. Each expiry counts one in TX_TIMEOUTS. The expiry may come up
+   to two cycles after the count is reached, which leaves room to pipeline
+   the timer.
+7. No data frame starts, and ``host_tx_ready`` is low between subframes, in
+   each of these cases:
+
+   * from the ``phy_rx_start`` beat of any received frame until that frame
+     ends and, when it must be answered, until the PHY accepts the last beat
+     of our answering ACK,
+   * from the acceptance of our data frame's last beat until an ACK is
+     accepted or the ack timer expires ("waiting for ack"),
+   * while unsynced, while the window is closed, while CONTROL.tx_enable is
+     0, and while any entry is queued or a retransmission is being read.
+
+   An ACK owed to the peer may always go.
+8. Between frames an owed ACK goes first, then SYNC, then data. Inside a data
+   frame, at each subframe boundary the next subframe is the first that
+   applies of: a new subframe whose first beat the host has already handed
+   over, a queued retransmission, a new subframe if rule 2 allows one. If
+   none applies, the aggregate ends with ``phy_tx_end`` on the CRC beat just
+   sent. Retransmissions and new subframes may share an aggregate. Since no
+   ACK or expiry can come while a frame is open, each entry goes at most once
+   per aggregate, and an aggregate holds at most WINDOW subframes.
+
+An example of rule 4: base = 10, next = 14, and 10 to 13 have been sent. An
+ACK with SSN 12 and bitmap 0b10 frees 10 and 11, moves base to 12, queues 12
+and marks 13 acknowledged. If the receiver then restarts and loses 13, its
+next ACK leaves the bit for 13 clear and 13 is queued again. Had 13 been freed by the
+bitmap, it would never be sent again.
+
+Receive rules
+-------------
+
+After a core reset the receiver is fresh, head = 0, the scoreboard is clear
+and no release is in progress.
+
+1. A frame of exactly 3 beats whose header is a valid ACK or SYNC and whose
+   CRC passes is a control frame. A frame of 34 beats or more is a data frame
+   and is always answered by an ACK. Every other frame is dropped unanswered.
+2. A valid ACK is passed to the transmit side (SSN and bitmap) when its CRC
+   beat has been checked.
+3. A valid SYNC clears the scoreboard, makes the receiver not fresh, keeps
+   head, and is answered by an ACK with SSN = head and bitmap 0.
+4. Each subframe at offset 34k of a data frame whose header is a valid DATA
+   header is taken as follows:
+
+   a. If the receiver is fresh, head becomes the header's base and the
+      receiver is no longer fresh. A restarted receiver adopts the first valid
+      base it sees, whatever its range.
+   b. Otherwise, if the base lies outside [head − WINDOW, head], the scoreboard
+      is cleared, head becomes the base, and a resync is counted.
+   c. The 32 data beats are written to the reorder buffer only if
+      seq − head < WINDOW, the entry is clear, and the slot (seq mod 64) is not
+      the one being released. Otherwise the subframe is dropped and counted,
+      and the frame is still answered.
+   d. The entry is marked when the CRC beat passes. A subframe that was
+      written but failed its CRC leaves the entry clear, so a later copy
+      overwrites it.
+
+   A subframe with an invalid header is skipped whole (34 beats) and counted
+   as a CRC error. A partial subframe at the end of a frame is dropped.
+5. When the entry at head is marked and no release is in progress, a release
+   starts. The entry is cleared, head increments at once, and the 32 beats of
+   that slot stream to the host. A resync or SYNC during a release does not
+   disturb it, and the released slot takes no writes until the host has taken
+   its last beat.
+6. For each data frame and each valid SYNC, a snapshot of head and the
+   scoreboard is taken once the last subframe's mark has settled. The ACK has
+   SSN = head and bitmap bit i = entry head + i for i < WINDOW, and bits from
+   WINDOW up are 0.
+7. The reorder buffer never stalls a write. When a write and a release read
+   meet in one bank, the read waits a cycle.
+
+Examples of receive rule 4b with WINDOW = 64 and head = 100: a base from 36 to 100 is
+taken as it is, while a base of 30 or of 1,000 makes the receiver resync to
+that base.
+
+.. include:: protocol_models.rst
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Job
+   * - ``mac_tx_aggregator``
+     - Takes host subframes on ``host_tx_*``, numbers them while transmit
+       rule 2 allows, builds their headers, cuts the data through to the transmit
+       mux, writes it to the retry buffer, and counts framing errors
+   * - ``mac_retry_buffer``
+     - Four SRAMs banked by sequence number, with a write port for new
+       subframes and a read port for retransmissions
+   * - ``mac_tx_window``
+     - The block-ack processor: the entries, base, next, synced, the ack
+       timer, the retransmission queue in sequence order, probes and SYNC
+       requests
+   * - ``mac_tx_mux``
+     - Picks the next frame and subframe, builds ACK, SYNC and retransmission
+       headers, inserts the CRC beats and the close beat, and drives
+       ``phy_tx_*`` with a skid buffer on ``phy_tx_ready``
+   * - ``mac_rx_deaggregator``
+     - Registers ``phy_rx_*``, splits frames into subframes, checks headers
+       and CRCs, classifies frames, passes ACKs to ``mac_tx_window``, writes
+       data to the reorder buffer and drives ``link_hold``
+   * - ``mac_rx_scoreboard``
+     - WINDOW entries, head, fresh, resync and marking
+   * - ``mac_reorder_buffer``
+     - Four SRAMs striped by beat, where writes win a bank conflict
+   * - ``mac_rx_release``
+     - Streams the head subframe to ``host_rx_*`` once it is marked, with a
+       skid buffer on ``host_rx_ready``, and keeps the released slot from
+       writes
+   * - ``mac_ack_generator``
+     - Snapshots the scoreboard, aligns it to head with a 64-bit rotate in two
+       stages, and offers the ACK's header and bitmap beats to the mux
+   * - ``mac_regs``
+     - AXI4-Lite slave and register file in the ``reg_clk`` domain, with the
+       register side of the command toggle
+   * - ``mac_counters``
+     - The ten event counters in the core domain, with the core side of the
+       command toggle
+
+The wrappers hold everything that names a kit cell or macro:
+``mac_sram_512x64`` (the SRAM, its tie-offs and its read capture register),
+``mac_crc32_d64`` (64-bit CRC-32 update), ``mac_crc8_d56`` (header check),
+``mac_clock_gate`` (``sg13g2_slgcp_1``) and ``mac_clock_mux``
+(``sg13g2_mux2_2``).
+
+The two sides meet only through these ``core_clk`` signals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``rx_ack_valid``, ``rx_ack_ssn[11:0]``, ``rx_ack_bitmap[63:0]``
+     - ``mac_rx_deaggregator`` to ``mac_tx_window``
+     - One-cycle pulse for each valid ACK received
+   * - ``ack_valid``, ``ack_data[63:0]``, ``ack_last``, ``ack_ready``
+     - ``mac_ack_generator`` and ``mac_tx_mux``
+     - The ACK's header and bitmap beats, ``ack_last`` on the bitmap. The mux
+       adds the CRC beat and the framing
+   * - ``ack_sent``
+     - ``mac_tx_mux`` to ``mac_ack_generator`` and the deaggregator
+     - One-cycle pulse when the ACK's CRC beat is accepted
+   * - ``link_hold``
+     - Receive side to transmit side
+     - 1 from a received frame's start until it ends and, if it is answered,
+       until ``ack_sent``. Also 1 during a core reset
+
+The counters take one-cycle event pulses (``ev_tx_subframe``,
+``ev_tx_retransmit``, ``ev_tx_timeout``, ``ev_ack_sent``, ``ev_ack_received``,
+``ev_host_framing``, ``ev_rx_subframe``, ``ev_rx_crc_error``,
+``ev_rx_dropped``, ``ev_rx_resync``). The status reaching ``mac_regs`` is
+``tx_base``, ``tx_next``, ``tx_synced``, ``tx_waiting``, ``rx_head`` and
+``rx_fresh``. The configuration leaving it is ``cfg_tx_enable``,
+``cfg_ack_timeout`` and the core-domain pulse ``cmd_clear_counters``.
+
+Buffers
+-------
+
+Both buffers use the wrapper ``mac_sram_512x64``. A read issued at edge t
+drives the SRAM output about 6.5 ns later at the slow corner, and the
+wrapper's capture register loads it at edge t + 1, so ``rdata`` is valid from
+t + 1 until the next capture. The capture register is clock-gated and loads
+only in the cycle after a read.
+
+The retry buffer puts subframe s in bank s[1:0] at address {s[5:2], beat},
+giving 64 slots (slot = s mod 64). A new subframe is written as its beats are
+accepted from the host, and retransmissions read it back. Transmit rule 7
+keeps new writes and retransmission reads apart, but the unit still gives a
+write priority and stalls the read should they meet in one bank.
+
+The reorder buffer stripes each subframe across all four banks (bank
+beat[1:0], address {slot[5:0], beat[4:2]}). A subframe arriving at one beat per
+cycle and a release reading one beat per cycle both step through the banks in
+turn, so each bank sees 8 writes and 8 reads per 34 cycles. When they meet,
+the write wins and the read waits a cycle, which shifts its phase so that the
+two no longer meet until the write stream pauses. That costs a few cycles per
+subframe at most, and the 2 header and CRC cycles of every 34 absorb them.
+
+Latency and throughput
+======================
+
+Each stage passes one beat per cycle. On transmit the PHY carries 34 beats
+per subframe, so the aggregator throttles ``host_tx_ready`` to 32 beats in
+34 cycles and the backlog never grows. On receive 34 beats come in per
+subframe and 32 go out to the host.
+
+Cut-through
+-----------
+
+With the PHY ready and nothing queued or owed, a host beat accepted at edge t
+is accepted by the PHY at edge t + L with L ≤ 6. The header needs the
+sequence number taken when the first beat is accepted, so it goes one cycle
+after the first data beat could have, and the data follow it. The first data
+beat of a subframe therefore has the largest L. The plan for a subframe whose
+first beat is accepted at t:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage
+   * - t
+     - Host input register takes the first data beat (the host accepts it)
+   * - t + 1
+     - Aggregator registers the header fields, with the sequence number taken
+       at t. The data beat moves into a one-beat delay stage
+   * - t + 2
+     - Header check (CRC-8) registered with the header
+   * - t + 3
+     - Transmit mux register selects the header
+   * - t + 4
+     - PHY output register holds the header
+   * - t + 5
+     - PHY accepts the header
+   * - t + 6
+     - PHY accepts the first data beat (L = 6)
+
+With the host at full rate, beat i of the subframe is accepted at t + i and
+leaves at t + 6 + i, the CRC beat leaves at t + 38, and the next subframe's
+header, whose first beat is accepted at t + 34, leaves at t + 39. The
+aggregate then runs without a gap. The transmit RTL may place its registers
+differently, but the bound of 6 holds in every run.
+
+Block-ack turnaround
+--------------------
+
+The header of the ACK answering a data frame or SYNC is accepted by the PHY at
+most 10 cycles after the edge that samples the frame's ``phy_rx_end`` beat,
+because the PHY spends the rest of the inter-frame space. The bitmap beat
+follows the header. Nothing in this path touches an SRAM. The plan, with r
+the edge that samples the last beat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage
+   * - r
+     - PHY receive input register takes the last CRC beat
+   * - r + 1
+     - CRC comparison registered
+   * - r + 2
+     - Scoreboard entry marked, end of frame seen, ACK requested
+   * - r + 3
+     - Snapshot of head and scoreboard, ACK header and its check built
+       (SSN = head), first rotate stage
+   * - r + 4
+     - Header offered to the transmit mux, second rotate stage
+   * - r + 5
+     - Transmit mux register
+   * - r + 6
+     - PHY output register holds the header
+   * - r + 7
+     - PHY accepts the header (limit r + 10)
+
+The three spare cycles are kept for placed timing, where the CRC compare, the
+rotate or the mux may need another stage, and the RTL may place its stages
+differently as long as the bound holds in every run.
+
+Between aggregates
+------------------
+
+The rate figures are measured inside aggregates, because the window is closed
+between them. After a 64-subframe aggregate the transmitter waits about 16
+cycles for the ACK, so an average over a whole run would be
+(64 × 34 + 16) / 64 = 34.25 cycles, and 34.5 at WINDOW = 32, although nothing
+inside the aggregates is slower. The time between aggregates is measured as a
+figure of its own. The figures and their definitions are in
+*Cheddar-MAC interface*, section "Measured figures".
+
+Timing plan
+===========
+
+The sign-off corner for setup is slow (1.08 V, 125 °C) with 5% OCV derates
+early and late, and hold is checked at both the slow and the fast corner. The
+clock uncertainty is 0.26 ns for setup and 50 ps for hold.
+
+SRAM read path
+--------------
+
+The SRAM's clock-to-output at the slow corner is 6.42 to 6.73 ns across the
+Liberty table. With a capture register right at the pin (about 10 fF) it is
+about 6.5 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Clock period
+     - 8.70
+   * - Setup uncertainty
+     - −0.26
+   * - SRAM clock to ``A_DOUT``, slow corner, 10 fF
+     - −6.50
+   * - 5% late derate on it
+     - −0.33
+   * - Setup of the capture flop
+     - −0.30
+   * - Left for skew and the wire from pin to flop
+     - 1.31
+
+About 1.3 ns cannot carry a 64-bit bank mux, let alone a trip along the
+channel. So every SRAM output goes only into the capture register in its
+wrapper, which is placed at the pins, and every bank mux is a later stage.
+Since only one bank drives a read bus in a given cycle, the mux can be a
+distributed AND-OR along the channel.
+
+SRAM input hold
+---------------
+
+The SRAM inputs have setup to spare (their setup requirement is negative),
+but their hold requirement at the slow corner is large, while a launching
+flop's clock-to-output is only about 0.33 ns after the early derate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - Pins
+     - Per SRAM
+     - Hold, slow
+     - Hold, fast
+     - Short at slow, with uncertainty
+   * - ``A_DIN``
+     - 64
+     - about 1.0 ns
+     - about 0.4 ns
+     - about 0.7 ns
+   * - ``A_ADDR``
+     - 9
+     - about 0.85 ns
+     - about 0.35 ns
+     - about 0.55 ns
+   * - ``A_MEN``, ``A_WEN``, ``A_REN``
+     - 3
+     - about 0.4 ns
+     - about 0.2 ns
+     - about 0.1 ns
+
+Unusually, the slow corner is the harder one for hold here. Eight SRAMs have
+608 such pins. One ``sg13g2_dlygate4sd3_1`` gives about 0.7 ns at the slow
+corner for 16.3 um², so we budget 600 to 1,200 hold cells and 10,000 to
+20,000 um² of them in the channels, next to the pins. The cell, area and
+channel budgets below count them. ``A_BM`` is tied high and ``A_DLY`` to 1, so
+they need no delay. The kit's fast SRAM view is characterized at −55 °C while
+the fast corner is −40 °C, so the fast hold figures on SRAM pins are
+estimates.
+
+Port budgets
+------------
+
+Each port budget is the part of the period left to the chip outside the
+block, counted from the mean clock arrival at the port registers. Since every
+port is registered, what is left inside is a port buffer and a wire:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 20 20
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside, after uncertainty
+     - Inside path
+   * - ``phy_*``
+     - ``core_clk``
+     - 3.5 ns
+     - 4.94 ns
+     - Port buffer and wire
+   * - ``host_*``
+     - ``core_clk``
+     - 4.35 ns
+     - 4.09 ns
+     - Port buffer and wire
+   * - ``axi_*``
+     - ``reg_clk``
+     - 7.8 ns
+     - 9.34 ns
+     - Port buffer and wire
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 4.35 ns
+     - 4.09 ns
+     - Buffer tree to every core reset flop
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 8.70 ns
+     - 8.44 ns
+     - Buffer tree to every register reset flop
+   * - Every port in ``shift``
+     - ``scan_clk``
+     - 20 ns
+     - 19.74 ns
+     - ``scan_en`` tree to every flop
+
+In ``func`` the scan ports also get half the period of their clock. The only
+tight budget is ``core_rst_n``, which drives several thousand flops across
+the whole core. With the kit's fanout limit of 8, that is a buffer
+tree of five levels plus repeaters on the 2.3 mm run, which we expect to take
+about 2 ns at the slow corner.
+
+The deep logic of the core domain is the 64-bit CRC-32 update, the 64-bit
+rotate of the ACK bitmap, the ACK applied across 64 entries, and the 64-entry
+priority search of the retransmission queue. Each gets a pipeline stage of
+its own where placed timing asks for one.
+
+Floorplan
+=========
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Value
+   * - Standard cells after scan, first estimate (31,000 cells at about
+       16 um²)
+     - 0.50 mm²
+   * - SRAMs, 8 × 784.48 × 191.34 um
+     - 1.20 mm²
+   * - Starting utilization, cells and macros over the core
+     - 54%
+   * - Core area, (0.50 + 1.20) / 0.54
+     - 3.15 mm²
+   * - Core at 1.6:1
+     - 2,240 × 1,400 um (3.136 mm², 54.2%)
+   * - Margins
+     - 32 um east and west, 20 um north and south
+   * - Die
+     - 2,304 × 1,440 um, 1.600:1
+
+The die keeps the core's ratio of 1.6 only if the margins keep it too, which
+is why the east and west margins are 1.6 times the north and south ones. With
+20 um all round the same core would give 2,280 × 1,440 um, a ratio of 1.583.
+The exact core is snapped to the 0.48 × 3.78 um site by the floorplan script,
+and the ratio must stay between 1.59 and 1.61. The outline is corrected from
+the measured cell area at RTL freeze.
+
+Macros
+------
+
+The SRAMs form two bands of 2 × 2. In each band the outer row sits on the core
+edge and the inner row faces it, pins to pins, across an 80 um channel. The
+two macros of a row stand about 31 um apart, which lets routes pass north to
+south between them, so a band is 2 × 784.48 + 31 = about 1,600 um wide and
+2 × 191.34 + 80 = 462.68 um tall. The retry buffer takes the south band and
+the reorder buffer the north one, both centred east to west.
+
+Both channels run east to west, which is the direction of their traffic.
+Retry writes come in at the east end from the aggregator, and retransmitted
+data leaves at the west end for the PHY. Reorder writes come in at the west
+end from the deaggregator, and released data leaves at the east end for the
+host. The SRAMs block Metal1 to Metal4, so this traffic must stay in the
+channels.
+
+An 80 um channel has about 190 tracks on each of Metal3 and Metal5, the
+horizontal signal layers, at a pitch of 0.42 um. Each channel carries about
+150 to 200 nets along it (64 bits of write data, the address and enables,
+64 bits of read data) and holds the 256 capture registers of its band
+(about 17,600 um² as scan flops) and its share of the hold cells. Each
+channel is about 1,600 × 80 um, or 128,000 um², and half of that is kept free
+of cells for the pin access of about 300 pins per SRAM edge. The channel
+width is a first guess and is set from global route congestion.
+
+Regions
+-------
+
+Beside the bands there is a strip of (2,240 − 1,600) / 2 = 320 um on each
+side. The west strip holds the PHY-side logic (deaggregator, scoreboard, ack
+generator, transmit mux), and the east strip holds the host-side logic
+(aggregator, release). The region between the bands, about 1,600 × 475 um,
+holds the transmit window and the counters. The
+register block sits in the north-east corner under its pins.
+
+The free area outside the macros is about 1.94 mm², so the cells fill it to
+about 26% on average. That spare room is meant for the capture registers,
+hold cells and bank muxes that crowd round the SRAM pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Edge
+     - Pins
+   * - ``phy_tx_*``
+     - West, lower half
+     - 68
+   * - ``phy_rx_*``
+     - West, upper half
+     - 68
+   * - ``host_tx_*``
+     - East, lower half
+     - 67
+   * - ``host_rx_*``
+     - East, upper half
+     - 67
+   * - ``axi_*``
+     - North, east part
+     - 106
+   * - Clocks, resets, ``scan_*``
+     - South
+     - 19
+
+The 136 pins on the west edge take 720 um per half, about 10 um each, which
+leaves plenty of room.
+
+Power grid
+==========
+
+The grid has Metal1 follow-pins along the rows, Metal5 straps across the core
+and over the SRAMs, TopMetal1 vertical straps and TopMetal2 horizontal
+straps. The SRAM supply pins run upright on Metal4, so the Metal5 straps over
+the macros cross and connect them. The block's supply pins are the TopMetal2
+straps. The SRAMs' array supply is tied to VDD inside the block, so the block
+has one supply (VDD) and one ground (VSS).
+
+Two rules shape the pitches, which the power-grid script sets. Static IR drop
+must stay within 2% per rail at the workload's activity, which is 24 mV at
+1.20 V. And a TopMetal2 line wider than 5 um must keep 5 um from any line
+that runs beside it for more than 50 um (the kit's TM2.bR), rings and straps
+included, which we measure ourselves on the final layout. Since the chip's
+own drop adds to the block's, the 2% is the block's share only.
+
+Scan and clock gating
+=====================
+
+Every flop is a scan flop. The flow swaps each flop for its scan twin before
+the power grid and stitches eight chains after placement, by location. Each
+chain stays within one clock root, so no chain crosses between the core and
+register trees. The register domain, which holds a small share of the flops,
+gets one chain, and the core domain's flops are split into the other seven.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the chain lengths
+are recorded at the first placement.
+
+Register banks that hold their value for many cycles are clock-gated through
+``mac_clock_gate`` (``sg13g2_slgcp_1``, with ``scan_en`` on its test input so
+that every flop shifts). These are the window state, the counters, the SRAM
+capture registers and the configuration registers. The SRAM enables are held
+off while ``scan_en`` is 1 (``A_MEN`` = enable and not ``scan_en``), so shifting
+never touches the SRAM contents.
+
+Sizing
+======
+
+WINDOW
+------
+
+The window tracked in flops moves the cell count more than anything else. We
+synthesize first with WINDOW = 64, and then set WINDOW to whichever of 32 and
+64 gives a count nearer 31,000 cells. It stays there. At 32 the largest
+aggregate halves, but the rate inside an aggregate does not change. The SRAMs
+hold 64 slots either way, and ACK bits from WINDOW up are 0. The cell count
+at the first synthesis is recorded in the run records.
+
+The sign-off's ``cells`` setting of 62,000 is not a planned size. It is twice
+the estimate on purpose, a ceiling against synthesis settings, which alone
+move the count by half. The target of 31,000 is held by the first synthesis
+count and the choice of WINDOW.
+
+Margins
+-------
+
+Every stage of the flow before sign-off estimates something that sign-off
+measures, so it closes setup against a margin on top of the 0.26 ns
+uncertainty. The margin shrinks as the estimates are replaced:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 24 14 20
+
+   * - Stage
+     - Clocks
+     - Wires
+     - Setup margin
+     - Covers
+   * - Placement
+     - Ideal
+     - Estimated from placement
+     - 0.40 ns
+     - Skew, clock derate, wire error
+   * - Clock tree
+     - Propagated
+     - Estimated from placement
+     - 0.20 ns
+     - Wire error, clock net detours
+   * - Global route
+     - Propagated
+     - Global route
+     - 0.10 ns
+     - Detours, layer changes
+   * - Detailed route
+     - Propagated
+     - Extracted
+     - 0.05 ns
+     - Extraction differences
+   * - ECO
+     - Propagated
+     - Extracted
+     - 0
+     -
+
+At placement we expect about 0.15 ns of skew across a 2.2 mm tree at the slow
+corner, about 0.1 ns from the 5% derates on the part of the clock paths that
+launch and capture do not share, and about 0.15 ns from a 10% error in wire
+delay on the long channel paths, whose wires take about 1.5 ns. Together that
+is 0.40 ns. Once the tree is built, the wire error and the detours of clock
+nets remain, 0.20 ns, which is within the 0.26 ns by which a checkpoint's
+slack may differ from sign-off from the clock tree on. The per-layer RC of
+the flow is taken from extraction at the slow corner's RC, so the margins
+cover estimation error only, and not the corner.
+
+Hold is repaired against the 50 ps uncertainty everywhere, and at the SRAM
+input pins against another 0.10 ns. The hold cells there are inserted after
+the clock tree on estimated wires, and that extra margin covers the shift of
+the macro clock arrival after routing and the difference between the SRAM's
+−55 °C fast view and the −40 °C corner.
+
+The starting utilization is 54%, cells and macros over the core. The
+floorplan check holds it there until RTL freeze, when the outline is
+recomputed from the measured cell area.
