@@ -6,9 +6,11 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it, recomputed
 its budgets, and reported only faults they could show. The first review gave
 findings 1 to 12. The second review, of the plan as fixed, gave cases R2-1 to
-R2-6. Each fix is now part of the specification. Bench runs are named by their
-``test=`` plusarg, and the two protocol models by their titles. Later work
-that changes the architecture is reviewed the same way.
+R2-6. The two protocol models then found three faults in the rules as fixed,
+M1 and M2 in the frames exchanged by the two ends and P1 in the pipeline of
+the transmit window. Each fix is now part of the specification. Bench runs
+are named by their ``test=`` plusarg, and the two protocol models by their
+titles. Later work that changes the architecture is reviewed the same way.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +188,42 @@ that changes the architecture is reviewed the same way.
        later ACK with the bit clear queues them again. A timeout with nothing
        unacknowledged but next ≠ base sends a probe to draw that ACK.
      - "Link message model", ``test=peer_reset``, ``test=acks``
+   * - M1
+     - We send subframes 0 and 1, and our core resets while the aggregate is
+       on the link. The peer marks 1 (0 fails its CRC) and answers with SSN 0
+       and bitmap 0b10 before our SYNC goes. Still unsynced, we accept this
+       ACK and number from 0. The peer delivers our new 0 and then the old 1,
+       and drops our new 1 as outside its window although its SSN already
+       covers it, so the new 1 is lost.
+     - Serious
+     - An ACK that answers a SYNC carries the sync-answer flag (header bit
+       19), and an unsynced transmitter accepts no other ACK. Accepting any
+       ACK once our SYNC has gone is not enough, because after a corrupted
+       SYNC the peer's owed ACK for the old frame still arrives.
+     - "Link message model", ``test=cases``
+   * - M2
+     - Our base is 4095 and next is 1. The peer has parked 4095, and its ACK
+       marked it acknowledged. The peer's core resets, and the header of our
+       subframe 0 reaches it corrupted. The peer stays fresh but answers the
+       frame with its reset head, SSN 0, which lies inside our window, so we
+       free 4095 and move base to 0. Subframe 4095 is never delivered.
+     - Serious
+     - A receiver that is still fresh at the end of a data frame, because no
+       subframe of it had a valid DATA header, leaves the frame unanswered
+       and counts it in RX_DROPPED. The link is then released at the frame's
+       end. A SYNC is always answered.
+     - "Link message model", ``test=cases``
+   * - P1
+     - The ack timer expires and queues 0. In the cycle in which a queue pick
+       reads the queued bits, a late ACK with SSN 1 arrives, because the
+       PHY's delay exceeds ACK_TIMEOUT. The ACK frees 0 in the next cycle,
+       in which the pick commits the header of 0, so we retransmit a number
+       outside [base, next).
+     - Serious
+     - No queue pick starts in a cycle with ``rx_ack_valid`` or with an ACK
+       write pending, and waiting for ack ends with the ACK write, so a pick
+       sees the queued bits one cycle after the write.
+     - "Window pipeline model", ``test=cases``
 
 Every counterexample that the two protocol models found is replayed by the
 bench run ``test=cases``.

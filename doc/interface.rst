@@ -309,7 +309,9 @@ The first beat of every subframe and control frame is a header.
    * - [31:20]
      - DATA: the sender's window base. Otherwise 0
    * - [19]
-     - DATA: retry flag, 1 on a retransmission or probe. Otherwise 0
+     - DATA: retry flag, 1 on a retransmission or probe. ACK: sync-answer
+       flag, 1 on the ACK that answers a SYNC and 0 on every other ACK.
+       SYNC: 0
    * - [18:8]
      - 0
    * - [7:0]
@@ -321,8 +323,9 @@ down to bit 8. This is the common SMBus CRC-8, whose check value for the ASCII
 string "123456789" is 0xF4.
 
 A header is valid when the signature, type, zero fields and header check are
-right, bits [31:19] are 0 for ACK and SYNC, and ``phy_rx_error`` was 0 on the
-header beat.
+right, bits [31:20] are 0 for ACK, bits [31:19] are 0 for SYNC, and
+``phy_rx_error`` was 0 on the header beat. Bit 19 of an ACK may take either
+value.
 
 Examples:
 
@@ -336,6 +339,8 @@ Examples:
      - 64'h5A3C_3000_0000_00DD
    * - ACK, SSN 0x123
      - 64'h5A3C_2123_0000_0079
+   * - ACK answering a SYNC, SSN 0x123
+     - 64'h5A3C_2123_0008_00D1
    * - DATA, sequence number 5, base 2, retry
      - 64'h5A3C_1005_0028_00F1
 
@@ -379,13 +384,21 @@ The receiver classes every frame by its length:
    * - 3 beats, header check or CRC fails
      - Dropped, counted in RX_CRC_ERRORS and in RX_DROPPED
    * - 34 beats or more
-     - Data frame, always answered by an ACK
+     - Data frame, answered by an ACK
+   * - 34 beats or more, receiver still fresh at the end of the frame
+     - Data frame left unanswered, counted in RX_DROPPED
    * - Any other frame
      - Dropped unanswered, counted in RX_DROPPED
 
 Inside a data frame, a subframe whose header is invalid is skipped whole and
 counted in RX_CRC_ERRORS. A partial subframe at the end of a frame is never
 marked, and whether it is counted is not specified.
+
+After a core reset the receiver is fresh (RX_STATUS[12]) until it takes a
+valid DATA header or a valid SYNC. A data frame that ends while the receiver
+is still fresh had no valid DATA header in it, and it is left unanswered
+because the receiver's head still holds its reset value. A SYNC is always
+answered.
 
 Registers
 =========
@@ -479,7 +492,8 @@ the core domain and are read across directly.
      - RX_DROPPED
      - RO
      - 0
-     - Valid subframes not written to the reorder buffer, and dropped frames
+     - Valid subframes not written to the reorder buffer, and dropped frames,
+       including data frames left unanswered by a fresh receiver
    * - 0x040
      - RX_RESYNCS
      - RO
@@ -608,8 +622,11 @@ Requests that meet
      - An ACK can only arrive between our frames, because the PHY delivers
        nothing while one of ours is open. If a retransmission's first beat is
        waiting unaccepted, the ACK is applied first and the waiting beat is
-       withdrawn. The retransmission that then goes carries the new base, and
-       an entry the ACK freed or acknowledged is not sent.
+       withdrawn. Likewise a retransmission that is being picked waits for
+       the ACK. The retransmission that then goes carries the new base and a
+       number in [base, next), and an entry the ACK freed or acknowledged is
+       not sent. This holds also for an ACK that arrives after the ack timer
+       has expired.
    * - ACK and ack timer expiry in one cycle
      - The order is free. The window comes out the same, and TX_TIMEOUTS may
        or may not count the expiry.
@@ -644,9 +661,10 @@ cycle is a ``core_clk`` cycle.
      - 6
    * - ``ack_turnaround_cycles``
      - Largest number of cycles from the edge that samples the
-       ``phy_rx_end`` beat of a data frame or valid SYNC to the edge where the
-       PHY accepts the header of the ACK that answers it, counting only frames
-       after which ``phy_tx_ready`` stayed 1. Printed by every run.
+       ``phy_rx_end`` beat of an answered data frame or valid SYNC to the edge
+       where the PHY accepts the header of the ACK that answers it, counting
+       only frames after which ``phy_tx_ready`` stayed 1. Printed by every
+       run.
      - 10
    * - ``tx_cycles_per_subframe``
      - Mean spacing in cycles between the acceptance of consecutive headers

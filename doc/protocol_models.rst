@@ -121,16 +121,16 @@ must keep them or the models must be changed with it.
 Findings
 --------
 
-The rules as written fail in three cases. The models in ``model/`` contain the
-proposed rules, each behind a constant, so the failing traces can be produced
-again by setting it to false.
+The first version of the rules failed in three cases. Each fix below is now
+part of the transmit and receive rules. The models in ``model/`` keep each fix
+behind a constant, so the failing traces can be produced again by setting it
+to false.
 
 **Stale ACK synchronizes a reset transmitter.** A sends subframes 0 and 1 and
 takes a core reset. B marks 1 (0 fails its CRC) and answers with SSN 0 and
 bitmap 0b10. A, unsynced and not yet past its SYNC, accepts this ACK and
 numbers from 0. Its new 0 is delivered and then the old 1, and its new 1 is
-dropped as outside the window and acknowledged, so it is lost. Proposed rule:
-the ACK that answers a SYNC carries a flag (bit 19 of its header), and an
+dropped as outside the window and acknowledged, so it is lost. Fix: the ACK that answers a SYNC carries a flag (bit 19 of its header), and an
 unsynced transmitter accepts no other ACK (``SYNC_ANSWER_FLAG``). Accepting
 any ACK after the SYNC has gone out is not enough, because a corrupted SYNC
 leaves B's owed ACK for the old frame to arrive after it.
@@ -140,13 +140,13 @@ leaves B's owed ACK for the old frame to arrive after it.
 delimiter it then receives is corrupted. B is still fresh but answers the
 frame with SSN 0, and A accepts it, frees 7 and moves base to 0. Subframe 7 is
 never delivered. At full size this needs 0 in (base, next] when B resets.
-Proposed rule: a fresh receiver leaves a data frame unanswered when none of
+Fix: a fresh receiver leaves a data frame unanswered when none of
 its subframes had a valid header (``FRESH_RECEIVER_SILENT``).
 
 **Late ACK frees the picked entry.** The timer expires and queues 0, and in
 the cycle in which the queue pick reads its bits, an ACK with SSN 1 arrives.
 The ACK write frees 0 in the next cycle, in which the header of 0 is
-committed. Proposed stall: no queue pick starts in a cycle with
+committed. Fix: no queue pick starts in a cycle with
 ``rx_ack_valid`` or with an ACK write pending (``PICK_HOLD``).
 
 With these three rules, both models pass. We also checked that the models

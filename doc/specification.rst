@@ -8,8 +8,8 @@ it takes 256-byte subframes from the host, gives each a sequence number, a
 header and a CRC-32, and streams them back to back to the PHY as aggregates,
 while keeping a copy of each in a retry buffer until the peer acknowledges it.
 On receive it checks every subframe, parks the good ones in a reorder buffer,
-hands them to the host strictly in sequence order, and answers every data
-frame with a block ack, a 64-bit bitmap of what has arrived. Configuration,
+hands them to the host strictly in sequence order, and answers data frames
+with a block ack, a 64-bit bitmap of what has arrived. Configuration,
 status and event counters are on AXI4-Lite.
 
 Each direction sustains one subframe every 34 cycles of the 115 MHz core
@@ -152,7 +152,8 @@ Frames
 A subframe on the PHY is 34 beats: a header, the 256 data bytes in 32 beats,
 and a CRC beat over header and data. The header carries a signature, the
 type, the sequence number, the sender's window base, a retry flag and its own
-CRC-8 check. An aggregate is one PHY frame of 1 to WINDOW subframes back to
+CRC-8 check. In an ACK the bit of the retry flag is the sync-answer flag
+instead. An aggregate is one PHY frame of 1 to WINDOW subframes back to
 back, and a block ack (ACK) or SYNC is a control frame of its own, 3 beats
 long. The bit-level formats are in *Cheddar-MAC interface*, section "Frames".
 
@@ -191,10 +192,11 @@ After a core reset the transmitter is unsynced, base = next = 0, and every
 entry is empty.
 
 1. After the close beat, an unsynced transmitter sends a SYNC frame, and sends
-   another at each ack timer expiry until it accepts a block ack. The first
-   valid ACK it accepts while unsynced sets base and next to the SSN and makes
-   it synced, and its bitmap is ignored. Nothing new is numbered while
-   unsynced.
+   another at each ack timer expiry until it accepts a block ack. While
+   unsynced it accepts only a valid ACK with the sync-answer flag set, which
+   the peer sends in answer to a SYNC, and ignores every other ACK. The first
+   such ACK sets base and next to the SSN and makes the transmitter synced,
+   and its bitmap is ignored. Nothing new is numbered while unsynced.
 2. A new subframe takes the number next when the host's first beat of it is
    accepted, and next then increments. New numbers are only issued while
    synced and while next − base < WINDOW.
@@ -204,16 +206,17 @@ entry is empty.
    so the retry buffer is never read for a subframe that is still being
    written.
 4. A valid ACK received while synced is accepted when SSN − base ≤
-   next − base, and ignored otherwise. On acceptance the entries in
-   [base, SSN) are freed and base becomes SSN. Each sent entry s in
-   [SSN, next) gets acked = bitmap[s − SSN] and queued = not acked. Entries
-   not yet sent are left alone. An acknowledged entry is kept until the SSN
-   passes it, and a later ACK with its bit clear makes it unacknowledged and
-   queues it again.
+   next − base, and ignored otherwise, whatever its sync-answer flag. On
+   acceptance the entries in [base, SSN) are freed and base becomes SSN.
+   Each sent entry s in [SSN, next) gets acked = bitmap[s − SSN] and
+   queued = not acked. Entries not yet sent are left alone. An acknowledged
+   entry is kept until the SSN passes it, and a later ACK with its bit clear
+   makes it unacknowledged and queues it again.
 5. Queued entries are retransmitted in sequence order, nearest to base first,
    with the retry flag set, the current base in the header and a fresh CRC.
    An entry's queued bit is cleared when its retransmission's header is
-   committed to the PHY.
+   committed to the PHY. A retransmission never carries a number outside
+   [base, next).
 6. The ack timer counts ``core_clk`` cycles up to ACK_TIMEOUT (at least 64).
    It restarts when the PHY accepts the last beat of each data or SYNC frame
    and at each accepted ACK. It counts while no frame is being sent and the
@@ -228,8 +231,8 @@ entry is empty.
    each of these cases:
 
    * from the ``phy_rx_start`` beat of any received frame until that frame
-     ends and, when it must be answered, until the PHY accepts the last beat
-     of our answering ACK,
+     ends and, when it must be answered (receive rules 1, 3 and 4), until the
+     PHY accepts the last beat of our answering ACK,
    * from the acceptance of our data frame's last beat until an ACK is
      accepted or the ack timer expires ("waiting for ack"),
    * while unsynced, while the window is closed, while CONTROL.tx_enable is
@@ -251,6 +254,21 @@ and marks 13 acknowledged. If the receiver then restarts and loses 13, its
 next ACK leaves the bit for 13 clear and 13 is queued again. Had 13 been freed by the
 bitmap, it would never be sent again.
 
+The sync-answer flag in rule 1 guards against an ACK from before our reset.
+The peer may still owe an ACK for a data frame of our old session, and it
+sends that ACK ahead of anything else, even after our SYNC if the SYNC was
+corrupted. Its SSN and the scoreboard behind it belong to the old session, so
+numbering from it would let old subframes reach the peer's host among new
+ones. Only the ACK that answers a SYNC comes from a cleared scoreboard.
+
+The window applies an accepted ACK over several cycles, and a queue pick reads
+the queued bits one cycle before it commits the retransmission's header. An
+ACK that arrives after a timer expiry has queued entries (the PHY's delay is
+not bounded) could otherwise free the entry that a pick has just chosen. To
+avoid this, no queue pick starts in a cycle with ``rx_ack_valid`` or with the
+ACK's entry write still pending. Waiting for ack ends with that write, so a
+pick started in the next cycle sees the queued bits the ACK left.
+
 Receive rules
 -------------
 
@@ -259,11 +277,14 @@ and no release is in progress.
 
 1. A frame of exactly 3 beats whose header is a valid ACK or SYNC and whose
    CRC passes is a control frame. A frame of 34 beats or more is a data frame
-   and is always answered by an ACK. Every other frame is dropped unanswered.
-2. A valid ACK is passed to the transmit side (SSN and bitmap) when its CRC
-   beat has been checked.
+   and is answered by an ACK, unless rule 4 leaves it unanswered. Every other
+   frame is dropped unanswered.
+2. A valid ACK is passed to the transmit side (SSN, bitmap and sync-answer
+   flag) when its CRC beat has been checked.
 3. A valid SYNC clears the scoreboard, makes the receiver not fresh, keeps
-   head, and is answered by an ACK with SSN = head and bitmap 0.
+   head, and is answered by an ACK with SSN = head, bitmap 0 and the
+   sync-answer flag set. Every other ACK has the flag clear. A SYNC is
+   answered whether or not the receiver was fresh.
 4. Each subframe at offset 34k of a data frame whose header is a valid DATA
    header is taken as follows:
 
@@ -282,15 +303,21 @@ and no release is in progress.
 
    A subframe with an invalid header is skipped whole (34 beats) and counted
    as a CRC error. A partial subframe at the end of a frame is dropped.
+
+   A receiver that is still fresh when a data frame ends, because none of
+   its subframes carried a valid DATA header, leaves the frame unanswered and
+   counts it in RX_DROPPED. Its head is still the reset value and says
+   nothing about the peer's window, and an ACK carrying it could free
+   subframes that this receiver has never delivered.
 5. When the entry at head is marked and no release is in progress, a release
    starts. The entry is cleared, head increments at once, and the 32 beats of
    that slot stream to the host. A resync or SYNC during a release does not
    disturb it, and the released slot takes no writes until the host has taken
    its last beat.
-6. For each data frame and each valid SYNC, a snapshot of head and the
-   scoreboard is taken once the last subframe's mark has settled. The ACK has
-   SSN = head and bitmap bit i = entry head + i for i < WINDOW, and bits from
-   WINDOW up are 0.
+6. For each answered data frame and each valid SYNC, a snapshot of head and
+   the scoreboard is taken once the last subframe's mark has settled. The ACK
+   has SSN = head and bitmap bit i = entry head + i for i < WINDOW, and bits
+   from WINDOW up are 0.
 7. The reorder buffer never stalls a write. When a write and a release read
    meet in one bank, the read waits a cycle.
 
@@ -361,9 +388,11 @@ The two sides meet only through these ``core_clk`` signals:
    * - Signal
      - From, to
      - Meaning
-   * - ``rx_ack_valid``, ``rx_ack_ssn[11:0]``, ``rx_ack_bitmap[63:0]``
+   * - ``rx_ack_valid``, ``rx_ack_ssn[11:0]``, ``rx_ack_bitmap[63:0]``,
+       ``rx_ack_sync``
      - ``mac_rx_deaggregator`` to ``mac_tx_window``
-     - One-cycle pulse for each valid ACK received
+     - One-cycle pulse for each valid ACK received, with its SSN, bitmap and
+       sync-answer flag
    * - ``ack_valid``, ``ack_data[63:0]``, ``ack_last``, ``ack_ready``
      - ``mac_ack_generator`` and ``mac_tx_mux``
      - The ACK's header and bitmap beats, ``ack_last`` on the bitmap. The mux
@@ -374,7 +403,9 @@ The two sides meet only through these ``core_clk`` signals:
    * - ``link_hold``
      - Receive side to transmit side
      - 1 from a received frame's start until it ends and, if it is answered,
-       until ``ack_sent``. Also 1 during a core reset
+       until ``ack_sent``. For a frame left unanswered it falls at the
+       frame's end.
+       Also 1 during a core reset
 
 The counters take one-cycle event pulses (``ev_tx_subframe``,
 ``ev_tx_retransmit``, ``ev_tx_timeout``, ``ev_ack_sent``, ``ev_ack_received``,
