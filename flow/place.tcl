@@ -1,0 +1,49 @@
+# Global placement, scan stitching, repair and legal placement
+
+source flow/setup.tcl
+
+read_db $layout_dir/2_pdn.odb
+
+# scan_en stays free of case analysis, so that the repair gives its load on
+# every flop a buffer tree and the scan paths are timed too.
+set scan_enable_free 1
+read_sdc $func_sdc
+source $tech_setup
+
+# Global placement
+if {$place_timing_driven} {
+    global_placement -timing_driven -density $place_density
+} else {
+    global_placement -density $place_density
+}
+
+# Scan chains
+source flow/scan_stitch.tcl
+
+# Repair and legalisation
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+check_placement -verbose
+
+# Checks
+check_macros
+check_supplies
+check_setup -verbose > $report_dir/3_place_setup.rpt
+set report [open $report_dir/3_place_setup.rpt]
+set setup_warnings [read $report]
+close $report
+if {[regexp -nocase {unconstrained endpoint} $setup_warnings]} {
+    error "unconstrained endpoints, listed in $report_dir/3_place_setup.rpt"
+}
+
+# Timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} \
+    -digits 3 > $report_dir/3_place_paths.rpt
+report_design_area
+
+write_checkpoint_files 3_place
