@@ -3,11 +3,12 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := final
 
 include tools/tools.mk
 -include flow/synth.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 export THREADS
 OPENROAD ?= openroad
@@ -20,6 +21,7 @@ FUNC_SDC := constraints/cheddar_mac_func.sdc
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(TECH_SETUP)
 
 .PHONY: floorplan pdn place picture check-floorplan check-floorplan-broken clean
+.PHONY: cts grt drt final handoff
 
 floorplan: $(LAYOUT)/1_floorplan.odb
 pdn: $(LAYOUT)/2_pdn.odb
@@ -41,6 +43,66 @@ $(LAYOUT)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FUNC
 $(LAYOUT)/3_place.png: scripts/layout_picture.tcl $(LAYOUT)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/3_place_picture.log
 
+# Clock tree, routing and the final views
+PYTHON_EXE ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+BACKEND_COMMON := $(FLOW_COMMON) flow/timing.tcl $(FUNC_SDC)
+LAYOUT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds
+
+cts: $(LAYOUT)/4_cts.odb
+grt: $(LAYOUT)/5_grt.odb
+drt: $(LAYOUT)/6_drt.odb
+final: $(LAYOUT)/7_final.odb $(LAYOUT)/final.gds $(LAYOUT)/7_final.png
+
+$(LAYOUT)/4_cts.odb: flow/cts.tcl $(BACKEND_COMMON) $(LAYOUT)/3_place.odb
+	mkdir -p $(LOGS)
+	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(LAYOUT)/5_grt.odb: flow/grt.tcl $(BACKEND_COMMON) $(LAYOUT)/4_cts.odb
+	$(PNR_RUN) flow/grt.tcl 2>&1 | tee $(LOGS)/5_grt.log
+
+$(LAYOUT)/6_drt.odb: flow/drt.tcl $(BACKEND_COMMON) $(LAYOUT)/5_grt.odb
+	$(PNR_RUN) flow/drt.tcl 2>&1 | tee $(LOGS)/6_drt.log
+
+$(LAYOUT)/7_final.odb: flow/final.tcl $(BACKEND_COMMON) $(LAYOUT)/6_drt.odb
+	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/7_final.log
+
+$(LAYOUT)/final.gds: scripts/merge_gds.py $(LAYOUT)/7_final.odb
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(LAYOUT)/7_final.def \
+		$(addprefix --lef ,$(LAYOUT_LEF)) $(addprefix --gds ,$(CELL_GDS)) \
+		--map $(PLATFORM_DIR)/sg13g2.map --top cheddar_mac --out $@ 2>&1 | tee $(LOGS)/7_final_gds.log
+
+$(LAYOUT)/7_final.png: scripts/routed_picture.tcl $(LAYOUT)/7_final.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/routed_picture.tcl 2>&1 | tee $(LOGS)/7_final_picture.log
+
+# Views for the chip
+HANDOFF := build/handoff
+CORNERS := slow typical fast
+
+handoff: $(addprefix $(HANDOFF)/cheddar_mac,.gds .lef .v _pg.v .sdc) \
+	$(foreach corner,$(CORNERS),$(HANDOFF)/cheddar_mac_$(corner).lib $(HANDOFF)/cheddar_mac_$(corner).spef)
+
+$(HANDOFF)/cheddar_mac.lef: flow/abstract.tcl $(BACKEND_COMMON) $(LAYOUT)/7_final.odb
+	mkdir -p $(HANDOFF)
+	$(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(LOGS)/handoff_abstract.log
+
+$(HANDOFF)/cheddar_mac_%.spef: $(HANDOFF)/cheddar_mac.lef ;
+
+# Each corner's view comes from a session of its own
+$(HANDOFF)/cheddar_mac_%.lib: flow/timing_model.tcl $(HANDOFF)/cheddar_mac_%.spef
+	CORNER=$* $(PNR_RUN) flow/timing_model.tcl 2>&1 | tee $(LOGS)/handoff_$*.log
+
+$(HANDOFF)/cheddar_mac.gds: $(LAYOUT)/final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/cheddar_mac.v $(HANDOFF)/cheddar_mac_pg.v $(HANDOFF)/cheddar_mac.sdc: $(HANDOFF)/cheddar_mac%: $(LAYOUT)/7_final% $(LAYOUT)/7_final.odb
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
 check-floorplan: $(LAYOUT)/3_place.odb
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
@@ -54,4 +116,23 @@ check-floorplan-broken: $(LAYOUT)/3_place.odb
 	grep -q "^FAIL  eight chains in the settings" $(LOGS)/check_floorplan_broken.log
 
 clean:
-	rm -rf build/layout build/synth build/tech
+	rm -rf build/layout build/synth build/tech build/handoff
+
+# Landing checks
+SIGNOFF_CONFIG := signoff/cheddar_mac.toml
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-function ci-flow ci-equiv ci-early
+
+ci: ci-function ci-flow ci-equiv ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function -j $(THREADS)
+
+ci-flow: place check-floorplan check-floorplan-broken
+
+ci-equiv: ci-flow
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT)/3_place.v EQUIV_DIR=build/equiv_place
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/3_place.def --out build/signoff/ci_early -j $(THREADS)

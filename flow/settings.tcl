@@ -57,3 +57,35 @@ set clock_roots         {core_clk reg_clk}
 # Placement
 set place_density       0.55
 set place_timing_driven 1
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so a leaf drives at
+# most 8 sinks. Buffers on the long run from the clock pins to the middle of
+# the die stand no further apart than the tree builder's least distance.
+set cts_cluster_size    8
+set cts_max_skew        0.15
+
+# The crossings between core_clk and reg_clk are timed in one core cycle, so
+# the earlier tree is delayed at its root until the mean arrivals at the
+# registers agree at the slow corner.
+set cts_balance_buffer    sg13g2_buf_8
+set cts_balance_tolerance 0.08
+
+# Hold at the SRAM inputs is repaired against 0.10 ns more than the clock's
+# 0.05 ns. That covers the shift of the SRAM clock after routing and the
+# -55 C fast view of the SRAM.
+set sram_hold_uncertainty 0.15
+
+# Global route
+# Capacity held back on each layer for detailed routing. Metal3 and Metal5
+# carry the traffic along the SRAM channels, and at 0.50 on Metal3 the south
+# channel overflowed where it meets the gap between the SRAM columns, which
+# every wire to the bottom pins passes.
+set grt_layer_adjustments {
+    Metal1 0.50
+    Metal2 0.50
+    Metal3 0.20
+    Metal4 0.15
+    Metal5 0.15
+}
+set antenna_diode   sg13g2_antennanp

@@ -52,6 +52,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
 proc write_checkpoint_files {name} {
     write_db $::layout_dir/$name.odb
     write_def $::layout_dir/$name.def
+    write_verilog $::layout_dir/$name.v
 }
 
 proc check_supplies {} {

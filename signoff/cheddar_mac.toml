@@ -3,11 +3,14 @@ design = "design.json"
 
 [files]
 synth = "build/synth/cheddar_mac.v"
-def = "build/layout/final.def"
+def = "build/layout/7_final.def"
 gds = "build/layout/final.gds"
 
+# The PDK's views, because the platform's copy gives A_DOUT a max_capacitance
+# of "6.4e-14" in pF, which no net can meet.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[mode]]
 name = "func"

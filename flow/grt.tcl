@@ -1,0 +1,45 @@
+# Global route, repair on its parasitics, and antenna repair
+
+source flow/setup.tcl
+
+read_db $layout_dir/4_cts.odb
+source flow/timing.tcl
+define_shift_scenes
+set ::clock_tree_built 1
+read_constraints
+source $tech_setup
+keep_clock_cells
+
+# Global route
+set_routing_layers -signal [join $signal_layers -]
+foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $tech(margin,grt)
+repair_timing -hold
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion.rpt
+
+# Global route stops with an error where edges lack tracks. Edges over the
+# adjusted capacity alone still have free tracks and are only counted.
+set report [open $report_dir/5_grt_congestion.rpt]
+puts "gcell edges over the adjusted capacity: [regexp -all -line {^violation type} [read $report]]"
+close $report
+
+# Antennas
+repair_antennas $antenna_diode
+global_connect
+check_placement -verbose
+check_antennas -report_file $report_dir/5_grt_antennas.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_grt
+write_checkpoint_files 5_grt
