@@ -120,7 +120,7 @@ clean:
 
 # Landing checks
 SIGNOFF_CONFIG := signoff/cheddar_mac.toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-equiv ci-early
 
