@@ -13,3 +13,10 @@ save_image -resolution 2.0 \
     -display_option {Nets/Ground false} \
     -display_option [list "Instances/Physical/Fill cell" false] \
     build/layout/7_final.png
+
+# Small copy for the README
+save_image -resolution 4.0 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option [list "Instances/Physical/Fill cell" false] \
+    build/layout/7_final_small.png

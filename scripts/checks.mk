@@ -1,0 +1,195 @@
+# The project's own sign-off checks, and make signoff
+
+include tools/sim.mk
+
+CHECKS         := build/checks
+SELFTEST       := $(CHECKS)/selftest
+SIGNOFF_OUT    := build/signoff/cheddar_mac
+SIGNOFF_SLOW   := $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C
+FINAL_DEF      ?= build/layout/7_final.def
+FINAL_NETLIST  ?= build/layout/7_final.v
+FINAL_GDS      ?= build/layout/final.gds
+FLOORPLAN_DEF  ?= build/layout/1_floorplan.def
+PLACED_NETLIST ?= build/layout/3_place.v
+CHECK_MODES    := func shift
+CHECK_CORNERS  := slow typical fast
+PYTHON         ?= python3
+PYTHON_EXE     ?= python3
+OPENROAD       ?= openroad
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+CHECK_RTL := $(shell grep -v -e '^\s*$$' -e '^\s*//' -e '^\s*\#' rtl/files.f 2>/dev/null)
+LAYOUT_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+
+# Checkpoints from the clock tree on, as the layout flow leaves them
+CHECKPOINTS = $(sort $(notdir $(basename $(wildcard build/layout/[4-9]_*.odb))))
+
+# Plusargs of the scan testbench from a chain table
+chain_plusargs = $$(awk '!/^\#/ { printf "+length%d=%d +inverted%d=%d ", $$1, $$2, $$1, $$3 }' $(1))
+
+CHECK_TARGETS := check-scan check-reset-rtl check-reset-netlist check-clock-slew check-topmetal2 \
+	check-utilization check-clock-tree check-layer-rc check-slack-correlation
+
+.PHONY: signoff checks checks-selftest $(CHECK_TARGETS)
+
+# Whole sign-off
+# The command runs alone, and the checks run even when it fails, so that one
+# run shows every miss. Only SIGNOFF PASS counts, since an open item still
+# exits 0. The sub-make has a line of its own, because make -n runs every
+# line that calls it.
+signoff: final
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/signoff.misses
+	flock build/signoff.lock signoff run signoff/cheddar_mac.toml 2>&1 | tee $(CHECKS)/signoff.log; \
+	tail -n 1 $(CHECKS)/signoff.log | grep -q "^SIGNOFF PASS" || echo "sign-off" >> $(CHECKS)/signoff.misses
+	$(MAKE) -k checks || echo "checks" >> $(CHECKS)/signoff.misses
+	test ! -s $(CHECKS)/signoff.misses
+
+checks: $(CHECK_TARGETS)
+
+# Scan shift through every chain of the final netlist
+$(CHECKS)/scan_chains.txt: scripts/scan_chains.tcl $(FINAL_DEF)
+	mkdir -p $(CHECKS)
+	SCAN_DEF=$(FINAL_DEF) SCAN_CHAINS=$@.tmp $(PNR_RUN) scripts/scan_chains.tcl 2>&1 | tee $(CHECKS)/scan_chains.log
+	grep -q "^SCAN CHAINS PASS" $(CHECKS)/scan_chains.log
+	mv $@.tmp $@
+
+check-scan: $(CHECKS)/scan_chains.txt scripts/scan_shift_tb.v $(FINAL_NETLIST)
+	$(call sim_netlist,scan_shift_tb,$(CELL_MODELS) $(FINAL_NETLIST) scripts/scan_shift_tb.v,$(call chain_plusargs,$<)) \
+		2>&1 | tee $(CHECKS)/scan_shift.log
+	grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan_shift.log
+
+# Control outputs known after reset, from an all-X start
+check-reset-rtl: scripts/reset_outputs_tb.v $(CHECK_RTL)
+	mkdir -p $(CHECKS)
+	$(call sim_rtl,reset_outputs_tb,$(CELL_MODELS) $(CHECK_RTL) $<) 2>&1 | tee $(CHECKS)/reset_outputs_rtl.log
+	grep -q "^RESET OUTPUTS PASS" $(CHECKS)/reset_outputs_rtl.log
+
+check-reset-netlist: scripts/reset_outputs_tb.v $(FINAL_NETLIST)
+	mkdir -p $(CHECKS)
+	$(call sim_netlist,reset_outputs_tb,$(CELL_MODELS) $(FINAL_NETLIST) $<) 2>&1 | tee $(CHECKS)/reset_outputs_netlist.log
+	grep -q "^RESET OUTPUTS PASS" $(CHECKS)/reset_outputs_netlist.log
+
+# Slew on the clock trees, each mode at each corner
+check-clock-slew: scripts/clock_slew.tcl
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/clock_slew.txt $(CHECKS)/clock_slew.log
+	status=0; \
+	for mode in $(CHECK_MODES); do \
+		for corner in $(CHECK_CORNERS); do \
+			CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SIGNOFF=$(SIGNOFF_OUT) CHECK_TABLE=$(CHECKS)/clock_slew.txt \
+				$(PNR_RUN) scripts/clock_slew.tcl >> $(CHECKS)/clock_slew.log 2>&1 || status=1; \
+		done; \
+	done; \
+	grep "^CLOCK SLEW" $(CHECKS)/clock_slew.log; \
+	test $$status -eq 0 -a $$(grep -c "^CLOCK SLEW PASS" $(CHECKS)/clock_slew.log) -eq 6
+
+# TopMetal2 spacing of wide lines
+check-topmetal2: scripts/check_topmetal2.py $(FINAL_GDS)
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) $(CHECKS)/topmetal2.txt 2>&1 | tee $(CHECKS)/topmetal2.log
+
+# Utilization at the start of the layout
+check-utilization: scripts/start_utilization.tcl $(FLOORPLAN_DEF)
+	mkdir -p $(CHECKS)
+	CHECK_DEF=$(FLOORPLAN_DEF) CHECK_TABLE=$(CHECKS)/utilization.txt $(PNR_RUN) scripts/start_utilization.tcl \
+		2>&1 | tee $(CHECKS)/utilization.log
+	grep -q "^UTILIZATION PASS" $(CHECKS)/utilization.log
+
+# Skew and insertion delay by clock, each mode at each corner
+check-clock-tree: scripts/clock_tree.tcl
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/clock_tree.txt $(CHECKS)/clock_tree.log
+	status=0; \
+	for mode in $(CHECK_MODES); do \
+		for corner in $(CHECK_CORNERS); do \
+			CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SIGNOFF=$(SIGNOFF_OUT) CHECK_TABLE=$(CHECKS)/clock_tree.txt \
+				$(PNR_RUN) scripts/clock_tree.tcl >> $(CHECKS)/clock_tree.log 2>&1 || status=1; \
+		done; \
+	done; \
+	grep "^CLOCK TREE\|apart" $(CHECKS)/clock_tree.log; \
+	test $$status -eq 0 -a $$(grep -c "^CLOCK TREE PASS" $(CHECKS)/clock_tree.log) -eq 6
+
+# Pre-route layer R and C against OpenRCX on the routed nets. The router's
+# own extraction is not OpenRCX, so the open tool extracts here.
+$(CHECKS)/routed_nominal.spef: scripts/extract_routed.tcl $(FINAL_DEF)
+	mkdir -p $(CHECKS)
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$@.tmp $(OPENROAD) -exit -no_init scripts/extract_routed.tcl \
+		2>&1 | tee $(CHECKS)/routed_nominal.log
+	mv $@.tmp $@
+
+check-layer-rc: scripts/layer_rc_fit.py $(CHECKS)/routed_nominal.spef build/tech/tech.tcl
+	$(PYTHON) scripts/layer_rc_fit.py --def $(FINAL_DEF) --spef $(CHECKS)/routed_nominal.spef \
+		--tech build/tech/tech.tcl $(addprefix --lef ,$(LAYOUT_LEFS)) --table $(CHECKS)/layer_rc.txt \
+		2>&1 | tee $(CHECKS)/layer_rc.log
+
+# Checkpoint slack against sign-off on the 500 worst endpoints
+check-slack-correlation: scripts/slack_correlation.py
+	$(PYTHON) scripts/slack_correlation.py --signoff $(SIGNOFF_SLOW) --signoff-def $(SIGNOFF_OUT)/layout/final.def \
+		--def $(FINAL_DEF) --reports build/layout/reports $(addprefix --checkpoint ,$(CHECKPOINTS)) \
+		--table $(CHECKS)/slack_correlation.txt --details $(CHECKS)/slack_correlation \
+		2>&1 | tee $(CHECKS)/slack_correlation.log
+
+# Every check on an input that must fail it
+# Each step expects exit 1 and the failure line that the bad input causes,
+# since the real design may miss a target of the same check.
+checks-selftest: $(CHECKS)/scan_chains.txt $(CHECKS)/routed_nominal.spef $(PLACED_NETLIST)
+	rm -rf $(SELFTEST)
+	mkdir -p $(SELFTEST)
+
+	SCAN_DEF=$(FINAL_DEF) SCAN_CHAINS=$(CHECKS)/scan_chains.txt CUT_DEF=$(SELFTEST)/scan_cut.def \
+		CUT_NETLIST=$(SELFTEST)/scan_cut.v $(PNR_RUN) tests/cases/scan_cut_link.tcl > $(SELFTEST)/scan_cut.log 2>&1
+	SCAN_DEF=$(SELFTEST)/scan_cut.def SCAN_CHAINS=$(SELFTEST)/scan_chains.txt \
+		$(PNR_RUN) scripts/scan_chains.tcl > $(SELFTEST)/scan_chains.log 2>&1; test $$? -eq 1
+	grep "^SCAN CHAINS FAIL" $(SELFTEST)/scan_chains.log
+	$(call sim_netlist,scan_shift_tb,$(CELL_MODELS) $(SELFTEST)/scan_cut.v scripts/scan_shift_tb.v,$(call chain_plusargs,$(CHECKS)/scan_chains.txt)) \
+		> $(SELFTEST)/scan_shift.log 2>&1; test $$? -eq 1
+	grep "^SCAN SHIFT FAIL" $(SELFTEST)/scan_shift.log
+
+	mkdir -p $(SELFTEST)/reset
+	cp -r rtl $(SELFTEST)/reset/
+	patch -d $(SELFTEST)/reset -p1 < tests/cases/reset_outputs_no_reset.patch
+	$(call sim_rtl,reset_outputs_tb,$(CELL_MODELS) $(addprefix $(SELFTEST)/reset/,$(CHECK_RTL)) scripts/reset_outputs_tb.v) \
+		> $(SELFTEST)/reset_outputs.log 2>&1; test $$? -eq 1
+	grep "^RESET OUTPUTS FAIL" $(SELFTEST)/reset_outputs.log
+
+	CHECK_MODE=func CHECK_CORNER=slow CHECK_SIGNOFF=$(SIGNOFF_OUT) CHECK_TABLE=$(SELFTEST)/clock_slew.txt \
+		CHECK_EXTRA_SDC=tests/cases/clock_slew_limit.sdc \
+		$(PNR_RUN) scripts/clock_slew.tcl > $(SELFTEST)/clock_slew.log 2>&1; test $$? -eq 1
+	grep "^CLOCK SLEW FAIL.*over their limit" $(SELFTEST)/clock_slew.log
+
+	$(PYTHON_EXE) tests/cases/topmetal2_lines.py close $(SELFTEST)/topmetal2_close.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(SELFTEST)/topmetal2_close.gds $(SELFTEST)/topmetal2_close.txt \
+		> $(SELFTEST)/topmetal2_close.log 2>&1; test $$? -eq 1
+	grep "^TOPMETAL2 FAIL" $(SELFTEST)/topmetal2_close.log
+	$(PYTHON_EXE) tests/cases/topmetal2_lines.py clear $(SELFTEST)/topmetal2_clear.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(SELFTEST)/topmetal2_clear.gds $(SELFTEST)/topmetal2_clear.txt
+
+	CHECK_DEF=$(FINAL_DEF) CHECK_TABLE=$(SELFTEST)/utilization.txt \
+		$(PNR_RUN) scripts/start_utilization.tcl > $(SELFTEST)/utilization.log 2>&1; test $$? -eq 1
+	grep "^UTILIZATION FAIL" $(SELFTEST)/utilization.log
+
+	CHECK_MODE=func CHECK_CORNER=slow CHECK_TABLE=$(SELFTEST)/clock_tree.txt CHECK_NETLIST=$(PLACED_NETLIST) \
+		CHECK_NO_PARASITICS=1 $(PNR_RUN) scripts/clock_tree.tcl > $(SELFTEST)/clock_tree.log 2>&1; test $$? -eq 1
+	grep -E "^CLOCK TREE FAIL.*core_clk skew [1-9][0-9]*\.[0-9]+ ns" $(SELFTEST)/clock_tree.log
+
+	$(PYTHON) scripts/layer_rc_fit.py --def $(FINAL_DEF) --spef $(CHECKS)/routed_nominal.spef \
+		--tech tests/cases/layer_rc_doubled.tcl $(addprefix --lef ,$(LAYOUT_LEFS)) --table $(SELFTEST)/layer_rc.txt \
+		> $(SELFTEST)/layer_rc.log 2>&1; test $$? -eq 1
+	grep -E "^LAYER RC FAIL.* R \+[0-9]{2,}\.[0-9]%" $(SELFTEST)/layer_rc.log
+
+	mkdir -p $(SELFTEST)/reports
+	for checkpoint in $(CHECKPOINTS); do \
+		awk -f tests/cases/endpoints_shifted.awk build/layout/reports/$$checkpoint.endpoints.txt \
+			> $(SELFTEST)/reports/$$checkpoint.endpoints.txt; \
+	done
+	$(PYTHON) scripts/slack_correlation.py --signoff $(SIGNOFF_SLOW) --signoff-def $(SIGNOFF_OUT)/layout/final.def \
+		--def $(FINAL_DEF) --reports $(SELFTEST)/reports $(addprefix --checkpoint ,$(CHECKPOINTS)) \
+		--table $(SELFTEST)/slack_correlation.txt --details $(SELFTEST)/slack_correlation \
+		> $(SELFTEST)/slack_correlation.log 2>&1; test $$? -eq 1
+	grep -E "^SLACK CORRELATION FAIL.*$(lastword $(CHECKPOINTS)): [0-9]+ endpoints off by more than" $(SELFTEST)/slack_correlation.log
+	@echo "checks-selftest: every check failed on its bad input"
