@@ -1,0 +1,91 @@
+Runs
+====
+
+Each row is one run of the whole block. Timing is at the slow corner in func
+mode (hold at the fast corner) unless the stage's column says otherwise. The
+record of each run that decided something is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - S1
+     - synthesis, WINDOW 64 and 32
+     - +0.12 (estimate)
+     - –
+     - –
+     - –
+     - –
+     - 326,417 cells, before scan
+     - First synthesis and the choice of WINDOW
+   * - P1
+     - placement
+     - +0.31
+     - 0
+     - –
+     - not run
+     - –
+     - –
+     - Placement on the designed floorplan
+   * - P2
+     - placement
+     - +0.353
+     - 0
+     - –
+     - 955 tracks (estimate)
+     - –
+     - –
+     - Placement on the designed floorplan
+   * - P3
+     - placement
+     - +0.133
+     - 0
+     - –
+     - 12 tracks (estimate)
+     - –
+     - –
+     - Placement on the designed floorplan
+   * - P4
+     - placement
+     - +0.268
+     - 0
+     - –
+     - 831 tracks (estimate)
+     - –
+     - –
+     - Placement on the designed floorplan
+   * - P5
+     - placement
+     - +0.397
+     - 0
+     - -0.55 (ideal clocks)
+     - 94 tracks (estimate)
+     - –
+     - 377,000 cells after the scan swap
+     - Placement on the designed floorplan
+   * - B1
+     - final, GDS
+     - +0.938 (flow), +0.981 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 (router)
+     - 444,287 cells
+     - First pass to GDS
+   * - W2
+     - whole sign-off of B1
+     - +0.981
+     - 0
+     - +0.064
+     - –
+     - 0 (kit deck)
+     - 444,287 cells
+     - First whole sign-off run
