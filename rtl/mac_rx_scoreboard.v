@@ -1,8 +1,8 @@
 // Receive window. We hold one mark per entry, the head (the next number owed
 // to the host) and the fresh flag. A DATA header is judged when it arrives,
 // but its effect on the head (adoption while fresh, or a resync) and its mark
-// are applied only when the subframe's CRC beat arrives, so a cut subframe
-// changes nothing. The head entry starts a release once it is marked.
+// are applied only when the subframe's CRC beat passes, so a cut or corrupted
+// subframe changes nothing. The head entry starts a release once it is marked.
 module mac_rx_scoreboard #(
     parameter WINDOW = 64
 ) (
@@ -47,7 +47,9 @@ module mac_rx_scoreboard #(
     wire [11:0] new_head   = move ? header_base : head;
     wire [11:0] offset     = header_seq - new_head;
     wire        in_window  = ({20'd0, offset} < WINDOW);
-    wire        entry_free = move | ~marks[header_seq[INDEX_BITS-1:0]];
+    // A subframe that would move the head is still held to the marks of the
+    // current window, because the move only happens if its CRC passes.
+    wire        entry_free = ~marks[header_seq[INDEX_BITS-1:0]];
     wire        slot_busy  = (release_active & (release_slot == header_seq[5:0])) |
                              (drain_active & (drain_slot == header_seq[5:0]));
 
@@ -90,7 +92,8 @@ module mac_rx_scoreboard #(
     // Window update
     wire commit    = pending & subframe_done;
     wire set_mark  = commit & header_accept & subframe_pass;
-    wire clear_all = sync_clear | (commit & pending_resync);
+    wire moved     = commit & subframe_pass & pending_move;
+    wire clear_all = sync_clear | (moved & pending_resync);
     wire update    = release_start | commit | sync_clear;
 
     wire [WINDOW-1:0] one       = {{(WINDOW - 1){1'b0}}, 1'b1};
@@ -114,7 +117,7 @@ module mac_rx_scoreboard #(
             fresh <= 1'b1;
         end else begin
             marks <= (marks & keep_bits) | set_bits;
-            if (commit & pending_move) begin
+            if (moved) begin
                 head  <= pending_head;
                 fresh <= 1'b0;
             end else if (release_start) begin
@@ -132,7 +135,7 @@ module mac_rx_scoreboard #(
             ev_rx_resync   <= 1'b0;
         end else begin
             ev_rx_subframe <= set_mark;
-            ev_rx_resync   <= sync_clear | (commit & pending_resync);
+            ev_rx_resync   <= sync_clear | (moved & pending_resync);
         end
     end
 
