@@ -8,7 +8,8 @@ its budgets, and reported only faults they could show. The first review gave
 findings 1 to 12. The second review, of the plan as fixed, gave cases R2-1 to
 R2-6. The two protocol models then found three faults in the rules as fixed,
 M1 and M2 in the frames exchanged by the two ends and P1 in the pipeline of
-the transmit window. Each fix is now part of the specification. Bench runs
+the transmit window. Each fix is now part of the specification. Known limits
+of the design found later are listed in rows starting with L. Bench runs
 are named by their ``test=`` plusarg, and the two protocol models by their
 titles. Later work that changes the architecture is reviewed the same way.
 
@@ -224,6 +225,29 @@ titles. Later work that changes the architecture is reviewed the same way.
        write pending, and waiting for ack ends with the ACK write, so a pick
        sees the queued bits one cycle after the write.
      - "Window pipeline model", ``test=cases``
+
+   * - L1
+     - A DATA header arrives with a corrupted base field and a header check
+       that still passes, which happens for about one in 256 header errors
+       of four bits or more that the PHY does not flag. The receiver takes
+       the base as outside its window and resyncs at the CRC beat, although
+       the CRC-32 then fails. A base far from head is undone by the next
+       header, which resyncs back to the true base, so subframes already
+       delivered can be delivered again. A base just ahead of head is not
+       undone. With head 100 and a corrupted base of 105, the true base 100
+       lies within the window behind the new head and subframes 100 to 104
+       are refused. The first ACK with an SSN of 105 or more that the
+       transmitter accepts frees them, so they are never delivered. A
+       partial subframe with such a header could also be written over a
+       parked subframe, since the slot's mark was not consulted when the
+       header would move the window.
+     - Serious
+     - Fixed before RTL freeze: adoption and resync of receive rule 4 apply
+       only when the subframe's CRC-32 passes, and the write decision always
+       consults the current marks.
+     - ``test=errors`` and ``test=peer_reset`` inject bases 200 to 2,000
+       ahead with a passing header check. The case of a base just ahead of
+       head is not run yet, so it stays listed in the bench's limits
 
 Every counterexample that the two protocol models found is replayed by the
 bench run ``test=cases``.

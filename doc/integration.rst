@@ -62,9 +62,10 @@ follow for the logic around the block:
 * After a core reset the first beat offered to the PHY is the close beat
   (``phy_tx_end`` alone, data 0), then a SYNC frame. The PHY must accept the
   close beat, which closes any frame left open.
-* CONTROL.tx_enable resets to 1, so the MAC starts linking up after a core
-  reset without software. Software that wants the link off must write
-  CONTROL after every register reset.
+* CONTROL.tx_enable resets to 1, so the MAC takes subframes from the host
+  after a core reset without software. Software that wants new subframes
+  held back must write CONTROL after every register reset. The MAC still
+  synchronizes with its peer and answers it while tx_enable is 0.
 * An AXI4-Lite transfer cut by ``reg_rst_n`` gets no response, so the master
   must be reset with it or drop its outstanding transfers.
 

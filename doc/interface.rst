@@ -226,7 +226,9 @@ The ports are listed in the order of the module header. The parameter
 
 In the RTL ``scan_in`` is unread and ``scan_out`` is tied to 0. The chains are
 stitched after placement, and ``scan_out[i]`` is then driven by the last flop
-of chain i.
+of chain i. Its value is defined in ``shift`` only. In ``func`` it shows that
+flop, which may be one without reset, so a check of the outputs after reset
+leaves ``scan_out`` out.
 
 PHY transmit
 ============
@@ -387,12 +389,31 @@ The receiver classes every frame by its length:
      - Data frame, answered by an ACK
    * - 34 beats or more, receiver still fresh at the end of the frame
      - Data frame left unanswered, counted in RX_DROPPED
+   * - Cut short by a new ``phy_rx_start``
+     - Neither answered nor counted. The new start begins a frame of its own
    * - Any other frame
      - Dropped unanswered, counted in RX_DROPPED
 
-Inside a data frame, a subframe whose header is invalid is skipped whole and
-counted in RX_CRC_ERRORS. A partial subframe at the end of a frame is never
-marked, and whether it is counted is not specified.
+Inside a data frame every complete subframe counts once, in one of three
+counters, whatever becomes of the frame:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Complete subframe
+     - Counted in
+   * - Header invalid, or CRC beat fails
+     - RX_CRC_ERRORS
+   * - Header valid and CRC passes, but not written (receive rule 4c)
+     - RX_DROPPED
+   * - Written and marked
+     - RX_SUBFRAMES
+
+A subframe refused under receive rule 4c whose CRC also fails is therefore
+counted in RX_CRC_ERRORS only. A subframe with an invalid header is skipped
+whole. A partial subframe at the end of a frame, or one cut short by a new
+``phy_rx_start``, is never marked and is not counted.
 
 After a core reset the receiver is fresh (RX_STATUS[12]) until it takes a
 valid DATA header or a valid SYNC. A data frame that ends while the receiver
@@ -492,8 +513,9 @@ the core domain and are read across directly.
      - RX_DROPPED
      - RO
      - 0
-     - Valid subframes not written to the reorder buffer, and dropped frames,
-       including data frames left unanswered by a fresh receiver
+     - Subframes with a valid header and a passing CRC that were not written
+       to the reorder buffer, and dropped frames, including data frames left
+       unanswered by a fresh receiver
    * - 0x040
      - RX_RESYNCS
      - RO
@@ -655,9 +677,11 @@ cycle is a ``core_clk`` cycle.
      - Limit
    * - ``tx_latency_cycles``
      - Largest L over host beats accepted at edge t and accepted by the PHY at
-       edge t + L, counting only beats for which ``phy_tx_ready`` was 1 and no
-       retransmission, SYNC or ACK was queued or owed from t to t + L. Printed
-       by every run.
+       edge t + L. A beat counts only if, from the acceptance of its
+       subframe's first host beat or the start of its frame, whichever came
+       first, up to t + L, ``phy_tx_ready`` was 1, no received frame held the
+       link, and no retransmission, SYNC or ACK was queued, owed or being
+       sent. Printed by every run.
      - 6
    * - ``ack_turnaround_cycles``
      - Largest number of cycles from the edge that samples the
@@ -676,6 +700,11 @@ cycle is a ``core_clk`` cycle.
        beats of consecutive subframes that came in one received aggregate.
        Workload run, PHY and hosts never stalling.
      - 34.0
+
+The window for ``tx_latency_cycles`` reaches back to the subframe or frame
+start because a PHY stall anywhere earlier leaves a backlog behind it. The PHY
+carries 34 beats for every 32 host beats, so that backlog is never worked off
+inside the frame.
 
 The limits on the two latencies hold over every run, and those on the rates
 over the workload run. The workload run also prints

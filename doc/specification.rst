@@ -162,7 +162,9 @@ Some choices in the format matter for the protocol:
 * Subframes sit at fixed offsets of 34 beats, so a corrupted header loses
   only its own subframe.
 * The CRC-32 covers the header too. A header error that slips past the CRC-8
-  would otherwise send data into the wrong slot under a good CRC.
+  would otherwise send data into the wrong slot under a good CRC. For the
+  same reason a header's base only moves the window once the subframe's
+  CRC-32 has passed.
 * Every DATA header carries the sender's base, which lets a receiver notice
   that the sender has restarted.
 * There is no "last subframe" flag. Under cut-through the third header of a
@@ -196,7 +198,11 @@ entry is empty.
    unsynced it accepts only a valid ACK with the sync-answer flag set, which
    the peer sends in answer to a SYNC, and ignores every other ACK. The first
    such ACK sets base and next to the SSN and makes the transmitter synced,
-   and its bitmap is ignored. Nothing new is numbered while unsynced.
+   and its bitmap is ignored. Nothing new is numbered while unsynced. A SYNC
+   that has already started when the answer to the previous one is applied
+   is still sent in full. This is harmless, because the peer clears its
+   scoreboard before any subframe of the new session reaches it, and a
+   synced transmitter takes the answer as an ordinary ACK.
 2. A new subframe takes the number next when the host's first beat of it is
    accepted, and next then increments. New numbers are only issued while
    synced and while next − base < WINDOW.
@@ -227,6 +233,15 @@ entry is empty.
    retry flag. Each expiry counts one in TX_TIMEOUTS. The expiry may come up
    to two cycles after the count is reached, which leaves room to pipeline
    the timer.
+
+   While the close beat or a SYNC waits at the PHY port for
+   ``phy_tx_ready``, a frame is being sent, so the timer neither runs nor
+   expires. It does run while a received frame holds the SYNC back under
+   rule 7, and an expiry there counts in TX_TIMEOUTS but adds no SYNC,
+   because one is already owed. For example, a peer aggregate of 64
+   subframes that arrives just after the close beat has gone holds the
+   first SYNC back for about 2,200 cycles, and with ACK_TIMEOUT at its reset
+   value of 0x200 the timer expires four times meanwhile.
 7. No data frame starts, and ``host_tx_ready`` is low between subframes, in
    each of these cases:
 
@@ -238,7 +253,10 @@ entry is empty.
    * while unsynced, while the window is closed, while CONTROL.tx_enable is
      0, and while any entry is queued or a retransmission is being read.
 
-   An ACK owed to the peer may always go.
+   An ACK owed to the peer may always go. The conditions of the third item
+   hold back new subframes only. While CONTROL.tx_enable is 0, the window is
+   closed or an entry is queued, retransmissions, probes, SYNC and ACKs
+   still go.
 8. Between frames an owed ACK goes first, then SYNC, then data. Inside a data
    frame, at each subframe boundary the next subframe is the first that
    applies of: a new subframe whose first beat the host has already handed
@@ -294,12 +312,23 @@ and no release is in progress.
    b. Otherwise, if the base lies outside [head − WINDOW, head], the scoreboard
       is cleared, head becomes the base, and a resync is counted.
    c. The 32 data beats are written to the reorder buffer only if
-      seq − head < WINDOW, the entry is clear, and the slot (seq mod 64) is not
-      the one being released. Otherwise the subframe is dropped and counted,
+      seq − head < WINDOW, the entry is clear in the current scoreboard (also
+      when steps a or b would clear it), and the slot (seq mod 64) is not the
+      one being released. Otherwise the subframe is dropped and counted,
       and the frame is still answered.
    d. The entry is marked when the CRC beat passes. A subframe that was
       written but failed its CRC leaves the entry clear, so a later copy
       overwrites it.
+
+   The header is judged when it arrives, and the write decision of step c
+   already uses the head that steps a and b would give. The effects on the
+   window (adoption while fresh, the resync and the mark) are applied only
+   at the subframe's CRC beat, and only when the CRC passes. A partial or
+   corrupted subframe therefore leaves head, fresh and the scoreboard as they
+   were, even when its header carries a far base. Because step c still looks
+   at the current marks, a subframe that moves the window is refused when
+   its slot holds a marked subframe of the old window, and is sent again
+   later.
 
    A subframe with an invalid header is skipped whole (34 beats) and counted
    as a CRC error. A partial subframe at the end of a frame is dropped.
@@ -313,11 +342,21 @@ and no release is in progress.
    starts. The entry is cleared, head increments at once, and the 32 beats of
    that slot stream to the host. A resync or SYNC during a release does not
    disturb it, and the released slot takes no writes until the host has taken
-   its last beat.
+   its last beat. The next release can start as soon as the last read of the
+   previous one has been issued, while up to five of its beats are still on
+   their way to the host (four in the return buffer and one in the output
+   register). So two slots can be excluded from writes at once, the one
+   being released and the one still draining.
 6. For each answered data frame and each valid SYNC, a snapshot of head and
    the scoreboard is taken once the last subframe's mark has settled. The ACK
    has SSN = head and bitmap bit i = entry head + i for i < WINDOW, and bits
-   from WINDOW up are 0.
+   from WINDOW up are 0. ACKs that fall due close together are merged. If
+   the ACK header is still waiting to be taken by the transmit mux when a
+   new snapshot is due, it is replaced by the newer snapshot. A request that
+   comes after the header has been taken is held and served with a new
+   snapshot once the ACK has been sent. In both cases the sync-answer flags
+   of the merged requests are OR-ed, so an ACK whose snapshot follows a SYNC
+   always answers it.
 7. The reorder buffer never stalls a write. When a write and a release read
    meet in one bank, the read waits a cycle.
 
@@ -669,6 +708,41 @@ The deep logic of the core domain is the 64-bit CRC-32 update, the 64-bit
 rotate of the ACK bitmap, the ACK applied across 64 entries, and the 64-entry
 priority search of the retransmission queue. Each gets a pipeline stage of
 its own where placed timing asks for one.
+
+Clock tree
+----------
+
+Our clock-tree check holds the built trees of ``core_clk`` and ``reg_clk`` to
+these limits in ``func`` at the slow corner. The other corners and
+``scan_clk`` are reported only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Quantity
+     - Limit
+     - Measured as
+   * - Skew of each clock
+     - 0.15 ns
+     - Latest less earliest clock arrival over its flops
+   * - Insertion delay of each clock
+     - 1.5 ns
+     - Latest clock arrival at any of its flops
+   * - Balance of ``core_clk`` and ``reg_clk``
+     - 0.15 ns
+     - Difference of their mean arrivals over their flops
+
+The skew limit is the skew that the placement margin below allows for. The
+insertion delay is bounded because the port budgets count from the mean
+clock arrival at the port registers, so every nanosecond of insertion moves
+their reference by as much. A longer tree also gives each SRAM clock pin and
+its capture registers more clock path that they do not share, and the 5%
+derate on that part comes off the 1.31 ns left on the SRAM read path. SRAM
+clock pins are listed apart and do not count in the skew. The balance
+matters because the paths between the core and register domains are timed
+synchronously, so any offset between the two trees comes straight off their
+slack.
 
 Floorplan
 =========
