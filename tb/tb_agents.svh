@@ -69,6 +69,7 @@
   int inj_header_pct = 0;
   int inj_seq_field_pct = 0;
   int inj_base_field_pct = 0;
+  int inj_signature_pct = 0;
   int inj_far_base_pct = 0;
   int inj_dup_pct = 0;
   int inj_error_pct = 0;
@@ -374,6 +375,14 @@
       for (int j = 0; j < SUBFRAME_BEATS; j++) sub.push_back(frame[k * SUBFRAME_BEATS + j]);
       sub[0].start = 0;
       sub[SUBFRAME_BEATS - 1].last = 0;
+      // A wrong signature under a correct header check and CRC
+      if (roll(inj_signature_pct)) begin
+        bit [31:0] c = CRC_INITIAL;
+        sub[0].data[63:48] ^= 16'h1 << $urandom_range(15);
+        sub[0].data[7:0] = header_check(sub[0].data);
+        for (int j = 0; j < SUBFRAME_BEATS - 1; j++) c = crc32_engine::update(c, sub[j].data);
+        sub[SUBFRAME_BEATS - 1].data = crc_beat(c);
+      end
       if (next_rx_data_mask[k] || roll(inj_data_pct)) begin
         int beat = $urandom_range(32, 1);
         sub[beat].data = flip(sub[beat].data, 0, 63);

@@ -173,7 +173,7 @@
     set_ack_timeout(150);
   endtask
 
-  // E2: an old ACK delivered again just as a new subframe's first beat is taken
+  // An old ACK delivered again just as a new subframe's first beat is taken
   task automatic case_replayed_ack_at_new_subframe();
     drain(20000);
     repeat (3) begin
@@ -185,7 +185,7 @@
     settle_and_check();
   endtask
 
-  // E3: the host holds the release of h; h + 64 arrives for the same slot,
+  // The host holds the release of h; h + 64 arrives for the same slot,
   // first under the normal base and then with a resync
   task automatic case_release_slot(bit resync);
     drain(20000);
@@ -205,6 +205,64 @@
     settle_and_check();
   endtask
 
+  // Our first data beat waits at a PHY that is not ready when a frame
+  // comes in. The answering ACK must go ahead of it.
+  task automatic case_start_waiting_at_rx();
+    drain(20000);
+    rx_allowed = 0;
+    phy_hold_until = cycle + 100000;
+    traffic(1, 1);
+    while (!(phy_tx_valid && phy_tx_start && header_type(phy_tx_data) == TYPE_DATA)) cycles(1);
+    rx_allowed = 1;
+    while (!rx_active) cycles(1);
+    phy_hold_until = 0;
+    settle_and_check();
+  endtask
+
+  // A one-beat frame comes in while our first data beat waits, and the PHY
+  // is ready again right after it. The beat is then accepted, and the frame
+  // must run on.
+  task automatic case_start_waiting_at_short_rx();
+    drain(20000);
+    phy_hold_until = cycle + 100000;
+    traffic(1, 0);
+    while (!(phy_tx_valid && phy_tx_start && header_type(phy_tx_data) == TYPE_DATA)) cycles(1);
+    rx_noise = 1;
+    phy_hold_until = 0;
+    settle_and_check();
+  endtask
+
+  // A SYNC, or a repeat of the data frame, comes in while our ACK of that
+  // frame waits for the PHY. Its answer is held behind that ACK and must
+  // carry the sync-answer flag of its own frame.
+  task automatic case_frame_behind_waiting_ack(bit sync);
+    phy_beat_t held_frame[$];
+    drain(20000);
+    peer.max_aggregate = 1;
+    traffic(0, 1);
+    while (!(rx_active && rx_kind == TYPE_DATA)) cycles(1);
+    phy_hold_until = cycle + 100000;
+    if (sync) push_control(held_frame, TYPE_SYNC, 0, 0, 0);
+    else held_frame = rx_frame;
+    while (!(phy_tx_valid && phy_tx_start && header_type(phy_tx_data) == TYPE_ACK)) cycles(1);
+    cycles(4);
+    replay_frame = held_frame;
+    replay_pending = 1;
+    while (replay_pending || rx_active) cycles(1);
+    cycles(20);
+    phy_hold_until = 0;
+    peer.max_aggregate = window;
+    settle_and_check();
+  endtask
+
+  // One retransmission ahead of new data from a host that keeps offering
+  task automatic case_new_data_behind_retransmission();
+    drain(20000);
+    next_air_data_mask = 64'h20;
+    traffic(window + 4, 0);
+    settle_and_check();
+  endtask
+
   task automatic test_cases();
     cycle_limit = 150000;
     set_ack_timeout(150);
@@ -215,6 +273,11 @@
     case_replayed_ack_at_new_subframe();
     case_release_slot(0);
     case_release_slot(1);
-    // E4 and the wrap of E1 are the errors and wrap runs
+    case_start_waiting_at_rx();
+    case_start_waiting_at_short_rx();
+    case_frame_behind_waiting_ack(1);
+    case_frame_behind_waiting_ack(0);
+    case_new_data_behind_retransmission();
+    // The wrap across 4096 is the wrap run
     test_errors_parked_copy();
   endtask

@@ -68,6 +68,7 @@ class dut_predictor extends frame_sink;
   // Host-side blocking conditions (rule 5.7)
   longint blocked_since;
   longint disqualified_at;
+  int retx_data_left;
 
   // Figures
   int max_tx_latency;
@@ -87,6 +88,9 @@ class dut_predictor extends frame_sink;
   localparam int EARLY_SLACK = 0;
   localparam int LATE_SLACK = 12;
   localparam int HOLD_TOLERANCE = 6;
+  // The read of a retransmission may end this many data beats before the
+  // PHY has taken its last one, because of the read pipeline
+  localparam int RETX_TAIL = 4;
 
   function new(int window_size);
     window = window_size;
@@ -133,6 +137,7 @@ class dut_predictor extends frame_sink;
     blocked_since = -1;
     disqualified_at = now_cycle;
     last_rx_frame = -1;
+    retx_data_left = 0;
   endfunction
 
   // Receive side: beats the bench delivers on phy_rx
@@ -245,6 +250,7 @@ class dut_predictor extends frame_sink;
 
   virtual function void frame_end(frame_summary_t f, bit partial_valid);
     rx_in_frame = 0;
+    if (trace) $display("%0d rx frame of %0d beats, control %0d, header %h", f.time_end, f.beats, f.control_ok, f.header);
     if (f.beats == 3) begin
       if (f.control_ok) begin
         if (f.kind == TYPE_ACK) ack_received(header_number(f.header), f.payload, header_retry(f.header), f.time_end);
@@ -514,6 +520,9 @@ class dut_predictor extends frame_sink;
     else if (soft_blocked(link_busy) && blocked_since >= 0 && now - blocked_since >= HOLD_TOLERANCE)
       fail($sformatf("host_tx first beat accepted while new data is held back (queued %0d waiting %0d enable %0d link %0d owed %0d)",
                      m.any_queued(), waiting, tx_enable, link_busy, owed.size()));
+    else if (in_frame && retx_data_left > RETX_TAIL)
+      fail($sformatf("host_tx first beat accepted while retransmission %0d is still being read (%0d data beats to go)",
+                     sub_seq, retx_data_left));
     h.id = id;
     h.seq = m.take_number(id);
     h.beats = 0;
@@ -619,6 +628,7 @@ class dut_predictor extends frame_sink;
       sub_seq = number;
       sub_retry = retry;
       sub_host = null;
+      retx_data_left = retry ? DATA_BEATS : 0;
       if (!retry) begin
         if (pending_new.size() == 0) begin
           fail($sformatf("new subframe %0d sent that the host never handed over", number));
@@ -648,6 +658,7 @@ class dut_predictor extends frame_sink;
     end else if (offset < SUBFRAME_BEATS - 1) begin
       int beat = offset - 1;
       crc = crc32_engine::update(crc, data);
+      if (sub_retry) retx_data_left--;
       if (sub_id >= 0 && data != payload_beat(ORIGIN_HOST, sub_id, beat))
         fail($sformatf("seq %0d beat %0d data %h, expected %h", sub_seq, beat, data, payload_beat(ORIGIN_HOST, sub_id, beat)));
       if (sub_host != null) begin
@@ -672,6 +683,7 @@ class dut_predictor extends frame_sink;
     if (last) begin
       if (offset != SUBFRAME_BEATS - 1) fail("data frame ends on a beat that is not a CRC beat");
       in_frame = 0;
+      retx_data_left = 0;
       waiting = 1;
       timer = 0;
       last_data_end = now;

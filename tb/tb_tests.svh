@@ -249,7 +249,7 @@
     check_status();
   endtask
 
-  // A parked subframe, then a corrupted copy of it (review case 3)
+  // A parked subframe, then a corrupted copy of it (design review finding 3)
   task automatic test_errors_parked_copy();
     int frames;
     drain(20000);
@@ -278,10 +278,12 @@
     peer.max_aggregate = window;
     inj_seq_field_pct = 10;
     inj_base_field_pct = 10;
+    inj_signature_pct = 10;
     traffic(window, window);
     settle_and_check();
     inj_seq_field_pct = 0;
     inj_base_field_pct = 0;
+    inj_signature_pct = 0;
 
     // Numbers one window past head while the host holds parked subframes
     traffic(0, window);
