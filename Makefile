@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := final
 
 include tools/tools.mk
+include tools/bench.mk
 -include flow/synth.mk
 -include model/model.mk
 -include scripts/checks.mk
