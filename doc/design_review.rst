@@ -245,9 +245,9 @@ titles. Later work that changes the architecture is reviewed the same way.
      - Fixed before RTL freeze: adoption and resync of receive rule 4 apply
        only when the subframe's CRC-32 passes, and the write decision always
        consults the current marks.
-     - ``test=errors`` and ``test=peer_reset`` inject bases 200 to 2,000
-       ahead with a passing header check. The case of a base just ahead of
-       head is not run yet, so it stays listed in the bench's limits
+     - ``test=errors`` sends a base five ahead of head with a failing CRC,
+       on a whole subframe and on a cut one over a parked subframe; both
+       fail on the RTL before the fix
 
 Every counterexample that the two protocol models found is replayed by the
 bench run ``test=cases``.

@@ -136,10 +136,12 @@ package mac_model_pkg;
     bit sync_answer;
   endclass
 
-  // Header decision of the receive side for one subframe (rule 6.4 a to c)
+  // Header decision of the receive side for one subframe (rule 6.4 a to c).
+  // It takes effect at the CRC beat, and only if the CRC passes.
   typedef struct {
     int head;
     bit fresh;
+    bit move;
     bit clear;
     bit resync;
     bit write;
@@ -150,17 +152,23 @@ package mac_model_pkg;
     rx_decision_t d;
     d.head = head;
     d.fresh = fresh;
+    d.move = 0;
     d.clear = 0;
     d.resync = 0;
     if (fresh) begin
       d.head = base;
       d.fresh = 0;
+      d.move = 1;
     end else if (seq_diff(head, base) > window) begin
       d.clear = 1;
       d.resync = 1;
       d.head = base;
+      d.move = 1;
     end
-    d.write = seq_diff(number, d.head) < window && !(entry_marked && !d.clear) &&
+
+    // The marks are those of the current window, even when the header
+    // would clear them, because the move waits for the CRC
+    d.write = seq_diff(number, d.head) < window && !entry_marked &&
               !(release_slot >= 0 && (number % 64) == release_slot);
     return d;
   endfunction
@@ -328,11 +336,18 @@ package mac_model_pkg;
       return rx_decide(window, head, fresh, number, sender_base, marked[number], release_slot);
     endfunction
 
+    // Call at a passing CRC beat only
     function void apply_decision(rx_decision_t d);
+      if (!d.move) return;
       if (d.clear) clear_scoreboard();
       if (d.resync) count[C_RX_RESYNCS]++;
       head = d.head;
       fresh = d.fresh;
+    endfunction
+
+    function void subframe_passed(rx_decision_t d, int number, int id);
+      apply_decision(d);
+      if (d.write) mark(number, id);
     endfunction
 
     function void mark(int number, int id);

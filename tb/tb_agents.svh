@@ -82,7 +82,11 @@
   bit [63:0] next_rx_data_mask = 0;
   bit [63:0] next_rx_error_mask = 0;
   bit [63:0] next_rx_dup_mask = 0;
+  bit [63:0] next_rx_near_base_mask = 0;
+  int next_rx_cut_copy = -1;
   int next_rx_lose_acks = 0;
+  localparam int NEAR_BASE_AHEAD = 5;
+  localparam int CUT_BEATS = 20;
 
   // Faults on frames from the DUT, as the peer sees them
   int air_data_pct = 0;
@@ -356,6 +360,13 @@
     end
   endfunction
 
+  // The check is recomputed, but the CRC beat still covers the true header
+  function automatic bit [63:0] near_base_header(bit [63:0] header);
+    header[31:20] = 12'(pred.m.head + NEAR_BASE_AHEAD);
+    header[7:0] = header_check(header);
+    return header;
+  endfunction
+
   function automatic void inject(ref phy_beat_t frame[$], input bit [3:0] kind);
     phy_beat_t out[$];
     int subframes = frame.size() / SUBFRAME_BEATS;
@@ -409,6 +420,7 @@
         sub[0].data[31:20] += 12'($urandom_range(2000, 200));
         sub[0].data[7:0] = header_check(sub[0].data);
       end
+      if (next_rx_near_base_mask[k]) sub[0].data = near_base_header(sub[0].data);
       foreach (sub[j]) out.push_back(sub[j]);
       if ((next_rx_dup_mask[k] || roll(inj_dup_pct)) && out.size() / SUBFRAME_BEATS < window)
         foreach (sub[j]) out.push_back(sub[j]);
@@ -416,6 +428,19 @@
     next_rx_data_mask = 0;
     next_rx_error_mask = 0;
     next_rx_dup_mask = 0;
+    next_rx_near_base_mask = 0;
+
+    // Cut subframe with the number of a parked one, a near base and the data
+    // of the next subframe, so an overwrite shows at host_rx
+    if (next_rx_cut_copy >= 0) begin
+      phy_beat_t cut[$];
+      push_subframe(cut, ORIGIN_PEER, peer.m.tx_id[next_rx_cut_copy] + 1, next_rx_cut_copy, peer.m.base, 1);
+      cut[0].data = near_base_header(cut[0].data);
+      cut[0].start = 0;
+      repeat (SUBFRAME_BEATS - CUT_BEATS) void'(cut.pop_back());
+      foreach (cut[j]) out.push_back(cut[j]);
+      next_rx_cut_copy = -1;
+    end
     if (out.size() > SUBFRAME_BEATS && !pred.m.fresh && roll(inj_truncate_pct)) begin
       int cut = $urandom_range(SUBFRAME_BEATS - 1, 1);
       repeat (cut) void'(out.pop_back());

@@ -22,7 +22,7 @@ class peer_mac extends frame_sink;
   int ack_delay_max;
   bit host_stalled;
   int cur_seq;
-  bit cur_write;
+  rx_decision_t cur_decision;
   stream_checker received;
 
   int data_frames_sent;
@@ -147,16 +147,14 @@ class peer_mac extends frame_sink;
   // Frames from the DUT, as the air delivered them
 
   virtual function void subframe_header(int index, bit [63:0] header, longint now);
-    rx_decision_t d = m.decide(header_number(header), header_base(header), -1);
-    m.apply_decision(d);
     cur_seq = header_number(header);
-    cur_write = d.write;
+    cur_decision = m.decide(cur_seq, header_base(header), -1);
   endfunction
 
   virtual function void subframe_crc(int index, bit header_ok, bit crc_ok, bit [63:0] header,
                                      bit [63:0] first_data, longint now);
-    if (header_ok && crc_ok && cur_write) begin
-      m.mark(cur_seq, int'(first_data[31:0]));
+    if (header_ok && crc_ok) begin
+      m.subframe_passed(cur_decision, cur_seq, int'(first_data[31:0]));
       if (!host_stalled) release_all();
     end
   endfunction

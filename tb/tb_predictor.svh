@@ -19,20 +19,13 @@ class dut_predictor extends frame_sink;
   int last_released_seq;
   release_t maybe_release;
 
-  // State before the last header that moved head. A partial subframe at the
-  // end of a frame may or may not move it; the ACK's SSN tells.
-  int before_head;
-  bit before_fresh;
-  bit before_marked[SEQ_MODULUS];
-  bit before_resync;
-  int before_index;
-  bit alternative;
   longint maybe_release_until;
   bit unknown[SEQ_MODULUS];  // write decision not known; resolved by a bitmap or a release
   int rx_frame_of[SEQ_MODULUS];
   int rx_frame_count;
   bit rx_in_frame;
   int cur_seq;
+  rx_decision_t cur_move;    // applied at a passing CRC beat
   int cur_decision;          // 0 write, 1 drop, 2 unknown
   owed_ack_t owed[$];
 
@@ -122,8 +115,6 @@ class dut_predictor extends frame_sink;
     releases.delete();
     front_shown = 0;
     maybe_release_until = -1;
-    alternative = 0;
-    before_index = -1;
     release_end_time = -100;
     rx_in_frame = 0;
     owed.delete();
@@ -178,7 +169,7 @@ class dut_predictor extends frame_sink;
 
     // Other timings the DUT may see: a release started but not yet shown,
     // a release just finishing, or one that finished a few cycles ago.
-    if (!d.clear && !m.fresh) begin
+    if (!m.fresh) begin
       int other;
       int more[$];
       if (hidden_start_possible()) begin
@@ -203,18 +194,7 @@ class dut_predictor extends frame_sink;
 
     if (trace) $display("%0d rx seq %0d base %0d: head %0d fresh %0d -> head %0d resync %0d outcome %0d",
                         now, number, base, m.head, m.fresh, d.head, d.resync, outcome);
-    if (d.head != m.head || d.fresh != m.fresh || d.clear) begin
-      before_head = m.head;
-      before_fresh = m.fresh;
-      before_marked = m.marked;
-      before_resync = d.resync;
-      before_index = index;
-    end else begin
-      before_index = -1;
-    end
-    if (d.clear) clearing(now);
-    if (d.resync) resyncs_seen++;
-    m.apply_decision(d);
+    cur_move = d;
     cur_seq = number;
     cur_decision = outcome;
   endfunction
@@ -226,6 +206,11 @@ class dut_predictor extends frame_sink;
       return;
     end
     if (!crc_ok) m.count[C_RX_CRC_ERRORS]++;
+    if (crc_ok && cur_move.move) begin
+      if (cur_move.clear) clearing(now);
+      if (cur_move.resync) resyncs_seen++;
+      m.apply_decision(cur_move);
+    end
     case (cur_decision)
       0: if (crc_ok) begin
         m.mark(cur_seq, int'(first_data[31:0]));
@@ -269,13 +254,6 @@ class dut_predictor extends frame_sink;
       if (f.beats % SUBFRAME_BEATS != 0) begin
         slack[C_RX_DROPPED]++;
         slack[C_RX_CRC_ERRORS]++;
-        if (partial_valid && before_index == f.beats / SUBFRAME_BEATS) begin
-          alternative = 1;
-          if (before_resync) begin
-            m.count[C_RX_RESYNCS]--;
-            slack[C_RX_RESYNCS]++;
-          end
-        end
       end
       // A receiver still fresh has no head to report and stays silent
       if (m.fresh) m.count[C_RX_DROPPED]++;
@@ -334,16 +312,6 @@ class dut_predictor extends frame_sink;
       if (turnaround > 10) fail($sformatf("ACK header accepted %0d cycles after phy_rx_end (limit 10)", turnaround));
     end
 
-    // The partial subframe that moved head may not have moved it in the DUT
-    if (alternative) begin
-      alternative = 0;
-      if (seq_diff(ssn, o.low) > seq_diff(m.head, o.low) + 1 && ssn == before_head) begin
-        m.head = before_head;
-        m.fresh = before_fresh;
-        m.marked = before_marked;
-        o.low = before_head;
-      end
-    end
     high = m.head;
     if (hidden_start_possible() || (releases.size() <= 1 && header_at <= maybe_release_until && maybe_release.seq == m.head))
       high = seq_add(high, 1);

@@ -265,6 +265,49 @@
     peer.max_aggregate = window;
   endtask
 
+  task automatic check_next_ack_ssn(int expected, int limit);
+    longint deadline = cycle + limit;
+    while (!(phy_tx_valid && phy_tx_ready && phy_tx_start && header_type(phy_tx_data) == TYPE_ACK) && cycle < deadline)
+      cycles(1);
+    if (cycle >= deadline) fail($sformatf("no ACK within %0d cycles", limit));
+    else if (header_number(phy_tx_data) != expected)
+      fail($sformatf("ACK after a near base has SSN %0d, expected head %0d", header_number(phy_tx_data), expected));
+  endtask
+
+  // A base just ahead of head under a good header check, and a CRC that
+  // fails, must leave head where it is (design review row L1)
+  task automatic test_errors_near_base();
+    int head;
+    drain(20000);
+    head = pred.m.head;
+    peer.max_aggregate = 8;
+    next_rx_near_base_mask = 64'h1;
+    traffic(0, 8);
+    check_next_ack_ssn(head, 4000);
+    settle_and_check();
+    peer.max_aggregate = window;
+  endtask
+
+  // The same base on a cut subframe that takes the number of a parked one,
+  // while head is still missing
+  task automatic test_errors_cut_near_base();
+    int head;
+    int frames;
+    drain(20000);
+    head = pred.m.head;
+    peer.max_aggregate = 8;
+    next_rx_data_mask = 64'h1;
+    frames = peer.data_frames_sent;
+    traffic(0, 8);
+    wait_peer_frames(frames + 1, 4000);
+    next_rx_data_mask = 64'h1;
+    next_rx_cut_copy = seq_add(head, 6);
+    wait_peer_frames(frames + 2, 4000);
+    check_next_ack_ssn(head, 2000);
+    settle_and_check();
+    peer.max_aggregate = window;
+  endtask
+
   // Errors on both directions of the link
 
   task automatic test_errors();
@@ -273,6 +316,8 @@
     peer.timeout = 200;
 
     test_errors_parked_copy();
+    test_errors_near_base();
+    test_errors_cut_near_base();
 
     // A delimiter whose check passes but whose fields are wrong
     peer.max_aggregate = window;
