@@ -41,24 +41,32 @@ Stages
      - ``build/layout/3_place.odb``
      - 0.40 ns
    * - Clock tree
-     -
-     -
+     - ``flow/cts.tcl``
+     - ``build/layout/4_cts.odb``
      - 0.25 ns
    * - Global route
-     -
-     -
+     - ``flow/grt.tcl``
+     - ``build/layout/5_grt.odb``
      - 0.15 ns
-   * - Detailed route
-     -
-     -
+   * - Fill and detailed route
+     - ``flow/drt.tcl``
+     - ``build/layout/6_drt.odb``
      - 0.08 ns
+   * - Final database, netlists and GDS
+     - ``flow/final.tcl``, ``scripts/merge_gds.py``
+     - ``build/layout/7_final.odb``, ``build/layout/final.gds``
+     -
    * - ECO
      -
      -
      - 0.04 ns
 
-The scripts exist up to placement. The later stages follow the same pattern
-and take their margins from the set-up.
+``make final`` runs every stage up to the GDS in about a minute on eight
+threads. No ECO stage exists yet, and its margin is kept for when one does.
+Each stage from the clock tree on writes its timing reports to
+``build/layout/reports/``, among them ``N_name.endpoints.txt``, which lists
+the setup slack of every timed endpoint at the slow corner with ``scan_en``
+held at 0, as sign-off holds it.
 
 ``make tech``, ``make synth`` and ``make equiv`` build the first two stages
 and prove a netlist equal to the RTL. ``make equiv EQUIV_NETLIST=FILE``
@@ -211,11 +219,11 @@ allows at the typical corner. A leaf of the tree drives at most 8 clock pins,
 the kit's fanout limit. The first netlist has 3,482 flops on about 1.9 mm² of
 rows, one per 560 um² on average, but the flops of a unit sit together, so we
 take the 8 pins of a leaf to need about 100 um of wire. With the clock
-layers' capacitance that is a load of 47 fF. We keep the buffers and
+layers' capacitance that is a load of 41 fF. We keep the buffers and
 inverters whose slew at that load stays under 75 ps, which leaves the other
 half of the limit for the wire to the farthest pin.
 
-.. list-table:: Leaf slew at the typical corner, 47 fF
+.. list-table:: Leaf slew at the typical corner, 41 fF
    :header-rows: 1
 
    * - Cell
@@ -223,21 +231,21 @@ half of the limit for the wire to the farthest pin.
      - Cell
      - Slew
    * - ``sg13g2_buf_2``
-     - 106 ps
+     - 94 ps
      - ``sg13g2_inv_2``
-     - 111 ps
+     - 99 ps
    * - ``sg13g2_buf_4``
-     - 65 ps
+     - 59 ps
      - ``sg13g2_inv_4``
-     - 67 ps
+     - 61 ps
    * - ``sg13g2_buf_8``
-     - 40 ps
+     - 37 ps
      - ``sg13g2_inv_8``
-     - 45 ps
+     - 42 ps
    * - ``sg13g2_buf_16``
-     - 29 ps
+     - 28 ps
      - ``sg13g2_inv_16``
-     - 35 ps
+     - 34 ps
 
 The tree uses ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with
 ``sg13g2_buf_16`` at the root. The inverters of the same sizes are listed for
@@ -272,63 +280,73 @@ Wire resistance and capacitance
 
 Sign-off extracts the routed block with OpenRCX and the kit's rules file
 ``IHP_rcx_patterns.rules``, so the table is taken from OpenRCX with the same
-rules. Until a routed run of this block exists, it comes from a test
-structure. Each routing layer gets two bundles of seven wires, 100 um long at
-the layer's minimum width. One bundle has a wire on every routing track, the
-other on every second track. The layers below and above cross each bundle on
-every second track of their own. We measure the middle wire of each bundle
-and take the mean of the two as the typical wire, which has one of its two
-neighbouring tracks in use.
+rules, on a test structure that is generated at build time. Each routing
+layer gets two bundles of seven wires, 100 um long at the layer's minimum
+width. One bundle has a wire on every routing track, the other on every
+second track. The layers below and above cross each bundle on every fourth
+track of their own, except Metal1, which crosses on every track. We measure
+the middle wire of each bundle.
 
-.. list-table:: Nominal values per um (``build/tech/layer_rc.txt``)
+The table takes the bundle on every second track for Metal2 and above, and
+the mean of the two bundles for Metal1. This choice comes from the routed
+block. We fitted each layer's capacitance per um to the OpenRCX extraction
+of about 26,000 routed nets (``make check-layer-rc``), and the routed wires
+came out close to the sparse bundle. That fits what the block looks like:
+its wire fills only 4 to 11% of the core's track length on Metal2 to
+Metal5, so most wires have free neighbouring tracks and few wires cross
+them. The
+exceptions are Metal2, which runs over the cells' own Metal1 pins and rails,
+hence the dense Metal1 crossing in its bundle, and Metal1 itself, which holds
+only short pin-access pieces beside that same cell metal.
+
+.. list-table:: Capacitance per um against the routed block (fF)
    :header-rows: 1
 
    * - Layer
-     - R (ohm)
-     - C, every track (fF)
-     - C, every second track (fF)
-     - C, typical (fF)
+     - Every track
+     - Every second track, crossings on every second track
+     - Table
+     - Routed fit
+     - Table against fit
    * - Metal1
-     - 0.689
-     - 0.225
+     - 0.224
      - 0.133
-     - 0.179
+     - 0.176
+     - 0.183
+     - −3.9%
    * - Metal2
-     - 0.441
-     - 0.242
+     - 0.241
      - 0.142
-     - 0.192
+     - 0.142
+     - 0.143
+     - −0.8%
    * - Metal3
-     - 0.441
-     - 0.276
+     - 0.269
      - 0.151
-     - 0.214
+     - 0.141
+     - 0.150
+     - −5.7%
    * - Metal4
-     - 0.441
-     - 0.242
+     - 0.238
      - 0.142
-     - 0.192
+     - 0.131
+     - 0.123
+     - +6.6%
    * - Metal5
-     - 0.441
-     - 0.265
+     - 0.264
      - 0.144
-     - 0.205
-   * - TopMetal1
-     - 0.011
-     - 0.223
-     - 0.172
-     - 0.198
-   * - TopMetal2
-     - 0.006
-     - 0.188
-     - 0.116
-     - 0.152
+     - 0.137
+     - 0.142
+     - −3.2%
 
-Neighbours dominate. A wire with both neighbouring tracks used has 70 to 80%
-more capacitance than one whose nearest neighbours are two tracks away, and
-the crossing layers add only 1 to 6%.
-The typical value is therefore the figure most likely to be off, and the
-correlation on the routed block will correct it.
+The earlier table took the mean of the two bundles on every layer, which was
+38 to 54% above the routed fit on Metal2 to Metal5. The sparse bundle with
+crossings on every second track is close on Metal2, Metal3 and Metal5 but
+14% high on Metal4, the least used layer. Crossings on every fourth track
+lower the sparse bundle by 4 to 8% and bring Metal4 within 7%.
+The table's resistance is within 1% of the fit on every layer. Neighbours
+matter far more than crossings, so the capacitance should be fitted again if
+the block becomes much more crowded.
 
 The rules give 0.44 ohm/um on Metal2 to Metal5, below the LEF's sheet
 resistance (0.515 ohm/um at minimum width) and far below the platform's
@@ -351,6 +369,13 @@ Placement estimates signal wires with the mean of Metal2 and Metal3, where
 most short nets run, and clock wires with the mean of Metal4 and Metal5,
 where the router puts the long trunks. Global route and the later stages use
 each layer's own values.
+
+Global routes run from gcell centre to gcell centre, and on this block they
+add up to 2.38 m of wire where the detailed routes have 1.87 m. Timing on
+global routes therefore takes every layer's resistance and capacitance times
+0.79 (``grt_wire_scale`` in ``flow/settings.tcl``). Without the factor, a
+path of about 27 cells read 0.45 ns worse at global route than after
+extraction.
 
 The router's own extraction of the same bundles differs from OpenRCX by
 between -6% and +8% in capacitance on Metal1 to Metal5. That is why the
@@ -421,12 +446,89 @@ resistance and capacitance, which the first routed run must confirm.
 From the clock tree on, each margin stays under the 0.26 ns by which a
 checkpoint's slack on the 500 worst endpoints may differ from sign-off.
 
+The routed block confirms the order of these margins but does not yet allow
+narrower ones. With the refitted wire table the mean gap to sign-off on the
+500 worst endpoints is under 0.02 ns at every checkpoint, but single
+endpoints still differ by up to 0.45 ns at the clock tree and at global
+route (see below), which is more than any margin could cover.
+
 Correlation
 -----------
 
-Two figures are measured on the final run. The pre-route resistance and
-capacitance of each layer must lie within 10% of OpenRCX on this block's
-routed nets, and from the clock tree on, each checkpoint's setup slack on the
-500 worst sign-off endpoints must lie within 0.26 ns of sign-off. Once a
-routed run exists, the typical capacitance is refitted to its extraction and
-each margin is set from the measured gap of its checkpoint.
+Two figures are measured on every routed run with sign-off's files
+(``make -k checks``). The pre-route resistance and capacitance of each layer
+must lie within 10% of OpenRCX on this block's routed nets, and from the
+clock tree on, each checkpoint's setup slack on the 500 worst sign-off
+endpoints must lie within 0.26 ns of sign-off.
+
+.. list-table:: Gap to sign-off on its 500 worst setup endpoints
+   :header-rows: 1
+
+   * - Checkpoint
+     - Mean (ns)
+     - Largest (ns)
+     - Endpoints beyond 0.26 ns
+   * - ``4_cts``
+     - +0.018
+     - +0.448
+     - 21
+   * - ``5_grt``
+     - −0.001
+     - −0.462
+     - 8
+   * - ``6_drt``, ``7_final``
+     - −0.019
+     - −0.210
+     - 0
+
+A positive gap means that the checkpoint was optimistic. The layer check
+passes. The slack check still fails at the clock tree and at
+global route on a few groups of paths whose wires change most from one stage
+to the next, mostly the release logic beside the north SRAM band, the
+receive head and the scoreboard's header check.
+
+Clock tree
+==========
+
+The clock pins sit under the gap between the two SRAM columns of the south
+band. ``flow/cts.tcl`` puts a ``sg13g2_buf_16`` on each clock pin in the
+first rows of the south channel, at the mouth of the gap, which are the
+nearest rows to the pins. From there the trunk runs straight up the gap to
+the two root muxes, which the script places side by side at the mean
+position of the ``core_clk`` registers, in the middle region. Before this,
+the pins sat under an SRAM, the trunk went round it, and it took about 1.6 ns
+at the slow corner. It now takes about 0.5 ns from the port to the mux
+output, most of it in the mux itself.
+
+The trees are built in two calls. The first builds the trees behind the 32
+clock gates, and the second builds the trees from the two mux outputs, which
+then count the delay behind each gate and balance against it. Built in one
+call, the gated registers arrived 0.6 to 0.9 ns after the others. Both calls get
+only these nets, so that the builder leaves the trunk alone. After the trees,
+the stage adds ``sg13g2_buf_8`` behind the register mux until the mean
+arrivals of the two trees agree within 0.08 ns at the slow corner, because
+the paths between the core and register domains are timed in one core cycle.
+
+.. list-table:: Clock trees at sign-off, func mode, slow corner (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Earliest
+     - Mean
+     - Latest
+     - Skew
+   * - ``core_clk``
+     - 1.792
+     - 1.879
+     - 1.976
+     - 0.183
+   * - ``reg_clk``
+     - 1.867
+     - 1.875
+     - 1.894
+     - 0.026
+
+The insertion delay is still above the 1.5 ns limit and the ``core_clk``
+skew above 0.15 ns. A register behind a clock gate has about eight stages
+after the mux (the tree down to the gate, the gate, and three levels behind
+it), at 0.15 to 0.2 ns each, and every other register is delayed to match.

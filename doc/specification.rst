@@ -844,12 +844,21 @@ Pins
    * - ``axi_*``
      - North, east part
      - 106
-   * - Clocks, resets, ``scan_*``
-     - South
-     - 19
+   * - ``core_clk``, ``reg_clk``, ``scan_clk``
+     - South, under the gap between the SRAM columns
+     - 3
+   * - Resets, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - South, middle third
+     - 16
 
 The 136 pins on the west edge take 720 um per half, about 10 um each, which
 leaves plenty of room.
+
+The clock pins sit under the gap between the two SRAM columns of the
+retry buffer, which is the only way north through the south band below
+Metal5. The clock trunk then runs straight up the gap to the middle region.
+From a pin under an SRAM it has to go round the macro, which took about
+1.6 ns at the slow corner.
 
 Power grid
 ==========

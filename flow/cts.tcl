@@ -7,33 +7,7 @@ source flow/timing.tcl
 read_constraints
 source $tech_setup
 
-# Port buffers
-# They go in before the root muxes are kept, or scan_clk, which drives only
-# the muxes, would get none.
-buffer_ports -inputs -outputs
-detailed_placement
-keep_clock_cells
-
-# Clock trees
-# No distance between buffers is given. With 160 um the builder chained the
-# core tree 31 levels deep, to 4.8 ns of latency.
-estimate_parasitics -placement
-clock_tree_synthesis \
-    -buf_list $tech(clock_buffers) \
-    -root_buf $tech(clock_root_buffer) \
-    -sink_clustering_size $cts_cluster_size \
-    -max_skew $cts_max_skew \
-    -no_gate_clones
-report_cts -out_file $report_dir/4_cts_tree.rpt
-
-# Port budgets follow the mean clock arrival once the tree stands
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
-
-# Register tree against the core tree
-# The delay goes behind the root mux, so that scan_clk sees it in shift too.
-# mean_clock_arrival comes from the helper that the constraints source.
+# Root mux of each functional clock
 proc root_mux_net {port} {
     set net [get_nets -of_objects [get_ports $port]]
     while {1} {
@@ -48,6 +22,101 @@ proc root_mux_net {port} {
         }
     }
 }
+
+proc root_mux {port} {
+    get_full_name [get_cells -of_objects [get_pins -of_objects [root_mux_net $port] -filter "direction == output"]]
+}
+
+# Band geometry
+set block [ord::get_db_block]
+set south_boxes {}
+set north_bottom {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    if {[string match $south_band_pattern [$inst getName]]} {
+        lappend south_boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    } else {
+        lappend north_bottom [ord::dbu_to_microns [$box yMin]]
+    }
+}
+set column_west [tcl::mathfunc::min {*}[lmap box $south_boxes {lindex $box 0}]]
+set gap_west [tcl::mathfunc::max {*}[lmap box $south_boxes {expr {[lindex $box 0] == $column_west ? [lindex $box 2] : 0}}]]
+set gap_east [tcl::mathfunc::min {*}[lmap box $south_boxes {expr {[lindex $box 0] > $column_west ? [lindex $box 0] : 1e9}}]]
+set gap_x [expr {($gap_west + $gap_east) / 2}]
+set outer_top [tcl::mathfunc::min {*}[lmap box $south_boxes {lindex $box 3}]]
+set middle_bottom [tcl::mathfunc::max {*}[lmap box $south_boxes {lindex $box 3}]]
+set middle_top [tcl::mathfunc::min {*}$north_bottom]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# Root muxes at the middle of the core clock's registers
+set sum_x 0.0
+set sum_y 0.0
+set sinks [all_registers -clock [get_clocks core_clk] -cells]
+foreach cell $sinks {
+    lassign [[$block findInst [get_full_name $cell]] getLocation] x y
+    set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+    set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+}
+set root_x [expr {$sum_x / [llength $sinks]}]
+set root_y [expr {min(max($sum_y / [llength $sinks], $middle_bottom + 10 * $row_height), $middle_top - 10 * $row_height)}]
+set offset 0
+foreach clock $clock_roots {
+    place_inst -name [root_mux $clock] -location [list [expr {$root_x + $offset}] $root_y] -status PLACED
+    set offset [expr {$offset + 6.0}]
+}
+puts [format "root muxes at %.1f %.1f um, clock pins under the gap at %.1f um" $root_x $root_y $gap_x]
+
+# Trunk
+# Each clock pin gets a strong buffer in the south channel at the mouth of
+# the gap, the nearest rows to the pin, which drives the wire up the gap to
+# the root muxes. A second buffer where the gap opens into the middle region
+# only added its own delay.
+set trunk_cells {}
+foreach port $gap_pins {
+    lappend trunk_cells [insert_buffer -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_cell $tech(clock_root_buffer) -location [list $gap_x [expr {$outer_top + $sram_halo_y + $row_height}]] \
+        -buffer_name ${port}_port_buffer -net_name ${port}_trunk]
+}
+
+# Port buffers
+buffer_ports -inputs -outputs
+detailed_placement
+keep_clock_cells
+foreach cell $trunk_cells {
+    set_dont_touch $cell
+}
+
+# Clock trees
+# The trees behind the clock gates are built first. The trees from the mux
+# outputs then count their delay and balance against it, which they did not
+# when both were built in one call. Only these nets are given, so that the
+# builder leaves the trunk alone. No distance between buffers is given: with
+# 160 um the builder chained the core tree 31 levels deep.
+set gate_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tech(clock_gate)} {
+        lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+set root_nets [lmap port $clock_roots {get_full_name [root_mux_net $port]}]
+set tree_options [list -buf_list $tech(clock_buffers) -root_buf $tech(clock_root_buffer) \
+    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones]
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $gate_nets {*}$tree_options
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $root_nets {*}$tree_options
+report_cts -out_file $report_dir/4_cts_tree.rpt
+
+# Port budgets follow the mean clock arrival once the tree stands
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Register tree against the core tree
+# The delay goes behind the root mux, so that scan_clk sees it in shift too.
+# mean_clock_arrival comes from the helper that the constraints source.
 for {set step 0} {$step < 30} {incr step} {
     set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival reg_clk slow]}]
     puts [format "mean arrival of core_clk minus reg_clk: %.3f ns" $gap]

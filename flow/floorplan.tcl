@@ -117,10 +117,13 @@ set edge_parts [dict create \
     {right upper}   "right:$middle_y-$core_top" \
     {top east}      "top:$band_east_end-$core_right" \
     {bottom middle} "bottom:[expr {$die_width / 3}]-[expr {2 * $die_width / 3}]"]
+set gap_part "bottom:[expr {$west_column + $sram_width + $sram_halo_x}]-[expr {$east_column - $sram_halo_x}]"
 set pins_by_region [dict create]
 foreach {pattern side} $pin_sides {
     foreach port [get_ports $pattern] {
-        dict lappend pins_by_region [dict get $edge_parts $side] [get_full_name $port]
+        set name [get_full_name $port]
+        set region [expr {$name in $gap_pins ? $gap_part : [dict get $edge_parts $side]}]
+        dict lappend pins_by_region $region $name
     }
 }
 dict for {region names} $pins_by_region {

@@ -16,6 +16,7 @@ foreach {layer adjustment} $grt_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -verbose
+scale_layer_rc $grt_wire_scale
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

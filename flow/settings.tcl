@@ -41,6 +41,11 @@ set pin_sides {
 set pin_layer_horizontal Metal3
 set pin_layer_vertical   Metal2
 
+# The clock pins keep to the middle of the south edge but lie under the gap
+# between the SRAM columns, so that the clock trunk runs straight up the gap
+# and never round an SRAM.
+set gap_pins            {core_clk reg_clk scan_clk}
+
 # Routing
 set signal_layers       {Metal1 Metal5}
 
@@ -60,10 +65,10 @@ set place_timing_driven 1
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf drives at
-# most 8 sinks. Buffers on the long run from the clock pins to the middle of
-# the die stand no further apart than the tree builder's least distance.
+# most 8 sinks. The builder's skew limit includes its reserve for routing.
+# At 0.15 ns the routed core tree read 0.21 ns, so it is held to 0.10 ns.
 set cts_cluster_size    8
-set cts_max_skew        0.15
+set cts_max_skew        0.10
 
 # The crossings between core_clk and reg_clk are timed in one core cycle, so
 # the earlier tree is delayed at its root until the mean arrivals at the
@@ -89,3 +94,8 @@ set grt_layer_adjustments {
     Metal5 0.15
 }
 set antenna_diode   sg13g2_antennanp
+
+# Global routes run from gcell centre to gcell centre. On this block they
+# came to 2.38 m of wire where the detailed routes have 1.87 m, so timing on
+# them takes every layer's R and C shortened by the same factor.
+set grt_wire_scale  0.79

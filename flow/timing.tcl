@@ -75,16 +75,17 @@ proc read_constraints {} {
 }
 
 # Sign-off holds scan_en at 0 in func mode, so the endpoints are listed with
-# it held too and the scan paths drop out of the list.
+# it held too and the scan paths drop out of the list. Every timed endpoint
+# is listed, because the worst ones at sign-off need not be the worst here.
 proc write_endpoints {name} {
     set_case_analysis 0 [get_ports scan_en]
     set slacks {}
-    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 500 \
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
             -endpoint_path_count 1 -sort_by_slack] {
         lappend slacks [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     }
     set file [open $::report_dir/$name.endpoints.txt w]
-    foreach entry [lrange [lsort -real -index 1 $slacks] 0 499] {
+    foreach entry [lsort -real -index 1 $slacks] {
         puts $file [format "%s %.4f" {*}$entry]
     }
     close $file
@@ -111,6 +112,19 @@ proc report_stage {name} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators \
         > $::report_dir/${name}_limits.rpt
     write_endpoints $name
+}
+
+# Every layer's wire values of the set-up times a factor, in each scene
+proc scale_layer_rc {factor} {
+    foreach scene [scene_names] {
+        set corner [expr {[regexp -nocase {fast|min} $scene] ? "fast" : [regexp -nocase {typ|nom} $scene] ? "typical" : "slow"}]
+        foreach name [array names ::tech rc,*] {
+            lassign $::tech($name) resistance capacitance
+            if {$capacitance eq ""} continue
+            set_layer_rc -corner $scene -layer [string range $name 3 end] -resistance [expr {$resistance * $factor}] \
+                -capacitance [expr {$capacitance * $::tech(rc_scale,$corner) * $factor}]
+        }
+    }
 }
 
 # The kit's rules give the nominal wire. A corner takes its capacitance

@@ -14,7 +14,9 @@ foreach layer [$tech getLayers] {
 # Test structure
 # Each routing layer gets two bundles of seven wires, 100 um long at the layer's width: one on
 # every routing track and one on every second track. The layers below and above cross each
-# bundle on every second track of their own. Only the middle wire of a bundle is measured.
+# bundle on every fourth track of their own, as in a lightly used routed block. Metal1 crosses
+# on every track instead, because the cells' own pins and rails cover most of the Metal1
+# under a routed Metal2 wire. Only the middle wire of a bundle is measured.
 set length 100.0
 set bundle 7
 set nets {}
@@ -52,7 +54,8 @@ foreach layer $layers {
         foreach other [list [expr {$index - 1}] [expr {$index + 1}]] {
             if {$other < 0 || $other >= [llength $layers]} continue
             set cross [lindex $layers $other]
-            set step [expr {2.0 * [$cross getPitch] / 1000.0}]
+            set every [expr {[$cross getName] eq "Metal1" ? 1.0 : 4.0}]
+            set step [expr {$every * [$cross getPitch] / 1000.0}]
             for {set k 0} {$k < int($length / $step)} {incr k} {
                 set at [expr {20.0 + ($k + 0.5) * $step}]
                 set label ${name}_${spread}_[$cross getName]_$k

@@ -54,8 +54,10 @@ foreach lib [[ord::get_db] getLibs] {
 set fillers [lmap entry [lsort -integer -decreasing -index 0 $fillers] { lindex $entry 1 }]
 
 # Wire values
-# Typical capacitance is the mean of the two bundles, that is a wire with one of its two
-# neighbouring tracks in use. Slow corners take it 12% higher and fast ones 12% lower.
+# Routed wires on Metal2 and above mostly have free neighbouring tracks, so they take the
+# bundle on every second track. Metal1 holds short pin-access pieces beside the cells' own
+# Metal1 and takes the mean of the two bundles. Slow corners take the capacitance 12% higher
+# and fast ones 12% lower.
 set file [open $out/layer_rc.txt]
 set layer_rc {}
 set via_rc {}
@@ -63,7 +65,8 @@ foreach line [split [read $file] \n] {
     if {[string match #* $line] || $line eq ""} continue
     if {[llength $line] == 4} {
         lassign $line layer ohms full sparse
-        dict set layer_rc $layer [list [expr {$ohms / 1000.0}] [expr {($full + $sparse) / 2000.0}]]
+        set capacitance [expr {$layer eq "Metal1" ? ($full + $sparse) / 2 : $sparse}]
+        dict set layer_rc $layer [list [expr {$ohms / 1000.0}] [expr {$capacitance / 1000.0}]]
     } else {
         dict set via_rc [lindex $line 0] [expr {[lindex $line 1] / 1000.0}]
     }
