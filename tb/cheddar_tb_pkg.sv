@@ -32,6 +32,8 @@ package cheddar_tb_pkg;
     int rewind_from;
     int delivered;
     int skipped;
+    int repeated;
+    int highest;
 
     function new(string stream_name);
       name = stream_name;
@@ -41,6 +43,8 @@ package cheddar_tb_pkg;
       rewind_from = -1;
       delivered = 0;
       skipped = 0;
+      repeated = 0;
+      highest = -1;
     endfunction
 
     // What a reset allows: everything handed over so far may be lost, and a
@@ -67,6 +71,8 @@ package cheddar_tb_pkg;
       end
       rewind_from = -1;
       delivered++;
+      if (id <= highest) repeated++;
+      else highest = id;
     endfunction
 
     function bit complete();

@@ -70,7 +70,6 @@
   int inj_seq_field_pct = 0;
   int inj_base_field_pct = 0;
   int inj_signature_pct = 0;
-  int inj_far_base_pct = 0;
   int inj_dup_pct = 0;
   int inj_error_pct = 0;
   int inj_idle_pct = 0;
@@ -87,6 +86,13 @@
   int next_rx_lose_acks = 0;
   localparam int NEAR_BASE_AHEAD = 5;
   localparam int CUT_BEATS = 20;
+
+  // Far base on the last subframe of the next data frame that reaches the
+  // DUT whole
+  bit next_rx_far_base = 0;
+  int far_base_sent = -1;
+  localparam int FAR_BASE_MIN = 200;
+  localparam int FAR_BASE_MAX = 2000;
 
   // Faults on frames from the DUT, as the peer sees them
   int air_data_pct = 0;
@@ -367,9 +373,59 @@
     return header;
   endfunction
 
-  function automatic void inject(ref phy_beat_t frame[$], input bit [3:0] kind);
+  function automatic void recompute_crc(ref phy_beat_t sub[$]);
+    bit [31:0] c = CRC_INITIAL;
+    for (int j = 0; j < SUBFRAME_BEATS - 1; j++) c = crc32_engine::update(c, sub[j].data);
+    sub[SUBFRAME_BEATS - 1].data = crc_beat(c);
+  endfunction
+
+  // Header check and CRC are both recomputed, so the subframe passes and
+  // the receiver must resync to the false base
+  function automatic void far_base_subframe(ref phy_beat_t sub[$]);
+    far_base_sent = seq_add(pred.m.head, $urandom_range(FAR_BASE_MAX, FAR_BASE_MIN));
+    sub[0].data[31:20] = 12'(far_base_sent);
+    sub[0].data[7:0] = header_check(sub[0].data);
+    recompute_crc(sub);
+    next_rx_far_base = 0;
+    if (trace) $display("%0d far base %0d on seq %0d", cycle, far_base_sent, header_number(sub[0].data));
+  endfunction
+
+  function automatic void add_faults(ref phy_beat_t sub[$], input int k);
+    // A wrong signature under a correct header check and CRC
+    if (roll(inj_signature_pct)) begin
+      sub[0].data[63:48] ^= 16'h1 << $urandom_range(15);
+      sub[0].data[7:0] = header_check(sub[0].data);
+      recompute_crc(sub);
+    end
+    if (next_rx_data_mask[k] || roll(inj_data_pct)) begin
+      int beat = $urandom_range(32, 1);
+      sub[beat].data = flip(sub[beat].data, 0, 63);
+    end
+    if (next_rx_error_mask[k] || roll(inj_error_pct)) begin
+      int beat = $urandom_range(33);
+      sub[beat].error = 1;
+    end
+    if (roll(inj_header_pct)) sub[0].data = flip(sub[0].data, 8, 63);
+    if (roll(inj_seq_field_pct)) begin
+      sub[0].data[43:32] += 12'($urandom_range(window + 8, 1));
+      sub[0].data[7:0] = header_check(sub[0].data);
+    end
+    // A number just past the window maps to the slot of head
+    if (roll(inj_edge_seq_pct)) begin
+      sub[0].data[43:32] = 12'(pred.m.head + window);
+      sub[0].data[7:0] = header_check(sub[0].data);
+    end
+    if (roll(inj_base_field_pct)) begin
+      sub[0].data[31:20] -= 12'($urandom_range(window / 2));
+      sub[0].data[7:0] = header_check(sub[0].data);
+    end
+    if (next_rx_near_base_mask[k]) sub[0].data = near_base_header(sub[0].data);
+  endfunction
+
+  function automatic void inject(ref phy_beat_t frame[$], input bit [3:0] kind, input bit delivered);
     phy_beat_t out[$];
     int subframes = frame.size() / SUBFRAME_BEATS;
+    bit far_frame = 0;
     if (kind == TYPE_ACK) begin
       if (roll(inj_ack_corrupt_pct)) begin
         if ($urandom_range(1)) frame[1].data = flip(frame[1].data, 0, 63);
@@ -383,46 +439,18 @@
     if (kind != TYPE_DATA) return;
     for (int k = 0; k < subframes; k++) begin
       phy_beat_t sub[$];
+      bit far = next_rx_far_base && delivered && k == subframes - 1;
       for (int j = 0; j < SUBFRAME_BEATS; j++) sub.push_back(frame[k * SUBFRAME_BEATS + j]);
       sub[0].start = 0;
       sub[SUBFRAME_BEATS - 1].last = 0;
-      // A wrong signature under a correct header check and CRC
-      if (roll(inj_signature_pct)) begin
-        bit [31:0] c = CRC_INITIAL;
-        sub[0].data[63:48] ^= 16'h1 << $urandom_range(15);
-        sub[0].data[7:0] = header_check(sub[0].data);
-        for (int j = 0; j < SUBFRAME_BEATS - 1; j++) c = crc32_engine::update(c, sub[j].data);
-        sub[SUBFRAME_BEATS - 1].data = crc_beat(c);
+      if (far) begin
+        far_base_subframe(sub);
+        far_frame = 1;
+      end else begin
+        add_faults(sub, k);
       end
-      if (next_rx_data_mask[k] || roll(inj_data_pct)) begin
-        int beat = $urandom_range(32, 1);
-        sub[beat].data = flip(sub[beat].data, 0, 63);
-      end
-      if (next_rx_error_mask[k] || roll(inj_error_pct)) begin
-        int beat = $urandom_range(33);
-        sub[beat].error = 1;
-      end
-      if (roll(inj_header_pct)) sub[0].data = flip(sub[0].data, 8, 63);
-      if (roll(inj_seq_field_pct)) begin
-        sub[0].data[43:32] += 12'($urandom_range(window + 8, 1));
-        sub[0].data[7:0] = header_check(sub[0].data);
-      end
-      // A number just past the window maps to the slot of head
-      if (roll(inj_edge_seq_pct)) begin
-        sub[0].data[43:32] = 12'(pred.m.head + window);
-        sub[0].data[7:0] = header_check(sub[0].data);
-      end
-      if (roll(inj_base_field_pct)) begin
-        sub[0].data[31:20] -= 12'($urandom_range(window / 2));
-        sub[0].data[7:0] = header_check(sub[0].data);
-      end
-      if (roll(inj_far_base_pct)) begin
-        sub[0].data[31:20] += 12'($urandom_range(2000, 200));
-        sub[0].data[7:0] = header_check(sub[0].data);
-      end
-      if (next_rx_near_base_mask[k]) sub[0].data = near_base_header(sub[0].data);
       foreach (sub[j]) out.push_back(sub[j]);
-      if ((next_rx_dup_mask[k] || roll(inj_dup_pct)) && out.size() / SUBFRAME_BEATS < window)
+      if (!far && (next_rx_dup_mask[k] || roll(inj_dup_pct)) && out.size() / SUBFRAME_BEATS < window)
         foreach (sub[j]) out.push_back(sub[j]);
     end
     next_rx_data_mask = 0;
@@ -441,7 +469,7 @@
       foreach (cut[j]) out.push_back(cut[j]);
       next_rx_cut_copy = -1;
     end
-    if (out.size() > SUBFRAME_BEATS && !pred.m.fresh && roll(inj_truncate_pct)) begin
+    if (!far_frame && out.size() > SUBFRAME_BEATS && !pred.m.fresh && roll(inj_truncate_pct)) begin
       int cut = $urandom_range(SUBFRAME_BEATS - 1, 1);
       repeat (cut) void'(out.pop_back());
     end
@@ -500,7 +528,7 @@
             lose = 1;
           end
         end else lose = roll(inj_lose_frame_pct);
-        inject(rx_frame, rx_kind);
+        inject(rx_frame, rx_kind, !lose);
         if (rx_kind == TYPE_ACK && inj_ack_delay > 0) rx_frame[0].idle_before = inj_ack_delay;
         if (lose) begin
           peer.frame_done(rx_kind);

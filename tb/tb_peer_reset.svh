@@ -57,10 +57,10 @@
     cycles(2600);
     traffic(0, window);
     while (!(pred.release_shown() && sink_beat >= 3)) cycles(1);
-    sink_stall_until = cycle + 1500;
-    inj_far_base_pct = 100;
-    cycles(200);
-    inj_far_base_pct = 0;
+    sink_stall_until = cycle + 100000;
+    far_base_resync(6000);
+    cycles(400);
+    sink_stall_until = 0;
     settle_and_check();
   endtask
 
@@ -196,12 +196,7 @@
     peer.max_aggregate = window;
     cycles(300);
     traffic(0, window);
-    if (resync) begin
-      cycles(400);
-      inj_far_base_pct = 100;
-      cycles(150);
-      inj_far_base_pct = 0;
-    end
+    if (resync) far_base_resync(4000);
     settle_and_check();
   endtask
 

@@ -265,13 +265,64 @@
     peer.max_aggregate = window;
   endtask
 
-  task automatic check_next_ack_ssn(int expected, int limit);
+  // SSN and bitmap of the next ACK that leaves on phy_tx
+  task automatic next_ack(input int limit, output bit found, output int ssn, output bit [63:0] bitmap);
     longint deadline = cycle + limit;
+    found = 0;
     while (!(phy_tx_valid && phy_tx_ready && phy_tx_start && header_type(phy_tx_data) == TYPE_ACK) && cycle < deadline)
       cycles(1);
-    if (cycle >= deadline) fail($sformatf("no ACK within %0d cycles", limit));
-    else if (header_number(phy_tx_data) != expected)
-      fail($sformatf("ACK after a near base has SSN %0d, expected head %0d", header_number(phy_tx_data), expected));
+    if (cycle >= deadline) begin
+      fail($sformatf("no ACK within %0d cycles", limit));
+      return;
+    end
+    ssn = header_number(phy_tx_data);
+    cycles(1);
+    while (!(phy_tx_valid && phy_tx_ready) && cycle < deadline) cycles(1);
+    if (cycle >= deadline) begin
+      fail("ACK bitmap beat not sent");
+      return;
+    end
+    bitmap = phy_tx_data;
+    found = 1;
+    cycles(1);
+  endtask
+
+  task automatic check_next_ack_ssn(int expected, int limit, string after);
+    bit found;
+    int ssn;
+    bit [63:0] bitmap;
+    next_ack(limit, found, ssn, bitmap);
+    if (found && ssn != expected) fail($sformatf("ACK after %s has SSN %0d, expected head %0d", after, ssn, expected));
+  endtask
+
+  // A far base under a header check and CRC that both pass, on the last
+  // subframe of the next data frame. The ACK that answers that frame must
+  // carry the false base as SSN and an empty bitmap.
+  task automatic far_base_resync(int limit);
+    longint deadline = cycle + limit;
+    int resyncs = pred.resyncs_seen;
+    longint counted = pred.m.count[C_RX_RESYNCS];
+    bit found;
+    int ssn;
+    bit [63:0] bitmap;
+    if (pred.m.fresh) fail("far base sent to a fresh receiver, which adopts it instead");
+    next_rx_far_base = 1;
+    while (pred.resyncs_seen == resyncs && cycle < deadline) cycles(1);
+    if (pred.resyncs_seen == resyncs) begin
+      fail($sformatf("no resync on a far base within %0d cycles (far base %0s)", limit,
+                     next_rx_far_base ? "never sent" : "sent"));
+      next_rx_far_base = 0;
+      return;
+    end
+    if (pred.m.head != far_base_sent || pred.m.count[C_RX_RESYNCS] != counted + 1)
+      fail($sformatf("model took far base %0d as head %0d with %0d resyncs", far_base_sent, pred.m.head,
+                     pred.m.count[C_RX_RESYNCS] - counted));
+    next_ack(2000, found, ssn, bitmap);
+    if (found && (ssn != far_base_sent || bitmap != 0))
+      fail($sformatf("ACK after far base %0d has SSN %0d and bitmap %h, expected SSN %0d and bitmap 0",
+                     far_base_sent, ssn, bitmap, far_base_sent));
+    read_check(A_RX_STATUS);
+    read_check(A_COUNTERS + 4 * C_RX_RESYNCS);
   endtask
 
   // A base just ahead of head under a good header check, and a CRC that
@@ -283,7 +334,7 @@
     peer.max_aggregate = 8;
     next_rx_near_base_mask = 64'h1;
     traffic(0, 8);
-    check_next_ack_ssn(head, 4000);
+    check_next_ack_ssn(head, 4000, "a near base");
     settle_and_check();
     peer.max_aggregate = window;
   endtask
@@ -303,8 +354,68 @@
     next_rx_data_mask = 64'h1;
     next_rx_cut_copy = seq_add(head, 6);
     wait_peer_frames(frames + 2, 4000);
-    check_next_ack_ssn(head, 2000);
+    check_next_ack_ssn(head, 2000, "a near base");
     settle_and_check();
+    peer.max_aggregate = window;
+  endtask
+
+  // Subframe 0 of a frame of four is corrupted, so 1 to 3 wait in the scoreboard
+  // when its retransmission brings a far base. The peer refuses the ACK at
+  // the false base and retransmits 0 under its own base after its timer,
+  // which moves head back. Because the resync cleared 1 to 3, that ACK must
+  // show them missing and the peer must send them again.
+  task automatic test_errors_far_base();
+    int head;
+    int frames;
+    bit found;
+    int ssn;
+    bit [63:0] bitmap;
+    drain(20000);
+    head = pred.m.head;
+    peer.max_aggregate = 4;
+    next_rx_data_mask = 64'h1;
+    frames = peer.data_frames_sent;
+    traffic(0, 4);
+    wait_peer_frames(frames + 1, 4000);
+    far_base_resync(4000);
+    next_ack(2000, found, ssn, bitmap);
+    if (found) begin
+      if (seq_diff(ssn, head) > 1)
+        fail($sformatf("ACK after the return from a far base has SSN %0d, expected %0d or %0d", ssn, head, seq_add(head, 1)));
+      else if (bitmap[seq_diff(seq_add(head, 3), ssn) -: 3] != 0)
+        fail($sformatf("ACK SSN %0d bitmap %h still holds subframes the resync cleared", ssn, bitmap));
+    end
+    settle_and_check();
+    peer.max_aggregate = window;
+  endtask
+
+  // A far base on the last of four whole subframes, after some of the first
+  // three have gone to the host. The peer sends all four again under its
+  // own base, so those reach the host a second time, which is allowed only
+  // because of the resync. How many go before the clear depends on bank
+  // conflicts in the release, so the count is taken when head moves back.
+  task automatic test_errors_far_base_repeat();
+    int repeated;
+    int first;
+    int resyncs;
+    int expected;
+    longint deadline;
+    drain(20000);
+    repeated = pred.host_rx_stream.repeated;
+    first = pred.host_rx_stream.offered;
+    peer.max_aggregate = 4;
+    traffic(0, 4);
+    far_base_resync(4000);
+    resyncs = pred.resyncs_seen;
+    deadline = cycle + 2000;
+    while (pred.resyncs_seen == resyncs && cycle < deadline) cycles(1);
+    expected = pred.host_rx_stream.last - first + 1;
+    if (pred.resyncs_seen == resyncs) fail("head did not move back from the far base");
+    else if (expected < 1) fail("no subframe reached the host ahead of the far base");
+    settle_and_check();
+    if (pred.host_rx_stream.repeated - repeated != expected)
+      fail($sformatf("%0d subframes repeated at host_rx after a far base, expected %0d",
+                     pred.host_rx_stream.repeated - repeated, expected));
     peer.max_aggregate = window;
   endtask
 
@@ -318,6 +429,8 @@
     test_errors_parked_copy();
     test_errors_near_base();
     test_errors_cut_near_base();
+    test_errors_far_base();
+    test_errors_far_base_repeat();
 
     // A delimiter whose check passes but whose fields are wrong
     peer.max_aggregate = window;
@@ -352,9 +465,7 @@
     air_header_pct = 3;
     traffic(2 * window, 2 * window);
     cycles(3000);
-    inj_far_base_pct = 100;
-    cycles(300);
-    inj_far_base_pct = 0;
+    far_base_resync(8000);
     cycles(3000);
     inj_data_pct = 0;
     inj_header_pct = 0;
