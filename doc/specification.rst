@@ -776,17 +776,42 @@ The die keeps the core's ratio of 1.6 only if the margins keep it too, which
 is why the east and west margins are 1.6 times the north and south ones. With
 20 um all round the same core would give 2,280 × 1,440 um, a ratio of 1.583.
 The exact core is snapped to the 0.48 × 3.78 um site by the floorplan script,
-and the ratio must stay between 1.59 and 1.61. The outline is corrected from
-the measured cell area at RTL freeze.
+and the ratio must stay between 1.59 and 1.61.
+
+At RTL freeze the outline was corrected from the measured cell area. The
+netlist holds 0.376 mm² of standard cells after the scan swap (placement run
+P5), so the core for 54% is (0.376 + 1.201) / 0.54 = 2.92 mm².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Value at RTL freeze
+   * - Standard cells after the scan swap, measured at the floorplan
+     - 376,279 um²
+   * - SRAMs
+     - 1,200,819 um²
+   * - Core at 1.6:1, snapped to 4,519 sites by 359 rows
+     - 2,169.12 × 1,357.02 um (2.944 mm²), 53.6% at the start
+   * - Margins
+     - 32.16 um east and west (67 sites), 18.90 um north and south (5 rows)
+   * - Die
+     - 2,233.44 × 1,394.82 um (3.115 mm²), 1.6012:1
+
+The smaller core keeps the SRAM bands and the 80 um channels, and takes the
+difference out of the side strips (272 um each) and the gap between the SRAM
+columns, which grew to 56 um because every wire between a channel and the
+middle region passes through it (see the placement run records).
 
 Macros
 ------
 
 The SRAMs form two bands of 2 × 2. In each band the outer row sits on the core
 edge and the inner row faces it, pins to pins, across an 80 um channel. The
-two macros of a row stand about 31 um apart, which lets routes pass north to
-south between them, so a band is 2 × 784.48 + 31 = about 1,600 um wide and
-2 × 191.34 + 80 = 462.68 um tall. The retry buffer takes the south band and
+two macros of a row stand apart so that routes pass north to south between
+them (31 um in the first plan, 56 um at RTL freeze), so a band is about
+2 × 784.48 + 56 = 1,625 um wide and 2 × 191.34 + 80 = 462.68 um tall. The retry buffer takes the south band and
 the reorder buffer the north one, both centred east to west.
 
 Both channels run east to west, which is the direction of their traffic.
@@ -808,8 +833,8 @@ width is a first guess and is set from global route congestion.
 Regions
 -------
 
-Beside the bands there is a strip of (2,240 − 1,600) / 2 = 320 um on each
-side. The west strip holds the PHY-side logic (deaggregator, scoreboard, ack
+Beside the bands there is a strip on each side, (2,240 − 1,600) / 2 = 320 um
+in the first plan and 272 um at RTL freeze. The west strip holds the PHY-side logic (deaggregator, scoreboard, ack
 generator, transmit mux), and the east strip holds the host-side logic
 (aggregator, release). The region between the bands, about 1,600 × 475 um,
 holds the transmit window and the counters. The

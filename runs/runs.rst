@@ -89,3 +89,30 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck)
      - 444,287 cells
      - First whole sign-off run
+   * - B2
+     - final, GDS (clock trunk and wire table)
+     - +0.581 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 0 (12 tracks over the held-back capacity, all with free tracks)
+     - 0 (router)
+     - 436,476 cells
+     - Clock trunk, and Wire table
+   * - B3
+     - clock tree to sign-off timing, not adopted
+     - +0.416 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - –
+     - not run
+     - –
+     - Clock tree, third attempt
+   * - W3
+     - whole sign-off of B2, recorded
+     - +0.581
+     - 0
+     - +0.057
+     - –
+     - 0 (kit deck)
+     - 436,476 cells
+     - Correlation figures on the final run

@@ -14,54 +14,65 @@ clock, about 6.9 Gb/s.
 
 ![Routed layout](doc/images/cheddar_mac_routed.png)
 
-The picture is the routed block of run W2 below, drawn by
-`scripts/routed_picture.tcl` (supply nets and fill hidden). The two SRAM bands
-(retry buffer south, reorder buffer north) face each other across their
-channels, and the logic fills the region between them.
+The picture is the routed block of run B2 (the layout signed off in run W3),
+drawn by `scripts/routed_picture.tcl` with supply nets and fill hidden. The
+two SRAM bands (retry buffer south, reorder buffer north) face each other
+across their channels, and the logic fills the region between them.
 
 ## Targets and results
 
-Figures are from the whole sign-off run W2 of the layout at commit `639745e`
-(see `runs/signoff_whole_run.rst`), unless the row names another run.
+Figures are from the whole sign-off run W3 of commit `2430ccc`
+(`runs/correlation.rst` and `runs/runs.rst`), unless a row names another run.
+The bench figures are the largest over all ten runs.
 
 | Target | Measured | Status |
 |---|---|---|
-| Core clock 8.70 ns, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns setup uncertainty | setup slack +0.981 ns (func, slow) | met |
-| Register clock 17.40 ns (core divided by two), scan shift 40 ns | setup +16.57 ns in shift at slow; crossings are timed paths | met |
-| Hold at the fast corner, 50 ps uncertainty | hold slack +0.064 ns (func, fast) | met |
-| Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50% | sign-off `sdc` and `slack` pass | met |
-| Modes func and shift, full scan, clock gating | both modes timed at three corners; 3,482 scan flops in 8 chains, 32 clock gates | met |
+| Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | setup slack +0.581 ns (func, slow) | met |
+| Register clock 17.40 ns (core divided by two), scan shift 40 ns | crossings timed as ordinary paths; shift setup +15.89 ns | met |
+| Hold at the fast corner, 50 ps uncertainty | hold slack +0.057 ns (func, fast) | met |
+| Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50% | sign-off `sdc`, `slack` and `clocks` pass; port skew 0.086 ns | met |
+| Modes func and shift, full scan, clock gating | both modes at three corners; 3,482 scan flops in 8 chains, shifted through in simulation; 32 clock gates | met |
 | Outline 1.6:1, PHY west, host east, AXI4-Lite north | die 2233.44 x 1394.82 um, ratio 1.6012; floorplan check passes | met |
-| 54% starting utilization | 53.6% at the floorplan, 55.9% placed | met |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | sign-off `routing` passes | met |
-| Static IR drop 2% per rail | 0.037% (0.45 mV), fed at the TopMetal2 pins | met |
+| 54% starting utilization | 53.6% at the floorplan, 55.6% placed | met |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | sign-off `routing` passes; TopMetal2 spacing check passes | met |
+| Static IR drop 2% per rail | 0.030% (0.36 mV), fed at the TopMetal2 pins | met |
 | DRC and LVS | 0 DRC markers (density not checked), LVS passes | met |
-| Throughput: one subframe per 34 cycles each way | tx 34.0, rx 33.98 cycles per subframe (bench, `test=workload`) | met |
-| New subframe host to PHY in at most 6 cycles | at most 5 cycles over all runs | met |
-| Block ack at most 10 cycles after the last received beat | 5 cycles over all runs | met |
-| About 31,000 cells | 19,395 synthesized at `WINDOW` = 64 (run S1) | below the estimate, see `runs/first_synthesis.rst` |
-| Pre-route per-layer R and C within 10% of OpenRCX | see `runs/correlation.rst` | open |
-| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off, from the clock tree on | clock tree 0.709 ns and global route 1.096 ns off; routed 0.074 ns | open |
+| One subframe per 34 cycles each way | tx 34.0, rx 33.98 cycles per subframe (`test=workload`) | met |
+| New subframe host to PHY in at most 6 cycles | 5 cycles | met |
+| Block ack at most 10 cycles after the last received beat | 5 cycles | met |
+| About 31,000 cells | 19,430 synthesized at `WINDOW` = 64 (run S1 and W3) | below the estimate, see `runs/first_synthesis.rst` |
+| Pre-route per-layer R and C within 10% of OpenRCX | R within 0.7%, C within 6.6% on every signal layer | met |
+| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off, from the clock tree on | routed 0.210 ns; clock tree 0.448 ns (21 endpoints) and global route 0.462 ns (8 endpoints) | open |
+| Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.183 ns and 1.976 ns, reg_clk 0.026 ns and 1.894 ns | open after three attempts |
 
 ## What is closed and what is open
 
-The block is **not signed off**: the whole sign-off run W2 ended in SIGNOFF FAIL
-on three items, and the project's own scripts have open items. Every open item
-stands in `signoff/pending` with its figure.
+The block is **not signed off**. The sign-off command's whole run W3 passed
+every check but `record`, which failed only because the pending list still
+named it; that row is gone and `runs/signoff.csv` is committed. Two of the
+project's own scripts still fail, and both stand in `signoff/pending` with
+their figures:
 
-Open:
+- the setup-slack correlation at the clock-tree and global-route
+  checkpoints (the routed checkpoints hold it);
+- the clock tree's insertion delay and core skew against the specification's
+  planning limits, missed by three attempts (`runs/clock_tree_attempt3.rst`).
 
-- Gate-level simulation of `test=axi` from one random start (a bench
-  tolerance on the timeout counter; `signoff/pending`).
-- The two correlation targets at the clock-tree and global-route
-  checkpoints, where the wire estimate is 1.24 and 1.53 times the extracted
-  capacitance.
-- Four mutant survivors, which pass the bar but still need better tests.
+Closed: bench (ten runs, about 20 s), coverage (98.4% of lines, 96.7% of
+branches), mutants (all 50 drawn caught), gate-level simulation, equivalence
+and RTL checks, crossings, timing in both modes at every corner, electrical
+rules, power (31.5 mW on the workload), IR drop, routing, antennas, DRC, LVS,
+the scan shift through every chain, the reset check of control outputs, the
+TopMetal2 spacing, the starting utilization and the wire-table correlation.
 
-Closed: bench, coverage (97.5% of lines, 95.3% of branches), mutants (93% and
-90%), equivalence and RTL checks, crossings, timing in both modes at every
-corner, electrical rules, power (32.4 mW on the workload), IR drop, routing,
-antennas, DRC and LVS.
+## RTL freeze
+
+The RTL is frozen at commit `3384244`. At that point the netlist holds
+376,279 um² of standard cells after the scan swap, measured at the floorplan,
+and the outline for 54% starting utilization at 1.6:1 is a core of
+2169.12 x 1357.02 um in a die of 2233.44 x 1394.82 um (derived in the
+specification, "Floorplan"). From here on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message.
 
 ## Building
 
