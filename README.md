@@ -65,6 +65,10 @@ rules, power (31.5 mW on the workload), IR drop, routing, antennas, DRC, LVS,
 the scan shift through every chain, the reset check of control outputs, the
 TopMetal2 spacing, the starting utilization and the wire-table correlation.
 
+The block is one level with no hardened partition, so there is no
+hierarchy to time flat and the flat-timing script of a hierarchical block
+does not apply.
+
 ## RTL freeze
 
 The RTL is frozen at commit `3384244`. At that point the netlist holds
