@@ -116,3 +116,12 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck)
      - 436,476 cells
      - Correlation figures on the final run
+   * - W4
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +0.581
+     - 0
+     - +0.057
+     - –
+     - 0 (kit deck)
+     - 436,476 cells
+     - Sign-off from a clean checkout

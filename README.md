@@ -14,15 +14,17 @@ clock, about 6.9 Gb/s.
 
 ![Routed layout](doc/images/cheddar_mac_routed.png)
 
-The picture is the routed block of run B2 (the layout signed off in run W3),
+The picture is the routed block of run B2 (the layout that runs W3 and W4
+rebuilt byte for byte),
 drawn by `scripts/routed_picture.tcl` with supply nets and fill hidden. The
 two SRAM bands (retry buffer south, reorder buffer north) face each other
 across their channels, and the logic fills the region between them.
 
 ## Targets and results
 
-Figures are from the whole sign-off run W3 of commit `2430ccc`
-(`runs/correlation.rst` and `runs/runs.rst`), unless a row names another run.
+Figures are from run W4, `make signoff` in a clean checkout of commit
+`f5d0426` (`runs/signoff_clean_checkout.rst`, `runs/correlation.rst` and
+`runs/runs.rst`), unless a row names another run.
 The bench figures are the largest over all ten runs.
 
 | Target | Measured | Status |
@@ -40,18 +42,17 @@ The bench figures are the largest over all ten runs.
 | One subframe per 34 cycles each way | tx 34.0, rx 33.98 cycles per subframe (`test=workload`) | met |
 | New subframe host to PHY in at most 6 cycles | 5 cycles | met |
 | Block ack at most 10 cycles after the last received beat | 5 cycles | met |
-| About 31,000 cells | 19,430 synthesized at `WINDOW` = 64 (run S1 and W3) | below the estimate, see `runs/first_synthesis.rst` |
+| About 31,000 cells | 19,430 synthesized at `WINDOW` = 64 (runs S1 and W4) | below the estimate, see `runs/first_synthesis.rst` |
 | Pre-route per-layer R and C within 10% of OpenRCX | R within 0.7%, C within 6.6% on every signal layer | met |
 | Setup slack of the 500 worst endpoints within 0.26 ns of sign-off, from the clock tree on | routed 0.210 ns; clock tree 0.448 ns (21 endpoints) and global route 0.462 ns (8 endpoints) | open |
 | Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.183 ns and 1.976 ns, reg_clk 0.026 ns and 1.894 ns | open after three attempts |
 
 ## What is closed and what is open
 
-The block is **not signed off**. The sign-off command's whole run W3 passed
-every check but `record`, which failed only because the pending list still
-named it; that row is gone and `runs/signoff.csv` is committed. Two of the
-project's own scripts still fail, and both stand in `signoff/pending` with
-their figures:
+The block is **not signed off**. The sign-off command gave SIGNOFF PASS
+(30 checks passed) in run W4, but two of the project's own scripts still
+fail, so `make signoff` fails. Both stand in `signoff/pending` with their
+figures:
 
 - the setup-slack correlation at the clock-tree and global-route
   checkpoints (the routed checkpoints hold it);
