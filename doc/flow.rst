@@ -367,15 +367,20 @@ is timed as the slow corner.
 
 Placement estimates signal wires with the mean of Metal2 and Metal3, where
 most short nets run, and clock wires with the mean of Metal4 and Metal5,
-where the router puts the long trunks. Global route and the later stages use
-each layer's own values.
-
-Global routes run from gcell centre to gcell centre, and on this block they
-add up to 2.38 m of wire where the detailed routes have 1.87 m. Timing on
-global routes therefore takes every layer's resistance and capacitance times
-0.79 (``grt_wire_scale`` in ``flow/settings.tcl``). Without the factor, a
-path of about 27 cells read 0.45 ns worse at global route than after
+where the router puts the long trunks. The global-route stage times on the
+same placement estimate, and the routed stages are timed on OpenRCX
 extraction.
+
+We do not time on the global routes. They run from gcell centre to gcell
+centre and add about a gcell of wire at every pin, so on this block they
+came to 2.38 m of wire where the detailed routes have 1.87 m. No single
+factor corrects that. With every layer's R and C times 0.79 (the ratio of
+the two totals), nets under 20 um still read 32% above the extracted
+capacitance and nets over 400 um 22 to 26% below it, 36 to 38% below in the
+SRAM channels. Repair at global route then resized 1,227 cells against wires
+that sign-off does not see, and both earlier checkpoints missed the slack
+correlation. The Steiner estimate has no such trend with length, because
+two-pin nets are routed within 4 to 13% of their bounding box.
 
 The router's own extraction of the same bundles differs from OpenRCX by
 between -6% and +8% in capacitance on Metal1 to Metal5. That is why the
@@ -445,12 +450,15 @@ resistance and capacitance, which the first routed run must confirm.
 
 From the clock tree on, each margin stays under the 0.26 ns by which a
 checkpoint's slack on the 500 worst endpoints may differ from sign-off.
+Since the global-route stage times on placement wires, part B still
+applies there, and its 0.15 ns is 0.10 ns short of the sum. Its repair found
+no setup or hold violation on the final run and changed no cell, so the
+shortfall cost nothing on this run.
 
 The routed block confirms the order of these margins but does not yet allow
-narrower ones. With the refitted wire table the mean gap to sign-off on the
-500 worst endpoints is under 0.02 ns at every checkpoint, but single
-endpoints still differ by up to 0.45 ns at the clock tree and at global
-route (see below), which is more than any margin could cover.
+narrower ones. The mean gap to sign-off on the 500 worst endpoints is under
+0.02 ns at every checkpoint, and single endpoints differ by up to 0.23 ns
+(see below), which is about the clock-tree margin.
 
 Correlation
 -----------
@@ -469,23 +477,25 @@ endpoints must lie within 0.26 ns of sign-off.
      - Largest (ns)
      - Endpoints beyond 0.26 ns
    * - ``4_cts``
-     - +0.018
-     - +0.448
-     - 21
+     - +0.002
+     - +0.226
+     - 0
    * - ``5_grt``
-     - −0.001
-     - −0.462
-     - 8
+     - −0.004
+     - +0.214
+     - 0
    * - ``6_drt``, ``7_final``
-     - −0.019
-     - −0.210
+     - −0.017
+     - −0.127
      - 0
 
-A positive gap means that the checkpoint was optimistic. The layer check
-passes. The slack check still fails at the clock tree and at
-global route on a few groups of paths whose wires change most from one stage
-to the next, mostly the release logic beside the north SRAM band, the
-receive head and the scoreboard's header check.
+A positive gap means that the checkpoint was optimistic. Both checks pass.
+The largest gaps at the clock tree and at global route are on the release
+logic beside the north SRAM band (``u_rx_release.buffer_read[1]``). Long
+nets in the SRAM channels are crowded by their neighbours and extract at
+0.19 fF/um at the slow corner, against 0.16 fF/um elsewhere, which the
+placement estimate cannot see. Those nets read 20 to 23% low at both
+checkpoints.
 
 Clock tree
 ==========
@@ -518,15 +528,15 @@ the paths between the core and register domains are timed in one core cycle.
      - Latest
      - Skew
    * - ``core_clk``
-     - 1.792
+     - 1.790
      - 1.879
-     - 1.976
-     - 0.183
+     - 1.993
+     - 0.203
    * - ``reg_clk``
-     - 1.867
-     - 1.875
-     - 1.894
-     - 0.026
+     - 1.887
+     - 1.893
+     - 1.909
+     - 0.022
 
 The insertion delay is still above the 1.5 ns limit and the ``core_clk``
 skew above 0.15 ns. A register behind a clock gate has about eight stages

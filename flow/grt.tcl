@@ -1,4 +1,4 @@
-# Global route, repair on its parasitics, and antenna repair
+# Global route, repair, and antenna repair
 
 source flow/setup.tcl
 
@@ -16,8 +16,12 @@ foreach {layer adjustment} $grt_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -verbose
-scale_layer_rc $grt_wire_scale
-estimate_parasitics -global_routing
+
+# Timing stays on the placement estimate, as at the clock tree. Global
+# routes carry about a gcell of extra wire at every pin, so no one factor on
+# them fits: at 0.79, short nets read a third long and long nets a quarter
+# short, and repair resized cells against wires that sign-off never sees.
+estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -41,6 +45,6 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $report_dir/5_grt_antennas.rpt
 
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_stage 5_grt
 write_checkpoint_files 5_grt

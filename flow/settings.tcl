@@ -94,8 +94,3 @@ set grt_layer_adjustments {
     Metal5 0.15
 }
 set antenna_diode   sg13g2_antennanp
-
-# Global routes run from gcell centre to gcell centre. On this block they
-# came to 2.38 m of wire where the detailed routes have 1.87 m, so timing on
-# them takes every layer's R and C shortened by the same factor.
-set grt_wire_scale  0.79

@@ -114,19 +114,6 @@ proc report_stage {name} {
     write_endpoints $name
 }
 
-# Every layer's wire values of the set-up times a factor, in each scene
-proc scale_layer_rc {factor} {
-    foreach scene [scene_names] {
-        set corner [expr {[regexp -nocase {fast|min} $scene] ? "fast" : [regexp -nocase {typ|nom} $scene] ? "typical" : "slow"}]
-        foreach name [array names ::tech rc,*] {
-            lassign $::tech($name) resistance capacitance
-            if {$capacitance eq ""} continue
-            set_layer_rc -corner $scene -layer [string range $name 3 end] -resistance [expr {$resistance * $factor}] \
-                -capacitance [expr {$capacitance * $::tech(rc_scale,$corner) * $factor}]
-        }
-    }
-}
-
 # The kit's rules give the nominal wire. A corner takes its capacitance
 # scaled by the factor of the set-up, through the unit line of a copy of the
 # SPEF.
