@@ -125,3 +125,30 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck)
      - 436,476 cells
      - Sign-off from a clean checkout
+   * - B4
+     - final, GDS (repair at global route on the placement estimate)
+     - +0.375 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0 (router)
+     - 434,066 cells
+     - Slack correlation at the clock tree and at global route
+   * - W5
+     - make signoff from a clean checkout of B4
+     - +0.375
+     - 0
+     - +0.040
+     - –
+     - 0 (kit deck)
+     - 434,066 cells
+     - Sign-off of the final layout
+   * - W6
+     - whole sign-off of the W5 build, recorded
+     - +0.375
+     - 0
+     - +0.040
+     - –
+     - 0 (kit deck)
+     - 434,066 cells
+     - Sign-off of the final layout

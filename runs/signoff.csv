@@ -4,16 +4,16 @@ cheddar_mac,bench_aggregate_turnaround_cycles,1111.5
 cheddar_mac,bench_rx_cycles_per_subframe,33.98
 cheddar_mac,bench_tx_cycles_per_subframe,34
 cheddar_mac,bench_tx_latency_cycles,4
-cheddar_mac,cell_area_um2,436476
+cheddar_mac,cell_area_um2,434066
 cheddar_mac,core_area_um2,2.94354e+06
 cheddar_mac,die_area_um2,3.11525e+06
 cheddar_mac,die_aspect_ratio,1.60124
 cheddar_mac,excepted_endpoints,0
 cheddar_mac,exceptions,4
-cheddar_mac,hold_slack_ns,0.056812
+cheddar_mac,hold_slack_ns,0.039684
 cheddar_mac,period_ns,8.7
-cheddar_mac,power_mw,31.4918
-cheddar_mac,setup_slack_ns,0.581227
+cheddar_mac,power_mw,31.3816
+cheddar_mac,setup_slack_ns,0.374843
 cheddar_mac,synth_cells,19430
 cheddar_mac,timed_endpoints,14954
-cheddar_mac,wire_length_um,1.86776e+06
+cheddar_mac,wire_length_um,1.85662e+06

@@ -1,7 +1,7 @@
 Slack correlation at the clock tree and at global route
 =======================================================
 
-On the final run of commit ``342755e`` the slack check failed at two
+Run B4. On the final run of commit ``342755e`` the slack check failed at two
 checkpoints. The clock tree had 21 endpoints beyond 0.26 ns (largest +0.448
 ns, optimistic, at ``u_rx_release.buffer_read[1]``) and global route had 8
 (largest −0.462 ns, pessimistic, at ``u_rx_scoreboard.header_accept``). The

@@ -14,55 +14,52 @@ clock, about 6.9 Gb/s.
 
 ![Routed layout](doc/images/cheddar_mac_routed.png)
 
-The picture is the routed block of run B2 (the layout that runs W3 and W4
-rebuilt byte for byte),
+The picture is the routed block of run W5 (the final layout),
 drawn by `scripts/routed_picture.tcl` with supply nets and fill hidden. The
 two SRAM bands (retry buffer south, reorder buffer north) face each other
 across their channels, and the logic fills the region between them.
 
 ## Targets and results
 
-Figures are from run W4, `make signoff` in a clean checkout of commit
-`f5d0426` (`runs/signoff_clean_checkout.rst`, `runs/correlation.rst` and
-`runs/runs.rst`), unless a row names another run.
+Figures are from run W5, `make signoff` in a clean checkout of commit
+`24b81a4`, and run W6, the whole sign-off of that same build
+(`runs/signoff_final.rst`, `runs/correlation.rst` and `runs/runs.rst`),
+unless a row names another run.
 The bench figures are the largest over all ten runs.
 
 | Target | Measured | Status |
 |---|---|---|
-| Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | setup slack +0.581 ns (func, slow) | met |
-| Register clock 17.40 ns (core divided by two), scan shift 40 ns | crossings timed as ordinary paths; shift setup +15.89 ns | met |
-| Hold at the fast corner, 50 ps uncertainty | hold slack +0.057 ns (func, fast) | met |
-| Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50% | sign-off `sdc`, `slack` and `clocks` pass; port skew 0.086 ns | met |
+| Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | setup slack +0.375 ns (func, slow) | met |
+| Register clock 17.40 ns (core divided by two), scan shift 40 ns | crossings timed as ordinary paths; shift setup +16.09 ns | met |
+| Hold at the fast corner, 50 ps uncertainty | hold slack +0.040 ns (func, fast) | met |
+| Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50% | sign-off `sdc`, `slack` and `clocks` pass; port skew 0.097 ns | met |
 | Modes func and shift, full scan, clock gating | both modes at three corners; 3,482 scan flops in 8 chains, shifted through in simulation; 32 clock gates | met |
 | Outline 1.6:1, PHY west, host east, AXI4-Lite north | die 2233.44 x 1394.82 um, ratio 1.6012; floorplan check passes | met |
-| 54% starting utilization | 53.6% at the floorplan, 55.6% placed | met |
+| 54% starting utilization | 53.6% at the floorplan, 55.5% placed | met |
 | Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | sign-off `routing` passes; TopMetal2 spacing check passes | met |
 | Static IR drop 2% per rail | 0.030% (0.36 mV), fed at the TopMetal2 pins | met |
 | DRC and LVS | 0 DRC markers (density not checked), LVS passes | met |
 | One subframe per 34 cycles each way | tx 34.0, rx 33.98 cycles per subframe (`test=workload`) | met |
 | New subframe host to PHY in at most 6 cycles | 5 cycles | met |
 | Block ack at most 10 cycles after the last received beat | 5 cycles | met |
-| About 31,000 cells | 19,430 synthesized at `WINDOW` = 64 (runs S1 and W4) | below the estimate, see `runs/first_synthesis.rst` |
-| Pre-route per-layer R and C within 10% of OpenRCX | R within 0.7%, C within 6.6% on every signal layer | met |
-| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off, from the clock tree on | routed 0.210 ns; clock tree 0.448 ns (21 endpoints) and global route 0.462 ns (8 endpoints) | open |
-| Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.183 ns and 1.976 ns, reg_clk 0.026 ns and 1.894 ns | open after three attempts |
+| About 31,000 cells | 19,430 synthesized at `WINDOW` = 64 (runs S1 and W5) | below the estimate, see `runs/first_synthesis.rst` |
+| Pre-route per-layer R and C within 10% of OpenRCX | R within 1.0%, C within 5.8% on every signal layer | met |
+| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off, from the clock tree on | largest gap 0.226 ns at the clock tree, 0.214 ns at global route, 0.127 ns routed | met |
+| Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.203 ns and 1.993 ns, reg_clk 1.909 ns | open after three attempts |
 
 ## What is closed and what is open
 
-The block is **not signed off**. The sign-off command gave SIGNOFF PASS
-(30 checks passed) in run W4, but two of the project's own scripts still
-fail, so `make signoff` fails. Both stand in `signoff/pending` with their
-figures:
-
-- the setup-slack correlation at the clock-tree and global-route
-  checkpoints (the routed checkpoints hold it);
-- the clock tree's insertion delay and core skew against the specification's
-  planning limits, missed by three attempts (`runs/clock_tree_attempt3.rst`).
+The block is **not signed off**. The sign-off command's whole run W6 of the
+final build gave SIGNOFF PASS (29 checks passed, the record written), but one of
+the project's own scripts still fails, so `make signoff` fails. It stands in
+`signoff/pending` with its figures: the clock tree's insertion delay and core
+skew against the specification's planning limits, missed by three attempts
+(`runs/clock_tree_attempt3.rst`).
 
 Closed: bench (ten runs, about 20 s), coverage (98.4% of lines, 96.7% of
 branches), mutants (all 50 drawn caught), gate-level simulation, equivalence
 and RTL checks, crossings, timing in both modes at every corner, electrical
-rules, power (31.5 mW on the workload), IR drop, routing, antennas, DRC, LVS,
+rules, power (31.4 mW on the workload), IR drop, routing, antennas, DRC, LVS,
 the scan shift through every chain, the reset check of control outputs, the
 TopMetal2 spacing, the starting utilization and the wire-table correlation.
 
