@@ -91,6 +91,8 @@ titles. Later work that changes the architecture is reviewed the same way.
      - The setting is twice the estimate on purpose, as a ceiling against
        synthesis settings, which alone move the count by half. The target of
        31,000 is held by the first synthesis count and the choice of WINDOW.
+       After the first synthesis (19,430 cells) the estimate was corrected to
+       the measured count and ``cells`` to 39,000, twice that count.
      - First synthesis run record
    * - 8
      - The SRAM's slow-corner hold is about 1.0 ns on ``A_DIN`` and 0.85 ns on

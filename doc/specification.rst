@@ -16,8 +16,10 @@ Each direction sustains one subframe every 34 cycles of the 115 MHz core
 clock, which is 2,048 bits per 34 cycles or about 6.9 Gb/s. The link is half
 duplex, so the PHY either sends or receives.
 
-We build the block flat on IHP SG13G2, as one level of about 31,000 cells and
-eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. At that size a layout run takes
+We build the block flat on IHP SG13G2, as one level of about 19,400 cells and
+eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. The first estimate was 31,000
+cells. It was corrected to the count of the first netlist at ``WINDOW`` = 64
+(see "Sizing"), with no logic added or removed. At that size a layout run takes
 minutes, so a partition would only add abstracts, budgets and a second
 sign-off. Ports, frame formats and registers are specified in the document
 *Cheddar-MAC interface*.
@@ -933,10 +935,18 @@ aggregate halves, but the rate inside an aggregate does not change. The SRAMs
 hold 64 slots either way, and ACK bits from WINDOW up are 0. The cell count
 at the first synthesis is recorded in the run records.
 
-The sign-off's ``cells`` setting of 62,000 is not a planned size. It is twice
-the estimate on purpose, a ceiling against synthesis settings, which alone
-move the count by half. The target of 31,000 is held by the first synthesis
-count and the choice of WINDOW.
+The first estimate of 31,000 cells was corrected from the measured netlist to
+the planned size of 19,430 cells at ``WINDOW`` = 64, with no logic added or
+removed. Most of the difference lies in the estimate's allowance for hold
+buffers and scan, and in register-heavy units that came out smaller than
+planned. The sign-off's ``cells`` setting of 39,000 is not a planned size. It
+is twice the measured count on purpose, a ceiling against synthesis settings,
+which alone move the count by half.
+
+The outline is a goal of the sign-off from RTL freeze on: the die area must
+lie between 3.09 and 3.12 mm². That is the outline that 54% starting
+utilization gives for the cell area measured at freeze (3.092 mm² at exactly
+54% with the present margins, 3.115 mm² for the frozen die at 53.6%).
 
 Margins
 -------

@@ -31,7 +31,10 @@ instantiated clock gates kept. This run decided the size of the window.
      -
 
 Both counts fall short of the 31,000-cell estimate, and 64 is the nearer of
-the two, so ``WINDOW`` stays at 64. We add no logic to reach the estimate. The
+the two, so ``WINDOW`` stays at 64. We add no logic to reach the estimate.
+The planned size is corrected to the measured 19,430 cells, with no logic
+added or removed, and the sign-off's ``cells`` ceiling becomes 39,000, twice
+that count. The
 difference comes mostly from the estimate's allowance for hold buffers at the
 SRAM inputs (600 to 1,200 cells) and for scan, which is counted after the
 flop swap, and from the register-heavy units being smaller than planned.

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 39000
 
 [limits]
 ir_drop_pct = 2
@@ -77,3 +77,8 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.59
 max = 1.61
+
+[[goal]]
+figure = "die_area_um2"
+min = 3.09e6
+max = 3.12e6
