@@ -15,7 +15,7 @@ record of each run that decided something is named in the last column.
      - Hold (ns)
      - Overflow
      - DRC
-     - Area (um²)
+     - Cell area (um²)
      - Record
    * - S1
      - synthesis, WINDOW 64 and 32
@@ -24,7 +24,7 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - –
-     - 326,417 cells, before scan
+     - 326,417, before scan
      - First synthesis and the choice of WINDOW
    * - P1
      - placement
@@ -69,7 +69,7 @@ record of each run that decided something is named in the last column.
      - -0.55 (ideal clocks)
      - 94 tracks (estimate)
      - –
-     - 377,000 cells after the scan swap
+     - 377,000 after the scan swap
      - Placement on the designed floorplan
    * - B1
      - final, GDS
@@ -78,7 +78,7 @@ record of each run that decided something is named in the last column.
      - +0.064 (sign-off)
      - 0
      - 0 (router)
-     - 444,287 cells
+     - 444,287
      - First pass to GDS
    * - W2
      - whole sign-off of B1
@@ -87,7 +87,7 @@ record of each run that decided something is named in the last column.
      - +0.064
      - –
      - 0 (kit deck)
-     - 444,287 cells
+     - 444,287
      - First whole sign-off run
    * - B2
      - final, GDS (clock trunk and wire table)
@@ -96,7 +96,7 @@ record of each run that decided something is named in the last column.
      - +0.057 (sign-off)
      - 0 (12 tracks over the held-back capacity, all with free tracks)
      - 0 (router)
-     - 436,476 cells
+     - 436,476
      - Clock trunk, and Wire table
    * - B3
      - clock tree to sign-off timing, not adopted
@@ -114,7 +114,7 @@ record of each run that decided something is named in the last column.
      - +0.057
      - –
      - 0 (kit deck)
-     - 436,476 cells
+     - 436,476
      - Correlation figures on the final run
    * - W4
      - make signoff from a clean checkout, SIGNOFF PASS
@@ -123,7 +123,7 @@ record of each run that decided something is named in the last column.
      - +0.057
      - –
      - 0 (kit deck)
-     - 436,476 cells
+     - 436,476
      - Sign-off from a clean checkout
    * - B4
      - final, GDS (repair at global route on the placement estimate)
@@ -132,7 +132,7 @@ record of each run that decided something is named in the last column.
      - +0.040 (sign-off)
      - 0
      - 0 (router)
-     - 434,066 cells
+     - 434,066
      - Slack correlation at the clock tree and at global route
    * - W5
      - make signoff from a clean checkout of B4
@@ -141,7 +141,7 @@ record of each run that decided something is named in the last column.
      - +0.040
      - –
      - 0 (kit deck)
-     - 434,066 cells
+     - 434,066
      - Sign-off of the final layout
    * - W6
      - whole sign-off of the W5 build, recorded
@@ -150,5 +150,5 @@ record of each run that decided something is named in the last column.
      - +0.040
      - –
      - 0 (kit deck)
-     - 434,066 cells
+     - 434,066
      - Sign-off of the final layout
