@@ -61,9 +61,17 @@ foreach cell $sinks {
 }
 set root_x [expr {$sum_x / [llength $sinks]}]
 set root_y [expr {min(max($sum_y / [llength $sinks], $middle_bottom + 10 * $row_height), $middle_top - 10 * $row_height)}]
+# The hand-built tree puts them in the south channel at the mouth of the
+# gap instead, next to the clock pins, and the root buffer beside each one
+# drives the trunk.
+set channel_y [expr {$outer_top + $sram_halo_y + $row_height}]
 set offset 0
 foreach clock $clock_roots {
-    place_inst -name [root_mux $clock] -location [list [expr {$root_x + $offset}] $root_y] -status PLACED
+    if {$cts_tree eq "hand"} {
+        place_inst -name [root_mux $clock] -location [list [expr {$gap_x + $offset - 10}] $channel_y] -status PLACED
+    } else {
+        place_inst -name [root_mux $clock] -location [list [expr {$root_x + $offset}] $root_y] -status PLACED
+    }
     set offset [expr {$offset + 6.0}]
 }
 puts [format "root muxes at %.1f %.1f um, clock pins under the gap at %.1f um" $root_x $root_y $gap_x]
@@ -74,9 +82,9 @@ puts [format "root muxes at %.1f %.1f um, clock pins under the gap at %.1f um" $
 # the root muxes. A second buffer where the gap opens into the middle region
 # only added its own delay.
 set trunk_cells {}
-foreach port $gap_pins {
+foreach port [expr {$cts_tree eq "hand" ? {} : $gap_pins}] {
     lappend trunk_cells [insert_buffer -net [get_nets -of_objects [get_ports $port]] \
-        -buffer_cell $tech(clock_root_buffer) -location [list $gap_x [expr {$outer_top + $sram_halo_y + $row_height}]] \
+        -buffer_cell $tech(clock_root_buffer) -location [list $gap_x $channel_y] \
         -buffer_name ${port}_port_buffer -net_name ${port}_trunk]
 }
 
@@ -103,11 +111,18 @@ foreach inst [$block getInsts] {
 set root_nets [lmap port $clock_roots {get_full_name [root_mux_net $port]}]
 set tree_options [list -buf_list $tech(clock_buffers) -root_buf $tech(clock_root_buffer) \
     -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones]
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $gate_nets {*}$tree_options
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $root_nets {*}$tree_options
-report_cts -out_file $report_dir/4_cts_tree.rpt
+if {$cts_tree ne "builder"} {
+    source flow/cts_hand.tcl
+}
+if {$cts_tree ne "hand"} {
+    estimate_parasitics -placement
+    if {$cts_tree eq "builder"} {
+        clock_tree_synthesis -clk_nets $gate_nets {*}$tree_options
+    }
+    estimate_parasitics -placement
+    clock_tree_synthesis -clk_nets $root_nets {*}$tree_options
+    report_cts -out_file $report_dir/4_cts_tree.rpt
+}
 
 # Port budgets follow the mean clock arrival once the tree stands
 set ::clock_tree_built 1
@@ -117,18 +132,27 @@ estimate_parasitics -placement
 # Register tree against the core tree
 # The delay goes behind the root mux, so that scan_clk sees it in shift too.
 # mean_clock_arrival comes from the helper that the constraints source.
+set balance_cells {}
 for {set step 0} {$step < 30} {incr step} {
     set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival reg_clk slow]}]
     puts [format "mean arrival of core_clk minus reg_clk: %.3f ns" $gap]
     if {abs($gap) < $cts_balance_tolerance} break
     set early [expr {$gap > 0 ? "reg_clk" : "core_clk"}]
     set loads [get_pins -of_objects [root_mux_net $early] -filter "direction == input"]
-    insert_buffer -load_pins $loads -buffer_cell $cts_balance_buffer \
-        -buffer_name ${early}_balance -net_name ${early}_balance
+    lappend balance_cells [insert_buffer -load_pins $loads -buffer_cell $cts_balance_buffer \
+        -buffer_name ${early}_balance -net_name ${early}_balance]
     estimate_parasitics -placement
 }
 if {abs($gap) >= $cts_balance_tolerance} {
     error "the core and register trees stay [format %.3f $gap] ns apart"
+}
+
+# Repair resizes and removes buffers that were placed by hand unless they
+# are kept
+if {$cts_tree eq "hand"} {
+    foreach cell [concat $tree_cells $balance_cells] {
+        set_dont_touch [get_cells [$cell getName]]
+    }
 }
 foreach scene {slow fast} {
     puts [format "%s: mean arrival core_clk %.3f ns, reg_clk %.3f ns" $scene \

@@ -70,6 +70,17 @@ set place_timing_driven 1
 set cts_cluster_size    8
 set cts_max_skew        0.10
 
+# The adopted trees come from the tree builder. The hand-built trees of the
+# fourth clock-tree attempt stay selectable (CTS_TREE=hand, or gated for the
+# gated trees alone under the builder's root trees) to repeat that record.
+# Their balance works in steps of one buffer, and counts the ungated
+# registers 0.09 ns early, which is how much earlier than the gated ones
+# sign-off found them against the placement estimate.
+set cts_tree [expr {[info exists ::env(CTS_TREE)] ? $::env(CTS_TREE) : "builder"}]
+set cts_hand_step           0.10
+set cts_hand_leaf_step      0.13
+set cts_hand_ungated_bias   0.09
+
 # The crossings between core_clk and reg_clk are timed in one core cycle, so
 # the earlier tree is delayed at its root until the mean arrivals at the
 # registers agree at the slow corner.

@@ -152,3 +152,21 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck)
      - 434,066
      - Sign-off of the final layout
+   * - T1
+     - final, GDS, hand-built clock trees (``CTS_TREE=hand``), not adopted
+     - +0.506 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 0
+     - 0 (router)
+     - 439,110
+     - Clock tree, fourth attempt
+   * - T2
+     - final, GDS, hand-built gated trees under the builder's root trees (``CTS_TREE=gated``), not adopted
+     - +0.590 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     - 0
+     - 0 (router)
+     - 427,545
+     - Clock tree, fourth attempt
