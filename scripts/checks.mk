@@ -40,11 +40,12 @@ CHECK_TARGETS := check-scan check-reset-rtl check-reset-netlist check-clock-slew
 # The command runs alone, and the checks run even when it fails, so that one
 # run shows every miss. Only SIGNOFF PASS counts, since an open item still
 # exits 0. The sub-make has a line of its own, because make -n runs every
-# line that calls it.
+# line that calls it. SIGNOFF_FLAGS=--record renews the record of the main
+# figures in the same run, after a change that moves them.
 signoff: final
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.misses
-	flock build/signoff.lock signoff run signoff/cheddar_mac.toml 2>&1 | tee $(CHECKS)/signoff.log; \
+	flock build/signoff.lock signoff run signoff/cheddar_mac.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log; \
 	tail -n 1 $(CHECKS)/signoff.log | grep -q "^SIGNOFF PASS" || echo "sign-off" >> $(CHECKS)/signoff.misses
 	$(MAKE) -k checks || echo "checks" >> $(CHECKS)/signoff.misses
 	test ! -s $(CHECKS)/signoff.misses
