@@ -86,7 +86,13 @@ CORNERS := slow typical fast
 handoff: $(addprefix $(HANDOFF)/cheddar_mac,.gds .lef .v _pg.v .sdc) \
 	$(foreach corner,$(CORNERS),$(HANDOFF)/cheddar_mac_$(corner).lib $(HANDOFF)/cheddar_mac_$(corner).spef)
 
-$(HANDOFF)/cheddar_mac.lef: flow/abstract.tcl $(BACKEND_COMMON) $(LAYOUT)/7_final.odb
+# The chip gets the extraction that sign-off times, so OpenRCX extracts here
+$(LAYOUT)/7_final_rcx.spef: scripts/extract_routed.tcl $(LAYOUT)/7_final.odb
+	CHECK_DEF=$(LAYOUT)/7_final.def CHECK_SPEF=$@.tmp $(OPENROAD) -exit -no_init scripts/extract_routed.tcl \
+		2>&1 | tee $(LOGS)/7_final_rcx.log
+	mv $@.tmp $@
+
+$(HANDOFF)/cheddar_mac.lef: flow/abstract.tcl $(BACKEND_COMMON) $(LAYOUT)/7_final.odb $(LAYOUT)/7_final_rcx.spef
 	mkdir -p $(HANDOFF)
 	$(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(LOGS)/handoff_abstract.log
 
@@ -100,9 +106,18 @@ $(HANDOFF)/cheddar_mac.gds: $(LAYOUT)/final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/cheddar_mac.v $(HANDOFF)/cheddar_mac_pg.v $(HANDOFF)/cheddar_mac.sdc: $(HANDOFF)/cheddar_mac%: $(LAYOUT)/7_final% $(LAYOUT)/7_final.odb
+$(HANDOFF)/cheddar_mac.v $(HANDOFF)/cheddar_mac_pg.v: $(HANDOFF)/cheddar_mac%: $(LAYOUT)/7_final% $(LAYOUT)/7_final.odb
 	mkdir -p $(HANDOFF)
 	cp $< $@
+
+# The constraints name the slow library in every set_driving_cell, which a
+# session at another corner has not loaded, so the name is left out and the
+# cell comes from the corner's own library.
+$(HANDOFF)/cheddar_mac.sdc: $(LAYOUT)/7_final.sdc $(LAYOUT)/7_final.odb
+	mkdir -p $(HANDOFF)
+	sed -e '/^set_driving_cell /s/ -library [^ ]*//' $< > $@
+
+-include scripts/handoff.mk
 
 check-floorplan: $(LAYOUT)/3_place.odb
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log

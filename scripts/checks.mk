@@ -31,7 +31,7 @@ CHECKPOINTS = $(sort $(notdir $(basename $(wildcard build/layout/[4-9]_*.odb))))
 # Plusargs of the scan testbench from a chain table
 chain_plusargs = $$(awk '!/^\#/ { printf "+length%d=%d +inverted%d=%d ", $$1, $$2, $$1, $$3 }' $(1))
 
-CHECK_TARGETS := check-scan check-reset-rtl check-reset-netlist check-clock-slew check-topmetal2 \
+CHECK_TARGETS := check-scan check-reset-rtl check-reset-netlist check-clock-slew check-topmetal2 check-handoff \
 	check-utilization check-clock-tree check-layer-rc check-slack-correlation
 
 .PHONY: signoff checks checks-selftest $(CHECK_TARGETS)

@@ -119,7 +119,11 @@ def main():
             print(f"error: {failure}")
         sys.exit(1)
 
-    layout.write(arguments.out)
+    # Without timestamps two runs of the same layout give the same file, so
+    # the GDS can be matched by its checksum.
+    save_options = kdb.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.out, save_options)
     print(f"wrote {arguments.out}")
 
 
