@@ -134,15 +134,27 @@ The balance now counts ungated registers 0.09 ns early (run T1).
 
 The 20 endpoints with the largest gap between the clock-tree checkpoint and
 sign-off in run T1 were read with their clock latencies. The launch clock
-moved by at most 0.07 ns and the capture clock not measurably. The gaps lie
-in the data paths: the seven largest (+0.44 to +0.51 ns) start at
-``phy_tx_ready`` and end at the transmit skid registers, the next ones at
-``host_rx_ready`` and the release outputs (+0.20 to +0.25 ns), and the data
-delay of both fan-outs is 0.14 to 0.44 ns longer at sign-off than in the
-estimate. The adopted layout has the same two fan-outs, but there they met
-the 0.26 ns figure (largest gap 0.226 ns). The hand-built tree moves about
-800 buffers and the gates, and detailed placement then pushed those
-fan-outs further apart. This was found, but not fixed.
+moved by at most 0.07 ns and the capture clock not measurably, so the gaps
+lie in the data paths. The seven largest (+0.44 to +0.51 ns) start at
+``phy_tx_ready`` and end at the transmit skid registers, and the next ones
+start at ``host_rx_ready`` (+0.20 to +0.25 ns). Along the first of them::
+
+    net          routed    estimate            sign-off
+    _06332_      288 um    0.043 pF (0.149)    0.056 pF (0.193 fF/um)
+    _06333_      316 um    0.049 pF (0.155)    0.071 pF (0.226 fF/um)
+    net2186      353 um    0.053 pF (0.150)    0.065 pF (0.185 fF/um)
+    _01939_      267 um    0.041 pF (0.152)    0.055 pF (0.205 fF/um)
+    net6773      819 um    0.128 pF (0.156)    0.116 pF (0.141 fF/um)
+
+The routes are as long as the estimate's trees, but the nets in the dense
+middle region carry 25 to 46% more capacitance per um than the layer values,
+which fit the average net within 6%, while the long net from the port runs
+in open space and carries 10% less. Weak cells (``sg13g2_nand2_1`` and
+``sg13g2_inv_1`` with five and six loads) turn that into 0.44 ns. The same
+fan-outs met the figure in the adopted layout (largest gap 0.226 ns). The
+hand-built tree adds about 800 buffers and moves the gates, and the
+placement of these paths changed with it. The estimate has one capacitance
+per layer and cannot see the neighbours, so this was found but not fixed.
 
 The third attempt's own run could not be repeated, since its scripts were
 not kept. Run T2 rebuilds its gated trees under the builder's root trees
@@ -236,6 +248,7 @@ Not tried or not checked
 
 * Inverter trees (``sg13g2_inv_16`` is in the set-up's clock-tree list and
   has a third of the buffer's intrinsic delay).
-* A fix for the estimate of the two port fan-outs, and balancing the tree on
-  extracted parasitics as an ECO on the routed layout.
+* An estimate that counts the neighbours of a net (the layout tool's
+  extraction-rule model), and balancing the tree on extracted parasitics as
+  an ECO on the routed layout.
 * DRC, LVS, power, IR and the other sign-off groups on T1 and T2.
