@@ -158,7 +158,14 @@ per layer and cannot see the neighbours, so this was found but not fixed.
 
 The third attempt's own run could not be repeated, since its scripts were
 not kept. Run T2 rebuilds its gated trees under the builder's root trees
-with the scripts of this attempt.
+with the scripts of this attempt, and it did not show that run's wide
+optimism (97 endpoints beyond 0.26 ns, mean gap +0.156 ns): its mean gap at
+the clock tree is -0.003 ns, with two endpoints beyond, both in data paths.
+T2 keeps every hand-placed cell from repair and marks the tree's nets as
+clock nets. The layout tool's repair resizes and rebuilds cells placed by
+hand unless they are kept, and without the clock mark the nets were
+estimated and routed as signal nets. Either may have caused the third
+attempt's optimism, but neither can be shown without its scripts.
 
 Results
 -------
