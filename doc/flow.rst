@@ -7,66 +7,52 @@ script a stage, driven by make. Each stage starts from the checkpoint of the
 stage before it and writes its own, so any stage can be rerun alone. All
 stages read one technology set-up that is generated from the installed PDK
 at build time and is never committed. Which tool runs each step is listed in
-``tools/README.rst``.
+*Team tools*, section "Steps".
 
 Stages
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 30 20
+   :widths: 28 36 36
 
    * - Stage
      - Script
      - Checkpoint
-     - Setup margin
    * - Technology set-up
      - ``flow/tech/extract_rc.tcl``, ``flow/tech/make_tech.tcl``
      - ``build/tech/``
-     -
    * - Synthesis
      - ``tools/synth.tcl``
      - ``build/synth/cheddar_mac.v``
-     -
    * - Floorplan and scan swap
      - ``flow/floorplan.tcl``
      - ``build/layout/1_floorplan.odb``
-     -
    * - Power grid
      - ``flow/pdn.tcl``
      - ``build/layout/2_pdn.odb``
-     -
    * - Placement and scan stitching
      - ``flow/place.tcl``
      - ``build/layout/3_place.odb``
-     - 0.40 ns
    * - Clock tree
      - ``flow/cts.tcl``
      - ``build/layout/4_cts.odb``
-     - 0.25 ns
    * - Global route
      - ``flow/grt.tcl``
      - ``build/layout/5_grt.odb``
-     - 0.15 ns
-   * - Fill and detailed route
+   * - Filler cells and detailed route
      - ``flow/drt.tcl``
      - ``build/layout/6_drt.odb``
-     - 0.08 ns
    * - Final database, netlists and GDS
      - ``flow/final.tcl``, ``scripts/merge_gds.py``
      - ``build/layout/7_final.odb``, ``build/layout/final.gds``
-     -
-   * - ECO
-     -
-     -
-     - 0.04 ns
 
 ``make final`` runs every stage up to the GDS in about a minute on eight
-threads. No ECO stage exists yet, and its margin is kept for when one does.
-Each stage from the clock tree on writes its timing reports to
+threads. Each stage from the clock tree on writes its timing reports to
 ``build/layout/reports/``, among them ``N_name.endpoints.txt``, which lists
 the setup slack of every timed endpoint at the slow corner with ``scan_en``
-held at 0, as sign-off holds it.
+held at 0, as sign-off holds it. The setup margins of the stages are
+derived under "Stage margins" below.
 
 ``make tech``, ``make synth`` and ``make equiv`` build the first two stages
 and prove a netlist equal to the RTL. ``make equiv EQUIV_NETLIST=FILE``
@@ -153,8 +139,11 @@ Technology set-up
 =================
 
 ``make tech`` writes ``build/tech/`` from ``$PDK_ROOT/ihp-sg13g2`` and
-``$FLOW_HOME/platforms/ihp-sg13g2``. It only removes cells and only tightens
-values, except for the wire resistance that is explained below.
+``$FLOW_HOME/platforms/ihp-sg13g2``. It is meant to remove cells and tighten
+values against the platform, and it does so item by item in the table below
+with three exceptions: the wire resistance, the capacitance of Metal2 to
+Metal4, and two filler cells. The wire values are explained under "Wire
+resistance and capacitance", and the fillers under "Cell lists".
 
 .. list-table::
    :header-rows: 1
@@ -201,18 +190,98 @@ values, except for the wire resistance that is explained below.
    * - ``lib,slow``, ``lib,typical``, ``lib,fast``, ``lef``
      - The Liberty and LEF files of the cells and the SRAM
 
+.. list-table:: Generated set-up against the platform, build of run W5
+   :header-rows: 1
+   :widths: 14 22 30 20 14
+
+   * - Item
+     - Final run
+     - Rule
+     - Platform
+     - Against it
+   * - Don't-use
+     - 15 cells
+     - The platform's list, and every cell of the slow Liberty with a latch
+       (5) or a three-state output (6)
+     - ``DONT_USE_CELLS``, 4 cells
+     - removes 11
+   * - Clock buffers
+     - ``sg13g2_buf_4``, ``_8``, ``_16``
+     - Buffers not barred and not delay cells, whose slew at typical into a
+       leaf of 40.9 fF stays under 75 ps
+     - none set, any buffer
+     - removes
+   * - Clock root buffer
+     - ``sg13g2_buf_16``
+     - The clock buffer with the lowest leaf slew
+     - none set
+     - picks one
+   * - Clock inverters
+     - ``sg13g2_inv_4``, ``_8``, ``_16``
+     - As the clock buffers
+     - none set, any inverter
+     - removes
+   * - Clock gate
+     - ``sg13g2_slgcp_1``
+     - The first cell with ``latch_posedge_precontrol`` gating
+     - ``sg13g2_lgcp_1``, mapped by ``CLKGATE_MAP_FILE``
+     - the twin with a test input, which scan needs
+   * - Hold buffers
+     - 4 cells
+     - The delay cells and the smallest buffer, longest delay at fast into
+       20 fF first
+     - none set, any buffer
+     - removes
+   * - Tie cells
+     - ``sg13g2_tiehi`` ``L_HI``, ``sg13g2_tielo`` ``L_LO``
+     - The cells with a pin of function 1 or 0
+     - the same
+     - the same
+   * - Fillers
+     - ``sg13g2_fill_8``, ``_4``, ``_2``, ``_1``
+     - Every spacer of the LEF that is not a decap cell, widest first
+     - ``sg13g2_fill_1``, ``_2``, ``sg13g2_decap_4``, ``_8``
+     - removes the decaps, adds ``_4`` and ``_8``
+   * - Via resistance
+     - 20 ohm a cut on ``Via1`` to ``Via4``, 4 and 2.2 ohm on ``TopVia1``
+       and ``TopVia2``
+     - The LEF's, as OpenRCX takes them
+     - 2, 0.4 and 0.22 ohm
+     - tightens tenfold
+   * - Wire values
+     - Table below, by layer
+     - OpenRCX on test bundles
+     - ``setRC.tcl``
+     - see below
+   * - Capacitance by corner
+     - 1.12, 1.0, 0.88
+     - The kit's max and min rule sets against the nominal
+     - one set for every corner
+     - tightens at slow
+   * - Setup margin
+     - 0.25 ns at the clock tree, 0.15 ns at global route
+     - Table under "Stage margins"
+     - 0 (``SETUP_SLACK_MARGIN``)
+     - tightens
+   * - Hold margin
+     - 0.05 ns uncertainty, 0.15 ns on the SRAM clock pins
+     - The constraints, and ``sram_hold_uncertainty`` of the settings
+     - 0 (``HOLD_SLACK_MARGIN``)
+     - tightens
+
 Cell lists
 ----------
 
-The don't-use list starts from the platform's own (``sg13g2_lgcp_1``,
-``sg13g2_sighold``, ``sg13g2_slgcp_1``, ``sg13g2_dfrbp_2``). We add the
-latches and the three-state drivers, because the design has none and a stray
-one would break the scan swap and the timing of both modes. The clock gate
-``sg13g2_slgcp_1`` stays on the list, since it is placed only by hand in
-``mac_clock_gate``. Synthesis also bars the scan flops and the hold buffers.
+We add the latches and the three-state drivers to the platform's don't-use
+list, because the design has none and a stray one would break the scan swap
+and the timing of both modes. The clock gate ``sg13g2_slgcp_1`` stays on the
+list, since it is placed only by hand in ``mac_clock_gate``. Synthesis also
+bars the scan flops and the hold buffers.
 
 The clock gate is the kit's integrated gate with a test input ahead of its
-latch, ``sg13g2_slgcp_1``. Its ``SCE`` pin takes ``scan_en``.
+latch, ``sg13g2_slgcp_1``. Its ``SCE`` pin takes ``scan_en``. The platform
+maps inferred gates to ``sg13g2_lgcp_1``, which has no test input and
+which the flow never uses.
 
 Clock tree cells must keep the clock-pin slew under the 150 ps that sign-off
 allows at the typical corner. A leaf of the tree drives at most 8 clock pins,
@@ -223,7 +292,7 @@ layers' capacitance that is a load of 41 fF. We keep the buffers and
 inverters whose slew at that load stays under 75 ps, which leaves the other
 half of the limit for the wire to the farthest pin.
 
-.. list-table:: Leaf slew at the typical corner, 41 fF
+.. list-table:: Leaf slew at the typical corner, 40.9 fF, build of run W5
    :header-rows: 1
 
    * - Cell
@@ -256,7 +325,7 @@ delay first. Most hold fixes are on the SRAM inputs, which need about 1.0 ns
 on ``A_DIN`` at the slow corner, so the longest delay cell does most of the
 work and the buffer trims the rest.
 
-.. list-table:: Delay at the fast corner, 20 fF
+.. list-table:: Delay at the fast corner, 20 fF, build of run W5
    :header-rows: 1
 
    * - Cell
@@ -270,10 +339,12 @@ work and the buffer trims the rest.
    * - ``sg13g2_buf_1``
      - 98 ps
 
-The tie cells are ``sg13g2_tiehi`` (``L_HI``) and ``sg13g2_tielo``
-(``L_LO``). The fillers are the kit's spacer cells ``sg13g2_fill_8``,
-``_4``, ``_2`` and ``_1``, without the decap cells, which break the kit's
-``M1.b`` rule when they are placed after routing.
+The fillers leave out the platform's decap cells, which break the kit's
+``M1.b`` rule when they are placed after routing. They take in the kit's
+wider spacers ``sg13g2_fill_4`` and ``sg13g2_fill_8``, which the platform
+does not list. Those are plain spacers like ``sg13g2_fill_1`` and ``_2`` and
+fill the same gaps with fewer instances, so the list is not a subset of the
+platform's, although both are spacers with supply pins only.
 
 Wire resistance and capacitance
 -------------------------------
@@ -289,73 +360,110 @@ the middle wire of each bundle.
 
 The table takes the bundle on every second track for Metal2 and above, and
 the mean of the two bundles for Metal1. This choice comes from the routed
-block. We fitted each layer's capacitance per um to the OpenRCX extraction
-of about 26,000 routed nets (``make check-layer-rc``), and the routed wires
-came out close to the sparse bundle. That fits what the block looks like:
-its wire fills only 4 to 11% of the core's track length on Metal2 to
+block. Its wire fills only 4 to 11% of the core's track length on Metal2 to
 Metal5, so most wires have free neighbouring tracks and few wires cross
-them. The
-exceptions are Metal2, which runs over the cells' own Metal1 pins and rails,
-hence the dense Metal1 crossing in its bundle, and Metal1 itself, which holds
-only short pin-access pieces beside that same cell metal.
+them. The exceptions are Metal2, which runs over the cells' own Metal1 pins
+and rails, hence the dense Metal1 crossing in its bundle, and Metal1 itself,
+which holds only short pin-access pieces beside that same cell metal.
 
-.. list-table:: Capacitance per um against the routed block (fF)
+``make check-layer-rc`` fits each layer's resistance and capacitance per um
+to the OpenRCX extraction of the routed nets, from each net's wire length by
+layer. On the final run it fitted 25,512 nets:
+
+.. list-table:: Wire table against the routed block, run W5
    :header-rows: 1
 
    * - Layer
-     - Every track
-     - Every second track, crossings on every second track
-     - Table
-     - Routed fit
-     - Table against fit
+     - Share of wire
+     - R table / fit (ohm/um)
+     - C every track (fF/um)
+     - C table / fit (fF/um)
+     - C table against fit
    * - Metal1
+     - 4.3%
+     - 0.689 / 0.688
      - 0.224
-     - 0.133
-     - 0.176
-     - 0.183
-     - −3.9%
+     - 0.176 / 0.183
+     - −3.8%
    * - Metal2
+     - 22.1%
+     - 0.441 / 0.440
      - 0.241
-     - 0.142
-     - 0.142
-     - 0.143
-     - −0.8%
+     - 0.142 / 0.139
+     - +2.2%
    * - Metal3
+     - 41.0%
+     - 0.441 / 0.442
      - 0.269
-     - 0.151
-     - 0.141
-     - 0.150
-     - −5.7%
+     - 0.141 / 0.150
+     - −5.8%
    * - Metal4
+     - 12.4%
+     - 0.441 / 0.437
      - 0.238
-     - 0.142
-     - 0.131
-     - 0.123
-     - +6.6%
+     - 0.131 / 0.125
+     - +4.8%
    * - Metal5
+     - 20.2%
+     - 0.441 / 0.441
      - 0.264
-     - 0.144
-     - 0.137
-     - 0.142
-     - −3.2%
+     - 0.137 / 0.139
+     - −1.4%
 
-The earlier table took the mean of the two bundles on every layer, which was
-38 to 54% above the routed fit on Metal2 to Metal5. The sparse bundle with
-crossings on every second track is close on Metal2, Metal3 and Metal5 but
-14% high on Metal4, the least used layer. Crossings on every fourth track
-lower the sparse bundle by 4 to 8% and bring Metal4 within 7%.
-The table's resistance is within 1% of the fit on every layer. Neighbours
-matter far more than crossings, so the capacitance should be fitted again if
-the block becomes much more crowded.
+The resistance is within 1.0% of the fit and the capacitance within 5.8% on
+every signal layer. The earlier table took the mean of the two bundles on
+every layer, which was 38 to 54% above the routed fit on Metal2 to Metal5,
+and *Wire table and slack correlation* gives the study of crossings behind
+the present one. Neighbours matter far more than crossings, so the capacitance should be
+fitted again if the block becomes much more crowded.
 
-The rules give 0.44 ohm/um on Metal2 to Metal5, below the LEF's sheet
+The kit's rules give 0.44 ohm/um on Metal2 to Metal5, below the LEF's sheet
 resistance (0.515 ohm/um at minimum width) and far below the platform's
-``setRC.tcl`` (2.5 ohm/um on Metal2). We follow the rules, because the
-requirement is to stay within 10% of OpenRCX and sign-off extracts with them.
-Vias take the LEF's resistance, 20 ohm a cut on ``Via1`` to ``Via4``, 4 ohm on
-``TopVia1`` and 2.2 ohm on ``TopVia2``. The platform's script uses 2 ohm on
-the lower vias. OpenRCX reads the LEF's values from the database, so the
-extraction and the estimate agree.
+``setRC.tcl``. Its capacitance on Metal2 to Metal4 is also below the
+platform's, even at the slow corner's 1.12. These are the exceptions to
+"only tightens", and we take them because the requirement is to stay within
+10% of OpenRCX and sign-off extracts with these rules. The platform's values
+come from a fit over other designs.
+
+.. list-table:: Nominal wire values against the platform's setRC.tcl
+   :header-rows: 1
+
+   * - Layer
+     - R ours / platform (ohm/um)
+     - C ours / platform (fF/um)
+     - Against it
+   * - Metal1
+     - 0.689 / 8.55
+     - 0.176 / 0.000
+     - R lower, C higher
+   * - Metal2
+     - 0.441 / 2.54
+     - 0.142 / 0.169
+     - both lower
+   * - Metal3
+     - 0.441 / 1.54
+     - 0.141 / 0.183
+     - both lower
+   * - Metal4
+     - 0.441 / 0.631
+     - 0.131 / 0.166
+     - both lower
+   * - Metal5
+     - 0.441 / 0.684
+     - 0.137 / 0.086
+     - R lower, C higher
+   * - Signal estimate
+     - 0.441 / 2.07
+     - 0.142 / 0.173
+     - both lower
+   * - Clock estimate
+     - 0.441 / 2.49
+     - 0.134 / 0.145
+     - both lower
+
+Vias take the LEF's resistance. OpenRCX reads the LEF's values from the
+database, so the extraction and the estimate agree, and the fit of the
+routed block gives 20.0 to 20.1 ohm a cut on ``Via1`` to ``Via4``.
 
 The kit's max and min rule sets put capacitance 11 to 12% above and 7 to 14%
 below their nominal set on the same bundles. Sign-off scales the capacitance
@@ -426,76 +534,144 @@ resistance and capacitance, which the first routed run must confirm.
      - Hold repair and legalization after the checkpoint
      - 0.04 ns
 
-.. list-table::
+The final run puts the wire share of a worst path higher than 0.6 ns.
+Scaling every wire's capacitance in sign-off's extraction by 1.1 lowers the
+worst setup slack by 0.14 ns (*Cheddar-MAC integration notes*, section "Metal
+fill"), so a 10% error on every layer would cost 0.14 ns rather than the
+0.06 ns of part D. The errors measured on the routed block are at most 5.8%,
+and the gaps below show what the parts come to in practice.
+
+The margins of the stages add up these parts. Beside each margin stands the
+largest optimistic gap to sign-off on the 500 worst sign-off endpoints (slow
+corner, func mode) that was measured at that checkpoint on the final run, and
+the mean gap. A positive gap means that the checkpoint was optimistic.
+
+.. list-table:: Stage margins against the measured gap, run W5 (ns)
    :header-rows: 1
 
    * - Stage
      - Parts
      - Margin
+     - Used by its repair
+     - Largest gap
+     - Mean gap
    * - Placement
      - A, B, C, D, F
-     - 0.40 ns
+     - 0.40
+     - no
+     - +0.579 (+1.124 at clock-gate enables)
+     - +0.129
    * - Clock tree
      - B, C, D, F
-     - 0.25 ns
+     - 0.25
+     - yes
+     - +0.226
+     - +0.002
    * - Global route
      - C, D, F
-     - 0.15 ns
+     - 0.15
+     - yes
+     - +0.214
+     - −0.004
    * - Detailed route
      - E, F
-     - 0.08 ns
+     - 0.08
+     - no
+     - +0.004
+     - −0.017
    * - ECO
      - E
-     - 0.04 ns
+     - 0.04
+     - no stage yet
+     -
+     -
 
-From the clock tree on, each margin stays under the 0.26 ns by which a
-checkpoint's slack on the 500 worst endpoints may differ from sign-off.
-Since the global-route stage times on placement wires, part B still
-applies there, and its 0.15 ns is 0.10 ns short of the sum. Its repair found
-no setup or hold violation on the final run and changed no cell, so the
-shortfall cost nothing on this run.
+The gap narrows toward sign-off as the margins do, from 0.226 ns at the clock
+tree to 0.004 ns once the block is routed and extracted, so the routed stages
+need little margin. Three points do not rest on the data:
 
-The routed block confirms the order of these margins but does not yet allow
-narrower ones. The mean gap to sign-off on the 500 worst endpoints is under
-0.02 ns at every checkpoint, and single endpoints differ by up to 0.23 ns
-(see below), which is about the clock-tree margin.
+* Global route times on the placement estimate, so part B still applies there
+  and its gap is that of the clock tree. Its 0.15 ns is 0.06 ns short of the
+  measured gap. The repair found no setup or hold violation on the final run
+  (worst setup slack +0.449 ns), so the shortfall cost nothing here, but the
+  data support 0.25 ns at both stages.
+* Placement repairs no setup, and its margin is set but not used. Its
+  checkpoint writes no endpoint list, so its gap was measured apart on the W5
+  build with the same rules (ideal clocks, placement estimate, ``scan_en``
+  held at 0). 56 of the 500 endpoints were more than 0.26 ns optimistic, the
+  worst on ``u_rx_release.buffer_read[1]``, and the enables of four clock
+  gates read 1.1 ns optimistic, because an ideal clock reaches the gate as
+  late as the flops behind it. A first estimate of 0.40 ns would not have
+  covered that.
+* Detailed route repairs nothing either, so its 0.08 ns is not used. The
+  routed checkpoint reads up to 0.127 ns pessimistic, which would make a
+  repair there do needless work.
 
 Correlation
 -----------
 
-Two figures are measured on every routed run with sign-off's files
-(``make -k checks``). The pre-route resistance and capacitance of each layer
-must lie within 10% of OpenRCX on this block's routed nets, and from the
-clock tree on, each checkpoint's setup slack on the 500 worst sign-off
-endpoints must lie within 0.26 ns of sign-off.
+Two figures are measured on every routed run with sign-off's files. The
+pre-route resistance and capacitance of each layer must lie within 10% of
+OpenRCX on this block's routed nets, and from the clock tree on, each
+checkpoint's setup slack on the 500 worst sign-off endpoints must lie within
+0.26 ns of sign-off. Both held on the final run.
 
-.. list-table:: Gap to sign-off on its 500 worst setup endpoints
+.. list-table:: Correlation figures, run W5
    :header-rows: 1
 
-   * - Checkpoint
-     - Mean (ns)
-     - Largest (ns)
-     - Endpoints beyond 0.26 ns
-   * - ``4_cts``
-     - +0.002
-     - +0.226
-     - 0
-   * - ``5_grt``
-     - −0.004
-     - +0.214
-     - 0
-   * - ``6_drt``, ``7_final``
-     - −0.017
-     - −0.127
-     - 0
+   * - Figure
+     - Limit
+     - Final run
+   * - Pre-route R per layer against OpenRCX
+     - 10%
+     - within 1.0% on Metal1 to Metal5
+   * - Pre-route C per layer against OpenRCX
+     - 10%
+     - within 5.8% on Metal1 to Metal5 (Metal3 −5.8%)
+   * - Setup slack at ``4_cts`` against sign-off
+     - 0.26 ns
+     - largest +0.226 ns, 0 endpoints beyond
+   * - Setup slack at ``5_grt``
+     - 0.26 ns
+     - largest +0.214 ns, 0 endpoints beyond
+   * - Setup slack at ``6_drt`` and ``7_final``
+     - 0.26 ns
+     - largest −0.127 ns, 0 endpoints beyond
 
-A positive gap means that the checkpoint was optimistic. Both checks pass.
 The largest gaps at the clock tree and at global route are on the release
 logic beside the north SRAM band (``u_rx_release.buffer_read[1]``). Long
 nets in the SRAM channels are crowded by their neighbours and extract at
 0.19 fF/um at the slow corner, against 0.16 fF/um elsewhere, which the
 placement estimate cannot see. Those nets read 20 to 23% low at both
 checkpoints.
+
+On a new block both figures come from two make targets after a whole
+sign-off run of the final build, which leaves sign-off's own extraction and
+timing in ``build/signoff/<top>/``. Both read ``build/layout/7_final.def``
+of the same build, and the first also its ``build/tech/tech.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make check-layer-rc``
+     - Extracts the final DEF with OpenRCX and the kit's rules into
+       ``build/checks/routed_nominal.spef``, fits each layer's R and C per
+       um from the wire length of every routed net by layer, and writes the
+       table above to ``build/checks/layer_rc.txt``
+   * - ``make check-slack-correlation``
+     - Compares the ``N_name.endpoints.txt`` of every checkpoint from
+       ``4_cts`` on with the setup slack of sign-off's session (func, slow),
+       on sign-off's 500 worst endpoints, and writes
+       ``build/checks/slack_correlation.txt`` with a list per endpoint in
+       ``build/checks/slack_correlation/``. It fails unless sign-off judged
+       the same DEF.
+
+A new top sets ``SIGNOFF_OUT`` to its own sign-off folder. The limits
+(10%, 0.26 ns and 500 endpoints) stand at the head of the two scripts
+(``LIMIT_PCT``, ``LIMIT_NS`` and ``COUNT``).
 
 Clock tree
 ==========
@@ -519,7 +695,7 @@ the stage adds ``sg13g2_buf_8`` behind the register mux until the mean
 arrivals of the two trees agree within 0.08 ns at the slow corner, because
 the paths between the core and register domains are timed in one core cycle.
 
-.. list-table:: Clock trees at sign-off, func mode, slow corner (ns)
+.. list-table:: Clock trees at sign-off, func mode, slow corner, run W5 (ns)
    :header-rows: 1
 
    * - Clock

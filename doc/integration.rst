@@ -2,12 +2,91 @@
 Cheddar-MAC integration notes
 =============================
 
-``cheddar_mac`` is handed to the chip as one hard block on IHP SG13G2, about
-2,304 × 1,440 um, with the PHY on its west edge, the host bridge on its east
-edge and AXI4-Lite on its north edge. Every port is registered inside the
-block, and no path runs through it from an input to an output. The ports,
-registers and reset behaviour are specified in *Cheddar-MAC interface*, and
-the design in *Cheddar-MAC specification*.
+``cheddar_mac`` is handed to the chip as one hard block on IHP SG13G2, with
+the PHY on its west edge, the host bridge on its east edge and AXI4-Lite on
+its north edge. Every port is registered inside the block, and no path runs
+through it from an input to an output. The ports, registers and reset
+behaviour are specified in *Cheddar-MAC interface*, and the design in
+*Cheddar-MAC specification*.
+
+Unless a table says otherwise, the figures below are from the final layout,
+built and signed off from a clean checkout of commit ``24b81a4`` (run W5),
+and from the whole sign-off run of that build (run W6). The later sign-off
+runs, the release run among them, rebuilt that layout byte for byte, so
+their figures are the same.
+
+Outline and pins
+================
+
+The outline is frozen. The die is 2233.44 × 1394.82 um (ratio 1.601) with
+its origin at the south-west corner, and the core inside it is
+2169.12 × 1357.02 um (final DEF, run W5). The signal pins sit on the die
+edge, and their exact shapes are in the LEF view.
+
+.. list-table:: Signal pins, final DEF of run W5 (pin centres in um along the edge)
+   :header-rows: 1
+   :widths: 10 34 10 10 36
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Span
+   * - West
+     - ``phy_tx_*`` (``phy_tx_data[63:0]``, ``_valid``, ``_start``,
+       ``_end`` out, ``phy_tx_ready`` in)
+     - Metal3
+     - 68
+     - y 556.50 to 672.42
+   * - West
+     - ``phy_rx_*`` (``phy_rx_data[63:0]``, ``_valid``, ``_start``,
+       ``_end``, ``_error`` in)
+     - Metal3
+     - 68
+     - y 786.66 to 894.18
+   * - East
+     - ``host_tx_*`` (``host_tx_data[63:0]``, ``_valid``, ``_last`` in,
+       ``host_tx_ready`` out)
+     - Metal3
+     - 67
+     - y 394.38 to 666.54
+   * - East
+     - ``host_rx_*`` (``host_rx_data[63:0]``, ``_valid``, ``_last`` out,
+       ``host_rx_ready`` in)
+     - Metal3
+     - 67
+     - y 1106.70 to 1178.94
+   * - North
+     - ``axi_*``
+     - Metal2
+     - 106
+     - x 1930.08 to 2200.80
+   * - South
+     - ``scan_in[7:0]``
+     - Metal2
+     - 8
+     - x 744.48 to 751.20
+   * - South
+     - ``scan_out[7:0]``
+     - Metal2
+     - 8
+     - x 1046.88 to 1089.12
+   * - South
+     - ``core_rst_n``, ``reg_clk``, ``scan_clk``, ``core_clk``,
+       ``scan_mode``
+     - Metal2
+     - 5
+     - x 1098.72, 1138.08, 1139.04, 1140.00, 1143.84
+   * - South
+     - ``scan_en``, ``reg_rst_n``
+     - Metal2
+     - 2
+     - x 1310.88, 1488.48
+
+The three clock pins lie side by side under the gap between the two SRAM
+columns of the south band, so the clock trunks run straight up that gap.
+The chip should bring its clocks to them from the south. Signals inside the
+block use Metal1 to Metal5, and TopMetal1 and TopMetal2 carry its power grid.
 
 Clocks
 ======
@@ -30,13 +109,116 @@ Clocks
      - 40.0 ns
      - From a test pin, used only in scan shift
 
+Insertion delay
+---------------
+
+The chip balances its clock tree against the delay from each clock pin to the
+block's registers. The mean below is the one the port budgets count from
+(midway between early and late arrival, as sign-off takes it). The earliest
+and latest are late arrivals, with the 5% derate, at the flops. The SRAM
+clock pins of the core tree lie inside the same range.
+
+.. list-table:: Clock insertion delay, func mode, run W5 (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean
+     - Earliest
+     - Latest
+   * - ``core_clk``
+     - slow
+     - 3,363
+     - 1.770
+     - 1.790
+     - 1.993
+   * - ``core_clk``
+     - typical
+     - 3,363
+     - 1.121
+     - 1.127
+     - 1.291
+   * - ``core_clk``
+     - fast
+     - 3,363
+     - 0.748
+     - 0.742
+     - 0.880
+   * - ``reg_clk``
+     - slow
+     - 119
+     - 1.786
+     - 1.887
+     - 1.909
+   * - ``reg_clk``
+     - typical
+     - 119
+     - 1.141
+     - 1.200
+     - 1.225
+   * - ``reg_clk``
+     - fast
+     - 119
+     - 0.771
+     - 0.807
+     - 0.835
+
+In shift mode ``scan_clk`` reaches all 3,482 flops through the same trees,
+and every figure lies within 10 ps above that of ``core_clk``.
+
+Skew between core_clk and reg_clk
+---------------------------------
+
 The block treats ``core_clk`` and ``reg_clk`` as one synchronous pair. Paths
-cross between them without synchronizers, and the block's constraints define
+cross between them without synchronizers, and the constraints define
 ``reg_clk`` as ``core_clk`` divided by two at its own port, with the edges of
-both aligned at the two ports. Any skew that the chip adds between the two
-clock ports comes straight off the slack of those crossing paths, so the chip
-must deliver them aligned. The worst setup and hold slack of the crossings
-is in the sign-off timing report, and it bounds that skew.
+both aligned at the two ports. The Liberty views hold no path from register
+to register, so the chip's timing cannot see these crossings. Any skew that
+the chip adds between the two clock pins comes straight off their slack.
+
+.. list-table:: Worst slack of the crossing paths, func mode, run W5 (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Setup, core to reg
+     - Setup, reg to core
+     - Hold, core to reg
+     - Hold, reg to core
+     - ``reg_clk`` may lag by
+     - ``reg_clk`` may lead by
+   * - slow
+     - 4.296
+     - 2.988
+     - 0.684
+     - 0.443
+     - 0.68
+     - 0.44
+   * - typical
+     - 6.019
+     - 5.275
+     - 0.373
+     - 0.283
+     - 0.37
+     - 0.28
+   * - fast
+     - 6.953
+     - 6.489
+     - 0.202
+     - 0.186
+     - 0.20
+     - 0.18
+
+A late ``reg_clk`` eats the hold slack from core to reg and the setup slack
+from reg to core, and an early one the other two. The crossings end at the
+32 AXI read-data registers of ``u_regs`` and at 348 registers of the core
+domain (the counters, the ACK timeout and ``host_tx_ready``). Hold at the
+fast corner binds in both directions
+(``u_counters.g_counter[4].value[26]`` to ``u_regs.axi_rdata[26]``, and
+``u_regs.clear_toggle`` to ``u_counters.clear_toggle_copy``), so the chip
+must deliver ``reg_clk`` within 0.18 ns of ``core_clk`` at the block's pins,
+either way, at every corner. The slack already includes the clock
+uncertainty of the constraints (0.26 ns setup, 0.05 ns hold).
 
 Resets
 ======
@@ -75,8 +257,8 @@ Port timing
 The budgets below are the part of each clock period that the chip may use
 outside the block. They count from the mean arrival of the clock at the
 block's port registers, so the block's clock insertion delay is part of its
-Liberty view. Sign-off checks them in every mode at the slow and fast
-corners.
+Liberty view. Sign-off checks them in every mode at the slow, typical and
+fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -119,54 +301,139 @@ outputs the time the outside needs before the capturing edge. The minimum of
 may need an output to hold until the clock edge. The block assumes an
 ``sg13g2_buf_2`` driving each input and a load of 20 fF on each output.
 
-Pins
-====
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Ports
-     - Edge
-     - Layer
-   * - ``phy_tx_*``
-     - West, lower half
-     - Metal3
-   * - ``phy_rx_*``
-     - West, upper half
-     - Metal3
-   * - ``host_tx_*``
-     - East, lower half
-     - Metal3
-   * - ``host_rx_*``
-     - East, upper half
-     - Metal3
-   * - ``axi_*``
-     - North, east part
-     - Metal2
-   * - Clocks, resets, ``scan_*``
-     - South, middle
-     - Metal2
-
-The exact positions are in the LEF view. Signals inside the block use Metal1
-to Metal5, and TopMetal1 and TopMetal2 carry its power grid.
-
 Power
 =====
 
 The block has one supply, VDD, and one ground, VSS. The SRAMs' array supply
 is tied to VDD inside. The supply pins are the block's horizontal TopMetal2
-straps, which run across its full width, and the chip grid connects to them
-on TopMetal2. A chip-level TopMetal2 line that runs beside a block strap must
-keep the kit's spacing for wide lines: 5 um where either line is wider than
-5 um and they run side by side for more than 50 um.
+straps, 27 for each rail, 6 um wide at a pitch of 50.4 um and alternating
+between the rails. Each runs from x = 32.16 to 2201.28 um, across the core,
+and the chip grid connects to them on TopMetal2. A chip-level TopMetal2 line
+that runs beside a block strap must keep the kit's spacing for wide lines:
+5 um where either line is wider than 5 um and they run side by side for more
+than 50 um.
 
-The block holds its own static IR drop within 2% per rail at the workload's
-activity. The chip's drop down to the block's pins adds to that, so the chip
-grid needs its own share of the total.
+The budget for static IR drop is 2% of 1.2 V, 24 mV per rail, from the chip's
+supply to the cells. Sign-off held every strap of a rail at its ideal voltage
+and loaded the grid with the power of the workload (31.4 mW, run W6), so the
+chip's grid may take the rest down to the block's pins.
 
-Scan
-====
+.. list-table:: Static IR drop inside the block, run W6
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Mean drop
+     - Left for the chip
+   * - VDD
+     - 0.361 mV (0.030%)
+     - 0.055 mV
+     - 23.6 mV (1.97%)
+   * - VSS
+     - 0.335 mV (0.028%)
+     - 0.054 mV
+     - 23.7 mV (1.97%)
+
+Note that sign-off fed each strap along its whole length. A chip grid that
+reaches the straps only at their two ends adds about 0.6 mV along them
+(26 mA shared by 27 straps of 5.2 ohm each), which still leaves 23 mV.
+
+Metal fill
+==========
+
+The block contains no metal fill, and no density check was run on it. The
+kit's rules count drawn metal and fill together. Each of Metal1 to Metal5
+must cover at least 25% of every 800 × 800 um window (MFil.h) and 35% of the
+chip (Mn.j), and TopMetal1 and TopMetal2 at least 25% of the chip (TM1.c,
+TM2.c). The block alone falls short on every layer.
+
+.. list-table:: Metal density of the final GDS without fill, run W5
+   :header-rows: 1
+
+   * - Layer
+     - Whole block
+     - 800 um windows, lowest
+     - 800 um windows, highest
+   * - Metal1
+     - 25.6%
+     - 22.5%
+     - 30.6%
+   * - Metal2
+     - 17.8%
+     - 12.4%
+     - 22.0%
+   * - Metal3
+     - 21.2%
+     - 15.7%
+     - 26.8%
+   * - Metal4
+     - 20.3%
+     - 12.7%
+     - 24.2%
+   * - Metal5
+     - 14.5%
+     - 12.6%
+     - 17.1%
+   * - TopMetal1
+     - 14.9%
+     - 14.5%
+     - 16.0%
+   * - TopMetal2
+     - 22.6%
+     - 22.3%
+     - 24.0%
+
+Whole 800 um windows fit inside the block, so no fill outside it can make up
+for them, and a keep-out over the block would leave those windows failing.
+The chip's fill must therefore enter the block. We ask the chip to run the
+kit's fill generator over the block like the rest of the die, with its
+default settings, and then to time the block again with the fill extracted.
+The hand-off Liberty and SPEF were made without fill and are optimistic
+once it is in.
+
+Fill adds capacitance to the block's wires that sign-off did not extract. We
+estimated it with OpenRCX and the kit's rules on a Metal3 wire, with fill laid
+as the generator lays it (4 um squares at a 6 um pitch, 0.42 um from drawn
+metal). A wire with neighbours on every second track, which is what the
+routed block looks like on average, gains 7% from fill beside the bundle,
+since no fill fits into gaps under 1.84 um. A wire with nothing near it
+gains up to 106% (0.078 to 0.161 fF/um), because fill then lies beside it
+and above and below it. Scaling every wire's capacitance in sign-off's own
+extraction shows what that costs:
+
+.. list-table:: Slack against wire capacitance, func mode, W5 build (ns)
+   :header-rows: 1
+
+   * - Capacitance
+     - Setup, slow
+     - Hold, fast
+     - Crossing hold, fast
+   * - As extracted
+     - +0.375
+     - +0.040
+     - +0.186
+   * - +10%
+     - +0.237
+     - +0.036
+     - +0.185
+   * - +20%
+     - +0.097
+     - +0.033
+     - +0.184
+   * - +30%
+     - −0.042
+     - +0.030
+     - +0.184
+
+Setup loses about 0.14 ns for every 10%, so the block fails setup once fill
+adds about 27% to the wires of its worst paths (the CRC of the ACK frame,
+``u_rx_deaggregator.answer`` to ``u_tx_mux.crc_state``). We expect 10 to 20%,
+between the two cases above, which leaves 0.1 to 0.24 ns. Hold and the skew
+budget between the clocks barely move. If the timing with fill fails, the
+block is closed again with fill in its own flow, rather than with a keep-out.
+
+Scan and test
+=============
 
 .. list-table::
    :header-rows: 1
@@ -184,21 +451,86 @@ Scan
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - Eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``
 
+Every flop is a scan flop. Each chain lies within one clock tree, and none
+inverts its data. A load takes 481 ``scan_clk`` cycles, set by the longest
+chain.
+
+.. list-table:: Scan chains of the final layout, run W5
+   :header-rows: 1
+
+   * - Chains
+     - Tree
+     - Length (flops)
+   * - 0, 1, 3, 5
+     - core
+     - 480 each
+   * - 2, 4, 7
+     - core
+     - 481 each
+   * - 6
+     - register
+     - 119
+   * - All eight
+     -
+     - 3,482
+
 The block is timed in two modes. In ``func`` both ``scan_mode`` and
 ``scan_en`` are 0 and only ``core_clk`` and ``reg_clk`` are defined. In
-``shift`` both are 1 and only ``scan_clk`` is defined. Capture cycles
-(``scan_mode`` = 1, ``scan_en`` = 0) are not a timed mode of their own. Every
-chain lies within one clock tree, either the core tree or the register tree,
-and the chain lengths are recorded at placement. The SRAMs are not on any
-chain, and their enables are held off while ``scan_en`` is 1, so shifting
-leaves their contents alone.
+``shift`` both are 1 and only ``scan_clk`` is defined.
+
+SRAM test pins
+--------------
+
+The SRAMs are not on any chain, and their enables are held off while
+``scan_en`` is 1 (``A_MEN`` is the enable and not ``scan_en``), so shifting
+leaves their contents alone. Their test port is unused. Every pin below has
+a tie cell of its own beside its SRAM, 1,136 ``sg13g2_tielo`` and 520
+``sg13g2_tiehi`` for the eight SRAMs (final netlist, run W5). The chip has no
+test access to the arrays other than through the functional paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pin
+     - Tied to
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN``
+     - 0
+   * - ``A_BIST_ADDR[8:0]``, ``A_BIST_DIN[63:0]``, ``A_BIST_BM[63:0]``
+     - 0
+   * - ``A_BM[63:0]``
+     - 1, every bit written
+   * - ``A_DLY``
+     - 1
+
+What is not timed
+-----------------
+
+Capture cycles (``scan_mode`` = 1, ``scan_en`` = 0) are not a timed mode of
+their own. In capture ``scan_clk`` drives both trees through the root muxes
+and every flop loads its functional input, so the paths are those of func
+mode with 40 ns in place of 8.70 ns. The trees behind the muxes are the same
+as in func, so hold in capture follows func hold. A session of our own on the
+W5 build, with a capture constraint that sign-off does not run, found setup
++31.67 ns at the slow corner and hold +0.040 ns at the fast corner, on the
+same path as func hold. That covers capture at the 40 ns of ``scan_clk``
+only, so the tester must not pulse ``scan_clk`` faster, and capture at speed
+is not supported.
+
+``scan_mode`` and ``scan_en`` are held constant in both modes, so their
+switching is not timed at sign-off. The layout flow's checkpoints time
+``scan_en`` as an input of ``core_clk`` with the 4.35 ns budget, far inside a
+``scan_clk`` period. ``scan_mode`` switches the root muxes, which are plain
+multiplexers and can glitch the trees, so the chip should change it only
+with both resets asserted or the clocks stopped.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds every view from the final routed database into
-``build/handoff/``. The run records say which views have been built and
-checked, and which figures in them rest on the SRAM's own views.
+``build/handoff/``, and ``make check-handoff`` reads each one back as the
+chip's flow would (*Hand-off views read back*). The release notes give the
+checksums of the released files.
 
 .. list-table::
    :header-rows: 1
@@ -209,25 +541,34 @@ checked, and which figures in them rest on the SRAM's own views.
      - Contents
    * - GDS
      - ``cheddar_mac.gds``
-     - The layout, merged with the kit's cell and SRAM layouts
+     - The layout, merged with the kit's cell and SRAM layouts, written
+       without timestamps. It is the file that sign-off's DRC and LVS read
    * - LEF
      - ``cheddar_mac.lef``
-     - Outline, pins with their layers, obstructions and supply pins
+     - Outline, pins with their layers, the TopMetal2 straps as supply pins,
+       and obstructions over Metal1 to TopMetal1 but for a window round each
+       pin
    * - Liberty
-     - ``cheddar_mac_slow_1p08V_125C.lib``, ``cheddar_mac_typ_1p20V_25C.lib``,
-       ``cheddar_mac_fast_1p32V_m40C.lib``
-     - Timing model at each corner in ``func``, from the extracted layout
-   * - Netlist
-     - ``cheddar_mac.v``
-     - Final gate-level netlist with the scan chains, without supply pins
+     - ``cheddar_mac_slow.lib``, ``cheddar_mac_typical.lib``,
+       ``cheddar_mac_fast.lib``
+     - Timing model at each corner in ``func``, from the extracted layout,
+       with the clock insertion delay. Each port's arcs lie within 5 ps of
+       flat timing
+   * - Netlists
+     - ``cheddar_mac.v``, ``cheddar_mac_pg.v``
+     - Final gate-level netlist with the scan chains, without and with
+       supply pins, fill cells included
    * - SPEF
-     - ``cheddar_mac_slow_1p08V_125C.spef``, ``cheddar_mac_typ_1p20V_25C.spef``,
-       ``cheddar_mac_fast_1p32V_m40C.spef``
-     - Parasitics, maximum RC at the slow corner, nominal at typical and
-       minimum RC at the fast corner
+     - ``cheddar_mac_slow.spef``, ``cheddar_mac_typical.spef``,
+       ``cheddar_mac_fast.spef``
+     - OpenRCX extraction of the routed block, the capacitance scaled by
+       1.12, 1.0 and 0.88, as sign-off times it. The chip should take these
+       files, since they are sign-off's parasitics
    * - SDC
-     - ``cheddar_mac_func.sdc``, ``cheddar_mac_shift.sdc``
-     - The block's constraints in each mode
+     - ``cheddar_mac.sdc``
+     - The block's functional constraints as the flow read them, without the
+       library name in ``set_driving_cell``. Shift mode is signed off inside
+       the block and is not handed over
 
 The kit's fast SRAM view is characterized at −55 °C, not at the −40 °C of the
 fast corner, so the fast Liberty figures on paths through the SRAMs are
