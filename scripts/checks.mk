@@ -138,7 +138,7 @@ check-slack-correlation: scripts/slack_correlation.py
 # Every check on an input that must fail it
 # Each step expects exit 1 and the failure line that the bad input causes,
 # since the real design may miss a target of the same check.
-checks-selftest: $(CHECKS)/scan_chains.txt $(CHECKS)/routed_nominal.spef $(PLACED_NETLIST)
+checks-selftest: check-handoff-selftest $(CHECKS)/scan_chains.txt $(CHECKS)/routed_nominal.spef $(PLACED_NETLIST)
 	rm -rf $(SELFTEST)
 	mkdir -p $(SELFTEST)
 
