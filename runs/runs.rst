@@ -170,3 +170,12 @@ record of each run that decided something is named in the last column.
      - 0 (router)
      - 427,545
      - Clock tree, fourth attempt
+   * - W7
+     - make signoff from a clean checkout of ``c580f83``, same layout as W5
+     - +0.375
+     - 0
+     - +0.040
+     - –
+     - 0 (kit deck)
+     - 434,066
+     - Sign-off for release 1.0

@@ -1,0 +1,152 @@
+=============================
+Cheddar-MAC 1.0 release notes
+=============================
+
+Cheddar-MAC 1.0 is the first release of ``cheddar_mac``, the aggregation and
+retransmission MAC of the link chip, as a hard block on IHP SG13G2 at
+115 MHz. It is handed to chip integration with the flow that built it.
+
+Contents
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - What it holds
+   * - RTL
+     - 17 modules in ``rtl/``, ``WINDOW`` = 64, eight
+       RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, frozen at commit ``3384244``
+   * - Verification
+     - The ten-run testbench and reference model (``tb/``, ``model/``), the
+       two Murphi models of the window protocol (``make model``)
+   * - Constraints
+     - ``constraints/cheddar_mac_func.sdc`` and ``_shift.sdc``
+   * - Flow
+     - Technology set-up generated from the kit (``flow/tech/``), one script
+       per stage from synthesis to GDS (``flow/``), the project's sign-off
+       scripts (``scripts/``)
+   * - Layout
+     - 2233.44 x 1394.82 um, 19,430 synthesized cells, 3,482 scan flops in
+       8 chains, 32 clock gates
+   * - Hand-off views
+     - GDS, LEF, Liberty and SPEF at the slow, typical and fast corners,
+       netlists with and without supply pins, functional SDC, all written by
+       ``make handoff`` into ``build/handoff/``
+   * - Documents
+     - Specification, interface, review table, integration notes, flow,
+       protocol models, and the run records in ``runs/``
+
+Release run
+===========
+
+The release commit is the one that brings these notes. Run W8,
+``make signoff`` in a fresh clone of it, is the release run, and
+*Sign-off for release 1.0* records it with its result. The default flow
+rebuilds the layout of commit ``24b81a4``, which runs W5 to W7 signed off
+with setup slack +0.375 ns (func, slow), hold slack +0.040 ns (func, fast),
+no DRC markers, LVS passing, 31.4 mW on the workload and 0.030% IR drop.
+
+Open items
+==========
+
+The clock-tree check of the project's own scripts is the only item in
+``signoff/pending``, so ``make signoff`` ends with an error although the
+sign-off command passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Figure (slow corner, func)
+     - Cause
+   * - Clock-tree insertion delay and skew, against the specification's
+       planning limits of 1.5 and 0.15 ns
+     - ``core_clk`` 1.993 ns and 0.203 ns, ``reg_clk`` 1.909 ns. The best
+       insertion found is 1.788 ns (hand-built tree, run T1), not adopted
+     - A buffer stage across the 2.2 mm die takes 0.15 to 0.30 ns, the root
+       mux 0.24 ns and a clock gate 0.27 ns. The hand-built tree failed the
+       checkpoint slack correlation (*Clock tree, fourth attempt*)
+
+The skew the chip may add between ``core_clk`` and ``reg_clk`` and the
+insertion delays for the chip's clock balancing are given in
+*Cheddar-MAC integration notes*, section "Clocks".
+
+View checksums
+==============
+
+SHA-256 of the views that ``make handoff`` writes. Each run of the flow
+writes the same bytes, except the SPEF files, whose header holds the time of
+the run. ``make check-handoff`` compares those net by net with sign-off's
+own extraction instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - SHA-256
+   * - ``cheddar_mac.gds``
+     - ``6ea2e2db7b456695f0fd6a05c9cd8e7feeb018fefb9c59e1505d73082ef0f424``
+   * - ``cheddar_mac.v``
+     - ``cc691790818b966e338b98ec0c1ab670717cb8fa8a7319561734362968d570e8``
+   * - ``cheddar_mac_pg.v``
+     - ``ca4941a7e1cd0874b5d5e8d9552cac5419e9c8ebe6aba652fb69ea9656ab6ff9``
+   * - ``cheddar_mac.lef``
+     - ``4b447c910656bf7146cbdbf0d50ae72b594e3ec2fca2f79056c685d20d5c3932``
+   * - ``cheddar_mac_slow.lib``
+     - ``21778eaba26b0ee984eed4eedae359b46014eafac3249b74e180202521e64c75``
+   * - ``cheddar_mac_typical.lib``
+     - ``9f8ec48dde11e70f31ddc3bcc1f3ebc849957c618cb8904123a6f949b63bd389``
+   * - ``cheddar_mac_fast.lib``
+     - ``72b2816622be3d3e01694a07189ab2ebc6cdcd12b60ca0dd9211ffbd8123c01a``
+   * - ``cheddar_mac.sdc``
+     - ``322d1b51cb31769db7a38405c96cfdb9d40cfc99808de3e30406f2a41122897f``
+
+The GDS is the file that the release run's DRC and LVS read
+(``build/layout/final.gds``, copied). Sign-off writes its own netlists from
+the routed DEF for LVS and the gate-level bench. The hand-off netlists hold
+the same 24,816 instances with the same connections, in another order, and
+the 98,214 fill and decap cells besides, which ``make check-handoff``
+confirms on every run.
+
+Known limits
+============
+
+Testbench
+---------
+
+* Some checks hold within a window of cycles, because the testbench sees
+  only the ports: ``host_tx_ready`` up to six cycles after an event that
+  holds data back, the end of a retransmission read up to four beats ahead
+  of the PHY, a release up to eight beats ahead of the host, and an ack timer
+  expiry that shows at no port assumed twelve cycles after its count.
+  The list is in ``tb/README.rst``, section "Limits of the bench".
+* The repeat tolerance after a resync is granted whenever the predictor
+  applies one, so a repeat that the design should not make in that window
+  would pass.
+* ``make model`` keeps one reset of each end. Two resets of each end ran in
+  431 s and passed, over the five-minute limit of the models.
+
+Hand-off
+--------
+
+* Only the functional mode is handed over. Shift mode is signed off inside
+  the block and has neither a view nor hand-off constraints.
+* The hand-off constraints refer the port delays to the mean clock arrival
+  at the block's registers, so they serve flat timing of the block. A top
+  that times the Liberty view takes the port budgets from the view.
+* The LEF was checked geometrically. No top was routed to its pins, and the
+  pins' antenna figures were not compared.
+* The Liberty views were compared with flat timing at the boundary's input
+  transition and load only. Minimum period, pulse width and power arcs were
+  not compared.
+* The block has no metal fill and falls short of the kit's density minimums
+  on every layer (measured by our own script, not the kit's deck). The
+  chip's fill must enter the block, and the block must then be timed again
+  with the fill extracted, since the hand-off Liberty and SPEF have none
+  (*Cheddar-MAC integration notes*, section "Metal fill").
+* The static IR drop is measured with ideal sources at the block's TopMetal2
+  pins. The chip's own grid takes its share of the 2% on top.

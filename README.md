@@ -14,18 +14,20 @@ clock, about 6.9 Gb/s.
 
 ![Routed layout](doc/images/cheddar_mac_routed.png)
 
-The picture is the routed block of run W5 (the final layout),
-drawn by `scripts/routed_picture.tcl` with supply nets and fill hidden. The
+The picture is the final layout, drawn from the build of run W5 by
+`scripts/routed_picture.tcl` with supply nets and fill hidden. Every later
+run of the default flow rebuilt that layout byte for byte. The
 two SRAM bands (retry buffer south, reorder buffer north) face each other
 across their channels, and the logic fills the region between them.
 
 ## Targets and results
 
-Figures are from run W5, `make signoff` in a clean checkout of commit
-`24b81a4`, and run W6, the whole sign-off of that same build
-(`runs/signoff_final.rst`, `runs/correlation.rst` and `runs/runs.rst`),
-unless a row names another run.
-The bench figures are the largest over all ten runs.
+Figures are from run W7, `make signoff` in a clean checkout of commit
+`c580f83` (`runs/signoff_release.rst`), unless a row names another run.
+It rebuilt the final layout of commit `24b81a4` (runs W5 and W6) byte for
+byte, and its figures equal theirs (`runs/signoff_final.rst`,
+`runs/correlation.rst`, `runs/runs.rst`). The bench figures are the largest
+over all ten runs.
 
 | Target | Measured | Status |
 |---|---|---|
@@ -45,23 +47,33 @@ The bench figures are the largest over all ten runs.
 | About 19,400 cells (first estimate 31,000, corrected from the measured netlist) | 19,430 synthesized at `WINDOW` = 64 (runs S1 and W5) | met, see `runs/first_synthesis.rst` |
 | Pre-route per-layer R and C within 10% of OpenRCX | R within 1.0%, C within 5.8% on every signal layer | met |
 | Setup slack of the 500 worst endpoints within 0.26 ns of sign-off, from the clock tree on | largest gap 0.226 ns at the clock tree, 0.214 ns at global route, 0.127 ns routed | met |
-| Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.203 ns and 1.993 ns, reg_clk 1.909 ns | open after three attempts |
+| Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.203 ns and 1.993 ns, reg_clk 1.909 ns; best insertion found 1.788 ns (run T1, not adopted) | open after four attempts, see `runs/clock_tree_attempt4.rst` |
+| Hand-off views read back as the chip reads them | LEF pins, size and obstructions; Liberty within 5 ps of flat timing on every port arc at three corners; SPEF equal to sign-off's extraction; netlists and GDS equal to what sign-off checked (`runs/handoff_views.rst`) | met |
 
 ## What is closed and what is open
 
-The block is **not signed off**. The sign-off command's whole run W6 of the
-final build gave SIGNOFF PASS (29 checks passed, the record written), but one of
-the project's own scripts still fails, so `make signoff` fails. It stands in
-`signoff/pending` with its figures: the clock tree's insertion delay and core
-skew against the specification's planning limits, missed by three attempts
-(`runs/clock_tree_attempt3.rst`).
+The block is **not signed off**. The sign-off command passes: run W7 gave
+SIGNOFF PASS with 30 checks, the recorded figures unchanged. One of the
+project's own scripts still fails, so `make signoff` fails. It stands in
+`signoff/pending` with its figures: the clock tree's insertion delay and
+skew against the specification's planning limits, missed after four
+attempts. The best insertion, 1.788 ns from a hand-built tree, was not
+adopted because the checkpoint slack correlation failed with it
+(`runs/clock_tree_attempt4.rst`).
 
 Closed: bench (ten runs, about 20 s), coverage (98.4% of lines, 96.7% of
 branches), mutants (all 50 drawn caught), gate-level simulation, equivalence
 and RTL checks, crossings, timing in both modes at every corner, electrical
 rules, power (31.4 mW on the workload), IR drop, routing, antennas, DRC, LVS,
-the scan shift through every chain, the reset check of control outputs, the
-TopMetal2 spacing, the starting utilization and the wire-table correlation.
+the outline goal, the scan shift through every chain, the reset check of
+control outputs, the TopMetal2 spacing, the starting utilization, both
+correlation figures and the read-back of the hand-off views.
+
+Not checked, and listed in `doc/release_notes.rst` with the limits of the
+bench and of the hand-off: metal density (the block has no fill, and the
+chip's fill must enter it, see `doc/integration.rst`), the IR drop of the
+chip's grid above the block's TopMetal2 pins, and capture cycles in scan
+mode.
 
 The block is one level with no hardened partition, so there is no
 hierarchy to time flat and the flat-timing script of a hierarchical block
@@ -89,7 +101,10 @@ run time from `$PDK_ROOT/ihp-sg13g2`.
 |---|---|
 | `make ci` | the landing checks, and the project's test command: bench, coverage and mutants, the flow through placement with the floorplan check, equivalence of the placed netlist, and the early constraint check |
 | `make final` | synthesis to the final database and GDS (about a minute) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC in `build/handoff/` |
+| `make check-handoff` | reads the hand-off views back and compares them with the layout and with sign-off (after `make signoff`) |
+| `make checks-selftest` | shows that each of the project's checks fails on a bad input |
+| `make final CTS_TREE=hand` | the layout with the hand-built clock trees of run T1, not adopted |
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the project's own scripts |
 | `make model` | the two Murphi models of the window protocol (outside CI) |
 
@@ -102,5 +117,8 @@ CI runs `bash .ci/run`, which calls `make ci`.
 - `doc/interface.rst`: everything seen at the ports and registers.
 - `doc/design_review.rst`: the review table.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/flow.rst`: the flow, its technology set-up and margins.
+- `doc/flow.rst`: the flow, its technology set-up and margins, and how to
+  measure the correlation figures on a new block.
+- `doc/release_notes.rst`: what release 1.0 holds, its sign-off run, the
+  open items, the views' checksums and the known limits.
 - `runs/`: the run table and a record of each run that decided something.
