@@ -259,7 +259,7 @@ resistance and capacitance", and the fillers under "Cell lists".
      - one set for every corner
      - tightens at slow
    * - Setup margin
-     - 0.25 ns at the clock tree, 0.15 ns at global route
+     - 0.25 ns at the clock tree and at global route
      - Table under "Stage margins"
      - 0 (``SETUP_SLACK_MARGIN``)
      - tightens
@@ -568,8 +568,8 @@ the mean gap. A positive gap means that the checkpoint was optimistic.
      - +0.226
      - +0.002
    * - Global route
-     - C, D, F
-     - 0.15
+     - B, C, D, F
+     - 0.25
      - yes
      - +0.214
      - −0.004
@@ -588,13 +588,17 @@ the mean gap. A positive gap means that the checkpoint was optimistic.
 
 The gap narrows toward sign-off as the margins do, from 0.226 ns at the clock
 tree to 0.004 ns once the block is routed and extracted, so the routed stages
-need little margin. Three points do not rest on the data:
+need little margin.
 
-* Global route times on the placement estimate, so part B still applies there
-  and its gap is that of the clock tree. Its 0.15 ns is 0.06 ns short of the
-  measured gap. The repair found no setup or hold violation on the final run
-  (worst setup slack +0.449 ns), so the shortfall cost nothing here, but the
-  data support 0.25 ns at both stages.
+Global route times on the placement estimate, so part B still applies there
+and its gap is that of the clock tree. Its margin was 0.15 ns, 0.06 ns short
+of the measured gap, and is now 0.25 ns, the clock tree's. Its repair finds
+no setup violation on the final run with either margin (worst setup slack
++0.449 ns), and a rebuild with 0.25 ns gave the same routed DEF byte for
+byte.
+
+Two points still do not rest on the data:
+
 * Placement repairs no setup, and its margin is set but not used. Its
   checkpoint writes no endpoint list, so its gap was measured apart on the W5
   build with the same rules (ideal clocks, placement estimate, ``scan_en``

@@ -972,31 +972,34 @@ uncertainty. The margin shrinks as the estimates are replaced:
    * - Clock tree
      - Propagated
      - Estimated from placement
-     - 0.20 ns
+     - 0.25 ns
      - Wire error, clock net detours
    * - Global route
      - Propagated
-     - Global route
-     - 0.10 ns
-     - Detours, layer changes
+     - Estimated from placement, on the tracks that global routing leaves
+     - 0.25 ns
+     - As at the clock tree, and detours
    * - Detailed route
      - Propagated
      - Extracted
-     - 0.05 ns
-     - Extraction differences
+     - 0.08 ns
+     - Extraction differences, hold repair
    * - ECO
      - Propagated
      - Extracted
-     - 0
-     -
+     - 0.04 ns
+     - Extraction differences
 
 At placement we expect about 0.15 ns of skew across a 2.2 mm tree at the slow
 corner, about 0.1 ns from the 5% derates on the part of the clock paths that
 launch and capture do not share, and about 0.15 ns from a 10% error in wire
 delay on the long channel paths, whose wires take about 1.5 ns. Together that
 is 0.40 ns. Once the tree is built, the wire error and the detours of clock
-nets remain, 0.20 ns, which is within the 0.26 ns by which a checkpoint's
-slack may differ from sign-off from the clock tree on. The per-layer RC of
+nets remain, 0.25 ns, which is within the 0.26 ns by which a checkpoint's
+slack may differ from sign-off from the clock tree on. Global route keeps
+that margin, because it times on the placement estimate too. The parts of
+each margin, and the gap measured at each checkpoint on the final run, are
+in *Cheddar-MAC flow*, section "Stage margins". The per-layer RC of
 the flow is taken from extraction at the slow corner's RC, so the margins
 cover estimation error only, and not the corner.
 

@@ -158,7 +158,9 @@ set hold_buffers [lmap entry [lsort -real -decreasing -index 1 $hold] { lindex $
 
 # Setup margin per stage
 # Each covers what that checkpoint cannot see yet of the sign-off timing, in ns.
-set margins {place 0.40 cts 0.25 grt 0.15 drt 0.08 eco 0.04}
+# Global route times on the placement estimate, as the clock tree does, so
+# it keeps the clock tree's margin.
+set margins {place 0.40 cts 0.25 grt 0.25 drt 0.08 eco 0.04}
 
 # Lists
 foreach {name items} [list dont_use $dont_use clock_buffers $clock_buffers clock_inverters $clock_inverters \
