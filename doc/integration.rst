@@ -341,13 +341,19 @@ reaches the straps only at their two ends adds about 0.6 mV along them
 Metal fill
 ==========
 
-The block contains no metal fill, and no density check was run on it. The
-kit's rules count drawn metal and fill together. Each of Metal1 to Metal5
-must cover at least 25% of every 800 × 800 um window (MFil.h) and 35% of the
-chip (Mn.j), and TopMetal1 and TopMetal2 at least 25% of the chip (TM1.c,
-TM2.c). The block alone falls short on every layer.
+The block contains no metal fill. The kit's rules count drawn metal and fill
+together. Each of Metal1 to Metal5 must cover at least 25% of every
+800 × 800 um window (MFil.h) and 35% of the chip (Mn.j), TopMetal1 and
+TopMetal2 at least 25% of the chip (TM1.c, TM2.c), and Activ at least 35%
+(AFil.g). The block alone falls short on every one of these layers. The
+kit's density check (``run_drc.py --density_only``, run D1 in the run table,
+7 minutes) on the final GDS fails on exactly these rules, with the whole-block
+densities of the table below (Activ 30.7%, GatPoly 23.8% against its 15%).
+It marks 6, 15, 11, 15 and 15 failing windows on Metal1 to Metal5. The
+columns for the windows come from our own count over 800 um windows, which
+is not kept in the repository. Sign-off's DRC leaves density out.
 
-.. list-table:: Metal density of the final GDS without fill, run W5
+.. list-table:: Metal density of the final GDS without fill, run W5 build
    :header-rows: 1
 
    * - Layer

@@ -143,8 +143,8 @@ Hand-off
 * The Liberty views were compared with flat timing at the boundary's input
   transition and load only. Minimum period, pulse width and power arcs were
   not compared.
-* The block has no metal fill and falls short of the kit's density minimums
-  on every layer (measured by our own script, not the kit's deck). The
+* The block has no metal fill and fails the kit's density check on Activ,
+  Metal1 to Metal5, TopMetal1 and TopMetal2 (run D1). The
   chip's fill must enter the block, and the block must then be timed again
   with the fill extracted, since the hand-off Liberty and SPEF have none
   (*Cheddar-MAC integration notes*, section "Metal fill").

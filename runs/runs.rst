@@ -179,3 +179,12 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck)
      - 434,066
      - Sign-off for release 1.0
+   * - D1
+     - the kit's density check (``run_drc.py --density_only``) on the final GDS, no fill
+     - –
+     - –
+     - –
+     - –
+     - fails AFil.g, M1.j to M5.j, M1Fil.h to M5Fil.h, TM1.c, TM2.c
+     - 434,066
+     - Integration notes, "Metal fill"

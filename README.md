@@ -40,7 +40,7 @@ over all ten runs.
 | 54% starting utilization | 53.6% at the floorplan, 55.5% placed | met |
 | Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | sign-off `routing` passes; TopMetal2 spacing check passes | met |
 | Static IR drop 2% per rail | 0.030% (0.36 mV), fed at the TopMetal2 pins | met |
-| DRC and LVS | 0 DRC markers (density not checked), LVS passes | met |
+| DRC and LVS | 0 DRC markers, LVS passes; the kit's density check, which sign-off leaves out, fails without fill (run D1) | met, density left to the chip's fill |
 | One subframe per 34 cycles each way | tx 34.0, rx 33.98 cycles per subframe (`test=workload`) | met |
 | New subframe host to PHY in at most 6 cycles | 5 cycles | met |
 | Block ack at most 10 cycles after the last received beat | 5 cycles | met |
@@ -69,9 +69,10 @@ the outline goal, the scan shift through every chain, the reset check of
 control outputs, the TopMetal2 spacing, the starting utilization, both
 correlation figures and the read-back of the hand-off views.
 
-Not checked, and listed in `doc/release_notes.rst` with the limits of the
-bench and of the hand-off: metal density (the block has no fill, and the
-chip's fill must enter it, see `doc/integration.rst`), the IR drop of the
+Open or not checked, and listed in `doc/release_notes.rst` with the limits of the
+bench and of the hand-off: metal density (the block has no fill and fails
+the kit's density check, so the chip's fill must enter it, see
+`doc/integration.rst`), the IR drop of the
 chip's grid above the block's TopMetal2 pins, and capture cycles in scan
 mode.
 
