@@ -35,7 +35,7 @@ Stages
      - ``flow/place.tcl``
      - ``build/layout/3_place.odb``
    * - Clock tree
-     - ``flow/cts.tcl``
+     - ``flow/cts.tcl``, ``flow/cts_hand.tcl``
      - ``build/layout/4_cts.odb``
    * - Global route
      - ``flow/grt.tcl``
@@ -53,6 +53,12 @@ threads. Each stage from the clock tree on writes its timing reports to
 the setup slack of every timed endpoint at the slow corner with ``scan_en``
 held at 0, as sign-off holds it. The setup margins of the stages are
 derived under "Stage margins" below.
+
+The clock trees come from the tree builder. ``make final CTS_TREE=hand``
+builds them by hand instead (``flow/cts_hand.tcl``), as in the fourth
+clock-tree attempt, which took 0.21 ns off the insertion delay but failed the
+checkpoint slack correlation and was not adopted (*Clock tree, fourth
+attempt*). A new block can start from either.
 
 ``make tech``, ``make synth`` and ``make equiv`` build the first two stages
 and prove a netlist equal to the RTL. ``make equiv EQUIV_NETLIST=FILE``
