@@ -41,12 +41,14 @@ Contents
 Release run
 ===========
 
-The release commit is the one that brings these notes. Run W8,
-``make signoff`` in a fresh clone of it, is the release run, and
-*Sign-off for release 1.0* records it with its result. The default flow
-rebuilds the layout of commit ``24b81a4``, which runs W5 to W7 signed off
-with setup slack +0.375 ns (func, slow), hold slack +0.040 ns (func, fast),
-no DRC markers, LVS passing, 31.4 mW on the workload and 0.030% IR drop.
+The release commit is ``f828ca7``. The release run W8 is ``make signoff``
+in a fresh clone of it (*Sign-off for release 1.0*). It rebuilt the layout
+of commit ``24b81a4`` byte for byte, and the sign-off command gave SIGNOFF
+PASS with 30 checks: setup slack +0.375 ns (func, slow), hold slack
++0.040 ns (func, fast), no DRC markers, LVS passing, 31.4 mW on the
+workload and 0.030% IR drop. Every project script passed, the read-back of
+the hand-off views included, but the clock-tree check below, so
+``make signoff`` ended with an error and the block is not signed off.
 
 Open items
 ==========
@@ -77,7 +79,8 @@ insertion delays for the chip's clock balancing are given in
 View checksums
 ==============
 
-SHA-256 of the views that ``make handoff`` writes. Each run of the flow
+SHA-256 of the views that ``make handoff`` wrote in the release run. Each
+run of the flow
 writes the same bytes, except the SPEF files, whose header holds the time of
 the run. ``make check-handoff`` compares those net by net with sign-off's
 own extraction instead.

@@ -5,8 +5,8 @@ The two correlation figures of the hand-over are measured by the project's
 own scripts (``make check-layer-rc`` and ``make check-slack-correlation``) on
 the final layout, built by ``make signoff`` in a clean checkout of commit
 ``24b81a4`` (run W5). Run W7, ``make signoff`` in a clean checkout of commit
-``c580f83``, rebuilt the same layout byte for byte and measured the same
-figures to the last digit. The first figures, from commit ``2430ccc`` and run W3,
+``c580f83``, and the release run W8 rebuilt the same layout byte for byte
+and measured the same figures to the last digit. The first figures, from commit ``2430ccc`` and run W3,
 are kept at the end. The wire
 table's derivation is in the wire-table record, and the clock-tree records
 give the history of the slack figure.

@@ -179,6 +179,15 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck)
      - 434,066
      - Sign-off for release 1.0
+   * - W8
+     - release run, make signoff from a clean checkout of ``f828ca7``, same layout as W5
+     - +0.375
+     - 0
+     - +0.040
+     - –
+     - 0 (kit deck)
+     - 434,066
+     - Sign-off for release 1.0
    * - D1
      - the kit's density check (``run_drc.py --density_only``) on the final GDS, no fill
      - –

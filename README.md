@@ -22,10 +22,10 @@ across their channels, and the logic fills the region between them.
 
 ## Targets and results
 
-Figures are from run W7, `make signoff` in a clean checkout of commit
-`c580f83` (`runs/signoff_release.rst`), unless a row names another run.
-It rebuilt the final layout of commit `24b81a4` (runs W5 and W6) byte for
-byte, and its figures equal theirs (`runs/signoff_final.rst`,
+Figures are from the release run W8, `make signoff` in a clean checkout of
+the release commit `f828ca7` (`runs/signoff_release.rst`), unless a row names
+another run. It rebuilt the final layout of commit `24b81a4` (runs W5 to W7)
+byte for byte, and its figures equal theirs (`runs/signoff_final.rst`,
 `runs/correlation.rst`, `runs/runs.rst`). The bench figures are the largest
 over all ten runs.
 
@@ -52,8 +52,8 @@ over all ten runs.
 
 ## What is closed and what is open
 
-The block is **not signed off**. The sign-off command passes: run W7 gave
-SIGNOFF PASS with 30 checks, the recorded figures unchanged. One of the
+The block is **not signed off**. The sign-off command passes: the release
+run W8 gave SIGNOFF PASS with 30 checks, the recorded figures unchanged. One of the
 project's own scripts still fails, so `make signoff` fails. It stands in
 `signoff/pending` with its figures: the clock tree's insertion delay and
 skew against the specification's planning limits, missed after four
