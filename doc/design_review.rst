@@ -253,3 +253,95 @@ titles. Later work that changes the architecture is reviewed the same way.
 
 Every counterexample that the two protocol models found is replayed by the
 bench run ``test=cases``.
+
+Release 1.1
+===========
+
+The change of release 1.1, the register ACKS_IGNORED, was reviewed the same
+way before its RTL patch was written. The reviewer had the requirements, the
+specification and the change, and worked through an ignored ACK meeting a
+COMMAND clear, an ACK in the first cycle after a core reset, an ACK during a
+register reset alone, the read across from the core domain while the count
+changes, back-to-back ACKs and the ACK after the one that syncs. No case
+found a miscount. The rows give what the documents lacked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The change adds 34 flops and a clock gate to the routed layout, where
+       every flop must be a scan flop on one of eight chains. The plan said
+       neither how they are scanned nor which chain grows, so they could be
+       left off the chains while the shift simulation still passed.
+     - Medium
+     - The specification ("Releases") makes them scan flops at the head of
+       the 119-flop chain on ``scan_in[6]``, which becomes 153 long, and the
+       gate takes ``scan_en``.
+     - The scan chain check and shift simulation of ``make signoff`` on the
+       ECO's layout
+   * - E2
+     - A driver reads 0 at 0x048 and cannot tell a release 1.0 block, where
+       the address is unmapped, from a release 1.1 block that ignored no ACK.
+     - Low
+     - The change may not touch another register, so the ID stays. The
+       specification says that software takes the release from the chip's
+       revision.
+     - Not testable in the block
+   * - E3
+     - The plan named three units, but the event and the count also run
+       through the top level.
+     - Low
+     - The specification names the top level as the fourth place changed.
+     - The RTL patch, and every bench run
+   * - E4
+     - The split between ACKS_RECEIVED and ACKS_IGNORED rested on the
+       window's internal state. A new subframe numbered around the ACK moves
+       next, and decides the count of an ACK with SSN − base = next − base +
+       1.
+     - Low
+     - The interface gives the edges in port terms: the ACK is judged two
+       edges after its ``phy_rx_end`` beat, and next includes subframes whose
+       first host beat was accepted up to the edge after that beat.
+     - ``test=acks`` (an ACK from an older window), ``test=cases``
+   * - E5
+     - With no latency from an ACK to its count, a bench could not place an
+       ACK against a COMMAND clear, and the sum of the two counts had no
+       starting point.
+     - Low
+     - The interface gives the fifth edge after the ``phy_rx_end`` beat, the
+       clear winning at that edge, and the sum since the last clear or core
+       reset.
+     - ``test=axi`` sweeps a clear across one ACK's increment, accepted and
+       ignored
+   * - E6
+     - A COMMAND write completed one ``reg_clk`` edge before a register
+       reset does not fire, which breaks the two-cycle promise, and one
+       completed two edges before fires but may lose its B response. This
+       holds for every counter since release 1.0.
+     - Low
+     - The interface states both boundaries. The RTL is unchanged.
+     - Reasoning on the RTL only. No bench run aims at these edges
+   * - E7
+     - If ``ack_ignore`` had no reset, an ignored ACK judged in the first
+       cycle of a two-cycle core reset would leave ACKS_IGNORED at 1 after
+       the reset.
+     - Low
+     - The specification makes ``ack_ignore`` a reset flop like
+       ``ack_apply``.
+     - ``test=reset_cycles`` (two-cycle core resets at random points of the
+       traffic). No run aims at that exact cycle
+   * - E8
+     - ``ack_ignore`` added to the window's busy or timer-restart terms for
+       symmetry would delay the timer, the queue pick and new subframes by a
+       cycle, which the ports would show.
+     - Low
+     - The specification says that ``ack_ignore`` feeds the counter alone.
+     - The ECO's comparison of the two synthesized netlists, register by
+       register, finds only ``axi_rdata[31:0]`` changed besides the new
+       cells, and every release 1.0 run passes on release 1.1

@@ -526,11 +526,39 @@ the core domain and are read across directly.
      - RO
      - 0
      - Beats with a wrong ``host_tx_last``
+   * - 0x048
+     - ACKS_IGNORED
+     - RO
+     - 0
+     - Valid ACKs ignored by the transmit side. Release 1.1 on, see below
 
 The ID reads "CHMA" in ASCII. TX_STATUS and RX_STATUS show the window state of
 the specification's window rules. RX_STATUS reads 0x0000_1000 after a core
 reset because a restarted receiver is fresh. The counters are 32 bits wide and
 wrap. They are cleared by a core reset and by a write of 1 to COMMAND[0].
+
+ACKS_IGNORED was added in release 1.1. It counts the valid ACKs that the
+transmit side ignores under the specification's transmit rules 1 and 4, so
+that ACKS_RECEIVED plus ACKS_IGNORED is every valid ACK that reached the
+window:
+
+* while unsynced, a valid ACK without the sync-answer flag,
+* while synced, a valid ACK with SSN − base > next − base, whatever its
+  sync-answer flag.
+
+The window judges an ACK against its synced state, base and next as they
+stand two ``core_clk`` edges after the edge that samples the ACK's
+``phy_rx_end`` beat. By then every earlier ACK has been applied, because
+control frames are at least three beats long, and next includes every new
+subframe whose first host beat was accepted up to the edge after the one
+that samples ``phy_rx_end``. The same judgement decides whether ACKS_RECEIVED
+counts the ACK, so every valid ACK counts in exactly one of the two, unless
+a core reset or a clear meets it. Either count changes at the fifth
+``core_clk`` edge after the edge that samples the ACK's ``phy_rx_end`` beat,
+and a clear at that edge wins. Since the last clear or core reset,
+ACKS_RECEIVED plus ACKS_IGNORED is therefore the number of valid ACKs whose
+``phy_rx_end`` beat was sampled at least five edges before the read samples
+the counters. In release 1.0 the address 0x048 is not in the map and reads 0.
 
 AXI4-Lite
 =========
@@ -608,7 +636,9 @@ counters and TX_STATUS read 0, RX_STATUS reads 0x0000_1000, the RW registers
 keep their values, and a COMMAND write does not fire. While ``reg_rst_n``
 alone is asserted the core keeps running with the RW registers at their reset
 values, the counters keep counting, and a COMMAND written just before the
-reset does not fire.
+reset does not fire. A COMMAND write fires only if the register reset is
+first sampled at least two ``reg_clk`` edges after the edge that completes
+the write, and its B response may still be lost to the reset.
 
 Requests that meet
 ==================

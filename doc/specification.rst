@@ -200,7 +200,8 @@ entry is empty.
    unsynced it accepts only a valid ACK with the sync-answer flag set, which
    the peer sends in answer to a SYNC, and ignores every other ACK. The first
    such ACK sets base and next to the SSN and makes the transmitter synced,
-   and its bitmap is ignored. Nothing new is numbered while unsynced. A SYNC
+   and its bitmap is ignored. From release 1.1 each ignored ACK counts in
+   ACKS_IGNORED. Nothing new is numbered while unsynced. A SYNC
    that has already started when the answer to the previous one is applied
    is still sent in full. This is harmless, because the peer clears its
    scoreboard before any subframe of the new session reaches it, and a
@@ -214,7 +215,8 @@ entry is empty.
    so the retry buffer is never read for a subframe that is still being
    written.
 4. A valid ACK received while synced is accepted when SSN − base ≤
-   next − base, and ignored otherwise, whatever its sync-answer flag. On
+   next − base, and ignored otherwise, whatever its sync-answer flag. From
+   release 1.1 each ignored ACK counts in ACKS_IGNORED. On
    acceptance the entries in [base, SSN) are freed and base becomes SSN.
    Each sent entry s in [SSN, next) gets acked = bitmap[s − SSN] and
    queued = not acked. Entries not yet sent are left alone. An acknowledged
@@ -411,8 +413,8 @@ Units
      - AXI4-Lite slave and register file in the ``reg_clk`` domain, with the
        register side of the command toggle
    * - ``mac_counters``
-     - The ten event counters in the core domain, with the core side of the
-       command toggle
+     - The event counters in the core domain (ten in release 1.0, eleven from
+       1.1), with the core side of the command toggle
 
 The wrappers hold everything that names a kit cell or macro:
 ``mac_sram_512x64`` (the SRAM, its tie-offs and its read capture register),
@@ -451,7 +453,10 @@ The two sides meet only through these ``core_clk`` signals:
 The counters take one-cycle event pulses (``ev_tx_subframe``,
 ``ev_tx_retransmit``, ``ev_tx_timeout``, ``ev_ack_sent``, ``ev_ack_received``,
 ``ev_host_framing``, ``ev_rx_subframe``, ``ev_rx_crc_error``,
-``ev_rx_dropped``, ``ev_rx_resync``). The status reaching ``mac_regs`` is
+``ev_rx_dropped``, ``ev_rx_resync``, and from release 1.1
+``ev_ack_ignored``). ``mac_tx_window`` judges each captured ACK once, in the
+range check, and raises exactly one of ``ev_ack_received`` and
+``ev_ack_ignored`` for it in the next cycle. The status reaching ``mac_regs`` is
 ``tx_base``, ``tx_next``, ``tx_synced``, ``tx_waiting``, ``rx_head`` and
 ``rx_fresh``. The configuration leaving it is ``cfg_tx_enable``,
 ``cfg_ack_timeout`` and the core-domain pulse ``cmd_clear_counters``.
@@ -1012,3 +1017,42 @@ the macro clock arrival after routing and the difference between the SRAM's
 The starting utilization is 54%, cells and macros over the core. The
 floorplan check holds it there until RTL freeze, when the outline is
 recomputed from the measured cell area.
+
+Releases
+========
+
+Release 1.0 is the design frozen at RTL freeze and the layout built from it,
+which was handed to the chip. Release 1.1 adds one register, ACKS_IGNORED at
+0x048 (*Cheddar-MAC interface*, section "Registers"), and changes nothing
+else at the ports or in the other registers. Because it came after the
+hand-over, release 1.1 is an engineering change order (ECO) on release 1.0's
+routed database, and the repository still rebuilds release 1.0 byte for byte.
+
+The change touches three units and the top level, which connects them:
+
+* ``mac_tx_window`` gives the range check a third outcome. Beside
+  ``ack_apply`` and ``ack_adopt`` it registers ``ack_ignore``, set for a
+  captured ACK that is neither applied nor adopted, and drives it out as
+  ``ev_ack_ignored``. Like the other two it is cleared by a core reset, and
+  it feeds the counter alone. The timer, the queue pick and
+  ``tx_new_allowed`` do not see it, so an ignored ACK changes nothing at the
+  ports.
+* ``mac_counters`` gets an eleventh counter for that event, with its own
+  clock gate and the same clear as the other ten.
+* ``mac_regs`` reads the new count at word 0x012.
+
+The count is read across from the core domain like the other counters, so
+the rules of *Cheddar-MAC interface*, section "Requests that meet", hold for
+it unchanged. The block has no version register, and the ID stays as it is,
+so software takes the release from the chip's own revision. A release 1.0
+block reads 0 at 0x048.
+
+Release 1.1 adds 34 flops (``ack_ignore``, one more bit of the counters'
+event register and the 32-bit count) and one ``mac_clock_gate``. The flops
+are scan flops like every other, and the gate takes ``scan_en`` on its test
+input. They join the shortest chain, the one on ``scan_in[6]`` with the 119
+flops of the ``reg_clk`` domain, at its head, which makes it 153 long. The
+longest chain keeps its 481 flops, so the scan load stays at 481 shift
+cycles. In shift mode both domains take ``scan_clk``, and the join from the
+last ``core_clk`` flop to the first ``reg_clk`` flop is timed like any other
+shift path.
