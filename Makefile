@@ -118,6 +118,7 @@ $(HANDOFF)/cheddar_mac.sdc: $(LAYOUT)/7_final.sdc $(LAYOUT)/7_final.odb
 	sed -e '/^set_driving_cell /s/ -library [^ ]*//' $< > $@
 
 -include scripts/handoff.mk
+-include flow/eco.mk
 
 check-floorplan: $(LAYOUT)/3_place.odb
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -138,12 +139,16 @@ clean:
 SIGNOFF_CONFIG := signoff/cheddar_mac.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-flow ci-equiv ci-early
+.PHONY: ci ci-function ci-eco-function ci-flow ci-equiv ci-early
 
-ci: ci-function ci-flow ci-equiv ci-early
+ci: ci-function ci-eco-function ci-flow ci-equiv ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function -j $(THREADS)
+
+# The ECO's configuration on the patched copy of the RTL and bench
+ci-eco-function: $(ECO_SOURCE)/design.json
+	signoff run signoff/cheddar_mac_eco.toml --only $(CI_CHECKS) --out build/signoff/ci_eco_function -j $(THREADS)
 
 ci-flow: place check-floorplan check-floorplan-broken
 

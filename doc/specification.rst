@@ -1056,3 +1056,57 @@ longest chain keeps its 481 flops, so the scan load stays at 481 shift
 cycles. In shift mode both domains take ``scan_clk``, and the join from the
 last ``core_clk`` flop to the first ``reg_clk`` flop is timed like any other
 shift path.
+
+ECO of release 1.1
+------------------
+
+The ECO starts from release 1.0's final database, the routed, filled and
+signed-off layout that was handed over, so that what it changes is measured
+against what the chip has. The patched RTL is synthesized with release 1.0's
+script and settings, and the two netlists are compared register by register.
+Only the 32 ``axi_rdata`` registers come out changed, and 34 flops and the
+new clock gate have no partner in release 1.0. The ECO brings in the new
+registers and the fan-in cones of all 66 as the new netlist has them, but
+stops at every net whose logic release 1.0 already holds. It then removes
+only the old cones of the changed registers, from their data pins back, as
+far as nothing else reads them. Release 1.0's cells stay where they are and
+keep their sizes, and the new cells are placed beside what they connect to.
+
+The ECO has three targets of its own, which its sign-off configuration holds
+as goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells of release 1.0 moved
+     - 0
+     - The change needs no room that the rows do not have. Only fillers make
+       way
+   * - Cells added
+     - 1,188
+     - Synthesis of the change adds 594 cells: the 34 flops, the clock gate,
+       and 559 gates and tie cells of the cones that release 1.0 does not
+       hold. The ECO may add as many again for buffers, clock leaves and
+       repair
+   * - Nets rerouted
+     - 4,036
+     - The change alters the pins of one net for each added cell (at most
+       1,188), of the 438 existing nets that the new cones read, and of the
+       392 that the removed cones read, 2,018 in all. The router may move a
+       neighbour out of the way for each of them
+
+The cells added count what synthesis of the change adds, not the difference
+of the two netlists' sizes. That difference is −166 cells, because
+synthesis of the whole patched RTL also restructures logic that the change
+does not touch, which the ECO leaves as release 1.0 has it.
+
+The ECO repairs in rounds. The first round times on the
+placement estimate with propagated clocks, like the clock tree stage, so it
+keeps the clock tree's setup margin of 0.25 ns. Later rounds time on the
+extracted wires and keep the ECO's 0.04 ns of "Margins". A round is run only
+while setup misses 0.04 ns or hold misses, and at most three rounds are run.
+

@@ -1,0 +1,736 @@
+# ECO of release 1.1 on release 1.0's routed database
+
+source flow/setup.tcl
+
+set eco_dir    $::env(ECO_DIR)
+set eco_report $eco_dir/reports
+set cones_file $::env(ECO_CONES)
+file mkdir $eco_dir $eco_report
+
+read_db $layout_dir/7_final.odb
+source flow/timing.tcl
+define_shift_scenes
+set ::clock_tree_built 1
+read_constraints
+source $tech_setup
+keep_clock_cells
+
+source $cones_file
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tree_cells [concat $tech(clock_buffers) $tech(clock_inverters)]
+set fanout_limit 8
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Names as the database keeps them, with brackets escaped
+proc db_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc signal_iterms {inst} {
+    set iterms {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {SIGNAL CLOCK RESET SCAN TIEOFF ANALOG}} {
+            lappend iterms $iterm
+        }
+    }
+    return $iterms
+}
+
+# Connections as release 1.0 has them, to find the nets the ECO touches
+proc connection_table {} {
+    set table [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend terms [$bterm getName]
+        }
+        dict set table [$net getName] [lsort $terms]
+    }
+    return $table
+}
+set connections_before [connection_table]
+set original_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set original_cells [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+
+# Fillers are taken out, and those that no new cell needs come back as they were
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $tech(fillers)} {
+        lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+}
+remove_fillers
+
+# Release 1.0's cells stay where they are
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
+
+set_routing_layers -signal [join $signal_layers -]
+foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Patch
+# New nets and cells as the changed RTL's netlist has them. Registers
+# become scan flops and keep their names. Their clock, scan enable and scan
+# data come below.
+foreach net_name [dict get $patch nets] {
+    odb::dbNet_create $block [db_name $net_name]
+}
+set new_cells {}
+set new_registers {}
+dict for {name cell} [dict get $patch cells] {
+    set master_name [dict get $cell master]
+    if {[dict exists $cell register] && [dict exists $scan_twins $master_name]} {
+        set master_name [dict get $scan_twins $master_name]
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] [db_name $name]]
+    dict for {pin net_name} [dict get $cell pins] {
+        set net [$block findNet [db_name $net_name]]
+        if {$net eq "NULL"} {
+            error "net $net_name of $name is not in the design"
+        }
+        [$inst findITerm $pin] connect $net
+    }
+    lappend new_cells $inst
+    if {[dict exists $cell register]} {
+        lappend new_registers $inst
+    }
+}
+
+# Changed registers take their new inputs
+set old_nets {}
+foreach change [dict get $patch reconnect] {
+    set iterm [[$block findInst [db_name [dict get $change inst]]] findITerm [dict get $change pin]]
+    lappend old_nets [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect [$block findNet [db_name [dict get $change net]]]
+}
+
+# Dead logic
+# Only the cones that fed the changed pins are swept, from those pins back.
+set removed {}
+while {[llength $old_nets] > 0} {
+    set net [$block findNet [lindex $old_nets 0]]
+    set old_nets [lrange $old_nets 1 end]
+    if {$net eq "NULL" || [load_count $net] > 0} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [regexp {dfrbp|sdf|slgcp|dll} $master_name]} continue
+    if {$master_name in $tree_cells && [string match clk* [$inst getName]]} continue
+    foreach iterm [signal_iterms $inst] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend old_nets [[$iterm getNet] getName]
+        }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "ECO removed [llength $removed] cells of the old cones"
+set file [open $eco_report/removed_cells.txt w]
+puts $file [join [lsort $removed] \n]
+close $file
+
+# Placement
+# Each new cell starts at the centre of what it connects to, counting the
+# new cells as they settle, and is then legalised with the old ones locked.
+set position [dict create]
+foreach inst $new_cells {
+    dict set position [$inst getName] {}
+}
+for {set round 0} {$round < 12} {incr round} {
+    foreach inst $new_cells {
+        set xs 0
+        set ys 0
+        set count 0
+        foreach iterm [signal_iterms $inst] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] > 24} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} continue
+                set other_name [$other_inst getName]
+                if {[dict exists $position $other_name]} {
+                    set point [dict get $position $other_name]
+                    if {$point eq ""} continue
+                } else {
+                    set point [center $other_inst]
+                }
+                incr xs [lindex $point 0]
+                incr ys [lindex $point 1]
+                incr count
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                incr xs [$box xMin]
+                incr ys [$box yMin]
+                incr count
+            }
+        }
+        if {$count > 0} {
+            dict set position [$inst getName] [list [expr {$xs / $count}] [expr {$ys / $count}]]
+        }
+    }
+}
+foreach inst $new_cells {
+    set point [dict get $position [$inst getName]]
+    if {$point eq ""} {
+        error "new cell [$inst getName] connects to nothing placed"
+    }
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+}
+
+# Clock
+# A new register goes on the nearest leaf of its clock that has room under
+# the fanout limit of 8, and the new clock gate gets a tree as deep as that
+# of the nearest gate.
+proc tree_leaves {net} {
+    set leaves {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $::tree_cells && [string match clk* [$inst getName]]} {
+            lappend leaves {*}[tree_leaves [[$inst findITerm X] getNet]]
+        } else {
+            set sinks 1
+        }
+    }
+    if {$sinks} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+proc nearest_leaf {leaves point} {
+    set best ""
+    set best_distance 0
+    foreach net $leaves {
+        if {[load_count $net] >= $::fanout_limit} continue
+        set driver [driver_of $net]
+        set here [center [$driver getInst]]
+        set gap [distance $here $point]
+        if {$best eq "" || $gap < $best_distance} {
+            set best $net
+            set best_distance $gap
+        }
+    }
+    return $best
+}
+
+# The nets of a tree as many buffers below its root as a given net
+proc tree_level {root net} {
+    set level [list $root]
+    while {[llength $level] > 0} {
+        if {[lsearch -exact [lmap item $level {$item getName}] [$net getName]] >= 0} {
+            return $level
+        }
+        set next {}
+        foreach item $level {
+            foreach iterm [$item getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] getName] in $::tree_cells && [string match clk* [$inst getName]]} {
+                    lappend next [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        set level $next
+    }
+    error "[$net getName] is not in the tree of [$root getName]"
+}
+
+# The cell that a clock pin's tree starts from
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {!([[$inst getMaster] getName] in $::tree_cells && [string match clk* [$inst getName]])} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc tree_depth {net} {
+    set depth 0
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in $::tree_cells && [string match clk* [$inst getName]]} {
+                set next [[$inst findITerm X] getNet]
+                lappend ::tree_masters [[$inst getMaster] getName]
+                break
+            }
+        }
+        if {$next eq ""} {
+            return $depth
+        }
+        set net $next
+        incr depth
+    }
+}
+
+# Gated registers first, since each new gate goes to the middle of its registers
+set gated {}
+dict for {name clock} [dict get $patch clocks] {
+    if {[dict exists [dict get $patch cells] [dict get $clock source]]} {
+        dict lappend gated [dict get $clock source] [$block findInst [db_name $name]]
+    }
+}
+proc middle {insts} {
+    set xs 0
+    set ys 0
+    foreach inst $insts {
+        lassign [center $inst] x y
+        incr xs $x
+        incr ys $y
+    }
+    list [expr {$xs / [llength $insts]}] [expr {$ys / [llength $insts]}]
+}
+dict for {gate_name sinks} $gated {
+    [$block findInst [db_name $gate_name]] setLocation {*}[middle $sinks]
+}
+
+dict for {name clock} [dict get $patch clocks] {
+    if {[dict exists $gated [dict get $clock source]] || [dict exists $gated $name]} continue
+    set inst [$block findInst [db_name $name]]
+    set source [$block findInst [db_name [dict get $clock source]]]
+    if {$source eq "NULL"} {
+        error "clock source [dict get $clock source] of $name is not in the design"
+    }
+    set root [[$source findITerm [dict get $clock source_pin]] getNet]
+    set leaf [nearest_leaf [tree_leaves $root] [center $inst]]
+    if {$leaf eq ""} {
+        error "no leaf of [$root getName] has room for $name"
+    }
+    [$inst findITerm [dict get $clock pin]] connect $leaf
+    puts "ECO clock: $name on [$leaf getName]"
+}
+
+# The model is the nearest gate on the same clock, in the same unit where
+# there is one, with at least two buffers below it.
+proc model_gate {gate source prefix} {
+    set model ""
+    set model_distance 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $prefix* [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ne $::tech(clock_gate) || [dict exists [dict get $::patch cells] [string map {\\ {}} [$inst getName]]]} continue
+        if {[clock_source [$inst findITerm CLK]] ne $source} continue
+        set ::tree_masters {}
+        if {[tree_depth [[$inst findITerm GCLK] getNet]] < 2} continue
+        set gap [distance [center $inst] [center $gate]]
+        if {$model eq "" || $gap < $model_distance} {
+            set model $inst
+            set model_distance $gap
+        }
+    }
+    return $model
+}
+
+dict for {gate_name sinks} $gated {
+    set gate [$block findInst [db_name $gate_name]]
+    set source [dict get $patch clocks $gate_name source]
+    set model [model_gate $gate $source [string range $gate_name 0 [string first . $gate_name]]]
+    if {$model eq ""} {
+        set model [model_gate $gate $source ""]
+    }
+    set tree_masters {}
+    set depth [tree_depth [[$model findITerm GCLK] getNet]]
+
+    # The gate takes its clock at the model's level of the tree, from the
+    # nearest net there with room.
+    set clock [dict get $patch clocks $gate_name]
+    set root [[[$block findInst [db_name [dict get $clock source]]] findITerm [dict get $clock source_pin]] getNet]
+    set level_nets [tree_level $root [[$model findITerm CLK] getNet]]
+    set leaf [nearest_leaf $level_nets [center $gate]]
+    if {$leaf eq ""} {
+        error "no net at the level of [$model getName] has room for $gate_name"
+    }
+    [$gate findITerm [dict get $clock pin]] connect $leaf
+    puts "ECO clock: $gate_name on [$leaf getName], the level of [[[$model findITerm CLK] getNet] getName]"
+    puts "ECO clock: $gate_name takes the tree of [$model getName], $depth buffers deep, $tree_masters"
+
+    set middle [middle $sinks]
+    set net [odb::dbNet_create $block [db_name "eco_clknet_0_$gate_name"]]
+    [$gate findITerm GCLK] connect $net
+    for {set level 0} {$level < $depth - 1} {incr level} {
+        set buffer [odb::dbInst_create $block [$db findMaster [lindex $tree_masters $level]] [db_name "eco_clkbuf_${level}_$gate_name"]]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block [db_name "eco_clknet_[expr {$level + 1}]_$gate_name"]]
+        [$buffer findITerm X] connect $net
+        $buffer setLocation {*}$middle
+        $buffer setPlacementStatus PLACED
+        lappend new_cells $buffer
+    }
+
+    # Leaves of 8 sinks, in columns from west to east
+    set keyed [lmap sink $sinks {list {*}[center $sink] $sink}]
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+    set leaf_master [lindex $tree_masters end]
+    for {set start 0} {$start < [llength $ordered]} {incr start $fanout_limit} {
+        set group [lrange $ordered $start [expr {$start + $fanout_limit - 1}]]
+        set index [expr {$start / $fanout_limit}]
+        set leaf [odb::dbInst_create $block [$db findMaster $leaf_master] [db_name "eco_clkbuf_leaf_${index}_$gate_name"]]
+        [$leaf findITerm A] connect $net
+        set leaf_net [odb::dbNet_create $block [db_name "eco_clknet_leaf_${index}_$gate_name"]]
+        [$leaf findITerm X] connect $leaf_net
+        set xs 0
+        set ys 0
+        foreach sink $group {
+            [$sink findITerm CLK] connect $leaf_net
+            lassign [center $sink] x y
+            incr xs $x
+            incr ys $y
+        }
+        $leaf setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
+        $leaf setPlacementStatus PLACED
+        lappend new_cells $leaf
+    }
+}
+
+# Scan
+# New flops take the scan enable from the nearest net of its tree, and join
+# the shortest chain at its head, nearest first from the scan input.
+set scan_enable_nets {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend scan_enable_nets $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend pending [[$inst findITerm X] getNet]
+        }
+    }
+}
+set scan_enable_nets [lrange $scan_enable_nets 1 end]
+foreach inst $new_registers {
+    set iterm [$inst findITerm SCE]
+    if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} continue
+    set best ""
+    set best_distance 0
+    foreach net $scan_enable_nets {
+        set gap [distance [center [[driver_of $net] getInst]] [center $inst]]
+        if {$best eq "" || $gap < $best_distance} {
+            set best $net
+            set best_distance $gap
+        }
+    }
+    $iterm connect $best
+}
+
+# The next flop of a chain behind a net, through buffers and delay cells
+proc next_scan_flop {net} {
+    set queue [list $net]
+    set visited {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {[$net getName] in $visited} continue
+        lappend visited [$net getName]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                return $inst
+            }
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm X] getNet]
+                if {$next ne "NULL"} {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return ""
+}
+
+set chains {}
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set length 0
+    set first ""
+    while {1} {
+        set next [next_scan_flop $net]
+        if {$next eq "" || $length > 100000} break
+        if {$first eq ""} {
+            set first $next
+        }
+        incr length
+        set net [[$next findITerm Q] getNet]
+    }
+    lappend chains [list $index $length $first]
+}
+set longest [tcl::mathfunc::max {*}[lmap chain $chains {lindex $chain 1}]]
+set shortest [lindex [lsort -integer -index 1 $chains] 0]
+lassign $shortest chain_index chain_length chain_first
+set scan_flops {}
+foreach inst $new_registers {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        lappend scan_flops $inst
+    }
+}
+if {$chain_length + [llength $scan_flops] > $longest} {
+    error "the shortest chain ($chain_length) cannot take [llength $scan_flops] flops within $longest"
+}
+set box [[$block findBTerm "scan_in\[$chain_index\]"] getBBox]
+set point [list [$box xMin] [$box yMin]]
+set order {}
+set left $scan_flops
+while {[llength $left] > 0} {
+    set best_index 0
+    set best_distance -1
+    set index 0
+    foreach inst $left {
+        set gap [distance [center $inst] $point]
+        if {$best_distance < 0 || $gap < $best_distance} {
+            set best_index $index
+            set best_distance $gap
+        }
+        incr index
+    }
+    set inst [lindex $left $best_index]
+    set left [lreplace $left $best_index $best_index]
+    lappend order $inst
+    set point [center $inst]
+}
+set head [$chain_first findITerm SCD]
+set previous [$head getNet]
+foreach inst $order {
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+}
+$head disconnect
+$head connect $previous
+puts "ECO scan: chain $chain_index from $chain_length to [expr {$chain_length + [llength $order]}] flops (longest $longest)"
+
+# Rounds of repair and routing
+# The first round repairs on the placement estimate with the clock tree's
+# margin, since the clocks are propagated and the wires estimated there.
+# Further rounds repair on the extracted wires with the ECO's margin.
+proc hold_old {on} {
+    foreach name $::locked {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setDoNotTouch $on
+        }
+    }
+    if {!$on} {
+        keep_clock_cells
+    }
+}
+
+proc lock_old {status} {
+    foreach name $::locked {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus $status
+        }
+    }
+}
+
+proc restore_fillers {} {
+    set block [ord::get_db_block]
+    set new_boxes {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $::original_cells [$inst getName]]} {
+            set box [$inst getBBox]
+            lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set kept 0
+    foreach filler $::fillers {
+        lassign $filler name master_name location orient
+        set master [[ord::get_db] findMaster $master_name]
+        lassign $location x y
+        set x2 [expr {$x + [$master getWidth]}]
+        set y2 [expr {$y + [$master getHeight]}]
+        set clear 1
+        foreach box $new_boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$x < $bx2 && $x2 > $bx1 && $y < $by2 && $y2 > $by1} {
+                set clear 0
+                break
+            }
+        }
+        if {!$clear} continue
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr kept
+    }
+    filler_placement -prefix ECO_FILLER_ $::tech(fillers)
+    global_connect
+    check_placement -verbose
+    puts "ECO fillers: $kept of [llength $::fillers] kept in place"
+}
+
+# Every net whose pins changed, or whose cells moved or changed size, loses
+# its wires and is routed again.
+proc route_changes {before round} {
+    set block [ord::get_db_block]
+    set touched {}
+    dict for {name terms} [connection_table] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+            lappend touched $name
+        }
+    }
+    set rewired 0
+    foreach name $touched {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rewired
+        }
+    }
+    puts "ECO round $round: nets with changed pins [llength $touched], wires taken up $rewired"
+    global_route -end_incremental -congestion_report_file $::eco_report/eco_congestion.rpt
+
+    detailed_route \
+        -bottom_routing_layer [lindex $::signal_layers 0] \
+        -top_routing_layer [lindex $::signal_layers end] \
+        -output_drc $::eco_report/eco_drc.rpt
+    global_connect
+    check_placement -verbose
+}
+
+proc worst_slack {delay scene} {
+    get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack
+}
+
+# Round 1
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+hold_old 1
+repair_design
+repair_timing -setup -setup_margin $tech(margin,cts)
+repair_timing -hold
+detailed_placement
+estimate_parasitics -placement
+set report_dir $eco_report
+write_endpoints 8_eco_repair
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+hold_old 0
+restore_fillers
+lock_old PLACED
+route_changes $connections_before 1
+read_extracted_parasitics $eco_dir/8_eco
+set round 1
+puts [format "ECO round 1: setup %.3f ns (slow), hold %.3f ns (fast), extracted" [worst_slack max slow] [worst_slack min fast]]
+
+# Later rounds, on the extracted wires
+while {([worst_slack max slow] < $tech(margin,eco) || [worst_slack min fast] < 0) && $round < 3} {
+    incr round
+    set before [connection_table]
+    remove_fillers
+    lock_old LOCKED
+    global_route -start_incremental
+    hold_old 1
+    repair_timing -setup -setup_margin $tech(margin,eco)
+    repair_timing -hold
+    detailed_placement
+    hold_old 0
+    restore_fillers
+    lock_old PLACED
+    route_changes $before $round
+    read_extracted_parasitics $eco_dir/8_eco
+    puts [format "ECO round %d: setup %.3f ns (slow), hold %.3f ns (fast), extracted" $round [worst_slack max slow] [worst_slack min fast]]
+}
+
+set drc_file [open $eco_report/eco_drc.rpt]
+set router_violations [regexp -all -line {^violation type} [read $drc_file]]
+close $drc_file
+set antenna_violations [check_antennas -report_file $eco_report/eco_antennas.rpt]
+puts "router violations: $router_violations"
+puts "antenna violations: $antenna_violations"
+
+# Checkpoint and the views that the final stage writes
+write_db $eco_dir/8_eco.odb
+write_def $eco_dir/8_eco.def
+write_verilog $eco_dir/8_eco.v
+write_verilog -include_pwr_gnd $eco_dir/8_eco_pg.v
+check_supplies
+check_macros
+set bare_nets [clock_nets_without_tree]
+if {[llength $bare_nets] > 0} {
+    error "clock nets without a tree: $bare_nets"
+}
+read_sdc -mode func $func_sdc
+write_sdc -mode func $eco_dir/8_eco.sdc
+set source [open $func_sdc]
+set target [open $eco_dir/8_eco_views.sdc w]
+while {[gets $source line] >= 0} {
+    if {![regexp {^\s*set_driving_cell\s} $line]} {
+        puts $target $line
+    }
+}
+close $source
+close $target
+
+set report_dir $eco_report
+read_constraints
+read_extracted_parasitics $eco_dir/8_eco
+report_stage 8_eco
+
+if {$router_violations > 0 || $antenna_violations > 0} {
+    error "$router_violations router violations and $antenna_violations antenna violations remain"
+}

@@ -1,0 +1,318 @@
+#!/usr/bin/env python3
+"""Lists the logic that an ECO brings into a routed database"""
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+
+sys.setrecursionlimit(200000)
+
+SEQUENTIAL = re.compile(r"sg13g2_(s?dfrbp|sdfbbp|dll|dlh|slgcp|lgcp)|^RM_IHPSG13")
+TIE = re.compile(r"sg13g2_tie(hi|lo)")
+WIRE = re.compile(r"sg13g2_(buf|dlygate)")
+INVERTER = re.compile(r"sg13g2_inv_")
+SYMMETRIC = re.compile(r"sg13g2_(and|or|nand|nor|xor|xnor)\d_\d+$")
+GROUPED = re.compile(r"sg13g2_[ao]\d+[ao]i?_\d+$")
+TIE_FANOUT = 8
+
+
+def read_directions(lef_paths):
+    directions = {}
+    for path in lef_paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                directions[macro] = {}
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                directions[macro][pin] = words[1]
+    return directions
+
+
+def read_netlist(path, directions):
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    ports = {}
+    for match in re.finditer(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?([^;]+);", text, re.M):
+        kind, width, names = match.groups()
+        for name in names.split(","):
+            name = name.strip()
+            if width:
+                high, low = map(int, re.findall(r"\d+", width))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{bit}]"] = kind
+            else:
+                ports[name] = kind
+    cells = {}
+    pattern = r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);"
+    for match in re.finditer(pattern, text, re.S | re.M):
+        master, name, body = match.groups()
+        if master not in directions:
+            continue
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)", body):
+            pins[pin.group(1)] = pin.group(2).strip().lstrip("\\")
+        cells[name.lstrip("\\").strip()] = (master, pins)
+    return ports, cells
+
+
+class Netlist:
+    def __init__(self, path, directions):
+        self.directions = directions
+        self.ports, self.cells = read_netlist(path, directions)
+        self.driver = {}
+        self.loads = {}
+        for name, (master, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if directions[master].get(pin) == "OUTPUT":
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+        self.memo = {}
+
+    def inputs(self, name):
+        master, pins = self.cells[name]
+        return {pin: net for pin, net in pins.items() if self.directions[master].get(pin) == "INPUT"}
+
+    def is_sequential(self, name):
+        return bool(SEQUENTIAL.search(self.cells[name][0]))
+
+    def key(self, net):
+        """Structural hash of the logic that drives a net
+
+        A cone of the new netlist stops at every net whose hash the database
+        holds. Buffers count as wires and inverter pairs cancel, because
+        repair added both to the database.
+        """
+        if net in self.memo:
+            return self.memo[net]
+        self.memo[net] = "loop:" + net
+        if net in ("1'b0", "1'b1"):
+            result = "const:hi" if net == "1'b1" else "const:lo"
+        elif net not in self.driver:
+            result = "port:" + net
+        else:
+            name, pin = self.driver[net]
+            master, _ = self.cells[name]
+            inputs = self.inputs(name)
+            if SEQUENTIAL.search(master):
+                result = f"reg:{name}/{pin}"
+            elif TIE.search(master):
+                result = "const:" + TIE.search(master).group(1)
+            elif WIRE.search(master):
+                result = self.key(inputs["A"])
+            elif INVERTER.search(master):
+                inner = self.key(inputs["A"])
+                if inner.startswith("not:"):
+                    result = inner[len("not:"):]
+                elif inner.startswith("const:"):
+                    result = "const:lo" if inner == "const:hi" else "const:hi"
+                else:
+                    result = "not:" + inner
+            else:
+                function = re.sub(r"_\d+$", "", master) + "/" + pin
+                if SYMMETRIC.search(master):
+                    shape = sorted(self.key(value) for value in inputs.values())
+                elif GROUPED.search(master):
+                    groups = {}
+                    for input_pin, value in inputs.items():
+                        groups.setdefault(input_pin[0], []).append(self.key(value))
+                    by_size = {}
+                    for letter, members in groups.items():
+                        by_size.setdefault(len(members), []).append(sorted(members))
+                    shape = sorted((size, sorted(members)) for size, members in by_size.items())
+                else:
+                    shape = sorted((input_pin, self.key(value)) for input_pin, value in inputs.items())
+                result = hashlib.sha1((function + repr(shape)).encode()).hexdigest()
+        self.memo[net] = result
+        return result
+
+
+def changed_registers(report_path):
+    report = json.load(open(report_path))
+    names = set()
+    for item in report.get("diagnosis", {}).get("failing", []):
+        for side in ("golden", "candidate"):
+            point = item.get(side, "")
+            if point.endswith(":data"):
+                names.add(point[: -len(":data")])
+    if report.get("diagnosis", {}).get("undecided"):
+        raise SystemExit("the comparison of the two netlists left points undecided")
+    return names
+
+
+def tcl_word(value):
+    """A value as a Tcl word: dicts and lists nested in braces"""
+    if isinstance(value, dict):
+        return "{" + " ".join(tcl_word(key) + " " + tcl_word(item) for key, item in sorted(value.items())) + "}"
+    if isinstance(value, (list, tuple)):
+        return "{" + " ".join(tcl_word(item) for item in value) + "}"
+    if isinstance(value, bool):
+        return "1" if value else "0"
+    text = str(value)
+    if re.search(r"[{}\\\s]", text):
+        raise SystemExit(f"name {text!r} cannot be written as a Tcl word")
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--new", required=True, help="netlist of the changed RTL")
+    parser.add_argument("--database", required=True, help="netlist written from the routed database")
+    parser.add_argument("--differences", required=True, help="equivalence report of the two synthesized netlists")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--out", required=True, help="the patch as JSON, for the run record")
+    parser.add_argument("--tcl", required=True, help="the patch as a Tcl dict, for the ECO stage")
+    args = parser.parse_args()
+
+    directions = read_directions(args.lef)
+    new = Netlist(args.new, directions)
+    database = Netlist(args.database, directions)
+
+    # Nets of the database by the logic behind them; ties and clocks are never shared
+    by_key = {}
+    for net in database.driver:
+        key = database.key(net)
+        if key.startswith(("const:", "loop:")) or net.startswith("clknet"):
+            continue
+        by_key.setdefault(key, []).append(net)
+    for port, kind in database.ports.items():
+        if kind == "input":
+            by_key.setdefault("port:" + port, []).append(port)
+
+    def load_count(net):
+        return len(database.loads.get(net, []))
+
+    new_registers = sorted(name for name in new.cells
+                           if new.is_sequential(name) and name not in database.cells)
+    changed = sorted(changed_registers(args.differences))
+    missing = [name for name in changed if name not in database.cells]
+    if missing:
+        raise SystemExit(f"changed registers missing from the database: {missing}")
+
+    cells = {}
+    nets = {}
+    equivalents = {}
+    tie_groups = {}
+
+    def new_net(net):
+        name = "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", net).strip("_")
+        nets[name] = net
+        return name
+
+    def resolve(net, load):
+        """Database net that carries the new netlist's net, copying logic as needed"""
+        key = new.key(net)
+        if key.startswith("const:"):
+            return tie_for(net, key, load)
+        if key in by_key:
+            candidates = sorted(by_key[key], key=lambda candidate: (candidate in database.ports, load_count(candidate), candidate))
+            chosen = candidates[0]
+            if len(candidates) > 1:
+                equivalents[chosen] = candidates
+            return chosen
+        name, pin = new.driver[net]
+        if WIRE.search(new.cells[name][0]):
+            return resolve(new.inputs(name)["A"], load)
+        if new.is_sequential(name):
+            if name not in new_registers:
+                raise SystemExit(f"register {name} drives {net} in the new netlist but its logic is not in the database")
+            return new_net(net)
+        return copy_cell(name, net)
+
+    def copy_cell(name, net):
+        cell_name = "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")
+        output = new_net(net)
+        if cell_name in cells:
+            return output
+        master, pins = new.cells[name]
+        cells[cell_name] = {"master": master, "pins": {}}
+        connections = {}
+        for pin, value in pins.items():
+            if directions[master].get(pin) == "OUTPUT":
+                connections[pin] = new_net(value)
+            else:
+                connections[pin] = resolve(value, cell_name)
+        cells[cell_name]["pins"] = connections
+        return output
+
+    def tie_for(net, key, load):
+        """One tie cell for each few loads, as the tie repair of the flow leaves them"""
+        level = key.split(":")[1]
+        group = tie_groups.setdefault(level, [])
+        if not group or group[-1][1] >= TIE_FANOUT:
+            tie_name = f"eco_tie{level}_{len(group)}"
+            tie_net = f"eco_tie{level}_{len(group)}_net"
+            master = f"sg13g2_tie{level}"
+            pin = "L_HI" if level == "hi" else "L_LO"
+            cells[tie_name] = {"master": master, "pins": {pin: tie_net}}
+            nets[tie_net] = net
+            group.append([tie_net, 0])
+        group[-1][1] += 1
+        return group[-1][0]
+
+    # New registers keep their names and get their clock from the ECO stage
+    clock_pins = {}
+    for name in new_registers:
+        master, pins = new.cells[name]
+        connections = {}
+        for pin, value in pins.items():
+            if directions[master].get(pin) == "OUTPUT":
+                connections[pin] = new_net(value)
+            elif pin in ("CLK",):
+                source = value
+                while source in new.driver and WIRE.search(new.cells[new.driver[source][0]][0]):
+                    source = new.inputs(new.driver[source][0])["A"]
+                driver = new.driver.get(source)
+                clock_pins[name] = {"pin": pin, "source": driver[0] if driver else source,
+                                    "source_pin": driver[1] if driver else ""}
+            else:
+                connections[pin] = resolve(value, name)
+        cells[name] = {"master": master, "pins": connections, "register": True}
+
+    # Changed registers take their new inputs; the old nets are swept later
+    reconnect = []
+    for name in changed:
+        for pin, value in new.inputs(name).items():
+            if pin == "CLK":
+                continue
+            if database.key(database.cells[name][1].get(pin, "")) == new.key(value):
+                continue
+            reconnect.append({"inst": name, "pin": pin, "net": resolve(value, name),
+                              "old_net": database.cells[name][1].get(pin, "")})
+
+    # Nets that only new cells drive, named as the new netlist names them
+    for cell in cells.values():
+        for pin, net in cell["pins"].items():
+            if net not in database.driver and net not in database.ports and net not in nets:
+                raise SystemExit(f"net {net} of the patch has no driver")
+
+    result = {
+        "cells": cells,
+        "nets": sorted(nets),
+        "reconnect": reconnect,
+        "clocks": clock_pins,
+        "equivalents": equivalents,
+        "new_registers": new_registers,
+        "changed_registers": changed,
+    }
+    json.dump(result, open(args.out, "w"), indent=1, sort_keys=True)
+    with open(args.tcl, "w") as file:
+        file.write("# Written by flow/eco_cones.py from " + args.new + "\n")
+        file.write("set patch " + tcl_word(result) + "\n")
+    registers = sum(1 for cell in cells.values() if cell.get("register"))
+    ties = sum(1 for cell in cells.values() if TIE.search(cell["master"]))
+    print(f"ECO CONES new registers {len(new_registers)}, changed registers {len(changed)}, "
+          f"cells {len(cells)} ({registers} registers, {ties} ties, {len(cells) - registers - ties} gates), "
+          f"nets {len(nets)}, reconnected pins {len(reconnect)}")
+
+
+if __name__ == "__main__":
+    main()
