@@ -36,18 +36,22 @@ CHECK_TARGETS := check-scan check-reset-rtl check-reset-netlist check-clock-slew
 
 .PHONY: signoff checks checks-selftest $(CHECK_TARGETS)
 
-# Whole sign-off
+# Whole sign-off of release 1.0 and of the ECO of release 1.1
 # The command runs alone, and the checks run even when it fails, so that one
 # run shows every miss. Only SIGNOFF PASS counts, since an open item still
 # exits 0. The sub-make has a line of its own, because make -n runs every
 # line that calls it. SIGNOFF_FLAGS=--record renews the record of the main
 # figures in the same run, after a change that moves them.
-signoff: final
+signoff: final eco
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.misses
 	flock build/signoff.lock signoff run signoff/cheddar_mac.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log; \
 	tail -n 1 $(CHECKS)/signoff.log | grep -q "^SIGNOFF PASS" || echo "sign-off" >> $(CHECKS)/signoff.misses
 	$(MAKE) -k checks || echo "checks" >> $(CHECKS)/signoff.misses
+	flock build/signoff.lock signoff run signoff/cheddar_mac_eco.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_eco.log; \
+	tail -n 1 $(CHECKS)/signoff_eco.log | grep -q "^SIGNOFF PASS" || echo "ECO sign-off" >> $(CHECKS)/signoff.misses
+	$(MAKE) -k eco-checks || echo "ECO checks" >> $(CHECKS)/signoff.misses
+	cat $(CHECKS)/signoff.misses 2>/dev/null || true
 	test ! -s $(CHECKS)/signoff.misses
 
 checks: $(CHECK_TARGETS)
@@ -157,6 +161,14 @@ checks-selftest: check-handoff-selftest $(CHECKS)/scan_chains.txt $(CHECKS)/rout
 	$(call sim_rtl,reset_outputs_tb,$(CELL_MODELS) $(addprefix $(SELFTEST)/reset/,$(CHECK_RTL)) scripts/reset_outputs_tb.v) \
 		> $(SELFTEST)/reset_outputs.log 2>&1; test $$? -eq 1
 	grep "^RESET OUTPUTS FAIL" $(SELFTEST)/reset_outputs.log
+	rm -rf $(SELFTEST)/counters
+	mkdir -p $(SELFTEST)/counters
+	cp -r rtl $(SELFTEST)/counters/
+	patch -d $(SELFTEST)/counters -p1 < tests/cases/reset_counters_no_clear.patch
+	$(call sim_rtl,reset_outputs_tb,$(CELL_MODELS) $(addprefix $(SELFTEST)/counters/,$(CHECK_RTL)) scripts/reset_outputs_tb.v) \
+		> $(SELFTEST)/reset_counters.log 2>&1; test $$? -eq 1
+	grep "^UNKNOWN axi_rdata" $(SELFTEST)/reset_counters.log
+	grep "^RESET OUTPUTS FAIL.* register reads unknown" $(SELFTEST)/reset_counters.log
 
 	CHECK_MODE=func CHECK_CORNER=slow CHECK_SIGNOFF=$(SIGNOFF_OUT) CHECK_TABLE=$(SELFTEST)/clock_slew.txt \
 		CHECK_EXTRA_SDC=tests/cases/clock_slew_limit.sdc \

@@ -26,6 +26,8 @@ module reset_outputs_tb;
     wire        axi_rvalid;
     wire [31:0] axi_rdata;
     wire [1:0]  axi_rresp;
+    reg         axi_arvalid = 1'b0;
+    reg  [11:0] axi_araddr = 12'd0;
 
     // reg_clk rises with every other rising edge of core_clk
     always #4.35 core_clk = ~core_clk;
@@ -77,9 +79,9 @@ module reset_outputs_tb;
         .axi_bvalid    (axi_bvalid),
         .axi_bready    (1'b1),
         .axi_bresp     (axi_bresp),
-        .axi_arvalid   (1'b0),
+        .axi_arvalid   (axi_arvalid),
         .axi_arready   (axi_arready),
-        .axi_araddr    (12'd0),
+        .axi_araddr    (axi_araddr),
         .axi_rvalid    (axi_rvalid),
         .axi_rready    (1'b1),
         .axi_rdata     (axi_rdata),
@@ -117,6 +119,37 @@ module reset_outputs_tb;
         end
     endtask
 
+    // Every word of the register map up to the last counter is read once
+    // after reset, and its data must be known when it is returned.
+    localparam READ_WORDS = 19;
+
+    integer     word;
+    integer     unknown_reads;
+
+    initial begin
+        unknown_reads = 0;
+        @(posedge core_rst_n);
+        repeat (4) @(posedge reg_clk);
+        for (word = 0; word < READ_WORDS; word = word + 1) begin
+            @(negedge reg_clk);
+            axi_arvalid = 1'b1;
+            axi_araddr  = word * 4;
+            @(posedge reg_clk);
+            while (!axi_arready) begin
+                @(posedge reg_clk);
+            end
+            @(negedge reg_clk);
+            axi_arvalid = 1'b0;
+            while (axi_rvalid !== 1'b1) begin
+                @(negedge reg_clk);
+            end
+            if ((^axi_rdata) === 1'bx) begin
+                unknown_reads = unknown_reads + 1;
+                $display("UNKNOWN axi_rdata is %h for address 0x%03h after reset", axi_rdata, word * 4);
+            end
+        end
+    end
+
     // Both resets at their minimum length, 2 cycles of their own clock, from
     // an all-X start. They end together on a falling edge of core_clk.
     initial begin
@@ -146,11 +179,16 @@ module reset_outputs_tb;
             check_port("axi_rresp", 13, axi_rresp, 2);
         end
 
-        if (unknown_count == 0) begin
-            $display("RESET OUTPUTS PASS: 13 control ports known for %0d cycles after reset", CHECK_CYCLES);
+        if (word != READ_WORDS) begin
+            $display("RESET OUTPUTS FAIL: only %0d of %0d register reads returned", word, READ_WORDS);
+            $error("register reads did not return");
+        end else if (unknown_count == 0 && unknown_reads == 0) begin
+            $display("RESET OUTPUTS PASS: 13 control ports known for %0d cycles after reset, %0d register reads known",
+                     CHECK_CYCLES, READ_WORDS);
         end else begin
-            $display("RESET OUTPUTS FAIL: %0d of 13 control ports unknown after reset", unknown_count);
-            $error("control outputs unknown after reset");
+            $display("RESET OUTPUTS FAIL: %0d of 13 control ports and %0d of %0d register reads unknown after reset",
+                     unknown_count, unknown_reads, READ_WORDS);
+            $error("outputs unknown after reset");
         end
         $finish;
     end
