@@ -65,6 +65,77 @@ and prove a netlist equal to the RTL. ``make equiv EQUIV_NETLIST=FILE``
 proves a later netlist, for example the placed and stitched one. Synthesis
 takes ``WINDOW`` from the RTL unless ``make synth WINDOW=32`` overrides it.
 
+ECO stage
+---------
+
+A change after hand-over is made as an engineering change order on the final
+database, so that everything the chip already has stays as it is. Release
+1.1 is the first (*Cheddar-MAC specification*, section "Releases"). The RTL
+and bench changes stand as patches in ``eco/``, and the frozen design's
+files are never edited, so ``make final`` still rebuilds release 1.0 byte for
+byte. ``make eco`` runs these steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Step
+     - Script
+     - Result
+   * - Patched copy of the RTL, bench and model, with a design file that
+       names the copy
+     - ``flow/eco.mk``
+     - ``build/eco/source/``
+   * - Synthesis of the copy with release 1.0's script and settings
+     - ``tools/synth.tcl``
+     - ``build/eco/synth/cheddar_mac.v``
+   * - Registers whose next state changed, and new registers
+     - ``tools/netlist_compare.sh``
+     - ``build/eco/compare/report.json``
+   * - The cells to bring in: new registers, and the changed registers'
+       cones down to the nets release 1.0 already holds
+     - ``flow/eco_cones.py``
+     - ``build/eco/cones.json``
+   * - The ECO stage on ``7_final.odb``
+     - ``flow/eco.tcl``
+     - ``build/eco/layout/8_eco.odb``, ``.def``, ``.v``, SPEF
+   * - GDS and a picture with the added cells in red
+     - ``scripts/merge_gds.py``, ``scripts/eco_picture.py``
+     - ``build/eco/layout/final.gds``, ``8_eco.png``
+   * - Hand-off views
+     - the flow's own view scripts
+     - ``build/eco/root/build/handoff/``
+
+The stage locks every cell of release 1.0 and marks it don't-touch while it
+repairs, so no old cell moves or changes size. It creates the new cells and
+nets, connects the changed registers' data pins to their new cones, and
+sweeps the old cones from those pins back, as far as nothing else reads
+them. Each new cell starts at the centre of what it connects to and is then
+legalised among the locked cells. A new register takes the nearest leaf of
+its clock's tree with fewer than 8 sinks. A new clock gate sits among its
+registers, takes its clock at the same level of the tree as the nearest gate
+of its unit, and gets a tree as deep as that gate's, with leaves of at most 8
+registers. New flops take the scan enable from the nearest net of its tree
+and join the shortest chain at its head, as long as that chain stays within
+the longest one. The fillers that no new cell needs go back with their
+names and places, and the gaps are filled anew.
+
+Repair runs in rounds. The first times on the placement estimate with the
+clock tree's margin, the later ones on the extracted wires with the ECO
+margin, until setup meets the ECO margin and hold meets, for three rounds at
+most. Every net whose pins, or whose cells' places or sizes, differ from the
+start loses its wires, and only those are routed again. The stage fails on
+any router or antenna violation, and ``make eco`` fails when the cells it
+removed differ from the list committed as the frozen check's exceptions.
+``make eco-exceptions`` writes that list anew from the stage's
+``reports/removed_cells.txt``, to be reviewed and committed with the change.
+
+The views and the project's checks of the ECO run in ``build/eco/root/``, a
+folder laid out like the project with the ECO's database under the final
+stage's names, so that the flow's own scripts serve it as they are.
+``make eco-checks`` runs the project's checks there against the ECO's
+sign-off, ``signoff/cheddar_mac_eco.toml``.
+
 Synthesis
 ---------
 

@@ -17,7 +17,7 @@ ECO_VIEWS      = $(addprefix $(ECO_ROOT)/build/handoff/cheddar_mac,.gds .lef .v 
 
 .PHONY: eco eco-source eco-synth eco-views eco-checks
 
-eco: $(ECO_LAYOUT)/8_eco.odb eco-removed $(ECO_LAYOUT)/final.gds eco-views
+eco: $(ECO_LAYOUT)/8_eco.odb eco-removed $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/8_eco.png eco-views
 
 eco-source: $(ECO_SOURCE)/design.json
 eco-synth: $(ECO_SYNTH)/cheddar_mac.v
@@ -63,6 +63,10 @@ $(ECO_LAYOUT)/final.gds: scripts/merge_gds.py $(ECO_LAYOUT)/8_eco.odb
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_LAYOUT)/8_eco.def \
 		$(addprefix --lef ,$(LAYOUT_LEF)) $(addprefix --gds ,$(CELL_GDS)) \
 		--map $(PLATFORM_DIR)/sg13g2.map --top cheddar_mac --out $@ 2>&1 | tee $(ECO_LAYOUT)/final_gds.log
+
+$(ECO_LAYOUT)/8_eco.png: scripts/eco_picture.py $(ECO_LAYOUT)/8_eco.odb
+	$(PYTHON_EXE) scripts/eco_picture.py --start $(LAYOUT)/7_final.def --def $(ECO_LAYOUT)/8_eco.def \
+		$(addprefix --lef ,$(ECO_LEF)) --out $@
 
 # The views and the project's checks of the ECO run in a folder laid out like
 # the project's root, so that the flow's own scripts serve it as they are:

@@ -266,6 +266,40 @@ proc nearest_leaf {leaves point} {
     return $best
 }
 
+# Where every leaf is full, a copy of the nearest leaf's buffer joins that
+# leaf's parent, if the parent has room, and becomes a new leaf.
+proc new_leaf {leaves inst} {
+    set block [ord::get_db_block]
+    set point [center $inst]
+    set nearest ""
+    set nearest_distance 0
+    foreach net $leaves {
+        set driver [driver_of $net]
+        set parent [[[$driver getInst] findITerm A] getNet]
+        if {[load_count $parent] >= $::fanout_limit} continue
+        set gap [distance [center [$driver getInst]] $point]
+        if {$nearest eq "" || $gap < $nearest_distance} {
+            set nearest $driver
+            set nearest_distance $gap
+        }
+    }
+    if {$nearest eq ""} {
+        error "no leaf or parent of a leaf has room for [$inst getName]"
+    }
+    set model [$nearest getInst]
+    set name "eco_clkbuf_leaf_[llength $::new_leaves]"
+    set buffer [odb::dbInst_create $block [$model getMaster] $name]
+    [$buffer findITerm A] connect [[$model findITerm A] getNet]
+    set net [odb::dbNet_create $block "eco_clknet_leaf_[llength $::new_leaves]"]
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    lappend ::new_cells $buffer
+    lappend ::new_leaves $buffer
+    return $net
+}
+set new_leaves {}
+
 # The nets of a tree as many buffers below its root as a given net
 proc tree_level {root net} {
     set level [list $root]
@@ -354,9 +388,10 @@ dict for {name clock} [dict get $patch clocks] {
         error "clock source [dict get $clock source] of $name is not in the design"
     }
     set root [[$source findITerm [dict get $clock source_pin]] getNet]
-    set leaf [nearest_leaf [tree_leaves $root] [center $inst]]
+    set leaves [tree_leaves $root]
+    set leaf [nearest_leaf $leaves [center $inst]]
     if {$leaf eq ""} {
-        error "no leaf of [$root getName] has room for $name"
+        set leaf [new_leaf $leaves $inst]
     }
     [$inst findITerm [dict get $clock pin]] connect $leaf
     puts "ECO clock: $name on [$leaf getName]"
@@ -560,9 +595,10 @@ $head connect $previous
 puts "ECO scan: chain $chain_index from $chain_length to [expr {$chain_length + [llength $order]}] flops (longest $longest)"
 
 # Rounds of repair and routing
-# The first round repairs on the placement estimate with the clock tree's
-# margin, since the clocks are propagated and the wires estimated there.
-# Further rounds repair on the extracted wires with the ECO's margin.
+# The first round times the nets that the ECO left alone on their extracted
+# wires and the changed ones on the placement estimate, with the clock tree's
+# margin, since that estimate is the clock tree stage's. Further rounds
+# repair on the extracted wires of the whole layout with the ECO's margin.
 proc hold_old {on} {
     foreach name $::locked {
         set inst [[ord::get_db_block] findInst $name]
@@ -622,8 +658,8 @@ proc restore_fillers {} {
 }
 
 # Every net whose pins changed, or whose cells moved or changed size, loses
-# its wires and is routed again.
-proc route_changes {before round} {
+# its wires, to be routed again.
+proc take_up_changed_wires {before} {
     set block [ord::get_db_block]
     set touched {}
     dict for {name terms} [connection_table] {
@@ -639,7 +675,63 @@ proc route_changes {before round} {
             incr rewired
         }
     }
-    puts "ECO round $round: nets with changed pins [llength $touched], wires taken up $rewired"
+    set ::touched_nets $touched
+    list [llength $touched] $rewired
+}
+
+# A corner's copy of an extraction without the nets that lost their wires,
+# which keep their estimate when it is read
+proc write_unchanged_spef {source_name target_name factor} {
+    set skip [dict create]
+    foreach name $::touched_nets {
+        dict set skip $name 1
+    }
+    set names [dict create]
+    set source [open $source_name]
+    set target [open $target_name w]
+    set dropping 0
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+            dict set names $index $name
+        } elseif {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            set line "*C_UNIT [expr {$value * $factor}] $unit"
+        } elseif {[regexp {^\*D_NET \*(\d+) } $line -> index]} {
+            set dropping [expr {[dict exists $names $index] && [dict exists $skip [dict get $names $index]]}]
+        }
+        if {!$dropping} {
+            puts $target $line
+        }
+        if {$dropping && [string match {\*END*} $line]} {
+            set dropping 0
+        }
+    }
+    close $source
+    close $target
+}
+
+# The estimate of every net, then the extraction of those that keep their
+# wires, which replaces the estimate of those alone. New cells can stand on
+# old wires until the changed nets are routed again, so extraction must go
+# on past such faults here.
+proc time_unchanged_on_extraction {before name} {
+    take_up_changed_wires $before
+    estimate_parasitics -placement
+    extract_parasitics -allow_connection_faults \
+        -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    write_spef $::eco_dir/$name.spef
+    foreach corner {slow fast} {
+        write_unchanged_spef $::eco_dir/$name.spef $::eco_dir/${name}_$corner.spef $::tech(rc_scale,$corner)
+        foreach scene [scene_names] {
+            if {[string match *$corner $scene]} {
+                read_spef -corner $scene $::eco_dir/${name}_$corner.spef
+            }
+        }
+    }
+}
+
+proc route_changes {before round} {
+    lassign [take_up_changed_wires $before] touched rewired
+    puts "ECO round $round: nets with changed pins $touched, wires taken up $rewired"
     global_route -end_incremental -congestion_report_file $::eco_report/eco_congestion.rpt
 
     detailed_route \
@@ -656,7 +748,7 @@ proc worst_slack {delay scene} {
 
 # Round 1
 detailed_placement
-estimate_parasitics -placement
+time_unchanged_on_extraction $connections_before 8_eco_start
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 hold_old 1
@@ -664,7 +756,7 @@ repair_design
 repair_timing -setup -setup_margin $tech(margin,cts)
 repair_timing -hold
 detailed_placement
-estimate_parasitics -placement
+time_unchanged_on_extraction $connections_before 8_eco_repair
 set report_dir $eco_report
 write_endpoints 8_eco_repair
 report_worst_slack -max -digits 3
@@ -714,6 +806,9 @@ set bare_nets [clock_nets_without_tree]
 if {[llength $bare_nets] > 0} {
     error "clock nets without a tree: $bare_nets"
 }
+# Constraints as sign-off reads them, with scan_en held in func mode, as the
+# final stage writes them
+set ::scan_enable_free 0
 read_sdc -mode func $func_sdc
 write_sdc -mode func $eco_dir/8_eco.sdc
 set source [open $func_sdc]
