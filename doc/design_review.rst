@@ -308,7 +308,9 @@ found a miscount. The rows give what the documents lacked.
      - The interface gives the edges in port terms: the ACK is judged two
        edges after its ``phy_rx_end`` beat, and next includes subframes whose
        first host beat was accepted up to the edge after that beat.
-     - ``test=acks`` (an ACK from an older window), ``test=cases``
+     - ``test=acks``: an ACK from an older window, two ACKs back to back,
+       and an ACK one past next against a host beat at its end edge and the
+       two edges after. ``test=cases``
    * - E5
      - With no latency from an ACK to its count, a bench could not place an
        ACK against a COMMAND clear, and the sum of the two counts had no
@@ -318,7 +320,7 @@ found a miscount. The rows give what the documents lacked.
        clear winning at that edge, and the sum since the last clear or core
        reset.
      - ``test=axi`` sweeps a clear across one ACK's increment, accepted and
-       ignored
+       ignored, and predicts the result at every offset from these edges
    * - E6
      - A COMMAND write completed one ``reg_clk`` edge before a register
        reset does not fire, which breaks the two-cycle promise, and one
@@ -326,7 +328,9 @@ found a miscount. The rows give what the documents lacked.
        holds for every counter since release 1.0.
      - Low
      - The interface states both boundaries. The RTL is unchanged.
-     - Reasoning on the RTL only. No bench run aims at these edges
+     - ``test=reset_cycles``: a register reset at the register edge after the
+       completing edge cancels the clear, and a later one lets it fire. The
+       lost B response is not checked
    * - E7
      - If ``ack_ignore`` had no reset, an ignored ACK judged in the first
        cycle of a two-cycle core reset would leave ACKS_IGNORED at 1 after
@@ -345,3 +349,17 @@ found a miscount. The rows give what the documents lacked.
      - The ECO's comparison of the two synthesized netlists, register by
        register, finds only ``axi_rdata[31:0]`` changed besides the new
        cells, and every release 1.0 run passes on release 1.1
+   * - L2
+     - Found by the bench work for release 1.1, in RTL that release 1.0
+       already has. A valid ACK frees a subframe whose first host beat has
+       been taken but whose CRC beat the PHY has not accepted, here ACK SSN
+       209 two edges after subframe 208's first beat. Transmit rules 3 and 5
+       then want 208 gone from the window, but at the next ACK the MAC
+       retransmits 272 (208 + 64) with base 209 and nothing outstanding. An
+       honest peer cannot acknowledge a subframe that was never sent, so it
+       takes a stale or false ACK that passes both CRCs.
+     - Medium
+     - Not fixed. Release 1.1 may change nothing but the new register. Open
+       for a later release
+     - A run with a bench patch that sends that ACK reproduces it on both
+       releases. No committed run sends it (the bench's limits list it)

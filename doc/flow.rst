@@ -120,10 +120,13 @@ and join the shortest chain at its head, as long as that chain stays within
 the longest one. The fillers that no new cell needs go back with their
 names and places, and the gaps are filled anew.
 
-Repair runs in rounds. The first times on the placement estimate with the
-clock tree's margin, the later ones on the extracted wires with the ECO
-margin, until setup meets the ECO margin and hold meets, for three rounds at
-most. Every net whose pins, or whose cells' places or sizes, differ from the
+The patch is routed as placed first, and repair then runs in rounds on the
+extracted wires with the ECO margin, at least once and until setup meets
+that margin and hold meets, four rounds in all at most. The nets that a
+round's repair changes are timed on the placement estimate until the round
+routes them, which is also when the checkpoint ``8_eco_repair`` is written.
+Release 1.0's cells are marked don't-touch during repair, so it buffers and
+sizes only the new cells and the nets the patch touched. Every net whose pins, or whose cells' places or sizes, differ from the
 start loses its wires, and only those are routed again. The stage fails on
 any router or antenna violation, and ``make eco`` fails when the cells it
 removed differ from the list committed as the frozen check's exceptions.

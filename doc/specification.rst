@@ -1104,9 +1104,11 @@ of the two netlists' sizes. That difference is −166 cells, because
 synthesis of the whole patched RTL also restructures logic that the change
 does not touch, which the ECO leaves as release 1.0 has it.
 
-The ECO repairs in rounds. The first round times on the
-placement estimate with propagated clocks, like the clock tree stage, so it
-keeps the clock tree's setup margin of 0.25 ns. Later rounds time on the
-extracted wires and keep the ECO's 0.04 ns of "Margins". A round is run only
-while setup misses 0.04 ns or hold misses, and at most three rounds are run.
-
+The ECO routes the patch as placed first, and then repairs in rounds on
+the extracted wires of the whole layout, with the ECO's 0.04 ns of
+"Margins". Only the nets that a round's repair changes are timed on the
+placement estimate until the round routes them. At least one repair round
+runs, and more while setup misses 0.04 ns or hold misses, up to four rounds
+in all. A first version repaired on the placement estimate with the clock
+tree's margin, and read the window's paths through rewired nets up to
+0.60 ns optimistic, more than that margin covers.

@@ -69,21 +69,34 @@ index a71846c..08166fd 100644
          sent[s] = 0;
          acked[s] = 0;
 diff --git a/tb/README.rst b/tb/README.rst
-index 3c5c583..ca032df 100644
+index 3c5c583..d86fd3e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -18,7 +18,9 @@ reset. A repeat is accepted only where a restarted receiver takes its head
+@@ -10,7 +10,8 @@ The peer is built on the transaction-level reference model in
+ resynchronizes by the specification's window rules. A second instance of the
+ same model predicts the DUT, and every frame the DUT sends is checked against
+ it: header fields and check, CRC-32, base, retry flag, sequence order, the close
+-beat after each core reset, and the SSN and bitmap of every ACK.
++beat after each core reset, and the SSN and bitmap of every ACK. An aggregate
++must not end while the model still has an entry queued (transmit rule 8).
+ 
+ End to end, every subframe a host hands over must reach the other host once,
+ in order and intact. Loss is accepted only for subframes in flight across a
+@@ -18,7 +19,12 @@ reset. A repeat is accepted only where a restarted receiver takes its head
  from a base behind its old one, or where the predictor has just applied a
  resync (receive rule 4b) and head moves back to the peer's base, as the
  specification allows. Counters and status registers are read over AXI4-Lite
 -and compared with the model.
 +and compared with the model. The model counts every valid ACK that reaches
 +the transmit window once, in ACKS_RECEIVED when the window takes it and in
-+ACKS_IGNORED when transmit rule 1 or 4 ignores it.
++ACKS_IGNORED when transmit rule 1 or 4 ignores it. The predictor judges an
++ACK at the edge after the one that samples its ``phy_rx_end`` beat, once the
++host beat of that edge has been taken, so next includes every new subframe
++whose first beat was accepted up to that edge.
  
  Files
  =====
-@@ -54,7 +56,9 @@ prints ``BENCH FAIL`` with the first fault and raises ``$error``. Every run
+@@ -54,7 +60,9 @@ prints ``BENCH FAIL`` with the first fault and raises ``$error``. Every run
  has a watchdog and prints ``FIGURE tx_latency_cycles`` and
  ``FIGURE ack_turnaround_cycles``, and fails when a qualifying beat or ACK
  exceeds 6 or 10 cycles. The figures follow the definitions in
@@ -94,18 +107,27 @@ index 3c5c583..ca032df 100644
  
  .. list-table::
     :header-rows: 1
-@@ -82,7 +86,9 @@ exceeds 6 or 10 cycles. The figures follow the definitions in
+@@ -82,8 +90,17 @@ exceeds 6 or 10 cycles. The figures follow the definitions in
         a third far base among them.
     * - ``acks``
       - Lost and corrupted ACKs both ways, old ACKs delivered again after
 -       newer ones, ACKs later than the ack timer, a stalled peer host that
+-       closes the window and draws probes, and an ACK_TIMEOUT below 64.
 +       newer ones, an ACK of an older window that arrives behind base while
 +       our subframes are out (it must be ignored and counted in
-+       ACKS_IGNORED), ACKs later than the ack timer, a stalled peer host that
-        closes the window and draws probes, and an ACK_TIMEOUT below 64.
++       ACKS_IGNORED), and two ACKs back to back after our aggregate, where the
++       second carries the old base and must be judged behind the new one.
++       Then an ACK one past next while the host offers a new subframe from
++       the edge that samples the ACK's ``phy_rx_end`` beat and the two edges
++       after it, and every bitmap bit once clear and once set: a full
++       aggregate loses its first subframe and the odd ones on the air, the
++       next its first and the even ones, and the retransmissions must follow
++       the bitmap. Then ACKs later than the ack timer, a stalled peer host
++       that closes the window and draws probes, and an ACK_TIMEOUT below 64.
     * - ``host_stall``
       - A fast host against a ``host_rx`` that stalls for longer than a window,
-@@ -92,7 +98,12 @@ exceeds 6 or 10 cycles. The figures follow the definitions in
+        host subframes offered during received aggregates, gaps between and
+@@ -92,15 +109,27 @@ exceeds 6 or 10 cycles. The figures follow the definitions in
       - Core and register resets alone in mid-traffic, a core reset while an
         aggregate is open, reads during and accesses right after each reset,
         a COMMAND clear followed by each reset, and a register reset alone
@@ -115,11 +137,17 @@ index 3c5c583..ca032df 100644
 +       Out-of-range ACKs, one with the sync-answer flag, must go on counting
 +       through a register reset, the count must read 0 during a core reset,
 +       and an ACK without the flag that arrives before our SYNC is answered
-+       must count after it.
++       must count after it. Last, right after a core reset, an answer to our
++       SYNC and a plain ACK back to back, which must both count in
++       ACKS_RECEIVED.
     * - ``reset_cycles``
       - Resets at their minimum length, alone and together, at random points
         of the traffic, then swept over every core cycle of a COMMAND write and
-@@ -101,6 +112,9 @@ exceeds 6 or 10 cycles. The figures follow the definitions in
+-       of a counter read.
++       of a counter read. A register reset first sampled at the register
++       edge after the one that completes a COMMAND write must cancel the
++       clear, and one sampled later must let it fire.
+    * - ``axi``
       - Write orders, WSTRB, misaligned, read-only and unmapped addresses, a
         read and a write meeting on one register, slow B and R channels,
         counters read while counting, clears during traffic, tx_enable off.
@@ -129,7 +157,7 @@ index 3c5c583..ca032df 100644
     * - ``wrap``
       - Both directions start near 4096 and run across the wrap.
     * - ``peer_reset``
-@@ -111,7 +125,8 @@ exceeds 6 or 10 cycles. The figures follow the definitions in
+@@ -111,7 +140,8 @@ exceeds 6 or 10 cycles. The figures follow the definitions in
         and bitmap-acknowledged subframes after the peer's receiver restarts.
     * - ``cases``
       - The counterexamples of the protocol models (see "Protocol models" in
@@ -139,22 +167,115 @@ index 3c5c583..ca032df 100644
         with the window across the wrap, ACKs meeting the ack timer, an ACK
         repeated as a new subframe starts, the slot of a held release with and
         without a far base, and the corrupted copy of a parked subframe. Then
-@@ -201,6 +216,15 @@ rather than at an exact edge:
+@@ -201,6 +231,23 @@ rather than at an exact edge:
    start of its frame if that came first, until the beat left. A stall earlier
    in the frame leaves a backlog that no design can work off at 34 PHY beats
    per 32 host beats.
 +* The bench cannot see the edge at which a COMMAND clear reaches the
 +  counters, so a read near a clear accepts the count with or without the
-+  events around it. The clear sweep of ``axi`` is stricter. Each step sends
-+  one ACK before the clear and one at the step's offset, so the count is at
-+  least 1 when the clear comes and a read above 1 means the clear lost. At
-+  every offset ACKS_IGNORED must read as ACKS_RECEIVED did for an accepted
-+  ACK, and the sweep must cross from cleared to counted. This checks that
-+  both counters take the event at the same edge and let the clear win,
-+  which holds as far as ACKS_RECEIVED is right.
++  events around it. The clear sweep of ``axi`` is exact. The toggle flips at
++  the register edge after the write completes, because a register reset
++  sampled there still cancels the clear, and the core copy follows one edge
++  later, so the counters clear three core edges after the completing edge.
++  An ACK counts at the fifth edge after the one that samples its
++  ``phy_rx_end`` beat, and a clear at that edge wins. Each step sends one ACK
++  well before the clear and one at the step's offset, and the count must
++  then read 1 when the second ACK's end edge is at most one edge before the
++  completing edge, and 0 otherwise. The sweep covers five edges before the
++  completing edge to two after it, for an accepted and for an ignored ACK.
++  It sees only the difference between the two edges, not each one.
++* No run sends an ACK that frees a subframe whose first beat has been taken
++  from the host but whose CRC beat the PHY has not yet accepted. Transmit
++  rules 3 and 5 then want that number gone from the window, but the RTL
++  retransmits the number 64 on at the next ACK, outside [base, next).
  * Where the specification leaves a count open, a range is accepted: a partial
    subframe at the end of a frame, and a subframe both dropped and failing its
    CRC (RX_DROPPED or not).
+diff --git a/tb/tb_agents.svh b/tb/tb_agents.svh
+index ec77a40..b86a764 100644
+--- a/tb/tb_agents.svh
++++ b/tb/tb_agents.svh
+@@ -49,6 +49,7 @@
+   bit [3:0] rx_kind;
+   int rx_pos = 0;
+   bit rx_active = 0;
++  longint rx_end_edge = -1;
+   int rx_idle_left = 0;
+   longint rx_gap_until = 0;
+   bit rx_allowed = 1;
+@@ -181,6 +182,7 @@
+ 
+     // host_tx
+     if (host_accept && !reset_now) host_source_accepted();
++    if (!reset_now) pred.judge_ack();
+ 
+     // phy_tx
+     if (trace && tx_accept && !phy_tx_start && phy_tx_end && phy_tx_data == 0) $display("%0d close beat", cycle);
+@@ -356,8 +358,9 @@
+       dut_rx_parser.beat(b.data, b.start, b.last, b.error, cycle);
+       if (b.last) ack_ready_stayed = 1;
+     end
++    if (b.last) rx_end_edge = cycle;
+     rx_pos++;
+-    if (b.last) begin
++    if (b.last && rx_pos == rx_frame.size()) begin
+       rx_active = 0;
+       peer.frame_done(rx_kind);
+       rx_frames_delivered++;
+diff --git a/tb/tb_axi.svh b/tb/tb_axi.svh
+index ffed5f9..1cd846c 100644
+--- a/tb/tb_axi.svh
++++ b/tb/tb_axi.svh
+@@ -15,6 +15,8 @@
+ 
+   longint last_command_edge = -100;
+   longint pre_clear[COUNTERS];
++  longint pre_clear_slack[COUNTERS];
++  longint late_slack[COUNTERS];
+   bit [31:0] reg_control = 32'h1;
+   bit [31:0] reg_ack_timeout = 32'h200;
+   bit reg_reset_seen = 0;
+@@ -46,9 +48,9 @@
+       reg_control = 32'h1;
+       reg_ack_timeout = 32'h200;
+       if (started) apply_registers();
+-      // A clear written at the edge before may have been masked by the reset
+-      if (started && edge_index() - last_command_edge <= 2)
+-        for (int i = 0; i < COUNTERS; i++) pred.slack[i] += pre_clear[i];
++      // A clear completed at the register edge before never fires, because
++      // the reset catches its toggle. A core reset clears the counts anyway.
++      if (started && core_rst_n && edge_index() - last_command_edge == 2) cancel_clear();
+     end
+     b_hold = axi_bvalid && !axi_bready && !reset_now;
+     b_hold_resp = axi_bresp;
+@@ -242,14 +244,25 @@
+     for (int i = 0; i < COUNTERS; i++) begin
+       longint earlier = count_history[(at - COUNT_LAG + HISTORY) % HISTORY][i];
+       longint late = pred.m.count[i] - earlier;
+-      pre_clear[i] = pred.m.count[i] + pred.slack[i];
++      pre_clear[i] = pred.m.count[i];
++      pre_clear_slack[i] = pred.slack[i];
++      late_slack[i] = late > 0 ? late : 0;
+       pred.m.count[i] = 0;
+-      pred.slack[i] = late > 0 ? late : 0;
++      pred.slack[i] = late_slack[i];
+       clear_count[i] = 0;
+     end
+     clear_settle = at + 3;
+   endfunction
+ 
++  function automatic void cancel_clear();
++    if (trace) $display("%0d register reset cancels the clear completed at %0d", now_cycle, last_command_edge);
++    for (int i = 0; i < COUNTERS; i++) begin
++      pred.m.count[i] += pre_clear[i];
++      pred.slack[i] += pre_clear_slack[i] - late_slack[i];
++    end
++    clear_settle = -1;
++  endfunction
++
+   always @(posedge core_clk) begin
+     if (started && clear_settle >= 0 && edge_index() >= clear_settle) begin
+       for (int i = 0; i < COUNTERS; i++) begin
 diff --git a/tb/tb_peer_reset.svh b/tb/tb_peer_reset.svh
 index 01d17d9..6cc8664 100644
 --- a/tb/tb_peer_reset.svh
@@ -177,21 +298,104 @@ index 01d17d9..6cc8664 100644
    endtask
  
    // M2: our receiver restarts with the peer's window across 4095 to 0 and
+diff --git a/tb/tb_predictor.svh b/tb/tb_predictor.svh
+index e0dce77..010b89a 100644
+--- a/tb/tb_predictor.svh
++++ b/tb/tb_predictor.svh
+@@ -53,6 +53,14 @@ class dut_predictor extends frame_sink;
+   longint last_data_end;
+   bit have_data_end;
+ 
++  // A valid ACK waits one edge for its judgement, so that next includes a
++  // first host beat accepted at the edge after its phy_rx_end beat
++  bit ack_pending;
++  int pending_ssn;
++  bit [63:0] pending_bitmap;
++  bit pending_sync;
++  longint pending_end;
++
+   int resyncs_seen;
+   int forced_expiries;
+   longint synced_at;
+@@ -129,6 +137,7 @@ class dut_predictor extends frame_sink;
+     disqualified_at = now_cycle;
+     last_rx_frame = -1;
+     retx_data_left = 0;
++    ack_pending = 0;
+   endfunction
+ 
+   // Receive side: beats the bench delivers on phy_rx
+@@ -238,7 +247,7 @@ class dut_predictor extends frame_sink;
+     if (trace) $display("%0d rx frame of %0d beats, control %0d, header %h", f.time_end, f.beats, f.control_ok, f.header);
+     if (f.beats == 3) begin
+       if (f.control_ok) begin
+-        if (f.kind == TYPE_ACK) ack_received(header_number(f.header), f.payload, header_retry(f.header), f.time_end);
++        if (f.kind == TYPE_ACK) hold_ack(header_number(f.header), f.payload, header_retry(f.header), f.time_end);
+         else begin
+           clearing(f.time_end);
+           m.sync_received();
+@@ -277,6 +286,22 @@ class dut_predictor extends frame_sink;
+     rx_in_frame = 1;
+   endfunction
+ 
++  function void hold_ack(int ssn, bit [63:0] bitmap, bit sync_answer, longint now);
++    judge_ack();
++    ack_pending = 1;
++    pending_ssn = ssn;
++    pending_bitmap = bitmap;
++    pending_sync = sync_answer;
++    pending_end = now;
++  endfunction
++
++  // Called at each edge after the host beat of that edge
++  function void judge_ack();
++    if (!ack_pending) return;
++    ack_pending = 0;
++    ack_received(pending_ssn, pending_bitmap, pending_sync, pending_end);
++  endfunction
++
+   // A valid ACK reached the transmit side (rule 5.4 or 5.1)
+   function void ack_received(int ssn, bit [63:0] bitmap, bit sync_answer, longint now);
+     longint t = m.effective_timeout();
+@@ -659,6 +684,10 @@ class dut_predictor extends frame_sink;
+       if (pending_new.size() > 0)
+         if (pending_new[0].beats > 0 && pending_new[0].beat_time[0] < header_time)
+           fail($sformatf("aggregate ended while new subframe %0d was already taken from the host", pending_new[0].seq));
++      // No ACK or expiry can come while our frame is open, so what is
++      // queued now was queued at the last subframe boundary
++      if (m.any_queued())
++        fail($sformatf("aggregate ended while seq %0d is queued (base %0d next %0d)", m.first_queued(), m.base, m.next));
+     end
+   endfunction
+ 
 diff --git a/tb/tb_tests.svh b/tb/tb_tests.svh
-index a42b553..a8eb60e 100644
+index a42b553..5953768 100644
 --- a/tb/tb_tests.svh
 +++ b/tb/tb_tests.svh
-@@ -151,6 +151,34 @@
+@@ -22,7 +22,7 @@
+            pred.m.synced && pred.m.base == pred.m.next && !pred.m.any_queued() &&
+            peer.m.synced && peer.m.base == peer.m.next &&
+            !pred.waiting && !peer.waiting && pred.owed.size() == 0 && peer.owed.size() == 0 &&
+-           !rx_active && !phy_open && !pred.in_frame && pred.release_idle() &&
++           !rx_active && !phy_open && !pred.in_frame && !pred.ack_pending && pred.release_idle() &&
+            !pred.m.release_ready() && !peer.m.release_ready() && sink_beat == 0 &&
+            host_to_peer.complete() && pred.host_rx_stream.complete();
+   endfunction
+@@ -151,6 +151,38 @@
      if (peer.data_frames_sent < target) fail($sformatf("the peer sent no data frame within %0d cycles", limit));
    endtask
  
-+  // A valid ACK of our own making, sent ahead of the peer's next frame
++  // Frames of our own making, sent back to back ahead of the peer's next frame
++  task automatic inject_frames(phy_beat_t frames[$]);
++    while (replay_pending) cycles(1);
++    replay_frame = frames;
++    replay_pending = 1;
++  endtask
++
 +  task automatic inject_ack(int ssn, bit sync_answer);
 +    phy_beat_t frame[$];
 +    push_control(frame, TYPE_ACK, ssn, 0, sync_answer);
-+    while (replay_pending) cycles(1);
-+    replay_frame = frame;
-+    replay_pending = 1;
++    inject_frames(frame);
 +  endtask
 +
 +  // An SSN half the sequence space past base is out of range at any window
@@ -201,8 +405,8 @@ index a42b553..a8eb60e 100644
 +
 +  task automatic wait_injected(int limit);
 +    longint deadline = cycle + limit;
-+    while ((replay_pending || rx_active) && cycle < deadline) cycles(1);
-+    if (replay_pending || rx_active) fail($sformatf("injected ACK not delivered within %0d cycles", limit));
++    while ((replay_pending || rx_active || pred.ack_pending) && cycle < deadline) cycles(1);
++    if (replay_pending || rx_active || pred.ack_pending) fail($sformatf("injected ACK not delivered within %0d cycles", limit));
 +  endtask
 +
 +  task automatic read_counter(int index, output bit [31:0] data, output bit ok);
@@ -216,7 +420,7 @@ index a42b553..a8eb60e 100644
    always @(posedge core_clk) begin
      if (started && pred.resyncs_seen != resyncs_handled) begin
        resyncs_handled = pred.resyncs_seen;
-@@ -202,6 +230,7 @@
+@@ -202,6 +234,7 @@
      end
      $display("delivered %0d subframes to the peer and %0d to host_rx in %0d cycles, %0d core and %0d register resets",
               host_to_peer.delivered, pred.host_rx_stream.delivered, cycle, core_resets, reg_resets);
@@ -224,7 +428,65 @@ index a42b553..a8eb60e 100644
      if (error_count == 0) $display("BENCH PASS");
      else $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
      $finish(0);
-@@ -484,6 +513,8 @@
+@@ -481,9 +514,66 @@
+     settle_and_check();
+   endtask
+ 
++  // Every bitmap bit once clear and once set over a sent entry. A full
++  // aggregate loses its first subframe and then either the odd or the even
++  // ones on the air, so the ACK keeps SSN at base and its bitmap alternates.
++  bit [63:0] walk_masks[2] = '{64'hAAAA_AAAA_AAAA_AAAB, 64'h5555_5555_5555_5555};
++
++  task automatic bitmap_walk();
++    foreach (walk_masks[pass]) begin
++      int base;
++      int lost = 0;
++      for (int i = 0; i < window; i++) lost += walk_masks[pass][i];
++      drain(20000);
++      base = pred.m.base;
++      next_air_data_mask = walk_masks[pass];
++      traffic(window, 0);
++      while (pred.m.base == base && !pred.m.any_queued()) cycles(1);
++      if (pred.m.base != base || pred.m.queued_count() != lost)
++        fail($sformatf("bitmap pass %0d: base %0d and %0d queued after the ACK, expected base %0d and %0d queued",
++                       pass, pred.m.base, pred.m.queued_count(), base, lost));
++      settle_and_check();
++    end
++  endtask
++
++  // Two ACKs back to back after our aggregate. The first frees every
++  // subframe, so the second, at the old base, is judged behind the new base.
++  task automatic ack_pair();
++    phy_beat_t frames[$];
++    int old_base;
++    int ignored;
++    drain(20000);
++    old_base = pred.m.base;
++    traffic(4, 0);
++    while (!pred.waiting) cycles(1);
++    ignored = pred.m.ignored_out_of_range;
++    push_control(frames, TYPE_ACK, pred.m.next, 0, 0);
++    push_control(frames, TYPE_ACK, old_base, 0, 0);
++    inject_frames(frames);
++    wait_injected(400);
++    if (pred.m.ignored_out_of_range != ignored + 1) fail("the second ACK of a pair was not judged after the first");
++    settle_and_check();
++  endtask
++
++  // An ACK one past next while the host offers a new subframe. It is in
++  // range only if the subframe's first beat was accepted by the edge after
++  // the one that sampled the ACK's phy_rx_end beat. The host offers that
++  // beat from the end edge on, delayed by lead edges, so the model settles
++  // each step by the edge at which the beat is taken.
++  task automatic ack_one_past_next(int lead);
++    drain(20000);
++    inject_ack(seq_add(pred.m.next, 1), 0);
++    cycles(lead);
++    traffic(1, 0);
++    wait_injected(400);
++    settle_and_check();
++  endtask
++
    // Lost, corrupted and late block acks, timeouts, probes, a closed window
  
    task automatic test_acks();
@@ -233,7 +495,7 @@ index a42b553..a8eb60e 100644
      cycle_limit = 70000;
      set_ack_timeout(100);
      peer.timeout = 150;
-@@ -510,6 +541,17 @@
+@@ -510,6 +600,21 @@
      inj_stale_ack_pct = 0;
      peer.max_aggregate = window;
  
@@ -248,14 +510,37 @@ index a42b553..a8eb60e 100644
 +    settle_and_check();
 +    if (pred.m.ignored_out_of_range == ignored) fail("the ACK behind base was not ignored as out of range");
 +
++    ack_pair();
++    for (int lead = 2; lead <= 4; lead++) ack_one_past_next(lead);
++    bitmap_walk();
++
      // Late: the peer answers after our timer has expired
      peer.ack_delay_min = 120;
      peer.ack_delay_max = 180;
-@@ -639,6 +681,61 @@
+@@ -639,6 +744,80 @@
      check_all_counters();
  
      settle_and_check();
 +    ignored_across_resets();
++    settle_and_check();
++    sync_answer_pair();
++  endtask
++
++  // Right after a core reset, an answer to our SYNC and a plain ACK back to
++  // back. The window is synced by the time it judges the second one, so
++  // both count in ACKS_RECEIVED.
++  task automatic sync_answer_pair();
++    phy_beat_t frames[$];
++    int unsynced;
++    drain(30000);
++    core_reset_pulse(4);
++    unsynced = pred.m.ignored_unsynced;
++    push_control(frames, TYPE_ACK, peer.m.head, 0, 1);
++    push_control(frames, TYPE_ACK, peer.m.head, 0, 0);
++    inject_frames(frames);
++    wait_injected(400);
++    if (pred.m.ignored_unsynced != unsynced || pred.m.count[C_ACKS_RECEIVED] < 2)
++      fail("the ACK right behind the answer to our SYNC was not judged synced");
 +    settle_and_check();
 +  endtask
 +
@@ -313,20 +598,31 @@ index a42b553..a8eb60e 100644
    endtask
  
    // Minimum-length resets from random states, and swept across register transfers
-@@ -730,6 +827,67 @@
+@@ -730,6 +909,80 @@
        fail($sformatf("racing read returns %h, neither %h nor %h", data, old_value, new_value));
    endtask
  
 +  // COMMAND meeting the increment of one ACK, accepted or ignored. A first
-+  // ACK leaves a count of at least 1 ahead of the clear, so a read above 1
-+  // means the clear lost to the increment.
++  // ACK leaves a count of 1 ahead of the clear, so the read afterwards tells
++  // whether the second one survived it.
++  //
++  // The toggle flips at the register edge after the one that completes the
++  // write, since a register reset sampled there still cancels the clear, and
++  // the core copy follows one edge later. The counters therefore clear 3 core
++  // edges after the completing edge. An ACK counts at the fifth edge after
++  // the one that sampled its phy_rx_end beat, and a clear at that edge wins,
++  // so the ACK survives when its end edge is at most one edge before the
++  // completing one.
 +  localparam int CLEAR_LEAD = 12;
++  localparam int CLEAR_EDGE = 3;
++  localparam int COUNT_EDGE = 5;
 +
-+  task automatic clear_meets_ack(bit ignored, int offset, output int value);
++  task automatic clear_meets_ack(bit ignored, int offset, output int value, output int distance);
 +    bit [1:0] response;
 +    bit ok;
 +    longint complete;
 +    bit [31:0] data;
++    int expected;
 +    int index = ignored ? C_ACKS_IGNORED : C_ACKS_RECEIVED;
 +    if (ignored) inject_ignored_ack();
 +    else inject_ack(pred.m.base, 0);
@@ -349,39 +645,41 @@ index a42b553..a8eb60e 100644
 +    cycles(30);
 +    read_counter(index, data, ok);
 +    value = data;
-+    if (trace) $display("%0d clear meets ACK at offset %0d: %s reads %0d", cycle, offset, counter_name(index), data);
-+    if (ok && data > 1) fail($sformatf("%s reads %0d after a clear that met its increment, expected 0 or 1", counter_name(index), data));
++    distance = int'(rx_end_edge - complete);
++    expected = rx_end_edge + COUNT_EDGE > complete + CLEAR_EDGE;
++    if (trace) $display("%0d clear meets ACK at offset %0d: end edge %0d, write completed at %0d, %s reads %0d",
++                        cycle, offset, rx_end_edge, complete, counter_name(index), data);
++    if (ok && data != expected)
++      fail($sformatf("%s reads %0d, expected %0d, for an ACK whose end was sampled %0d edges after the clear completed",
++                     counter_name(index), data, expected, distance));
 +  endtask
 +
-+  // The sweep moves the ACK across the clear one core cycle at a time, and
-+  // stops three offsets after the first counted one. Both counters take the
-+  // event at the same edge, so ACKS_IGNORED must follow ACKS_RECEIVED at
-+  // every offset.
++  // The sweep moves the second ACK across the clear one core cycle at a
++  // time, from 5 edges before the completing edge to 2 after it
 +  task automatic test_clear_meets_ack();
 +    int received;
 +    int ignored;
-+    int previous = 0;
-+    int zeros = 0;
-+    int ones = 0;
++    int distance;
++    int cleared = 0;
++    int counted = 0;
 +    drain(20000);
-+    for (int offset = 0; offset < 2 * CLEAR_LEAD && ones < 3; offset++) begin
-+      clear_meets_ack(0, offset, received);
-+      clear_meets_ack(1, offset, ignored);
++    for (int offset = 0; offset < 2 * CLEAR_LEAD; offset++) begin
++      clear_meets_ack(0, offset, received, distance);
++      if (distance < -5) continue;
++      clear_meets_ack(1, offset, ignored, distance);
 +      if (ignored != received)
-+        fail($sformatf("clear sweep offset %0d: ACKS_IGNORED reads %0d, ACKS_RECEIVED %0d",
-+                       offset, ignored, received));
-+      if (ignored < previous) fail($sformatf("clear sweep offset %0d: ACKS_IGNORED lost an ACK counted at an earlier offset", offset));
-+      previous = ignored;
-+      if (ignored == 0) zeros++;
-+      else if (ignored == 1) ones++;
++        fail($sformatf("clear sweep at %0d edges: ACKS_IGNORED reads %0d, ACKS_RECEIVED %0d", distance, ignored, received));
++      if (ignored == 0) cleared++;
++      else counted++;
++      if (distance >= 2) break;
 +    end
-+    if (zeros == 0 || ones == 0) fail($sformatf("the sweep did not cross the clear (%0d cleared, %0d counted)", zeros, ones));
++    if (cleared == 0 || counted == 0) fail($sformatf("the sweep did not cross the clear (%0d cleared, %0d counted)", cleared, counted));
 +  endtask
 +
    task automatic test_axi();
      bit [31:0] data;
      bit [1:0] response;
-@@ -745,7 +903,7 @@
+@@ -745,7 +998,7 @@
      read_check(A_COMMAND);
      read_check(A_WINDOW);
      read_check(12'h01C);
@@ -390,7 +688,7 @@ index a42b553..a8eb60e 100644
      read_check(12'h100);
      read_check(12'hFFC);
  
-@@ -782,6 +940,7 @@
+@@ -782,6 +1035,7 @@
      write_check(A_WINDOW, 32'h0);
      write_check(A_TX_STATUS, 32'hFFFFFFFF);
      write_check(A_COUNTERS + 4 * C_RX_SUBFRAMES, 32'h1234);
@@ -398,7 +696,7 @@ index a42b553..a8eb60e 100644
      write_check(12'h01C, 32'hFFFFFFFF);
      write_check(12'h800, 32'hFFFFFFFF);
      read_check(A_ID);
-@@ -824,6 +983,9 @@
+@@ -824,6 +1078,9 @@
        fail("new subframes taken from the host while tx_enable is 0");
      write_check(A_CONTROL, 1);
      settle_and_check();

@@ -110,3 +110,20 @@ eco-exceptions: $(ECO_LAYOUT)/8_eco.odb
 
 eco-removed: flow/eco_removed.py $(ECO_LAYOUT)/8_eco.odb
 	python3 flow/eco_removed.py --removed $(ECO_LAYOUT)/reports/removed_cells.txt --toml $(ECO_REMOVED) --check
+
+# A bench run that release 1.1's bench leaves out because the RTL fails it
+# (design review L2): an ACK that frees a subframe whose CRC beat has not
+# gone. It fails until the RTL is fixed, and stands in signoff/pending.
+ECO_MISS := $(ECO)/ack_frees_unsent
+
+.PHONY: check-eco-ack-frees-unsent
+
+check-eco-ack-frees-unsent: $(ECO_SOURCE)/design.json tests/cases/ack_frees_unsent_subframe.patch
+	rm -rf $(ECO_MISS)
+	mkdir -p $(ECO_MISS)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_MISS)/
+	patch -d $(ECO_MISS) -p1 < tests/cases/ack_frees_unsent_subframe.patch
+	cd $(ECO_MISS) && $(SIM) sim --threads 1 --seed 1 +define+FUNCTIONAL --timescale 1ns/1ps --top cheddar_mac_tb \
+		-f rtl/files.f -f tb/bench.f $(BENCH_MODELS) +test=acks +period_ns=$(BENCH_PERIOD_NS) > run.log 2>&1 || true
+	grep "BENCH FAIL\|^FAIL\|retransmission" $(ECO_MISS)/run.log | head -n 3 || true
+	tail -n 1 $(ECO_MISS)/run.log | grep -qx 'BENCH PASS'

@@ -595,10 +595,10 @@ $head connect $previous
 puts "ECO scan: chain $chain_index from $chain_length to [expr {$chain_length + [llength $order]}] flops (longest $longest)"
 
 # Rounds of repair and routing
-# The first round times the nets that the ECO left alone on their extracted
-# wires and the changed ones on the placement estimate, with the clock tree's
-# margin, since that estimate is the clock tree stage's. Further rounds
-# repair on the extracted wires of the whole layout with the ECO's margin.
+# The patch is routed as placed first, so that every repair round times the
+# layout on its extracted wires, with the ECO's margin. Only the nets that a
+# round's repair changes are timed on the placement estimate until they are
+# routed.
 proc hold_old {on} {
     foreach name $::locked {
         set inst [[ord::get_db_block] findInst $name]
@@ -746,22 +746,8 @@ proc worst_slack {delay scene} {
     get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack
 }
 
-# Round 1
+# Round 1 routes the patch as placed, with fillers back in place
 detailed_placement
-time_unchanged_on_extraction $connections_before 8_eco_start
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-hold_old 1
-repair_design
-repair_timing -setup -setup_margin $tech(margin,cts)
-repair_timing -hold
-detailed_placement
-time_unchanged_on_extraction $connections_before 8_eco_repair
-set report_dir $eco_report
-write_endpoints 8_eco_repair
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-hold_old 0
 restore_fillers
 lock_old PLACED
 route_changes $connections_before 1
@@ -769,17 +755,27 @@ read_extracted_parasitics $eco_dir/8_eco
 set round 1
 puts [format "ECO round 1: setup %.3f ns (slow), hold %.3f ns (fast), extracted" [worst_slack max slow] [worst_slack min fast]]
 
-# Later rounds, on the extracted wires
-while {([worst_slack max slow] < $tech(margin,eco) || [worst_slack min fast] < 0) && $round < 3} {
+# Repair rounds, at least one, on the extracted wires. The checkpoint of the
+# first comes before its nets are routed, so the nets that repair changed
+# are timed on the placement estimate there.
+while {$round < 2 || (([worst_slack max slow] < $tech(margin,eco) || [worst_slack min fast] < 0) && $round < 4)} {
     incr round
     set before [connection_table]
     remove_fillers
     lock_old LOCKED
     global_route -start_incremental
     hold_old 1
+    repair_design
     repair_timing -setup -setup_margin $tech(margin,eco)
     repair_timing -hold
     detailed_placement
+    if {$round == 2} {
+        time_unchanged_on_extraction $before 8_eco_repair
+        set report_dir $eco_report
+        write_endpoints 8_eco_repair
+        report_worst_slack -max -digits 3
+        report_worst_slack -min -digits 3
+    }
     hold_old 0
     restore_fillers
     lock_old PLACED

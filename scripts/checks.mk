@@ -51,6 +51,7 @@ signoff: final eco
 	flock build/signoff.lock signoff run signoff/cheddar_mac_eco.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_eco.log; \
 	tail -n 1 $(CHECKS)/signoff_eco.log | grep -q "^SIGNOFF PASS" || echo "ECO sign-off" >> $(CHECKS)/signoff.misses
 	$(MAKE) -k eco-checks || echo "ECO checks" >> $(CHECKS)/signoff.misses
+	$(MAKE) check-eco-ack-frees-unsent || echo "ACK freeing an unsent subframe" >> $(CHECKS)/signoff.misses
 	cat $(CHECKS)/signoff.misses 2>/dev/null || true
 	test ! -s $(CHECKS)/signoff.misses
 
