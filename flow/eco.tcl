@@ -659,11 +659,20 @@ proc restore_fillers {} {
 
 # Every net whose pins changed, or whose cells moved or changed size, loses
 # its wires, to be routed again.
-proc take_up_changed_wires {before} {
+proc take_up_changed_wires {before {pins_only 0}} {
     set block [ord::get_db_block]
     set touched {}
     dict for {name terms} [connection_table] {
-        if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+        if {![dict exists $before $name]} {
+            lappend touched $name
+            continue
+        }
+        set old_terms [dict get $before $name]
+        if {$pins_only} {
+            set terms [lmap term $terms {lindex $term 0}]
+            set old_terms [lmap term $old_terms {lindex $term 0}]
+        }
+        if {$old_terms ne $terms} {
             lappend touched $name
         }
     }
@@ -710,11 +719,13 @@ proc write_unchanged_spef {source_name target_name factor} {
 }
 
 # The estimate of every net, then the extraction of those that keep their
-# wires, which replaces the estimate of those alone. New cells can stand on
-# old wires until the changed nets are routed again, so extraction must go
-# on past such faults here.
+# wires, which replaces the estimate of those alone. A net keeps its wires
+# here when only its cells' sizes changed, since the wires still run to the
+# same pins; routing takes them up all the same. New cells can stand on old
+# wires until the changed nets are routed again, so extraction must go on
+# past such faults here.
 proc time_unchanged_on_extraction {before name} {
-    take_up_changed_wires $before
+    take_up_changed_wires $before 1
     estimate_parasitics -placement
     extract_parasitics -allow_connection_faults \
         -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
