@@ -15,6 +15,39 @@ and from the whole sign-off run of that build (run W6). The later sign-off
 runs, the release run among them, rebuilt that layout byte for byte, so
 their figures are the same.
 
+Release 1.1
+===========
+
+Release 1.1 is an ECO on release 1.0's layout that adds the register
+ACKS_IGNORED (*Cheddar-MAC release notes*). The outline, the pins and
+their order, and every cell of release 1.0 stay where they are, so the chip
+replaces the block's views without moving anything around it. The figures
+below are release 1.0's. Release 1.1 differs in these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 (run X4)
+   * - Mean insertion of ``core_clk``, slow, typical, fast
+     - 1.770, 1.121, 0.748 ns
+     - 1.775, 1.125, 0.750 ns
+   * - Mean insertion of ``reg_clk``, slow, typical, fast
+     - 1.786, 1.141, 0.771 ns
+     - 1.804, 1.154, 0.779 ns
+   * - Scan chains
+     - chain 6 holds 119 flops
+     - chain 6 holds 153 flops, the 34 new ones first; a load still takes
+       481 cycles
+   * - Setup and hold slack inside the block
+     - +0.375 and +0.040 ns
+     - +0.238 and +0.054 ns
+
+The views of release 1.1 come from ``make eco`` with the same file names
+as release 1.0's.
+
 Outline and pins
 ================
 

@@ -1,13 +1,146 @@
-=============================
-Cheddar-MAC 1.0 release notes
-=============================
+=========================
+Cheddar-MAC release notes
+=========================
 
-Cheddar-MAC 1.0 is the first release of ``cheddar_mac``, the aggregation and
-retransmission MAC of the link chip, as a hard block on IHP SG13G2 at
-115 MHz. It is handed to chip integration with the flow that built it.
+``cheddar_mac`` is the aggregation and retransmission MAC of the link chip,
+a hard block on IHP SG13G2 at 115 MHz, handed to chip integration with the
+flow that built it. Release 1.1 is an ECO on release 1.0's layout that adds
+one register. Both releases are rebuilt by ``make signoff`` from a clean
+checkout.
+
+Release 1.1
+===========
+
+Release 1.1 adds the register ACKS_IGNORED at 0x048, which counts the valid
+ACKs that the transmit side ignores (*Cheddar-MAC interface*, section
+"Registers"). Nothing else changes at the ports or in the other registers.
+It was made as an ECO on release 1.0's routed database after the hand-over
+(*Cheddar-MAC specification*, section "Releases"), so the chip keeps the
+outline, the pins and every cell of release 1.0 in its place.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - Change
+   * - RTL and bench
+     - Patches in ``eco/`` that ``make eco`` applies to a copy: the event
+       in ``mac_tx_window``, an eleventh counter with its own clock gate,
+       the read at word 0x012, and the bench and reference model for both
+       kinds of ignored ACK. The frozen RTL and bench of release 1.0 are
+       unchanged
+   * - Layout
+     - 760 cells added (594 from the patched netlist, the rest buffers,
+       clock leaves and hold cells), 389 cells of the old read multiplexer
+       removed, none moved or resized, 1,947 nets rerouted; 34 new scan
+       flops at the head of chain 6, now 153 long
+   * - Flow
+     - The ECO stage (``flow/eco.tcl``, ``make eco``) and its sign-off
+       configuration with a frozen table and its own goals
+       (``signoff/cheddar_mac_eco.toml``)
+   * - Views
+     - Written by ``make eco`` into ``build/eco/root/build/handoff/``, with
+       the same file names as release 1.0's
+
+Release run
+-----------
+
+The ECO's whole sign-off X4 of commit ``dce02b5`` gave SIGNOFF PASS with 30
+checks: setup slack +0.238 ns (func, slow), hold slack +0.054 ns (func,
+fast), no DRC markers, LVS passing, 31.4 mW and 0.030% IR drop, and its
+frozen check and three goals passed (*ECO of release 1.1*). The release run
+is ``make signoff`` in a fresh clone of the release commit, which rebuilds
+release 1.0 and the ECO and runs both sign-offs and the project's scripts on
+both layouts. Its result is recorded in *Sign-off for release 1.1*.
+
+Open items
+----------
+
+Three items stand in ``signoff/pending``, so ``make signoff`` ends with an
+error and the block is not signed off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Figure
+     - Cause
+   * - Clock-tree insertion delay and skew, as in release 1.0
+     - ``core_clk`` 2.000 ns and 0.210 ns, ``reg_clk`` 1.932 ns (slow,
+       func)
+     - The ECO keeps release 1.0's tree, see below
+   * - Checkpoint slack correlation of the ECO
+     - Five endpoints up to 0.414 ns off at the repair checkpoint, within
+       0.194 ns routed
+     - The nets of the new count's ripple come out heavier when routed
+       again after sizing
+   * - An ACK that frees a subframe whose CRC beat has not gone
+     - The MAC retransmits that number plus 64, outside [base, next)
+     - In the RTL since release 1.0 (design review L2). Release 1.1 may
+       change nothing else
+
+View checksums
+--------------
+
+SHA-256 of the views that ``make eco`` wrote for X4. The SPEF files carry
+the time of their run and are compared net by net instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - SHA-256
+   * - ``cheddar_mac.gds``
+     - ``56cccfc23af189e3f4dbb4bd02914f3470597fd951cd8abc47dd6c45515369e0``
+   * - ``cheddar_mac.v``
+     - ``8707a6fd30c888056b7d5f303a859672ae0dbde6a2597e4305401dbd44d88cc5``
+   * - ``cheddar_mac_pg.v``
+     - ``0d33774c42f8a1c69d1fccb82020488fd54d5883c4cbc5e84cad1300957e82e2``
+   * - ``cheddar_mac.lef``
+     - ``01f014c8db3dda353ec7d4fdff0d33d3408ce3a8baadca8bb7246361ad0929fa``
+   * - ``cheddar_mac_slow.lib``
+     - ``918380c40623cdb3adbce6e4acecff0a9ad3072519a16ba6a86547c0531695f5``
+   * - ``cheddar_mac_typical.lib``
+     - ``59a656288978da4afb80d14e64c975cd5c86b931906330073ad7c272c322c12f``
+   * - ``cheddar_mac_fast.lib``
+     - ``75e8531cbcba052c44eeed3911bc523f3234850164ea6a00f316bf77dc1fc6cd``
+   * - ``cheddar_mac.sdc``
+     - ``e79e75eb8c78fe4b8017e819716bf9e309efb541138e396adbbfa0d198f40e57``
+
+The LEF differs from release 1.0's only in the antenna figures of one pin,
+``axi_awaddr[3]``, whose wire the router moved while it routed the changed
+nets. The outline, the pins and the obstructions are the same.
+
+Known limits
+------------
+
+Release 1.0's limits below hold for release 1.1 too. Besides them:
+
+* The count's increment and the range check that feeds ``ack_ignore`` were
+  synthesized on ideal clocks and only sized by the ECO, so they are the
+  block's worst setup paths.
+* A second mutant draw (seed 2) left one survivor that no test can catch:
+  ``~drain_active`` held at 1 in ``mac_rx_release`` never changes an output,
+  since five credits keep the last read of a release behind the end of the
+  previous drain. A bounded check found no counterexample in 73 cycles,
+  which is not a proof.
+* The bench judges an ACK one edge earlier than the interface states, which
+  gives the same result because only a core reset can change the window in
+  between, and it clears the ACK.
+
+Release 1.0
+===========
+
+Release 1.0 is the first release.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +172,7 @@ Contents
        protocol models, and the run records in ``runs/``
 
 Release run
-===========
+-----------
 
 The release commit is ``f828ca7``. The release run W8 is ``make signoff``
 in a fresh clone of it (*Sign-off for release 1.0*). It rebuilt the layout
@@ -51,11 +184,11 @@ the hand-off views included, but the clock-tree check below, so
 ``make signoff`` ended with an error and the block is not signed off.
 
 Open items
-==========
+----------
 
-The clock-tree check of the project's own scripts is the only item in
-``signoff/pending``, so ``make signoff`` ends with an error although the
-sign-off command passes.
+At release 1.0 the clock-tree check of the project's own scripts was the
+only item in ``signoff/pending``, so ``make signoff`` ended with an error
+although the sign-off command passed.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +210,7 @@ insertion delays for the chip's clock balancing are given in
 *Cheddar-MAC integration notes*, section "Clocks".
 
 View checksums
-==============
+--------------
 
 SHA-256 of the views that ``make handoff`` wrote in the release run. Each
 run of the flow
@@ -116,10 +249,10 @@ the 98,214 fill and decap cells besides, which ``make check-handoff``
 confirms on every run.
 
 Known limits
-============
+------------
 
 Testbench
----------
+~~~~~~~~~
 
 * Some checks hold within a window of cycles, because the testbench sees
   only the ports: ``host_tx_ready`` up to six cycles after an event that
@@ -134,7 +267,7 @@ Testbench
   431 s and passed, over the five-minute limit of the models.
 
 Hand-off
---------
+~~~~~~~~
 
 * Only the functional mode is handed over. Shift mode is signed off inside
   the block and has neither a view nor hand-off constraints.

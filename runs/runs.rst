@@ -197,3 +197,66 @@ record of each run that decided something is named in the last column.
      - fails AFil.g, M1.j to M5.j, M1Fil.h to M5Fil.h, TM1.c, TM2.c
      - 434,066
      - Integration notes, "Metal fill"
+   * - E1
+     - ECO stage of release 1.1 on release 1.0's final database, stopped at legalisation (locked fillers)
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ECO of release 1.1
+   * - E2
+     - ECO stage, routed; new gate far from its flops, tree copied from another unit
+     - −0.147 (flow)
+     - –
+     - +0.036 (flow)
+     - 0
+     - 0 (router)
+     - –
+     - ECO of release 1.1
+   * - E3
+     - ECO stage, gate among its flops on a leaf of the core tree, three rounds
+     - +0.071 (flow)
+     - 0
+     - +0.056 (flow)
+     - 0
+     - 0 (router)
+     - –
+     - ECO of release 1.1
+   * - X1
+     - whole sign-off of the ECO (E5): all checks but ``record``; the Liberty view and the repair checkpoint failed the project's checks
+     - +0.265
+     - 0
+     - +0.037
+     - –
+     - 0 (kit deck)
+     - 439,567
+     - ECO of release 1.1
+   * - X2
+     - whole sign-off of the ECO (E6), unchanged nets timed on extraction in the first round
+     - +0.284
+     - 0
+     - +0.054
+     - –
+     - 0 (kit deck)
+     - 439,638
+     - ECO of release 1.1
+   * - X3
+     - whole sign-off of the ECO (E8), patch routed before repair
+     - +0.243
+     - 0
+     - +0.054
+     - –
+     - 0 (kit deck)
+     - 439,749
+     - ECO of release 1.1
+   * - X4
+     - whole sign-off of the ECO of ``dce02b5`` with ``--record``: SIGNOFF PASS
+     - +0.238
+     - 0
+     - +0.054
+     - –
+     - 0 (kit deck)
+     - 439,651
+     - ECO of release 1.1

@@ -10,7 +10,8 @@ receive it checks each subframe, parks it in a reorder buffer of four more
 SRAMs, releases subframes to the host in sequence and answers every data frame
 with a block ack. Registers and counters sit behind AXI4-Lite (north edge).
 Each direction sustains one subframe every 34 cycles of the 115 MHz core
-clock, about 6.9 Gb/s.
+clock, about 6.9 Gb/s. Release 1.0 was handed to chip integration, and
+release 1.1 adds one register, ACKS_IGNORED, as an ECO on its routed layout.
 
 ![Routed layout](doc/images/cheddar_mac_routed.png)
 
@@ -22,52 +23,62 @@ across their channels, and the logic fills the region between them.
 
 ## Targets and results
 
-Figures are from the release run W8, `make signoff` in a clean checkout of
-the release commit `f828ca7` (`runs/signoff_release.rst`), unless a row names
-another run. It rebuilt the final layout of commit `24b81a4` (runs W5 to W7)
-byte for byte, and its figures equal theirs (`runs/signoff_final.rst`,
-`runs/correlation.rst`, `runs/runs.rst`). The bench figures are the largest
-over all ten runs.
+Release 1.0's figures are from its release run W8, `make signoff` in a clean
+checkout of its release commit `f828ca7` (`runs/signoff_release.rst`), which
+rebuilt the final layout of commit `24b81a4` byte for byte. Release 1.1's
+are from run X4, the ECO's whole sign-off of commit `dce02b5`, and from
+`make eco-checks` on the same build (`runs/eco_release_1_1.rst`). The bench
+figures are the largest over all ten runs of each release's bench.
 
-| Target | Measured | Status |
-|---|---|---|
-| Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | setup slack +0.375 ns (func, slow) | met |
-| Register clock 17.40 ns (core divided by two), scan shift 40 ns | crossings timed as ordinary paths; shift setup +16.09 ns | met |
-| Hold at the fast corner, 50 ps uncertainty | hold slack +0.040 ns (func, fast) | met |
-| Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50% | sign-off `sdc`, `slack` and `clocks` pass; port skew 0.097 ns | met |
-| Modes func and shift, full scan, clock gating | both modes at three corners; 3,482 scan flops in 8 chains, shifted through in simulation; 32 clock gates | met |
-| Outline 1.6:1, PHY west, host east, AXI4-Lite north | die 2233.44 x 1394.82 um, ratio 1.6012; floorplan check passes | met |
-| 54% starting utilization | 53.6% at the floorplan, 55.5% placed | met |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | sign-off `routing` passes; TopMetal2 spacing check passes | met |
-| Static IR drop 2% per rail | 0.030% (0.36 mV), fed at the TopMetal2 pins | met |
-| DRC and LVS | 0 DRC markers, LVS passes; the kit's density check, which sign-off leaves out, fails without fill (run D1) | met, density left to the chip's fill |
-| One subframe per 34 cycles each way | tx 34.0, rx 33.98 cycles per subframe (`test=workload`) | met |
-| New subframe host to PHY in at most 6 cycles | 5 cycles | met |
-| Block ack at most 10 cycles after the last received beat | 5 cycles | met |
-| About 19,400 cells (first estimate 31,000, corrected from the measured netlist) | 19,430 synthesized at `WINDOW` = 64 (runs S1 and W5) | met, see `runs/first_synthesis.rst` |
-| Pre-route per-layer R and C within 10% of OpenRCX | R within 1.0%, C within 5.8% on every signal layer | met |
-| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off, from the clock tree on | largest gap 0.226 ns at the clock tree, 0.214 ns at global route, 0.127 ns routed | met |
-| Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.203 ns and 1.993 ns, reg_clk 1.909 ns; best insertion found 1.788 ns (run T1, not adopted) | open after four attempts, see `runs/clock_tree_attempt4.rst` |
-| Hand-off views read back as the chip reads them | LEF pins, size and obstructions; Liberty within 5 ps of flat timing on every port arc at three corners; SPEF equal to sign-off's extraction; netlists and GDS equal to what sign-off checked (`runs/handoff_views.rst`) | met |
+| Target | Release 1.0 (W8, `f828ca7`) | Release 1.1 (X4, `dce02b5`) | Status |
+|---|---|---|---|
+| Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | setup slack +0.375 ns | +0.238 ns | met |
+| Register clock 17.40 ns, scan shift 40 ns | shift setup +16.09 ns | +16.08 ns | met |
+| Hold at the fast corner, 50 ps uncertainty | +0.040 ns | +0.054 ns | met |
+| Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50% | sign-off `sdc`, `slack` and `clocks` pass; port skew 0.097 ns | pass; port skew 0.105 ns | met |
+| Modes func and shift, full scan, clock gating | 3,482 scan flops in 8 chains, longest 481; 32 clock gates | 3,516 in 8 chains, longest 481; 33 clock gates; all shifted through in simulation | met |
+| Outline 1.6:1, PHY west, host east, AXI4-Lite north | die 2233.44 x 1394.82 um, ratio 1.6012 | the same; ports, pins and outline frozen | met |
+| 54% starting utilization | 53.6% at the floorplan | the ECO starts from release 1.0's layout | met |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | `routing` and the TopMetal2 check pass | pass | met |
+| Static IR drop 2% per rail | 0.030% (0.36 mV) | 0.030% (0.37 mV) | met |
+| DRC and LVS | 0 DRC markers, LVS passes; the kit's density check fails without fill (run D1) | 0 markers, LVS passes | met, density left to the chip's fill |
+| One subframe per 34 cycles each way | tx 34.0, rx 33.98 cycles per subframe | the same | met |
+| New subframe host to PHY in at most 6 cycles; block ack at most 10 cycles after the last received beat | 5 and 5 cycles | 4 and 5 cycles (the 1.1 bench measures more cases) | met |
+| About 19,400 cells (first estimate 31,000, corrected from the measured netlist) | 19,430 synthesized | patched RTL 19,272 synthesized; the ECO adds 760 cells to 1.0's layout | met |
+| ECO: no 1.0 cell moved, cells added at most 1,188, nets rerouted at most 4,036 | – | 0 moved, 0 resized, 760 added, 389 removed, 1,947 rerouted; frozen check passes | met |
+| Pre-route per-layer R and C within 10% of OpenRCX | R within 1.0%, C within 5.8% | R within 0.9%, C within 5.3% | met |
+| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint from the clock tree on | largest gap 0.226 ns (clock tree), 0.214 ns (global route), 0.127 ns (routed) | 0.194 ns routed; 0.414 ns at the repair checkpoint, five bits of the new count | 1.0 met; 1.1 open, see `runs/eco_release_1_1.rst` |
+| Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.203 ns and 1.993 ns, reg_clk 1.909 ns; best insertion found 1.788 ns (run T1, not adopted) | core_clk 0.210 ns and 2.000 ns, reg_clk 1.932 ns | open after four attempts, see `runs/clock_tree_attempt4.rst` |
+| Hand-off views read back as the chip reads them | LEF, Liberty within 5 ps of flat timing at three corners, SPEF equal to sign-off's, netlists and GDS equal to what sign-off checked | the same checks pass on the ECO's views | met |
 
 ## What is closed and what is open
 
-The block is **not signed off**. The sign-off command passes: the release
-run W8 gave SIGNOFF PASS with 30 checks, the recorded figures unchanged. One of the
-project's own scripts still fails, so `make signoff` fails. It stands in
-`signoff/pending` with its figures: the clock tree's insertion delay and
-skew against the specification's planning limits, missed after four
-attempts. The best insertion, 1.788 ns from a hand-built tree, was not
-adopted because the checkpoint slack correlation failed with it
-(`runs/clock_tree_attempt4.rst`).
+The block is **not signed off**. The sign-off command passes on both
+releases: SIGNOFF PASS with 30 checks for release 1.0 (W8) and for the ECO
+of release 1.1 (X4, with its frozen check and goals). Three of the project's
+own checks still fail, so `make signoff` fails. They stand in
+`signoff/pending` with their figures:
 
-Closed: bench (ten runs, about 20 s), coverage (98.4% of lines, 96.7% of
-branches), mutants (all 50 drawn caught), gate-level simulation, equivalence
-and RTL checks, crossings, timing in both modes at every corner, electrical
-rules, power (31.4 mW on the workload), IR drop, routing, antennas, DRC, LVS,
-the outline goal, the scan shift through every chain, the reset check of
-control outputs, the TopMetal2 spacing, the starting utilization, both
-correlation figures and the read-back of the hand-off views.
+- the clock tree's insertion delay and skew against the specification's
+  planning limits, on both releases, missed after four attempts
+  (`runs/clock_tree_attempt4.rst`);
+- the ECO's checkpoint slack correlation at its repair checkpoint, where the
+  new count's ripple reads up to 0.414 ns optimistic
+  (`runs/eco_release_1_1.rst`);
+- an ACK that frees a subframe whose CRC beat has not gone makes the MAC
+  retransmit that number plus 64, outside the window. The bench work for
+  release 1.1 found it in RTL that release 1.0 already has, and
+  `make check-eco-ack-frees-unsent` keeps it as a failing run until a later
+  release fixes it (`doc/design_review.rst`, row L2).
+
+Closed on both releases: bench (ten runs), coverage (98.4% of lines, 96.7%
+of branches on the patched RTL), mutants (all drawn caught), gate-level
+simulation, equivalence and RTL checks, crossings, timing in both modes at
+every corner, electrical rules, power (31.4 mW on the workload), IR drop,
+routing, antennas, DRC, LVS, the outline goal, the scan shift through every
+chain, the reset check (control outputs and every register read after
+reset), the TopMetal2 spacing, the layer RC correlation and the read-back of
+the hand-off views.
 
 Open or not checked, and listed in `doc/release_notes.rst` with the limits of the
 bench and of the hand-off: metal density (the block has no fill and fails
@@ -100,13 +111,16 @@ run time from `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, and the project's test command: bench, coverage and mutants, the flow through placement with the floorplan check, equivalence of the placed netlist, and the early constraint check |
+| `make ci` | the landing checks, and the project's test command: bench, coverage and mutants of both releases, the flow through placement with the floorplan check, equivalence of the placed netlist, and the early constraint check |
 | `make final` | synthesis to the final database and GDS (about a minute) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC in `build/handoff/` |
 | `make check-handoff` | reads the hand-off views back and compares them with the layout and with sign-off (after `make signoff`) |
 | `make checks-selftest` | shows that each of the project's checks fails on a bad input |
 | `make final CTS_TREE=hand` | the layout with the hand-built clock trees of run T1, not adopted |
-| `make signoff` | everything from a clean checkout, the whole sign-off run and the project's own scripts |
+| `make eco` | release 1.1: the patches of `eco/` on a copy, its synthesis, and the ECO stage on release 1.0's final database, with its GDS, picture and hand-off views |
+| `make eco-checks` | the project's checks on the ECO's layout, after its sign-off (`signoff run signoff/cheddar_mac_eco.toml`) |
+| `make eco-exceptions` | writes the list of cells the ECO removed, the frozen check's exceptions, for review and commit |
+| `make signoff` | everything from a clean checkout: both releases, both sign-off runs and the project's own scripts on both layouts |
 | `make model` | the two Murphi models of the window protocol (outside CI) |
 
 CI runs `bash .ci/run`, which calls `make ci`.
@@ -120,6 +134,7 @@ CI runs `bash .ci/run`, which calls `make ci`.
 - `doc/integration.rst`: notes for chip integration.
 - `doc/flow.rst`: the flow, its technology set-up and margins, and how to
   measure the correlation figures on a new block.
-- `doc/release_notes.rst`: what release 1.0 holds, its sign-off run, the
-  open items, the views' checksums and the known limits.
+- `doc/release_notes.rst`: what releases 1.0 and 1.1 hold, their sign-off
+  runs, the open items, the views' checksums and the known limits.
+- `eco/`: the RTL and bench patches of release 1.1.
 - `runs/`: the run table and a record of each run that decided something.
