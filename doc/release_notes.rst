@@ -52,10 +52,12 @@ Release run
 The ECO's whole sign-off X4 of commit ``dce02b5`` gave SIGNOFF PASS with 30
 checks: setup slack +0.238 ns (func, slow), hold slack +0.054 ns (func,
 fast), no DRC markers, LVS passing, 31.4 mW and 0.030% IR drop, and its
-frozen check and three goals passed (*ECO of release 1.1*). The release run
-is ``make signoff`` in a fresh clone of the release commit, which rebuilds
-release 1.0 and the ECO and runs both sign-offs and the project's scripts on
-both layouts. Its result is recorded in *Sign-off for release 1.1*.
+frozen check and three goals passed (*ECO of release 1.1*). The release
+commit is ``6c2a163``. The release run W9 is ``make signoff`` in a fresh
+clone of it, which rebuilt release 1.0 and the ECO byte for byte, and gave
+SIGNOFF PASS for both with the figures above and its record unchanged
+(*Sign-off for release 1.1*). Every project script passed on both layouts
+but the three open items below, so ``make signoff`` ended with an error.
 
 Open items
 ----------

@@ -30,8 +30,8 @@ release 1.0's database already holds, come to 594 cells::
       nets 594, reconnected pins 32
 
 Most of them are the read multiplexer: synthesis of the patched RTL built
-all 32 bits of it anew, and none of its inner nets matched release 1.0's
-gate for gate.
+all 32 bits of it anew, and few of its inner nets matched release 1.0's gate
+for gate.
 
 The stage
 ---------
@@ -47,8 +47,8 @@ database of release 1.0 that was signed off and handed over::
       3 buffers deep, sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16
     ECO scan: chain 6 from 119 to 153 flops (longest 481)
 
-The 389 removed cells are 315 synthesis gates and 74 repair buffers of the
-old read multiplexer. Each round then went as follows (setup at the slow
+The 389 removed cells are 315 synthesis gates of the old read multiplexer
+and 74 buffers and inverters that repair had added to it. Each round then went as follows (setup at the slow
 corner and hold at the fast one, in the flow's own extraction):
 
 .. list-table::
@@ -148,8 +148,12 @@ How the stage was built
      - Nets whose cells were only resized keep their old wires for the
        checkpoint's extraction
    * - E9
-     - The stage above, sign-off X4 with ``--record``
-     -
+     - The stage above, sign-off X4 with ``--record``: SIGNOFF PASS. The
+       checkpoint read five bits of the count up to 0.414 ns off, more than
+       in X3
+     - Kept for the release, since either way the checkpoint misses. The
+       miss stands in ``signoff/pending`` (see "Correlation on the ECO's
+       layout")
 
 A copy of the stage that took every leaf as full found new leaves for both
 ungated registers and routed clean in two rounds, so that branch has run

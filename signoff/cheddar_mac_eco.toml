@@ -39,7 +39,11 @@ names = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "ax
 reason = "no writable register holds bits 31:16, so those data bits and their byte strobes are ignored"
 
 # Release 1.0's routed database is the start. The ECO keeps its ports, pin
-# shapes and order, outline and every cell's place.
+# shapes and order, outline and every cell's place. The removed cells of the
+# old cones are the exceptions, in the included list with their reason. The
+# fillers under new cells are taken out and the others put back in place
+# (1,114 and 97,098 in run X4); the check does not count fill cells, so they
+# need no exception.
 [frozen]
 start = "build/layout/7_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]

@@ -43,7 +43,7 @@ figures are the largest over all ten runs of each release's bench.
 | Static IR drop 2% per rail | 0.030% (0.36 mV) | 0.030% (0.37 mV) | met |
 | DRC and LVS | 0 DRC markers, LVS passes; the kit's density check fails without fill (run D1) | 0 markers, LVS passes | met, density left to the chip's fill |
 | One subframe per 34 cycles each way | tx 34.0, rx 33.98 cycles per subframe | the same | met |
-| New subframe host to PHY in at most 6 cycles; block ack at most 10 cycles after the last received beat | 5 and 5 cycles | 4 and 5 cycles (the 1.1 bench measures more cases) | met |
+| New subframe host to PHY in at most 6 cycles; block ack at most 10 cycles after the last received beat | 4 and 5 cycles | 4 and 5 cycles | met |
 | About 19,400 cells (first estimate 31,000, corrected from the measured netlist) | 19,430 synthesized | patched RTL 19,272 synthesized; the ECO adds 760 cells to 1.0's layout | met |
 | ECO: no 1.0 cell moved, cells added at most 1,188, nets rerouted at most 4,036 | – | 0 moved, 0 resized, 760 added, 389 removed, 1,947 rerouted; frozen check passes | met |
 | Pre-route per-layer R and C within 10% of OpenRCX | R within 1.0%, C within 5.8% | R within 0.9%, C within 5.3% | met |
@@ -54,9 +54,12 @@ figures are the largest over all ten runs of each release's bench.
 ## What is closed and what is open
 
 The block is **not signed off**. The sign-off command passes on both
-releases: SIGNOFF PASS with 30 checks for release 1.0 (W8) and for the ECO
-of release 1.1 (X4, with its frozen check and goals). Three of the project's
-own checks still fail, so `make signoff` fails. They stand in
+releases: the release run of release 1.1, W9, is `make signoff` in a clean
+checkout of the release commit `6c2a163`, and gave SIGNOFF PASS for release
+1.0 (30 checks, its GDS rebuilt with the checksum of its release notes) and
+for the ECO (31 checks, with its frozen check, goals and record), with the
+figures of W8 and X4 (`runs/signoff_release_1_1.rst`). Three of the
+project's own checks still fail, so `make signoff` fails. They stand in
 `signoff/pending` with their figures:
 
 - the clock tree's insertion delay and skew against the specification's
