@@ -135,6 +135,11 @@ Release 1.0's limits below hold for release 1.1 too. Besides them:
 * The bench judges an ACK one edge earlier than the interface states, which
   gives the same result because only a core reset can change the window in
   between, and it clears the ACK.
+* The specification does not say which base a new subframe's header carries
+  when an ACK moves base after the subframe's first host beat was taken. The
+  RTL then sends the old base (subframe 208 with base 208 after base moved
+  to 209), while the bench expects the current one. Only the run of design
+  review row L2 reaches that case.
 
 Release 1.0
 ===========
