@@ -122,14 +122,25 @@ names and places, and the gaps are filled anew.
 
 The patch is routed as placed first, and repair then runs in rounds on the
 extracted wires with the ECO margin, at least once and until setup meets
-that margin and hold meets, four rounds in all at most. The nets that a
-round's repair changes are timed on the placement estimate until the round
-routes them, which is also when the checkpoint ``8_eco_repair`` is written.
-Release 1.0's cells are marked don't-touch during repair, so it buffers and
-sizes only the new cells and the nets the patch touched. Every net whose pins, or whose cells' places or sizes, differ from the
-start loses its wires, and only those are routed again. The stage fails on
-any router or antenna violation, and ``make eco`` fails when the cells it
-removed differ from the list committed as the frozen check's exceptions.
+that margin and hold meets, four rounds in all at most. Release 1.0's cells
+are marked don't-touch during repair, so it buffers and sizes only the new
+cells and the nets the patch touched. New cells are legalised with a site of
+room on each side, so that repair can size them up in place. Every net whose
+pins or whose cells' places differ from the start of the round loses its
+wires and is routed again. A net whose cells were only resized keeps its
+wires, and the router mends their ends at the new pins.
+
+Each repair round writes a checkpoint after its global route
+(``8_eco_grt2``, ``8_eco_grt3`` and so on). It times the nets that kept
+their wires on the previous round's extraction and the rest on the global
+route's estimate. Without the room beside the new cells, sizing up moved
+them by up to 19 um, so most nets of the new count's ripple were routed
+anew and timed on the estimate at the checkpoint. That estimate is right on
+average but off by about 20% on single nets, and along the 28-gate ripple
+the errors added up to more than the 0.26 ns of the correlation target.
+
+The stage fails on any router or antenna violation, and ``make eco`` fails
+when the cells it removed differ from the list committed as the frozen check's exceptions.
 ``make eco-exceptions`` writes that list anew from the stage's
 ``reports/removed_cells.txt``, to be reviewed and committed with the change.
 

@@ -56,6 +56,7 @@ $(ECO)/cones.json: flow/eco_cones.py $(ECO)/compare/report.json $(LAYOUT)/7_fina
 
 # The stage
 $(ECO_LAYOUT)/8_eco.odb: flow/eco.tcl $(BACKEND_COMMON) $(ECO)/cones.json $(LAYOUT)/7_final.odb
+	rm -rf $(ECO_LAYOUT)/reports
 	mkdir -p $(ECO_LAYOUT)
 	ECO_DIR=$(ECO_LAYOUT) ECO_CONES=$(ECO)/cones.tcl $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ECO_LAYOUT)/8_eco.log
 
@@ -93,10 +94,13 @@ eco-views: $(ECO_ROOT)/.made
 	$(ECO_MAKE) handoff
 
 # The project's checks on the ECO's layout, against the ECO's sign-off. Its
-# checkpoints are the estimate after the ECO's repair and the extracted end.
+# checkpoints are the global route of each repair round and the extracted
+# end. The stage runs at least two rounds.
 eco-checks: $(ECO_ROOT)/.made eco-views
+	checkpoints="$$(ls $(ECO_LAYOUT)/reports | sed -n 's/^\(8_eco_grt[0-9]\)\.endpoints\.txt$$/\1/p' | tr '\n' ' ')" && \
+	test -n "$$checkpoints" && \
 	$(ECO_MAKE) -k checks SIGNOFF_OUT=$(ECO_SIGNOFF) HANDOFF_SIGNOFF=$(ECO_SIGNOFF) \
-		CHECKPOINTS="8_eco_repair 8_eco"
+		CHECKPOINTS="$${checkpoints}8_eco"
 
 # The frozen check's exceptions are the cells that the stage removed. The list
 # is committed, and the stage fails when it changes, so that a change of the

@@ -657,9 +657,10 @@ proc restore_fillers {} {
     puts "ECO fillers: $kept of [llength $::fillers] kept in place"
 }
 
-# Every net whose pins changed, or whose cells moved or changed size, loses
-# its wires, to be routed again.
-proc take_up_changed_wires {before {pins_only 0}} {
+# Every net whose pins changed, or whose cells moved, loses its wires, to be
+# routed again. A net whose cells were only resized in place keeps them, and
+# the router mends their ends at the new pins.
+proc take_up_changed_wires {before} {
     set block [ord::get_db_block]
     set touched {}
     dict for {name terms} [connection_table] {
@@ -668,11 +669,7 @@ proc take_up_changed_wires {before {pins_only 0}} {
             continue
         }
         set old_terms [dict get $before $name]
-        if {$pins_only} {
-            set terms [lmap term $terms {lindex $term 0}]
-            set old_terms [lmap term $old_terms {lindex $term 0}]
-        }
-        if {$old_terms ne $terms} {
+        if {[lmap term $terms {lreplace $term 1 1}] ne [lmap term $old_terms {lreplace $term 1 1}]} {
             lappend touched $name
         }
     }
@@ -684,16 +681,18 @@ proc take_up_changed_wires {before {pins_only 0}} {
             incr rewired
         }
     }
-    set ::touched_nets $touched
     list [llength $touched] $rewired
 }
 
-# A corner's copy of an extraction without the nets that lost their wires,
-# which keep their estimate when it is read
-proc write_unchanged_spef {source_name target_name factor} {
+# A copy of an extraction without the nets that have no wires now, which
+# keep their estimate when it is read. The extraction escapes the dots in
+# names, and the database does not.
+proc write_unchanged_spef {source_name target_name} {
     set skip [dict create]
-    foreach name $::touched_nets {
-        dict set skip $name 1
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] eq "NULL"} {
+            dict set skip [$net getName] 1
+        }
     }
     set names [dict create]
     set source [open $source_name]
@@ -701,9 +700,7 @@ proc write_unchanged_spef {source_name target_name factor} {
     set dropping 0
     while {[gets $source line] >= 0} {
         if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
-            dict set names $index $name
-        } elseif {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-            set line "*C_UNIT [expr {$value * $factor}] $unit"
+            dict set names $index [string map {\\. .} $name]
         } elseif {[regexp {^\*D_NET \*(\d+) } $line -> index]} {
             set dropping [expr {[dict exists $names $index] && [dict exists $skip [dict get $names $index]]}]
         }
@@ -718,32 +715,34 @@ proc write_unchanged_spef {source_name target_name factor} {
     close $target
 }
 
-# The estimate of every net, then the extraction of those that keep their
-# wires, which replaces the estimate of those alone. A net keeps its wires
-# here when only its cells' sizes changed, since the wires still run to the
-# same pins; routing takes them up all the same. New cells can stand on old
-# wires until the changed nets are routed again, so extraction must go on
-# past such faults here.
-proc time_unchanged_on_extraction {before name} {
-    take_up_changed_wires $before 1
-    estimate_parasitics -placement
-    extract_parasitics -allow_connection_faults \
-        -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    write_spef $::eco_dir/$name.spef
+# A round's checkpoint, after its global route: the global route's estimate
+# of every net, then the previous round's extraction of those that kept their
+# wires, which replaces the estimate of those alone. A net whose cells were
+# only resized in place keeps wires to pins of the same names, and the timer
+# takes the new pin loads from the library.
+proc write_checkpoint {name} {
+    estimate_parasitics -global_routing
     foreach corner {slow fast} {
-        write_unchanged_spef $::eco_dir/$name.spef $::eco_dir/${name}_$corner.spef $::tech(rc_scale,$corner)
+        write_unchanged_spef $::eco_dir/8_eco_$corner.spef $::eco_dir/${name}_$corner.spef
         foreach scene [scene_names] {
             if {[string match *$corner $scene]} {
                 read_spef -corner $scene $::eco_dir/${name}_$corner.spef
             }
         }
     }
+    set ::report_dir $::eco_report
+    write_endpoints $name
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
 }
 
 proc route_changes {before round} {
     lassign [take_up_changed_wires $before] touched rewired
-    puts "ECO round $round: nets with changed pins $touched, wires taken up $rewired"
+    puts "ECO round $round: nets with changed pins or moved cells $touched, wires taken up $rewired"
     global_route -end_incremental -congestion_report_file $::eco_report/eco_congestion.rpt
+    if {$round > 1} {
+        write_checkpoint 8_eco_grt$round
+    }
 
     detailed_route \
         -bottom_routing_layer [lindex $::signal_layers 0] \
@@ -757,8 +756,13 @@ proc worst_slack {delay scene} {
     get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack
 }
 
-# Round 1 routes the patch as placed, with fillers back in place
+# Round 1 routes the patch as placed, with fillers back in place. New cells
+# get a site of room on each side, so that repair can size them up in place
+# and their routed wires stay.
+set new_cell_list [lmap inst $new_cells {get_cells [$inst getName]}]
+set_placement_padding -instances $new_cell_list -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $new_cell_list -left 0 -right 0
 restore_fillers
 lock_old PLACED
 route_changes $connections_before 1
@@ -766,9 +770,8 @@ read_extracted_parasitics $eco_dir/8_eco
 set round 1
 puts [format "ECO round 1: setup %.3f ns (slow), hold %.3f ns (fast), extracted" [worst_slack max slow] [worst_slack min fast]]
 
-# Repair rounds, at least one, on the extracted wires. The checkpoint of the
-# first comes before its nets are routed, so the nets that repair changed
-# are timed on the placement estimate there.
+# Repair rounds, at least one, on the extracted wires, each with a
+# checkpoint after its global route
 while {$round < 2 || (([worst_slack max slow] < $tech(margin,eco) || [worst_slack min fast] < 0) && $round < 4)} {
     incr round
     set before [connection_table]
@@ -780,13 +783,6 @@ while {$round < 2 || (([worst_slack max slow] < $tech(margin,eco) || [worst_slac
     repair_timing -setup -setup_margin $tech(margin,eco)
     repair_timing -hold
     detailed_placement
-    if {$round == 2} {
-        time_unchanged_on_extraction $before 8_eco_repair
-        set report_dir $eco_report
-        write_endpoints 8_eco_repair
-        report_worst_slack -max -digits 3
-        report_worst_slack -min -digits 3
-    }
     hold_old 0
     restore_fillers
     lock_old PLACED
