@@ -30,20 +30,20 @@ below are release 1.0's. Release 1.1 differs in these:
 
    * - Figure
      - Release 1.0
-     - Release 1.1 (run X4)
+     - Release 1.1 (run X5)
    * - Mean insertion of ``core_clk``, slow, typical, fast
      - 1.770, 1.121, 0.748 ns
-     - 1.775, 1.125, 0.750 ns
+     - 1.773, 1.124, 0.751 ns
    * - Mean insertion of ``reg_clk``, slow, typical, fast
      - 1.786, 1.141, 0.771 ns
-     - 1.804, 1.154, 0.779 ns
+     - 1.800, 1.152, 0.779 ns
    * - Scan chains
      - chain 6 holds 119 flops
      - chain 6 holds 153 flops, the 34 new ones first; a load still takes
        481 cycles
    * - Setup and hold slack inside the block
      - +0.375 and +0.040 ns
-     - +0.238 and +0.054 ns
+     - +0.247 and +0.054 ns
 
 The views of release 1.1 come from ``make eco`` with the same file names
 as release 1.0's.

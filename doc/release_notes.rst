@@ -34,9 +34,9 @@ What changed
        kinds of ignored ACK. The frozen RTL and bench of release 1.0 are
        unchanged
    * - Layout
-     - 760 cells added (594 from the patched netlist, the rest buffers,
+     - 765 cells added (594 from the patched netlist, the rest buffers,
        clock leaves and hold cells), 389 cells of the old read multiplexer
-       removed, none moved or resized, 1,947 nets rerouted; 34 new scan
+       removed, none moved or resized, 1,946 nets rerouted; 34 new scan
        flops at the head of chain 6, now 153 long
    * - Flow
      - The ECO stage (``flow/eco.tcl``, ``make eco``) and its sign-off
@@ -49,20 +49,25 @@ What changed
 Release run
 -----------
 
-The ECO's whole sign-off X4 of commit ``dce02b5`` gave SIGNOFF PASS with 30
-checks: setup slack +0.238 ns (func, slow), hold slack +0.054 ns (func,
+The ECO's whole sign-off X5 of commit ``1a693ac`` gave SIGNOFF PASS with 30
+checks: setup slack +0.247 ns (func, slow), hold slack +0.054 ns (func,
 fast), no DRC markers, LVS passing, 31.4 mW and 0.030% IR drop, and its
-frozen check and three goals passed (*ECO of release 1.1*). The release
-commit is ``6c2a163``. The release run W9 is ``make signoff`` in a fresh
-clone of it, which rebuilt release 1.0 and the ECO byte for byte, and gave
-SIGNOFF PASS for both with the figures above and its record unchanged
-(*Sign-off for release 1.1*). Every project script passed on both layouts
-but the three open items below, so ``make signoff`` ended with an error.
+frozen check and three goals passed (*ECO of release 1.1*). The release run
+is ``make signoff`` in a fresh clone of the release commit, which rebuilds
+release 1.0 and the ECO and runs both sign-offs and the project's scripts on
+both layouts. Its result is recorded in *Sign-off for release 1.1*.
+
+A first release commit, ``6c2a163``, had the stage of ``dce02b5`` (its
+sign-off X4, setup +0.238 ns, and its release run W9). Its checkpoint slack
+correlation missed the target by up to 0.154 ns. The stage now gives new
+cells room to be sized up in place and writes its checkpoints after each
+round's global route, which changed the routing of the patch. Its views
+replace those of the first release commit.
 
 Open items
 ----------
 
-Three items stand in ``signoff/pending``, so ``make signoff`` ends with an
+Two items stand in ``signoff/pending``, so ``make signoff`` ends with an
 error and the block is not signed off:
 
 .. list-table::
@@ -73,14 +78,9 @@ error and the block is not signed off:
      - Figure
      - Cause
    * - Clock-tree insertion delay and skew, as in release 1.0
-     - ``core_clk`` 2.000 ns and 0.210 ns, ``reg_clk`` 1.932 ns (slow,
+     - ``core_clk`` 2.001 ns and 0.211 ns, ``reg_clk`` 1.928 ns (slow,
        func)
      - The ECO keeps release 1.0's tree, see below
-   * - Checkpoint slack correlation of the ECO
-     - Five endpoints up to 0.414 ns off at the repair checkpoint, within
-       0.194 ns routed
-     - The nets of the new count's ripple come out heavier when routed
-       again after sizing
    * - An ACK that frees a subframe whose CRC beat has not gone
      - The MAC retransmits that number plus 64, outside [base, next)
      - In the RTL since release 1.0 (design review L2). Release 1.1 may
@@ -89,7 +89,7 @@ error and the block is not signed off:
 View checksums
 --------------
 
-SHA-256 of the views that ``make eco`` wrote for X4. The SPEF files carry
+SHA-256 of the views that ``make eco`` wrote for X5. The SPEF files carry
 the time of their run and are compared net by net instead.
 
 .. list-table::
@@ -99,21 +99,21 @@ the time of their run and are compared net by net instead.
    * - File
      - SHA-256
    * - ``cheddar_mac.gds``
-     - ``56cccfc23af189e3f4dbb4bd02914f3470597fd951cd8abc47dd6c45515369e0``
+     - ``75cb82819e83d7a83950128440f48a2fb410103ba636489db3f6e9447e291ca1``
    * - ``cheddar_mac.v``
-     - ``8707a6fd30c888056b7d5f303a859672ae0dbde6a2597e4305401dbd44d88cc5``
+     - ``97ef857daa0a2a6d7a1b57836a80375d2291a201d34fb2c27aa8e02288ad66c9``
    * - ``cheddar_mac_pg.v``
-     - ``0d33774c42f8a1c69d1fccb82020488fd54d5883c4cbc5e84cad1300957e82e2``
+     - ``ce8ab902756aca296f8f4b076fb1a2d03c3b6113455ff08c22104966960b437a``
    * - ``cheddar_mac.lef``
      - ``01f014c8db3dda353ec7d4fdff0d33d3408ce3a8baadca8bb7246361ad0929fa``
    * - ``cheddar_mac_slow.lib``
-     - ``918380c40623cdb3adbce6e4acecff0a9ad3072519a16ba6a86547c0531695f5``
+     - ``1e0cd07d4e8a6d6f6929ffbd112665bc4d728f1ff7d6fa80686cca474f6ef6a1``
    * - ``cheddar_mac_typical.lib``
-     - ``59a656288978da4afb80d14e64c975cd5c86b931906330073ad7c272c322c12f``
+     - ``7808cac282ce617de8b1fd1d3d794fefc93c844da0d41681344354b548508dab``
    * - ``cheddar_mac_fast.lib``
-     - ``75e8531cbcba052c44eeed3911bc523f3234850164ea6a00f316bf77dc1fc6cd``
+     - ``8b9bef45d7f071f30779dc8f23fa2b45888d69bd2c1836e2973b85521fe6ce14``
    * - ``cheddar_mac.sdc``
-     - ``e79e75eb8c78fe4b8017e819716bf9e309efb541138e396adbbfa0d198f40e57``
+     - ``d3bca9f2a175e453b04a8fd903db299f234a1584d542f9958dca75b2bda00c98``
 
 The LEF differs from release 1.0's only in the antenna figures of one pin,
 ``axi_awaddr[3]``, whose wire the router moved while it routed the changed

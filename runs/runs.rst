@@ -269,3 +269,66 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck)
      - 434,066 / 439,651
      - Sign-off for release 1.1
+   * - E10
+     - ECO stage after release 1.1: checkpoint on the previous round's extraction and the placement estimate; 2 endpoints beyond 0.26 ns (+0.324)
+     - +0.245 (timing only)
+     - 0
+     - +0.054
+     - –
+     - 0 (router)
+     - –
+     - ECO of release 1.1
+   * - E11
+     - ECO stage: nets of cells only resized keep their wires; +0.318, 3 endpoints
+     - +0.255 (timing only)
+     - 0
+     - +0.054
+     - –
+     - 0 (router)
+     - –
+     - ECO of release 1.1
+   * - E12
+     - ECO stage: nets of moved cells on the placement estimate at the checkpoint; −0.305, 1 endpoint
+     - +0.281 (timing only)
+     - 0
+     - +0.054
+     - –
+     - 0 (router)
+     - –
+     - ECO of release 1.1
+   * - E13
+     - ECO stage: checkpoint after the round's global route; −0.285, 1 endpoint
+     - +0.254 (timing only)
+     - 0
+     - +0.054
+     - –
+     - 0 (router)
+     - –
+     - ECO of release 1.1
+   * - E14
+     - ECO stage: cells moved up to two rows keep their wires; three rounds, +0.443 at the third
+     - +0.375 (timing only)
+     - 0
+     - +0.054
+     - –
+     - 0 (router)
+     - –
+     - ECO of release 1.1
+   * - E15
+     - ECO stage: new cells legalised with a site of room on each side; three rounds, every checkpoint within 0.26 ns
+     - +0.247 (timing only)
+     - 0
+     - +0.054
+     - –
+     - 0 (router)
+     - –
+     - ECO of release 1.1
+   * - X5
+     - whole sign-off of the ECO of ``1a693ac`` (E15) with ``--record``: SIGNOFF PASS; every project check of the ECO but the clock tree passes
+     - +0.247
+     - 0
+     - +0.054
+     - –
+     - 0 (kit deck)
+     - 439,669
+     - ECO of release 1.1

@@ -22,16 +22,16 @@ cheddar_mac_eco,bench_aggregate_turnaround_cycles,1111.5
 cheddar_mac_eco,bench_rx_cycles_per_subframe,33.98
 cheddar_mac_eco,bench_tx_cycles_per_subframe,34
 cheddar_mac_eco,bench_tx_latency_cycles,4
-cheddar_mac_eco,cell_area_um2,439651
+cheddar_mac_eco,cell_area_um2,439669
 cheddar_mac_eco,core_area_um2,2.94354e+06
 cheddar_mac_eco,die_area_um2,3.11525e+06
 cheddar_mac_eco,die_aspect_ratio,1.60124
 cheddar_mac_eco,excepted_endpoints,0
 cheddar_mac_eco,exceptions,4
-cheddar_mac_eco,hold_slack_ns,0.054176
+cheddar_mac_eco,hold_slack_ns,0.054124
 cheddar_mac_eco,period_ns,8.7
-cheddar_mac_eco,power_mw,31.4121
-cheddar_mac_eco,setup_slack_ns,0.237637
+cheddar_mac_eco,power_mw,31.4114
+cheddar_mac_eco,setup_slack_ns,0.246862
 cheddar_mac_eco,synth_cells,19264
 cheddar_mac_eco,timed_endpoints,15092
-cheddar_mac_eco,wire_length_um,1.94225e+06
+cheddar_mac_eco,wire_length_um,1.94339e+06

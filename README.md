@@ -26,16 +26,16 @@ across their channels, and the logic fills the region between them.
 Release 1.0's figures are from its release run W8, `make signoff` in a clean
 checkout of its release commit `f828ca7` (`runs/signoff_release.rst`), which
 rebuilt the final layout of commit `24b81a4` byte for byte. Release 1.1's
-are from run X4, the ECO's whole sign-off of commit `dce02b5`, and from
+are from run X5, the ECO's whole sign-off of commit `1a693ac`, and from
 `make eco-checks` on the same build (`runs/eco_release_1_1.rst`). The bench
 figures are the largest over all ten runs of each release's bench.
 
-| Target | Release 1.0 (W8, `f828ca7`) | Release 1.1 (X4, `dce02b5`) | Status |
+| Target | Release 1.0 (W8, `f828ca7`) | Release 1.1 (X5, `1a693ac`) | Status |
 |---|---|---|---|
-| Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | setup slack +0.375 ns | +0.238 ns | met |
+| Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | setup slack +0.375 ns | +0.247 ns | met |
 | Register clock 17.40 ns, scan shift 40 ns | shift setup +16.09 ns | +16.08 ns | met |
 | Hold at the fast corner, 50 ps uncertainty | +0.040 ns | +0.054 ns | met |
-| Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50% | sign-off `sdc`, `slack` and `clocks` pass; port skew 0.097 ns | pass; port skew 0.105 ns | met |
+| Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50% | sign-off `sdc`, `slack` and `clocks` pass; port skew 0.097 ns | pass; port skew 0.096 ns | met |
 | Modes func and shift, full scan, clock gating | 3,482 scan flops in 8 chains, longest 481; 32 clock gates | 3,516 in 8 chains, longest 481; 33 clock gates; all shifted through in simulation | met |
 | Outline 1.6:1, PHY west, host east, AXI4-Lite north | die 2233.44 x 1394.82 um, ratio 1.6012 | the same; ports, pins and outline frozen | met |
 | 54% starting utilization | 53.6% at the floorplan | the ECO starts from release 1.0's layout | met |
@@ -44,35 +44,34 @@ figures are the largest over all ten runs of each release's bench.
 | DRC and LVS | 0 DRC markers, LVS passes; the kit's density check fails without fill (run D1) | 0 markers, LVS passes | met, density left to the chip's fill |
 | One subframe per 34 cycles each way | tx 34.0, rx 33.98 cycles per subframe | the same | met |
 | New subframe host to PHY in at most 6 cycles; block ack at most 10 cycles after the last received beat | 4 and 5 cycles | 4 and 5 cycles | met |
-| About 19,400 cells (first estimate 31,000, corrected from the measured netlist) | 19,430 synthesized | patched RTL 19,272 synthesized; the ECO adds 760 cells to 1.0's layout | met |
-| ECO: no 1.0 cell moved, cells added at most 1,188, nets rerouted at most 4,036 | – | 0 moved, 0 resized, 760 added, 389 removed, 1,947 rerouted; frozen check passes | met |
-| Pre-route per-layer R and C within 10% of OpenRCX | R within 1.0%, C within 5.8% | R within 0.9%, C within 5.3% | met |
-| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint from the clock tree on | largest gap 0.226 ns (clock tree), 0.214 ns (global route), 0.127 ns (routed) | 0.194 ns routed; 0.414 ns at the repair checkpoint, five bits of the new count | 1.0 met; 1.1 open, see `runs/eco_release_1_1.rst` |
-| Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.203 ns and 1.993 ns, reg_clk 1.909 ns; best insertion found 1.788 ns (run T1, not adopted) | core_clk 0.210 ns and 2.000 ns, reg_clk 1.932 ns | open after four attempts, see `runs/clock_tree_attempt4.rst` |
+| About 19,400 cells (first estimate 31,000, corrected from the measured netlist) | 19,430 synthesized | patched RTL 19,272 synthesized; the ECO adds 765 cells to 1.0's layout | met |
+| ECO: no 1.0 cell moved, cells added at most 1,188, nets rerouted at most 4,036 | – | 0 moved, 0 resized, 765 added, 389 removed, 1,946 rerouted; frozen check passes | met |
+| Pre-route per-layer R and C within 10% of OpenRCX | R within 1.0%, C within 5.8% | R within 0.8%, C within 5.2% | met |
+| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint from the clock tree on | largest gap 0.226 ns (clock tree), 0.214 ns (global route), 0.127 ns (routed) | 0.191 ns and 0.164 ns at the global route of its two repair rounds, 0.175 ns routed | met |
+| Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.203 ns and 1.993 ns, reg_clk 1.909 ns; best insertion found 1.788 ns (run T1, not adopted) | core_clk 0.211 ns and 2.001 ns, reg_clk 1.928 ns | open after four attempts, see `runs/clock_tree_attempt4.rst` |
 | Hand-off views read back as the chip reads them | LEF, Liberty within 5 ps of flat timing at three corners, SPEF equal to sign-off's, netlists and GDS equal to what sign-off checked | the same checks pass on the ECO's views | met |
 
 ## What is closed and what is open
 
 The block is **not signed off**. The sign-off command passes on both
-releases: the release run of release 1.1, W9, is `make signoff` in a clean
-checkout of the release commit `6c2a163`, and gave SIGNOFF PASS for release
-1.0 (30 checks, its GDS rebuilt with the checksum of its release notes) and
-for the ECO (31 checks, with its frozen check, goals and record), with the
-figures of W8 and X4 (`runs/signoff_release_1_1.rst`). Three of the
-project's own checks still fail, so `make signoff` fails. They stand in
-`signoff/pending` with their figures:
+releases: SIGNOFF PASS with 30 checks for release 1.0 (W8) and for the ECO
+of release 1.1 (X5, with its frozen check and goals). Release 1.1's release
+run is `make signoff` in a clean checkout of its release commit, recorded in
+`runs/signoff_release_1_1.rst`. Two of the project's own checks still fail,
+so `make signoff` fails. They stand in `signoff/pending` with their figures:
 
 - the clock tree's insertion delay and skew against the specification's
   planning limits, on both releases, missed after four attempts
   (`runs/clock_tree_attempt4.rst`);
-- the ECO's checkpoint slack correlation at its repair checkpoint, where the
-  new count's ripple reads up to 0.414 ns optimistic
-  (`runs/eco_release_1_1.rst`);
 - an ACK that frees a subframe whose CRC beat has not gone makes the MAC
   retransmit that number plus 64, outside the window. The bench work for
   release 1.1 found it in RTL that release 1.0 already has, and
   `make check-eco-ack-frees-unsent` keeps it as a failing run until a later
   release fixes it (`doc/design_review.rst`, row L2).
+
+A first release commit of release 1.1, `6c2a163` (run W9), missed the
+checkpoint slack correlation on the ECO. The ECO stage changed after it,
+and its figures above replace that commit's.
 
 Closed on both releases: bench (ten runs), coverage (98.4% of lines, 96.7%
 of branches on the patched RTL), mutants (all drawn caught), gate-level
@@ -80,8 +79,8 @@ simulation, equivalence and RTL checks, crossings, timing in both modes at
 every corner, electrical rules, power (31.4 mW on the workload), IR drop,
 routing, antennas, DRC, LVS, the outline goal, the scan shift through every
 chain, the reset check (control outputs and every register read after
-reset), the TopMetal2 spacing, the layer RC correlation and the read-back of
-the hand-off views.
+reset), the TopMetal2 spacing, both correlation figures and the read-back
+of the hand-off views.
 
 Open or not checked, and listed in `doc/release_notes.rst` with the limits of the
 bench and of the hand-off: metal density (the block has no fill and fails
