@@ -52,10 +52,12 @@ Release run
 The ECO's whole sign-off X5 of commit ``1a693ac`` gave SIGNOFF PASS with 30
 checks: setup slack +0.247 ns (func, slow), hold slack +0.054 ns (func,
 fast), no DRC markers, LVS passing, 31.4 mW and 0.030% IR drop, and its
-frozen check and three goals passed (*ECO of release 1.1*). The release run
-is ``make signoff`` in a fresh clone of the release commit, which rebuilds
-release 1.0 and the ECO and runs both sign-offs and the project's scripts on
-both layouts. Its result is recorded in *Sign-off for release 1.1*.
+frozen check and three goals passed (*ECO of release 1.1*). The release
+commit is ``076f2f7``. The release run W10 is ``make signoff`` in a fresh
+clone of it, which rebuilt release 1.0 and the ECO byte for byte, and gave
+SIGNOFF PASS for both with the figures above and its record unchanged
+(*Sign-off for release 1.1*). Every project script passed on both layouts
+but the two open items below, so ``make signoff`` ended with an error.
 
 A first release commit, ``6c2a163``, had the stage of ``dce02b5`` (its
 sign-off X4, setup +0.238 ns, and its release run W9). Its checkpoint slack

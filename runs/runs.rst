@@ -261,7 +261,7 @@ record of each run that decided something is named in the last column.
      - 439,651
      - ECO of release 1.1
    * - W9
-     - release run of release 1.1, make signoff from a clean checkout of ``6c2a163``: both layouts rebuilt as in W8 and X4, SIGNOFF PASS on both
+     - release run of the first release commit of release 1.1, make signoff from a clean checkout of ``6c2a163``: both layouts rebuilt as in W8 and X4, SIGNOFF PASS on both
      - +0.375 / +0.238
      - 0
      - +0.040 / +0.054
@@ -332,3 +332,12 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck)
      - 439,669
      - ECO of release 1.1
+   * - W10
+     - release run of release 1.1, make signoff from a clean checkout of ``076f2f7``: both layouts rebuilt as in W8 and X5, SIGNOFF PASS on both
+     - +0.375 / +0.247
+     - 0
+     - +0.040 / +0.054
+     - –
+     - 0 (kit deck)
+     - 434,066 / 439,669
+     - Sign-off for release 1.1

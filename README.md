@@ -56,9 +56,11 @@ figures are the largest over all ten runs of each release's bench.
 The block is **not signed off**. The sign-off command passes on both
 releases: SIGNOFF PASS with 30 checks for release 1.0 (W8) and for the ECO
 of release 1.1 (X5, with its frozen check and goals). Release 1.1's release
-run is `make signoff` in a clean checkout of its release commit, recorded in
-`runs/signoff_release_1_1.rst`. Two of the project's own checks still fail,
-so `make signoff` fails. They stand in `signoff/pending` with their figures:
+run W10 is `make signoff` in a clean checkout of its release commit
+`076f2f7`. It rebuilt both layouts byte for byte and gave SIGNOFF PASS for
+both, with release 1.0's GDS at the checksum of its release notes
+(`runs/signoff_release_1_1.rst`). Two of the project's own checks still
+fail, so `make signoff` fails. They stand in `signoff/pending` with their figures:
 
 - the clock tree's insertion delay and skew against the specification's
   planning limits, on both releases, missed after four attempts
