@@ -345,9 +345,9 @@ ripple of 28 gates, all of them new, those errors add up. E9's own layout,
 rebuilt byte for byte and timed offline with the first round's extraction
 for the nets that kept their wires and the placement estimate for the rest,
 reads +0.470 ns at the same checkpoint, so the faults were not the whole
-cause. With a site
-of room beside each new cell, sizing up leaves the cells in place and their
-nets on their wires, and few nets of a path are left to the estimate.
+cause. With a site of room beside each new cell, sizing up leaves the cells
+in place and their nets on their wires, and few nets of a path are left to
+the estimate.
 
 The ECO has no placement or clock-tree stage of its own, so those
 checkpoints cannot be measured on its layout.
