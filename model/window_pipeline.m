@@ -7,25 +7,23 @@ const
   -- a multiple of WINDOW, as 4096 is of 32 and 64.
   SEQ_MOD : 6;
 
-  -- A late ACK arrives after the ack timer has expired, which needs PHY
-  -- delays longer than the timeout. We allow it, so the pipeline is checked
-  -- with an ACK pulse up to ACK_LAG cycles into a new frame.
-  LATE_ACKS : true;
-
   -- No queue pick starts in a cycle with an ACK pulse or a pending ACK
   -- write, because the write can free the entry that the pick chose.
   PICK_HOLD : true;
 
-  -- Cycles from the end beat of a received ACK to its rx_ack_valid pulse.
-  ACK_LAG : 2;
+  -- The CRC beat of a new subframe sets its entry only while the number is
+  -- still in [base, next) after this edge's ACK write, as from release 1.2.
+  -- Releases 1.0 and 1.1 set it always, and an ACK that has freed the
+  -- subframe then leaves an entry that stands for the number WINDOW higher.
+  SENT_IN_WINDOW : true;
 
 type
   seq_t : 0..SEQ_MOD-1;
   distance_t : 0..SEQ_MOD-1;
-  offset_t : 0..WINDOW;
   index_t : 0..WINDOW-1;
   bitmap_t : 0..(1 << WINDOW) - 1;
-  action_t : enum { NONE, PICK, NEW, FINISH };
+  depth_t : 0..2;
+  action_t : enum { NONE, PICK, NEW, PARK, START, FINISH };
 
   entry_t : record
     sent : boolean;
@@ -42,10 +40,12 @@ var
 
   -- transmit mux
   frame_open : boolean;
-  frame_age : 0..ACK_LAG + 1;
-  flight : boolean;
-  flight_new : boolean;
-  flight_seq : seq_t;
+
+  -- New subframes whose first host beat was taken and whose CRC beat has
+  -- not been written, the last new_flight numbers before next. The next
+  -- subframe's first beat can be taken while the PHY still holds the CRC
+  -- beat of the one before, so there can be two.
+  new_flight : depth_t;
 
   -- queue pick, stage 1 result
   pick_pending : boolean;
@@ -56,9 +56,6 @@ var
   ack_accept : boolean;
   ack_ssn : seq_t;
   ack_bitmap : bitmap_t;
-
-  -- checker: first number whose CRC beat has not been accepted
-  sent_upto : seq_t;
 
 function distance(origin : seq_t; target : seq_t) : distance_t;
 begin
@@ -80,119 +77,133 @@ begin
   return ((b >> i) & 1) = 1;
 end;
 
+function in_flight(s : seq_t) : boolean;
+begin
+  return s != next & distance(s, next) <= new_flight;
+end;
+
+-- The entry with index i stands for the number in [base, base + WINDOW)
+-- that has this index, whatever number last set it.
+function standing(i : index_t) : seq_t;
+begin
+  return plus(base, (i + WINDOW - base % WINDOW) % WINDOW);
+end;
+
 function any_queued() : boolean;
 begin
-  for i : 0..WINDOW-1 do
-    if inside(plus(base, i), base, next) then
-      if entry[plus(base, i) % WINDOW].queued then
-        return true;
-      endif;
+  for i : index_t do
+    if entry[i].queued then
+      return true;
     endif;
   endfor;
   return false;
 end;
 
+function any_unacked() : boolean;
+begin
+  for i : index_t do
+    if entry[i].sent & !entry[i].acked then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- Like the RTL's search this looks at every entry from base's index upwards
+-- and wraps, not only at [base, next), so a stale entry gives a number past
+-- next.
 function first_queued() : seq_t;
 begin
   for i : 0..WINDOW-1 do
-    if inside(plus(base, i), base, next) then
-      if entry[plus(base, i) % WINDOW].queued then
-        return plus(base, i);
-      endif;
+    if entry[plus(base, i) % WINDOW].queued then
+      return plus(base, i);
     endif;
   endfor;
   error "queue pick with nothing queued";
-end;
-
--- An honest peer acknowledges only numbers whose CRC beat has gone out.
-function honest_ack(d : offset_t; b : bitmap_t) : boolean;
-var
-  ssn : seq_t;
-begin
-  if d > distance(base, sent_upto) then
-    return false;
-  endif;
-  ssn := plus(base, d);
-  for i : 0..WINDOW-1 do
-    if bit(b, i) & !inside(plus(ssn, i), ssn, sent_upto) then
-      return false;
-    endif;
-  endfor;
-  return true;
 end;
 
 startstate
 begin
   base := 0;
   next := 0;
-  undefine entry;
+  for i : index_t do
+    entry[i].sent := false;
+    entry[i].acked := false;
+    entry[i].queued := false;
+  endfor;
   waiting := false;
   frame_open := false;
-  frame_age := 0;
-  flight := false;
-  undefine flight_new;
-  undefine flight_seq;
+  new_flight := 0;
   pick_pending := false;
   undefine pick_seq;
   ack_pending := false;
   undefine ack_accept;
   undefine ack_ssn;
   undefine ack_bitmap;
-  sent_upto := 0;
 end;
 
+-- A stale or false ACK can carry any SSN and bitmap and can come at any
+-- cycle, also while one of our frames is open, so the pulse is limited only
+-- by the length of a control frame.
 ruleset action : action_t; crc : boolean; expiry : boolean;
-        pulse : boolean; d : offset_t; b : bitmap_t do
+        pulse : boolean; d : distance_t; b : bitmap_t do
 rule "clock"
   -- inputs that this cycle can present
-  (crc -> flight) &
-  (pulse -> (!ack_pending & honest_ack(d, b) &
-             (LATE_ACKS -> (!frame_open | frame_age <= ACK_LAG)) &
-             (!LATE_ACKS -> (waiting & !frame_open)))) &
+  (crc -> (frame_open & new_flight > 0)) &
+  (pulse -> !ack_pending) &
   (!pulse -> (d = 0 & b = 0)) &
-  (expiry -> (!frame_open & !flight & !pick_pending & !ack_pending &
-              (waiting | (next != base & !any_queued())) &
-              (pulse -> LATE_ACKS))) &
-  (action != NONE -> ((!flight | crc) & !pick_pending & !expiry)) &
-  (action = PICK -> (any_queued() & (frame_open | !waiting) &
+  (expiry -> (!frame_open & !pick_pending & !ack_pending &
+              (waiting | (next != base & !any_queued())))) &
+  (action != NONE -> (!pick_pending & !expiry)) &
+  (action = PICK -> (any_queued() &
+                     (frame_open | (!waiting & new_flight = 0)) &
                      (PICK_HOLD -> (!pulse & !ack_pending)))) &
-  (action = NEW -> (distance(base, next) < WINDOW & !any_queued() &
-                    !waiting)) &
-  (action = FINISH -> (frame_open & !any_queued()))
+  ((action = NEW | action = PARK) ->
+     (distance(base, next) < WINDOW & !any_queued() & !waiting)) &
+  (action = NEW -> ((frame_open | new_flight = 0) & (new_flight < 2 | crc))) &
+  (action = PARK -> (!frame_open & new_flight = 0)) &
+  (action = START -> (!frame_open & new_flight > 0)) &
+  (action = FINISH -> (frame_open & (new_flight = 0 | (new_flight = 1 & crc))))
 ==>
 var
   new_base : seq_t;
   new_next : seq_t;
   new_entry : array [index_t] of entry_t;
   new_waiting : boolean;
+  applied : boolean;
+  freed_flight : boolean;
   s : seq_t;
-  unacked : boolean;
 begin
   new_base := base;
   new_next := next;
   new_entry := entry;
   new_waiting := waiting;
+  applied := ack_pending & ack_accept;
+  freed_flight := false;
 
-  -- ACK stage 2: free, move base, apply bitmap to sent entries
+  -- ACK stage 2: free [base, SSN), apply the bitmap to the other sent entries
   if ack_pending then
-    if ack_accept then
+    if applied then
       for i : 0..WINDOW-1 do
         s := plus(base, i);
         if inside(s, base, ack_ssn) then
-          assert inside(s, base, sent_upto) "accepted ACK frees an unsent entry";
-          undefine new_entry[s % WINDOW];
+          freed_flight := freed_flight | in_flight(s);
+          new_entry[s % WINDOW].sent := false;
+          new_entry[s % WINDOW].acked := false;
+          new_entry[s % WINDOW].queued := false;
+        elsif entry[s % WINDOW].sent then
+          new_entry[s % WINDOW].acked := bit(ack_bitmap, distance(ack_ssn, s) % WINDOW);
+          new_entry[s % WINDOW].queued := !bit(ack_bitmap, distance(ack_ssn, s) % WINDOW);
         endif;
       endfor;
+      if freed_flight then
+        cover "ACK frees a subframe in flight, none queued" !any_queued();
+        cover "ACK frees a subframe in flight, one queued" any_queued();
+        cover "ACK frees two in flight and one queued, window full"
+          new_flight = 2 & ack_ssn = next & any_queued() & distance(base, next) = WINDOW;
+        cover "ACK frees a subframe in flight across the wrap" ack_ssn < base;
+      endif;
       new_base := ack_ssn;
-      for i : 0..WINDOW-1 do
-        s := plus(ack_ssn, i);
-        if inside(s, ack_ssn, next) then
-          if entry[s % WINDOW].sent then
-            new_entry[s % WINDOW].acked := bit(ack_bitmap, i);
-            new_entry[s % WINDOW].queued := !bit(ack_bitmap, i);
-          endif;
-        endif;
-      endfor;
       new_waiting := false;
     endif;
     ack_pending := false;
@@ -203,39 +214,41 @@ begin
 
   -- ACK stage 1: range check against this cycle's base and next
   if pulse then
+    cover "ACK out of range, subframe in flight" d > distance(base, next) & new_flight > 0;
+    cover "ACK, first beat parked" !frame_open & new_flight > 0;
     ack_pending := true;
-    ack_ssn := plus(base, d);
-    ack_bitmap := b;
-    ack_accept := distance(base, ack_ssn) <= distance(base, next);
+    ack_accept := d <= distance(base, next);
+    if ack_accept then
+      ack_ssn := plus(base, d);
+      ack_bitmap := b;
+    endif;
   endif;
 
   -- ack timer expiry
   if expiry then
+    cover "expiry, first beat parked" new_flight > 0;
     new_waiting := false;
-    unacked := false;
-    for i : 0..WINDOW-1 do
-      s := plus(base, i);
-      if inside(s, base, next) then
-        if entry[s % WINDOW].sent & !entry[s % WINDOW].acked then
-          new_entry[s % WINDOW].queued := true;
-          unacked := true;
+    if any_unacked() then
+      for i : index_t do
+        if entry[i].sent & !entry[i].acked then
+          new_entry[i].queued := true;
         endif;
-      endif;
-    endfor;
-    if !unacked & next != base then
+      endfor;
+    elsif next != base & entry[base % WINDOW].sent then
       new_entry[base % WINDOW].queued := true;
     endif;
   endif;
 
-  -- CRC beat of the subframe in flight
+  -- CRC beat of the oldest new subframe in flight
   if crc then
-    if flight_new then
-      new_entry[flight_seq % WINDOW].sent := true;
-      sent_upto := plus(flight_seq, 1);
+    s := plus(next, SEQ_MOD - new_flight);
+    cover "CRC beat after the ACK write that freed it" !inside(s, base, next);
+    cover "CRC beat at the ACK write that frees it" inside(s, base, next) & !inside(s, new_base, next);
+    cover "CRC beat an edge before the ACK write that frees it" pulse & d <= distance(base, next) & distance(base, s) < d;
+    if !SENT_IN_WINDOW | inside(s, new_base, next) then
+      new_entry[s % WINDOW].sent := true;
     endif;
-    flight := false;
-    undefine flight_new;
-    undefine flight_seq;
+    new_flight := new_flight - 1;
   endif;
 
   -- queue pick stage 2: header commit
@@ -243,9 +256,6 @@ begin
     assert inside(pick_seq, new_base, new_next)
       "retransmission outside [base, next)";
     new_entry[pick_seq % WINDOW].queued := false;
-    flight := true;
-    flight_new := false;
-    flight_seq := pick_seq;
     pick_pending := false;
     undefine pick_seq;
   endif;
@@ -255,31 +265,24 @@ begin
   case PICK:
     pick_pending := true;
     pick_seq := first_queued();
-    if !frame_open then
-      frame_open := true;
-      frame_age := 0;
-    endif;
+    frame_open := true;
   case NEW:
-    new_entry[next % WINDOW].sent := false;
-    new_entry[next % WINDOW].acked := false;
-    new_entry[next % WINDOW].queued := false;
-    flight := true;
-    flight_new := true;
-    flight_seq := next;
     new_next := plus(next, 1);
-    if !frame_open then
-      frame_open := true;
-      frame_age := 0;
-    endif;
+    new_flight := new_flight + 1;
+    frame_open := true;
+  case PARK:
+    -- start pushed back by a received frame or an owed ACK
+    new_next := plus(next, 1);
+    new_flight := 1;
+  case START:
+    frame_open := true;
   case FINISH:
+    -- an ACK written at the same edge wins
     frame_open := false;
-    frame_age := 0;
-    new_waiting := true;
+    if !applied then
+      new_waiting := true;
+    endif;
   endswitch;
-
-  if frame_open & frame_age <= ACK_LAG then
-    frame_age := frame_age + 1;
-  endif;
 
   base := new_base;
   next := new_next;
@@ -288,14 +291,24 @@ begin
 end;
 endruleset;
 
+invariant "every set entry stands for a number in [base, next)"
+  forall i : index_t do
+    (entry[i].sent | entry[i].acked | entry[i].queued) ->
+      inside(standing(i), base, next)
+  endforall;
+
+invariant "an entry is sent only after its CRC beat"
+  forall i : index_t do
+    entry[i].sent -> !in_flight(standing(i))
+  endforall;
+
 invariant "only sent entries are queued"
-  forall i : 0..WINDOW-1 do
-    inside(plus(base, i), base, next) ->
-      (entry[plus(base, i) % WINDOW].queued -> inside(plus(base, i), base, sent_upto))
+  forall i : index_t do
+    entry[i].queued -> entry[i].sent
   endforall;
 
 invariant "window within bounds"
   distance(base, next) <= WINDOW;
 
 liveness "queue drains"
-  !any_queued() & !pick_pending & !flight;
+  !any_queued() & !pick_pending & new_flight = 0;
