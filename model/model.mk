@@ -3,10 +3,12 @@
 MODEL_DIR   ?= model
 MODEL_BUILD ?= build/model
 MODELS      := link_messages window_pipeline
+MODEL_L2    := $(MODEL_BUILD)/window_pipeline_l2
 
 .PHONY: model
-.SECONDARY: $(addprefix $(MODEL_BUILD)/,$(MODELS) $(addsuffix .c,$(MODELS)))
-model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .log,$(MODELS)))
+.SECONDARY: $(addprefix $(MODEL_BUILD)/,$(MODELS) $(addsuffix .c,$(MODELS))) \
+            $(MODEL_L2) $(MODEL_L2).c $(MODEL_L2).m
+model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .log,$(MODELS))) $(MODEL_L2).log
 
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
 	@mkdir -p $(MODEL_BUILD)
@@ -21,3 +23,22 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%
 	./$< > $@.tmp 2>&1 || { tail -n 40 $@.tmp; exit 1; }
 	mv $@.tmp $@
 	@grep -E "No error found|states, " $@
+
+# CRC beat rule of releases 1.0 and 1.1
+# This copy must fail on the entry invariant, which shows in every run that
+# the check still catches design review row L2. One thread gives the
+# shortest trace.
+$(MODEL_L2).m: $(MODEL_DIR)/window_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  SENT_IN_WINDOW :\) true;/\1 false;/' $< > $@
+	grep -q '^  SENT_IN_WINDOW : false;' $@
+
+$(MODEL_L2).c: $(MODEL_L2).m
+	rumur --threads 1 --output $@ $<
+
+$(MODEL_L2).log: $(MODEL_L2)
+	! ./$< > $@.tmp 2>&1 || { tail -n 40 $@.tmp; echo "$<: no error found"; exit 1; }
+	grep -qF 'invariant "every set entry stands for a number in [base, next)" failed' $@.tmp || \
+	  { tail -n 40 $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@grep -E "failed|states, " $@
