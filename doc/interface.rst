@@ -369,6 +369,19 @@ An aggregate (data frame) is one PHY frame of 1 to WINDOW subframes back to
 back, so subframe k starts at beat 34k. It starts on the first header and ends
 on the last CRC beat. No flag marks the last subframe.
 
+The base in a DATA header is the window's base as it stood after the edge
+before the MAC takes the header into its transmit path, and it does not
+change while the header waits. For the first subframe of a data frame that
+edge is the one that accepts the subframe's first host beat, so the header
+includes an ACK whose ``phy_rx_end`` beat was sampled four or more edges
+before it, and keeps that base when the frame's start is withdrawn and
+offered again after a later ACK. For a later subframe of the same frame it
+is the later of that edge and the edge at which the previous subframe's
+last data beat leaves the data path for the PHY output register (or its
+skid register, while ``phy_tx_ready`` is low). A retransmission's header
+is built when its first beat is read from the retry buffer and carries the
+base of that moment. Releases 1.0 and 1.1 behave the same way.
+
 A control frame is its own PHY frame of exactly 3 beats: header, payload beat
 and CRC beat. An ACK carries a 64-bit bitmap as payload, bit i standing for
 sequence number SSN + i (mod 4096). A SYNC carries a payload of 0.
@@ -679,6 +692,19 @@ Requests that meet
        number in [base, next), and an entry the ACK freed or acknowledged is
        not sent. This holds also for an ACK that arrives after the ack timer
        has expired.
+   * - Block ack covering a subframe in flight
+     - A subframe is in flight from the edge that accepts its first host beat
+       (E) until the PHY accepts its CRC beat (edge C). An ACK counts it when
+       E is at most one edge after the edge that samples the ACK's
+       ``phy_rx_end`` beat (R), and the window applies the ACK at edge R + 4.
+       If the ACK is accepted with an SSN past that subframe, the subframe is
+       still sent to its end with its header unchanged and counts in
+       TX_SUBFRAMES, but its number is freed and never sent again, whether
+       R + 4 comes before, at or after C + 1, the edge at which the CRC beat
+       would set its entry. Base is the SSN from R + 4 on. Releases 1.0 and
+       1.1 set the entry anyway when R + 4 is at or before C + 1, and at a
+       later timer expiry retransmit the number plus 64, outside [base, next)
+       (design review L2). With an honest peer this case does not arise.
    * - ACK and ack timer expiry in one cycle
      - The order is free. The window comes out the same, and TX_TIMEOUTS may
        or may not count the expiry.

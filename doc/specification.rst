@@ -211,9 +211,12 @@ entry is empty.
    synced and while next − base < WINDOW.
 3. Each number s in [base, next) has an entry, indexed s mod WINDOW, with three
    bits: sent, acked and queued. sent is set when the PHY accepts the CRC beat
-   of the subframe's first transmission. Only sent entries are ever queued,
-   so the retry buffer is never read for a subframe that is still being
-   written.
+   of the subframe's first transmission, provided s is still in [base, next)
+   once any ACK applied at the same edge is counted. From release 1.2 this
+   holds. Releases 1.0 and 1.1 set the bit even after an ACK has freed s, and
+   the entry then stands for s + WINDOW (design review L2). Only sent entries
+   are ever queued, so the retry buffer is never read for a subframe that is
+   still being written.
 4. A valid ACK received while synced is accepted when SSN − base ≤
    next − base, and ignored otherwise, whatever its sync-answer flag. From
    release 1.1 each ignored ACK counts in ACKS_IGNORED. On
@@ -282,6 +285,43 @@ sends that ACK ahead of anything else, even after our SYNC if the SYNC was
 corrupted. Its SSN and the scoreboard behind it belong to the old session, so
 numbering from it would let old subframes reach the peer's host among new
 ones. Only the ACK that answers a SYNC comes from a cleared scoreboard.
+
+A subframe is in flight from the edge that accepts its first host beat until
+the PHY accepts its CRC beat. Its number is already below next, so an ACK
+whose SSN lies beyond it passes the range check of rule 4 and frees its
+entry, although the PHY has not yet taken the subframe. An honest peer never
+sends such an ACK, because it acknowledges only what it has received. A stale
+or corrupted ACK that passes both CRCs can, and a link that runs for years
+will see one. The transmitter then behaves as follows:
+
+* The subframe is sent to its end unchanged. A frame that has started cannot
+  be cut short, and the first subframe of a frame that has not started is
+  sent when the transmit rules next allow a data frame.
+* Its entry stays free, so it is never retransmitted or probed. If the ACK
+  is applied before the edge at which the CRC beat would set the entry, or
+  at that edge, the entry is not set. If the ACK is applied later, it frees
+  the entry that the CRC beat has set, as for any sent subframe.
+* Base is the ACK's SSN from the edge that applies it, and new subframes
+  number on from next as before.
+
+Only one write can put an entry for a number that base has already passed,
+and release 1.2 closes it: the set of sent at the CRC beat. The other writes
+cannot. acked and queued are written by an ACK for sent entries inside its
+own range, and by an expiry for sent entries or the entry at base. A
+retransmission's pick only clears queued. The retry buffer's slot s mod 64
+is still written to the end of the subframe, but the next number that uses
+the slot is s + 64, whose first host beat comes after every beat of s. On
+the receive side an entry is marked at the CRC beat of the subframe that
+chose it at its header, and head cannot pass that entry meanwhile, because
+head moves only by releasing a marked entry or at the CRC beat of a
+subframe.
+
+Which base the subframe's header carries is set by when the header is built
+(*Cheddar-MAC interface*, section "Subframes and frames"). The first
+subframe of a data frame keeps the base of its first host beat even if the
+frame starts after the ACK. This is the better outcome, since an honest
+receiver that never had the subframe still takes it, where a header with the
+new base would make that receiver resync past it and lose it.
 
 The window applies an accepted ACK over several cycles, and a queue pick reads
 the queued bits one cycle before it commits the retransmission's header. An
@@ -1112,3 +1152,23 @@ runs, and more while setup misses 0.04 ns or hold misses, up to four rounds
 in all. A first version repaired on the placement estimate with the clock
 tree's margin, and read the window's paths through rewired nets up to
 0.60 ns optimistic, more than that margin covers.
+
+Release 1.2
+-----------
+
+Release 1.2 fixes the fault of design review row L2 that releases 1.0 and
+1.1 share. When an accepted ACK frees a subframe in flight, the CRC beat of
+that subframe no longer sets its entry (transmit rule 3 and the paragraphs
+after the transmit rules). The ports, the registers and their timing, the
+rate of one subframe per 34 cycles and both latencies stay as in release
+1.1, and so does every outcome with an honest peer. It is an ECO on release
+1.1's routed database, and the repository still rebuilds releases 1.0 and
+1.1 byte for byte.
+
+The change is one term in ``mac_tx_window``. The CRC beat's one-hot write
+of ``sent`` is gated by a check that the subframe's number lies in
+[base', next), where base' is the ACK's SSN when an ACK is applied at the
+same edge and base otherwise. The check compares the number's offset from
+base' with next − base', so it covers an ACK applied at an earlier edge and
+one applied at the same edge alike. No register is added, and no other
+unit changes.
