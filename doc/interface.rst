@@ -376,9 +376,9 @@ edge is the one that accepts the subframe's first host beat, so the header
 includes an ACK whose ``phy_rx_end`` beat was sampled four or more edges
 before it, and keeps that base when the frame's start is withdrawn and
 offered again after a later ACK. For a later subframe of the same frame it
-is the later of that edge and the edge at which the previous subframe's
-last data beat leaves the data path for the PHY output register (or its
-skid register, while ``phy_tx_ready`` is low). A retransmission's header
+is the later of that edge and the edge before the one at which the
+previous subframe's last data beat leaves the data path for the PHY output
+register (or its skid register, while ``phy_tx_ready`` is low). A retransmission's header
 is built when its first beat is read from the retry buffer and carries the
 base of that moment. Releases 1.0 and 1.1 behave the same way.
 
@@ -702,9 +702,10 @@ Requests that meet
        TX_SUBFRAMES, but its number is freed and never sent again, whether
        R + 4 comes before, at or after C + 1, the edge at which the CRC beat
        would set its entry. Base is the SSN from R + 4 on. Releases 1.0 and
-       1.1 set the entry anyway when R + 4 is at or before C + 1, and at a
-       later timer expiry retransmit the number plus 64, outside [base, next)
-       (design review L2). With an honest peer this case does not arise.
+       1.1 set the entry anyway when R + 4 is at or before C + 1, and at the
+       next ACK or timer expiry retransmit the number plus 64, outside
+       [base, next) (design review L2). With an honest peer this case does
+       not arise.
    * - ACK and ack timer expiry in one cycle
      - The order is free. The window comes out the same, and TX_TIMEOUTS may
        or may not count the expiry.

@@ -1167,8 +1167,14 @@ rate of one subframe per 34 cycles and both latencies stay as in release
 
 The change is one term in ``mac_tx_window``. The CRC beat's one-hot write
 of ``sent`` is gated by a check that the subframe's number lies in
-[base', next), where base' is the ACK's SSN when an ACK is applied at the
-same edge and base otherwise. The check compares the number's offset from
-base' with next − base', so it covers an ACK applied at an earlier edge and
-one applied at the same edge alike. No register is added, and no other
-unit changes.
+[base, next), and an ACK applied at the same edge clears the bit again, so
+the order of the two writes no longer matters. The check compares only the
+entry index: the offset of the number's index from base's, modulo WINDOW,
+against next − base. While subframe s is in flight, next is at most s + 2,
+because the data path holds only a few beats and the host cannot hand over
+the first beat of s + 2 before the PHY has taken the CRC beat of s. So
+s + WINDOW is never numbered meanwhile, next − base is at most 1 after an ACK that freed s, and a
+freed s gives an offset of WINDOW − 1 or WINDOW − 2. No register is
+added. A check on all 12 bits of the number would have needed the upper
+six bits of the number in ``mac_tx_mux``, which release 1.1 has no flops
+for, and it estimated about 1 ns worse at synthesis.
