@@ -47,6 +47,13 @@ var
   -- beat of the one before, so there can be two.
   new_flight : depth_t;
 
+  -- The first host beat takes next two edges after host_tx_ready was set
+  -- from tx_new_allowed, so a new number can still issue for two edges after
+  -- an entry was queued. These say whether nothing was queued one and two
+  -- edges ago.
+  queue_empty_1 : boolean;
+  queue_empty_2 : boolean;
+
   -- queue pick, stage 1 result
   pick_pending : boolean;
   pick_seq : seq_t;
@@ -134,6 +141,8 @@ begin
   waiting := false;
   frame_open := false;
   new_flight := 0;
+  queue_empty_1 := true;
+  queue_empty_2 := true;
   pick_pending := false;
   undefine pick_seq;
   ack_pending := false;
@@ -159,7 +168,7 @@ rule "clock"
                      (frame_open | (!waiting & new_flight = 0)) &
                      (PICK_HOLD -> (!pulse & !ack_pending)))) &
   ((action = NEW | action = PARK) ->
-     (distance(base, next) < WINDOW & !any_queued() & !waiting)) &
+     (distance(base, next) < WINDOW & !waiting & (!any_queued() | queue_empty_2))) &
   (action = NEW -> ((frame_open | new_flight = 0) & (new_flight < 2 | crc))) &
   (action = PARK -> (!frame_open & new_flight = 0)) &
   (action = START -> (!frame_open & new_flight > 0)) &
@@ -267,6 +276,7 @@ begin
     pick_seq := first_queued();
     frame_open := true;
   case NEW:
+    cover "first beat taken with an entry queued" any_queued();
     new_next := plus(next, 1);
     new_flight := new_flight + 1;
     frame_open := true;
@@ -283,6 +293,9 @@ begin
       new_waiting := true;
     endif;
   endswitch;
+
+  queue_empty_2 := queue_empty_1;
+  queue_empty_1 := !any_queued();
 
   base := new_base;
   next := new_next;
