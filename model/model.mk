@@ -36,9 +36,11 @@ $(MODEL_L2).m: $(MODEL_DIR)/window_pipeline.m
 $(MODEL_L2).c: $(MODEL_L2).m
 	rumur --threads 1 --output $@ $<
 
+MODEL_L2_CHECK := every set entry stands for a number in [base, next)
+
 $(MODEL_L2).log: $(MODEL_L2)
-	! ./$< > $@.tmp 2>&1 || { tail -n 40 $@.tmp; echo "$<: no error found"; exit 1; }
-	grep -qF 'invariant "every set entry stands for a number in [base, next)" failed' $@.tmp || \
+	! ./$< > $@.tmp 2>&1 || { tail -n 40 $@.tmp; echo "$<: no error"; exit 1; }
+	grep -qF 'invariant "$(MODEL_L2_CHECK)" failed' $@.tmp || \
 	  { tail -n 40 $@.tmp; exit 1; }
 	mv $@.tmp $@
 	@grep -E "failed|states, " $@

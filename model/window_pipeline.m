@@ -11,10 +11,11 @@ const
   -- write, because the write can free the entry that the pick chose.
   PICK_HOLD : true;
 
-  -- The CRC beat of a new subframe sets its entry only while the number is
-  -- still in [base, next) after this edge's ACK write, as from release 1.2.
-  -- Releases 1.0 and 1.1 set it always, and an ACK that has freed the
-  -- subframe then leaves an entry that stands for the number WINDOW higher.
+  -- The CRC beat of a new subframe sets its entry only while the entry's
+  -- index lies less than next - base above base's index, and an ACK write at
+  -- the same edge clears it again, as from release 1.2. Releases 1.0 and 1.1
+  -- set it always, and an ACK that has freed the subframe then leaves an
+  -- entry that stands for the number WINDOW higher.
   SENT_IN_WINDOW : true;
 
 type
@@ -168,7 +169,8 @@ rule "clock"
                      (frame_open | (!waiting & new_flight = 0)) &
                      (PICK_HOLD -> (!pulse & !ack_pending)))) &
   ((action = NEW | action = PARK) ->
-     (distance(base, next) < WINDOW & !waiting & (!any_queued() | queue_empty_2))) &
+     (distance(base, next) < WINDOW & !waiting &
+      (!any_queued() | queue_empty_2))) &
   (action = NEW -> ((frame_open | new_flight = 0) & (new_flight < 2 | crc))) &
   (action = PARK -> (!frame_open & new_flight = 0)) &
   (action = START -> (!frame_open & new_flight > 0)) &
@@ -180,6 +182,7 @@ var
   new_entry : array [index_t] of entry_t;
   new_waiting : boolean;
   applied : boolean;
+  acked : boolean;
   freed_flight : boolean;
   s : seq_t;
 begin
@@ -201,15 +204,17 @@ begin
           new_entry[s % WINDOW].acked := false;
           new_entry[s % WINDOW].queued := false;
         elsif entry[s % WINDOW].sent then
-          new_entry[s % WINDOW].acked := bit(ack_bitmap, distance(ack_ssn, s) % WINDOW);
-          new_entry[s % WINDOW].queued := !bit(ack_bitmap, distance(ack_ssn, s) % WINDOW);
+          acked := bit(ack_bitmap, distance(ack_ssn, s) % WINDOW);
+          new_entry[s % WINDOW].acked := acked;
+          new_entry[s % WINDOW].queued := !acked;
         endif;
       endfor;
       if freed_flight then
         cover "ACK frees a subframe in flight, none queued" !any_queued();
         cover "ACK frees a subframe in flight, one queued" any_queued();
         cover "ACK frees two in flight and one queued, window full"
-          new_flight = 2 & ack_ssn = next & any_queued() & distance(base, next) = WINDOW;
+          new_flight = 2 & ack_ssn = next & any_queued() &
+          distance(base, next) = WINDOW;
         cover "ACK frees a subframe in flight across the wrap" ack_ssn < base;
       endif;
       new_base := ack_ssn;
@@ -223,7 +228,8 @@ begin
 
   -- ACK stage 1: range check against this cycle's base and next
   if pulse then
-    cover "ACK out of range, subframe in flight" d > distance(base, next) & new_flight > 0;
+    cover "ACK out of range, subframe in flight"
+      d > distance(base, next) & new_flight > 0;
     cover "ACK, first beat parked" !frame_open & new_flight > 0;
     ack_pending := true;
     ack_accept := d <= distance(base, next);
@@ -252,9 +258,14 @@ begin
   if crc then
     s := plus(next, SEQ_MOD - new_flight);
     cover "CRC beat after the ACK write that freed it" !inside(s, base, next);
-    cover "CRC beat at the ACK write that frees it" inside(s, base, next) & !inside(s, new_base, next);
-    cover "CRC beat an edge before the ACK write that frees it" pulse & d <= distance(base, next) & distance(base, s) < d;
-    if !SENT_IN_WINDOW | inside(s, new_base, next) then
+    cover "CRC beat at the ACK write that frees it"
+      inside(s, base, next) & !inside(s, new_base, next);
+    cover "CRC beat an edge before the ACK write that frees it"
+      pulse & d <= distance(base, next) & distance(base, s) < d;
+    if !SENT_IN_WINDOW then
+      new_entry[s % WINDOW].sent := true;
+    elsif (s + WINDOW - base % WINDOW) % WINDOW < distance(base, next) &
+          !inside(s, base, new_base) then
       new_entry[s % WINDOW].sent := true;
     endif;
     new_flight := new_flight - 1;
