@@ -703,9 +703,10 @@ Requests that meet
        R + 4 comes before, at or after C + 1, the edge at which the CRC beat
        would set its entry. Base is the SSN from R + 4 on. Releases 1.0 and
        1.1 set the entry anyway when R + 4 is at or before C + 1, and at the
-       next ACK or timer expiry retransmit the number plus 64, outside
+       next ACK or timer expiry retransmit the number plus WINDOW, outside
        [base, next) (design review L2). With an honest peer this case does
-       not arise.
+       not arise, and R + 4 at or after C needs a PHY that delivers inside
+       an open frame.
    * - ACK and ack timer expiry in one cycle
      - The order is free. The window comes out the same, and TX_TIMEOUTS may
        or may not count the expiry.

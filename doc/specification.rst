@@ -1175,6 +1175,6 @@ because the data path holds only a few beats and the host cannot hand over
 the first beat of s + 2 before the PHY has taken the CRC beat of s. So
 s + WINDOW is never numbered meanwhile, next − base is at most 1 after an ACK that freed s, and a
 freed s gives an offset of WINDOW − 1 or WINDOW − 2. No register is
-added. A check on all 12 bits of the number would have needed the upper
-six bits of the number in ``mac_tx_mux``, which release 1.1 has no flops
-for, and it estimated about 1 ns worse at synthesis.
+added. A check on all 12 bits of the number would have needed the bits
+above the index in ``mac_tx_mux``, which release 1.1 has no flops for, and
+it estimated about 1 ns worse at synthesis.

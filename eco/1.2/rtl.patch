@@ -7,8 +7,8 @@
 +    // The CRC beat of a new subframe sets its entry only while the number is
 +    // in [base, next), and an ACK applied at the same edge clears it again.
 +    // An ACK may have freed the subframe already, and the entry would then
-+    // stand for the number 64 higher. The index alone decides, because the
-+    // number 64 higher is never issued while the subframe is in flight.
++    // stand for the number WINDOW higher. The index alone decides, because
++    // that number is never issued while the subframe is in flight.
 +    wire [INDEX_BITS-1:0] sent_offset = tx_sent_seq[INDEX_BITS-1:0] - base_index;
 +    wire                  sent_inside = {{(12-INDEX_BITS){1'b0}}, sent_offset} < outstanding;
      wire [WINDOW-1:0] free_mask   = {WINDOW{ack_apply}} & freed;
