@@ -359,7 +359,124 @@ found a miscount. The rows give what the documents lacked.
        honest peer cannot acknowledge a subframe that was never sent, so it
        takes a stale or false ACK that passes both CRCs.
      - Medium
-     - Not fixed. Release 1.1 may change nothing but the new register. Open
-       for a later release
-     - A run with a bench patch that sends that ACK reproduces it on both
-       releases. No committed run sends it (the bench's limits list it)
+     - Closed in release 1.2. The CRC beat sets the entry only while the
+       number is in [base, next), and an ACK applied at the same edge clears
+       it (specification, transmit rule 3 and "Release 1.2"). Releases 1.0
+       and 1.1 keep it as their erratum
+     - ``test=ack_in_flight`` of release 1.2's bench.
+       ``make check-eco-ack-frees-unsent`` requires it to fail on 1.0 and
+       1.1 and to pass on 1.2. The window pipeline model finds it with the
+       CRC beat rule of 1.0 and 1.1 and passes with 1.2's
+
+Release 1.2
+===========
+
+The change of release 1.2, the fix of row L2, was reviewed twice once its
+RTL patch had been drafted, each time by a reviewer who had no part in it
+and had the requirements, the specification and the change. Both worked
+the ACK through a subframe in flight edge by edge: applied before the
+first host beat is counted, at a middle beat, at the edge at which the PHY
+takes the CRC beat, at the edge at which that beat writes the entry and at
+the edge after, with a retransmission queued and with none, with 64
+outstanding, across the wrap from 4095 to 0, as the ACK that syncs (while
+synced and while unsynced), in the first cycles after a core reset and
+during a register reset alone. The fix left the entry clear in every case,
+release 1.1 failed every freeing case, and runs with an honest peer gave the
+same port streams on both releases. No other write was found that sets an
+entry for a number that base has passed. An ACK applied at the edge of the
+first host beat cannot occur, because ``host_tx_ready`` stays low from the
+edge that samples the ACK's ``phy_rx_end`` beat until the window has applied
+it. The first review had the first form of the patch, which checked all 12
+bits of the number. Rows G1 to G7 are its findings, and G8 and G9 are the
+second review's, of the patch as changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The 12-bit check reads the upper bits of the number that the CRC beat
+       carries. Release 1.1 reads only its index, so synthesis had dropped
+       twelve flops of ``mac_tx_mux`` (``crc_seq`` and ``subframe_seq``
+       [11:6]), which came back: 3,516 registers became 3,528, which the
+       ECO would have had to add to the chains.
+     - Medium
+     - The check compares only the index, which is enough because the
+       number WINDOW higher is never issued while the subframe is in flight
+       (specification, "Release 1.2").
+     - The ECO's comparison of the synthesized netlists finds no new
+       register and only ``u_tx_window.sent[63:0]`` changed
+   * - G2
+     - The netlist comparison that picks the ECO's cones ends without a
+       verdict, because no run from reset reaches a freed subframe in
+       flight. Release 1.1's compare step stops there, so the ECO would have
+       left the fix out of the layout.
+     - Medium
+     - The compare step takes such a verdict when every other point is
+       decided and lists the changed registers, and the ECO's own equivalence
+       check proves the final netlist against the patched RTL's.
+     - The ECO's compare and cone steps (run record of release 1.2), and the
+       sign-off's ``equiv`` and ``rtl`` checks of release 1.2
+   * - G3
+     - The 12-bit check estimated −1.114 ns at synthesis on the 64
+       ``sent`` entries (a mux on ``ack_apply``, two 12-bit subtractions and
+       a fan-out of 64), where release 1.1 has +0.069 ns. The ECO can size
+       such a path but not rebuild it.
+     - Medium
+     - The index-only check of G1 estimates −0.177 ns.
+     - Setup of release 1.2's sign-off at the slow corner
+   * - G4
+     - The interface gave a later subframe of a frame the base after the
+       edge at which the previous subframe's last data beat leaves the data
+       path. The RTL takes the header at that edge, with the base after the
+       edge before. It takes a PHY that delivers an ACK inside an open frame
+       to tell the two apart.
+     - Low
+     - The interface says "the edge before the one at which".
+     - The header base check of release 1.2's bench, on every header. The
+       boundary edge itself is not reached through the ports
+   * - G5
+     - The interface said that releases 1.0 and 1.1 retransmit the number
+       plus 64 at a later timer expiry. Usually the next accepted ACK queues
+       it first, with its bitmap bit clear.
+     - Low
+     - The interface says "at the next ACK or timer expiry".
+     - ``make check-eco-ack-frees-unsent`` on 1.0 and 1.1
+   * - G6
+     - The window pipeline model let the peer send only honest ACKs, so it
+       passed with the old CRC beat rule as well as the new one.
+     - Low
+     - The model sends ACKs with any SSN at any cycle and holds the subframe
+       in flight. ``make model`` also runs the old rule and requires it to
+       fail on the entry invariant.
+     - ``make model``
+   * - G7
+     - Nothing built, simulated or signed off release 1.2, and the only run
+       that sent the L2 ACK accepted either header base.
+     - Low
+     - The ECO stage serves any release, with release 1.2's patches, bench,
+       sign-off configuration and targets.
+     - ``make signoff``
+   * - G8
+     - At WINDOW = 32 releases 1.0 and 1.1 retransmit the number plus 32,
+       where the interface and the patch's comment said plus 64.
+     - Low
+     - Both say WINDOW.
+     - A review run at WINDOW = 32. The bench runs at 64 only
+   * - G9
+     - With a PHY that breaks its contract and delivers an ACK inside our
+       open frame, a retransmission that the mux has already taken from the
+       queue is still sent after the ACK frees it, outside [base, next), on
+       every release.
+     - Low
+     - None. The PHY never delivers while our frame is open (interface,
+       "PHY transmit"), and the row "Block ack meeting a retransmission"
+       rests on that. The interface row on a subframe in flight says which
+       positions need such a PHY.
+     - Not covered. The bench's PHY that delivers inside an open frame is
+       used only for the new subframe in flight
