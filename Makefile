@@ -10,6 +10,7 @@ include tools/bench.mk
 -include flow/synth.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/proofs.mk
 
 export THREADS
 OPENROAD ?= openroad
@@ -139,9 +140,9 @@ clean:
 SIGNOFF_CONFIG := signoff/cheddar_mac.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-eco-function ci-flow ci-equiv ci-early
+.PHONY: ci ci-function ci-eco-function ci-flow ci-equiv ci-early ci-proofs
 
-ci: ci-function ci-eco-function ci-flow ci-equiv ci-early
+ci: ci-function ci-eco-function ci-flow ci-equiv ci-early ci-proofs
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function -j $(THREADS)
@@ -157,3 +158,5 @@ ci-equiv: ci-flow
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/3_place.def --out build/signoff/ci_early -j $(THREADS)
+
+ci-proofs: prove-release-drain prove-release-drain-broken
