@@ -110,12 +110,12 @@ The project needs the installed `signoff` command, which is its sign-off, and
 the team's synthesis, layout, simulation and equivalence tools, which are
 named only in `tools/` (see `tools/README.rst` for their versions and the step
 each runs). Open tools (OpenROAD for the wire table and pictures, KLayout for
-the GDS merge, Rumur for the protocol models) do the rest. The kit is read at
-run time from `$PDK_ROOT/ihp-sg13g2`.
+the GDS merge, Rumur for the protocol models, SymbiYosys for the RTL proofs)
+do the rest. The kit is read at run time from `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, and the project's test command: bench, coverage and mutants of both releases, the flow through placement with the floorplan check, equivalence of the placed netlist, and the early constraint check |
+| `make ci` | the landing checks, and the project's test command: bench, coverage and mutants of both releases, the flow through placement with the floorplan check, equivalence of the placed netlist, the early constraint check and the RTL proofs |
 | `make final` | synthesis to the final database and GDS (about a minute) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC in `build/handoff/` |
 | `make check-handoff` | reads the hand-off views back and compares them with the layout and with sign-off (after `make signoff`) |
@@ -126,6 +126,7 @@ run time from `$PDK_ROOT/ihp-sg13g2`.
 | `make eco-exceptions` | writes the list of cells the ECO removed, the frozen check's exceptions, for review and commit |
 | `make signoff` | everything from a clean checkout: both releases, both sign-off runs and the project's own scripts on both layouts |
 | `make model` | the two Murphi models of the window protocol (outside CI) |
+| `make prove-release-drain` | proves with SymbiYosys that the mutant `~drain_active` of `mac_rx_release` changes no output (about 80 s with its covers, `runs/release_drain_proof.rst`); `make prove-release-drain-broken` shows the proof failing on an observable mutant |
 
 CI runs `bash .ci/run`, which calls `make ci`.
 
