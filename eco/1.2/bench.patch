@@ -1,3 +1,17 @@
+diff --git a/design.json b/design.json
+index 056de85..705ca16 100644
+--- a/design.json
++++ b/design.json
+@@ -44,7 +44,8 @@
+       "+test=axi",
+       "+test=wrap",
+       "+test=peer_reset",
+-      "+test=cases"
++      "+test=cases",
++      "+test=ack_in_flight"
+     ]
+   },
+   "spec": "doc/specification.rst",
 diff --git a/model/mac_model.sv b/model/mac_model.sv
 index 08166fd..5bb4081 100644
 --- a/model/mac_model.sv
@@ -88,7 +102,7 @@ index 08166fd..5bb4081 100644
  
      function bit any_queued();
 diff --git a/tb/README.rst b/tb/README.rst
-index d86fd3e..7e25205 100644
+index d86fd3e..60e7615 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -21,10 +21,19 @@ resync (receive rule 4b) and head moves back to the peer's base, as the
@@ -115,6 +129,120 @@ index d86fd3e..7e25205 100644
  
  Files
  =====
+@@ -47,7 +56,7 @@ Files
+      - PHY with fault injection in both directions, host source and sink
+    * - ``tb/tb_axi.svh``
+      - AXI4-Lite master, register model, register-domain checks
+-   * - ``tb/tb_tests.svh``, ``tb/tb_peer_reset.svh``
++   * - ``tb/tb_tests.svh``, ``tb/tb_peer_reset.svh``, ``tb/tb_in_flight.svh``
+      - The runs
+    * - ``tb/bench.f``
+      - Bench file list, after ``rtl/files.f``
+@@ -149,6 +158,71 @@ those out of range.
+        not ready when a frame comes in, a SYNC arriving while our ACK waits
+        for the PHY, and one retransmission ahead of new data from a host
+        that keeps offering.
++   * - ``ack_in_flight``
++     - Valid ACKs with an SSN past a subframe in flight, which the window
++       must accept and free without ever setting the subframe's entry or
++       sending its number again (design review L2). The ACK is applied at
++       every beat of the subframe from three edges before its header to two
++       edges after its CRC beat, across the wrap with the window full, and
++       with a retransmission queued that the same ACK drops. Then the first
++       host beat on either side of the ACK's judgement. See "ACK covering a
++       subframe in flight".
++
++ACK covering a subframe in flight
++=================================
++
++A subframe is in flight from the acceptance of its first host beat until
++the PHY takes its CRC beat. ``ack_in_flight`` sends one valid ACK whose SSN
++is one past that subframe, so that it frees every number up to it. An honest
++peer never sends it. We place the ACK by the edge at which the window
++applies it (R + 4) and count its position as the beat of the subframe that
++the PHY took last by that edge: 0 for the header, 1 to 32 for the data beats
++and 33 for the CRC beat. Past the CRC beat the position counts edges, so 34
++is the edge at which the CRC beat would set the entry and 35 the edge after
++it. Before the header it counts edges back from the header. The run fails
++unless every position from -3 to 35 is reached with an ACK that the window
++applied.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 18 22 60
++
++   * - Positions
++     - Frame
++     - How the bench gets there
++   * - -3 to 1
++     - The subframe alone
++     - Inside the PHY contract. The PHY holds ``phy_tx_ready`` low while the
++       start waits, the ACK arrives, the MAC withdraws its start, and the PHY
++       takes the start again at the edge that gives the position.
++   * - 2 to 35
++     - Second of two
++     - Outside the contract. The PHY delivers the ACK while our frame is
++       open and keeps taking our beats (``phy_duplex``). The first subframe
++       cannot be reached at 2 to 4, because the MAC offers no start while a
++       frame comes in and withdraws a waiting one.
++   * - -1, 33, 34, 35
++     - 63 numbers kept and the subframe alone, 64 outstanding
++     - The peer's own ACK of the 63 is lost and the bench acknowledges them
++       by bitmap with SSN at base. The case at 34 comes first and runs
++       number 4095 with SSN 0. The case at 35 also queues a kept number.
++   * - -1, then 8, 16, 33, 34, 35 as second of two
++     - One number kept
++     - An ACK right ahead of the freeing one clears the kept number's bit
++       and queues it again, and the freeing ACK drops it before it is read.
++
++At 2 the ACK ends two edges before the header. The frame comes in just as
++the host hands over the subframe's first beat, and the MAC idles a cycle
++after the first data beat, so that ACK lands on beat 1. A second ACK at 2
++has an idle beat inside its frame and lands on beat 2.
++
++The first host beat cannot be accepted at the edge of the ACK's
++``phy_rx_end`` beat or in the four edges after it, because the MAC keeps
++``host_tx_ready`` low between subframes while a frame comes in and while the
++window takes the ACK. The run therefore checks the judgement with the first
++beat one to three edges before that end, where the ACK counts the subframe,
++and five edges after it, where the SSN is out of range and the ACK is
++ignored.
+ 
+ Resync on a far base
+ ====================
+@@ -200,7 +274,7 @@ from the repository root::
+         $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+     build/tb/obj/Vcheddar_mac_tb +test=workload +period_ns=8.7
+ 
+-``+cycles=N`` overrides a run's watchdog. ``make bench`` runs all ten in the
++``+cycles=N`` overrides a run's watchdog. ``make bench`` runs all eleven in the
+ team's four-state simulator with the same file lists, writes a log for each
+ run to ``build/bench/`` and fails unless every log ends with ``BENCH PASS``.
+ Its command line is in ``tools/``.
+@@ -244,10 +318,19 @@ rather than at an exact edge:
+   completing edge, and 0 otherwise. The sweep covers five edges before the
+   completing edge to two after it, for an accepted and for an ignored ACK.
+   It sees only the difference between the two edges, not each one.
+-* No run sends an ACK that frees a subframe whose first beat has been taken
+-  from the host but whose CRC beat the PHY has not yet accepted. Transmit
+-  rules 3 and 5 then want that number gone from the window, but the RTL
+-  retransmits the number 64 on at the next ACK, outside [base, next).
++* The bench sees a data beat enter the PHY output register, not the data
++  path that feeds it, so it takes the base of a later subframe's header
++  from the edge at which the beat before it entered that register. The two
++  differ only while the skid register holds the beat, when
++  ``phy_tx_ready`` is low. Base does not move near that edge in any run.
++  An ACK applied there comes in during our frame, and in trials aimed at
++  one to eight edges before the next header none took effect later than
++  two edges before that edge with the next subframe still in the frame.
++  The ACK came in while that subframe's first host beat was due, and the
++  MAC held the beat back and ended the frame. This part of the header base
++  rule is therefore checked away from its edge only.
++* Positions 2 to 35 of ``ack_in_flight`` need a PHY that delivers during
++  our open frame, which the interface rules out.
+ * Where the specification leaves a count open, a range is accepted: a partial
+   subframe at the end of a frame, and a subframe both dropped and failing its
+   CRC (RX_DROPPED or not).
 diff --git a/tb/cheddar_tb_pkg.sv b/tb/cheddar_tb_pkg.sv
 index bb8bae2..a500121 100644
 --- a/tb/cheddar_tb_pkg.sv
@@ -128,7 +256,7 @@ index bb8bae2..a500121 100644
      longint beat_time[DATA_BEATS];
    endclass
 diff --git a/tb/tb_agents.svh b/tb/tb_agents.svh
-index b86a764..ea454ac 100644
+index b86a764..6111532 100644
 --- a/tb/tb_agents.svh
 +++ b/tb/tb_agents.svh
 @@ -39,6 +39,7 @@
@@ -139,7 +267,20 @@ index b86a764..ea454ac 100644
    bit [63:0] tx_hold_data;
    bit tx_hold_start;
    bit tx_hold_end;
-@@ -180,11 +181,15 @@
+@@ -62,6 +63,12 @@
+   phy_beat_t last_ack_frame[$];
+   phy_beat_t older_ack_frame[$];
+   phy_beat_t replay_frame[$];
++  longint inject_after = -1;
++
++  // Outside the PHY contract: the PHY delivers frames while ours is open and
++  // keeps taking our beats meanwhile, as a faulty PHY that repeats a stale
++  // ACK might. The in-flight sweep needs it to place an ACK inside a frame.
++  bit phy_duplex = 0;
+   int inj_stale_ack_pct = 0;
+   int inj_edge_seq_pct = 0;
+ 
+@@ -180,11 +187,15 @@
                                 pred.in_frame && pred.frame_kind != TYPE_DATA);
      peer.tick();
  
@@ -157,7 +298,7 @@ index b86a764..ea454ac 100644
      if (trace && tx_accept && !phy_tx_start && phy_tx_end && phy_tx_data == 0) $display("%0d close beat", cycle);
      if (trace && tx_accept && phy_tx_start) $display("%0d tx frame starts %h", cycle, phy_tx_data);
      if (tx_accept) begin
-@@ -198,7 +203,7 @@
+@@ -198,7 +209,7 @@
            (src_presenting || src_beat != 0 || pred.pending_new.size() > 0))
          rx_gap_until = cycle + 12;
        air_beat(phy_tx_data, phy_tx_start, phy_tx_end);
@@ -166,11 +307,239 @@ index b86a764..ea454ac 100644
        if (phy_tx_start) phy_open = 1;
        if (phy_tx_end) phy_open = 0;
      end
+@@ -502,8 +513,9 @@
+       rx_noise = 0;
+     end
+ 
+-    // A copy of an earlier ACK, as a PHY that repeats a frame would deliver it
+-    if (replay_pending && !rx_active && !phy_open) begin
++    // A copy of an earlier ACK, as a PHY that repeats a frame would deliver
++    // it, or a frame of the test's making from a chosen edge on
++    if (replay_pending && !rx_active && (!phy_open || phy_duplex) && cycle >= inject_after) begin
+       rx_frame = replay_frame;
+       rx_kind = 0;
+       rx_active = 1;
+@@ -560,7 +572,7 @@
+       phy_rx_data <= {$urandom, $urandom};
+     end
+ 
+-    ready = !rx_active && cycle >= phy_hold_until && !roll(100 - phy_ready_pct);
++    ready = (!rx_active || phy_duplex) && cycle >= phy_hold_until && !roll(100 - phy_ready_pct);
+     phy_tx_ready <= ready;
+   endfunction
+ 
+diff --git a/tb/tb_in_flight.svh b/tb/tb_in_flight.svh
+new file mode 100644
+index 0000000..6748b93
+--- /dev/null
++++ b/tb/tb_in_flight.svh
+@@ -0,0 +1,201 @@
++// Block acks that free a subframe in flight (design review L2)
++
++  // A position is the beat of the subframe in flight that the PHY took last
++  // by the edge at which the window applies the ACK (R + 4): 0 is the
++  // header, 1 to 32 the data beats and 33 the CRC beat. Past the CRC beat it
++  // counts on by edges, so 34 is the edge at which the CRC beat would set
++  // the subframe's entry. Before the header it counts edges back from it.
++  localparam int POSITION_FIRST = -3;
++  localparam int POSITION_CRC = SUBFRAME_BEATS - 1;
++  localparam int POSITION_LAST = POSITION_CRC + 2;
++  int positions_reached[POSITION_LAST - POSITION_FIRST + 1];
++  int positions_queued;
++  int positions_full;
++  int count_edges[$];
++  int count_verdicts[$];
++  int first_beat_leads[4] = '{-3, -2, -1, 2};
++  int queued_targets[5] = '{8, 16, POSITION_CRC, POSITION_CRC + 1, POSITION_CRC + 2};
++
++  function automatic int position_of(longint apply_edge);
++    longint header = pred.watch_beat[0];
++    longint crc = pred.watch_beat[POSITION_CRC];
++    int beat = 0;
++    if (apply_edge < header) return int'(apply_edge - header);
++    if (apply_edge > crc) return POSITION_CRC + int'(apply_edge - crc);
++    while (beat < POSITION_CRC && pred.watch_beat[beat + 1] <= apply_edge) beat++;
++    return beat;
++  endfunction
++
++  function automatic bit [63:0] low_ones(int count);
++    return count >= 64 ? '1 : (64'h1 << count) - 1;
++  endfunction
++
++  // The window keeps `kept` numbers that are sent and acknowledged by
++  // bitmap, with base on the first. The peer's own ACK of their frame is
++  // lost, and the bench sends one with SSN at base and a bit for each.
++  task automatic keep_acknowledged(int kept);
++    int base;
++    longint deadline;
++    drain(20000);
++    if (kept == 0) return;
++    base = pred.m.base;
++    next_rx_lose_acks = 1;
++    traffic(kept, 0);
++    deadline = cycle + 4000;
++    while (!(pred.waiting && pred.m.outstanding() == kept && peer.owed.size() == 0 && !rx_active) &&
++           cycle < deadline) cycles(1);
++    if (!pred.waiting || pred.m.outstanding() != kept) begin
++      fail($sformatf("%0d subframes did not go in one frame ahead of the sweep", kept));
++      return;
++    end
++    begin
++      phy_beat_t frame[$];
++      push_control(frame, TYPE_ACK, base, low_ones(kept), 0);
++      inject_frames(frame);
++    end
++    wait_injected(400);
++    if (pred.m.base != base || pred.m.outstanding() != kept || pred.waiting)
++      fail($sformatf("the bitmap ACK left base %0d with %0d outstanding", pred.m.base, pred.m.outstanding()));
++  endtask
++
++  // One ACK with SSN one past the last of `subframes` new subframes, applied
++  // `target` edges after the PHY takes that subframe's header. With `queue`
++  // a first ACK right ahead of it queues the oldest kept number again, so
++  // the second also drops a queued retransmission.
++  //
++  // Inside the PHY's contract an ACK can only meet the first subframe of a
++  // frame whose start waits: the PHY is held not ready, the ACK arrives,
++  // the MAC withdraws the start and offers it again, and the PHY takes it
++  // at the edge that gives the target. Later positions need `in_frame`, a
++  // PHY that delivers during our open frame. The header is then expected
++  // three edges after the first host beat, and 34 more for each subframe
++  // ahead of the one in flight.
++  task automatic ack_in_flight(int kept, bit queue, int subframes, int target, bit in_frame, int gap = 0);
++    phy_beat_t frames[$];
++    int base;
++    int last;
++    int acks;
++    int position;
++    bit applied;
++    longint first_beat;
++    longint apply_edge;
++    longint start_edge;
++    longint ended;
++    longint deadline;
++
++    keep_acknowledged(kept);
++    base = pred.m.base;
++    last = seq_add(pred.m.next, subframes - 1);
++    if (queue) push_control(frames, TYPE_ACK, base, low_ones(kept) & ~64'h1, 0);
++    push_control(frames, TYPE_ACK, seq_add(last, 1), 0, 0);
++    acks = frames.size() / 3;
++    frames[frames.size() - 2].idle_before = gap;
++    pred.watch_seq = last;
++    foreach (pred.watch_beat[i]) pred.watch_beat[i] = -1;
++    phy_duplex = in_frame;
++    if (!in_frame) phy_hold_until = cycle + 100000;
++
++    traffic(subframes, 0);
++    deadline = cycle + 2000;
++    while ((pred.pending_new.size() == 0 || pred.pending_new[0].beats == 0) && cycle < deadline) cycles(1);
++    if (pred.pending_new.size() == 0 || pred.pending_new[0].beats == 0) begin
++      fail("the host's first beat was not taken ahead of the sweep");
++      return;
++    end
++    first_beat = pred.pending_new[0].beat_time[0];
++    if (in_frame) apply_edge = first_beat + 3 + SUBFRAME_BEATS * (subframes - 1) + target;
++    else apply_edge = first_beat + 4 + 3 * acks + 4;
++    start_edge = apply_edge - 4 - 3 * acks - gap;
++    if (start_edge <= cycle) begin
++      fail($sformatf("position %0d of the sweep cannot be scheduled", target));
++      return;
++    end
++    if (!in_frame) phy_hold_until = apply_edge - 1 - target;
++    inject_after = start_edge;
++    inject_frames(frames);
++
++    while ((replay_pending || rx_active) && cycle < deadline) cycles(1);
++    ended = rx_end_edge;
++    while (cycle < ended + 5) cycles(1);
++    applied = pred.applied_end == ended && pred.applied_ssn == seq_add(last, 1);
++    inject_after = -1;
++    drain(20000);
++    phy_duplex = 0;
++    pred.watch_seq = -1;
++
++    position = position_of(ended + 4);
++    if (trace) $display("%0d in flight: seq %0d first beat %0d header %0d CRC %0d, ACK ended %0d, applied %0d, position %0d",
++                        cycle, last, pred.watch_first, pred.watch_beat[0], pred.watch_beat[POSITION_CRC], ended, applied, position);
++    if (!applied || pred.watch_beat[POSITION_CRC] < 0) begin
++      fail($sformatf("position %0d of the sweep: the ACK did not free seq %0d in flight", target, last));
++      return;
++    end
++    if (position >= POSITION_FIRST && position <= POSITION_LAST) positions_reached[position - POSITION_FIRST]++;
++    if (queue) positions_queued++;
++    if (kept + subframes >= window) positions_full++;
++    settle_and_check();
++  endtask
++
++  // An ACK one past next while the host's first beat is taken `lead` edges
++  // after the ACK's phy_rx_end beat. The ACK counts the subframe only when
++  // that beat is taken by the edge after its end.
++  task automatic ack_meets_first_beat(int lead);
++    longint ended;
++    longint first_beat;
++    longint deadline;
++    drain(20000);
++    phy_hold_until = cycle + 100000;
++    inject_after = cycle + 2;
++    inject_ack(seq_add(pred.m.next, 1), 0);
++    ended = inject_after + 3;
++    while (cycle < ended + lead - 2) cycles(1);
++    traffic(1, 0);
++    deadline = cycle + 200;
++    while ((pred.pending_new.size() == 0 || pred.pending_new[0].beats == 0) && cycle < deadline) cycles(1);
++    first_beat = pred.pending_new.size() > 0 ? pred.pending_new[0].beat_time[0] : -1;
++    while (cycle < ended + 5) cycles(1);
++    count_edges.push_back(int'(first_beat - rx_end_edge));
++    count_verdicts.push_back(pred.applied_end == rx_end_edge);
++    if (trace) $display("%0d first beat %0d edges after the ACK's end, applied %0d", cycle, first_beat - rx_end_edge,
++                        pred.applied_end == rx_end_edge);
++    inject_after = -1;
++    phy_hold_until = cycle + 12;
++    settle_and_check();
++  endtask
++
++  task automatic test_ack_in_flight();
++    int missing = 0;
++    cycle_limit = 60000;
++    peer.preset(1000, SEQ_MODULUS - window);
++    set_ack_timeout(1000);
++
++    // A full window across the wrap: 63 kept, and 4095 in flight
++    ack_in_flight(window - 1, 0, 1, POSITION_CRC + 1, 1);
++    ack_in_flight(window - 1, 0, 1, -1, 0);
++    ack_in_flight(window - 1, 0, 1, POSITION_CRC, 1);
++    ack_in_flight(window - 1, 1, 1, POSITION_CRC + 2, 1);
++
++    // The first host beat on either side of the judgement
++    foreach (first_beat_leads[i]) ack_meets_first_beat(first_beat_leads[i]);
++
++    // Every beat: in the contract up to the header, then inside the frame
++    for (int target = POSITION_FIRST; target <= 1; target++) ack_in_flight(0, 0, 1, target, 0);
++    for (int target = 2; target <= POSITION_LAST; target++) ack_in_flight(0, 0, 2, target, 1);
++
++    // An ACK that ends two edges ahead of the header makes the MAC idle a
++    // cycle after the first data beat, so the one above lands on beat 1.
++    // With an idle beat inside the ACK frame it lands on beat 2.
++    ack_in_flight(0, 0, 2, 3, 1, 1);
++
++    // A queued retransmission dropped by the same ACK
++    ack_in_flight(1, 1, 1, -1, 0);
++    foreach (queued_targets[i]) ack_in_flight(1, 1, 2, queued_targets[i], 1);
++
++    foreach (positions_reached[i]) if (positions_reached[i] == 0) missing++;
++    $display("in-flight positions reached: %0d of %0d, %0d with a retransmission queued, %0d with the window full",
++             $size(positions_reached) - missing, $size(positions_reached), positions_queued, positions_full);
++    foreach (count_edges[i])
++      $display("first host beat %0d edges after the ACK's end: %s", count_edges[i], count_verdicts[i] ? "applied" : "ignored");
++    foreach (positions_reached[i])
++      if (positions_reached[i] == 0) fail($sformatf("the sweep never applied an ACK at position %0d", i + POSITION_FIRST));
++  endtask
 diff --git a/tb/tb_predictor.svh b/tb/tb_predictor.svh
-index 010b89a..766d3de 100644
+index 010b89a..43c28f4 100644
 --- a/tb/tb_predictor.svh
 +++ b/tb/tb_predictor.svh
-@@ -53,13 +53,33 @@ class dut_predictor extends frame_sink;
+@@ -53,13 +53,42 @@ class dut_predictor extends frame_sink;
    longint last_data_end;
    bit have_data_end;
  
@@ -202,6 +571,15 @@ index 010b89a..766d3de 100644
 +  // An ACK reached us while our frame was open, which the PHY must not do
 +  bit frame_met_ack;
 +
++  // Edges of one new subframe that a test watches (its first host beat and
++  // each beat the PHY took), and the last ACK the window applied
++  int watch_seq = -1;
++  longint watch_first;
++  longint watch_beat[SUBFRAME_BEATS];
++  int applied_ssn;
++  longint applied_end = -1;
++  longint applied_at = -1;
++
 +  // The edge at which the last data beat of the previous subframe entered
 +  // the PHY output register, and the bases the current header may carry
 +  longint last_data_loaded;
@@ -210,7 +588,7 @@ index 010b89a..766d3de 100644
  
    int resyncs_seen;
    int forced_expiries;
-@@ -137,7 +157,16 @@ class dut_predictor extends frame_sink;
+@@ -137,7 +166,16 @@ class dut_predictor extends frame_sink;
      disqualified_at = now_cycle;
      last_rx_frame = -1;
      retx_data_left = 0;
@@ -227,7 +605,7 @@ index 010b89a..766d3de 100644
    endfunction
  
    // Receive side: beats the bench delivers on phy_rx
-@@ -247,7 +276,7 @@ class dut_predictor extends frame_sink;
+@@ -247,7 +285,7 @@ class dut_predictor extends frame_sink;
      if (trace) $display("%0d rx frame of %0d beats, control %0d, header %h", f.time_end, f.beats, f.control_ok, f.header);
      if (f.beats == 3) begin
        if (f.control_ok) begin
@@ -236,7 +614,7 @@ index 010b89a..766d3de 100644
          else begin
            clearing(f.time_end);
            m.sync_received();
-@@ -286,35 +315,84 @@ class dut_predictor extends frame_sink;
+@@ -286,35 +324,87 @@ class dut_predictor extends frame_sink;
      rx_in_frame = 1;
    endfunction
  
@@ -267,10 +645,8 @@ index 010b89a..766d3de 100644
 +    for (int i = base_change_edge.size() - 1; i >= 0; i--)
 +      if (base_change_edge[i] <= at) return base_change_value[i];
 +    return base_change_value.size() > 0 ? base_change_value[0] : m.base;
-   endfunction
- 
--  // A valid ACK reached the transmit side (rule 5.4 or 5.1)
--  function void ack_received(int ssn, bit [63:0] bitmap, bit sync_answer, longint now);
++  endfunction
++
 +  function void note_base(longint now);
 +    if (base_change_value.size() > 0 && base_change_value[base_change_value.size() - 1] == m.base) return;
 +    base_change_edge.push_back(now);
@@ -316,8 +692,10 @@ index 010b89a..766d3de 100644
 +    end
 +    ack_pending = acks.size() > 0;
 +    note_base(now);
-+  endfunction
-+
+   endfunction
+ 
+-  // A valid ACK reached the transmit side (rule 5.4 or 5.1)
+-  function void ack_received(int ssn, bit [63:0] bitmap, bit sync_answer, longint now);
 +  // A valid ACK takes effect in the transmit window (rule 4 or 1)
 +  function void ack_applied(ack_t a, int verdict, longint ended, longint now);
      longint t = m.effective_timeout();
@@ -333,6 +711,9 @@ index 010b89a..766d3de 100644
 -      end
 +    if (trace) $display("%0d ACK SSN %0d applied (base %0d next %0d)", now, a.ssn, m.base, m.next);
 +    m.apply_ack(a.ssn, a.bitmap, verdict);
++    applied_ssn = a.ssn;
++    applied_end = ended;
++    applied_at = now;
 +    if (in_frame) frame_met_ack = 1;
 +    waiting = 0;
 +    timer = 0;
@@ -342,12 +723,13 @@ index 010b89a..766d3de 100644
      end
    endfunction
  
-@@ -517,13 +595,15 @@ class dut_predictor extends frame_sink;
+@@ -517,13 +607,16 @@ class dut_predictor extends frame_sink;
        fail($sformatf("host_tx first beat accepted while retransmission %0d is still being read (%0d data beats to go)",
                       sub_seq, retx_data_left));
      h.id = id;
 +    h.base = m.base;
      h.seq = m.take_number(id);
++    if (h.seq == watch_seq) watch_first = now;
      h.beats = 0;
      pending_new.push_back(h);
      return h;
@@ -359,7 +741,7 @@ index 010b89a..766d3de 100644
      int offset;
      if (expect_close) begin
        if (data != 0 || start || !last) fail($sformatf("first beat after core reset is not the close beat (%h start %0d end %0d)", data, start, last));
-@@ -538,6 +618,7 @@ class dut_predictor extends frame_sink;
+@@ -538,6 +631,7 @@ class dut_predictor extends frame_sink;
        in_frame = 1;
        frame_beats = 0;
        frame_start_time = now;
@@ -367,7 +749,7 @@ index 010b89a..766d3de 100644
        frame_kind = header_type(data);
        subframes_in_frame = 0;
        if (frame_kind == TYPE_DATA && have_data_end && measure) begin
-@@ -553,7 +634,7 @@ class dut_predictor extends frame_sink;
+@@ -553,7 +647,7 @@ class dut_predictor extends frame_sink;
      end
  
      if (frame_kind == TYPE_ACK || frame_kind == TYPE_SYNC) control_beat(data, last, now, ready_stayed_since_owed);
@@ -376,7 +758,7 @@ index 010b89a..766d3de 100644
      else begin
        fail($sformatf("frame with unknown header %h", data));
        in_frame = !last;
-@@ -602,7 +683,7 @@ class dut_predictor extends frame_sink;
+@@ -602,7 +696,7 @@ class dut_predictor extends frame_sink;
      end
    endfunction
  
@@ -385,7 +767,15 @@ index 010b89a..766d3de 100644
      int offset = frame_beats % SUBFRAME_BEATS;
      if (offset == 0) begin
        int number = header_number(data);
-@@ -647,10 +728,20 @@ class dut_predictor extends frame_sink;
+@@ -620,6 +714,7 @@ class dut_predictor extends frame_sink;
+       if (trace) $display("%0d tx seq %0d base %0d retry %0d (model base %0d next %0d)", now, number, header_base(data), retry, m.base, m.next);
+       sub_seq = number;
+       sub_retry = retry;
++      if (!retry && number == watch_seq) watch_beat[0] = now;
+       sub_host = null;
+       retx_data_left = retry ? DATA_BEATS : 0;
+       if (!retry) begin
+@@ -647,10 +742,21 @@ class dut_predictor extends frame_sink;
            m.queued[number] = 0;
          end
        end
@@ -402,22 +792,24 @@ index 010b89a..766d3de 100644
 +        fail($sformatf("seq %0d header base %0d, expected %0d", number, header_base(data), expected_base));
      end else if (offset < SUBFRAME_BEATS - 1) begin
        int beat = offset - 1;
++      if (!sub_retry && sub_seq == watch_seq) watch_beat[offset] = now;
        crc = crc32_engine::update(crc, data);
 +      if (offset == SUBFRAME_BEATS - 2) last_data_loaded = loaded;
        if (sub_retry) retx_data_left--;
        if (sub_id >= 0 && data != payload_beat(ORIGIN_HOST, sub_id, beat))
          fail($sformatf("seq %0d beat %0d data %h, expected %h", sub_seq, beat, data, payload_beat(ORIGIN_HOST, sub_id, beat)));
-@@ -670,7 +761,8 @@ class dut_predictor extends frame_sink;
+@@ -670,7 +776,9 @@ class dut_predictor extends frame_sink;
        end
      end else begin
        if (data != crc_beat(crc)) fail($sformatf("seq %0d CRC beat %h, expected %h", sub_seq, data, crc_beat(crc)));
 -      m.crc_accepted(sub_seq, sub_retry);
++      if (!sub_retry && sub_seq == watch_seq) watch_beat[offset] = now;
 +      sent_seq.push_back(sub_retry ? -1 - sub_seq : sub_seq);
 +      sent_edge.push_back(now + 1);
      end
  
      if (last) begin
-@@ -685,8 +777,9 @@ class dut_predictor extends frame_sink;
+@@ -685,8 +793,9 @@ class dut_predictor extends frame_sink;
          if (pending_new[0].beats > 0 && pending_new[0].beat_time[0] < header_time)
            fail($sformatf("aggregate ended while new subframe %0d was already taken from the host", pending_new[0].seq));
        // No ACK or expiry can come while our frame is open, so what is
@@ -429,3 +821,20 @@ index 010b89a..766d3de 100644
          fail($sformatf("aggregate ended while seq %0d is queued (base %0d next %0d)", m.first_queued(), m.base, m.next));
      end
    endfunction
+diff --git a/tb/tb_tests.svh b/tb/tb_tests.svh
+index 5953768..fc55920 100644
+--- a/tb/tb_tests.svh
++++ b/tb/tb_tests.svh
+@@ -255,6 +255,7 @@
+       "wrap": test_wrap();
+       "peer_reset": test_peer_reset();
+       "cases": test_cases();
++      "ack_in_flight": test_ack_in_flight();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     finish_run();
+@@ -1094,3 +1095,4 @@
+   endtask
+ 
+   `include "tb_peer_reset.svh"
++  `include "tb_in_flight.svh"
