@@ -25,3 +25,8 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%:
 		> $(BENCH_OUT)/$*.log 2>&1
 	tail -n 1 $(BENCH_OUT)/$*.log | grep -qx 'BENCH PASS'
 	@echo "bench $*: BENCH PASS"
+
+# $(call bench_run,FOLDER,RUN,LOG) runs the bench whose rtl/, tb/ and
+# model/ lie in FOLDER, with the log in FOLDER/LOG
+bench_run = cd $(1) && $(SIM) sim --threads 1 --seed 1 +define+FUNCTIONAL --timescale 1ns/1ps --top cheddar_mac_tb \
+	-f rtl/files.f -f tb/bench.f $(BENCH_MODELS) +test=$(2) +period_ns=$(BENCH_PERIOD_NS) > $(3) 2>&1
