@@ -1,0 +1,37 @@
+# An ACK that frees a subframe in flight (design review L2) on each release
+
+# Release 1.2's bench runs ack_in_flight on the RTL of each release. Releases
+# 1.0 and 1.1 keep the fault as their erratum, so their runs fail, and
+# check-eco-ack-frees-unsent asks for that outcome: the fault's message as
+# the first failure on 1.0 and 1.1, and BENCH PASS on 1.2.
+ECO_1_1_SOURCE   ?= build/eco/source
+ECO_1_2_SOURCE   ?= build/eco_1_2/source
+IN_FLIGHT        := build/ack_frees_unsent
+IN_FLIGHT_RUN    := ack_in_flight
+IN_FLIGHT_FAULT  := ^BENCH FAIL: .*: retransmission of seq [0-9]* with nothing queued
+IN_FLIGHT_RTL_1.0 := rtl
+IN_FLIGHT_RTL_1.1 := $(ECO_1_1_SOURCE)/rtl
+IN_FLIGHT_RTL_1.2 := $(ECO_1_2_SOURCE)/rtl
+IN_FLIGHT_RELEASES := 1.0 1.1 1.2
+
+.PHONY: check-eco-ack-frees-unsent $(addprefix check-eco-ack-frees-unsent-,$(IN_FLIGHT_RELEASES)) \
+	$(addprefix ack-frees-unsent-run-,$(IN_FLIGHT_RELEASES))
+
+# The release's RTL beside release 1.2's bench and model, and one run
+$(addprefix ack-frees-unsent-run-,$(IN_FLIGHT_RELEASES)): ack-frees-unsent-run-%: $(ECO_1_1_SOURCE)/design.json $(ECO_1_2_SOURCE)/design.json
+	rm -rf $(IN_FLIGHT)/$*
+	mkdir -p $(IN_FLIGHT)/$*
+	cp -r $(IN_FLIGHT_RTL_$*) $(IN_FLIGHT)/$*/rtl
+	cp -r $(ECO_1_2_SOURCE)/tb $(ECO_1_2_SOURCE)/model $(IN_FLIGHT)/$*/
+	$(call bench_run,$(IN_FLIGHT)/$*,$(IN_FLIGHT_RUN),run.log) || true
+	grep -m 1 "^BENCH FAIL" $(IN_FLIGHT)/$*/run.log || tail -n 1 $(IN_FLIGHT)/$*/run.log
+
+# Passes where the release is free of the fault, so only on 1.2
+$(addprefix check-eco-ack-frees-unsent-,$(IN_FLIGHT_RELEASES)): check-eco-ack-frees-unsent-%: ack-frees-unsent-run-%
+	tail -n 1 $(IN_FLIGHT)/$*/run.log | grep -qx 'BENCH PASS'
+
+check-eco-ack-frees-unsent: $(addprefix ack-frees-unsent-run-,$(IN_FLIGHT_RELEASES))
+	grep -q "$(IN_FLIGHT_FAULT)" $(IN_FLIGHT)/1.0/run.log
+	grep -q "$(IN_FLIGHT_FAULT)" $(IN_FLIGHT)/1.1/run.log
+	tail -n 1 $(IN_FLIGHT)/1.2/run.log | grep -qx 'BENCH PASS'
+	@echo "ack freeing a subframe in flight: fails on 1.0 and 1.1 as their erratum, passes on 1.2"
