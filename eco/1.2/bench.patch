@@ -102,7 +102,7 @@ index 08166fd..5bb4081 100644
  
      function bit any_queued();
 diff --git a/tb/README.rst b/tb/README.rst
-index d86fd3e..60e7615 100644
+index d86fd3e..145439e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -21,10 +21,19 @@ resync (receive rule 4b) and head moves back to the peer's base, as the
@@ -138,7 +138,7 @@ index d86fd3e..60e7615 100644
       - The runs
     * - ``tb/bench.f``
       - Bench file list, after ``rtl/files.f``
-@@ -149,6 +158,71 @@ those out of range.
+@@ -149,6 +158,77 @@ those out of range.
         not ready when a frame comes in, a SYNC arriving while our ACK waits
         for the PHY, and one retransmission ahead of new data from a host
         that keeps offering.
@@ -194,6 +194,12 @@ index d86fd3e..60e7615 100644
 +     - One number kept
 +     - An ACK right ahead of the freeing one clears the kept number's bit
 +       and queues it again, and the freeing ACK drops it before it is read.
++   * - 33, 34, 35
++     - First of two
++     - The ACK frees the first subframe only. At 35 the second one has been
++       taken from the host when the ACK is applied. Nearer the CRC beat the
++       MAC holds the second one's first host beat back while the ACK comes
++       in and the window takes it.
 +
 +At 2 the ACK ends two edges before the header. The frame comes in just as
 +the host hands over the subframe's first beat, and the MAC idles a cycle
@@ -210,7 +216,7 @@ index d86fd3e..60e7615 100644
  
  Resync on a far base
  ====================
-@@ -200,7 +274,7 @@ from the repository root::
+@@ -200,7 +280,7 @@ from the repository root::
          $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v
      build/tb/obj/Vcheddar_mac_tb +test=workload +period_ns=8.7
  
@@ -219,7 +225,7 @@ index d86fd3e..60e7615 100644
  team's four-state simulator with the same file lists, writes a log for each
  run to ``build/bench/`` and fails unless every log ends with ``BENCH PASS``.
  Its command line is in ``tools/``.
-@@ -244,10 +318,19 @@ rather than at an exact edge:
+@@ -244,10 +324,19 @@ rather than at an exact edge:
    completing edge, and 0 otherwise. The sweep covers five edges before the
    completing edge to two after it, for an accepted and for an ignored ACK.
    It sees only the difference between the two edges, not each one.
@@ -330,10 +336,10 @@ index b86a764..6111532 100644
  
 diff --git a/tb/tb_in_flight.svh b/tb/tb_in_flight.svh
 new file mode 100644
-index 0000000..6748b93
+index 0000000..7cffb4a
 --- /dev/null
 +++ b/tb/tb_in_flight.svh
-@@ -0,0 +1,201 @@
+@@ -0,0 +1,208 @@
 +// Block acks that free a subframe in flight (design review L2)
 +
 +  // A position is the beat of the subframe in flight that the PHY took last
@@ -394,10 +400,10 @@ index 0000000..6748b93
 +      fail($sformatf("the bitmap ACK left base %0d with %0d outstanding", pred.m.base, pred.m.outstanding()));
 +  endtask
 +
-+  // One ACK with SSN one past the last of `subframes` new subframes, applied
-+  // `target` edges after the PHY takes that subframe's header. With `queue`
-+  // a first ACK right ahead of it queues the oldest kept number again, so
-+  // the second also drops a queued retransmission.
++  // One ACK with SSN one past the subframe in flight, the `freed`th of
++  // `subframes` new subframes, applied at position `target` of it. With
++  // `queue` a first ACK right ahead of it queues the oldest kept number
++  // again, so the second also drops a queued retransmission.
 +  //
 +  // Inside the PHY's contract an ACK can only meet the first subframe of a
 +  // frame whose start waits: the PHY is held not ready, the ACK arrives,
@@ -406,7 +412,8 @@ index 0000000..6748b93
 +  // PHY that delivers during our open frame. The header is then expected
 +  // three edges after the first host beat, and 34 more for each subframe
 +  // ahead of the one in flight.
-+  task automatic ack_in_flight(int kept, bit queue, int subframes, int target, bit in_frame, int gap = 0);
++  task automatic ack_in_flight(int kept, bit queue, int subframes, int target, bit in_frame,
++                               int gap = 0, int freed = 0);
 +    phy_beat_t frames[$];
 +    int base;
 +    int last;
@@ -419,9 +426,10 @@ index 0000000..6748b93
 +    longint ended;
 +    longint deadline;
 +
++    if (freed == 0) freed = subframes;
 +    keep_acknowledged(kept);
 +    base = pred.m.base;
-+    last = seq_add(pred.m.next, subframes - 1);
++    last = seq_add(pred.m.next, freed - 1);
 +    if (queue) push_control(frames, TYPE_ACK, base, low_ones(kept) & ~64'h1, 0);
 +    push_control(frames, TYPE_ACK, seq_add(last, 1), 0, 0);
 +    acks = frames.size() / 3;
@@ -439,7 +447,7 @@ index 0000000..6748b93
 +      return;
 +    end
 +    first_beat = pred.pending_new[0].beat_time[0];
-+    if (in_frame) apply_edge = first_beat + 3 + SUBFRAME_BEATS * (subframes - 1) + target;
++    if (in_frame) apply_edge = first_beat + 3 + SUBFRAME_BEATS * (freed - 1) + target;
 +    else apply_edge = first_beat + 4 + 3 * acks + 4;
 +    start_edge = apply_edge - 4 - 3 * acks - gap;
 +    if (start_edge <= cycle) begin
@@ -448,12 +456,14 @@ index 0000000..6748b93
 +    end
 +    if (!in_frame) phy_hold_until = apply_edge - 1 - target;
 +    inject_after = start_edge;
++    if (trace) $display("%0d sweep: first beat %0d, ACK planned to end at %0d", cycle, first_beat, start_edge + 3 * acks + gap);
 +    inject_frames(frames);
 +
 +    while ((replay_pending || rx_active) && cycle < deadline) cycles(1);
 +    ended = rx_end_edge;
 +    while (cycle < ended + 5) cycles(1);
 +    applied = pred.applied_end == ended && pred.applied_ssn == seq_add(last, 1);
++    if (trace && applied) $display("%0d next %0d when the ACK with SSN %0d was applied", cycle, pred.applied_next, pred.applied_ssn);
 +    inject_after = -1;
 +    drain(20000);
 +    phy_duplex = 0;
@@ -523,6 +533,9 @@ index 0000000..6748b93
 +    // With an idle beat inside the ACK frame it lands on beat 2.
 +    ack_in_flight(0, 0, 2, 3, 1, 1);
 +
++    // The first of two freed while the second follows in the same frame
++    for (int target = POSITION_CRC; target <= POSITION_LAST; target++) ack_in_flight(0, 0, 2, target, 1, 0, 1);
++
 +    // A queued retransmission dropped by the same ACK
 +    ack_in_flight(1, 1, 1, -1, 0);
 +    foreach (queued_targets[i]) ack_in_flight(1, 1, 2, queued_targets[i], 1);
@@ -536,10 +549,10 @@ index 0000000..6748b93
 +      if (positions_reached[i] == 0) fail($sformatf("the sweep never applied an ACK at position %0d", i + POSITION_FIRST));
 +  endtask
 diff --git a/tb/tb_predictor.svh b/tb/tb_predictor.svh
-index 010b89a..43c28f4 100644
+index 010b89a..80832ca 100644
 --- a/tb/tb_predictor.svh
 +++ b/tb/tb_predictor.svh
-@@ -53,13 +53,42 @@ class dut_predictor extends frame_sink;
+@@ -53,13 +53,43 @@ class dut_predictor extends frame_sink;
    longint last_data_end;
    bit have_data_end;
  
@@ -577,6 +590,7 @@ index 010b89a..43c28f4 100644
 +  longint watch_first;
 +  longint watch_beat[SUBFRAME_BEATS];
 +  int applied_ssn;
++  int applied_next;
 +  longint applied_end = -1;
 +  longint applied_at = -1;
 +
@@ -588,7 +602,7 @@ index 010b89a..43c28f4 100644
  
    int resyncs_seen;
    int forced_expiries;
-@@ -137,7 +166,16 @@ class dut_predictor extends frame_sink;
+@@ -137,7 +167,16 @@ class dut_predictor extends frame_sink;
      disqualified_at = now_cycle;
      last_rx_frame = -1;
      retx_data_left = 0;
@@ -605,7 +619,7 @@ index 010b89a..43c28f4 100644
    endfunction
  
    // Receive side: beats the bench delivers on phy_rx
-@@ -247,7 +285,7 @@ class dut_predictor extends frame_sink;
+@@ -247,7 +286,7 @@ class dut_predictor extends frame_sink;
      if (trace) $display("%0d rx frame of %0d beats, control %0d, header %h", f.time_end, f.beats, f.control_ok, f.header);
      if (f.beats == 3) begin
        if (f.control_ok) begin
@@ -614,7 +628,7 @@ index 010b89a..43c28f4 100644
          else begin
            clearing(f.time_end);
            m.sync_received();
-@@ -286,35 +324,87 @@ class dut_predictor extends frame_sink;
+@@ -286,35 +325,88 @@ class dut_predictor extends frame_sink;
      rx_in_frame = 1;
    endfunction
  
@@ -712,6 +726,7 @@ index 010b89a..43c28f4 100644
 +    if (trace) $display("%0d ACK SSN %0d applied (base %0d next %0d)", now, a.ssn, m.base, m.next);
 +    m.apply_ack(a.ssn, a.bitmap, verdict);
 +    applied_ssn = a.ssn;
++    applied_next = m.next;
 +    applied_end = ended;
 +    applied_at = now;
 +    if (in_frame) frame_met_ack = 1;
@@ -723,7 +738,7 @@ index 010b89a..43c28f4 100644
      end
    endfunction
  
-@@ -517,13 +607,16 @@ class dut_predictor extends frame_sink;
+@@ -517,13 +609,16 @@ class dut_predictor extends frame_sink;
        fail($sformatf("host_tx first beat accepted while retransmission %0d is still being read (%0d data beats to go)",
                       sub_seq, retx_data_left));
      h.id = id;
@@ -741,7 +756,7 @@ index 010b89a..43c28f4 100644
      int offset;
      if (expect_close) begin
        if (data != 0 || start || !last) fail($sformatf("first beat after core reset is not the close beat (%h start %0d end %0d)", data, start, last));
-@@ -538,6 +631,7 @@ class dut_predictor extends frame_sink;
+@@ -538,6 +633,7 @@ class dut_predictor extends frame_sink;
        in_frame = 1;
        frame_beats = 0;
        frame_start_time = now;
@@ -749,7 +764,7 @@ index 010b89a..43c28f4 100644
        frame_kind = header_type(data);
        subframes_in_frame = 0;
        if (frame_kind == TYPE_DATA && have_data_end && measure) begin
-@@ -553,7 +647,7 @@ class dut_predictor extends frame_sink;
+@@ -553,7 +649,7 @@ class dut_predictor extends frame_sink;
      end
  
      if (frame_kind == TYPE_ACK || frame_kind == TYPE_SYNC) control_beat(data, last, now, ready_stayed_since_owed);
@@ -758,7 +773,7 @@ index 010b89a..43c28f4 100644
      else begin
        fail($sformatf("frame with unknown header %h", data));
        in_frame = !last;
-@@ -602,7 +696,7 @@ class dut_predictor extends frame_sink;
+@@ -602,7 +698,7 @@ class dut_predictor extends frame_sink;
      end
    endfunction
  
@@ -767,7 +782,7 @@ index 010b89a..43c28f4 100644
      int offset = frame_beats % SUBFRAME_BEATS;
      if (offset == 0) begin
        int number = header_number(data);
-@@ -620,6 +714,7 @@ class dut_predictor extends frame_sink;
+@@ -620,6 +716,7 @@ class dut_predictor extends frame_sink;
        if (trace) $display("%0d tx seq %0d base %0d retry %0d (model base %0d next %0d)", now, number, header_base(data), retry, m.base, m.next);
        sub_seq = number;
        sub_retry = retry;
@@ -775,7 +790,7 @@ index 010b89a..43c28f4 100644
        sub_host = null;
        retx_data_left = retry ? DATA_BEATS : 0;
        if (!retry) begin
-@@ -647,10 +742,21 @@ class dut_predictor extends frame_sink;
+@@ -647,10 +744,21 @@ class dut_predictor extends frame_sink;
            m.queued[number] = 0;
          end
        end
@@ -798,7 +813,7 @@ index 010b89a..43c28f4 100644
        if (sub_retry) retx_data_left--;
        if (sub_id >= 0 && data != payload_beat(ORIGIN_HOST, sub_id, beat))
          fail($sformatf("seq %0d beat %0d data %h, expected %h", sub_seq, beat, data, payload_beat(ORIGIN_HOST, sub_id, beat)));
-@@ -670,7 +776,9 @@ class dut_predictor extends frame_sink;
+@@ -670,7 +778,9 @@ class dut_predictor extends frame_sink;
        end
      end else begin
        if (data != crc_beat(crc)) fail($sformatf("seq %0d CRC beat %h, expected %h", sub_seq, data, crc_beat(crc)));
@@ -809,7 +824,7 @@ index 010b89a..43c28f4 100644
      end
  
      if (last) begin
-@@ -685,8 +793,9 @@ class dut_predictor extends frame_sink;
+@@ -685,8 +795,9 @@ class dut_predictor extends frame_sink;
          if (pending_new[0].beats > 0 && pending_new[0].beat_time[0] < header_time)
            fail($sformatf("aggregate ended while new subframe %0d was already taken from the host", pending_new[0].seq));
        // No ACK or expiry can come while our frame is open, so what is
