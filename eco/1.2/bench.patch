@@ -102,10 +102,21 @@ index 08166fd..5bb4081 100644
  
      function bit any_queued();
 diff --git a/tb/README.rst b/tb/README.rst
-index d86fd3e..145439e 100644
+index d86fd3e..93e985e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -21,10 +21,19 @@ resync (receive rule 4b) and head moves back to the peer's base, as the
+@@ -11,7 +11,9 @@ resynchronizes by the specification's window rules. A second instance of the
+ same model predicts the DUT, and every frame the DUT sends is checked against
+ it: header fields and check, CRC-32, base, retry flag, sequence order, the close
+ beat after each core reset, and the SSN and bitmap of every ACK. An aggregate
+-must not end while the model still has an entry queued (transmit rule 8).
++must not end while the model still has an entry queued (transmit rule 8), nor
++on a CRC beat that the MAC committed at or after the edge that took the next
++subframe's first host beat.
+ 
+ End to end, every subframe a host hands over must reach the other host once,
+ in order and intact. Loss is accepted only for subframes in flight across a
+@@ -21,10 +23,19 @@ resync (receive rule 4b) and head moves back to the peer's base, as the
  specification allows. Counters and status registers are read over AXI4-Lite
  and compared with the model. The model counts every valid ACK that reaches
  the transmit window once, in ACKS_RECEIVED when the window takes it and in
@@ -129,7 +140,7 @@ index d86fd3e..145439e 100644
  
  Files
  =====
-@@ -47,7 +56,7 @@ Files
+@@ -47,7 +58,7 @@ Files
       - PHY with fault injection in both directions, host source and sink
     * - ``tb/tb_axi.svh``
       - AXI4-Lite master, register model, register-domain checks
@@ -138,7 +149,26 @@ index d86fd3e..145439e 100644
       - The runs
     * - ``tb/bench.f``
       - Bench file list, after ``rtl/files.f``
-@@ -149,6 +158,77 @@ those out of range.
+@@ -100,11 +111,16 @@ those out of range.
+        aggregate loses its first subframe and the odd ones on the air, the
+        next its first and the even ones, and the retransmissions must follow
+        the bitmap. Then ACKs later than the ack timer, a stalled peer host
+-       that closes the window and draws probes, and an ACK_TIMEOUT below 64.
++       that closes the window and draws probes, a probe with 1, 2, 4, 8, 16
++       and 32 numbers outstanding, each count on a base whose bit of that
++       count is clear, and an ACK_TIMEOUT below 64.
+    * - ``host_stall``
+      - A fast host against a ``host_rx`` that stalls for longer than a window,
+        host subframes offered during received aggregates, gaps between and
+-       inside host subframes, and wrong ``host_tx_last`` flags.
++       inside host subframes, and wrong ``host_tx_last`` flags. Then two
++       subframes with the second one's first beat offered 0 to 8 cycles after
++       the last beat of the first, so that one of them meets the edge at
++       which the MAC decides whether the aggregate ends.
+    * - ``resets``
+      - Core and register resets alone in mid-traffic, a core reset while an
+        aggregate is open, reads during and accesses right after each reset,
+@@ -149,6 +165,78 @@ those out of range.
         not ready when a frame comes in, a SYNC arriving while our ACK waits
         for the PHY, and one retransmission ahead of new data from a host
         that keeps offering.
@@ -148,9 +178,10 @@ index d86fd3e..145439e 100644
 +       sending its number again (design review L2). The ACK is applied at
 +       every beat of the subframe from three edges before its header to two
 +       edges after its CRC beat, across the wrap with the window full, and
-+       with a retransmission queued that the same ACK drops. Then the first
-+       host beat on either side of the ACK's judgement. See "ACK covering a
-+       subframe in flight".
++       with a retransmission queued that the same ACK drops. Then a
++       retransmission waiting at a PHY that is not ready when an ACK frees
++       its number, and the first host beat on either side of the ACK's
++       judgement. See "ACK covering a subframe in flight".
 +
 +ACK covering a subframe in flight
 +=================================
@@ -216,7 +247,7 @@ index d86fd3e..145439e 100644
  
  Resync on a far base
  ====================
-@@ -200,7 +280,7 @@ from the repository root::
+@@ -200,7 +288,7 @@ from the repository root::
          $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v
      build/tb/obj/Vcheddar_mac_tb +test=workload +period_ns=8.7
  
@@ -225,7 +256,7 @@ index d86fd3e..145439e 100644
  team's four-state simulator with the same file lists, writes a log for each
  run to ``build/bench/`` and fails unless every log ends with ``BENCH PASS``.
  Its command line is in ``tools/``.
-@@ -244,10 +324,19 @@ rather than at an exact edge:
+@@ -244,10 +332,23 @@ rather than at an exact edge:
    completing edge, and 0 otherwise. The sweep covers five edges before the
    completing edge to two after it, for an accepted and for an ignored ACK.
    It sees only the difference between the two edges, not each one.
@@ -246,6 +277,10 @@ index d86fd3e..145439e 100644
 +  rule is therefore checked away from its edge only.
 +* Positions 2 to 35 of ``ack_in_flight`` need a PHY that delivers during
 +  our open frame, which the interface rules out.
++* The edge that commits an aggregate's last CRC beat shows at the port only
++  when the last data beat went at its first offer. After a PHY stall the
++  CRC beat may wait in the skid register, and the check that no first host
++  beat was taken by that edge is then left out.
  * Where the specification leaves a count open, a range is accepted: a partial
    subframe at the end of a frame, and a subframe both dropped and failing its
    CRC (RX_DROPPED or not).
@@ -262,10 +297,18 @@ index bb8bae2..a500121 100644
      longint beat_time[DATA_BEATS];
    endclass
 diff --git a/tb/tb_agents.svh b/tb/tb_agents.svh
-index b86a764..6111532 100644
+index b86a764..e0e8edf 100644
 --- a/tb/tb_agents.svh
 +++ b/tb/tb_agents.svh
-@@ -39,6 +39,7 @@
+@@ -19,6 +19,7 @@
+   int src_framing_pct = 0;
+   int src_stall_beat = -1;
+   int src_stall_cycles = 0;
++  int src_first_gap = 0;
+   int src_id = 0;
+   int src_beat = 0;
+   int src_bad_last = -1;
+@@ -39,6 +40,7 @@
    longint phy_hold_until = 0;
    bit phy_open = 0;
    bit tx_hold = 0;
@@ -273,7 +316,7 @@ index b86a764..6111532 100644
    bit [63:0] tx_hold_data;
    bit tx_hold_start;
    bit tx_hold_end;
-@@ -62,6 +63,12 @@
+@@ -62,6 +64,12 @@
    phy_beat_t last_ack_frame[$];
    phy_beat_t older_ack_frame[$];
    phy_beat_t replay_frame[$];
@@ -286,7 +329,7 @@ index b86a764..6111532 100644
    int inj_stale_ack_pct = 0;
    int inj_edge_seq_pct = 0;
  
-@@ -180,11 +187,15 @@
+@@ -180,11 +188,15 @@
                                 pred.in_frame && pred.frame_kind != TYPE_DATA);
      peer.tick();
  
@@ -304,7 +347,7 @@ index b86a764..6111532 100644
      if (trace && tx_accept && !phy_tx_start && phy_tx_end && phy_tx_data == 0) $display("%0d close beat", cycle);
      if (trace && tx_accept && phy_tx_start) $display("%0d tx frame starts %h", cycle, phy_tx_data);
      if (tx_accept) begin
-@@ -198,7 +209,7 @@
+@@ -198,7 +210,7 @@
            (src_presenting || src_beat != 0 || pred.pending_new.size() > 0))
          rx_gap_until = cycle + 12;
        air_beat(phy_tx_data, phy_tx_start, phy_tx_end);
@@ -313,7 +356,15 @@ index b86a764..6111532 100644
        if (phy_tx_start) phy_open = 1;
        if (phy_tx_end) phy_open = 0;
      end
-@@ -502,8 +513,9 @@
+@@ -268,6 +280,7 @@
+       src_bad_last = roll(src_framing_pct) ? $urandom_range(DATA_BEATS - 1) : -1;
+     end
+     if (src_beat == src_stall_beat) src_stall_cycles = $urandom_range(40, 5);
++    if (src_beat == 0 && src_first_gap > 0) src_stall_cycles = src_first_gap;
+   endfunction
+ 
+   function automatic void drive_host_source();
+@@ -502,8 +515,9 @@
        rx_noise = 0;
      end
  
@@ -325,7 +376,7 @@ index b86a764..6111532 100644
        rx_frame = replay_frame;
        rx_kind = 0;
        rx_active = 1;
-@@ -560,7 +572,7 @@
+@@ -560,7 +574,7 @@
        phy_rx_data <= {$urandom, $urandom};
      end
  
@@ -336,10 +387,10 @@ index b86a764..6111532 100644
  
 diff --git a/tb/tb_in_flight.svh b/tb/tb_in_flight.svh
 new file mode 100644
-index 0000000..7cffb4a
+index 0000000..c032ddc
 --- /dev/null
 +++ b/tb/tb_in_flight.svh
-@@ -0,0 +1,208 @@
+@@ -0,0 +1,235 @@
 +// Block acks that free a subframe in flight (design review L2)
 +
 +  // A position is the beat of the subframe in flight that the PHY took last
@@ -482,6 +533,31 @@ index 0000000..7cffb4a
 +    settle_and_check();
 +  endtask
 +
++  // A retransmission whose start waits at a PHY held not ready when an ACK
++  // frees its number. The MAC must withdraw it and never send it.
++  task automatic ack_meets_waiting_retransmission();
++    phy_beat_t frame[$];
++    int number;
++    longint retransmits;
++    longint deadline;
++    keep_acknowledged(1);
++    number = pred.m.base;
++    retransmits = pred.m.count[C_TX_RETRANSMITS];
++    phy_hold_until = cycle + 100000;
++    push_control(frame, TYPE_ACK, number, 0, 0);
++    inject_frames(frame);
++    deadline = cycle + 400;
++    while (!(phy_tx_valid && phy_tx_start && header_type(phy_tx_data) == TYPE_DATA) && cycle < deadline) cycles(1);
++    if (!(phy_tx_valid && phy_tx_start && header_retry(phy_tx_data) && header_number(phy_tx_data) == number))
++      fail($sformatf("the retransmission of seq %0d does not wait at the PHY", number));
++    inject_ack(seq_add(number, 1), 0);
++    wait_injected(400);
++    phy_hold_until = cycle + 8;
++    settle_and_check();
++    if (pred.m.count[C_TX_RETRANSMITS] != retransmits)
++      fail($sformatf("seq %0d was retransmitted after an ACK freed it", number));
++  endtask
++
 +  // An ACK one past next while the host's first beat is taken `lead` edges
 +  // after the ACK's phy_rx_end beat. The ACK counts the subframe only when
 +  // that beat is taken by the edge after its end.
@@ -536,8 +612,10 @@ index 0000000..7cffb4a
 +    // The first of two freed while the second follows in the same frame
 +    for (int target = POSITION_CRC; target <= POSITION_LAST; target++) ack_in_flight(0, 0, 2, target, 1, 0, 1);
 +
-+    // A queued retransmission dropped by the same ACK
++    // A queued retransmission dropped by the same ACK, and one that waits
++    // at the PHY
 +    ack_in_flight(1, 1, 1, -1, 0);
++    ack_meets_waiting_retransmission();
 +    foreach (queued_targets[i]) ack_in_flight(1, 1, 2, queued_targets[i], 1);
 +
 +    foreach (positions_reached[i]) if (positions_reached[i] == 0) missing++;
@@ -549,10 +627,10 @@ index 0000000..7cffb4a
 +      if (positions_reached[i] == 0) fail($sformatf("the sweep never applied an ACK at position %0d", i + POSITION_FIRST));
 +  endtask
 diff --git a/tb/tb_predictor.svh b/tb/tb_predictor.svh
-index 010b89a..80832ca 100644
+index 010b89a..1f63b5d 100644
 --- a/tb/tb_predictor.svh
 +++ b/tb/tb_predictor.svh
-@@ -53,13 +53,43 @@ class dut_predictor extends frame_sink;
+@@ -53,13 +53,45 @@ class dut_predictor extends frame_sink;
    longint last_data_end;
    bit have_data_end;
  
@@ -597,12 +675,14 @@ index 010b89a..80832ca 100644
 +  // The edge at which the last data beat of the previous subframe entered
 +  // the PHY output register, and the bases the current header may carry
 +  longint last_data_loaded;
++  bit last_data_direct;
++  longint crc_loaded;
 +  int expected_base;
 +  longint expected_base_edge;
  
    int resyncs_seen;
    int forced_expiries;
-@@ -137,7 +167,16 @@ class dut_predictor extends frame_sink;
+@@ -137,7 +169,16 @@ class dut_predictor extends frame_sink;
      disqualified_at = now_cycle;
      last_rx_frame = -1;
      retx_data_left = 0;
@@ -619,7 +699,7 @@ index 010b89a..80832ca 100644
    endfunction
  
    // Receive side: beats the bench delivers on phy_rx
-@@ -247,7 +286,7 @@ class dut_predictor extends frame_sink;
+@@ -247,7 +288,7 @@ class dut_predictor extends frame_sink;
      if (trace) $display("%0d rx frame of %0d beats, control %0d, header %h", f.time_end, f.beats, f.control_ok, f.header);
      if (f.beats == 3) begin
        if (f.control_ok) begin
@@ -628,7 +708,7 @@ index 010b89a..80832ca 100644
          else begin
            clearing(f.time_end);
            m.sync_received();
-@@ -286,35 +325,88 @@ class dut_predictor extends frame_sink;
+@@ -286,35 +327,88 @@ class dut_predictor extends frame_sink;
      rx_in_frame = 1;
    endfunction
  
@@ -669,8 +749,10 @@ index 010b89a..80832ca 100644
 +      void'(base_change_edge.pop_front());
 +      void'(base_change_value.pop_front());
 +    end
-+  endfunction
-+
+   endfunction
+ 
+-  // A valid ACK reached the transmit side (rule 5.4 or 5.1)
+-  function void ack_received(int ssn, bit [63:0] bitmap, bit sync_answer, longint now);
 +  // The window at one edge, before the host beat of that edge: ACKs applied
 +  // here, then the entry of a CRC beat accepted at the edge before, then the
 +  // judgement of ACKs whose phy_rx_end beat was sampled two edges ago. The
@@ -706,10 +788,8 @@ index 010b89a..80832ca 100644
 +    end
 +    ack_pending = acks.size() > 0;
 +    note_base(now);
-   endfunction
- 
--  // A valid ACK reached the transmit side (rule 5.4 or 5.1)
--  function void ack_received(int ssn, bit [63:0] bitmap, bit sync_answer, longint now);
++  endfunction
++
 +  // A valid ACK takes effect in the transmit window (rule 4 or 1)
 +  function void ack_applied(ack_t a, int verdict, longint ended, longint now);
      longint t = m.effective_timeout();
@@ -738,7 +818,7 @@ index 010b89a..80832ca 100644
      end
    endfunction
  
-@@ -517,13 +609,16 @@ class dut_predictor extends frame_sink;
+@@ -517,13 +611,16 @@ class dut_predictor extends frame_sink;
        fail($sformatf("host_tx first beat accepted while retransmission %0d is still being read (%0d data beats to go)",
                       sub_seq, retx_data_left));
      h.id = id;
@@ -756,7 +836,7 @@ index 010b89a..80832ca 100644
      int offset;
      if (expect_close) begin
        if (data != 0 || start || !last) fail($sformatf("first beat after core reset is not the close beat (%h start %0d end %0d)", data, start, last));
-@@ -538,6 +633,7 @@ class dut_predictor extends frame_sink;
+@@ -538,6 +635,7 @@ class dut_predictor extends frame_sink;
        in_frame = 1;
        frame_beats = 0;
        frame_start_time = now;
@@ -764,7 +844,7 @@ index 010b89a..80832ca 100644
        frame_kind = header_type(data);
        subframes_in_frame = 0;
        if (frame_kind == TYPE_DATA && have_data_end && measure) begin
-@@ -553,7 +649,7 @@ class dut_predictor extends frame_sink;
+@@ -553,7 +651,7 @@ class dut_predictor extends frame_sink;
      end
  
      if (frame_kind == TYPE_ACK || frame_kind == TYPE_SYNC) control_beat(data, last, now, ready_stayed_since_owed);
@@ -773,7 +853,7 @@ index 010b89a..80832ca 100644
      else begin
        fail($sformatf("frame with unknown header %h", data));
        in_frame = !last;
-@@ -602,7 +698,7 @@ class dut_predictor extends frame_sink;
+@@ -602,7 +700,7 @@ class dut_predictor extends frame_sink;
      end
    endfunction
  
@@ -782,7 +862,7 @@ index 010b89a..80832ca 100644
      int offset = frame_beats % SUBFRAME_BEATS;
      if (offset == 0) begin
        int number = header_number(data);
-@@ -620,6 +716,7 @@ class dut_predictor extends frame_sink;
+@@ -620,6 +718,7 @@ class dut_predictor extends frame_sink;
        if (trace) $display("%0d tx seq %0d base %0d retry %0d (model base %0d next %0d)", now, number, header_base(data), retry, m.base, m.next);
        sub_seq = number;
        sub_retry = retry;
@@ -790,7 +870,7 @@ index 010b89a..80832ca 100644
        sub_host = null;
        retx_data_left = retry ? DATA_BEATS : 0;
        if (!retry) begin
-@@ -647,10 +744,21 @@ class dut_predictor extends frame_sink;
+@@ -647,10 +746,24 @@ class dut_predictor extends frame_sink;
            m.queued[number] = 0;
          end
        end
@@ -809,24 +889,37 @@ index 010b89a..80832ca 100644
        int beat = offset - 1;
 +      if (!sub_retry && sub_seq == watch_seq) watch_beat[offset] = now;
        crc = crc32_engine::update(crc, data);
-+      if (offset == SUBFRAME_BEATS - 2) last_data_loaded = loaded;
++      if (offset == SUBFRAME_BEATS - 2) begin
++        last_data_loaded = loaded;
++        last_data_direct = now == loaded + 1;
++      end
        if (sub_retry) retx_data_left--;
        if (sub_id >= 0 && data != payload_beat(ORIGIN_HOST, sub_id, beat))
          fail($sformatf("seq %0d beat %0d data %h, expected %h", sub_seq, beat, data, payload_beat(ORIGIN_HOST, sub_id, beat)));
-@@ -670,7 +778,9 @@ class dut_predictor extends frame_sink;
+@@ -670,7 +783,10 @@ class dut_predictor extends frame_sink;
        end
      end else begin
        if (data != crc_beat(crc)) fail($sformatf("seq %0d CRC beat %h, expected %h", sub_seq, data, crc_beat(crc)));
 -      m.crc_accepted(sub_seq, sub_retry);
 +      if (!sub_retry && sub_seq == watch_seq) watch_beat[offset] = now;
++      crc_loaded = loaded;
 +      sent_seq.push_back(sub_retry ? -1 - sub_seq : sub_seq);
 +      sent_edge.push_back(now + 1);
      end
  
      if (last) begin
-@@ -685,8 +795,9 @@ class dut_predictor extends frame_sink;
+@@ -684,9 +800,18 @@ class dut_predictor extends frame_sink;
+       if (pending_new.size() > 0)
          if (pending_new[0].beats > 0 && pending_new[0].beat_time[0] < header_time)
            fail($sformatf("aggregate ended while new subframe %0d was already taken from the host", pending_new[0].seq));
++      // The MAC ends an aggregate on a CRC beat only when no first host beat
++      // can come at the edge that commits it. The bench sees that edge when
++      // the beat before went at its first offer, so the CRC beat went
++      // straight into the output register.
++      if (pending_new.size() > 0 && last_data_direct)
++        if (pending_new[0].beats > 0 && pending_new[0].beat_time[0] <= crc_loaded)
++          fail($sformatf("aggregate ended at a CRC beat committed at edge %0d, but new subframe %0d was taken at edge %0d",
++                         crc_loaded, pending_new[0].seq, pending_new[0].beat_time[0]));
        // No ACK or expiry can come while our frame is open, so what is
 -      // queued now was queued at the last subframe boundary
 -      if (m.any_queued())
@@ -837,7 +930,7 @@ index 010b89a..80832ca 100644
      end
    endfunction
 diff --git a/tb/tb_tests.svh b/tb/tb_tests.svh
-index 5953768..fc55920 100644
+index 5953768..2283406 100644
 --- a/tb/tb_tests.svh
 +++ b/tb/tb_tests.svh
 @@ -255,6 +255,7 @@
@@ -848,7 +941,65 @@ index 5953768..fc55920 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -1094,3 +1095,4 @@
+@@ -569,6 +570,31 @@
+     settle_and_check();
+   endtask
+ 
++  // Probes with 1, 2, 4, 8, 16 and 32 numbers outstanding, all of them
++  // acknowledged by bitmap while the peer's host stalls. Before each count
++  // the bit of base that it sets must be clear, so that next and base
++  // differ in that bit alone, and a subframe count fills it first.
++  task automatic probes_outstanding();
++    for (int count = 1; count < window; count *= 2) begin
++      longint probes;
++      longint deadline;
++      drain(20000);
++      if (pred.m.base & count) begin
++        traffic(count, 0);
++        drain(20000);
++      end
++      probes = pred.m.count[C_TX_RETRANSMITS];
++      peer.host_stalled = 1;
++      traffic(count, 0);
++      deadline = cycle + 2000 + SUBFRAME_BEATS * count;
++      while (pred.m.count[C_TX_RETRANSMITS] == probes && cycle < deadline) cycles(1);
++      if (pred.m.count[C_TX_RETRANSMITS] == probes)
++        fail($sformatf("no probe with %0d outstanding (base %0d next %0d)", count, pred.m.base, pred.m.next));
++      peer.host_stalled = 0;
++    end
++    settle_and_check();
++  endtask
++
+   // Lost, corrupted and late block acks, timeouts, probes, a closed window
+ 
+   task automatic test_acks();
+@@ -632,6 +658,7 @@
+     if (pred.m.outstanding() != window) fail($sformatf("window not closed by a stalled peer (%0d outstanding)", pred.m.outstanding()));
+     peer.host_stalled = 0;
+     settle_and_check();
++    probes_outstanding();
+ 
+     // A timeout below 64 acts as 64
+     set_ack_timeout(10);
+@@ -669,6 +696,17 @@
+     src_framing_pct = 0;
+     phy_ready_pct = 100;
+     inj_idle_pct = 0;
++
++    // The next first beat offered 0 to 8 cycles after the last beat of a
++    // subframe, so that one of them comes at the edge where the MAC decides
++    // whether the aggregate ends there
++    for (int gap = 0; gap <= 8; gap++) begin
++      src_first_gap = gap;
++      traffic(2, 0);
++      drain(4000);
++    end
++    src_first_gap = 0;
++    settle_and_check();
+   endtask
+ 
+   // Each reset alone in mid-traffic
+@@ -1094,3 +1132,4 @@
    endtask
  
    `include "tb_peer_reset.svh"
