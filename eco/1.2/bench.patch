@@ -102,7 +102,7 @@ index 08166fd..5bb4081 100644
  
      function bit any_queued();
 diff --git a/tb/README.rst b/tb/README.rst
-index d86fd3e..93e985e 100644
+index d86fd3e..44f203a 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -11,7 +11,9 @@ resynchronizes by the specification's window rules. A second instance of the
@@ -134,9 +134,9 @@ index d86fd3e..93e985e 100644
 +that edge, and only while the number is still in [base, next). Each DATA
 +header must carry the base the interface gives it: for the first subframe of
 +a frame the base after the edge that took its first host beat, for a later
-+one the base after the later of that edge and the edge at which the last
-+data beat before it entered the PHY output register, and for a
-+retransmission the current base.
++one the base after the later of that edge and the edge before the one at
++which the last data beat ahead of it entered the PHY output register, and
++for a retransmission the current base.
  
  Files
  =====
@@ -256,7 +256,7 @@ index d86fd3e..93e985e 100644
  team's four-state simulator with the same file lists, writes a log for each
  run to ``build/bench/`` and fails unless every log ends with ``BENCH PASS``.
  Its command line is in ``tools/``.
-@@ -244,10 +332,23 @@ rather than at an exact edge:
+@@ -244,10 +332,24 @@ rather than at an exact edge:
    completing edge, and 0 otherwise. The sweep covers five edges before the
    completing edge to two after it, for an accepted and for an ignored ACK.
    It sees only the difference between the two edges, not each one.
@@ -264,17 +264,18 @@ index d86fd3e..93e985e 100644
 -  from the host but whose CRC beat the PHY has not yet accepted. Transmit
 -  rules 3 and 5 then want that number gone from the window, but the RTL
 -  retransmits the number 64 on at the next ACK, outside [base, next).
-+* The bench sees a data beat enter the PHY output register, not the data
-+  path that feeds it, so it takes the base of a later subframe's header
-+  from the edge at which the beat before it entered that register. The two
-+  differ only while the skid register holds the beat, when
-+  ``phy_tx_ready`` is low. Base does not move near that edge in any run.
-+  An ACK applied there comes in during our frame, and in trials aimed at
-+  one to eight edges before the next header none took effect later than
-+  two edges before that edge with the next subframe still in the frame.
-+  The ACK came in while that subframe's first host beat was due, and the
-+  MAC held the beat back and ended the frame. This part of the header base
-+  rule is therefore checked away from its edge only.
++* The bench sees a data beat enter the PHY output register, not leave the
++  data path that feeds it, so it takes the base of a later subframe's
++  header from the edge before the one at which the beat ahead of it entered
++  that register. The two differ only while the skid register holds the
++  beat, when ``phy_tx_ready`` is low. Base does not move near that edge
++  in any run. An ACK applied there comes in during our frame, and in
++  trials aimed at one to eight edges before the next header none took
++  effect later than five edges before that header with the next subframe
++  still in the frame. The ACK came in while that subframe's first host
++  beat was due, and the MAC held the beat back and ended the frame. This
++  part of the header base rule is therefore checked away from its edge
++  only.
 +* Positions 2 to 35 of ``ack_in_flight`` need a PHY that delivers during
 +  our open frame, which the interface rules out.
 +* The edge that commits an aggregate's last CRC beat shows at the port only
@@ -627,7 +628,7 @@ index 0000000..c032ddc
 +      if (positions_reached[i] == 0) fail($sformatf("the sweep never applied an ACK at position %0d", i + POSITION_FIRST));
 +  endtask
 diff --git a/tb/tb_predictor.svh b/tb/tb_predictor.svh
-index 010b89a..1f63b5d 100644
+index 010b89a..63b1217 100644
 --- a/tb/tb_predictor.svh
 +++ b/tb/tb_predictor.svh
 @@ -53,13 +53,45 @@ class dut_predictor extends frame_sink;
@@ -877,12 +878,12 @@ index 010b89a..1f63b5d 100644
 -      if (header_base(data) != m.base) fail($sformatf("seq %0d header base %0d, expected %0d", number, header_base(data), m.base));
 +      // A new header carries the base after the edge before it entered the
 +      // data path: the first host beat's edge for the first subframe of a
-+      // frame, else the later of that edge and the one at which the last
-+      // data beat before it entered the output register. A retransmission
++      // frame, else the later of that edge and the one before the last data
++      // beat ahead of it entered the output register. A retransmission
 +      // carries the base of its read, which no ACK can move before it goes.
 +      if (retry || sub_host == null) expected_base = m.base;
 +      else if (subframes_in_frame == 1) expected_base = sub_host.base;
-+      else expected_base = base_at(sub_host.beat_time[0] > last_data_loaded ? sub_host.beat_time[0] : last_data_loaded);
++      else expected_base = base_at(sub_host.beat_time[0] > last_data_loaded - 1 ? sub_host.beat_time[0] : last_data_loaded - 1);
 +      if (header_base(data) != expected_base)
 +        fail($sformatf("seq %0d header base %0d, expected %0d", number, header_base(data), expected_base));
      end else if (offset < SUBFRAME_BEATS - 1) begin
