@@ -102,7 +102,7 @@ index 08166fd..5bb4081 100644
  
      function bit any_queued();
 diff --git a/tb/README.rst b/tb/README.rst
-index d86fd3e..44f203a 100644
+index d86fd3e..ddcf0b8 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -11,7 +11,9 @@ resynchronizes by the specification's window rules. A second instance of the
@@ -149,11 +149,29 @@ index d86fd3e..44f203a 100644
       - The runs
     * - ``tb/bench.f``
       - Bench file list, after ``rtl/files.f``
-@@ -100,11 +111,16 @@ those out of range.
+@@ -81,7 +92,11 @@ those out of range.
+        subframe that takes the number of a parked one (which must reach the
+        host intact). Then two far bases, one on the retransmission of a lost
+        subframe while the three after it are parked, and one behind three
+-       whole subframes of its own frame. Then delimiter fields changed with a
++       whole subframes of its own frame. Then three-beat frames to be dropped
++       unanswered: a SYNC whose CRC beat fails, one whose header check
++       fails, and a DATA header whose CRC passes, which counts in
++       RX_DROPPED but not in RX_CRC_ERRORS. Then delimiter fields
++       changed with a
+        correct header check, a wrong signature under a correct header check
+        and CRC,
+        numbers one window past head while the host holds parked subframes,
+@@ -99,12 +114,20 @@ those out of range.
+        after it, and every bitmap bit once clear and once set: a full
         aggregate loses its first subframe and the odd ones on the air, the
         next its first and the even ones, and the retransmissions must follow
-        the bitmap. Then ACKs later than the ack timer, a stalled peer host
+-       the bitmap. Then ACKs later than the ack timer, a stalled peer host
 -       that closes the window and draws probes, and an ACK_TIMEOUT below 64.
++       the bitmap. Then a full aggregate that loses its first subframe on
++       the air twice, once with the others and once as the retransmission,
++       so that the timer finds every other entry acknowledged and may queue
++       only the first. Then ACKs later than the ack timer, a stalled peer host
 +       that closes the window and draws probes, a probe with 1, 2, 4, 8, 16
 +       and 32 numbers outstanding, each count on a base whose bit of that
 +       count is clear, and an ACK_TIMEOUT below 64.
@@ -168,7 +186,7 @@ index d86fd3e..44f203a 100644
     * - ``resets``
       - Core and register resets alone in mid-traffic, a core reset while an
         aggregate is open, reads during and accesses right after each reset,
-@@ -149,6 +165,78 @@ those out of range.
+@@ -149,6 +172,78 @@ those out of range.
         not ready when a frame comes in, a SYNC arriving while our ACK waits
         for the PHY, and one retransmission ahead of new data from a host
         that keeps offering.
@@ -247,7 +265,7 @@ index d86fd3e..44f203a 100644
  
  Resync on a far base
  ====================
-@@ -200,7 +288,7 @@ from the repository root::
+@@ -200,7 +295,7 @@ from the repository root::
          $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v
      build/tb/obj/Vcheddar_mac_tb +test=workload +period_ns=8.7
  
@@ -256,7 +274,7 @@ index d86fd3e..44f203a 100644
  team's four-state simulator with the same file lists, writes a log for each
  run to ``build/bench/`` and fails unless every log ends with ``BENCH PASS``.
  Its command line is in ``tools/``.
-@@ -244,10 +332,24 @@ rather than at an exact edge:
+@@ -244,10 +339,24 @@ rather than at an exact edge:
    completing edge, and 0 otherwise. The sweep covers five edges before the
    completing edge to two after it, for an accepted and for an ignored ACK.
    It sees only the difference between the two edges, not each one.
@@ -388,10 +406,10 @@ index b86a764..e0e8edf 100644
  
 diff --git a/tb/tb_in_flight.svh b/tb/tb_in_flight.svh
 new file mode 100644
-index 0000000..c032ddc
+index 0000000..9b702b7
 --- /dev/null
 +++ b/tb/tb_in_flight.svh
-@@ -0,0 +1,235 @@
+@@ -0,0 +1,240 @@
 +// Block acks that free a subframe in flight (design review L2)
 +
 +  // A position is the beat of the subframe in flight that the PHY took last
@@ -588,6 +606,7 @@ index 0000000..c032ddc
 +
 +  task automatic test_ack_in_flight();
 +    int missing = 0;
++    int counted = 0;
 +    cycle_limit = 60000;
 +    peer.preset(1000, SEQ_MODULUS - window);
 +    set_ack_timeout(1000);
@@ -622,8 +641,12 @@ index 0000000..c032ddc
 +    foreach (positions_reached[i]) if (positions_reached[i] == 0) missing++;
 +    $display("in-flight positions reached: %0d of %0d, %0d with a retransmission queued, %0d with the window full",
 +             $size(positions_reached) - missing, $size(positions_reached), positions_queued, positions_full);
-+    foreach (count_edges[i])
++    foreach (count_edges[i]) begin
 +      $display("first host beat %0d edges after the ACK's end: %s", count_edges[i], count_verdicts[i] ? "applied" : "ignored");
++      counted += count_verdicts[i];
++    end
++    if (counted == 0 || counted == count_edges.size())
++      fail($sformatf("the first host beat met %0d of %0d ACKs on the counting side of the judgement", counted, count_edges.size()));
 +    foreach (positions_reached[i])
 +      if (positions_reached[i] == 0) fail($sformatf("the sweep never applied an ACK at position %0d", i + POSITION_FIRST));
 +  endtask
@@ -931,7 +954,7 @@ index 010b89a..63b1217 100644
      end
    endfunction
 diff --git a/tb/tb_tests.svh b/tb/tb_tests.svh
-index 5953768..2283406 100644
+index 5953768..719cdc1 100644
 --- a/tb/tb_tests.svh
 +++ b/tb/tb_tests.svh
 @@ -255,6 +255,7 @@
@@ -942,7 +965,50 @@ index 5953768..2283406 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -569,6 +570,31 @@
+@@ -452,6 +453,34 @@
+     peer.max_aggregate = window;
+   endtask
+ 
++  // Three-beat frames that are no control frame: a SYNC whose CRC beat
++  // fails, one whose header check fails, and a valid DATA header with a
++  // passing CRC. All are dropped unanswered, and only the first two count
++  // as CRC errors.
++  task automatic test_errors_short_frames();
++    drain(20000);
++    for (int part = 0; part < 3; part++) begin
++      phy_beat_t frame[$];
++      bit [31:0] errors[2];
++      bit [31:0] dropped[2];
++      bit ok;
++      push_control(frame, part == 2 ? TYPE_DATA : TYPE_SYNC, part == 2 ? pred.m.head : 0, 0, 0);
++      if (part == 0) frame[2].data[5] = !frame[2].data[5];
++      if (part == 1) frame[0].data[40] = !frame[0].data[40];
++      read_counter(C_RX_CRC_ERRORS, errors[0], ok);
++      read_counter(C_RX_DROPPED, dropped[0], ok);
++      inject_frames(frame);
++      wait_injected(400);
++      cycles(20);
++      read_counter(C_RX_CRC_ERRORS, errors[1], ok);
++      read_counter(C_RX_DROPPED, dropped[1], ok);
++      if (errors[1] - errors[0] != (part < 2) || dropped[1] - dropped[0] != 1)
++        fail($sformatf("three-beat frame %0d counted %0d CRC errors and %0d drops, expected %0d and 1",
++                       part, errors[1] - errors[0], dropped[1] - dropped[0], part < 2));
++    end
++    settle_and_check();
++  endtask
++
+   // Errors on both directions of the link
+ 
+   task automatic test_errors();
+@@ -464,6 +493,7 @@
+     test_errors_cut_near_base();
+     test_errors_far_base();
+     test_errors_far_base_repeat();
++    test_errors_short_frames();
+ 
+     // A delimiter whose check passes but whose fields are wrong
+     peer.max_aggregate = window;
+@@ -569,6 +599,31 @@
      settle_and_check();
    endtask
  
@@ -974,7 +1040,27 @@ index 5953768..2283406 100644
    // Lost, corrupted and late block acks, timeouts, probes, a closed window
  
    task automatic test_acks();
-@@ -632,6 +658,7 @@
+@@ -615,6 +670,19 @@
+     for (int lead = 2; lead <= 4; lead++) ack_one_past_next(lead);
+     bitmap_walk();
+ 
++    // A full aggregate loses its first subframe on the air, and so does the
++    // retransmission of it. The timer then finds every other entry
++    // acknowledged by bitmap, and only the first may go again.
++    begin
++      longint deadline = cycle + 4000;
++      drain(20000);
++      next_air_data_mask = 64'h1;
++      traffic(window, 0);
++      while (!pred.m.any_queued() && cycle < deadline) cycles(1);
++      next_air_lose_frames = 1;
++      settle_and_check();
++    end
++
+     // Late: the peer answers after our timer has expired
+     peer.ack_delay_min = 120;
+     peer.ack_delay_max = 180;
+@@ -632,6 +700,7 @@
      if (pred.m.outstanding() != window) fail($sformatf("window not closed by a stalled peer (%0d outstanding)", pred.m.outstanding()));
      peer.host_stalled = 0;
      settle_and_check();
@@ -982,7 +1068,7 @@ index 5953768..2283406 100644
  
      // A timeout below 64 acts as 64
      set_ack_timeout(10);
-@@ -669,6 +696,17 @@
+@@ -669,6 +738,17 @@
      src_framing_pct = 0;
      phy_ready_pct = 100;
      inj_idle_pct = 0;
@@ -1000,7 +1086,7 @@ index 5953768..2283406 100644
    endtask
  
    // Each reset alone in mid-traffic
-@@ -1094,3 +1132,4 @@
+@@ -1094,3 +1174,4 @@
    endtask
  
    `include "tb_peer_reset.svh"
