@@ -102,7 +102,7 @@ index 08166fd..5bb4081 100644
  
      function bit any_queued();
 diff --git a/tb/README.rst b/tb/README.rst
-index d86fd3e..ddcf0b8 100644
+index d86fd3e..37140d6 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -11,7 +11,9 @@ resynchronizes by the specification's window rules. A second instance of the
@@ -149,20 +149,21 @@ index d86fd3e..ddcf0b8 100644
       - The runs
     * - ``tb/bench.f``
       - Bench file list, after ``rtl/files.f``
-@@ -81,7 +92,11 @@ those out of range.
+@@ -81,7 +92,12 @@ those out of range.
         subframe that takes the number of a parked one (which must reach the
         host intact). Then two far bases, one on the retransmission of a lost
         subframe while the three after it are parked, and one behind three
 -       whole subframes of its own frame. Then delimiter fields changed with a
 +       whole subframes of its own frame. Then three-beat frames to be dropped
 +       unanswered: a SYNC whose CRC beat fails, one whose header check
-+       fails, and a DATA header whose CRC passes, which counts in
++       fails under a CRC beat that passes, and a DATA header whose CRC
++       passes, which counts in
 +       RX_DROPPED but not in RX_CRC_ERRORS. Then delimiter fields
 +       changed with a
         correct header check, a wrong signature under a correct header check
         and CRC,
         numbers one window past head while the host holds parked subframes,
-@@ -99,12 +114,20 @@ those out of range.
+@@ -99,12 +115,20 @@ those out of range.
         after it, and every bitmap bit once clear and once set: a full
         aggregate loses its first subframe and the odd ones on the air, the
         next its first and the even ones, and the retransmissions must follow
@@ -186,7 +187,7 @@ index d86fd3e..ddcf0b8 100644
     * - ``resets``
       - Core and register resets alone in mid-traffic, a core reset while an
         aggregate is open, reads during and accesses right after each reset,
-@@ -149,6 +172,78 @@ those out of range.
+@@ -149,6 +173,78 @@ those out of range.
         not ready when a frame comes in, a SYNC arriving while our ACK waits
         for the PHY, and one retransmission ahead of new data from a host
         that keeps offering.
@@ -265,7 +266,7 @@ index d86fd3e..ddcf0b8 100644
  
  Resync on a far base
  ====================
-@@ -200,7 +295,7 @@ from the repository root::
+@@ -200,7 +296,7 @@ from the repository root::
          $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v
      build/tb/obj/Vcheddar_mac_tb +test=workload +period_ns=8.7
  
@@ -274,7 +275,7 @@ index d86fd3e..ddcf0b8 100644
  team's four-state simulator with the same file lists, writes a log for each
  run to ``build/bench/`` and fails unless every log ends with ``BENCH PASS``.
  Its command line is in ``tools/``.
-@@ -244,10 +339,24 @@ rather than at an exact edge:
+@@ -244,10 +340,24 @@ rather than at an exact edge:
    completing edge, and 0 otherwise. The sweep covers five edges before the
    completing edge to two after it, for an accepted and for an ignored ACK.
    It sees only the difference between the two edges, not each one.
@@ -651,7 +652,7 @@ index 0000000..9b702b7
 +      if (positions_reached[i] == 0) fail($sformatf("the sweep never applied an ACK at position %0d", i + POSITION_FIRST));
 +  endtask
 diff --git a/tb/tb_predictor.svh b/tb/tb_predictor.svh
-index 010b89a..63b1217 100644
+index 010b89a..9e3f5c4 100644
 --- a/tb/tb_predictor.svh
 +++ b/tb/tb_predictor.svh
 @@ -53,13 +53,45 @@ class dut_predictor extends frame_sink;
@@ -677,6 +678,7 @@ index 010b89a..63b1217 100644
 +  // The CRC beat of a new subframe sets its entry at the edge after the PHY
 +  // accepts it, after any ACK applied at that edge
 +  int sent_seq[$];
++  bit sent_retry[$];
 +  longint sent_edge[$];
 +
 +  // Base after each edge at which it changed, for the header base rule
@@ -694,19 +696,18 @@ index 010b89a..63b1217 100644
 +  int applied_ssn;
 +  int applied_next;
 +  longint applied_end = -1;
-+  longint applied_at = -1;
 +
-+  // The edge at which the last data beat of the previous subframe entered
-+  // the PHY output register, and the bases the current header may carry
++  // The edges at which the last data beat of the previous subframe and the
++  // last CRC beat entered the PHY output register, and whether that data
++  // beat went at its first offer
 +  longint last_data_loaded;
 +  bit last_data_direct;
 +  longint crc_loaded;
 +  int expected_base;
-+  longint expected_base_edge;
  
    int resyncs_seen;
    int forced_expiries;
-@@ -137,7 +169,16 @@ class dut_predictor extends frame_sink;
+@@ -137,7 +169,17 @@ class dut_predictor extends frame_sink;
      disqualified_at = now_cycle;
      last_rx_frame = -1;
      retx_data_left = 0;
@@ -715,6 +716,7 @@ index 010b89a..63b1217 100644
 +    ack_verdict.delete();
      ack_pending = 0;
 +    sent_seq.delete();
++    sent_retry.delete();
 +    sent_edge.delete();
 +    base_change_edge.delete();
 +    base_change_value.delete();
@@ -723,7 +725,7 @@ index 010b89a..63b1217 100644
    endfunction
  
    // Receive side: beats the bench delivers on phy_rx
-@@ -247,7 +288,7 @@ class dut_predictor extends frame_sink;
+@@ -247,7 +289,7 @@ class dut_predictor extends frame_sink;
      if (trace) $display("%0d rx frame of %0d beats, control %0d, header %h", f.time_end, f.beats, f.control_ok, f.header);
      if (f.beats == 3) begin
        if (f.control_ok) begin
@@ -732,7 +734,7 @@ index 010b89a..63b1217 100644
          else begin
            clearing(f.time_end);
            m.sync_received();
-@@ -286,35 +327,88 @@ class dut_predictor extends frame_sink;
+@@ -286,35 +328,86 @@ class dut_predictor extends frame_sink;
      rx_in_frame = 1;
    endfunction
  
@@ -791,24 +793,23 @@ index 010b89a..63b1217 100644
 +    end
 +    while (sent_seq.size() > 0 && now >= sent_edge[0]) begin
 +      int number = sent_seq.pop_front();
-+      bit retry = number < 0;
++      bit retry = sent_retry.pop_front();
 +      void'(sent_edge.pop_front());
-+      if (retry) number = -1 - number;
 +      if (trace && !retry && !m.in_window(number)) $display("%0d seq %0d was freed in flight, its entry stays free", now, number);
 +      m.crc_accepted(number, retry);
 +    end
-+    foreach (acks[i]) begin
-+      if (ack_verdict[i] < 0 && now >= ack_end[i] + JUDGE_EDGES) begin
-+        ack_verdict[i] = m.judge_ack(acks[i].ssn, acks[i].sync_answer);
-+        if (trace) $display("%0d ACK SSN %0d ended at %0d judged %0d (base %0d next %0d synced %0d)",
-+                            now, acks[i].ssn, ack_end[i], ack_verdict[i], m.base, m.next, m.synced);
-+        if (ack_verdict[i] == ACK_IGNORED) ack_verdict[i] = -2;
++
++    // Control frames are three beats or more, so an ACK is applied before
++    // the next one is judged and the one judged here is the oldest
++    if (acks.size() > 0 && ack_verdict[0] < 0 && now >= ack_end[0] + JUDGE_EDGES) begin
++      ack_verdict[0] = m.judge_ack(acks[0].ssn, acks[0].sync_answer);
++      if (trace) $display("%0d ACK SSN %0d ended at %0d judged %0d (base %0d next %0d synced %0d)",
++                          now, acks[0].ssn, ack_end[0], ack_verdict[0], m.base, m.next, m.synced);
++      if (ack_verdict[0] == ACK_IGNORED) begin
++        void'(acks.pop_front());
++        void'(ack_end.pop_front());
++        void'(ack_verdict.pop_front());
 +      end
-+    end
-+    while (acks.size() > 0 && ack_verdict[0] == -2) begin
-+      void'(acks.pop_front());
-+      void'(ack_end.pop_front());
-+      void'(ack_verdict.pop_front());
 +    end
 +    ack_pending = acks.size() > 0;
 +    note_base(now);
@@ -832,7 +833,6 @@ index 010b89a..63b1217 100644
 +    applied_ssn = a.ssn;
 +    applied_next = m.next;
 +    applied_end = ended;
-+    applied_at = now;
 +    if (in_frame) frame_met_ack = 1;
 +    waiting = 0;
 +    timer = 0;
@@ -842,7 +842,7 @@ index 010b89a..63b1217 100644
      end
    endfunction
  
-@@ -517,13 +611,16 @@ class dut_predictor extends frame_sink;
+@@ -517,13 +610,16 @@ class dut_predictor extends frame_sink;
        fail($sformatf("host_tx first beat accepted while retransmission %0d is still being read (%0d data beats to go)",
                       sub_seq, retx_data_left));
      h.id = id;
@@ -860,7 +860,7 @@ index 010b89a..63b1217 100644
      int offset;
      if (expect_close) begin
        if (data != 0 || start || !last) fail($sformatf("first beat after core reset is not the close beat (%h start %0d end %0d)", data, start, last));
-@@ -538,6 +635,7 @@ class dut_predictor extends frame_sink;
+@@ -538,6 +634,7 @@ class dut_predictor extends frame_sink;
        in_frame = 1;
        frame_beats = 0;
        frame_start_time = now;
@@ -868,7 +868,7 @@ index 010b89a..63b1217 100644
        frame_kind = header_type(data);
        subframes_in_frame = 0;
        if (frame_kind == TYPE_DATA && have_data_end && measure) begin
-@@ -553,7 +651,7 @@ class dut_predictor extends frame_sink;
+@@ -553,7 +650,7 @@ class dut_predictor extends frame_sink;
      end
  
      if (frame_kind == TYPE_ACK || frame_kind == TYPE_SYNC) control_beat(data, last, now, ready_stayed_since_owed);
@@ -877,7 +877,7 @@ index 010b89a..63b1217 100644
      else begin
        fail($sformatf("frame with unknown header %h", data));
        in_frame = !last;
-@@ -602,7 +700,7 @@ class dut_predictor extends frame_sink;
+@@ -602,7 +699,7 @@ class dut_predictor extends frame_sink;
      end
    endfunction
  
@@ -886,7 +886,7 @@ index 010b89a..63b1217 100644
      int offset = frame_beats % SUBFRAME_BEATS;
      if (offset == 0) begin
        int number = header_number(data);
-@@ -620,6 +718,7 @@ class dut_predictor extends frame_sink;
+@@ -620,6 +717,7 @@ class dut_predictor extends frame_sink;
        if (trace) $display("%0d tx seq %0d base %0d retry %0d (model base %0d next %0d)", now, number, header_base(data), retry, m.base, m.next);
        sub_seq = number;
        sub_retry = retry;
@@ -894,7 +894,7 @@ index 010b89a..63b1217 100644
        sub_host = null;
        retx_data_left = retry ? DATA_BEATS : 0;
        if (!retry) begin
-@@ -647,10 +746,24 @@ class dut_predictor extends frame_sink;
+@@ -647,10 +745,24 @@ class dut_predictor extends frame_sink;
            m.queued[number] = 0;
          end
        end
@@ -920,14 +920,15 @@ index 010b89a..63b1217 100644
        if (sub_retry) retx_data_left--;
        if (sub_id >= 0 && data != payload_beat(ORIGIN_HOST, sub_id, beat))
          fail($sformatf("seq %0d beat %0d data %h, expected %h", sub_seq, beat, data, payload_beat(ORIGIN_HOST, sub_id, beat)));
-@@ -670,7 +783,10 @@ class dut_predictor extends frame_sink;
+@@ -670,7 +782,11 @@ class dut_predictor extends frame_sink;
        end
      end else begin
        if (data != crc_beat(crc)) fail($sformatf("seq %0d CRC beat %h, expected %h", sub_seq, data, crc_beat(crc)));
 -      m.crc_accepted(sub_seq, sub_retry);
 +      if (!sub_retry && sub_seq == watch_seq) watch_beat[offset] = now;
 +      crc_loaded = loaded;
-+      sent_seq.push_back(sub_retry ? -1 - sub_seq : sub_seq);
++      sent_seq.push_back(sub_seq);
++      sent_retry.push_back(sub_retry);
 +      sent_edge.push_back(now + 1);
      end
  
@@ -954,7 +955,7 @@ index 010b89a..63b1217 100644
      end
    endfunction
 diff --git a/tb/tb_tests.svh b/tb/tb_tests.svh
-index 5953768..719cdc1 100644
+index 5953768..c987640 100644
 --- a/tb/tb_tests.svh
 +++ b/tb/tb_tests.svh
 @@ -255,6 +255,7 @@
@@ -965,14 +966,14 @@ index 5953768..719cdc1 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -452,6 +453,34 @@
+@@ -452,6 +453,37 @@
      peer.max_aggregate = window;
    endtask
  
 +  // Three-beat frames that are no control frame: a SYNC whose CRC beat
-+  // fails, one whose header check fails, and a valid DATA header with a
-+  // passing CRC. All are dropped unanswered, and only the first two count
-+  // as CRC errors.
++  // fails, one whose header check fails under a CRC beat that passes, and a
++  // valid DATA header with a passing CRC. All are dropped unanswered, and
++  // only the first two count as CRC errors.
 +  task automatic test_errors_short_frames();
 +    drain(20000);
 +    for (int part = 0; part < 3; part++) begin
@@ -982,7 +983,10 @@ index 5953768..719cdc1 100644
 +      bit ok;
 +      push_control(frame, part == 2 ? TYPE_DATA : TYPE_SYNC, part == 2 ? pred.m.head : 0, 0, 0);
 +      if (part == 0) frame[2].data[5] = !frame[2].data[5];
-+      if (part == 1) frame[0].data[40] = !frame[0].data[40];
++      if (part == 1) begin
++        frame[0].data[40] = !frame[0].data[40];
++        frame[2].data = crc_beat(crc32_engine::update(crc32_engine::update(CRC_INITIAL, frame[0].data), frame[1].data));
++      end
 +      read_counter(C_RX_CRC_ERRORS, errors[0], ok);
 +      read_counter(C_RX_DROPPED, dropped[0], ok);
 +      inject_frames(frame);
@@ -1000,7 +1004,7 @@ index 5953768..719cdc1 100644
    // Errors on both directions of the link
  
    task automatic test_errors();
-@@ -464,6 +493,7 @@
+@@ -464,6 +496,7 @@
      test_errors_cut_near_base();
      test_errors_far_base();
      test_errors_far_base_repeat();
@@ -1008,7 +1012,7 @@ index 5953768..719cdc1 100644
  
      // A delimiter whose check passes but whose fields are wrong
      peer.max_aggregate = window;
-@@ -569,6 +599,31 @@
+@@ -569,6 +602,31 @@
      settle_and_check();
    endtask
  
@@ -1040,7 +1044,7 @@ index 5953768..719cdc1 100644
    // Lost, corrupted and late block acks, timeouts, probes, a closed window
  
    task automatic test_acks();
-@@ -615,6 +670,19 @@
+@@ -615,6 +673,19 @@
      for (int lead = 2; lead <= 4; lead++) ack_one_past_next(lead);
      bitmap_walk();
  
@@ -1060,7 +1064,7 @@ index 5953768..719cdc1 100644
      // Late: the peer answers after our timer has expired
      peer.ack_delay_min = 120;
      peer.ack_delay_max = 180;
-@@ -632,6 +700,7 @@
+@@ -632,6 +703,7 @@
      if (pred.m.outstanding() != window) fail($sformatf("window not closed by a stalled peer (%0d outstanding)", pred.m.outstanding()));
      peer.host_stalled = 0;
      settle_and_check();
@@ -1068,7 +1072,7 @@ index 5953768..719cdc1 100644
  
      // A timeout below 64 acts as 64
      set_ack_timeout(10);
-@@ -669,6 +738,17 @@
+@@ -669,6 +741,17 @@
      src_framing_pct = 0;
      phy_ready_pct = 100;
      inj_idle_pct = 0;
@@ -1086,7 +1090,7 @@ index 5953768..719cdc1 100644
    endtask
  
    // Each reset alone in mid-traffic
-@@ -1094,3 +1174,4 @@
+@@ -1094,3 +1177,4 @@
    endtask
  
    `include "tb_peer_reset.svh"
