@@ -102,7 +102,7 @@ index 08166fd..5bb4081 100644
  
      function bit any_queued();
 diff --git a/tb/README.rst b/tb/README.rst
-index d86fd3e..37140d6 100644
+index d86fd3e..312a329 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -11,7 +11,9 @@ resynchronizes by the specification's window rules. A second instance of the
@@ -187,7 +187,7 @@ index d86fd3e..37140d6 100644
     * - ``resets``
       - Core and register resets alone in mid-traffic, a core reset while an
         aggregate is open, reads during and accesses right after each reset,
-@@ -149,6 +173,78 @@ those out of range.
+@@ -149,6 +173,81 @@ those out of range.
         not ready when a frame comes in, a SYNC arriving while our ACK waits
         for the PHY, and one retransmission ahead of new data from a host
         that keeps offering.
@@ -197,7 +197,10 @@ index d86fd3e..37140d6 100644
 +       sending its number again (design review L2). The ACK is applied at
 +       every beat of the subframe from three edges before its header to two
 +       edges after its CRC beat, across the wrap with the window full, and
-+       with a retransmission queued that the same ACK drops. Then a
++       with a retransmission queued that the same ACK drops. The trace of
++       the window pipeline model (``make model``) under the rule of
++       releases 1.0 and 1.1 is one case: the only subframe in flight and an
++       ACK with SSN one past it applied at its entry write. Then a
 +       retransmission waiting at a PHY that is not ready when an ACK frees
 +       its number, and the first host beat on either side of the ACK's
 +       judgement. See "ACK covering a subframe in flight".
@@ -266,7 +269,7 @@ index d86fd3e..37140d6 100644
  
  Resync on a far base
  ====================
-@@ -200,7 +296,7 @@ from the repository root::
+@@ -200,7 +299,7 @@ from the repository root::
          $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v
      build/tb/obj/Vcheddar_mac_tb +test=workload +period_ns=8.7
  
@@ -275,7 +278,7 @@ index d86fd3e..37140d6 100644
  team's four-state simulator with the same file lists, writes a log for each
  run to ``build/bench/`` and fails unless every log ends with ``BENCH PASS``.
  Its command line is in ``tools/``.
-@@ -244,10 +340,24 @@ rather than at an exact edge:
+@@ -244,10 +343,24 @@ rather than at an exact edge:
    completing edge, and 0 otherwise. The sweep covers five edges before the
    completing edge to two after it, for an accepted and for an ignored ACK.
    It sees only the difference between the two edges, not each one.
@@ -407,10 +410,10 @@ index b86a764..e0e8edf 100644
  
 diff --git a/tb/tb_in_flight.svh b/tb/tb_in_flight.svh
 new file mode 100644
-index 0000000..9b702b7
+index 0000000..72eb789
 --- /dev/null
 +++ b/tb/tb_in_flight.svh
-@@ -0,0 +1,240 @@
+@@ -0,0 +1,245 @@
 +// Block acks that free a subframe in flight (design review L2)
 +
 +  // A position is the beat of the subframe in flight that the PHY took last
@@ -617,6 +620,11 @@ index 0000000..9b702b7
 +    ack_in_flight(window - 1, 0, 1, -1, 0);
 +    ack_in_flight(window - 1, 0, 1, POSITION_CRC, 1);
 +    ack_in_flight(window - 1, 1, 1, POSITION_CRC + 2, 1);
++
++    // The trace of the window pipeline model under the rule of releases 1.0
++    // and 1.1: the only subframe in flight in an open frame, and an ACK with
++    // SSN one past it and bitmap 0 applied at the edge of its entry write
++    ack_in_flight(0, 0, 1, POSITION_CRC + 1, 1);
 +
 +    // The first host beat on either side of the judgement
 +    foreach (first_beat_leads[i]) ack_meets_first_beat(first_beat_leads[i]);
