@@ -102,7 +102,7 @@ index 08166fd..5bb4081 100644
  
      function bit any_queued();
 diff --git a/tb/README.rst b/tb/README.rst
-index d86fd3e..312a329 100644
+index d86fd3e..2c35642 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -11,7 +11,9 @@ resynchronizes by the specification's window rules. A second instance of the
@@ -187,7 +187,7 @@ index d86fd3e..312a329 100644
     * - ``resets``
       - Core and register resets alone in mid-traffic, a core reset while an
         aggregate is open, reads during and accesses right after each reset,
-@@ -149,6 +173,81 @@ those out of range.
+@@ -149,6 +173,86 @@ those out of range.
         not ready when a frame comes in, a SYNC arriving while our ACK waits
         for the PHY, and one retransmission ahead of new data from a host
         that keeps offering.
@@ -238,11 +238,16 @@ index d86fd3e..312a329 100644
 +       open and keeps taking our beats (``phy_duplex``). The first subframe
 +       cannot be reached at 2 to 4, because the MAC offers no start while a
 +       frame comes in and withdraws a waiting one.
++   * - 34
++     - The subframe alone
++     - Outside the contract, as the trace of the window pipeline model
++       under the rule of releases 1.0 and 1.1.
 +   * - -1, 33, 34, 35
 +     - 63 numbers kept and the subframe alone, 64 outstanding
 +     - The peer's own ACK of the 63 is lost and the bench acknowledges them
-+       by bitmap with SSN at base. The case at 34 comes first and runs
-+       number 4095 with SSN 0. The case at 35 also queues a kept number.
++       by bitmap with SSN at base. The case at -1 is inside the contract and
++       the others outside. The case at 34 comes first and runs number 4095
++       with SSN 0. The case at 35 also queues a kept number.
 +   * - -1, then 8, 16, 33, 34, 35 as second of two
 +     - One number kept
 +     - An ACK right ahead of the freeing one clears the kept number's bit
@@ -269,7 +274,7 @@ index d86fd3e..312a329 100644
  
  Resync on a far base
  ====================
-@@ -200,7 +299,7 @@ from the repository root::
+@@ -200,7 +304,7 @@ from the repository root::
          $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v
      build/tb/obj/Vcheddar_mac_tb +test=workload +period_ns=8.7
  
@@ -278,7 +283,7 @@ index d86fd3e..312a329 100644
  team's four-state simulator with the same file lists, writes a log for each
  run to ``build/bench/`` and fails unless every log ends with ``BENCH PASS``.
  Its command line is in ``tools/``.
-@@ -244,10 +343,24 @@ rather than at an exact edge:
+@@ -244,10 +348,24 @@ rather than at an exact edge:
    completing edge, and 0 otherwise. The sweep covers five edges before the
    completing edge to two after it, for an accepted and for an ignored ACK.
    It sees only the difference between the two edges, not each one.
