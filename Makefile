@@ -119,6 +119,7 @@ $(HANDOFF)/cheddar_mac.sdc: $(LAYOUT)/7_final.sdc $(LAYOUT)/7_final.odb
 
 -include scripts/handoff.mk
 -include flow/eco.mk
+-include scripts/eco_bench.mk
 
 check-floorplan: $(LAYOUT)/3_place.odb
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -147,7 +148,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function -j $(THREADS)
 
 # The ECO's configuration on the patched copy of the RTL and bench
-ci-eco-function: $(ECO_SOURCE)/design.json
+ci-eco-function: $(ECO_SOURCE_1.1)/design.json
 	signoff run signoff/cheddar_mac_eco.toml --only $(CI_CHECKS) --out build/signoff/ci_eco_function -j $(THREADS)
 
 ci-flow: place check-floorplan check-floorplan-broken

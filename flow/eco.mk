@@ -1,33 +1,64 @@
-# Release 1.1: the ECO on release 1.0's routed database
+# ECO releases on the routed database of the release before
 
-ECO           := build/eco
-ECO_SOURCE    := $(ECO)/source
-ECO_SYNTH     := $(ECO)/synth
-ECO_LAYOUT    := $(ECO)/layout
-ECO_ROOT      := $(ECO)/root
-ECO_PATCHES   := $(sort $(wildcard eco/1.1/*.patch))
-ECO_COPIED    := rtl tb model constraints design.json
-ECO_SIGNOFF   := build/signoff/cheddar_mac_eco
-ECO_LEF       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+# Each release after 1.0 starts from the routed database of the release
+# before it, and its patches go on top of that release's patches. Its new
+# cells and nets take a prefix of their own, so that no name of an earlier
+# ECO is used again.
+ECO_RELEASES := 1.1 1.2
+
+ECO_DIR_1.1       := build/eco
+ECO_PATCHES_1.1   := $(sort $(wildcard eco/1.1/*.patch))
+ECO_START_1.1     := $(LAYOUT)/7_final
+ECO_REFERENCE_1.1 := $(NETLIST)
+ECO_PREFIX_1.1    := eco_
+ECO_CONFIG_1.1    := signoff/cheddar_mac_eco.toml
+ECO_REMOVED_1.1   := signoff/cheddar_mac_eco_removed.toml
+ECO_SIGNOFF_1.1   ?= build/signoff/cheddar_mac_eco
+ECO_REASON_1.1    := cells of the old read-data cones that fed axi_rdata; the patched read multiplexer \
+	replaces them, nothing reads them any more, and the ECO stage sweeps them from the changed registers' pins back
+
+ECO_DIR_1.2       := build/eco_1_2
+ECO_PATCHES_1.2   := $(ECO_PATCHES_1.1) $(sort $(wildcard eco/1.2/*.patch))
+ECO_START_1.2     := $(ECO_DIR_1.1)/layout/8_eco
+ECO_REFERENCE_1.2 := $(ECO_DIR_1.1)/synth/cheddar_mac.v
+ECO_PREFIX_1.2    := eco_1_2_
+ECO_CONFIG_1.2    := signoff/cheddar_mac_eco_1_2.toml
+ECO_REMOVED_1.2   := signoff/cheddar_mac_eco_1_2_removed.toml
+ECO_SIGNOFF_1.2   ?= build/signoff/cheddar_mac_eco_1_2
+ECO_REASON_1.2    := cells of the old cones of the sent entries of the window, which set an entry on every \
+	CRC beat; the guarded set replaces them, nothing reads them any more, and the ECO stage sweeps them from the \
+	changed registers' pins back
+
+ECO_COPIED := rtl tb model constraints design.json
+ECO_LEF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM).lef
-ECO_FINAL     := 7_final.odb 7_final.def 7_final.v 7_final_pg.v 7_final.sdc 7_final_views.sdc \
+ECO_FINAL  := 7_final.odb 7_final.def 7_final.v 7_final_pg.v 7_final.sdc 7_final_views.sdc \
 	7_final.spef 7_final_slow.spef 7_final_fast.spef
-ECO_VIEWS      = $(addprefix $(ECO_ROOT)/build/handoff/cheddar_mac,.gds .lef .v _pg.v .sdc) \
-	$(foreach corner,$(CORNERS),$(ECO_ROOT)/build/handoff/cheddar_mac_$(corner).lib $(ECO_ROOT)/build/handoff/cheddar_mac_$(corner).spef)
 
-.PHONY: eco eco-source eco-synth eco-views eco-checks
+# The rules of one release: $(1) is the release, $(2) the suffix of its
+# targets (empty for release 1.1, which keeps its names)
+define eco_release
+ECO_SOURCE_$(1) := $(ECO_DIR_$(1))/source
+ECO_SYNTH_$(1)  := $(ECO_DIR_$(1))/synth
+ECO_LAYOUT_$(1) := $(ECO_DIR_$(1))/layout
+ECO_ROOT_$(1)   := $(ECO_DIR_$(1))/root
 
-eco: $(ECO_LAYOUT)/8_eco.odb eco-removed $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/8_eco.png eco-views
+.PHONY: eco$(2) eco-source$(2) eco-synth$(2) eco-views$(2) eco-checks$(2) eco-exceptions$(2) eco-removed$(2)
 
-eco-source: $(ECO_SOURCE)/design.json
-eco-synth: $(ECO_SYNTH)/cheddar_mac.v
+eco$(2): $(ECO_DIR_$(1))/layout/8_eco.odb eco-removed$(2) $(ECO_DIR_$(1))/layout/final.gds \
+	$(ECO_DIR_$(1))/layout/8_eco.png eco-views$(2)
+
+eco-source$(2): $(ECO_DIR_$(1))/source/design.json
+eco-synth$(2): $(ECO_DIR_$(1))/synth/cheddar_mac.v
+
+$(ECO_START_$(1)).v $(ECO_START_$(1)).def: $(ECO_START_$(1)).odb ;
 
 # Patched copy, whose design file names the copy
-$(ECO_SOURCE)/design.json: $(ECO_PATCHES) design.json rtl/files.f $(RTL_FILES) $(wildcard tb/* model/*)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch; done
+$(ECO_DIR_$(1))/source/design.json: $(ECO_PATCHES_$(1)) design.json rtl/files.f $(RTL_FILES) $(wildcard tb/* model/*)
+	rm -rf $(ECO_DIR_$(1))/source
+	mkdir -p $(ECO_DIR_$(1))/source
+	cp -r $(ECO_COPIED) $(ECO_DIR_$(1))/source/
+	for patch in $(ECO_PATCHES_$(1)); do patch -d $(ECO_DIR_$(1))/source -p1 --no-backup-if-mismatch < $$$$patch; done
 	python3 -c 'import json, sys; \
 		design = json.load(open(sys.argv[1])); \
 		copy = lambda path: sys.argv[2] + "/" + path; \
@@ -36,98 +67,91 @@ $(ECO_SOURCE)/design.json: $(ECO_PATCHES) design.json rtl/files.f $(RTL_FILES) $
 		design["model"] = copy(design["model"]); \
 		design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
 		design["bench"]["inc"] = [copy(path) for path in design["bench"]["inc"]]; \
-		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_SOURCE)
+		json.dump(design, open(sys.argv[1], "w"), indent=2)' $$@ $(ECO_DIR_$(1))/source
 
 # Synthesis of the copy, with release 1.0's script and settings
-$(ECO_SYNTH)/cheddar_mac.v: $(ECO_SOURCE)/design.json $(SYNTH_SCRIPT) $(TECH_DIR)/tech.tcl
-	mkdir -p $(ECO_SYNTH)
-	cd $(ECO_SOURCE) && TECH_DIR=$(abspath $(TECH_DIR)) SYNTH_DIR=$(abspath $(ECO_SYNTH)) THREADS=$(THREADS) WINDOW= \
-		$(SYNTH) $(abspath $(SYNTH_SCRIPT)) 2>&1 | tee $(abspath $(ECO_SYNTH))/synth.log
+$(ECO_DIR_$(1))/synth/cheddar_mac.v: $(ECO_DIR_$(1))/source/design.json $(SYNTH_SCRIPT) $(TECH_DIR)/tech.tcl
+	mkdir -p $(ECO_DIR_$(1))/synth
+	cd $(ECO_DIR_$(1))/source && TECH_DIR=$(abspath $(TECH_DIR)) SYNTH_DIR=$(abspath $(ECO_DIR_$(1))/synth) \
+		THREADS=$$(THREADS) WINDOW= $(SYNTH) $(abspath $(SYNTH_SCRIPT)) 2>&1 | tee $(abspath $(ECO_DIR_$(1))/synth)/synth.log
 
-# Registers whose next state changed, and the cones to bring in
-$(ECO)/compare/report.json: $(ECO_SYNTH)/cheddar_mac.v $(NETLIST)
-	THREADS=$(THREADS) tools/netlist_compare.sh $(NETLIST) $(ECO_SYNTH)/cheddar_mac.v $(ECO)/compare \
-		2>&1 | tee $(ECO)/compare.log
+# Registers whose next state changed against the release before, and the
+# cones to bring in
+$(ECO_DIR_$(1))/compare/report.json: $(ECO_DIR_$(1))/synth/cheddar_mac.v $(ECO_REFERENCE_$(1))
+	THREADS=$$(THREADS) tools/netlist_compare.sh $(ECO_REFERENCE_$(1)) $(ECO_DIR_$(1))/synth/cheddar_mac.v \
+		$(ECO_DIR_$(1))/compare 2>&1 | tee $(ECO_DIR_$(1))/compare.log
 
-$(ECO)/cones.json: flow/eco_cones.py $(ECO)/compare/report.json $(LAYOUT)/7_final.v
-	python3 flow/eco_cones.py --new $(ECO_SYNTH)/cheddar_mac.v --database $(LAYOUT)/7_final.v \
-		--differences $(ECO)/compare/report.json $(addprefix --lef ,$(ECO_LEF)) --out $@ --tcl $(ECO)/cones.tcl \
-		2>&1 | tee $(ECO)/cones.log
+$(ECO_DIR_$(1))/cones.json: flow/eco_cones.py $(ECO_DIR_$(1))/compare/report.json $(ECO_START_$(1)).v
+	python3 flow/eco_cones.py --new $(ECO_DIR_$(1))/synth/cheddar_mac.v --database $(ECO_START_$(1)).v \
+		--differences $(ECO_DIR_$(1))/compare/report.json $(addprefix --lef ,$(ECO_LEF)) \
+		--prefix $(ECO_PREFIX_$(1)) --out $$@ --tcl $(ECO_DIR_$(1))/cones.tcl 2>&1 | tee $(ECO_DIR_$(1))/cones.log
 
 # The stage
-$(ECO_LAYOUT)/8_eco.odb: flow/eco.tcl $(BACKEND_COMMON) $(ECO)/cones.json $(LAYOUT)/7_final.odb
-	rm -rf $(ECO_LAYOUT)/reports
-	mkdir -p $(ECO_LAYOUT)
-	ECO_DIR=$(ECO_LAYOUT) ECO_CONES=$(ECO)/cones.tcl $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ECO_LAYOUT)/8_eco.log
+$(ECO_DIR_$(1))/layout/8_eco.odb: flow/eco.tcl $(BACKEND_COMMON) $(ECO_DIR_$(1))/cones.json $(ECO_START_$(1)).odb
+	rm -rf $(ECO_DIR_$(1))/layout/reports
+	mkdir -p $(ECO_DIR_$(1))/layout
+	ECO_DIR=$(ECO_DIR_$(1))/layout ECO_CONES=$(ECO_DIR_$(1))/cones.tcl ECO_START=$(ECO_START_$(1)).odb \
+		ECO_PREFIX=$(ECO_PREFIX_$(1)) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ECO_DIR_$(1))/layout/8_eco.log
 
-$(ECO_LAYOUT)/final.gds: scripts/merge_gds.py $(ECO_LAYOUT)/8_eco.odb
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_LAYOUT)/8_eco.def \
+$(ECO_DIR_$(1))/layout/final.gds: scripts/merge_gds.py $(ECO_DIR_$(1))/layout/8_eco.odb
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_DIR_$(1))/layout/8_eco.def \
 		$(addprefix --lef ,$(LAYOUT_LEF)) $(addprefix --gds ,$(CELL_GDS)) \
-		--map $(PLATFORM_DIR)/sg13g2.map --top cheddar_mac --out $@ 2>&1 | tee $(ECO_LAYOUT)/final_gds.log
+		--map $(PLATFORM_DIR)/sg13g2.map --top cheddar_mac --out $$@ 2>&1 | tee $(ECO_DIR_$(1))/layout/final_gds.log
 
-$(ECO_LAYOUT)/8_eco.png: scripts/eco_picture.py $(ECO_LAYOUT)/8_eco.odb
-	$(PYTHON_EXE) scripts/eco_picture.py --start $(LAYOUT)/7_final.def --def $(ECO_LAYOUT)/8_eco.def \
-		$(addprefix --lef ,$(ECO_LEF)) --out $@
+$(ECO_DIR_$(1))/layout/8_eco.png: scripts/eco_picture.py $(ECO_DIR_$(1))/layout/8_eco.odb $(ECO_START_$(1)).def
+	$(PYTHON_EXE) scripts/eco_picture.py --start $(ECO_START_$(1)).def --def $(ECO_DIR_$(1))/layout/8_eco.def \
+		$(addprefix --lef ,$(ECO_LEF)) --out $$@
 
 # The views and the project's checks of the ECO run in a folder laid out like
 # the project's root, so that the flow's own scripts serve it as they are:
 # the ECO's database under the final stage's names, the patched copy's RTL,
-# and everything else as it is.
-$(ECO_ROOT)/.made: $(ECO_LAYOUT)/8_eco.odb $(ECO_LAYOUT)/final.gds $(ECO_SOURCE)/design.json
-	rm -rf $(ECO_ROOT)
-	mkdir -p $(ECO_ROOT)/build/layout/reports $(ECO_ROOT)/build/layout/logs $(ECO_ROOT)/build/handoff
-	for item in Makefile flow scripts tools tests constraints signoff doc; do ln -s $(abspath $$item) $(ECO_ROOT)/$$item; done
-	for item in rtl tb model design.json; do ln -s $(abspath $(ECO_SOURCE))/$$item $(ECO_ROOT)/$$item; done
-	ln -s $(abspath $(TECH_DIR)) $(ECO_ROOT)/build/tech
-	ln -s $(abspath $(ECO_SYNTH)) $(ECO_ROOT)/build/synth
-	ln -s $(abspath build/signoff) $(ECO_ROOT)/build/signoff
-	for file in $(ECO_FINAL); do ln -s $(abspath $(ECO_LAYOUT))/$${file/7_final/8_eco} $(ECO_ROOT)/build/layout/$$file; done
-	ln -s $(abspath $(ECO_LAYOUT))/final.gds $(ECO_ROOT)/build/layout/final.gds
-	for file in 1_floorplan.def 3_place.v; do ln -s $(abspath $(LAYOUT))/$$file $(ECO_ROOT)/build/layout/$$file; done
-	for file in $(ECO_LAYOUT)/reports/*; do ln -s $(abspath $$file) $(ECO_ROOT)/build/layout/reports/; done
-	touch $@
+# release 1.0's floorplan and placement, and everything else as it is.
+$(ECO_DIR_$(1))/root/.made: $(ECO_DIR_$(1))/layout/8_eco.odb $(ECO_DIR_$(1))/layout/final.gds \
+		$(ECO_DIR_$(1))/source/design.json
+	rm -rf $(ECO_DIR_$(1))/root
+	mkdir -p $(addprefix $(ECO_DIR_$(1))/root/build/,layout/reports layout/logs handoff)
+	for item in Makefile flow scripts tools tests constraints signoff doc; do \
+		ln -s $(CURDIR)/$$$$item $(ECO_DIR_$(1))/root/$$$$item; done
+	for item in rtl tb model design.json; do \
+		ln -s $(abspath $(ECO_DIR_$(1))/source)/$$$$item $(ECO_DIR_$(1))/root/$$$$item; done
+	ln -s $(abspath $(TECH_DIR)) $(ECO_DIR_$(1))/root/build/tech
+	ln -s $(abspath $(ECO_DIR_$(1))/synth) $(ECO_DIR_$(1))/root/build/synth
+	ln -s $(abspath build/signoff) $(ECO_DIR_$(1))/root/build/signoff
+	for file in $(ECO_FINAL); do \
+		ln -s $(abspath $(ECO_DIR_$(1))/layout)/$$$${file/7_final/8_eco} $(ECO_DIR_$(1))/root/build/layout/$$$$file; done
+	ln -s $(abspath $(ECO_DIR_$(1))/layout)/final.gds $(ECO_DIR_$(1))/root/build/layout/final.gds
+	for file in 1_floorplan.def 3_place.v; do \
+		ln -s $(abspath $(LAYOUT))/$$$$file $(ECO_DIR_$(1))/root/build/layout/$$$$file; done
+	for file in $(ECO_DIR_$(1))/layout/reports/*; do \
+		ln -s $(CURDIR)/$$$$file $(ECO_DIR_$(1))/root/build/layout/reports/; done
+	touch $$@
 
-# The make of the root takes the final database as made
-ECO_MAKE = $(MAKE) -C $(ECO_ROOT) $(addprefix -o build/layout/,$(ECO_FINAL) final.gds 1_floorplan.def 3_place.v)
-
-eco-views: $(ECO_ROOT)/.made
-	$(ECO_MAKE) handoff
+eco-views$(2): $(ECO_DIR_$(1))/root/.made
+	$$(call eco_make,$(1)) handoff
 
 # The project's checks on the ECO's layout, against the ECO's sign-off. Its
 # checkpoints are the global route of each repair round and the extracted
 # end. The stage runs at least two rounds.
-eco-checks: $(ECO_ROOT)/.made eco-views
-	checkpoints="$$(ls $(ECO_LAYOUT)/reports | sed -n 's/^\(8_eco_grt[0-9]\)\.endpoints\.txt$$/\1/p' | tr '\n' ' ')" && \
-	test -n "$$checkpoints" && \
-	$(ECO_MAKE) -k checks SIGNOFF_OUT=$(ECO_SIGNOFF) HANDOFF_SIGNOFF=$(ECO_SIGNOFF) \
-		CHECKPOINTS="$${checkpoints}8_eco"
+eco-checks$(2): $(ECO_DIR_$(1))/root/.made eco-views$(2)
+	checkpoints="$$$$(ls $(ECO_DIR_$(1))/layout/reports | sed -n 's/^\(8_eco_grt[0-9]\)\.endpoints\.txt$$$$/\1/p' | tr '\n' ' ')" && \
+	test -n "$$$$checkpoints" && \
+	$$(call eco_make,$(1)) -k checks SIGNOFF_OUT=$$(ECO_SIGNOFF_$(1)) HANDOFF_SIGNOFF=$$(ECO_SIGNOFF_$(1)) \
+		CHECKPOINTS="$$$${checkpoints}8_eco"
 
 # The frozen check's exceptions are the cells that the stage removed. The list
 # is committed, and the stage fails when it changes, so that a change of the
 # removed logic shows in a commit. make eco-exceptions writes it anew.
-ECO_REMOVED := signoff/cheddar_mac_eco_removed.toml
+eco-exceptions$(2): $(ECO_DIR_$(1))/layout/8_eco.odb
+	python3 flow/eco_removed.py --removed $(ECO_DIR_$(1))/layout/reports/removed_cells.txt \
+		--toml $(ECO_REMOVED_$(1)) --reason "$(ECO_REASON_$(1))" --target eco-exceptions$(2)
 
-.PHONY: eco-exceptions eco-removed
+eco-removed$(2): flow/eco_removed.py $(ECO_DIR_$(1))/layout/8_eco.odb
+	python3 flow/eco_removed.py --removed $(ECO_DIR_$(1))/layout/reports/removed_cells.txt \
+		--toml $(ECO_REMOVED_$(1)) --reason "$(ECO_REASON_$(1))" --target eco-exceptions$(2) --check
+endef
 
-eco-exceptions: $(ECO_LAYOUT)/8_eco.odb
-	python3 flow/eco_removed.py --removed $(ECO_LAYOUT)/reports/removed_cells.txt --toml $(ECO_REMOVED)
+# The make of a release's root takes the final database as made
+eco_make = $(MAKE) -C $(ECO_ROOT_$(1)) $(addprefix -o build/layout/,$(ECO_FINAL) final.gds 1_floorplan.def 3_place.v)
 
-eco-removed: flow/eco_removed.py $(ECO_LAYOUT)/8_eco.odb
-	python3 flow/eco_removed.py --removed $(ECO_LAYOUT)/reports/removed_cells.txt --toml $(ECO_REMOVED) --check
-
-# A bench run that release 1.1's bench leaves out because the RTL fails it
-# (design review L2): an ACK that frees a subframe whose CRC beat has not
-# gone. It fails until the RTL is fixed, and stands in signoff/pending.
-ECO_MISS := $(ECO)/ack_frees_unsent
-
-.PHONY: check-eco-ack-frees-unsent
-
-check-eco-ack-frees-unsent: $(ECO_SOURCE)/design.json tests/cases/ack_frees_unsent_subframe.patch
-	rm -rf $(ECO_MISS)
-	mkdir -p $(ECO_MISS)
-	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_MISS)/
-	patch -d $(ECO_MISS) -p1 < tests/cases/ack_frees_unsent_subframe.patch
-	cd $(ECO_MISS) && $(SIM) sim --threads 1 --seed 1 +define+FUNCTIONAL --timescale 1ns/1ps --top cheddar_mac_tb \
-		-f rtl/files.f -f tb/bench.f $(BENCH_MODELS) +test=acks +period_ns=$(BENCH_PERIOD_NS) > run.log 2>&1 || true
-	grep "BENCH FAIL\|^FAIL\|retransmission" $(ECO_MISS)/run.log | head -n 3 || true
-	tail -n 1 $(ECO_MISS)/run.log | grep -qx 'BENCH PASS'
+$(eval $(call eco_release,1.1,))
+$(eval $(call eco_release,1.2,-1.2))

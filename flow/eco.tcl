@@ -1,13 +1,14 @@
-# ECO of release 1.1 on release 1.0's routed database
+# ECO stage: a patch on a routed and filled database
 
 source flow/setup.tcl
 
-set eco_dir    $::env(ECO_DIR)
-set eco_report $eco_dir/reports
-set cones_file $::env(ECO_CONES)
+set eco_dir     $::env(ECO_DIR)
+set eco_report  $eco_dir/reports
+set cones_file  $::env(ECO_CONES)
+set name_prefix $::env(ECO_PREFIX)
 file mkdir $eco_dir $eco_report
 
-read_db $layout_dir/7_final.odb
+read_db $::env(ECO_START)
 source flow/timing.tcl
 define_shift_scenes
 set ::clock_tree_built 1
@@ -21,6 +22,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set tree_cells [concat $tech(clock_buffers) $tech(clock_inverters)]
 set fanout_limit 8
+
+# Clock tree cells: the tree builder's, named clk*, and those of earlier ECOs
+proc tree_cell {inst} {
+    set name [$inst getName]
+    expr {[[$inst getMaster] getName] in $::tree_cells && ([string match clk* $name] || [string match *_clkbuf_* $name])}
+}
 
 proc center {inst} {
     set box [$inst getBBox]
@@ -65,7 +72,7 @@ proc signal_iterms {inst} {
     return $iterms
 }
 
-# Connections as release 1.0 has them, to find the nets the ECO touches
+# Connections as the start database has them, to find the nets the ECO touches
 proc connection_table {} {
     set table [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -97,7 +104,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Release 1.0's cells stay where they are
+# The start database's cells stay where they are
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -161,7 +168,7 @@ while {[llength $old_nets] > 0} {
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
     if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [regexp {dfrbp|sdf|slgcp|dll} $master_name]} continue
-    if {$master_name in $tree_cells && [string match clk* [$inst getName]]} continue
+    if {[tree_cell $inst]} continue
     foreach iterm [signal_iterms $inst] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
             lappend old_nets [[$iterm getNet] getName]
@@ -238,7 +245,7 @@ proc tree_leaves {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] in $::tree_cells && [string match clk* [$inst getName]]} {
+        if {[tree_cell $inst]} {
             lappend leaves {*}[tree_leaves [[$inst findITerm X] getNet]]
         } else {
             set sinks 1
@@ -287,10 +294,10 @@ proc new_leaf {leaves inst} {
         error "no leaf or parent of a leaf has room for [$inst getName]"
     }
     set model [$nearest getInst]
-    set name "eco_clkbuf_leaf_[llength $::new_leaves]"
+    set name "${::name_prefix}clkbuf_leaf_[llength $::new_leaves]"
     set buffer [odb::dbInst_create $block [$model getMaster] $name]
     [$buffer findITerm A] connect [[$model findITerm A] getNet]
-    set net [odb::dbNet_create $block "eco_clknet_leaf_[llength $::new_leaves]"]
+    set net [odb::dbNet_create $block "${::name_prefix}clknet_leaf_[llength $::new_leaves]"]
     [$buffer findITerm X] connect $net
     $buffer setLocation {*}$point
     $buffer setPlacementStatus PLACED
@@ -312,7 +319,7 @@ proc tree_level {root net} {
             foreach iterm [$item getITerms] {
                 if {[$iterm isOutputSignal]} continue
                 set inst [$iterm getInst]
-                if {[[$inst getMaster] getName] in $::tree_cells && [string match clk* [$inst getName]]} {
+                if {[tree_cell $inst]} {
                     lappend next [[$inst findITerm X] getNet]
                 }
             }
@@ -331,7 +338,7 @@ proc clock_source {iterm} {
             return [$net getName]
         }
         set inst [$driver getInst]
-        if {!([[$inst getMaster] getName] in $::tree_cells && [string match clk* [$inst getName]])} {
+        if {![tree_cell $inst]} {
             return [$inst getName]
         }
         set net [[$inst findITerm A] getNet]
@@ -345,7 +352,7 @@ proc tree_depth {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] in $::tree_cells && [string match clk* [$inst getName]]} {
+            if {[tree_cell $inst]} {
                 set next [[$inst findITerm X] getNet]
                 lappend ::tree_masters [[$inst getMaster] getName]
                 break
@@ -441,12 +448,12 @@ dict for {gate_name sinks} $gated {
     puts "ECO clock: $gate_name takes the tree of [$model getName], $depth buffers deep, $tree_masters"
 
     set middle [middle $sinks]
-    set net [odb::dbNet_create $block [db_name "eco_clknet_0_$gate_name"]]
+    set net [odb::dbNet_create $block [db_name "${name_prefix}clknet_0_$gate_name"]]
     [$gate findITerm GCLK] connect $net
     for {set level 0} {$level < $depth - 1} {incr level} {
-        set buffer [odb::dbInst_create $block [$db findMaster [lindex $tree_masters $level]] [db_name "eco_clkbuf_${level}_$gate_name"]]
+        set buffer [odb::dbInst_create $block [$db findMaster [lindex $tree_masters $level]] [db_name "${name_prefix}clkbuf_${level}_$gate_name"]]
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block [db_name "eco_clknet_[expr {$level + 1}]_$gate_name"]]
+        set net [odb::dbNet_create $block [db_name "${name_prefix}clknet_[expr {$level + 1}]_$gate_name"]]
         [$buffer findITerm X] connect $net
         $buffer setLocation {*}$middle
         $buffer setPlacementStatus PLACED
@@ -460,9 +467,9 @@ dict for {gate_name sinks} $gated {
     for {set start 0} {$start < [llength $ordered]} {incr start $fanout_limit} {
         set group [lrange $ordered $start [expr {$start + $fanout_limit - 1}]]
         set index [expr {$start / $fanout_limit}]
-        set leaf [odb::dbInst_create $block [$db findMaster $leaf_master] [db_name "eco_clkbuf_leaf_${index}_$gate_name"]]
+        set leaf [odb::dbInst_create $block [$db findMaster $leaf_master] [db_name "${name_prefix}clkbuf_leaf_${index}_$gate_name"]]
         [$leaf findITerm A] connect $net
-        set leaf_net [odb::dbNet_create $block [db_name "eco_clknet_leaf_${index}_$gate_name"]]
+        set leaf_net [odb::dbNet_create $block [db_name "${name_prefix}clknet_leaf_${index}_$gate_name"]]
         [$leaf findITerm X] connect $leaf_net
         set xs 0
         set ys 0
@@ -651,7 +658,7 @@ proc restore_fillers {} {
         $inst setPlacementStatus PLACED
         incr kept
     }
-    filler_placement -prefix ECO_FILLER_ $::tech(fillers)
+    filler_placement -prefix [string toupper $::name_prefix]FILLER_ $::tech(fillers)
     global_connect
     check_placement -verbose
     puts "ECO fillers: $kept of [llength $::fillers] kept in place"

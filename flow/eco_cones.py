@@ -170,6 +170,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True, help="the patch as JSON, for the run record")
     parser.add_argument("--tcl", required=True, help="the patch as a Tcl dict, for the ECO stage")
+    parser.add_argument("--prefix", required=True, help="start of the new cell and net names, one for each release")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
@@ -180,7 +181,7 @@ def main():
     by_key = {}
     for net in database.driver:
         key = database.key(net)
-        if key.startswith(("const:", "loop:")) or net.startswith("clknet"):
+        if key.startswith(("const:", "loop:")) or "clknet" in net:
             continue
         by_key.setdefault(key, []).append(net)
     for port, kind in database.ports.items():
@@ -203,7 +204,7 @@ def main():
     tie_groups = {}
 
     def new_net(net):
-        name = "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", net).strip("_")
+        name = args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", net).strip("_")
         nets[name] = net
         return name
 
@@ -228,7 +229,7 @@ def main():
         return copy_cell(name, net)
 
     def copy_cell(name, net):
-        cell_name = "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")
+        cell_name = args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")
         output = new_net(net)
         if cell_name in cells:
             return output
@@ -248,8 +249,8 @@ def main():
         level = key.split(":")[1]
         group = tie_groups.setdefault(level, [])
         if not group or group[-1][1] >= TIE_FANOUT:
-            tie_name = f"eco_tie{level}_{len(group)}"
-            tie_net = f"eco_tie{level}_{len(group)}_net"
+            tie_name = f"{args.prefix}tie{level}_{len(group)}"
+            tie_net = f"{args.prefix}tie{level}_{len(group)}_net"
             master = f"sg13g2_tie{level}"
             pin = "L_HI" if level == "hi" else "L_LO"
             cells[tie_name] = {"master": master, "pins": {pin: tie_net}}
@@ -293,6 +294,13 @@ def main():
         for pin, net in cell["pins"].items():
             if net not in database.driver and net not in database.ports and net not in nets:
                 raise SystemExit(f"net {net} of the patch has no driver")
+
+    # A name that the database holds already would join the patch to an old cell or net
+    database_nets = set(database.driver) | set(database.loads) | set(database.ports)
+    taken = sorted(name for name in cells if name in database.cells)
+    taken += sorted(name for name in nets if name in database_nets)
+    if taken:
+        raise SystemExit(f"names of the patch that the database holds already: {taken[:5]}")
 
     result = {
         "cells": cells,
