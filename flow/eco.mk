@@ -3,7 +3,10 @@
 # Each release after 1.0 starts from the routed database of the release
 # before it, and its patches go on top of that release's patches. Its new
 # cells and nets take a prefix of their own, so that no name of an earlier
-# ECO is used again.
+# ECO is used again. Release 1.1 cut its cones at nets of the same structure
+# and let repair buffer any net, and keeps both, so that it rebuilds byte for
+# byte. Later releases cut the cones at nets of the same logic too, which
+# brings in far fewer cells, and repair only the nets that the change touched.
 ECO_RELEASES := 1.1 1.2
 
 ECO_DIR_1.1       := build/eco
@@ -11,6 +14,8 @@ ECO_PATCHES_1.1   := $(sort $(wildcard eco/1.1/*.patch))
 ECO_START_1.1     := $(LAYOUT)/7_final
 ECO_REFERENCE_1.1 := $(NETLIST)
 ECO_PREFIX_1.1    := eco_
+ECO_MATCH_1.1     := structure
+ECO_REPAIR_1.1    := any
 ECO_CONFIG_1.1    := signoff/cheddar_mac_eco.toml
 ECO_REMOVED_1.1   := signoff/cheddar_mac_eco_removed.toml
 ECO_SIGNOFF_1.1   ?= build/signoff/cheddar_mac_eco
@@ -22,17 +27,20 @@ ECO_PATCHES_1.2   := $(ECO_PATCHES_1.1) $(sort $(wildcard eco/1.2/*.patch))
 ECO_START_1.2     := $(ECO_DIR_1.1)/layout/8_eco
 ECO_REFERENCE_1.2 := $(ECO_DIR_1.1)/synth/cheddar_mac.v
 ECO_PREFIX_1.2    := eco_1_2_
+ECO_MATCH_1.2     := logic
+ECO_REPAIR_1.2    := touched
 ECO_CONFIG_1.2    := signoff/cheddar_mac_eco_1_2.toml
 ECO_REMOVED_1.2   := signoff/cheddar_mac_eco_1_2_removed.toml
 ECO_SIGNOFF_1.2   ?= build/signoff/cheddar_mac_eco_1_2
-ECO_REASON_1.2    := cells of the old cones of the sent entries of the window, which set an entry on every \
-	CRC beat; the guarded set replaces them, nothing reads them any more, and the ECO stage sweeps them from the \
-	changed registers' pins back
+ECO_REASON_1.2    := cells of the old next-state logic of the window's sent entries, in which the CRC beat set \
+	its entry without the range check; the checked logic replaces them, nothing reads them any more, and the ECO \
+	stage sweeps them from the changed registers' pins back
 
-ECO_COPIED := rtl tb model constraints design.json
-ECO_LEF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+ECO_COPIED   := rtl tb model constraints design.json
+ECO_CELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_LEF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM).lef
-ECO_FINAL  := 7_final.odb 7_final.def 7_final.v 7_final_pg.v 7_final.sdc 7_final_views.sdc \
+ECO_FINAL    := 7_final.odb 7_final.def 7_final.v 7_final_pg.v 7_final.sdc 7_final_views.sdc \
 	7_final.spef 7_final_slow.spef 7_final_fast.spef
 
 # The rules of one release: $(1) is the release, $(2) the suffix of its
@@ -77,21 +85,23 @@ $(ECO_DIR_$(1))/synth/cheddar_mac.v: $(ECO_DIR_$(1))/source/design.json $(SYNTH_
 
 # Registers whose next state changed against the release before, and the
 # cones to bring in
-$(ECO_DIR_$(1))/compare/report.json: $(ECO_DIR_$(1))/synth/cheddar_mac.v $(ECO_REFERENCE_$(1))
+$(ECO_DIR_$(1))/compare/report.json: tools/netlist_compare.sh tools/cut_new_registers.py $(ECO_DIR_$(1))/synth/cheddar_mac.v \
+		$(ECO_REFERENCE_$(1))
 	THREADS=$$(THREADS) tools/netlist_compare.sh $(ECO_REFERENCE_$(1)) $(ECO_DIR_$(1))/synth/cheddar_mac.v \
 		$(ECO_DIR_$(1))/compare 2>&1 | tee $(ECO_DIR_$(1))/compare.log
 
 $(ECO_DIR_$(1))/cones.json: flow/eco_cones.py $(ECO_DIR_$(1))/compare/report.json $(ECO_START_$(1)).v
 	python3 flow/eco_cones.py --new $(ECO_DIR_$(1))/synth/cheddar_mac.v --database $(ECO_START_$(1)).v \
 		--differences $(ECO_DIR_$(1))/compare/report.json $(addprefix --lef ,$(ECO_LEF)) \
-		--prefix $(ECO_PREFIX_$(1)) --out $$@ --tcl $(ECO_DIR_$(1))/cones.tcl 2>&1 | tee $(ECO_DIR_$(1))/cones.log
+		--prefix $(ECO_PREFIX_$(1)) --match $(ECO_MATCH_$(1)) --liberty $(ECO_CELL_LIB) \
+		--out $$@ --tcl $(ECO_DIR_$(1))/cones.tcl 2>&1 | tee $(ECO_DIR_$(1))/cones.log
 
 # The stage
 $(ECO_DIR_$(1))/layout/8_eco.odb: flow/eco.tcl $(BACKEND_COMMON) $(ECO_DIR_$(1))/cones.json $(ECO_START_$(1)).odb
 	rm -rf $(ECO_DIR_$(1))/layout/reports
 	mkdir -p $(ECO_DIR_$(1))/layout
 	ECO_DIR=$(ECO_DIR_$(1))/layout ECO_CONES=$(ECO_DIR_$(1))/cones.tcl ECO_START=$(ECO_START_$(1)).odb \
-		ECO_PREFIX=$(ECO_PREFIX_$(1)) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ECO_DIR_$(1))/layout/8_eco.log
+		ECO_PREFIX=$(ECO_PREFIX_$(1)) ECO_REPAIR=$(ECO_REPAIR_$(1)) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ECO_DIR_$(1))/layout/8_eco.log
 
 $(ECO_DIR_$(1))/layout/final.gds: scripts/merge_gds.py $(ECO_DIR_$(1))/layout/8_eco.odb
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_DIR_$(1))/layout/8_eco.def \

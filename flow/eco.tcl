@@ -188,18 +188,16 @@ close $file
 # Placement
 # Each new cell starts at the centre of what it connects to, counting the
 # new cells as they settle, and is then legalised with the old ones locked.
-set position [dict create]
-foreach inst $new_cells {
-    dict set position [$inst getName] {}
-}
-for {set round 0} {$round < 12} {incr round} {
-    foreach inst $new_cells {
+# Nets of more than 24 pins are left out at first.
+proc settle {cells fanout_limit} {
+    global position
+    foreach inst $cells {
         set xs 0
         set ys 0
         set count 0
         foreach iterm [signal_iterms $inst] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [llength [$net getITerms]] > 24} continue
+            if {$net eq "NULL" || [llength [$net getITerms]] > $fanout_limit} continue
             foreach other [$net getITerms] {
                 set other_inst [$other getInst]
                 if {$other_inst eq $inst} continue
@@ -225,6 +223,20 @@ for {set round 0} {$round < 12} {incr round} {
             dict set position [$inst getName] [list [expr {$xs / $count}] [expr {$ys / $count}]]
         }
     }
+}
+
+set position [dict create]
+foreach inst $new_cells {
+    dict set position [$inst getName] {}
+}
+for {set round 0} {$round < 12} {incr round} {
+    settle $new_cells 24
+}
+
+# A cell whose nets are all large, such as an inverter between two nets of a
+# decoder, and the cells behind it get their place from the large nets too.
+for {set round 0} {$round < 100 && {} in [dict values $position]} {incr round} {
+    settle [lmap inst $new_cells {expr {[dict get $position [$inst getName]] eq "" ? $inst : [continue]}}] 100000
 }
 foreach inst $new_cells {
     set point [dict get $position [$inst getName]]
@@ -591,14 +603,16 @@ while {[llength $left] > 0} {
     lappend order $inst
     set point [center $inst]
 }
-set head [$chain_first findITerm SCD]
-set previous [$head getNet]
-foreach inst $order {
-    [$inst findITerm SCD] connect $previous
-    set previous [[$inst findITerm Q] getNet]
+if {[llength $order] > 0} {
+    set head [$chain_first findITerm SCD]
+    set previous [$head getNet]
+    foreach inst $order {
+        [$inst findITerm SCD] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+    $head disconnect
+    $head connect $previous
 }
-$head disconnect
-$head connect $previous
 puts "ECO scan: chain $chain_index from $chain_length to [expr {$chain_length + [llength $order]}] flops (longest $longest)"
 
 # Rounds of repair and routing
@@ -615,6 +629,29 @@ proc hold_old {on} {
     }
     if {!$on} {
         keep_clock_cells
+    }
+}
+
+# With ECO_REPAIR=touched, the nets that the change has not touched, with
+# the pins of the start database, are held too, so that repair buffers no
+# net of the old logic alone. Hold repair would otherwise pad near misses
+# anywhere in the block.
+proc hold_untouched_nets {on} {
+    if {$::env(ECO_REPAIR) ne "touched"} {
+        return
+    }
+    set block [ord::get_db_block]
+    if {$on} {
+        set ::untouched_nets {}
+        dict for {name terms} [connection_table] {
+            if {[dict exists $::connections_before $name] && [dict get $::connections_before $name] eq $terms
+                    && ![[$block findNet $name] isDoNotTouch]} {
+                lappend ::untouched_nets $name
+            }
+        }
+    }
+    foreach name $::untouched_nets {
+        [$block findNet $name] setDoNotTouch $on
     }
 }
 
@@ -786,10 +823,12 @@ while {$round < 2 || (([worst_slack max slow] < $tech(margin,eco) || [worst_slac
     lock_old LOCKED
     global_route -start_incremental
     hold_old 1
+    hold_untouched_nets 1
     repair_design
     repair_timing -setup -setup_margin $tech(margin,eco)
     repair_timing -hold
     detailed_placement
+    hold_untouched_nets 0
     hold_old 0
     restore_fillers
     lock_old PLACED

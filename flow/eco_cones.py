@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import random
 import re
 import sys
 
@@ -16,6 +17,8 @@ INVERTER = re.compile(r"sg13g2_inv_")
 SYMMETRIC = re.compile(r"sg13g2_(and|or|nand|nor|xor|xnor)\d_\d+$")
 GROUPED = re.compile(r"sg13g2_[ao]\d+[ao]i?_\d+$")
 TIE_FANOUT = 8
+PATTERNS = 4096
+RARE = 64
 
 
 def read_directions(lef_paths):
@@ -34,6 +37,28 @@ def read_directions(lef_paths):
             elif words[0] == "DIRECTION" and macro and pin:
                 directions[macro][pin] = words[1]
     return directions
+
+
+def read_functions(liberty_path):
+    """Output functions of the library's cells, as Python on words of patterns"""
+    functions = {}
+    cell = pin = None
+    for line in open(liberty_path):
+        match = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+        if match:
+            cell = match.group(1)
+            functions[cell] = {}
+            continue
+        match = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if match and cell:
+            text = match.group(1).replace("!", " ~").replace("*", " & ").replace("+", " | ")
+            text = re.sub(r"\b([A-Za-z_]\w*)\b", r'values["\1"]', text)
+            functions[cell][pin] = eval("lambda values, mask: (" + text + ") & mask")
+    return functions
 
 
 def read_netlist(path, directions):
@@ -134,6 +159,40 @@ class Netlist:
         self.memo[net] = result
         return result
 
+    def signatures(self, functions, leaf):
+        """Values of every net over the same random patterns of registers and ports
+
+        Registers, macros and clock gates are leaves, named alike in both
+        netlists, so that nets of equal logic get equal words.
+        """
+        mask = (1 << PATTERNS) - 1
+        values = {"1'b0": 0, "1'b1": mask}
+
+        def value(net):
+            if net in values:
+                return values[net]
+            if net not in self.driver:
+                values[net] = leaf("port:" + net)
+                return values[net]
+            name, pin = self.driver[net]
+            master = self.cells[name][0]
+            if SEQUENTIAL.search(master):
+                result = leaf(f"reg:{name}")
+                if pin in ("Q_N", "QN"):
+                    result ^= mask
+                elif pin not in ("Q", "GCLK"):
+                    result = leaf(f"reg:{name}/{pin}")
+            else:
+                values[net] = 0
+                inputs = {input_pin: value(input_net) for input_pin, input_net in self.inputs(name).items()}
+                result = functions[master][pin](inputs, mask)
+            values[net] = result
+            return result
+
+        for net in list(self.driver) + list(self.loads):
+            value(net)
+        return values
+
 
 def changed_registers(report_path):
     report = json.load(open(report_path))
@@ -171,6 +230,9 @@ def main():
     parser.add_argument("--out", required=True, help="the patch as JSON, for the run record")
     parser.add_argument("--tcl", required=True, help="the patch as a Tcl dict, for the ECO stage")
     parser.add_argument("--prefix", required=True, help="start of the new cell and net names, one for each release")
+    parser.add_argument("--match", choices=("structure", "logic"), default="structure",
+                        help="cut the cones at nets of the same structure, or also of the same logic")
+    parser.add_argument("--liberty", help="the library's functions, for --match logic")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
@@ -190,6 +252,35 @@ def main():
 
     def load_count(net):
         return len(database.loads.get(net, []))
+
+    # Nets of the database by their values, for --match logic. A net that is
+    # rarely 0 or rarely 1 over the patterns is left to the structure, since
+    # such words tell little apart.
+    by_value = {}
+    new_values = {}
+    mask = (1 << PATTERNS) - 1
+    if args.match == "logic":
+        functions = read_functions(args.liberty)
+        leaves = {}
+
+        def leaf(name):
+            if name not in leaves:
+                leaves[name] = random.Random(name).getrandbits(PATTERNS)
+            return leaves[name]
+
+        database_values = database.signatures(functions, leaf)
+        new_values = new.signatures(functions, leaf)
+        for net, value in database_values.items():
+            if net in database.driver or net in database.ports:
+                if "clknet" not in net and not database.key(net).startswith("loop:"):
+                    by_value.setdefault(value, []).append(net)
+
+    def rare(value):
+        ones = bin(value).count("1")
+        return min(ones, PATTERNS - ones) < RARE
+
+    def delayed(net):
+        return net in database.driver and WIRE.search(database.cells[database.driver[net][0]][0]) is not None
 
     new_registers = sorted(name for name in new.cells
                            if new.is_sequential(name) and name not in database.cells)
@@ -219,6 +310,12 @@ def main():
             if len(candidates) > 1:
                 equivalents[chosen] = candidates
             return chosen
+        value = new_values.get(net)
+        if value is not None and not rare(value):
+            if value in by_value:
+                return by_logic(value)
+            if value ^ mask in by_value:
+                return inverter_of(net, by_logic(value ^ mask))
         name, pin = new.driver[net]
         if WIRE.search(new.cells[name][0]):
             return resolve(new.inputs(name)["A"], load)
@@ -227,6 +324,22 @@ def main():
                 raise SystemExit(f"register {name} drives {net} in the new netlist but its logic is not in the database")
             return new_net(net)
         return copy_cell(name, net)
+
+    def by_logic(value):
+        """Database net of the same logic, not behind a delay cell where there is a choice"""
+        candidates = sorted(by_value[value], key=lambda candidate: (
+            candidate in database.ports, delayed(candidate), load_count(candidate), candidate))
+        if len(candidates) > 1:
+            equivalents[candidates[0]] = candidates
+        return candidates[0]
+
+    def inverter_of(net, source):
+        cell_name = args.prefix + "inv_" + re.sub(r"[^A-Za-z0-9_]", "_", source).strip("_")
+        output = cell_name + "_net"
+        if cell_name not in cells:
+            cells[cell_name] = {"master": "sg13g2_inv_1", "pins": {"A": source, "Y": output}}
+            nets[output] = net
+        return output
 
     def copy_cell(name, net):
         cell_name = args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")
@@ -284,7 +397,10 @@ def main():
         for pin, value in new.inputs(name).items():
             if pin == "CLK":
                 continue
-            if database.key(database.cells[name][1].get(pin, "")) == new.key(value):
+            old_net = database.cells[name][1].get(pin, "")
+            if database.key(old_net) == new.key(value):
+                continue
+            if args.match == "logic" and database_values.get(old_net) == new_values.get(value):
                 continue
             reconnect.append({"inst": name, "pin": pin, "net": resolve(value, name),
                               "old_net": database.cells[name][1].get(pin, "")})
