@@ -140,16 +140,19 @@ clean:
 SIGNOFF_CONFIG := signoff/cheddar_mac.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-eco-function ci-flow ci-equiv ci-early
+.PHONY: ci ci-function ci-eco-function ci-eco-function-1.2 ci-flow ci-equiv ci-early
 
-ci: ci-function ci-eco-function ci-flow ci-equiv ci-early
+ci: ci-function ci-eco-function ci-eco-function-1.2 ci-flow ci-equiv ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function -j $(THREADS)
 
-# The ECO's configuration on the patched copy of the RTL and bench
+# Each ECO's configuration on its patched copy of the RTL and bench
 ci-eco-function: $(ECO_SOURCE_1.1)/design.json
-	signoff run signoff/cheddar_mac_eco.toml --only $(CI_CHECKS) --out build/signoff/ci_eco_function -j $(THREADS)
+	signoff run $(ECO_CONFIG_1.1) --only $(CI_CHECKS) --out build/signoff/ci_eco_function -j $(THREADS)
+
+ci-eco-function-1.2: $(ECO_SOURCE_1.2)/design.json
+	signoff run $(ECO_CONFIG_1.2) --only $(CI_CHECKS) --out build/signoff/ci_eco_1_2_function -j $(THREADS)
 
 ci-flow: place check-floorplan check-floorplan-broken
 

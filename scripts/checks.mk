@@ -36,22 +36,25 @@ CHECK_TARGETS := check-scan check-reset-rtl check-reset-netlist check-clock-slew
 
 .PHONY: signoff checks checks-selftest $(CHECK_TARGETS)
 
-# Whole sign-off of release 1.0 and of the ECO of release 1.1
-# The command runs alone, and the checks run even when it fails, so that one
+# Whole sign-off of release 1.0 and of each ECO release
+# Each command runs alone, and the checks run even when it fails, so that one
 # run shows every miss. Only SIGNOFF PASS counts, since an open item still
 # exits 0. The sub-make has a line of its own, because make -n runs every
 # line that calls it. SIGNOFF_FLAGS=--record renews the record of the main
 # figures in the same run, after a change that moves them.
-signoff: final eco
+signoff: final eco eco-1.2
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.misses
 	flock build/signoff.lock signoff run signoff/cheddar_mac.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log; \
 	tail -n 1 $(CHECKS)/signoff.log | grep -q "^SIGNOFF PASS" || echo "sign-off" >> $(CHECKS)/signoff.misses
 	$(MAKE) -k checks || echo "checks" >> $(CHECKS)/signoff.misses
-	flock build/signoff.lock signoff run signoff/cheddar_mac_eco.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_eco.log; \
+	flock build/signoff.lock signoff run $(ECO_CONFIG_1.1) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_eco.log; \
 	tail -n 1 $(CHECKS)/signoff_eco.log | grep -q "^SIGNOFF PASS" || echo "ECO sign-off" >> $(CHECKS)/signoff.misses
 	$(MAKE) -k eco-checks || echo "ECO checks" >> $(CHECKS)/signoff.misses
 	$(MAKE) check-eco-ack-frees-unsent || echo "ACK freeing an unsent subframe" >> $(CHECKS)/signoff.misses
+	flock build/signoff.lock signoff run $(ECO_CONFIG_1.2) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_eco_1_2.log; \
+	tail -n 1 $(CHECKS)/signoff_eco_1_2.log | grep -q "^SIGNOFF PASS" || echo "ECO 1.2 sign-off" >> $(CHECKS)/signoff.misses
+	$(MAKE) -k eco-checks-1.2 || echo "ECO 1.2 checks" >> $(CHECKS)/signoff.misses
 	cat $(CHECKS)/signoff.misses 2>/dev/null || true
 	test ! -s $(CHECKS)/signoff.misses
 
