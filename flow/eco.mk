@@ -5,34 +5,38 @@
 # cells and nets take a prefix of their own, so that no name of an earlier
 # ECO is used again. Release 1.1 cut its cones at nets of the same structure
 # and let repair buffer any net, and keeps both, so that it rebuilds byte for
-# byte. Later releases cut the cones at nets of the same logic too, which
-# brings in far fewer cells, and repair only the nets that the change touched.
+# byte, and its checkpoints as they were. Later releases cut the cones at nets
+# of the same logic too, which brings in far fewer cells, repair only the nets
+# that the change touched, until the margin within each round, and time the
+# nets whose pins stay at a checkpoint on their extraction.
 ECO_RELEASES := 1.1 1.2
 
-ECO_DIR_1.1       := build/eco
-ECO_PATCHES_1.1   := $(sort $(wildcard eco/1.1/*.patch))
-ECO_START_1.1     := $(LAYOUT)/7_final
-ECO_REFERENCE_1.1 := $(NETLIST)
-ECO_PREFIX_1.1    := eco_
-ECO_MATCH_1.1     := structure
-ECO_REPAIR_1.1    := any
-ECO_CONFIG_1.1    := signoff/cheddar_mac_eco.toml
-ECO_REMOVED_1.1   := signoff/cheddar_mac_eco_removed.toml
-ECO_SIGNOFF_1.1   ?= build/signoff/cheddar_mac_eco
-ECO_REASON_1.1    := cells of the old read-data cones that fed axi_rdata; the patched read multiplexer \
+ECO_DIR_1.1        := build/eco
+ECO_PATCHES_1.1    := $(sort $(wildcard eco/1.1/*.patch))
+ECO_START_1.1      := $(LAYOUT)/7_final
+ECO_REFERENCE_1.1  := $(NETLIST)
+ECO_PREFIX_1.1     := eco_
+ECO_MATCH_1.1      := structure
+ECO_REPAIR_1.1     := any
+ECO_CHECKPOINT_1.1 := wired
+ECO_CONFIG_1.1     := signoff/cheddar_mac_eco.toml
+ECO_REMOVED_1.1    := signoff/cheddar_mac_eco_removed.toml
+ECO_SIGNOFF_1.1    ?= build/signoff/cheddar_mac_eco
+ECO_REASON_1.1     := cells of the old read-data cones that fed axi_rdata; the patched read multiplexer \
 	replaces them, nothing reads them any more, and the ECO stage sweeps them from the changed registers' pins back
 
-ECO_DIR_1.2       := build/eco_1_2
-ECO_PATCHES_1.2   := $(ECO_PATCHES_1.1) $(sort $(wildcard eco/1.2/*.patch))
-ECO_START_1.2     := $(ECO_DIR_1.1)/layout/8_eco
-ECO_REFERENCE_1.2 := $(ECO_DIR_1.1)/synth/cheddar_mac.v
-ECO_PREFIX_1.2    := eco_1_2_
-ECO_MATCH_1.2     := logic
-ECO_REPAIR_1.2    := touched
-ECO_CONFIG_1.2    := signoff/cheddar_mac_eco_1_2.toml
-ECO_REMOVED_1.2   := signoff/cheddar_mac_eco_1_2_removed.toml
-ECO_SIGNOFF_1.2   ?= build/signoff/cheddar_mac_eco_1_2
-ECO_REASON_1.2    := cells of the old next-state logic of the window's sent entries, in which the CRC beat set \
+ECO_DIR_1.2        := build/eco_1_2
+ECO_PATCHES_1.2    := $(ECO_PATCHES_1.1) $(sort $(wildcard eco/1.2/*.patch))
+ECO_START_1.2      := $(ECO_DIR_1.1)/layout/8_eco
+ECO_REFERENCE_1.2  := $(ECO_DIR_1.1)/synth/cheddar_mac.v
+ECO_PREFIX_1.2     := eco_1_2_
+ECO_MATCH_1.2      := logic
+ECO_REPAIR_1.2     := touched
+ECO_CHECKPOINT_1.2 := connected
+ECO_CONFIG_1.2     := signoff/cheddar_mac_eco_1_2.toml
+ECO_REMOVED_1.2    := signoff/cheddar_mac_eco_1_2_removed.toml
+ECO_SIGNOFF_1.2    ?= build/signoff/cheddar_mac_eco_1_2
+ECO_REASON_1.2     := cells of the old next-state logic of the window's sent entries, in which the CRC beat set \
 	its entry without the range check; the checked logic replaces them, nothing reads them any more, and the ECO \
 	stage sweeps them from the changed registers' pins back
 
@@ -101,7 +105,8 @@ $(ECO_DIR_$(1))/layout/8_eco.odb: flow/eco.tcl $(BACKEND_COMMON) $(ECO_DIR_$(1))
 	rm -rf $(ECO_DIR_$(1))/layout/reports
 	mkdir -p $(ECO_DIR_$(1))/layout
 	ECO_DIR=$(ECO_DIR_$(1))/layout ECO_CONES=$(ECO_DIR_$(1))/cones.tcl ECO_START=$(ECO_START_$(1)).odb \
-		ECO_PREFIX=$(ECO_PREFIX_$(1)) ECO_REPAIR=$(ECO_REPAIR_$(1)) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ECO_DIR_$(1))/layout/8_eco.log
+		ECO_PREFIX=$(ECO_PREFIX_$(1)) ECO_REPAIR=$(ECO_REPAIR_$(1)) \
+		ECO_CHECKPOINT=$(ECO_CHECKPOINT_$(1)) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ECO_DIR_$(1))/layout/8_eco.log
 
 $(ECO_DIR_$(1))/layout/final.gds: scripts/merge_gds.py $(ECO_DIR_$(1))/layout/8_eco.odb
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_DIR_$(1))/layout/8_eco.def \

@@ -731,11 +731,19 @@ proc take_up_changed_wires {before} {
 # A copy of an extraction without the nets that have no wires now, which
 # keep their estimate when it is read. The extraction escapes the dots in
 # names, and the database does not.
-proc write_unchanged_spef {source_name target_name} {
+proc write_unchanged_spef {source_name target_name before} {
     set skip [dict create]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getWire] eq "NULL"} {
             dict set skip [$net getName] 1
+        }
+    }
+    if {$::env(ECO_CHECKPOINT) eq "connected"} {
+        dict for {name terms} [connection_table] {
+            if {[dict exists $skip $name] && [dict exists $before $name]
+                    && [lmap term $terms {lreplace $term 1 1}] eq [lmap term [dict get $before $name] {lreplace $term 1 1}]} {
+                dict unset skip $name
+            }
         }
     }
     set names [dict create]
@@ -764,10 +772,17 @@ proc write_unchanged_spef {source_name target_name} {
 # wires, which replaces the estimate of those alone. A net whose cells were
 # only resized in place keeps wires to pins of the same names, and the timer
 # takes the new pin loads from the library.
-proc write_checkpoint {name} {
+#
+# The incremental global route takes up the wires of such a net all the same
+# (GRT-1278), and the router then lays it anew along much the same path. With
+# ECO_CHECKPOINT=connected every net whose pins and cell places are those of
+# the round's start keeps its extraction. On its estimate, a resized new
+# inverter's old 180 um net read 29% light in release 1.2, and the old weak
+# cell that drives it 0.25 ns fast.
+proc write_checkpoint {name before} {
     estimate_parasitics -global_routing
     foreach corner {slow fast} {
-        write_unchanged_spef $::eco_dir/8_eco_$corner.spef $::eco_dir/${name}_$corner.spef
+        write_unchanged_spef $::eco_dir/8_eco_$corner.spef $::eco_dir/${name}_$corner.spef $before
         foreach scene [scene_names] {
             if {[string match *$corner $scene]} {
                 read_spef -corner $scene $::eco_dir/${name}_$corner.spef
@@ -785,7 +800,7 @@ proc route_changes {before round} {
     puts "ECO round $round: nets with changed pins or moved cells $touched, wires taken up $rewired"
     global_route -end_incremental -congestion_report_file $::eco_report/eco_congestion.rpt
     if {$round > 1} {
-        write_checkpoint 8_eco_grt$round
+        write_checkpoint 8_eco_grt$round $before
     }
 
     detailed_route \
@@ -798,6 +813,21 @@ proc route_changes {before round} {
 
 proc worst_slack {delay scene} {
     get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack
+}
+
+# With ECO_REPAIR=touched, setup repair runs again within the round, up to
+# three times, while it misses the margin. Its first call can stop short of
+# buffering, and the next round then rebuilds the paths after the round's
+# checkpoint: release 1.2's second-round checkpoint read the sent entries
+# 1.3 ns from sign-off when a third round buffered them.
+proc repair_setup_again {round} {
+    if {$::env(ECO_REPAIR) ne "touched"} {
+        return
+    }
+    for {set call 1} {$call < 3 && [worst_slack max slow] < $::tech(margin,eco)} {incr call} {
+        puts [format "ECO round %d: setup %.3f ns after repair, repaired again" $round [worst_slack max slow]]
+        repair_timing -setup -setup_margin $::tech(margin,eco)
+    }
 }
 
 # Round 1 routes the patch as placed, with fillers back in place. New cells
@@ -826,6 +856,7 @@ while {$round < 2 || (([worst_slack max slow] < $tech(margin,eco) || [worst_slac
     hold_untouched_nets 1
     repair_design
     repair_timing -setup -setup_margin $tech(margin,eco)
+    repair_setup_again $round
     repair_timing -hold
     detailed_placement
     hold_untouched_nets 0
