@@ -68,12 +68,17 @@ takes ``WINDOW`` from the RTL unless ``make synth WINDOW=32`` overrides it.
 ECO stage
 ---------
 
-A change after hand-over is made as an engineering change order on the final
-database, so that everything the chip already has stays as it is. Release
-1.1 is the first (*Cheddar-MAC specification*, section "Releases"). The RTL
-and bench changes stand as patches in ``eco/``, and the frozen design's
-files are never edited, so ``make final`` still rebuilds release 1.0 byte for
-byte. ``make eco`` runs these steps:
+A change after hand-over is made as an engineering change order on the
+routed database that the chip holds, so that everything the chip already
+has stays as it is. Release 1.1 is an ECO on release 1.0's final database,
+and release 1.2 one on release 1.1's (*Cheddar-MAC specification*, section
+"Releases"). The RTL and bench changes of each release stand as patches in
+a folder of their own (``eco/1.1``, ``eco/1.2``), and a release's patches go
+on top of those of the release before it. The frozen design's files are
+never edited, so ``make final`` still rebuilds release 1.0 byte for byte,
+and ``make eco`` release 1.1. One make template in ``flow/eco.mk`` and one
+stage script serve every release. ``make eco`` (release 1.1) and ``make
+eco-1.2`` run these steps, in ``build/eco/`` and ``build/eco_1_2/``:
 
 .. list-table::
    :header-rows: 1
@@ -85,70 +90,126 @@ byte. ``make eco`` runs these steps:
    * - Patched copy of the RTL, bench and model, with a design file that
        names the copy
      - ``flow/eco.mk``
-     - ``build/eco/source/``
+     - ``source/``
    * - Synthesis of the copy with release 1.0's script and settings
      - ``tools/synth.tcl``
-     - ``build/eco/synth/cheddar_mac.v``
-   * - Registers whose next state changed, and new registers
+     - ``synth/cheddar_mac.v``
+   * - Registers whose next state changed against the release before, and
+       new registers
      - ``tools/netlist_compare.sh``
-     - ``build/eco/compare/report.json``
+     - ``compare/report.json``
    * - The cells to bring in: new registers, and the changed registers'
-       cones down to the nets release 1.0 already holds
+       cones down to the nets that the start database already holds
      - ``flow/eco_cones.py``
-     - ``build/eco/cones.json``
-   * - The ECO stage on ``7_final.odb``
+     - ``cones.json``
+   * - The ECO stage on the start database
      - ``flow/eco.tcl``
-     - ``build/eco/layout/8_eco.odb``, ``.def``, ``.v``, SPEF
+     - ``layout/8_eco.odb``, ``.def``, ``.v``, SPEF
    * - GDS and a picture with the added cells in red
      - ``scripts/merge_gds.py``, ``scripts/eco_picture.py``
-     - ``build/eco/layout/final.gds``, ``8_eco.png``
+     - ``layout/final.gds``, ``8_eco.png``
    * - Hand-off views
      - the flow's own view scripts
-     - ``build/eco/root/build/handoff/``
+     - ``root/build/handoff/``
 
-The stage locks every cell of release 1.0 and marks it don't-touch while it
-repairs, so no old cell moves or changes size. It creates the new cells and
-nets, connects the changed registers' data pins to their new cones, and
-sweeps the old cones from those pins back, as far as nothing else reads
-them. Each new cell starts at the centre of what it connects to and is then
-legalised among the locked cells. A new register takes the nearest leaf of
-its clock's tree with fewer than 8 sinks. A new clock gate sits among its
-registers, takes its clock at the same level of the tree as the nearest gate
-of its unit, and gets a tree as deep as that gate's, with leaves of at most 8
-registers. New flops take the scan enable from the nearest net of its tree
-and join the shortest chain at its head, as long as that chain stays within
-the longest one. The fillers that no new cell needs go back with their
-names and places, and the gaps are filled anew.
+Each release has its own settings in ``flow/eco.mk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Setting
+     - Release 1.1
+     - Release 1.2
+   * - Start database, and the netlist compared with
+     - ``build/layout/7_final``, ``build/synth/cheddar_mac.v``
+     - ``build/eco/layout/8_eco``, ``build/eco/synth/cheddar_mac.v``
+   * - Prefix of new cell and net names (``ECO_PREFIX``)
+     - ``eco_``
+     - ``eco_1_2_``
+   * - Cones cut at nets of (``ECO_MATCH``)
+     - the same structure
+     - the same structure or logic
+   * - Nets that repair may buffer (``ECO_REPAIR``)
+     - any
+     - those the change touched
+   * - Nets timed on their extraction at a checkpoint (``ECO_CHECKPOINT``)
+     - those with wires
+     - those whose pins and places stay
+   * - Sign-off configuration
+     - ``signoff/cheddar_mac_eco.toml``
+     - ``signoff/cheddar_mac_eco_1_2.toml``
+
+Release 1.1 keeps the settings it was built with, so that it rebuilds byte
+for byte. The later settings came out of release 1.2's runs
+(*ECO of release 1.2*).
+
+The comparison pairs the registers of the two netlists and lists each one
+whose next state differs. Where that difference shows only in a run that no
+short trace from reset reaches, as for release 1.2, the differing points
+under the pairing count, as long as every other point is decided. A new
+register that feeds a changed point stops the comparison, so a second run
+cuts the new registers into inputs of both netlists.
+
+A cone stops at every net whose logic the start database already holds.
+By structure, that is a net driven by the same gates from the same
+registers and ports, with buffers as wires and inverter pairs cancelled.
+Synthesis of a patched RTL maps much of the unchanged logic anew, and few
+inner nets then match gate for gate. By logic, a net also matches when its
+values over 4,096 random patterns of the registers and ports equal those of
+a database net, or an inverter is added where they are the complement. Nets
+that are 0 or 1 on fewer than 64 patterns match only by structure, and the
+routed netlist is proved against the synthesized one at sign-off. For
+release 1.2 that cut the cones from 1,175 cells to 262.
+
+The stage locks every cell of the start database and marks it don't-touch
+while it repairs, so no old cell moves or changes size. It creates the new
+cells and nets, connects the changed registers' data pins to their new
+cones, and sweeps the old cones from those pins back, as far as nothing
+else reads them. Each new cell starts at the centre of what it connects to
+and is then legalised among the locked cells. A cell whose nets all have
+more than 24 pins takes its place from those nets. A new register takes the
+nearest leaf of its clock's tree with fewer than 8 sinks. A new clock gate
+sits among its registers, takes its clock at the same level of the tree as
+the nearest gate of its unit, and gets a tree as deep as that gate's, with
+leaves of at most 8 registers. New flops take the scan enable from the
+nearest net of its tree and join the shortest chain at its head, as long as
+that chain stays within the longest one. The fillers that no new cell needs
+go back with their names and places, and the gaps are filled anew.
 
 The patch is routed as placed first, and repair then runs in rounds on the
 extracted wires with the ECO margin, at least once and until setup meets
-that margin and hold meets, four rounds in all at most. Release 1.0's cells
-are marked don't-touch during repair, so it buffers and sizes only the new
-cells and the nets the patch touched. New cells are legalised with a site of
-room on each side, so that repair can size them up in place. Every net whose
-pins or whose cells' places differ from the start of the round loses its
-wires and is routed again. A net whose cells were only resized keeps its
-wires, and the router mends their ends at the new pins.
+that margin and hold meets, four rounds in all at most. The start
+database's cells are marked don't-touch during repair, so it buffers and
+sizes only the new cells and the nets the patch touched. Repair of the
+touched nets alone also holds every other net, and runs setup repair again
+within the round while it misses the margin. New cells are legalised with a
+site of room on each side, so that repair can size them up in place. Every
+net whose pins or whose cells' places differ from the start of the round
+loses its wires and is routed again.
 
 Each repair round writes a checkpoint after its global route
 (``8_eco_grt2``, ``8_eco_grt3`` and so on). It times the nets that kept
 their wires on the previous round's extraction and the rest on the global
-route's estimate. Without the room beside the new cells, sizing up moved
-them by up to 19 um, so most nets of the new count's ripple were routed
-anew and timed on the estimate at the checkpoint. That estimate is right on
-average but off by about 20% on single nets, and along the 28-gate ripple
-the errors added up to more than the 0.26 ns of the correlation target.
+route's estimate. The incremental global route also takes up the wires of
+nets whose cells were only resized, so the later setting times every net
+whose pins and places stay on its extraction. The estimate is right on
+average but off by about 20% on single nets. Along release 1.1's 28-gate
+ripple those errors added up to more than the 0.26 ns of the correlation
+target, and on one old net of release 1.2, driven by a weak cell, 29% light
+made 0.30 ns.
 
 The stage fails on any router or antenna violation, and ``make eco`` fails
-when the cells it removed differ from the list committed as the frozen check's exceptions.
-``make eco-exceptions`` writes that list anew from the stage's
-``reports/removed_cells.txt``, to be reviewed and committed with the change.
+when the cells it removed differ from the list committed as the frozen
+check's exceptions. ``make eco-exceptions`` (``make eco-exceptions-1.2``)
+writes that list anew from the stage's ``reports/removed_cells.txt``, to be
+reviewed and committed with the change.
 
-The views and the project's checks of the ECO run in ``build/eco/root/``, a
+The views and the project's checks of each release run in its ``root/``, a
 folder laid out like the project with the ECO's database under the final
 stage's names, so that the flow's own scripts serve it as they are.
-``make eco-checks`` runs the project's checks there against the ECO's
-sign-off, ``signoff/cheddar_mac_eco.toml``.
+``make eco-checks`` (``make eco-checks-1.2``) runs the project's checks there
+against the release's sign-off.
 
 Synthesis
 ---------

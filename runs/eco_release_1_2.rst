@@ -1,0 +1,193 @@
+ECO of release 1.2
+==================
+
+Release 1.2 fixes the window's sent entries (design review L2) as an ECO on
+release 1.1's routed database, ``build/eco/layout/8_eco.odb``. The RTL patch
+``eco/1.2/rtl.patch`` goes on top of release 1.1's patches, and the stage of
+release 1.1 became the ECO stage of any release (*Cheddar-MAC flow*, section
+"ECO stage"). This record follows the stage from the first run on the patch
+to the layout that its checkpoint correlation passes on. The figures are
+from ``signoff run signoff/cheddar_mac_eco_1_2.toml`` with ``--only timing``
+and ``--only frozen,goals``, and from ``make eco-checks-1.2`` against the
+first. No whole sign-off of release 1.2 has run yet.
+
+The patch as synthesized
+------------------------
+
+The comparison with release 1.1's synthesized netlist finds exactly the
+change::
+
+    diagnosis: points that differ, with registers paired by name or behaviour (64):
+      u_tx_window.sent[0]$_SDFF_PP0_:data, u_tx_window.sent[1]$_SDFF_PP0_:data, ... and 60 more
+    Verdict: INCONCLUSIVE (exit 2): difference-under-a-guessed-pairing
+
+eqcheck finds no run from reset that reaches the difference, which needs an
+ACK to free a subframe before its CRC beat. Every other point is decided, so
+``tools/netlist_compare.sh`` now takes such a verdict. No register is new.
+
+Cut by structure alone, as for release 1.1, the cones of the 64 entries came
+to 1,175 cells: synthesis built the entries' next-state logic anew, down into
+the ACK's bitmap logic that release 1.1 already holds. Cut also at nets of
+the same logic, they come to 262::
+
+    ECO CONES new registers 0, changed registers 64, cells 262 (0 registers, 0 ties, 262 gates),
+      nets 262, reconnected pins 64
+
+70 of the 262 are inverters on database nets whose complement the new
+netlist uses.
+
+The stage
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 16 16 16
+
+   * - Round
+     - What it did
+     - Nets rerouted
+     - Setup (ns)
+     - Hold (ns)
+   * - 1
+     - Routes the patch as placed. 154 cells of the old next-state logic
+       are swept (144 gates and 10 repair buffers)
+     - 475 changed, 213 old wires taken up
+     - −1.031
+     - +0.038
+   * - 2
+     - 13 buffers on 4 nets for fanout, 11 new cells sized up, and setup
+       repair again from −0.193 ns: 100 buffers. The checkpoint reads
+       +0.113 ns
+     - 177, 14 old wires taken up
+     - +0.091
+     - +0.038
+
+Setup and hold are the stage's own, at the slow and fast corners. The worst
+path is release 1.1's, from ``base`` to ``ack_ignore``, which the new cells'
+loads on ``base`` slowed by 26 ps, and the entries' own paths have 0.5 ns
+in hand. The router ended with no violation and no antenna, and the stage
+takes about 25 seconds.
+
+.. image:: ../doc/images/cheddar_mac_eco_1_2.png
+   :alt: Release 1.2's layout with the cells it added in red
+
+The picture, drawn by ``scripts/eco_picture.py`` from this layout, shows
+the added cells in red over release 1.1's cells in grey. Most of them stand
+in one cluster around the window's entries in the middle region, and the
+rest are buffers along the nets they serve.
+
+How the stage was built
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Run
+     - What happened
+   * - Structure only, on the first patch
+     - The first patch checked all 12 bits of the number and brought back
+       twelve flops of ``mac_tx_mux``. eqcheck then compared nothing, and a
+       second run with the new flops cut into inputs listed the 64 entries.
+       1,355 cells came in, and setup stayed at −7.1 ns after four rounds
+       on a 30-gate path of new size-1 cells. The review replaced the patch
+   * - Logic cones, repair of any net
+     - Three rounds, setup +0.087 ns. Hold repair padded existing hold
+       chains far from the change (19 hold buffers, some on ``u_regs``
+       write-address paths by the north-east SRAM). Repair now holds every
+       net that the change did not touch
+   * - Touched nets only
+     - Three rounds, setup +0.094 ns, sign-off +0.220 ns. The second round's
+       checkpoint read the entries 1.301 ns pessimistic (69 endpoints over
+       0.26 ns), because the third round buffered their paths after it, and
+       the third round's checkpoint read ``acked[52]`` 0.336 ns optimistic
+   * - Setup repair again within the round
+     - Two rounds. The checkpoint still read ``acked[52]`` 0.298 ns
+       optimistic. The incremental global route had taken up the wires of
+       ``_13877_``, whose only change was a resized new inverter on it, and
+       its estimate read 0.032 pF of wire against 0.045 pF extracted. Its
+       driver, an old ``sg13g2_a221oi_1``, turned the 29% into 0.3 ns
+   * - Unchanged nets on their extraction at the checkpoint
+     - The layout is the same as in the run before, and the checkpoint is
+       within 0.175 ns of sign-off
+
+A try that kept the wires of nets that only gained pins, and let the router
+add the branch, routed without opens and gave +0.248 ns at ``acked[52]``. It
+was left out, since the checkpoint fix covers it.
+
+Frozen figures
+--------------
+
+From ``--only frozen,goals`` against release 1.1's routed DEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Release 1.2
+     - Goal
+   * - Cells added
+     - 375
+     - at most 524
+   * - Cells removed
+     - 154
+     - the exceptions, as committed
+   * - Cells resized
+     - 0
+     -
+   * - Cells moved
+     - 0
+     - 0
+   * - Nets rerouted
+     - 914
+     - at most 1,762
+
+The ports, pin shapes, pin order and outline are unchanged. The goals follow
+release 1.1's derivation: twice the 262 cells of the cones, and twice the
+881 nets whose pins the change can alter (524 added cells, 180 existing nets
+that the new cones read and 177 that the removed cones read).
+
+Timing and correlation
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1 (X5)
+   * - Setup slack, func, slow
+     - +0.219 ns
+     - +0.247 ns
+   * - Hold slack, func, fast
+     - +0.055 ns
+     - +0.054 ns
+   * - Pre-route layer R and C against OpenRCX on the routed nets
+     - R within 0.9%, C within 5.2% (26,109 nets)
+     - R within 0.8%, C within 5.2%
+   * - Checkpoint setup slack of the 500 worst endpoints against sign-off
+     - ``8_eco_grt2`` −0.175 ns (mean −0.030)
+     - ``8_eco_grt2`` −0.191 ns, ``8_eco_grt3`` −0.164 ns
+   * - The same, routed (``8_eco``)
+     - −0.175 ns (mean −0.038)
+     - −0.175 ns
+
+::
+
+    8_eco_grt2   500    500   -0.030   -0.175     0      0  pass  u_counters.g_counter[7].value[31]$_SDFF_PP0_/D
+    8_eco        500    500   -0.038   -0.175     0      0  pass  u_counters.g_counter[7].value[31]$_SDFF_PP0_/D
+    SLACK CORRELATION PASS: 2 checkpoints within 0.26 ns on the 500 worst sign-off endpoints
+
+What failed or went unchecked
+-----------------------------
+
+* The clock-tree check fails as on releases 1.0 and 1.1 (``core_clk`` skew
+  0.211 ns, insertion 2.006 ns, ``reg_clk`` 1.934 ns at the slow corner).
+* The hand-off identity check needs a sign-off run that read the GDS, and
+  the timing run did not. Every other project check passed.
+* Sign-off's equivalence, its DRC, LVS and the rest of a whole run have not
+  run on release 1.2. The cones cut by logic rest on that equivalence.
+* ``check-eco-ack-frees-unsent`` still runs on release 1.1's copy, until its
+  per-release version comes.

@@ -10,8 +10,10 @@ receive it checks each subframe, parks it in a reorder buffer of four more
 SRAMs, releases subframes to the host in sequence and answers every data frame
 with a block ack. Registers and counters sit behind AXI4-Lite (north edge).
 Each direction sustains one subframe every 34 cycles of the 115 MHz core
-clock, about 6.9 Gb/s. Release 1.0 was handed to chip integration, and
-release 1.1 adds one register, ACKS_IGNORED, as an ECO on its routed layout.
+clock, about 6.9 Gb/s. Release 1.0 was handed to chip integration,
+release 1.1 adds one register, ACKS_IGNORED, as an ECO on its routed layout,
+and release 1.2 fixes the window's sent entries (design review L2) as an ECO
+on release 1.1's.
 
 ![Routed layout](doc/images/cheddar_mac_routed.png)
 
@@ -115,16 +117,20 @@ run time from `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, and the project's test command: bench, coverage and mutants of both releases, the flow through placement with the floorplan check, equivalence of the placed netlist, and the early constraint check |
+| `make ci` | the landing checks, and the project's test command: bench, coverage and mutants of each release, the flow through placement with the floorplan check, equivalence of the placed netlist, and the early constraint check |
 | `make final` | synthesis to the final database and GDS (about a minute) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC in `build/handoff/` |
 | `make check-handoff` | reads the hand-off views back and compares them with the layout and with sign-off (after `make signoff`) |
 | `make checks-selftest` | shows that each of the project's checks fails on a bad input |
 | `make final CTS_TREE=hand` | the layout with the hand-built clock trees of run T1, not adopted |
-| `make eco` | release 1.1: the patches of `eco/` on a copy, its synthesis, and the ECO stage on release 1.0's final database, with its GDS, picture and hand-off views |
-| `make eco-checks` | the project's checks on the ECO's layout, after its sign-off (`signoff run signoff/cheddar_mac_eco.toml`) |
-| `make eco-exceptions` | writes the list of cells the ECO removed, the frozen check's exceptions, for review and commit |
-| `make signoff` | everything from a clean checkout: both releases, both sign-off runs and the project's own scripts on both layouts |
+| `make eco` | release 1.1: the patches of `eco/1.1` on a copy, its synthesis, and the ECO stage on release 1.0's final database, with its GDS, picture and hand-off views in `build/eco/` |
+| `make eco-checks` | the project's checks on release 1.1's layout, after its sign-off (`signoff run signoff/cheddar_mac_eco.toml`) |
+| `make eco-exceptions` | writes the list of cells that release 1.1's ECO removed, the frozen check's exceptions, for review and commit |
+| `make eco-1.2` | release 1.2: the patches of `eco/1.1` and `eco/1.2` on a copy, its synthesis, and the ECO stage on release 1.1's routed database, with its GDS, picture and hand-off views in `build/eco_1_2/` |
+| `make eco-source-1.2`, `make eco-synth-1.2` | release 1.2's patched copy, and its synthesis |
+| `make eco-checks-1.2` | the project's checks on release 1.2's layout, after its sign-off (`signoff run signoff/cheddar_mac_eco_1_2.toml`) |
+| `make eco-exceptions-1.2` | writes the list of cells that release 1.2's ECO removed, for review and commit |
+| `make signoff` | everything from a clean checkout: the three releases, their sign-off runs and the project's own scripts on each layout |
 | `make model` | the two Murphi models of the window protocol (outside CI) |
 
 CI runs `bash .ci/run`, which calls `make ci`.
@@ -140,5 +146,5 @@ CI runs `bash .ci/run`, which calls `make ci`.
   measure the correlation figures on a new block.
 - `doc/release_notes.rst`: what releases 1.0 and 1.1 hold, their sign-off
   runs, the open items, the views' checksums and the known limits.
-- `eco/`: the RTL and bench patches of release 1.1.
+- `eco/`: the RTL and bench patches of each release after 1.0, a folder each.
 - `runs/`: the run table and a record of each run that decided something.
