@@ -729,8 +729,9 @@ proc take_up_changed_wires {before} {
 }
 
 # A copy of an extraction without the nets that have no wires now, which
-# keep their estimate when it is read. The extraction escapes the dots in
-# names, and the database does not.
+# keep their estimate when it is read. With ECO_CHECKPOINT=connected only
+# those whose pins or places changed since the round's start are left out.
+# The extraction escapes the dots in names, and the database does not.
 proc write_unchanged_spef {source_name target_name before} {
     set skip [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -776,9 +777,9 @@ proc write_unchanged_spef {source_name target_name before} {
 # The incremental global route takes up the wires of such a net all the same
 # (GRT-1278), and the router then lays it anew along much the same path. With
 # ECO_CHECKPOINT=connected every net whose pins and cell places are those of
-# the round's start keeps its extraction. On its estimate, a resized new
-# inverter's old 180 um net read 29% light in release 1.2, and the old weak
-# cell that drives it 0.25 ns fast.
+# the round's start keeps its extraction. In release 1.2 the estimate read an
+# old 180 um net with a resized new inverter on it 29% light, and the weak old
+# cell that drives it turned that into 0.30 ns.
 proc write_checkpoint {name before} {
     estimate_parasitics -global_routing
     foreach corner {slow fast} {

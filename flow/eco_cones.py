@@ -234,6 +234,8 @@ def main():
                         help="cut the cones at nets of the same structure, or also of the same logic")
     parser.add_argument("--liberty", help="the library's functions, for --match logic")
     args = parser.parse_args()
+    if args.match == "logic" and not args.liberty:
+        parser.error("--match logic needs --liberty")
 
     directions = read_directions(args.lef)
     new = Netlist(args.new, directions)
