@@ -7,9 +7,10 @@ release 1.1's routed database, ``build/eco/layout/8_eco.odb``. The RTL patch
 release 1.1 became the ECO stage of any release (*Cheddar-MAC flow*, section
 "ECO stage"). This record follows the stage from the first run on the patch
 to the layout that its checkpoint correlation passes on. The figures are
-from ``signoff run signoff/cheddar_mac_eco_1_2.toml`` with ``--only timing``
-and ``--only frozen,goals``, and from ``make eco-checks-1.2`` against the
-first. No whole sign-off of release 1.2 has run yet.
+from ``signoff run signoff/cheddar_mac_eco_1_2.toml`` in parts (``--only``
+timing, frozen and goals, equiv and rtl, structure, crossings and layout,
+decks), and from ``make eco-checks-1.2`` against the timing part. Every
+part passed. No whole sign-off of release 1.2 has run yet.
 
 The patch as synthesized
 ------------------------
@@ -186,8 +187,14 @@ What failed or went unchecked
 * The clock-tree check fails as on releases 1.0 and 1.1 (``core_clk`` skew
   0.211 ns, insertion 2.006 ns, ``reg_clk`` 1.934 ns at the slow corner).
 * The hand-off identity check needs a sign-off run that read the GDS, and
-  the timing run did not. Every other project check passed.
-* Sign-off's equivalence, its DRC, LVS and the rest of a whole run have not
-  run on release 1.2. The cones cut by logic rest on that equivalence.
+  the timing part did not. Run against the decks part, it passed (GDS byte
+  for byte, 25,414 instances). Every other project check passed.
+* Sign-off's equivalence and RTL check passed on the routed netlist, which
+  the cones cut by logic rest on. DRC and LVS passed (18 minutes with
+  ``-j 4``), without the density check.
+* The function checks ran in CI only (lock, design, bench, coverage and
+  mutants passed). gatesim, size, goals on the bench figures, faults and
+  record have not run on release 1.2, and ``runs/signoff.csv`` has no row
+  for it yet.
 * ``check-eco-ack-frees-unsent`` still runs on release 1.1's copy, until its
   per-release version comes.
