@@ -1,13 +1,14 @@
-# ECO of release 1.1 on release 1.0's routed database
+# ECO stage: a patch on a routed and filled database
 
 source flow/setup.tcl
 
-set eco_dir    $::env(ECO_DIR)
-set eco_report $eco_dir/reports
-set cones_file $::env(ECO_CONES)
+set eco_dir     $::env(ECO_DIR)
+set eco_report  $eco_dir/reports
+set cones_file  $::env(ECO_CONES)
+set name_prefix $::env(ECO_PREFIX)
 file mkdir $eco_dir $eco_report
 
-read_db $layout_dir/7_final.odb
+read_db $::env(ECO_START)
 source flow/timing.tcl
 define_shift_scenes
 set ::clock_tree_built 1
@@ -21,6 +22,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set tree_cells [concat $tech(clock_buffers) $tech(clock_inverters)]
 set fanout_limit 8
+
+# Clock tree cells: the tree builder's, named clk*, and those of earlier ECOs
+proc tree_cell {inst} {
+    set name [$inst getName]
+    expr {[[$inst getMaster] getName] in $::tree_cells && ([string match clk* $name] || [string match *_clkbuf_* $name])}
+}
 
 proc center {inst} {
     set box [$inst getBBox]
@@ -65,7 +72,7 @@ proc signal_iterms {inst} {
     return $iterms
 }
 
-# Connections as release 1.0 has them, to find the nets the ECO touches
+# Connections as the start database has them, to find the nets the ECO touches
 proc connection_table {} {
     set table [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -97,7 +104,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Release 1.0's cells stay where they are
+# The start database's cells stay where they are
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -161,7 +168,7 @@ while {[llength $old_nets] > 0} {
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
     if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [regexp {dfrbp|sdf|slgcp|dll} $master_name]} continue
-    if {$master_name in $tree_cells && [string match clk* [$inst getName]]} continue
+    if {[tree_cell $inst]} continue
     foreach iterm [signal_iterms $inst] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
             lappend old_nets [[$iterm getNet] getName]
@@ -181,18 +188,16 @@ close $file
 # Placement
 # Each new cell starts at the centre of what it connects to, counting the
 # new cells as they settle, and is then legalised with the old ones locked.
-set position [dict create]
-foreach inst $new_cells {
-    dict set position [$inst getName] {}
-}
-for {set round 0} {$round < 12} {incr round} {
-    foreach inst $new_cells {
+# Nets of more than 24 pins are left out at first.
+proc settle {cells fanout_limit} {
+    global position
+    foreach inst $cells {
         set xs 0
         set ys 0
         set count 0
         foreach iterm [signal_iterms $inst] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [llength [$net getITerms]] > 24} continue
+            if {$net eq "NULL" || [llength [$net getITerms]] > $fanout_limit} continue
             foreach other [$net getITerms] {
                 set other_inst [$other getInst]
                 if {$other_inst eq $inst} continue
@@ -219,6 +224,20 @@ for {set round 0} {$round < 12} {incr round} {
         }
     }
 }
+
+set position [dict create]
+foreach inst $new_cells {
+    dict set position [$inst getName] {}
+}
+for {set round 0} {$round < 12} {incr round} {
+    settle $new_cells 24
+}
+
+# A cell whose nets are all large, such as an inverter between two nets of a
+# decoder, and the cells behind it get their place from the large nets too.
+for {set round 0} {$round < 100 && {} in [dict values $position]} {incr round} {
+    settle [lmap inst $new_cells {expr {[dict get $position [$inst getName]] eq "" ? $inst : [continue]}}] 100000
+}
 foreach inst $new_cells {
     set point [dict get $position [$inst getName]]
     if {$point eq ""} {
@@ -238,7 +257,7 @@ proc tree_leaves {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] in $::tree_cells && [string match clk* [$inst getName]]} {
+        if {[tree_cell $inst]} {
             lappend leaves {*}[tree_leaves [[$inst findITerm X] getNet]]
         } else {
             set sinks 1
@@ -287,10 +306,10 @@ proc new_leaf {leaves inst} {
         error "no leaf or parent of a leaf has room for [$inst getName]"
     }
     set model [$nearest getInst]
-    set name "eco_clkbuf_leaf_[llength $::new_leaves]"
+    set name "${::name_prefix}clkbuf_leaf_[llength $::new_leaves]"
     set buffer [odb::dbInst_create $block [$model getMaster] $name]
     [$buffer findITerm A] connect [[$model findITerm A] getNet]
-    set net [odb::dbNet_create $block "eco_clknet_leaf_[llength $::new_leaves]"]
+    set net [odb::dbNet_create $block "${::name_prefix}clknet_leaf_[llength $::new_leaves]"]
     [$buffer findITerm X] connect $net
     $buffer setLocation {*}$point
     $buffer setPlacementStatus PLACED
@@ -312,7 +331,7 @@ proc tree_level {root net} {
             foreach iterm [$item getITerms] {
                 if {[$iterm isOutputSignal]} continue
                 set inst [$iterm getInst]
-                if {[[$inst getMaster] getName] in $::tree_cells && [string match clk* [$inst getName]]} {
+                if {[tree_cell $inst]} {
                     lappend next [[$inst findITerm X] getNet]
                 }
             }
@@ -331,7 +350,7 @@ proc clock_source {iterm} {
             return [$net getName]
         }
         set inst [$driver getInst]
-        if {!([[$inst getMaster] getName] in $::tree_cells && [string match clk* [$inst getName]])} {
+        if {![tree_cell $inst]} {
             return [$inst getName]
         }
         set net [[$inst findITerm A] getNet]
@@ -345,7 +364,7 @@ proc tree_depth {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] in $::tree_cells && [string match clk* [$inst getName]]} {
+            if {[tree_cell $inst]} {
                 set next [[$inst findITerm X] getNet]
                 lappend ::tree_masters [[$inst getMaster] getName]
                 break
@@ -441,12 +460,12 @@ dict for {gate_name sinks} $gated {
     puts "ECO clock: $gate_name takes the tree of [$model getName], $depth buffers deep, $tree_masters"
 
     set middle [middle $sinks]
-    set net [odb::dbNet_create $block [db_name "eco_clknet_0_$gate_name"]]
+    set net [odb::dbNet_create $block [db_name "${name_prefix}clknet_0_$gate_name"]]
     [$gate findITerm GCLK] connect $net
     for {set level 0} {$level < $depth - 1} {incr level} {
-        set buffer [odb::dbInst_create $block [$db findMaster [lindex $tree_masters $level]] [db_name "eco_clkbuf_${level}_$gate_name"]]
+        set buffer [odb::dbInst_create $block [$db findMaster [lindex $tree_masters $level]] [db_name "${name_prefix}clkbuf_${level}_$gate_name"]]
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block [db_name "eco_clknet_[expr {$level + 1}]_$gate_name"]]
+        set net [odb::dbNet_create $block [db_name "${name_prefix}clknet_[expr {$level + 1}]_$gate_name"]]
         [$buffer findITerm X] connect $net
         $buffer setLocation {*}$middle
         $buffer setPlacementStatus PLACED
@@ -460,9 +479,9 @@ dict for {gate_name sinks} $gated {
     for {set start 0} {$start < [llength $ordered]} {incr start $fanout_limit} {
         set group [lrange $ordered $start [expr {$start + $fanout_limit - 1}]]
         set index [expr {$start / $fanout_limit}]
-        set leaf [odb::dbInst_create $block [$db findMaster $leaf_master] [db_name "eco_clkbuf_leaf_${index}_$gate_name"]]
+        set leaf [odb::dbInst_create $block [$db findMaster $leaf_master] [db_name "${name_prefix}clkbuf_leaf_${index}_$gate_name"]]
         [$leaf findITerm A] connect $net
-        set leaf_net [odb::dbNet_create $block [db_name "eco_clknet_leaf_${index}_$gate_name"]]
+        set leaf_net [odb::dbNet_create $block [db_name "${name_prefix}clknet_leaf_${index}_$gate_name"]]
         [$leaf findITerm X] connect $leaf_net
         set xs 0
         set ys 0
@@ -584,14 +603,16 @@ while {[llength $left] > 0} {
     lappend order $inst
     set point [center $inst]
 }
-set head [$chain_first findITerm SCD]
-set previous [$head getNet]
-foreach inst $order {
-    [$inst findITerm SCD] connect $previous
-    set previous [[$inst findITerm Q] getNet]
+if {[llength $order] > 0} {
+    set head [$chain_first findITerm SCD]
+    set previous [$head getNet]
+    foreach inst $order {
+        [$inst findITerm SCD] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+    $head disconnect
+    $head connect $previous
 }
-$head disconnect
-$head connect $previous
 puts "ECO scan: chain $chain_index from $chain_length to [expr {$chain_length + [llength $order]}] flops (longest $longest)"
 
 # Rounds of repair and routing
@@ -608,6 +629,29 @@ proc hold_old {on} {
     }
     if {!$on} {
         keep_clock_cells
+    }
+}
+
+# With ECO_REPAIR=touched, the nets that the change has not touched, with
+# the pins of the start database, are held too, so that repair buffers no
+# net of the old logic alone. Hold repair would otherwise pad near misses
+# anywhere in the block.
+proc hold_untouched_nets {on} {
+    if {$::env(ECO_REPAIR) ne "touched"} {
+        return
+    }
+    set block [ord::get_db_block]
+    if {$on} {
+        set ::untouched_nets {}
+        dict for {name terms} [connection_table] {
+            if {[dict exists $::connections_before $name] && [dict get $::connections_before $name] eq $terms
+                    && ![[$block findNet $name] isDoNotTouch]} {
+                lappend ::untouched_nets $name
+            }
+        }
+    }
+    foreach name $::untouched_nets {
+        [$block findNet $name] setDoNotTouch $on
     }
 }
 
@@ -651,7 +695,7 @@ proc restore_fillers {} {
         $inst setPlacementStatus PLACED
         incr kept
     }
-    filler_placement -prefix ECO_FILLER_ $::tech(fillers)
+    filler_placement -prefix [string toupper $::name_prefix]FILLER_ $::tech(fillers)
     global_connect
     check_placement -verbose
     puts "ECO fillers: $kept of [llength $::fillers] kept in place"
@@ -685,13 +729,22 @@ proc take_up_changed_wires {before} {
 }
 
 # A copy of an extraction without the nets that have no wires now, which
-# keep their estimate when it is read. The extraction escapes the dots in
-# names, and the database does not.
-proc write_unchanged_spef {source_name target_name} {
+# keep their estimate when it is read. With ECO_CHECKPOINT=connected only
+# those whose pins or places changed since the round's start are left out.
+# The extraction escapes the dots in names, and the database does not.
+proc write_unchanged_spef {source_name target_name before} {
     set skip [dict create]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getWire] eq "NULL"} {
             dict set skip [$net getName] 1
+        }
+    }
+    if {$::env(ECO_CHECKPOINT) eq "connected"} {
+        dict for {name terms} [connection_table] {
+            if {[dict exists $skip $name] && [dict exists $before $name]
+                    && [lmap term $terms {lreplace $term 1 1}] eq [lmap term [dict get $before $name] {lreplace $term 1 1}]} {
+                dict unset skip $name
+            }
         }
     }
     set names [dict create]
@@ -720,10 +773,17 @@ proc write_unchanged_spef {source_name target_name} {
 # wires, which replaces the estimate of those alone. A net whose cells were
 # only resized in place keeps wires to pins of the same names, and the timer
 # takes the new pin loads from the library.
-proc write_checkpoint {name} {
+#
+# The incremental global route takes up the wires of such a net all the same
+# (GRT-1278), and the router then lays it anew along much the same path. With
+# ECO_CHECKPOINT=connected every net whose pins and cell places are those of
+# the round's start keeps its extraction. In release 1.2 the estimate read an
+# old 180 um net with a resized new inverter on it 29% light, and the weak old
+# cell that drives it turned that into 0.30 ns.
+proc write_checkpoint {name before} {
     estimate_parasitics -global_routing
     foreach corner {slow fast} {
-        write_unchanged_spef $::eco_dir/8_eco_$corner.spef $::eco_dir/${name}_$corner.spef
+        write_unchanged_spef $::eco_dir/8_eco_$corner.spef $::eco_dir/${name}_$corner.spef $before
         foreach scene [scene_names] {
             if {[string match *$corner $scene]} {
                 read_spef -corner $scene $::eco_dir/${name}_$corner.spef
@@ -741,7 +801,7 @@ proc route_changes {before round} {
     puts "ECO round $round: nets with changed pins or moved cells $touched, wires taken up $rewired"
     global_route -end_incremental -congestion_report_file $::eco_report/eco_congestion.rpt
     if {$round > 1} {
-        write_checkpoint 8_eco_grt$round
+        write_checkpoint 8_eco_grt$round $before
     }
 
     detailed_route \
@@ -754,6 +814,21 @@ proc route_changes {before round} {
 
 proc worst_slack {delay scene} {
     get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack
+}
+
+# With ECO_REPAIR=touched, setup repair runs again within the round, up to
+# three times, while it misses the margin. Its first call can stop short of
+# buffering, and the next round then rebuilds the paths after the round's
+# checkpoint: release 1.2's second-round checkpoint read the sent entries
+# 1.3 ns from sign-off when a third round buffered them.
+proc repair_setup_again {round} {
+    if {$::env(ECO_REPAIR) ne "touched"} {
+        return
+    }
+    for {set call 1} {$call < 3 && [worst_slack max slow] < $::tech(margin,eco)} {incr call} {
+        puts [format "ECO round %d: setup %.3f ns after repair, repaired again" $round [worst_slack max slow]]
+        repair_timing -setup -setup_margin $::tech(margin,eco)
+    }
 }
 
 # Round 1 routes the patch as placed, with fillers back in place. New cells
@@ -779,10 +854,13 @@ while {$round < 2 || (([worst_slack max slow] < $tech(margin,eco) || [worst_slac
     lock_old LOCKED
     global_route -start_incremental
     hold_old 1
+    hold_untouched_nets 1
     repair_design
     repair_timing -setup -setup_margin $tech(margin,eco)
+    repair_setup_again $round
     repair_timing -hold
     detailed_placement
+    hold_untouched_nets 0
     hold_old 0
     restore_fillers
     lock_old PLACED
