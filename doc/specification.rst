@@ -1178,3 +1178,47 @@ freed s gives an offset of WINDOW − 1 or WINDOW − 2. No register is
 added. A check on all 12 bits of the number would have needed the bits
 above the index in ``mac_tx_mux``, which release 1.1 has no flops for, and
 it estimated about 1 ns worse at synthesis.
+
+ECO of release 1.2
+------------------
+
+The ECO starts from release 1.1's final database, the routed, filled and
+signed-off layout of its release run, which is what the chip now holds.
+Release 1.0's database would not do, since release 1.1's cells and wires
+would then be made anew and the change would not be measured against the
+chip. The patched RTL is synthesized with release 1.0's script and settings
+and compared with release 1.1's synthesized netlist. The 64 ``sent`` entries
+of ``mac_tx_window`` come out changed and no register is new. Synthesis
+maps the entries' next-state logic anew down into the ACK's bitmap logic,
+so their cones are cut where a net has the same logic as a net of the
+database, not only the same gates (*Cheddar-MAC flow*, section "ECO
+stage"). That leaves 262 cells, 70 of them inverters on nets whose
+complement the database holds, against 1,175 when cut by structure alone.
+The ECO removes the old next-state logic of the entries as far as nothing
+else reads it, and repairs only the nets that the change touched, so
+release 1.1's cells stay where they are, keep their sizes and keep their
+timing elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells of release 1.1 moved
+     - 0
+     - No new register, so no new room is needed. Only fillers make way
+   * - Cells added
+     - 524
+     - Synthesis of the change adds the 262 cells of the cones. The ECO may
+       add as many again for buffers, sizing and hold repair
+   * - Nets rerouted
+     - 1,762
+     - The change alters the pins of one net for each added cell (at most
+       524), of the 180 existing nets that the new cones read, and of the
+       177 that the removed cones read, 881 in all. The router may move a
+       neighbour out of the way for each of them
+
+The checkpoint slack correlation holds at each repair round's checkpoint as
+for release 1.1, with the ECO's 0.04 ns of "Margins".
