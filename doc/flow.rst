@@ -737,6 +737,12 @@ the mean gap. A positive gap means that the checkpoint was optimistic.
      - yes
      - +0.072 (second round's global route)
      - −0.021
+   * - ECO of release 1.2 (run X6)
+     - E
+     - 0.04
+     - yes
+     - +0.026 (second round's global route)
+     - −0.030
 
 The gap narrows toward sign-off as the margins do, from 0.226 ns at the clock
 tree to 0.004 ns once the block is routed and extracted, so the routed stages
@@ -744,7 +750,8 @@ need little margin.
 
 The ECO repairs on the previous round's extracted wires, so its margin
 covers part E alone. Its checkpoints after global route came out
-pessimistic on the whole, with the largest optimistic gap at 0.072 ns.
+pessimistic on the whole, with the largest optimistic gap at 0.072 ns on
+release 1.1 and 0.026 ns on release 1.2.
 
 Global route times on the placement estimate, so part B still applies there
 and its gap is that of the clock tree. Its margin was 0.15 ns, 0.06 ns short

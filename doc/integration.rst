@@ -19,34 +19,41 @@ Release 1.1
 ===========
 
 Release 1.1 is an ECO on release 1.0's layout that adds the register
-ACKS_IGNORED (*Cheddar-MAC release notes*). The outline, the pins and
-their order, and every cell of release 1.0 stay where they are, so the chip
-replaces the block's views without moving anything around it. The figures
-below are release 1.0's. Release 1.1 differs in these:
+ACKS_IGNORED, and release 1.2 an ECO on release 1.1's layout that fixes the
+transmit window's fault L2 (*Cheddar-MAC release notes*). The outline, the
+pins and their order, and every cell of the release before stay where they
+are, so the chip replaces the block's views without moving anything around
+it. The figures below are release 1.0's. Releases 1.1 and 1.2 differ in
+these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Release 1.0
      - Release 1.1 (run X5)
+     - Release 1.2 (run X6)
    * - Mean insertion of ``core_clk``, slow, typical, fast
      - 1.770, 1.121, 0.748 ns
      - 1.773, 1.124, 0.751 ns
+     - 1.781, 1.129, 0.754 ns
    * - Mean insertion of ``reg_clk``, slow, typical, fast
      - 1.786, 1.141, 0.771 ns
      - 1.800, 1.152, 0.779 ns
+     - 1.808, 1.157, 0.781 ns
    * - Scan chains
      - chain 6 holds 119 flops
      - chain 6 holds 153 flops, the 34 new ones first; a load still takes
        481 cycles
+     - as release 1.1
    * - Setup and hold slack inside the block
      - +0.375 and +0.040 ns
      - +0.247 and +0.054 ns
+     - +0.219 and +0.055 ns
 
-The views of release 1.1 come from ``make eco`` with the same file names
-as release 1.0's.
+The views of release 1.1 come from ``make eco`` and those of release 1.2
+from ``make eco-1.2``, with the same file names as release 1.0's.
 
 Outline and pins
 ================

@@ -5,8 +5,164 @@ Cheddar-MAC release notes
 ``cheddar_mac`` is the aggregation and retransmission MAC of the link chip,
 a hard block on IHP SG13G2 at 115 MHz, handed to chip integration with the
 flow that built it. Release 1.1 is an ECO on release 1.0's layout that adds
-one register. Both releases are rebuilt by ``make signoff`` from a clean
-checkout.
+one register, and release 1.2 an ECO on release 1.1's layout that fixes a
+fault of the transmit window. All three releases are rebuilt by
+``make signoff`` from a clean checkout.
+
+Release 1.2
+===========
+
+Release 1.2 fixes the fault of design review row L2, which releases 1.0 and
+1.1 share. An accepted ACK that frees a subframe in flight, one whose first
+host beat was taken but whose CRC beat the PHY has not yet accepted, no
+longer leaves that subframe's entry set, so the MAC never sends a number
+outside [base, next) (*Cheddar-MAC specification*, transmit rule 3 and
+section "Release 1.2"). The ports, the registers and their timing, the rate
+and both latencies are those of release 1.1, and so is every outcome with an
+honest peer. The specification now also states which base a new subframe's
+header carries (*Cheddar-MAC interface*, section "Subframes and frames").
+Release 1.2 was made as an ECO on release 1.1's routed database, so the chip
+keeps the outline, the pins and every cell of release 1.1 in its place.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - Change
+   * - RTL
+     - ``eco/1.2/rtl.patch`` on top of release 1.1's patches: the CRC beat of
+       a new subframe sets its entry in ``mac_tx_window`` only while the
+       number's index lies in [base, next), and an ACK applied at the same
+       edge clears it. No register is added
+   * - Verification
+     - ``eco/1.2/bench.patch``: the reference model and bench judge an ACK
+       at the edge the interface states and check every header's base, and
+       the new run ``ack_in_flight`` sweeps an ACK across 39 positions of a
+       subframe in flight. Tests for the survivors of four more mutant
+       draws. The window pipeline model holds the subframe in flight
+       (``make model``), and ``make prove-release-drain`` proves that the
+       mutant ``~drain_active`` of ``mac_rx_release`` changes no output
+   * - Layout
+     - 375 cells added, 154 cells of the entries' old next-state logic
+       removed, none moved or resized, 914 nets rerouted, no new flop
+   * - Flow
+     - One ECO stage for every release (``flow/eco.tcl``, ``flow/eco.mk``)
+       with each release's start database, patches and settings, and
+       release 1.2's sign-off configuration with its frozen table and goals
+       (``signoff/cheddar_mac_eco_1_2.toml``)
+   * - Views
+     - Written by ``make eco-1.2`` into ``build/eco_1_2/root/build/handoff/``,
+       with the same file names as before
+
+Sign-off
+--------
+
+The whole sign-off X6 of release 1.2's ECO gave SIGNOFF PASS with 30
+checks: setup slack +0.219 ns (func, slow), hold slack +0.055 ns (func,
+fast), no DRC markers, LVS passing, 31.4 mW and 0.030% IR drop, 99.7% of
+lines and 98.1% of branches covered, every drawn mutant caught, and its
+frozen check and three goals passed (*ECO of release 1.2*). Every project
+script passed on its layout but the clock tree. The release run is
+``make signoff`` in a fresh clone of the release commit, which rebuilds and
+signs off all three releases (*Sign-off for release 1.2*).
+
+Erratum of releases 1.0 and 1.1
+-------------------------------
+
+On releases 1.0 and 1.1 an accepted ACK whose SSN passes a subframe in
+flight leaves that subframe's entry set for the number WINDOW higher. At the
+next ACK or timer expiry the MAC then sends the data of subframe s under the
+number s + 64, with the retry flag set. The peer's receiver takes it when
+that number lies inside its window, and may later deliver it to its host in
+place of the real subframe s + 64, whose own copy it then refuses. An honest
+peer never sends such an ACK, since it acknowledges only what it has
+received, so it takes a stale ACK or a corrupted one that passes the header
+check and the CRC-32.
+
+No register setting avoids it on those releases. A system that keeps them
+must rely on an integrity check above the MAC (a sequence number or CRC of
+its own in the payload) to find the wrong subframe, and restart the link
+with a core reset when it does. On release 1.1 a rising ACKS_IGNORED shows
+that the peer or the link produces ACKs outside the window, which makes a
+stale ACK inside it more likely. ``make check-eco-ack-frees-unsent`` keeps
+the fault's run on 1.0 and 1.1.
+
+Open items
+----------
+
+One item stands in ``signoff/pending``, so ``make signoff`` ends with an
+error and the block is not signed off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Figure
+     - Cause
+   * - Clock-tree insertion delay and skew, as in releases 1.0 and 1.1
+     - ``core_clk`` 2.006 ns and 0.211 ns, ``reg_clk`` 1.934 ns (slow,
+       func)
+     - The ECO keeps release 1.0's tree (release 1.0, "Open items")
+
+View checksums
+--------------
+
+SHA-256 of the views that ``make eco-1.2`` wrote for X6. The SPEF files
+carry the time of their run and are compared net by net instead. The LEF
+differs from release 1.1's only in the antenna figures of ``scan_mode``,
+whose wire the router moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - SHA-256
+   * - ``cheddar_mac.gds``
+     - ``e0f7f5816bc920fc397594cbc5454f6bea9007e981d43b264d9c6025824c0730``
+   * - ``cheddar_mac.v``
+     - ``515ddaab6ddc195bde78704fbfaffdfae1755ddb97163ad3238dabf91ffc64ea``
+   * - ``cheddar_mac_pg.v``
+     - ``81eda5b3e2c8bbc88088af689517ce41914763ad18e8b26237f747cdc13b36ae``
+   * - ``cheddar_mac.lef``
+     - ``990681a3678ee64c0311fb4d75dc97535b6be29960123a244af7e2c367eb1885``
+   * - ``cheddar_mac_slow.lib``
+     - ``16ef4be1d9a8a9a9b31c650598da66965b03e61516adf51807d61b4bad5ebf74``
+   * - ``cheddar_mac_typical.lib``
+     - ``3de6195eb8437c73aa033a942c545d2cc5c3c99047b3115113f3b587622bd8a5``
+   * - ``cheddar_mac_fast.lib``
+     - ``c26a08ce1603cd45fcea76a266bd9f022d76286eeb34265279cfa4240a40ee07``
+   * - ``cheddar_mac.sdc``
+     - ``d027211594ea05e52f9b78a982f0a4f48de5cecd8ba8d4d67019fd5a03390ffd``
+
+Known limits
+------------
+
+The limits of releases 1.0 and 1.1 below hold for release 1.2 too, except
+that the bench now judges an ACK at the edge the interface states, the
+header base is specified and checked, and the seed-2 mutant survivor is
+proved unseen at the outputs of its unit (*Proof of the release unit's
+drain term*). Besides them:
+
+* The pipeline model assumes that at most two new subframes are in flight
+  (the specification's argument for the index check), and leaves out
+  resets, SYNC, the subframe's length and the registered queue search
+  (*Cheddar-MAC specification*, section "Protocol models").
+* The boundary edge of a later subframe's header base cannot be reached
+  through the ports, so the bench checks that rule only away from it.
+* With a PHY that breaks its contract and delivers an ACK inside our open
+  frame, a retransmission already taken from the queue is still sent after
+  the ACK frees it, on every release (design review G9).
+* The drain proof abstracts the SRAM data and rests on a written argument
+  that the cut has no combinational loop.
+* ``make check-eco-ack-frees-unsent`` and the bench run at ``WINDOW`` = 64
+  only.
+
 
 Release 1.1
 ===========

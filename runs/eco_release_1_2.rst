@@ -6,11 +6,13 @@ release 1.1's routed database, ``build/eco/layout/8_eco.odb``. The RTL patch
 ``eco/1.2/rtl.patch`` goes on top of release 1.1's patches, and the stage of
 release 1.1 became the ECO stage of any release (*Cheddar-MAC flow*, section
 "ECO stage"). This record follows the stage from the first run on the patch
-to the layout that its checkpoint correlation passes on. The figures are
-from ``signoff run signoff/cheddar_mac_eco_1_2.toml`` in parts (``--only``
-timing, frozen and goals, equiv and rtl, structure, crossings and layout,
-decks), and from ``make eco-checks-1.2`` against the timing part. Every
-part passed. No whole sign-off of release 1.2 has run yet.
+to the layout that its checkpoint correlation passes on, and the fault's
+counterexample before and after the fix. The layout's figures are from the
+whole sign-off X6 (``signoff run signoff/cheddar_mac_eco_1_2.toml --record``,
+SIGNOFF PASS with 30 checks, 20.5 minutes on 8 threads) of the build of
+commit ``4718748`` and from ``make eco-checks-1.2`` on the same build. The
+stage's development runs before it (E16 to E20 in the run table) were timed
+with ``--only`` parts of the same configuration.
 
 The patch as synthesized
 ------------------------
@@ -86,29 +88,29 @@ How the stage was built
 
    * - Run
      - What happened
-   * - Structure only, on the first patch
+   * - E16, structure only, on the first patch
      - The first patch checked all 12 bits of the number and brought back
        twelve flops of ``mac_tx_mux``. eqcheck then compared nothing, and a
        second run with the new flops cut into inputs listed the 64 entries.
        1,355 cells came in, and setup stayed at −7.1 ns after four rounds
        on a 30-gate path of new size-1 cells. The review replaced the patch
-   * - Logic cones, repair of any net
+   * - E17, logic cones, repair of any net
      - Three rounds, setup +0.087 ns. Hold repair padded existing hold
        chains far from the change (19 hold buffers, some on ``u_regs``
        write-address paths by the north-east SRAM). Repair now holds every
        net that the change did not touch
-   * - Touched nets only
+   * - E18, touched nets only
      - Three rounds, setup +0.094 ns, sign-off +0.220 ns. The second round's
        checkpoint read the entries 1.301 ns pessimistic (69 endpoints over
        0.26 ns), because the third round buffered their paths after it, and
        the third round's checkpoint read ``acked[52]`` 0.336 ns optimistic
-   * - Setup repair again within the round
+   * - E19, setup repair again within the round
      - Two rounds. The checkpoint still read ``acked[52]`` 0.298 ns
        optimistic. The incremental global route had taken up the wires of
        ``_13877_``, whose only change was a resized new inverter on it, and
        its estimate read 0.032 pF of wire against 0.045 pF extracted. Its
        driver, an old ``sg13g2_a221oi_1``, turned the 29% into 0.3 ns
-   * - Unchanged nets on their extraction at the checkpoint
+   * - E20, unchanged nets on their extraction at the checkpoint
      - The layout is the same as in the run before, and the checkpoint is
        within 0.175 ns of sign-off
 
@@ -149,15 +151,15 @@ release 1.1's derivation: twice the 262 cells of the cones, and twice the
 881 nets whose pins the change can alter (524 added cells, 180 existing nets
 that the new cones read and 177 that the removed cones read).
 
-Timing and correlation
-----------------------
+Timing, power and correlation
+-----------------------------
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Release 1.2
+     - Release 1.2 (X6)
      - Release 1.1 (X5)
    * - Setup slack, func, slow
      - +0.219 ns
@@ -165,6 +167,18 @@ Timing and correlation
    * - Hold slack, func, fast
      - +0.055 ns
      - +0.054 ns
+   * - Shift setup slack, slow
+     - +16.08 ns
+     - +16.08 ns
+   * - Cell area
+     - 441,554 um²
+     - 439,669 um²
+   * - Power on the workload
+     - 31.4 mW
+     - 31.4 mW
+   * - Static IR drop
+     - 0.030% (0.365 mV)
+     - 0.030% (0.37 mV)
    * - Pre-route layer R and C against OpenRCX on the routed nets
      - R within 0.9%, C within 5.2% (26,109 nets)
      - R within 0.8%, C within 5.2%
@@ -174,27 +188,73 @@ Timing and correlation
    * - The same, routed (``8_eco``)
      - −0.175 ns (mean −0.038)
      - −0.175 ns
+   * - Coverage of the patched RTL, lines and branches
+     - 99.7%, 98.1%
+     - 98.4%, 96.7%
+   * - Mutants caught, all and control logic
+     - 100%, 100%
+     - 100%, 100%
 
 ::
+
+    PASS  frozen       6 of 6 items passed, 122 s
+    PASS  drc          3 of 3 items passed, 1228 s
+    PASS  goals        11 of 11 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cheddar_mac_eco_1_2: 30 passed; not applicable: rebuilt, levels, faults, record
 
     8_eco_grt2   500    500   -0.030   -0.175     0      0  pass  u_counters.g_counter[7].value[31]$_SDFF_PP0_/D
     8_eco        500    500   -0.038   -0.175     0      0  pass  u_counters.g_counter[7].value[31]$_SDFF_PP0_/D
     SLACK CORRELATION PASS: 2 checkpoints within 0.26 ns on the 500 worst sign-off endpoints
+
+The project's checks of ``make eco-checks-1.2`` pass on the layout but the
+clock tree: the 3,516 flops on eight chains and their shift, the reset
+outputs on RTL and netlist, clock slew, TopMetal2, utilization, the read-back
+of LEF, Liberty (within 5 ps at each corner) and SPEF, the hand-off identity
+(GDS byte for byte, 25,414 instances), the layer RC and the checkpoint slack
+correlation. The LEF differs from release 1.1's only in the antenna figures
+of ``scan_mode``, whose wire the router moved.
+
+The fault before and after
+--------------------------
+
+The window pipeline model (``make model``) now holds the subframe in flight
+and sends ACKs with any SSN at any cycle (*Cheddar-MAC specification*,
+section "Protocol models"). With the CRC beat rule of releases 1.0 and 1.1
+it stops after 120 states, at the third edge of the shortest trace:
+subframe 0 takes next at edge 1, an ACK with SSN 1 passes the range check at
+edge 2, and at edge 3 the ACK frees 0 while the CRC beat sets entry 0, which
+then stands for 3::
+
+    invariant "every set entry stands for a number in [base, next)" failed
+    120 states, 631 rules fired in 0s.
+
+With release 1.2's rule it explores 56,430 states in 17 s and finds no error,
+and every cover of the subframe in flight is reached. The whole of
+``make model`` takes 35 s.
+
+The bench run ``ack_in_flight`` of release 1.2's bench sweeps the ACK over
+39 positions of a subframe in flight, the model's trace among them, and
+checks every header's base. ``make check-eco-ack-frees-unsent`` runs it on
+the RTL of each release and asks for this outcome::
+
+    1.0  BENCH FAIL: cycle 2288: retransmission of seq 63 with nothing queued (base 0 next 0)
+    1.1  BENCH FAIL: cycle 2288: retransmission of seq 63 with nothing queued (base 0 next 0)
+    1.2  BENCH PASS
+
+Every run of releases 1.0 and 1.1 passes on release 1.2 with the new bench,
+with tx latency 4 to 5 cycles, ACK turnaround 5 cycles and 34.0 and 33.98
+cycles per subframe as before.
 
 What failed or went unchecked
 -----------------------------
 
 * The clock-tree check fails as on releases 1.0 and 1.1 (``core_clk`` skew
   0.211 ns, insertion 2.006 ns, ``reg_clk`` 1.934 ns at the slow corner).
-* The hand-off identity check needs a sign-off run that read the GDS, and
-  the timing part did not. Run against the decks part, it passed (GDS byte
-  for byte, 25,414 instances). Every other project check passed.
-* Sign-off's equivalence and RTL check passed on the routed netlist, which
-  the cones cut by logic rest on. DRC and LVS passed (18 minutes with
-  ``-j 4``), without the density check.
-* The function checks ran in CI only (lock, design, bench, coverage and
-  mutants passed). gatesim, size, goals on the bench figures, faults and
-  record have not run on release 1.2, and ``runs/signoff.csv`` has no row
-  for it yet.
-* ``check-eco-ack-frees-unsent`` still runs on release 1.1's copy, until its
-  per-release version comes.
+* The cones cut by logic rest on random patterns, and sign-off's equivalence
+  and RTL checks of the routed netlist are what prove them. Both passed.
+* The utilization check reads release 1.0's floorplan, as for release 1.1.
+* The stage's handling of new flops (clock leaves, chain joins) ran only on
+  the first form of the patch, whose layout missed timing and was never
+  signed off. Release 1.2 adds no flop.
+* DRC ran without the density check, as for every release.

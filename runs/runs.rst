@@ -341,3 +341,57 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck)
      - 434,066 / 439,669
      - Sign-off for release 1.1
+   * - E16
+     - ECO stage of release 1.2 on the first (12-bit) patch, cones by structure: 1,355 cells in, four rounds, the stage's own timing
+     - −7.1 (stage)
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ECO of release 1.2
+   * - E17
+     - ECO stage of release 1.2, cones by logic, repair of any net: three rounds, hold buffers on old paths
+     - +0.087 (stage)
+     - 0
+     - –
+     - –
+     - 0 (router)
+     - –
+     - ECO of release 1.2
+   * - E18
+     - ECO stage of release 1.2, repair of the touched nets only: three rounds, checkpoints off by 1.301 and 0.336 ns
+     - +0.220 (timing only)
+     - 0
+     - –
+     - –
+     - 0 (router)
+     - –
+     - ECO of release 1.2
+   * - E19
+     - ECO stage of release 1.2, setup repair again within a round: two rounds, checkpoint 0.298 ns optimistic at ``acked[52]``
+     - +0.219 (timing only)
+     - 0
+     - +0.055
+     - –
+     - 0 (router)
+     - –
+     - ECO of release 1.2
+   * - E20
+     - ECO stage of release 1.2, unchanged nets on their extraction at the checkpoint: layout as E19, every checkpoint within 0.26 ns
+     - +0.219 (timing only)
+     - 0
+     - +0.055
+     - –
+     - 0 (router)
+     - –
+     - ECO of release 1.2
+   * - X6
+     - whole sign-off of release 1.2's ECO of ``4718748`` (E20) with ``--record``: SIGNOFF PASS (30 checks, 20.5 min); every project check of the ECO but the clock tree passes
+     - +0.219
+     - 0
+     - +0.055
+     - –
+     - 0 (kit deck)
+     - 441,554
+     - ECO of release 1.2

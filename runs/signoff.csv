@@ -35,3 +35,21 @@ cheddar_mac_eco,setup_slack_ns,0.246862
 cheddar_mac_eco,synth_cells,19264
 cheddar_mac_eco,timed_endpoints,15092
 cheddar_mac_eco,wire_length_um,1.94339e+06
+cheddar_mac_eco_1_2,bench_ack_turnaround_cycles,5
+cheddar_mac_eco_1_2,bench_aggregate_turnaround_cycles,1111.5
+cheddar_mac_eco_1_2,bench_rx_cycles_per_subframe,33.98
+cheddar_mac_eco_1_2,bench_tx_cycles_per_subframe,34
+cheddar_mac_eco_1_2,bench_tx_latency_cycles,4
+cheddar_mac_eco_1_2,cell_area_um2,441554
+cheddar_mac_eco_1_2,core_area_um2,2.94354e+06
+cheddar_mac_eco_1_2,die_area_um2,3.11525e+06
+cheddar_mac_eco_1_2,die_aspect_ratio,1.60124
+cheddar_mac_eco_1_2,excepted_endpoints,0
+cheddar_mac_eco_1_2,exceptions,4
+cheddar_mac_eco_1_2,hold_slack_ns,0.055143
+cheddar_mac_eco_1_2,period_ns,8.7
+cheddar_mac_eco_1_2,power_mw,31.4143
+cheddar_mac_eco_1_2,setup_slack_ns,0.218718
+cheddar_mac_eco_1_2,synth_cells,19352
+cheddar_mac_eco_1_2,timed_endpoints,15092
+cheddar_mac_eco_1_2,wire_length_um,1.95985e+06

@@ -29,56 +29,66 @@ Release 1.0's figures are from its release run W8, `make signoff` in a clean
 checkout of its release commit `f828ca7` (`runs/signoff_release.rst`), which
 rebuilt the final layout of commit `24b81a4` byte for byte. Release 1.1's
 are from run X5, the ECO's whole sign-off of commit `1a693ac`, and from
-`make eco-checks` on the same build (`runs/eco_release_1_1.rst`). The bench
-figures are the largest over all ten runs of each release's bench.
+`make eco-checks` on the same build (`runs/eco_release_1_1.rst`). Release
+1.2's are from run X6, the whole sign-off of its ECO built from commit
+`4718748`, and from `make eco-checks-1.2` on the same build
+(`runs/eco_release_1_2.rst`). The bench figures are the largest over all
+runs of each release's bench (ten for 1.0 and 1.1, eleven for 1.2).
 
-| Target | Release 1.0 (W8, `f828ca7`) | Release 1.1 (X5, `1a693ac`) | Status |
-|---|---|---|---|
-| Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | setup slack +0.375 ns | +0.247 ns | met |
-| Register clock 17.40 ns, scan shift 40 ns | shift setup +16.09 ns | +16.08 ns | met |
-| Hold at the fast corner, 50 ps uncertainty | +0.040 ns | +0.054 ns | met |
-| Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50% | sign-off `sdc`, `slack` and `clocks` pass; port skew 0.097 ns | pass; port skew 0.096 ns | met |
-| Modes func and shift, full scan, clock gating | 3,482 scan flops in 8 chains, longest 481; 32 clock gates | 3,516 in 8 chains, longest 481; 33 clock gates; all shifted through in simulation | met |
-| Outline 1.6:1, PHY west, host east, AXI4-Lite north | die 2233.44 x 1394.82 um, ratio 1.6012 | the same; ports, pins and outline frozen | met |
-| 54% starting utilization | 53.6% at the floorplan | the ECO starts from release 1.0's layout | met |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | `routing` and the TopMetal2 check pass | pass | met |
-| Static IR drop 2% per rail | 0.030% (0.36 mV) | 0.030% (0.37 mV) | met |
-| DRC and LVS | 0 DRC markers, LVS passes; the kit's density check fails without fill (run D1) | 0 markers, LVS passes | met, density left to the chip's fill |
-| One subframe per 34 cycles each way | tx 34.0, rx 33.98 cycles per subframe | the same | met |
-| New subframe host to PHY in at most 6 cycles; block ack at most 10 cycles after the last received beat | 4 and 5 cycles | 4 and 5 cycles | met |
-| About 19,400 cells (first estimate 31,000, corrected from the measured netlist) | 19,430 synthesized | patched RTL 19,272 synthesized; the ECO adds 765 cells to 1.0's layout | met |
-| ECO: no 1.0 cell moved, cells added at most 1,188, nets rerouted at most 4,036 | – | 0 moved, 0 resized, 765 added, 389 removed, 1,946 rerouted; frozen check passes | met |
-| Pre-route per-layer R and C within 10% of OpenRCX | R within 1.0%, C within 5.8% | R within 0.8%, C within 5.2% | met |
-| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint from the clock tree on | largest gap 0.226 ns (clock tree), 0.214 ns (global route), 0.127 ns (routed) | 0.191 ns and 0.164 ns at the global route of its two repair rounds, 0.175 ns routed | met |
-| Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.203 ns and 1.993 ns, reg_clk 1.909 ns; best insertion found 1.788 ns (run T1, not adopted) | core_clk 0.211 ns and 2.001 ns, reg_clk 1.928 ns | open after four attempts, see `runs/clock_tree_attempt4.rst` |
-| Hand-off views read back as the chip reads them | LEF, Liberty within 5 ps of flat timing at three corners, SPEF equal to sign-off's, netlists and GDS equal to what sign-off checked | the same checks pass on the ECO's views | met |
+| Target | Release 1.0 (W8, `f828ca7`) | Release 1.1 (X5, `1a693ac`) | Release 1.2 (X6, `4718748`) | Status |
+|---|---|---|---|---|
+| Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | setup slack +0.375 ns | +0.247 ns | +0.219 ns | met |
+| Register clock 17.40 ns, scan shift 40 ns | shift setup +16.09 ns | +16.08 ns | +16.08 ns | met |
+| Hold at the fast corner, 50 ps uncertainty | +0.040 ns | +0.054 ns | +0.055 ns | met |
+| Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50% | sign-off `sdc`, `slack` and `clocks` pass; port skew 0.097 ns | pass; port skew 0.096 ns | pass; port skew 0.094 ns | met |
+| Modes func and shift, full scan, clock gating | 3,482 scan flops in 8 chains, longest 481; 32 clock gates | 3,516 in 8 chains, longest 481; 33 clock gates; all shifted through in simulation | the same, no flop added; all shifted through in simulation | met |
+| Outline 1.6:1, PHY west, host east, AXI4-Lite north | die 2233.44 x 1394.82 um, ratio 1.6012 | the same; ports, pins and outline frozen | the same, frozen | met |
+| 54% starting utilization | 53.6% at the floorplan | the ECO starts from release 1.0's layout | the ECO starts from release 1.1's layout | met |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | `routing` and the TopMetal2 check pass | pass | pass | met |
+| Static IR drop 2% per rail | 0.030% (0.36 mV) | 0.030% (0.37 mV) | 0.030% (0.37 mV) | met |
+| DRC and LVS | 0 DRC markers, LVS passes; the kit's density check fails without fill (run D1) | 0 markers, LVS passes | 0 markers, LVS passes | met, density left to the chip's fill |
+| One subframe per 34 cycles each way | tx 34.0, rx 33.98 cycles per subframe | the same | the same | met |
+| New subframe host to PHY in at most 6 cycles; block ack at most 10 cycles after the last received beat | 5 and 5 cycles | 5 and 5 cycles | 5 and 5 cycles | met |
+| About 19,400 cells (first estimate 31,000, corrected from the measured netlist) | 19,430 synthesized | patched RTL 19,272 synthesized; the ECO adds 765 cells to 1.0's layout | patched RTL 19,352 synthesized; the ECO adds 375 cells to 1.1's layout | met |
+| ECO: no 1.0 cell moved, cells added at most 1,188, nets rerouted at most 4,036 | – | 0 moved, 0 resized, 765 added, 389 removed, 1,946 rerouted; frozen check passes | – | met |
+| ECO of 1.2: no 1.1 cell moved, cells added at most 524, nets rerouted at most 1,762 | – | – | 0 moved, 0 resized, 375 added, 154 removed, 914 rerouted; frozen check passes | met |
+| No number sent outside [base, next), whatever ACK arrives (design review L2) | fails: an ACK that frees a subframe in flight makes it send the number plus 64 | fails, as 1.0 | `ack_in_flight` passes over 39 positions; the pipeline model passes | met on 1.2; erratum of 1.0 and 1.1 |
+| Pre-route per-layer R and C within 10% of OpenRCX | R within 1.0%, C within 5.8% | R within 0.8%, C within 5.2% | R within 0.9%, C within 5.2% | met |
+| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint from the clock tree on | largest gap 0.226 ns (clock tree), 0.214 ns (global route), 0.127 ns (routed) | 0.191 ns and 0.164 ns at the global route of its two repair rounds, 0.175 ns routed | 0.175 ns at the global route of its repair round, 0.175 ns routed | met |
+| Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.203 ns and 1.993 ns, reg_clk 1.909 ns; best insertion found 1.788 ns (run T1, not adopted) | core_clk 0.211 ns and 2.001 ns, reg_clk 1.928 ns | core_clk 0.211 ns and 2.006 ns, reg_clk 1.934 ns | open after four attempts, see `runs/clock_tree_attempt4.rst` |
+| Hand-off views read back as the chip reads them | LEF, Liberty within 5 ps of flat timing at three corners, SPEF equal to sign-off's, netlists and GDS equal to what sign-off checked | the same checks pass on the ECO's views | the same checks pass on its views | met |
 
 ## What is closed and what is open
 
-The block is **not signed off**. The sign-off command passes on both
-releases: SIGNOFF PASS with 30 checks for release 1.0 (W8) and for the ECO
-of release 1.1 (X5, with its frozen check and goals). Release 1.1's release
-run W10 is `make signoff` in a clean checkout of its release commit
-`076f2f7`. It rebuilt both layouts byte for byte and gave SIGNOFF PASS for
-both, with release 1.0's GDS at the checksum of its release notes
-(`runs/signoff_release_1_1.rst`). Two of the project's own checks still
-fail, so `make signoff` fails. They stand in `signoff/pending` with their figures:
+The block is **not signed off**. The sign-off command passes on all three
+releases: SIGNOFF PASS with 30 checks for release 1.0 (W8), for the ECO of
+release 1.1 (X5) and for the ECO of release 1.2 (X6), each ECO with its
+frozen check and goals. Release 1.1's release run W10 rebuilt releases 1.0
+and 1.1 byte for byte from a clean checkout of `076f2f7` and gave SIGNOFF
+PASS for both (`runs/signoff_release_1_1.rst`). Release 1.2's release run is
+`make signoff` in a clean checkout of its release commit, which rebuilds and
+signs off all three (`runs/signoff_release_1_2.rst`). One of the project's
+own checks still fails, so `make signoff` fails. It stands in
+`signoff/pending` with its figures: the clock tree's insertion delay and
+skew against the specification's planning limits, on every release, missed
+after four attempts (`runs/clock_tree_attempt4.rst`).
 
-- the clock tree's insertion delay and skew against the specification's
-  planning limits, on both releases, missed after four attempts
-  (`runs/clock_tree_attempt4.rst`);
-- an ACK that frees a subframe whose CRC beat has not gone makes the MAC
-  retransmit that number plus 64, outside the window. The bench work for
-  release 1.1 found it in RTL that release 1.0 already has, and
-  `make check-eco-ack-frees-unsent` keeps it as a failing run until a later
-  release fixes it (`doc/design_review.rst`, row L2).
+Release 1.2 closes design review L2. Releases 1.0 and 1.1 keep it as their
+erratum: an ACK that frees a subframe whose CRC beat has not gone makes them
+retransmit that number plus 64, outside the window.
+`make check-eco-ack-frees-unsent` requires that run to fail on 1.0 and 1.1
+and to pass on 1.2, and `doc/release_notes.rst` says what a system on the
+old releases can do about it.
 
 A first release commit of release 1.1, `6c2a163` (run W9), missed the
 checkpoint slack correlation on the ECO. The ECO stage changed after it,
 and its figures above replace that commit's.
 
-Closed on both releases: bench (ten runs), coverage (98.4% of lines, 96.7%
-of branches on the patched RTL), mutants (all drawn caught), gate-level
+Closed on every release: bench (ten runs, eleven on 1.2), coverage (98.4% of
+lines and 96.7% of branches on 1.1's patched RTL, 99.7% and 98.1% on 1.2's),
+mutants (all drawn caught, and on 1.2 the survivors of four more draws have
+tests or, for `~drain_active` in `mac_rx_release`, a proof that no output
+sees it: `make prove-release-drain`), gate-level
 simulation, equivalence and RTL checks, crossings, timing in both modes at
 every corner, electrical rules, power (31.4 mW on the workload), IR drop,
 routing, antennas, DRC, LVS, the outline goal, the scan shift through every
@@ -112,8 +122,9 @@ The project needs the installed `signoff` command, which is its sign-off, and
 the team's synthesis, layout, simulation and equivalence tools, which are
 named only in `tools/` (see `tools/README.rst` for their versions and the step
 each runs). Open tools (OpenROAD for the wire table and pictures, KLayout for
-the GDS merge, Rumur for the protocol models, SymbiYosys for the RTL proofs)
-do the rest. The kit is read at run time from `$PDK_ROOT/ihp-sg13g2`.
+the GDS merge, Rumur for the protocol models, SymbiYosys for the proof of
+a mutant survivor, where the team's equivalence tool gave no answer) do the
+rest. The kit is read at run time from `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
@@ -145,7 +156,7 @@ CI runs `bash .ci/run`, which calls `make ci`.
 - `doc/integration.rst`: notes for chip integration.
 - `doc/flow.rst`: the flow, its technology set-up and margins, and how to
   measure the correlation figures on a new block.
-- `doc/release_notes.rst`: what releases 1.0 and 1.1 hold, their sign-off
+- `doc/release_notes.rst`: what releases 1.0, 1.1 and 1.2 hold, their sign-off
   runs, the open items, the views' checksums and the known limits.
 - `eco/`: the RTL and bench patches of each release after 1.0, a folder each.
 - `runs/`: the run table and a record of each run that decided something.
