@@ -162,6 +162,10 @@ drain term*). Besides them:
   that the cut has no combinational loop.
 * ``make check-eco-ack-frees-unsent`` and the bench run at ``WINDOW`` = 64
   only.
+* Four mutant draws beyond the sign-off's left survivors that have no test:
+  three argued equivalent but not proved, ``drain_slot`` of
+  ``mac_rx_release``, a stuck ``scan_clk`` seen only in scan mode, and a
+  change of ``peek`` that the specification allows (*ECO of release 1.2*).
 
 
 Release 1.1

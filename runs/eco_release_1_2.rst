@@ -246,6 +246,40 @@ Every run of releases 1.0 and 1.1 passes on release 1.2 with the new bench,
 with tx latency 4 to 5 cycles, ACK turnaround 5 cycles and 34.0 and 33.98
 cycles per subframe as before.
 
+Mutants beyond the sign-off's draw
+----------------------------------
+
+The sign-off's own draw (50 mutants) is caught whole on release 1.2's RTL.
+Four more draws (seeds 1 to 4) were made on it to find weak spots. Six of
+their survivors now have tests in release 1.2's bench, each seen to fail on
+a copy of its mutant: probes at 1 to 32 outstanding for ``next[k]``
+inverted in the probe mask, a gap sweep before the next first beat and a
+check of the aggregate's end for ``between`` inverted in ``agg_host_open``,
+a retransmission start freed while it waits for ``running`` stuck at 1,
+three-beat frames with exact counter steps and a header check failing under
+a passing CRC for ``crc_good`` in ``sync_frame`` and for ``unit_data`` never
+loaded, and the first subframe of a full aggregate lost twice for a bit of
+``~free_mask`` in the ``acked`` update. Dropping the new gate, or the old
+order of the two writes, fails ``ack_in_flight``.
+
+These survivors are left, with the reason:
+
+* ``~drain_active`` (seed 2) is proved to change no output of its unit
+  (*Proof of the release unit's drain term*). ``drain_slot`` (seed 1) rests
+  on the same redundant exclusion and is not proved.
+* ``held_owed``'s clear stuck at 1, ``offset[5]`` stuck at 1 in
+  ``mac_rx_scoreboard`` and ``answer`` without reset are argued equivalent
+  (the held beat is always taken at the next edge, only ``offset < 64``
+  reads the bit, and the second edge of the two-cycle minimum core reset
+  reloads ``answer``). None is proved.
+* ``scan_clk`` stuck at 1 at the clock mux shows only with ``scan_mode`` at
+  1, which no bench run sets.
+* ``~preempt`` dropped in ``peek`` changes an output, but only within what
+  the specification allows (a retransmission's read may start during our
+  own ACK frame).
+* ``<=`` for ``<`` in the new check is equivalent, since a freed index's
+  offset is 62 or 63 while at most one number is outstanding.
+
 What failed or went unchecked
 -----------------------------
 
