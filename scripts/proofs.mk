@@ -36,3 +36,66 @@ prove-release-drain-broken: $(RELEASE_DRAIN)/mutant_broken.v $(RELEASE_CUT)
 	line=$$(grep -n "assert (mutant_release_ready == release_ready)" formal/release_drain_miter.sv | cut -d: -f1); \
 	grep -q "summary:   failed assertion .* at release_drain_miter.sv:$$line\..* step " $(RELEASE_DRAIN)/broken.log
 	@echo "prove-release-drain-broken: the proof fails at release_ready, as it must"
+
+# offset[5] stuck at 1 in mac_rx_scoreboard, on the scoreboard alone
+SCOREBOARD_OFFSET := $(PROOF)/scoreboard_offset
+SCOREBOARD_CUT    := rtl/mac_clock_gate.v rtl/mac_rx_scoreboard.v formal/clock_gate_cell.v \
+	formal/scoreboard_offset_miter.sv formal/scoreboard_offset.sby
+
+.PHONY: prove-scoreboard-offset prove-scoreboard-offset-broken
+
+$(SCOREBOARD_OFFSET)/mutant.v: formal/scoreboard_offset_mutant.patch rtl/mac_rx_scoreboard.v
+	mkdir -p $(@D)
+	cp rtl/mac_rx_scoreboard.v $@.tmp
+	patch -s $@.tmp < $<
+	mv $@.tmp $@
+
+# Bit 6 stuck at 1 as well, which shuts the window
+$(SCOREBOARD_OFFSET)/mutant_broken.v: tests/cases/scoreboard_offset_bit6.patch $(SCOREBOARD_OFFSET)/mutant.v
+	cp $(SCOREBOARD_OFFSET)/mutant.v $@.tmp
+	patch -s $@.tmp < $<
+	mv $@.tmp $@
+
+prove-scoreboard-offset: $(SCOREBOARD_OFFSET)/mutant.v $(SCOREBOARD_CUT)
+	sby -f formal/scoreboard_offset.sby -d $(SCOREBOARD_OFFSET)/proof proof 2>&1 | tee $(SCOREBOARD_OFFSET)/proof.log
+	grep -q "summary: successful proof by k-induction" $(SCOREBOARD_OFFSET)/proof.log
+	@echo "prove-scoreboard-offset: the mutant changes no output of mac_rx_scoreboard"
+
+prove-scoreboard-offset-broken: $(SCOREBOARD_OFFSET)/mutant_broken.v $(SCOREBOARD_CUT)
+	sby -f formal/scoreboard_offset.sby -d $(SCOREBOARD_OFFSET)/broken broken > $(SCOREBOARD_OFFSET)/broken.log 2>&1; test $$? -eq 2
+	line=$$(grep -n "assert (mutant_header_accept == header_accept)" formal/scoreboard_offset_miter.sv | cut -d: -f1); \
+	grep -q "summary:   failed assertion .* at scoreboard_offset_miter.sv:$$line\..* step " $(SCOREBOARD_OFFSET)/broken.log
+	@echo "prove-scoreboard-offset-broken: the proof fails at header_accept, as it must"
+
+# held_owed's clear stuck at 1 in mac_tx_mux, on the mux alone
+TX_HELD     := $(PROOF)/tx_held
+TX_HELD_CUT := rtl/mac_tx_mux.v formal/crc_free.v formal/tx_held_miter.sv formal/tx_held.sby
+
+.PHONY: prove-tx-held prove-tx-held-broken
+
+$(TX_HELD)/mutant.v: formal/tx_held_mutant.patch rtl/mac_tx_mux.v
+	mkdir -p $(@D)
+	cp rtl/mac_tx_mux.v $@.tmp
+	patch -s $@.tmp < $<
+	mv $@.tmp $@
+
+# The held beat never owed, which loses it after a pushed-back start
+$(TX_HELD)/mutant_broken.v: tests/cases/tx_held_never_owed.patch $(TX_HELD)/mutant.v
+	cp $(TX_HELD)/mutant.v $@.tmp
+	patch -s $@.tmp < $<
+	mv $@.tmp $@
+
+prove-tx-held: $(TX_HELD)/mutant.v $(TX_HELD_CUT)
+	sby -f formal/tx_held.sby -d $(TX_HELD)/proof proof 2>&1 | tee $(TX_HELD)/proof.log
+	grep -q "summary: successful proof by k-induction" $(TX_HELD)/proof.log
+	sby -f formal/tx_held.sby -d $(TX_HELD)/reach reach 2>&1 | tee $(TX_HELD)/reach.log
+	grep -q "summary:   reached cover statement" $(TX_HELD)/reach.log
+	@echo "prove-tx-held: the mutant changes no output of mac_tx_mux after reset"
+
+# The copies part in a register before any output, so the register check is
+# the one that fails, with a trace from reset
+prove-tx-held-broken: $(TX_HELD)/mutant_broken.v $(TX_HELD_CUT)
+	sby -f formal/tx_held.sby -d $(TX_HELD)/broken broken > $(TX_HELD)/broken.log 2>&1; test $$? -eq 2
+	grep -q "returned FAIL for basecase" $(TX_HELD)/broken.log
+	grep -q "summary:   failed assertion .* at tx_held_miter.sv:.* step " $(TX_HELD)/broken.log
+	@echo "prove-tx-held-broken: the proof fails with a trace, as it must"
