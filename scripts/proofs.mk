@@ -99,3 +99,37 @@ prove-tx-held-broken: $(TX_HELD)/mutant_broken.v $(TX_HELD_CUT)
 	grep -q "returned FAIL for basecase" $(TX_HELD)/broken.log
 	grep -q "summary:   failed assertion .* at tx_held_miter.sv:.* step " $(TX_HELD)/broken.log
 	@echo "prove-tx-held-broken: the proof fails with a trace, as it must"
+
+# answer without reset in mac_rx_deaggregator, on the framing unit alone,
+# for core resets of two cycles or more
+RX_ANSWER     := $(PROOF)/rx_answer
+RX_ANSWER_CUT := rtl/mac_clock_gate.v rtl/mac_rx_deaggregator.v formal/clock_gate_cell.v formal/crc_free.v \
+	formal/rx_answer_miter.sv formal/rx_answer.sby
+
+.PHONY: prove-rx-answer prove-rx-answer-broken
+
+$(RX_ANSWER)/mutant.v: formal/rx_answer_mutant.patch rtl/mac_rx_deaggregator.v
+	mkdir -p $(@D)
+	cp rtl/mac_rx_deaggregator.v $@.tmp
+	patch -s $@.tmp < $<
+	mv $@.tmp $@
+
+# The same proof with one-cycle resets allowed
+$(RX_ANSWER)/miter_broken.sv: tests/cases/rx_answer_one_cycle_reset.patch formal/rx_answer_miter.sv
+	mkdir -p $(@D)
+	cp formal/rx_answer_miter.sv $@.tmp
+	patch -s $@.tmp < $<
+	mv $@.tmp $@
+
+prove-rx-answer: $(RX_ANSWER)/mutant.v $(RX_ANSWER_CUT)
+	sby -f formal/rx_answer.sby -d $(RX_ANSWER)/proof proof 2>&1 | tee $(RX_ANSWER)/proof.log
+	grep -q "summary: successful proof by k-induction" $(RX_ANSWER)/proof.log
+	sby -f formal/rx_answer.sby -d $(RX_ANSWER)/reach reach 2>&1 | tee $(RX_ANSWER)/reach.log
+	grep -q "summary:   reached cover statement" $(RX_ANSWER)/reach.log
+	@echo "prove-rx-answer: the mutant changes no output of mac_rx_deaggregator"
+
+prove-rx-answer-broken: $(RX_ANSWER)/mutant.v $(RX_ANSWER)/miter_broken.sv $(RX_ANSWER_CUT)
+	sby -f formal/rx_answer.sby -d $(RX_ANSWER)/broken broken > $(RX_ANSWER)/broken.log 2>&1; test $$? -eq 2
+	line=$$(grep -n "assert (mutant_ack_request == ack_request)" $(RX_ANSWER)/miter_broken.sv | cut -d: -f1); \
+	grep -q "summary:   failed assertion .* at rx_answer_miter.sv:$$line\..* step " $(RX_ANSWER)/broken.log
+	@echo "prove-rx-answer-broken: a one-cycle reset shows the mutant at ack_request"
