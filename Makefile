@@ -163,4 +163,5 @@ ci-equiv: ci-flow
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/3_place.def --out build/signoff/ci_early -j $(THREADS)
 
-ci-proofs: prove-release-drain prove-release-drain-broken
+ci-proofs: prove-release-drain prove-release-drain-broken prove-scoreboard-offset prove-scoreboard-offset-broken \
+	prove-tx-held prove-tx-held-broken prove-rx-answer prove-rx-answer-broken show-release-slot show-release-slot-broken

@@ -133,3 +133,38 @@ prove-rx-answer-broken: $(RX_ANSWER)/mutant.v $(RX_ANSWER)/miter_broken.sv $(RX_
 	line=$$(grep -n "assert (mutant_ack_request == ack_request)" $(RX_ANSWER)/miter_broken.sv | cut -d: -f1); \
 	grep -q "summary:   failed assertion .* at rx_answer_miter.sv:$$line\..* step " $(RX_ANSWER)/broken.log
 	@echo "prove-rx-answer-broken: a one-cycle reset shows the mutant at ack_request"
+
+# release_start inverted for drain_slot in mac_rx_release, which is visible:
+# a bench on the release cut shows it at header_accept
+RELEASE_SLOT     := $(PROOF)/release_slot
+RELEASE_SLOT_SIM := rtl/mac_clock_gate.v formal/clock_gate_cell.v formal/sram_free.v rtl/mac_sram_512x64.v \
+	rtl/mac_rx_scoreboard.v rtl/mac_reorder_buffer.v rtl/mac_rx_release.v formal/release_cut.v
+
+.PHONY: show-release-slot show-release-slot-broken
+
+$(RELEASE_SLOT)/mutant.v: formal/release_slot_mutant.patch rtl/mac_rx_release.v
+	mkdir -p $(@D)
+	cp rtl/mac_rx_release.v $@.tmp
+	patch -s $@.tmp < $<
+	mv $@.tmp $@
+
+# The mutation undone, under the mutant's name
+$(RELEASE_SLOT)/mutant_broken.v: tests/cases/release_slot_reverted.patch $(RELEASE_SLOT)/mutant.v
+	cp $(RELEASE_SLOT)/mutant.v $@.tmp
+	patch -s $@.tmp < $<
+	mv $@.tmp $@
+
+$(RELEASE_SLOT)/release_cut_mutant.v: formal/release_cut.v
+	mkdir -p $(@D)
+	sed 's/^module release_cut (/module release_cut_mutant (/; s/^    mac_rx_release u_rx_release (/    mac_rx_release_mutant u_rx_release (/' $< > $@
+
+show-release-slot: $(RELEASE_SLOT)/mutant.v $(RELEASE_SLOT)/release_cut_mutant.v $(RELEASE_SLOT_SIM) formal/release_slot_tb.v
+	$(call sim_rtl,release_slot_tb,$(RELEASE_SLOT_SIM) $(RELEASE_SLOT)/mutant.v $(RELEASE_SLOT)/release_cut_mutant.v formal/release_slot_tb.v) \
+		2>&1 | tee $(RELEASE_SLOT)/show.log
+	@echo "show-release-slot: the mutant accepts a header on the draining slot"
+
+show-release-slot-broken: $(RELEASE_SLOT)/mutant_broken.v $(RELEASE_SLOT)/release_cut_mutant.v $(RELEASE_SLOT_SIM) formal/release_slot_tb.v
+	$(call sim_rtl,release_slot_tb,$(RELEASE_SLOT_SIM) $(RELEASE_SLOT)/mutant_broken.v $(RELEASE_SLOT)/release_cut_mutant.v formal/release_slot_tb.v) \
+		> $(RELEASE_SLOT)/broken.log 2>&1; test $$? -eq 1
+	grep -q "the mutant does not show at header_accept" $(RELEASE_SLOT)/broken.log
+	@echo "show-release-slot-broken: the bench fails on the unit without the mutation, as it must"
