@@ -162,10 +162,14 @@ drain term*). Besides them:
   that the cut has no combinational loop.
 * ``make check-eco-ack-frees-unsent`` and the bench run at ``WINDOW`` = 64
   only.
-* Four mutant draws beyond the sign-off's left survivors that have no test:
-  three argued equivalent but not proved, ``drain_slot`` of
-  ``mac_rx_release``, a stuck ``scan_clk`` seen only in scan mode, and a
-  change of ``peek`` that the specification allows (*ECO of release 1.2*).
+* Four mutant draws beyond the sign-off's left survivors that have no test.
+  Three are proved unseen at their units' outputs (*Proofs of the survivors
+  of seeds 1, 3 and 4*), one of them only under the specification's
+  two-cycle core reset. ``drain_slot`` inverted in ``mac_rx_release`` shows
+  at the scoreboard's ``header_accept`` when a header falls on the draining
+  slot, and the bench has no such test. The others are a stuck ``scan_clk``
+  seen only in scan mode and a change of ``peek`` that the specification
+  allows (*ECO of release 1.2*).
 
 
 Release 1.1

@@ -265,13 +265,16 @@ order of the two writes, fails ``ack_in_flight``.
 These survivors are left, with the reason:
 
 * ``~drain_active`` (seed 2) is proved to change no output of its unit
-  (*Proof of the release unit's drain term*). ``drain_slot`` (seed 1) rests
-  on the same redundant exclusion and is not proved.
-* ``held_owed``'s clear stuck at 1, ``offset[5]`` stuck at 1 in
-  ``mac_rx_scoreboard`` and ``answer`` without reset are argued equivalent
-  (the held beat is always taken at the next edge, only ``offset < 64``
-  reads the bit, and the second edge of the two-cycle minimum core reset
-  reloads ``answer``). None is proved.
+  (*Proof of the release unit's drain term*).
+* ``offset[5]`` stuck at 1 in ``mac_rx_scoreboard`` (seed 1), ``held_owed``'s
+  clear stuck at 1 (seed 3) and ``answer`` without reset (seed 4) are
+  proved to change no output of their units, the last for core resets of
+  at least two cycles (*Proofs of the survivors of seeds 1, 3 and 4*).
+* ``release_start`` inverted for ``drain_slot`` (seed 1) does not rest on
+  the drain exclusion of ``release_ready``, as first argued. It is visible:
+  during a drain the mutant accepts a header on the draining slot, which the
+  original refuses (``make show-release-slot``). The bench has no test for
+  it.
 * ``scan_clk`` stuck at 1 at the clock mux shows only with ``scan_mode`` at
   1, which no bench run sets.
 * ``~preempt`` dropped in ``peek`` changes an output, but only within what

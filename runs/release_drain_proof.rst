@@ -195,4 +195,5 @@ What failed or went unchecked
 * The lemmas name the unit's registers and its five credits and 32 beats.
   A change to the unit will make the proof fail until they follow it.
 * The sign-off still counts mutant 106 as a survivor when it draws seed 2,
-  because it cannot read this proof. Other seeds were not drawn.
+  because it cannot read this proof. The survivors of seeds 1, 3 and 4 are
+  in *Proofs of the survivors of seeds 1, 3 and 4*.

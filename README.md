@@ -144,6 +144,8 @@ rest. The kit is read at run time from `$PDK_ROOT/ihp-sg13g2`.
 | `make signoff` | everything from a clean checkout: the three releases, their sign-off runs and the project's own scripts on each layout |
 | `make model` | the two Murphi models of the window protocol (outside CI) |
 | `make prove-release-drain` | proves with SymbiYosys that the mutant `~drain_active` of `mac_rx_release` changes no output (about 80 s with its covers, `runs/release_drain_proof.rst`); `make prove-release-drain-broken` shows the proof failing on an observable mutant |
+| `make prove-scoreboard-offset`, `make prove-tx-held`, `make prove-rx-answer` | prove that the survivors `offset[5]` stuck at 1, `held_owed`'s clear stuck at 1 and `answer` without reset change no output of their units (a few seconds each, `runs/survivor_proofs.rst`); each has a `-broken` target that must fail |
+| `make show-release-slot` | shows the survivor `drain_slot` of `mac_rx_release` at the scoreboard's `header_accept` in a short simulation; `make show-release-slot-broken` runs it on the unmutated unit, where it must fail |
 
 CI runs `bash .ci/run`, which calls `make ci`.
 
