@@ -27,7 +27,7 @@ written by the sign-off as follows:
      - 21
      - ``mac_rx_scoreboard.v:48: u_rx_scoreboard.offset[5] stuck at 1
        (Yosys's $sub, pin Y, bit 5 of 12)``
-     - Proved equal (``make prove-scoreboard-offset``), and eqcheck agrees
+     - Proved equal (``make prove-scoreboard-offset``), and the equivalence checker agrees
    * - 1
      - 102
      - ``mac_rx_release.v:95: u_rx_release.release_start inverted as the
@@ -38,7 +38,7 @@ written by the sign-off as follows:
      - 109
      - ``mac_tx_mux.v:484: 'u_take & held_owed' stuck at 1 as the condition
        of 'held_owed <= 1'b0;', in the logic of u_tx_mux.held_owed``
-     - Proved equal after reset (``make prove-tx-held``), and eqcheck agrees
+     - Proved equal after reset (``make prove-tx-held``), and the equivalence checker agrees
    * - 4
      - 4
      - ``mac_rx_deaggregator.v:324: u_ack_generator.rst_n stuck at 1 in
@@ -111,8 +111,8 @@ asserts this on the original copy as a lemma, and it is proved with the
 outputs. The proof needs the first edge in reset. Without it the copies
 part at step 1 when they power up with ``held_owed`` set and no beat
 offered, and registers without reset (``crc_seq`` behind ``tx_sent_seq``,
-for one) could carry the difference past the first reset. eqcheck makes the
-same assumption in mode reset.
+for one) could carry the difference past the first reset. The equivalence
+checker makes the same assumption when it starts from a reset.
 
 ``answer``. After the first edge of a reset the mutant's ``answer`` can hold
 a stale 1, but ``reset_hold`` is then 1, so ``link_hold`` is 1 in both
@@ -161,12 +161,12 @@ and the drain proof, the proof step takes about 100 s.
 The equivalence checker
 -----------------------
 
-``tools/survivor_equiv.sh`` asks eqcheck the same question for each unit.
-It proves ``offset[5]`` and ``held_owed`` equivalent after one reset tick. It
-finds ``answer`` not equivalent at ``ack_request``, because the job holds
-only the first reset to two ticks and a later reset of one edge shows the
-stale value. The job cannot hold every reset to two cycles, so SymbiYosys
-proves mutant 4 (``tools/README.rst``).
+``tools/survivor_equiv.sh`` asks the team's equivalence checker the same
+question for each unit. It proves ``offset[5]`` and ``held_owed`` equivalent
+after one reset tick, and finds ``answer`` not equivalent at
+``ack_request``. The job holds only the first reset to two ticks, and a
+later reset of one edge shows the stale value. It cannot hold every reset
+to two cycles, so SymbiYosys proves mutant 4 (``tools/README.rst``).
 
 Mutant 102 is visible
 ---------------------
