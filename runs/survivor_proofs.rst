@@ -27,28 +27,31 @@ written by the sign-off as follows:
      - 21
      - ``mac_rx_scoreboard.v:48: u_rx_scoreboard.offset[5] stuck at 1
        (Yosys's $sub, pin Y, bit 5 of 12)``
-     - Proved equal (``make prove-scoreboard-offset``), and the equivalence checker agrees
+     - Proved equal (``make prove-scoreboard-offset``), and the
+       equivalence checker agrees
    * - 1
      - 102
      - ``mac_rx_release.v:95: u_rx_release.release_start inverted as the
        condition of 'if (release_start) begin', in the logic of
        u_rx_release.drain_slot``
-     - Visible at ``drain_slot`` while a drain lasts
+     - Visible at ``drain_slot`` during a drain, and at the scoreboard's
+       ``header_accept`` (``make show-release-slot``)
    * - 3
      - 109
      - ``mac_tx_mux.v:484: 'u_take & held_owed' stuck at 1 as the condition
        of 'held_owed <= 1'b0;', in the logic of u_tx_mux.held_owed``
-     - Proved equal after reset (``make prove-tx-held``), and the equivalence checker agrees
+     - Proved equal after reset (``make prove-tx-held``), and the
+       equivalence checker agrees
    * - 4
      - 4
      - ``mac_rx_deaggregator.v:324: u_ack_generator.rst_n stuck at 1 in
        'if (!rst_n) begin', in the logic of u_rx_deaggregator.answer``
      - Proved equal under two-cycle core resets (``make prove-rx-answer``)
 
-The sign-off names the net of mutant 4 after ``u_ack_generator`` because the
-flattened block shares one ``rst_n`` net. The mutant is the reset of
-``answer`` in ``mac_rx_deaggregator``, which then loads ``data_answered |
-sync_frame`` at every edge. The four units are the same in ``rtl/`` and in
+For mutant 4 the sign-off gives the core reset net the name it has in
+``u_ack_generator``, but the line and the register are the framing unit's.
+The mutant is the reset of ``answer`` in ``mac_rx_deaggregator``, which then
+loads ``data_answered | sync_frame`` at every edge. The four units are the same in ``rtl/`` and in
 release 1.2's copy, so the proofs read ``rtl/``.
 
 Each mutant is written as an RTL patch in ``formal/`` that also renames the
@@ -64,9 +67,10 @@ output agrees, and SymbiYosys proves it with Yices by k-induction. Both
 copies power up in the same state, whatever that state is.
 
 With the CRC blocks (``mac_crc32_d64``, ``mac_crc8_d56``) in the mux, Yices
-did not finish the second step in 15 minutes. We replace them with ``formal/crc_free.v``, whose outputs can
-take any value in every cycle, and the miter assumes only that the two
-copies' instances give the same output for the same input. That is true of
+did not finish the second step in 15 minutes. We replace them with
+``formal/crc_free.v``, whose outputs can take any value in every cycle, and
+the miter assumes only that the two copies' instances give the same output
+for the same input. That is true of
 any function, so the proof holds for the real CRC too.
 
 The proofs
@@ -125,9 +129,11 @@ agrees in every cycle, during resets too. A cover reaches the two copies'
 ``answer`` differing after the first edge, so the case that the assumption
 covers does occur.
 
-Each target fails on any status other than a finished k-induction, and a
-cover that is not reached fails it too. The solver's time-out is 15
-minutes.
+Each target fails on any status other than a finished k-induction, with a
+time-out of 15 minutes. The mux and framing targets also fail when their
+cover is not reached. The mux proof counts clock cycles as steps, and the
+other two take two steps a cycle, because their clock gates need both
+edges.
 
 The negative cases
 ------------------
