@@ -395,3 +395,12 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck)
      - 441,554
      - ECO of release 1.2
+   * - C1
+     - CI, ``bash .ci/run`` in a clean clone of ``317ec91`` with an empty HOME: function checks of 1.0, 1.1 and 1.2, flow through placement, equivalence, early check and the drain proof; 3.8 min on 8 threads, the last two minutes beside the release run's builds
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - Sign-off for release 1.2
