@@ -250,7 +250,7 @@ Mutants beyond the sign-off's draw
 ----------------------------------
 
 The sign-off's own draw (50 mutants) is caught whole on release 1.2's RTL.
-Four more draws (seeds 1 to 4) were made on it to find weak spots. Six of
+Four more draws (seeds 1 to 4) were made on it to find weak spots. Eight of
 their survivors now have tests in release 1.2's bench, each seen to fail on
 a copy of its mutant: probes at 1 to 32 outstanding for ``next[k]``
 inverted in the probe mask, a gap sweep before the next first beat and a
@@ -259,8 +259,9 @@ a retransmission start freed while it waits for ``running`` stuck at 1,
 three-beat frames with exact counter steps and a header check failing under
 a passing CRC for ``crc_good`` in ``sync_frame`` and for ``unit_data`` never
 loaded, and the first subframe of a full aggregate lost twice for a bit of
-``~free_mask`` in the ``acked`` update. Dropping the new gate, or the old
-order of the two writes, fails ``ack_in_flight``.
+``~free_mask`` in the ``acked`` update. The last two of seed 1 are
+described below. Dropping the new gate, or the old order of the two writes,
+fails ``ack_in_flight``.
 
 These survivors are left, with the reason:
 
@@ -270,18 +271,76 @@ These survivors are left, with the reason:
   clear stuck at 1 (seed 3) and ``answer`` without reset (seed 4) are
   proved to change no output of their units, the last for core resets of
   at least two cycles (*Proofs of the survivors of seeds 1, 3 and 4*).
-* ``release_start`` inverted for ``drain_slot`` (seed 1) does not rest on
-  the drain exclusion of ``release_ready``, as first argued. It is visible:
-  during a drain the mutant accepts a header on the draining slot, which the
-  original refuses (``make show-release-slot``). The bench has no test for
-  it.
-* ``scan_clk`` stuck at 1 at the clock mux shows only with ``scan_mode`` at
-  1, which no bench run sets.
 * ``~preempt`` dropped in ``peek`` changes an output, but only within what
   the specification allows (a retransmission's read may start during our
   own ACK frame).
 * ``<=`` for ``<`` in the new check is equivalent, since a freed index's
   offset is 62 or 63 while at most one number is outstanding.
+
+The draining slot and scan mode
+-------------------------------
+
+Two survivors of seed 1 were visible but untested. With ``release_start``
+inverted for ``drain_slot`` (mutant 102), ``drain_slot`` follows the new
+release's slot during a drain, so the slot still draining takes writes
+against receive rule 5 (``make show-release-slot`` shows it at the unit).
+The predictor accepts either outcome there once the host has taken 24
+beats of the release. ``cases`` now sends two subframes h and h + 1, lets
+the host stop a few beats before the end of h so that the release of
+h + 1 starts, and then lets the peer send h + 2 to h + 64. RX_STATUS must
+show head h + 2, RX_DROPPED must rise by one and RX_SUBFRAMES by 62, and
+the ACK must leave bit 62 (h + 64) clear. On a copy of the mutant the case
+fails at the ACK::
+
+    BENCH FAIL: cycle 23281: ACK on the draining slot has SSN 133 bitmap 7fffffffffffffff, expected SSN 133 and bit 62 clear
+
+With ``scan_clk`` stuck at 1 at pin A1 of ``u_core_clock_mux`` (mutant 15)
+the core domain has no clock in scan mode. No run set ``scan_mode``, so the
+new run ``scan_capture`` holds it at 1 from time 0 with ``scan_en`` at 0 and
+drives ``scan_clk`` as a copy of ``reg_clk`` at 40 ns. It reads the
+registers at their reset values during and after the core reset, checks
+that the close beat is offered after it, and writes and reads back two
+registers. In Verilator, where every flop starts at 0, the mutant reads
+RX_STATUS as 0 where 0x1000 is due. The four-state simulator gives the core
+one edge as the mux output leaves X, which applies the reset, so there the
+reads pass and the run fails on the close beat::
+
+    BENCH FAIL: cycle 44: scan mode: read of 018 gives 00000000 (response 00), expected 00001000
+    BENCH FAIL: cycle 110: scan mode: close beat not offered after the core reset (valid 0 start 0 end 0 data xxxxxxxxxxxxxxxx)
+
+Because a run now toggles ``scan_clk``, release 1.2's design file gives it
+``period_ns`` = 40.0, which the sign-off's bench check asks for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``--only bench,coverage,mutants``
+     - Before (``2b6e1e1``)
+     - After
+   * - Bench runs, simulation time in Verilator
+     - 11, 1.23 s
+     - 12, 1.30 to 1.63 s
+   * - Lines and branches covered
+     - 99.74 % and 98.07 %
+     - 99.74 % and 98.07 %
+   * - Default draw, all and control
+     - 30 of 30, 20 of 20 (recorded above)
+     - 30 of 30, 20 of 20
+   * - Seed 1, all and control
+     - 27 of 30, 19 of 20
+     - 28 of 30, 20 of 20
+   * - Seeds 2, 3 and 4, all
+     - not run again
+     - 30, 30 and 29 of 30
+   * - Seeds 2, 3 and 4, control
+     - not run again
+     - 19, 19 and 20 of 20
+
+The survivors left in seeds 1 to 4 are those listed above. The run times
+vary with the load of the machine, and ``cases`` grew from 226 to 266 us
+of simulated time and ``scan_capture`` takes 4 us. Gate-level simulation
+of the two new checks on the synthesized and routed netlists was not run.
 
 What failed or went unchecked
 -----------------------------
