@@ -70,6 +70,13 @@ script passed on its layout but the clock tree. The release run is
 ``make signoff`` in a fresh clone of the release commit, which rebuilds and
 signs off all three releases (*Sign-off for release 1.2*).
 
+A first release commit, ``ce6f552``, had release 1.2's bench of eleven
+runs. Its release run W11 rebuilt all three layouts at the checksums of
+these notes and gave SIGNOFF PASS for each. Two mutants of further draws
+then proved visible, and the bench gained a case in ``cases`` and the run
+``scan_capture`` for them, so the release was cut again. The layout and
+views did not change.
+
 Erratum of releases 1.0 and 1.1
 -------------------------------
 
@@ -162,14 +169,14 @@ drain term*). Besides them:
   that the cut has no combinational loop.
 * ``make check-eco-ack-frees-unsent`` and the bench run at ``WINDOW`` = 64
   only.
-* Four mutant draws beyond the sign-off's left survivors that have no test.
+* Four mutant draws beyond the sign-off's left survivors without a test.
   Three are proved unseen at their units' outputs (*Proofs of the survivors
   of seeds 1, 3 and 4*), one of them only under the specification's
-  two-cycle core reset. ``drain_slot`` inverted in ``mac_rx_release`` shows
-  at the scoreboard's ``header_accept`` when a header falls on the draining
-  slot, and the bench has no such test. The others are a stuck ``scan_clk``
-  seen only in scan mode and a change of ``peek`` that the specification
-  allows (*ECO of release 1.2*).
+  two-cycle core reset, and ``~drain_active`` likewise (*Proof of the
+  release unit's drain term*). The last is a change of ``peek`` that the
+  specification allows (*ECO of release 1.2*). ``drain_slot`` inverted in
+  ``mac_rx_release`` and a stuck ``scan_clk`` at the core clock mux now have
+  tests (a case of ``cases`` and the run ``scan_capture``).
 
 
 Release 1.1

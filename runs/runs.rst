@@ -404,3 +404,12 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - Sign-off for release 1.2
+   * - W11
+     - release run of the first release commit ``ce6f552`` of release 1.2: make signoff from a clean checkout, all three layouts at their checksums, SIGNOFF PASS on each; superseded after two bench tests were added
+     - +0.375 / +0.247 / +0.219
+     - 0
+     - +0.040 / +0.054 / +0.055
+     - –
+     - 0 (kit deck)
+     - 434,066 / 439,669 / 441,554
+     - Sign-off for release 1.2

@@ -33,7 +33,9 @@ are from run X5, the ECO's whole sign-off of commit `1a693ac`, and from
 1.2's are from run X6, the whole sign-off of its ECO built from commit
 `4718748`, and from `make eco-checks-1.2` on the same build
 (`runs/eco_release_1_2.rst`). The bench figures are the largest over all
-runs of each release's bench (ten for 1.0 and 1.1, eleven for 1.2).
+runs of each release's bench (ten for 1.0 and 1.1, twelve for 1.2). X6
+ran release 1.2's bench before its last two tests, whose runs give the same
+figures.
 
 | Target | Release 1.0 (W8, `f828ca7`) | Release 1.1 (X5, `1a693ac`) | Release 1.2 (X6, `4718748`) | Status |
 |---|---|---|---|---|
@@ -84,11 +86,16 @@ A first release commit of release 1.1, `6c2a163` (run W9), missed the
 checkpoint slack correlation on the ECO. The ECO stage changed after it,
 and its figures above replace that commit's.
 
-Closed on every release: bench (ten runs, eleven on 1.2), coverage (98.4% of
+A first release commit of release 1.2, `ce6f552` (run W11), gave SIGNOFF
+PASS on all three releases with the figures above. Two mutants of further
+draws then proved visible, and release 1.2's bench gained a test for each,
+so the release was cut again with the same layout.
+
+Closed on every release: bench (ten runs, twelve on 1.2), coverage (98.4% of
 lines and 96.7% of branches on 1.1's patched RTL, 99.7% and 98.1% on 1.2's),
 mutants (all drawn caught, and on 1.2 the survivors of four more draws have
-tests or, for `~drain_active` in `mac_rx_release`, a proof that no output
-sees it: `make prove-release-drain`), gate-level
+tests or a proof that no output of their unit sees them, `make ci-proofs`),
+gate-level
 simulation, equivalence and RTL checks, crossings, timing in both modes at
 every corner, electrical rules, power (31.4 mW on the workload), IR drop,
 routing, antennas, DRC, LVS, the outline goal, the scan shift through every
