@@ -135,7 +135,7 @@ rest. The kit is read at run time from `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, and the project's test command: bench, coverage and mutants of each release, the flow through placement with the floorplan check, equivalence of the placed netlist, the early constraint check and the RTL proof |
+| `make ci` | the landing checks, and the project's test command: bench, coverage and mutants of each release, the flow through placement with the floorplan check, equivalence of the placed netlist, the early constraint check and the RTL proofs |
 | `make final` | synthesis to the final database and GDS (about a minute) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC in `build/handoff/` |
 | `make check-handoff` | reads the hand-off views back and compares them with the layout and with sign-off (after `make signoff`) |
@@ -149,12 +149,15 @@ rest. The kit is read at run time from `$PDK_ROOT/ihp-sg13g2`.
 | `make eco-checks-1.2` | the project's checks on release 1.2's layout, after its sign-off (`signoff run signoff/cheddar_mac_eco_1_2.toml`) |
 | `make eco-exceptions-1.2` | writes the list of cells that release 1.2's ECO removed, for review and commit |
 | `make signoff` | everything from a clean checkout: the three releases, their sign-off runs and the project's own scripts on each layout |
-| `make model` | the two Murphi models of the window protocol (outside CI) |
+| `make check-eco-ack-frees-unsent` | runs release 1.2's `ack_in_flight` on the RTL of each release and requires it to fail on 1.0 and 1.1 (their erratum) and to pass on 1.2; part of `make signoff` |
+| `make model` | the two Murphi models of the window protocol, and the pipeline model with the CRC beat rule of releases 1.0 and 1.1, which must fail (outside CI, about 35 s) |
 | `make prove-release-drain` | proves with SymbiYosys that the mutant `~drain_active` of `mac_rx_release` changes no output (about 80 s with its covers, `runs/release_drain_proof.rst`); `make prove-release-drain-broken` shows the proof failing on an observable mutant |
 | `make prove-scoreboard-offset`, `make prove-tx-held`, `make prove-rx-answer` | prove that the survivors `offset[5]` stuck at 1, `held_owed`'s clear stuck at 1 and `answer` without reset change no output of their units (a few seconds each, `runs/survivor_proofs.rst`); each has a `-broken` target that must fail |
 | `make show-release-slot` | shows the survivor `drain_slot` of `mac_rx_release` at the scoreboard's `header_accept` in a short simulation; `make show-release-slot-broken` runs it on the unmutated unit, where it must fail |
 
-CI runs `bash .ci/run`, which calls `make ci`.
+CI runs `bash .ci/run`, which calls `make ci`. It takes about four minutes
+(run C1) and runs the function checks of every release, so none of them is
+left to `make signoff` alone.
 
 ## Documents
 
