@@ -66,9 +66,12 @@ checks: setup slack +0.219 ns (func, slow), hold slack +0.055 ns (func,
 fast), no DRC markers, LVS passing, 31.4 mW and 0.030% IR drop, 99.7% of
 lines and 98.1% of branches covered, every drawn mutant caught, and its
 frozen check and three goals passed (*ECO of release 1.2*). Every project
-script passed on its layout but the clock tree. The release run is
-``make signoff`` in a fresh clone of the release commit, which rebuilds and
-signs off all three releases (*Sign-off for release 1.2*).
+script passed on its layout but the clock tree. The release commit is
+``b850445``. The release run W12 is ``make signoff`` in a fresh clone of it,
+which rebuilt all three releases byte for byte and gave SIGNOFF PASS for
+each with its record unchanged (*Sign-off for release 1.2*). Every project
+script passed on the three layouts but the clock tree below, so
+``make signoff`` ended with an error.
 
 A first release commit, ``ce6f552``, had release 1.2's bench of eleven
 runs. Its release run W11 rebuilt all three layouts at the checksums of

@@ -413,3 +413,21 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck)
      - 434,066 / 439,669 / 441,554
      - Sign-off for release 1.2
+   * - C2
+     - CI, ``bash .ci/run`` in a clean clone of the release commit ``b850445`` with an empty HOME, with the three survivor proofs and the drain-slot simulation added; 4.1 min on 8 threads beside W12's builds
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - Sign-off for release 1.2
+   * - W12
+     - release run of release 1.2, make signoff from a clean checkout of ``b850445``: all three layouts at their checksums, SIGNOFF PASS on each with the record unchanged; only the clock tree fails among the project's scripts
+     - +0.375 / +0.247 / +0.219
+     - 0
+     - +0.040 / +0.054 / +0.055
+     - –
+     - 0 (kit deck)
+     - 434,066 / 439,669 / 441,554
+     - Sign-off for release 1.2

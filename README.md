@@ -67,11 +67,12 @@ releases: SIGNOFF PASS with 30 checks for release 1.0 (W8), for the ECO of
 release 1.1 (X5) and for the ECO of release 1.2 (X6), each ECO with its
 frozen check and goals. Release 1.1's release run W10 rebuilt releases 1.0
 and 1.1 byte for byte from a clean checkout of `076f2f7` and gave SIGNOFF
-PASS for both (`runs/signoff_release_1_1.rst`). Release 1.2's release run is
-`make signoff` in a clean checkout of its release commit, which rebuilds and
-signs off all three (`runs/signoff_release_1_2.rst`). One of the project's
-own checks still fails, so `make signoff` fails. It stands in
-`signoff/pending` with its figures: the clock tree's insertion delay and
+PASS for both (`runs/signoff_release_1_1.rst`). Release 1.2's release run
+W12 is `make signoff` in a clean checkout of its release commit `b850445`.
+It rebuilt all three layouts byte for byte and gave SIGNOFF PASS for each,
+with every recorded figure unchanged (`runs/signoff_release_1_2.rst`). One
+of the project's own checks still fails, so `make signoff` fails. It stands
+in `signoff/pending` with its figures: the clock tree's insertion delay and
 skew against the specification's planning limits, on every release, missed
 after four attempts (`runs/clock_tree_attempt4.rst`).
 
