@@ -9,7 +9,7 @@
 # of the same logic too, which brings in far fewer cells, repair only the nets
 # that the change touched, until the margin within each round, and time the
 # nets whose pins stay at a checkpoint on their extraction.
-ECO_RELEASES := 1.1 1.2
+ECO_RELEASES := 1.1 1.2 1.3
 
 ECO_DIR_1.1        := build/eco
 ECO_PATCHES_1.1    := $(sort $(wildcard eco/1.1/*.patch))
@@ -39,6 +39,23 @@ ECO_SIGNOFF_1.2    ?= build/signoff/cheddar_mac_eco_1_2
 ECO_REASON_1.2     := cells of the old next-state logic of the window's sent entries, in which the CRC beat set \
 	its entry without the range check; the checked logic replaces them, nothing reads them any more, and the ECO \
 	stage sweeps them from the changed registers' pins back
+
+# Release 1.3 changes no logic. It adds the spare cells, times scan capture
+# and is filled after the stage.
+ECO_DIR_1.3        := build/eco_1_3
+ECO_PATCHES_1.3    := $(ECO_PATCHES_1.2)
+ECO_START_1.3      := $(ECO_DIR_1.2)/layout/8_eco
+ECO_REFERENCE_1.3  := $(ECO_DIR_1.2)/synth/cheddar_mac.v
+ECO_PREFIX_1.3     := eco_1_3_
+ECO_MATCH_1.3      := logic
+ECO_REPAIR_1.3     := touched
+ECO_CHECKPOINT_1.3 := connected
+ECO_SPARES_1.3     := flow/spares.tcl
+ECO_CAPTURE_1.3    := constraints/cheddar_mac_capture.sdc
+ECO_CONFIG_1.3     := signoff/cheddar_mac_eco_1_3.toml
+ECO_REMOVED_1.3    := signoff/cheddar_mac_eco_1_3_removed.toml
+ECO_SIGNOFF_1.3    ?= build/signoff/cheddar_mac_eco_1_3
+ECO_REASON_1.3     := release 1.3 adds spare cells and repairs only, and removes no cell, so the list stays empty
 
 ECO_COPIED   := rtl tb model constraints design.json
 ECO_CELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -101,12 +118,14 @@ $(ECO_DIR_$(1))/cones.json: flow/eco_cones.py $(ECO_DIR_$(1))/compare/report.jso
 		--out $$@ --tcl $(ECO_DIR_$(1))/cones.tcl 2>&1 | tee $(ECO_DIR_$(1))/cones.log
 
 # The stage
-$(ECO_DIR_$(1))/layout/8_eco.odb: flow/eco.tcl $(BACKEND_COMMON) $(ECO_DIR_$(1))/cones.json $(ECO_START_$(1)).odb
+$(ECO_DIR_$(1))/layout/8_eco.odb: flow/eco.tcl $(BACKEND_COMMON) $(ECO_DIR_$(1))/cones.json $(ECO_START_$(1)).odb \
+		$(ECO_SPARES_$(1)) $(ECO_CAPTURE_$(1))
 	rm -rf $(ECO_DIR_$(1))/layout/reports
 	mkdir -p $(ECO_DIR_$(1))/layout
 	ECO_DIR=$(ECO_DIR_$(1))/layout ECO_CONES=$(ECO_DIR_$(1))/cones.tcl ECO_START=$(ECO_START_$(1)).odb \
 		ECO_PREFIX=$(ECO_PREFIX_$(1)) ECO_REPAIR=$(ECO_REPAIR_$(1)) \
-		ECO_CHECKPOINT=$(ECO_CHECKPOINT_$(1)) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ECO_DIR_$(1))/layout/8_eco.log
+		ECO_CHECKPOINT=$(ECO_CHECKPOINT_$(1)) ECO_SPARES=$(ECO_SPARES_$(1)) ECO_CAPTURE=$(ECO_CAPTURE_$(1)) \
+		$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ECO_DIR_$(1))/layout/8_eco.log
 
 $(ECO_DIR_$(1))/layout/final.gds: scripts/merge_gds.py $(ECO_DIR_$(1))/layout/8_eco.odb
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_DIR_$(1))/layout/8_eco.def \
@@ -170,3 +189,4 @@ eco_make = $(MAKE) -C $(ECO_ROOT_$(1)) $(addprefix -o build/layout/,$(ECO_FINAL)
 
 $(eval $(call eco_release,1.1,))
 $(eval $(call eco_release,1.2,-1.2))
+$(eval $(call eco_release,1.3,-1.3))

@@ -13,6 +13,26 @@ source flow/timing.tcl
 define_shift_scenes
 set ::clock_tree_built 1
 read_constraints
+
+# Scan capture
+# With ECO_CAPTURE set to its constraints, capture is timed at both corners
+# beside func and shift, so that hold repair sees it too.
+proc read_capture_constraints {} {
+    if {![info exists ::env(ECO_CAPTURE)] || $::env(ECO_CAPTURE) eq ""} {
+        return
+    }
+    if {"capture" ni [lmap mode [get_modes] {get_name $mode}]} {
+        set_mode capture
+        define_scene capture_slow -mode capture -liberty $::slow_libraries
+        define_scene capture_fast -mode capture -liberty $::fast_libraries
+    }
+    read_sdc -mode capture $::env(ECO_CAPTURE)
+    set_mode capture
+    set_clock_uncertainty -setup 0.26 [sram_clock_pins]
+    set_clock_uncertainty -hold $::sram_hold_uncertainty [sram_clock_pins]
+    set_mode func
+}
+read_capture_constraints
 source $tech_setup
 keep_clock_cells
 
@@ -615,6 +635,67 @@ if {[llength $order] > 0} {
 }
 puts "ECO scan: chain $chain_index from $chain_length to [expr {$chain_length + [llength $order]}] flops (longest $longest)"
 
+# Spare cells
+# With ECO_SPARES set to a plan, a group of spare cells goes beside each unit
+# of the plan, at the centre of the unit's registers, and the legaliser puts
+# it on the free sites nearest to that point. Every input is tied low by a tie
+# cell of its own group, at most eight pins a tie, and the outputs stay open.
+# Spares and their ties are kept from repair. The clock pins of spare flops
+# are tied too, so they join no tree and no chain.
+set spare_cells {}
+if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""} {
+    source $::env(ECO_SPARES)
+    set tie_master [$db findMaster [lindex $tech(tie_low) 0]]
+    set tie_pin [lindex $tech(tie_low) 1]
+    foreach unit $spare_units {
+        set registers {}
+        foreach inst [$block getInsts] {
+            if {[string match $unit.* [$inst getName]] && [regexp {sdf} [[$inst getMaster] getName]]} {
+                lappend registers $inst
+            }
+        }
+        if {[llength $registers] == 0} {
+            error "spare unit $unit has no registers"
+        }
+        set point [middle $registers]
+        set unit_name [string range $unit 2 end]
+        set inputs {}
+        foreach {master_name count} $spare_group {
+            set kind [string range $master_name [string length sg13g2_] end]
+            for {set index 0} {$index < $count} {incr index} {
+                set inst [odb::dbInst_create $block [$db findMaster $master_name] "${name_prefix}spare_${unit_name}_${kind}_$index"]
+                $inst setLocation {*}$point
+                $inst setPlacementStatus PLACED
+                lappend spare_cells $inst
+                foreach iterm [signal_iterms $inst] {
+                    if {[$iterm isInputSignal]} {
+                        lappend inputs $iterm
+                    }
+                }
+            }
+        }
+        for {set start 0} {$start < [llength $inputs]} {incr start $fanout_limit} {
+            set index [expr {$start / $fanout_limit}]
+            set tie [odb::dbInst_create $block $tie_master "${name_prefix}spare_${unit_name}_tie_$index"]
+            set net [odb::dbNet_create $block "${name_prefix}spare_${unit_name}_low_$index"]
+            [$tie findITerm $tie_pin] connect $net
+            foreach iterm [lrange $inputs $start [expr {$start + $fanout_limit - 1}]] {
+                $iterm connect $net
+            }
+            $tie setLocation {*}$point
+            $tie setPlacementStatus PLACED
+            $net setDoNotTouch 1
+            lappend spare_cells $tie
+        }
+        puts "ECO spares: [llength $inputs] inputs of $unit_name's group tied by [expr {([llength $inputs] + $fanout_limit - 1) / $fanout_limit}] cells"
+    }
+    foreach inst $spare_cells {
+        $inst setDoNotTouch 1
+        lappend new_cells $inst
+    }
+    puts "ECO spares: [llength $spare_cells] cells in [llength $spare_units] groups"
+}
+
 # Rounds of repair and routing
 # The patch is routed as placed first, so that every repair round times the
 # layout on its extracted wires, with the ECO's margin. Only the nets that a
@@ -816,6 +897,13 @@ proc worst_slack {delay scene} {
     get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack
 }
 
+proc capture_hold {} {
+    if {"capture_fast" ni [scene_names]} {
+        return 0
+    }
+    worst_slack min capture_fast
+}
+
 # With ECO_REPAIR=touched, setup repair runs again within the round, up to
 # three times, while it misses the margin. Its first call can stop short of
 # buffering, and the next round then rebuilds the paths after the round's
@@ -847,7 +935,7 @@ puts [format "ECO round 1: setup %.3f ns (slow), hold %.3f ns (fast), extracted"
 
 # Repair rounds, at least one, on the extracted wires, each with a
 # checkpoint after its global route
-while {$round < 2 || (([worst_slack max slow] < $tech(margin,eco) || [worst_slack min fast] < 0) && $round < 4)} {
+while {$round < 2 || (([worst_slack max slow] < $tech(margin,eco) || [worst_slack min fast] < 0 || [capture_hold] < 0) && $round < 4)} {
     incr round
     set before [connection_table]
     remove_fillers
@@ -867,6 +955,9 @@ while {$round < 2 || (([worst_slack max slow] < $tech(margin,eco) || [worst_slac
     route_changes $before $round
     read_extracted_parasitics $eco_dir/8_eco
     puts [format "ECO round %d: setup %.3f ns (slow), hold %.3f ns (fast), extracted" $round [worst_slack max slow] [worst_slack min fast]]
+    if {"capture_fast" in [scene_names]} {
+        puts [format "ECO round %d: capture hold %.3f ns (fast), extracted" $round [capture_hold]]
+    }
 }
 
 set drc_file [open $eco_report/eco_drc.rpt]
@@ -883,7 +974,12 @@ write_verilog $eco_dir/8_eco.v
 write_verilog -include_pwr_gnd $eco_dir/8_eco_pg.v
 check_supplies
 check_macros
-set bare_nets [clock_nets_without_tree]
+set bare_nets {}
+foreach name [clock_nets_without_tree] {
+    if {![string match ${name_prefix}spare_*_low_* $name]} {
+        lappend bare_nets $name
+    }
+}
 if {[llength $bare_nets] > 0} {
     error "clock nets without a tree: $bare_nets"
 }
@@ -904,6 +1000,7 @@ close $target
 
 set report_dir $eco_report
 read_constraints
+read_capture_constraints
 read_extracted_parasitics $eco_dir/8_eco
 report_stage 8_eco
 
