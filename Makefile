@@ -141,9 +141,10 @@ clean:
 SIGNOFF_CONFIG := signoff/cheddar_mac.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-eco-function ci-eco-function-1.2 ci-flow ci-equiv ci-early ci-proofs
+.PHONY: ci ci-function ci-eco-function ci-eco-function-1.2 ci-eco-function-1.3 ci-flow ci-equiv ci-early ci-early-1.3
+.PHONY: ci-proofs
 
-ci: ci-function ci-eco-function ci-eco-function-1.2 ci-flow ci-equiv ci-early ci-proofs
+ci: ci-function ci-eco-function ci-eco-function-1.2 ci-eco-function-1.3 ci-flow ci-equiv ci-early ci-early-1.3 ci-proofs
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function -j $(THREADS)
@@ -155,6 +156,9 @@ ci-eco-function: $(ECO_SOURCE_1.1)/design.json
 ci-eco-function-1.2: $(ECO_SOURCE_1.2)/design.json
 	signoff run $(ECO_CONFIG_1.2) --only $(CI_CHECKS) --out build/signoff/ci_eco_1_2_function -j $(THREADS)
 
+ci-eco-function-1.3: $(ECO_SOURCE_1.3)/design.json
+	signoff run $(ECO_CONFIG_1.3) --only $(CI_CHECKS) --out build/signoff/ci_eco_1_3_function -j $(THREADS)
+
 ci-flow: place check-floorplan check-floorplan-broken
 
 ci-equiv: ci-flow
@@ -162,6 +166,10 @@ ci-equiv: ci-flow
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/3_place.def --out build/signoff/ci_early -j $(THREADS)
+
+# Release 1.3's constraints, the capture mode's among them, on the same placement
+ci-early-1.3: ci-flow $(ECO_SOURCE_1.3)/design.json
+	signoff run $(ECO_CONFIG_1.3) --early $(LAYOUT)/3_place.def --out build/signoff/ci_early_1_3 -j $(THREADS)
 
 ci-proofs: prove-release-drain prove-release-drain-broken prove-scoreboard-offset prove-scoreboard-offset-broken \
 	prove-tx-held prove-tx-held-broken prove-rx-answer prove-rx-answer-broken show-release-slot show-release-slot-broken
