@@ -1,0 +1,87 @@
+# Extraction and timing of the layout with its metal fill
+
+# The layout, its fill list and the sign-off run of the same layout without fill
+FILL_METAL    ?=
+FILL_DEF      ?= build/layout/7_final.def
+FILL_NETLIST  ?= build/layout/7_final.v
+FILL_TECH     ?= build/tech/tech.tcl
+FILL_CONFIG   ?= signoff/cheddar_mac_eco_1_2.toml
+FILL_SIGNOFF  ?= build/signoff/cheddar_mac_eco_1_2
+FILL_DIR      ?= build/checks/fill
+
+FILL_MODES       := func shift capture
+FILL_CORNERS     := slow fast
+FILL_SDC_func    ?= constraints/cheddar_mac_func.sdc
+FILL_SDC_shift   ?= constraints/cheddar_mac_shift.sdc
+FILL_SDC_capture ?= constraints/cheddar_mac_capture.sdc
+
+# Within the 5 ps of the hand-off views, so that the unfilled timing is
+# sign-off's own before the filled one stands in for it
+FILL_SIGNOFF_TOLERANCE := 0.005
+
+PYTHON   ?= python3
+OPENROAD ?= openroad
+FILL_OPENROAD = $(OPENROAD) -exit -no_init -threads 1
+
+# Libraries by corner: the cells as sign-off reads them for the kit, and the
+# SRAM as the sign-off configuration names it
+FILL_CELL_LIB_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FILL_CELL_LIB_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+fill_macro_lib = $(shell $(PYTHON) -c 'import os, sys, tomllib; \
+	print(" ".join(os.path.expandvars(macro["lib"][sys.argv[2]]) for macro in tomllib.load(open(sys.argv[1], "rb")).get("macro", [])))' \
+	$(FILL_CONFIG) $(1) 2>/dev/null)
+FILL_LIBERTY_slow = $(FILL_CELL_LIB_slow) $(call fill_macro_lib,slow)
+FILL_LIBERTY_fast = $(FILL_CELL_LIB_fast) $(call fill_macro_lib,fast)
+
+FILL_RESULTS = $(foreach extraction,unfilled filled,$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS), \
+	$(FILL_DIR)/$(extraction)/$(mode)_$(corner).txt)))
+
+.PHONY: check-fill-timing fill-checks fill-metal-given
+
+fill-checks: check-fill-timing
+
+fill-metal-given:
+	@test -n "$(FILL_METAL)" || { echo "FILL TIMING FAIL: no fill list, give FILL_METAL=FILE"; false; }
+
+# A fill list for trials before the layout has its own, 1 um squares over
+# the whole die
+$(FILL_DIR)/squares.txt: tests/cases/fill_squares.py $(FILL_DEF)
+	mkdir -p $(@D)
+	$(PYTHON) tests/cases/fill_squares.py --def $(FILL_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --out $@
+
+# Extractions, nominal with the slow and fast copies
+$(FILL_DIR)/unfilled/rcx.spef: scripts/extract_routed.tcl $(FILL_DEF) $(FILL_TECH)
+	mkdir -p $(@D)
+	CHECK_DEF=$(FILL_DEF) CHECK_SPEF=$@ CHECK_TECH=$(FILL_TECH) $(FILL_OPENROAD) scripts/extract_routed.tcl \
+		> $(@D)/rcx.log 2>&1 || { tail -n 5 $(@D)/rcx.log; false; }
+
+$(FILL_DIR)/filled/rcx.spef: scripts/extract_routed.tcl $(FILL_DEF) $(FILL_TECH) $(FILL_METAL) | fill-metal-given
+	mkdir -p $(@D)
+	CHECK_DEF=$(FILL_DEF) CHECK_SPEF=$@ CHECK_TECH=$(FILL_TECH) CHECK_FILL=$(FILL_METAL) \
+		$(FILL_OPENROAD) scripts/extract_routed.tcl > $(@D)/rcx.log 2>&1 || { tail -n 5 $(@D)/rcx.log; false; }
+
+$(FILL_DIR)/%/rcx_slow.spef $(FILL_DIR)/%/rcx_fast.spef: $(FILL_DIR)/%/rcx.spef ;
+
+# One session per extraction, mode and corner
+define fill_session
+$(FILL_DIR)/$(1)/$(2)_$(3).txt: scripts/fill_timing.tcl $(FILL_DIR)/$(1)/rcx_$(3).spef $(FILL_NETLIST) $(FILL_SDC_$(2))
+	TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_RESULT=$$@ TIMING_LIBERTY="$(FILL_LIBERTY_$(3))" \
+		TIMING_NETLIST=$(FILL_NETLIST) TIMING_SPEF=$(FILL_DIR)/$(1)/rcx_$(3).spef TIMING_SDC=$(FILL_SDC_$(2)) \
+		$(FILL_OPENROAD) scripts/fill_timing.tcl > $(FILL_DIR)/$(1)/$(2)_$(3).log 2>&1 \
+		|| { tail -n 5 $(FILL_DIR)/$(1)/$(2)_$(3).log; false; }
+endef
+$(foreach extraction,unfilled filled,$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS), \
+	$(eval $(call fill_session,$(extraction),$(mode),$(corner))))))
+
+# A session that fails leaves no result, and the table then fails on it
+check-fill-timing: scripts/fill_table.py | fill-metal-given
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k $(FILL_RESULTS)
+	$(PYTHON) scripts/fill_table.py --results $(FILL_DIR) --modes $(FILL_MODES) --corners $(FILL_CORNERS) \
+		--signoff $(FILL_SIGNOFF)/report.json --tolerance $(FILL_SIGNOFF_TOLERANCE) --fill $(FILL_METAL) \
+		--table $(FILL_DIR)/timing.txt 2>&1 | tee $(FILL_DIR)/timing.log
+
+# The hand-off views from the filled extraction: make handoff FILL_METAL=FILE
+ifneq ($(FILL_METAL),)
+build/layout/7_final_rcx.spef: $(FILL_METAL)
+build/layout/7_final_rcx.spef: export CHECK_FILL := $(abspath $(FILL_METAL))
+endif
