@@ -36,9 +36,9 @@ FILL_LIBERTY_fast = $(FILL_CELL_LIB_fast) $(call fill_macro_lib,fast)
 FILL_RESULTS = $(foreach extraction,unfilled filled,$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS), \
 	$(FILL_DIR)/$(extraction)/$(mode)_$(corner).txt)))
 
-.PHONY: check-fill-timing fill-checks fill-metal-given
+.PHONY: check-fill-timing check-fill-capacitance check-fill-layer-rc fill-checks fill-metal-given
 
-fill-checks: check-fill-timing
+fill-checks: check-fill-timing check-fill-capacitance check-fill-layer-rc
 
 fill-metal-given:
 	@test -n "$(FILL_METAL)" || { echo "FILL TIMING FAIL: no fill list, give FILL_METAL=FILE"; false; }
@@ -60,6 +60,15 @@ $(FILL_DIR)/filled/rcx.spef: scripts/extract_routed.tcl $(FILL_DEF) $(FILL_TECH)
 	CHECK_DEF=$(FILL_DEF) CHECK_SPEF=$@ CHECK_TECH=$(FILL_TECH) CHECK_FILL=$(FILL_METAL) \
 		$(FILL_OPENROAD) scripts/extract_routed.tcl > $(@D)/rcx.log 2>&1 || { tail -n 5 $(@D)/rcx.log; false; }
 
+# The fill of each layer alone, for the layers that the list holds
+FILL_LAYERS = $(if $(FILL_METAL),$(shell cut -d ' ' -f 1 $(FILL_METAL) 2>/dev/null | sort -u))
+
+$(FILL_DIR)/layer_%/rcx.spef: scripts/extract_routed.tcl $(FILL_DEF) $(FILL_METAL) | fill-metal-given
+	mkdir -p $(@D)
+	grep "^$* " $(FILL_METAL) > $(@D)/fill_metal.txt
+	CHECK_DEF=$(FILL_DEF) CHECK_SPEF=$@ CHECK_FILL=$(@D)/fill_metal.txt \
+		$(FILL_OPENROAD) scripts/extract_routed.tcl > $(@D)/rcx.log 2>&1 || { tail -n 5 $(@D)/rcx.log; false; }
+
 $(FILL_DIR)/%/rcx_slow.spef $(FILL_DIR)/%/rcx_fast.spef: $(FILL_DIR)/%/rcx.spef ;
 
 # One session per extraction, mode and corner
@@ -79,6 +88,18 @@ check-fill-timing: scripts/fill_table.py | fill-metal-given
 	$(PYTHON) scripts/fill_table.py --results $(FILL_DIR) --modes $(FILL_MODES) --corners $(FILL_CORNERS) \
 		--signoff $(FILL_SIGNOFF)/report.json --tolerance $(FILL_SIGNOFF_TOLERANCE) --fill $(FILL_METAL) \
 		--table $(FILL_DIR)/timing.txt 2>&1 | tee $(FILL_DIR)/timing.log
+
+check-fill-capacitance: scripts/fill_capacitance.py $(FILL_DIR)/unfilled/rcx.spef $(FILL_DIR)/filled/rcx.spef \
+		$(FILL_DIR)/unfilled/func_slow.txt $(FILL_DIR)/filled/func_slow.txt $(foreach layer,$(FILL_LAYERS),$(FILL_DIR)/layer_$(layer)/rcx.spef)
+	$(PYTHON) scripts/fill_capacitance.py --unfilled $(FILL_DIR)/unfilled/rcx.spef --filled $(FILL_DIR)/filled/rcx.spef \
+		$(foreach layer,$(FILL_LAYERS),--layer $(layer)=$(FILL_DIR)/layer_$(layer)/rcx.spef) \
+		--paths $(FILL_DIR)/unfilled/func_slow.paths.txt --filled-paths $(FILL_DIR)/filled/func_slow.paths.txt \
+		--table $(FILL_DIR)/capacitance.txt 2>&1 | tee $(FILL_DIR)/capacitance.log
+
+check-fill-layer-rc: scripts/layer_rc_fit.py $(FILL_DIR)/filled/rcx.spef $(FILL_TECH)
+	$(PYTHON) scripts/layer_rc_fit.py --def $(FILL_DEF) --spef $(FILL_DIR)/filled/rcx.spef \
+		--tech $(FILL_TECH) $(addprefix --lef ,$(LAYOUT_LEFS)) --table $(FILL_DIR)/layer_rc.txt \
+		2>&1 | tee $(FILL_DIR)/layer_rc.log
 
 # The hand-off views from the filled extraction: make handoff FILL_METAL=FILE
 ifneq ($(FILL_METAL),)
