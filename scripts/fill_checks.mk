@@ -36,7 +36,7 @@ FILL_LIBERTY_fast = $(FILL_CELL_LIB_fast) $(call fill_macro_lib,fast)
 FILL_RESULTS = $(foreach extraction,unfilled filled,$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS), \
 	$(FILL_DIR)/$(extraction)/$(mode)_$(corner).txt)))
 
-.PHONY: check-fill-timing check-fill-capacitance check-fill-layer-rc fill-checks fill-metal-given
+.PHONY: check-fill-timing check-fill-capacitance check-fill-layer-rc fill-checks fill-checks-selftest fill-metal-given
 
 fill-checks: check-fill-timing check-fill-capacitance check-fill-layer-rc
 
@@ -100,6 +100,53 @@ check-fill-layer-rc: scripts/layer_rc_fit.py $(FILL_DIR)/filled/rcx.spef $(FILL_
 	$(PYTHON) scripts/layer_rc_fit.py --def $(FILL_DEF) --spef $(FILL_DIR)/filled/rcx.spef \
 		--tech $(FILL_TECH) $(addprefix --lef ,$(LAYOUT_LEFS)) --table $(FILL_DIR)/layer_rc.txt \
 		2>&1 | tee $(FILL_DIR)/layer_rc.log
+
+# Each check on an input that must fail it
+FILL_SELFTEST := $(FILL_DIR)/selftest
+
+fill-checks-selftest: $(FILL_DIR)/unfilled/rcx_slow.spef
+	rm -rf $(FILL_SELFTEST)
+	mkdir -p $(FILL_SELFTEST)
+
+	CHECK_DEF=$(FILL_DEF) CHECK_SPEF=$(FILL_SELFTEST)/missing.spef CHECK_FILL=$(FILL_SELFTEST)/no_such_fill.txt \
+		$(FILL_OPENROAD) scripts/extract_routed.tcl > $(FILL_SELFTEST)/missing.log 2>&1; test $$? -eq 1
+	grep "^FILL FAIL: cannot read the fill list" $(FILL_SELFTEST)/missing.log
+	printf 'Metal3 1000 1000 2000 2000\nMetal9 1000 1000 2000 2000\n' > $(FILL_SELFTEST)/bad_layer.txt
+	CHECK_DEF=$(FILL_DEF) CHECK_SPEF=$(FILL_SELFTEST)/bad_layer.spef CHECK_FILL=$(FILL_SELFTEST)/bad_layer.txt \
+		$(FILL_OPENROAD) scripts/extract_routed.tcl > $(FILL_SELFTEST)/bad_layer.log 2>&1; test $$? -eq 1
+	grep "^FILL FAIL: .*bad_layer.txt:2 names no routing layer: Metal9" $(FILL_SELFTEST)/bad_layer.log
+
+	mkdir -p $(FILL_SELFTEST)/unfilled $(FILL_SELFTEST)/filled
+	TIMING_MODE=func TIMING_CORNER=slow TIMING_RESULT=$(FILL_SELFTEST)/func_slow.txt TIMING_LIBERTY="$(FILL_LIBERTY_slow)" \
+		TIMING_NETLIST=$(FILL_NETLIST) TIMING_SPEF=$(FILL_DIR)/unfilled/rcx_slow.spef \
+		TIMING_SDC=$(FILL_SELFTEST)/no_such.sdc $(FILL_OPENROAD) scripts/fill_timing.tcl > $(FILL_SELFTEST)/no_sdc.log 2>&1; test $$? -eq 1
+	grep "^FILL TIMING FAIL: cannot read .*no_such.sdc" $(FILL_SELFTEST)/no_sdc.log
+	TIMING_MODE=func TIMING_CORNER=slow TIMING_RESULT=$(FILL_SELFTEST)/unfilled/func_slow.txt TIMING_LIBERTY="$(FILL_LIBERTY_slow)" \
+		TIMING_NETLIST=$(FILL_NETLIST) TIMING_SPEF=$(FILL_DIR)/unfilled/rcx_slow.spef TIMING_SDC=tests/cases/fill_fast_clock.sdc \
+		$(FILL_OPENROAD) scripts/fill_timing.tcl > $(FILL_SELFTEST)/fast_clock_session.log 2>&1
+	cp $(FILL_SELFTEST)/unfilled/func_slow.txt $(FILL_SELFTEST)/filled/func_slow.txt
+	$(PYTHON) scripts/fill_table.py --results $(FILL_SELFTEST) --modes func --corners slow \
+		--signoff $(FILL_SIGNOFF)/report.json --tolerance $(FILL_SIGNOFF_TOLERANCE) --fill none \
+		--table $(FILL_SELFTEST)/fast_clock.txt > $(FILL_SELFTEST)/fast_clock.log 2>&1; test $$? -eq 1
+	grep -E "^FILL TIMING FAIL: setup -[0-9.]+ ns \(TNS -[0-9.]+\) in func at slow, unfilled" $(FILL_SELFTEST)/fast_clock.log
+
+	$(PYTHON) scripts/fill_table.py --results $(FILL_SELFTEST) --modes func shift --corners slow \
+		--signoff $(FILL_SIGNOFF)/report.json --tolerance $(FILL_SIGNOFF_TOLERANCE) --fill none \
+		--table $(FILL_SELFTEST)/missing.txt > $(FILL_SELFTEST)/missing_result.log 2>&1; test $$? -eq 1
+	grep "^FILL TIMING FAIL: .*shift_slow.txt is missing" $(FILL_SELFTEST)/missing_result.log
+	sed -e 's/ hold / hold x/' $(FILL_SELFTEST)/filled/func_slow.txt > $(FILL_SELFTEST)/cut.txt
+	mv $(FILL_SELFTEST)/cut.txt $(FILL_SELFTEST)/filled/func_slow.txt
+	$(PYTHON) scripts/fill_table.py --results $(FILL_SELFTEST) --modes func --corners slow \
+		--signoff $(FILL_SIGNOFF)/report.json --tolerance $(FILL_SIGNOFF_TOLERANCE) --fill none \
+		--table $(FILL_SELFTEST)/unreadable.txt > $(FILL_SELFTEST)/unreadable.log 2>&1; test $$? -eq 1
+	grep "^FILL TIMING FAIL: .*func_slow.txt cannot be read" $(FILL_SELFTEST)/unreadable.log
+
+	printf 'u_tx_window.ack_ignore/D 0.2 no_such_net\n' > $(FILL_SELFTEST)/paths.txt
+	$(PYTHON) scripts/fill_capacitance.py --unfilled $(FILL_DIR)/unfilled/rcx.spef --filled $(FILL_DIR)/unfilled/rcx.spef \
+		--paths $(FILL_SELFTEST)/paths.txt --filled-paths $(FILL_SELFTEST)/paths.txt --table $(FILL_SELFTEST)/capacitance.txt \
+		> $(FILL_SELFTEST)/capacitance.log 2>&1; test $$? -eq 1
+	grep "^FILL CAPACITANCE FAIL: 1 of 1 path nets are not in" $(FILL_SELFTEST)/capacitance.log
+	@echo "fill-checks-selftest: every check failed on its bad input"
 
 # The hand-off views from the filled extraction: make handoff FILL_METAL=FILE
 ifneq ($(FILL_METAL),)
