@@ -72,19 +72,19 @@ $(FILL_DIR)/layer_%/rcx.spef: scripts/extract_routed.tcl $(FILL_DEF) $(FILL_META
 $(FILL_DIR)/%/rcx_slow.spef $(FILL_DIR)/%/rcx_fast.spef: $(FILL_DIR)/%/rcx.spef ;
 
 # One session per extraction, mode and corner
+# A session that fails, or misses its netlist or SDC, leaves no result, and
+# the table fails on it. Every other session still runs and shows in the table.
 define fill_session
-$(FILL_DIR)/$(1)/$(2)_$(3).txt: scripts/fill_timing.tcl $(FILL_DIR)/$(1)/rcx_$(3).spef $(FILL_NETLIST) $(FILL_SDC_$(2))
+$(FILL_DIR)/$(1)/$(2)_$(3).txt: scripts/fill_timing.tcl $(FILL_DIR)/$(1)/rcx_$(3).spef $(wildcard $(FILL_NETLIST) $(FILL_SDC_$(2)))
 	TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_RESULT=$$@ TIMING_LIBERTY="$(FILL_LIBERTY_$(3))" \
 		TIMING_NETLIST=$(FILL_NETLIST) TIMING_SPEF=$(FILL_DIR)/$(1)/rcx_$(3).spef TIMING_SDC=$(FILL_SDC_$(2)) \
 		$(FILL_OPENROAD) scripts/fill_timing.tcl > $(FILL_DIR)/$(1)/$(2)_$(3).log 2>&1 \
-		|| { tail -n 5 $(FILL_DIR)/$(1)/$(2)_$(3).log; false; }
+		|| tail -n 5 $(FILL_DIR)/$(1)/$(2)_$(3).log
 endef
 $(foreach extraction,unfilled filled,$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS), \
 	$(eval $(call fill_session,$(extraction),$(mode),$(corner))))))
 
-# A session that fails leaves no result, and the table then fails on it
-check-fill-timing: scripts/fill_table.py | fill-metal-given
-	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k $(FILL_RESULTS)
+check-fill-timing: scripts/fill_table.py $(FILL_RESULTS) | fill-metal-given
 	$(PYTHON) scripts/fill_table.py --results $(FILL_DIR) --modes $(FILL_MODES) --corners $(FILL_CORNERS) \
 		--signoff $(FILL_SIGNOFF)/report.json --tolerance $(FILL_SIGNOFF_TOLERANCE) --fill $(FILL_METAL) \
 		--table $(FILL_DIR)/timing.txt 2>&1 | tee $(FILL_DIR)/timing.log
