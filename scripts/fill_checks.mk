@@ -30,8 +30,8 @@ FILL_CELL_LIB_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_
 fill_macro_lib = $(shell $(PYTHON) -c 'import os, sys, tomllib; \
 	print(" ".join(os.path.expandvars(macro["lib"][sys.argv[2]]) for macro in tomllib.load(open(sys.argv[1], "rb")).get("macro", [])))' \
 	$(FILL_CONFIG) $(1) 2>/dev/null)
-FILL_LIBERTY_slow = $(FILL_CELL_LIB_slow) $(call fill_macro_lib,slow)
-FILL_LIBERTY_fast = $(FILL_CELL_LIB_fast) $(call fill_macro_lib,fast)
+FILL_LIBERTY_slow := $(FILL_CELL_LIB_slow) $(call fill_macro_lib,slow)
+FILL_LIBERTY_fast := $(FILL_CELL_LIB_fast) $(call fill_macro_lib,fast)
 
 FILL_RESULTS = $(foreach extraction,unfilled filled,$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS), \
 	$(FILL_DIR)/$(extraction)/$(mode)_$(corner).txt)))
@@ -121,6 +121,12 @@ fill-checks-selftest: $(FILL_DIR)/unfilled/rcx_slow.spef
 		TIMING_NETLIST=$(FILL_NETLIST) TIMING_SPEF=$(FILL_DIR)/unfilled/rcx_slow.spef \
 		TIMING_SDC=$(FILL_SELFTEST)/no_such.sdc $(FILL_OPENROAD) scripts/fill_timing.tcl > $(FILL_SELFTEST)/no_sdc.log 2>&1; test $$? -eq 1
 	grep "^FILL TIMING FAIL: cannot read .*no_such.sdc" $(FILL_SELFTEST)/no_sdc.log
+	awk '/^\*D_NET/ && !done {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; done = 1}' \
+		$(FILL_DIR)/unfilled/rcx_slow.spef > $(FILL_SELFTEST)/one_net_less.spef
+	TIMING_MODE=func TIMING_CORNER=slow TIMING_RESULT=$(FILL_SELFTEST)/func_slow.txt TIMING_LIBERTY="$(FILL_LIBERTY_slow)" \
+		TIMING_NETLIST=$(FILL_NETLIST) TIMING_SPEF=$(FILL_SELFTEST)/one_net_less.spef \
+		TIMING_SDC=$(FILL_SDC_func) $(FILL_OPENROAD) scripts/fill_timing.tcl > $(FILL_SELFTEST)/one_net_less.log 2>&1; test $$? -eq 1
+	grep "^FILL TIMING FAIL: 1 loaded drivers lack all or part of their extraction" $(FILL_SELFTEST)/one_net_less.log
 	TIMING_MODE=func TIMING_CORNER=slow TIMING_RESULT=$(FILL_SELFTEST)/unfilled/func_slow.txt TIMING_LIBERTY="$(FILL_LIBERTY_slow)" \
 		TIMING_NETLIST=$(FILL_NETLIST) TIMING_SPEF=$(FILL_DIR)/unfilled/rcx_slow.spef TIMING_SDC=tests/cases/fill_fast_clock.sdc \
 		$(FILL_OPENROAD) scripts/fill_timing.tcl > $(FILL_SELFTEST)/fast_clock_session.log 2>&1
@@ -148,7 +154,9 @@ fill-checks-selftest: $(FILL_DIR)/unfilled/rcx_slow.spef
 	grep "^FILL CAPACITANCE FAIL: 1 of 1 path nets are not in" $(FILL_SELFTEST)/capacitance.log
 	@echo "fill-checks-selftest: every check failed on its bad input"
 
-# The hand-off views from the filled extraction: make handoff FILL_METAL=FILE
+# The hand-off views from the filled extraction: make handoff FILL_METAL=FILE.
+# A release's views are made by a make in its own root, so the list must be
+# given there by its absolute path.
 ifneq ($(FILL_METAL),)
 build/layout/7_final_rcx.spef: $(FILL_METAL)
 build/layout/7_final_rcx.spef: export CHECK_FILL := $(abspath $(FILL_METAL))

@@ -45,8 +45,33 @@ sta::set_gated_clk_checks_enabled 1
 read_spef $::env(TIMING_SPEF)
 
 # Every loaded net must carry its extraction
-set annotation [report_parasitic_annotation -report_unannotated]
+with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+}
 puts $annotation
+set bare {}
+set partial 0
+foreach line [split $annotation \n] {
+    if {[string match "Found *partially*" $line]} {
+        set partial 1
+    }
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    if {$partial} {
+        lappend bare $name
+        continue
+    }
+    if {[string match */* $name]} {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    } else {
+        set net [get_nets -quiet $name]
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        lappend bare $name
+    }
+}
+if {[llength $bare] > 0} {
+    fail "[llength $bare] loaded drivers lack all or part of their extraction, among them [lindex $bare 0]"
+}
 
 # Results
 set setup_slack [sta::worst_slack -max]
