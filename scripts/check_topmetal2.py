@@ -6,6 +6,7 @@ import sys
 import klayout.db as kdb
 
 TOPMETAL2 = (134, 0)
+TOPMETAL2_FILL = (134, 22)
 WIDE_UM = 5.0
 SPACE_UM = 5.0
 RUN_UM = 50.0
@@ -34,7 +35,12 @@ def main():
     if layer is None:
         print(f"TOPMETAL2 FAIL: {gds_file} has no TopMetal2 ({TOPMETAL2[0]}/{TOPMETAL2[1]})")
         return 1
-    metal = kdb.Region(top.begin_shapes_rec(layer)).merged()
+    metal = kdb.Region(top.begin_shapes_rec(layer))
+    # Fill is TopMetal2 on the mask too
+    fill_layer = layout.find_layer(*TOPMETAL2_FILL)
+    if fill_layer is not None:
+        metal += kdb.Region(top.begin_shapes_rec(fill_layer))
+    metal.merge()
     if metal.is_empty():
         print(f"TOPMETAL2 FAIL: {gds_file} has no TopMetal2 shapes")
         return 1

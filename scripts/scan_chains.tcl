@@ -54,10 +54,28 @@ proc scan_loads {net} {
     return $found
 }
 
+# A spare flop has its clock tied, and joins no chain
+proc clock_tied {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set failures 0
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[clock_tied $inst]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
@@ -119,4 +137,4 @@ if {$failures > 0} {
     puts "SCAN CHAINS FAIL: $failures faults in the layout"
     exit 1
 }
-puts "SCAN CHAINS PASS: $scan_flops flops on $chain_count chains"
+puts "SCAN CHAINS PASS: $scan_flops flops on $chain_count chains, $spare_flops spare flops with a tied clock left out"
