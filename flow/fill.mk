@@ -1,0 +1,113 @@
+# Metal fill of a release's GDS by the kit's own generator
+
+# The generator runs from the installed kit, on inputs that this stage
+# prepares: the block's GDS with a seal-ring frame on EdgeSeal around the die,
+# and nofill markers (x/23) over the keep-outs. The fill goes into a copy of
+# the GDS alone, the database keeps none.
+FILL_RELEASES := 1.2
+
+FILL_DIR_1.2 := build/fill_1_2
+FILL_DEF_1.2 := $(ECO_DIR_1.2)/layout/8_eco.def
+FILL_GDS_1.2 := $(ECO_DIR_1.2)/layout/final.gds
+
+# Settings, for every release unless one sets its own
+FILL_LAYERS         ?= Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+FILL_EDGE           ?= 3.05
+FILL_CLOCK_KEEPOUT  ?= 2.0
+FILL_MACRO_LAYERS   ?= Metal1 Metal2 Metal3 Metal4
+FILL_MACRO_PIN_BAND ?= 10.0
+FILL_DEVICE_MARGIN  ?= 1.5
+FILL_THREADS        ?= 4
+
+FILL_KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FILL_GENERATOR := $(FILL_KIT)/tech/scripts/filler.py
+DENSITY_DECK   := $(FILL_KIT)/tech/drc/rule_decks/density.drc
+FILL_LEF       := $(LAYOUT_LEF)
+FILL_MAP       := $(PLATFORM_DIR)/sg13g2.map
+FILL_TIME      := /usr/bin/time -f "%e s, %M kB at most"
+FILL_RUN       := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(FILL_KIT) klayout -n sg13g2 -zz -r $(FILL_GENERATOR)
+
+# The generator's steps that the layers need, and the switches that skip the others
+fill_setting = $(or $(FILL_$(1)_$(2)),$(FILL_$(1)))
+fill_device  = $(filter Activ GatPoly,$(call fill_setting,LAYERS,$(1)))
+fill_metal   = $(filter Metal%,$(call fill_setting,LAYERS,$(1)))
+fill_top     = $(filter TopMetal%,$(call fill_setting,LAYERS,$(1)))
+
+# The rules of one release: $(1) is the release
+define fill_release
+.PHONY: fill-$(1) check-fill-density-$(1) check-fill-density-broken-$(1) check-fill-topmetal2-$(1)
+
+fill-$(1): $(FILL_DIR_$(1))/final.gds $(FILL_DIR_$(1))/fill_metal.txt $(FILL_DIR_$(1))/density.txt
+
+# Inputs of the generator
+$(FILL_DIR_$(1))/work/metal_in.gds: flow/fill_prepare.py $(FILL_DEF_$(1)) $(FILL_GDS_$(1))
+	rm -rf $(FILL_DIR_$(1))/work
+	mkdir -p $(FILL_DIR_$(1))/work
+	$(FILL_TIME) -o $(FILL_DIR_$(1))/work/prepare.time $(PYTHON_EXE) flow/fill_prepare.py \
+		--def $(FILL_DEF_$(1)) --gds $(FILL_GDS_$(1)) $(addprefix --lef ,$(FILL_LEF)) --map $(FILL_MAP) \
+		--top cheddar_mac --edge $(call fill_setting,EDGE,$(1)) \
+		--clock-keepout $(call fill_setting,CLOCK_KEEPOUT,$(1)) \
+		--macro-layers "$(call fill_setting,MACRO_LAYERS,$(1))" \
+		--macro-pin-band $(call fill_setting,MACRO_PIN_BAND,$(1)) \
+		--device-margin $(call fill_setting,DEVICE_MARGIN,$(1)) \
+		--metal-out $(FILL_DIR_$(1))/work/metal_in.gds --activ-out $(FILL_DIR_$(1))/work/activ_in.gds \
+		2>&1 | tee $(FILL_DIR_$(1))/work/prepare.log
+
+$(FILL_DIR_$(1))/work/activ_in.gds: $(FILL_DIR_$(1))/work/metal_in.gds ;
+
+# The generator's steps, which make -j runs side by side
+$(FILL_DIR_$(1))/work/activ_out.gds: $(FILL_DIR_$(1))/work/activ_in.gds
+	cd $(FILL_DIR_$(1))/work && $(FILL_TIME) -o activ.time $(FILL_RUN) -rd output_file=activ_out.gds \
+		-rd no_metal -rd no_topmetal activ_in.gds > activ.log 2>&1
+
+$(FILL_DIR_$(1))/work/metal_out.gds: $(FILL_DIR_$(1))/work/metal_in.gds
+	cd $(FILL_DIR_$(1))/work && $(FILL_TIME) -o metal.time $(FILL_RUN) -rd output_file=metal_out.gds \
+		-rd no_activ $(if $(call fill_metal,$(1)),,-rd no_metal) $(if $(call fill_top,$(1)),,-rd no_topmetal) \
+		metal_in.gds > metal.log 2>&1
+
+FILL_OUTPUTS_$(1) := $(if $(call fill_device,$(1)),$(FILL_DIR_$(1))/work/activ_out.gds) \
+	$(if $(call fill_metal,$(1))$(call fill_top,$(1)),$(FILL_DIR_$(1))/work/metal_out.gds)
+
+# The fill in a copy of the GDS, and the log of the whole stage
+$(FILL_DIR_$(1))/final.gds: flow/fill_merge.py $(FILL_GDS_$(1)) $$(FILL_OUTPUTS_$(1))
+	$(FILL_TIME) -o $(FILL_DIR_$(1))/work/merge.time $(PYTHON_EXE) flow/fill_merge.py \
+		--gds $(FILL_GDS_$(1)) --top cheddar_mac $$(addprefix --fill ,$$(FILL_OUTPUTS_$(1))) \
+		--layers "$(call fill_setting,LAYERS,$(1))" --edge $(call fill_setting,EDGE,$(1)) \
+		--out $$@ --list $(FILL_DIR_$(1))/fill_metal.txt 2>&1 | tee $(FILL_DIR_$(1))/work/merge.log
+	cd $(FILL_DIR_$(1))/work && for step in prepare activ metal merge; do \
+		test -f $$$$step.log || continue; echo "== $$$$step"; cat $$$$step.log $$$$step.time; done > ../fill.log
+
+$(FILL_DIR_$(1))/fill_metal.txt: $(FILL_DIR_$(1))/final.gds ;
+
+$(FILL_DIR_$(1))/density.txt: scripts/fill_density.py $(FILL_DIR_$(1))/final.gds
+	$(PYTHON_EXE) scripts/fill_density.py --before $(FILL_GDS_$(1)) --after $(FILL_DIR_$(1))/final.gds \
+		--top cheddar_mac --threads $(FILL_THREADS) --out $$@.tmp
+	mv $$@.tmp $$@
+
+# The kit's density deck on the filled GDS must leave no marker
+check-fill-density-$(1): scripts/density_markers.py $(FILL_DIR_$(1))/final.gds
+	rm -f $(FILL_DIR_$(1))/density.lyrdb $(FILL_DIR_$(1))/density_deck.log
+	klayout -b -r $(DENSITY_DECK) -rd input=$(FILL_DIR_$(1))/final.gds -rd topcell=cheddar_mac \
+		-rd report=$(FILL_DIR_$(1))/density.lyrdb -rd log=$(FILL_DIR_$(1))/density_deck.log \
+		-rd threads=$(FILL_THREADS) > $(FILL_DIR_$(1))/density_deck.out 2>&1
+	$(PYTHON_EXE) scripts/density_markers.py $(FILL_DIR_$(1))/density.lyrdb $(FILL_DIR_$(1))/density_deck.log \
+		| tee $(FILL_DIR_$(1))/density_markers.txt
+
+# The same on the unfilled GDS must fail, on the metal rules
+check-fill-density-broken-$(1): scripts/density_markers.py $(FILL_GDS_$(1))
+	mkdir -p $(FILL_DIR_$(1))/broken
+	rm -f $(FILL_DIR_$(1))/broken/density.lyrdb $(FILL_DIR_$(1))/broken/density_deck.log
+	klayout -b -r $(DENSITY_DECK) -rd input=$(FILL_GDS_$(1)) -rd topcell=cheddar_mac \
+		-rd report=$(FILL_DIR_$(1))/broken/density.lyrdb -rd log=$(FILL_DIR_$(1))/broken/density_deck.log \
+		-rd threads=$(FILL_THREADS) > $(FILL_DIR_$(1))/broken/density_deck.out 2>&1
+	$(PYTHON_EXE) scripts/density_markers.py $(FILL_DIR_$(1))/broken/density.lyrdb \
+		$(FILL_DIR_$(1))/broken/density_deck.log > $(FILL_DIR_$(1))/broken/density_markers.txt; test $$$$? -eq 1
+	grep "^DENSITY FAIL: .* markers" $(FILL_DIR_$(1))/broken/density_markers.txt
+	grep "^M2.j " $(FILL_DIR_$(1))/broken/density_markers.txt
+
+check-fill-topmetal2-$(1): scripts/check_topmetal2.py $(FILL_DIR_$(1))/final.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FILL_DIR_$(1))/final.gds $(FILL_DIR_$(1))/topmetal2.txt \
+		2>&1 | tee $(FILL_DIR_$(1))/topmetal2.log
+endef
+
+$(foreach release,$(FILL_RELEASES),$(eval $(call fill_release,$(release))))

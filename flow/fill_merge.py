@@ -1,0 +1,92 @@
+"""Takes the kit generator's fill into a copy of the block's GDS."""
+
+import argparse
+import sys
+
+import klayout.db as kdb
+
+FILL = 22
+LAYERS = {
+    "Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30,
+    "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134,
+}
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--gds", required=True, help="unfilled GDS of the block")
+    parser.add_argument("--fill", action="append", required=True, help="output of the kit's generator")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--layers", required=True, help="layers to take fill from")
+    parser.add_argument("--edge", type=float, required=True, help="fill-free margin inside the die, um")
+    parser.add_argument("--out", required=True, help="filled GDS")
+    parser.add_argument("--list", dest="list_file", required=True, help="metal fill rectangles")
+    return parser.parse_args()
+
+
+def main():
+    arguments = parse_arguments()
+    names = arguments.layers.split()
+    for name in names:
+        if name not in LAYERS:
+            sys.exit(f"unknown layer {name}")
+
+    layout = kdb.Layout()
+    layout.read(arguments.gds)
+    top = layout.cell(arguments.top)
+    if top is None or len(layout.top_cells()) != 1:
+        sys.exit(f"{arguments.gds} must have the single top cell {arguments.top}")
+    dbu = layout.dbu
+    for name in LAYERS:
+        index = layout.find_layer(LAYERS[name], FILL)
+        if index is not None and not kdb.Region(top.begin_shapes_rec(index)).is_empty():
+            sys.exit(f"{arguments.gds} already holds fill on {name}")
+    inside = top.bbox().enlarged(-int(round(arguments.edge / dbu)))
+
+    # Fill boxes, flat, from every generator output
+    fill = {name: [] for name in names}
+    for fill_file in arguments.fill:
+        generated = kdb.Layout()
+        generated.read(fill_file)
+        generated_top = generated.cell(arguments.top)
+        if generated_top is None:
+            sys.exit(f"no cell {arguments.top} in {fill_file}")
+        if abs(generated.dbu - dbu) > 1e-9:
+            sys.exit(f"database units of {fill_file} differ")
+        for name in names:
+            index = generated.find_layer(LAYERS[name], FILL)
+            if index is None:
+                continue
+            shapes = generated_top.begin_shapes_rec(index)
+            while not shapes.at_end():
+                shape = shapes.shape()
+                if not shape.is_box():
+                    sys.exit(f"fill shape {shape} on {name} in {fill_file} is no rectangle")
+                box = shape.box.transformed(shapes.trans())
+                if not box.inside(inside):
+                    sys.exit(f"fill box {box} on {name} lies outside {inside}")
+                fill[name].append(box)
+                shapes.next()
+
+    for name in names:
+        if not fill[name]:
+            sys.exit(f"the generator left no fill on {name}")
+        target = top.shapes(layout.layer(LAYERS[name], FILL))
+        for box in fill[name]:
+            target.insert(box)
+        print(f"fill merge: {name:<10} {len(fill[name]):>8} rectangles")
+    layout.write(arguments.out)
+
+    # Coordinates in 1/1000 um, whatever the GDS's database unit
+    scale = dbu * 1000.0
+    with open(arguments.list_file, "w") as listing:
+        for name in METALS:
+            for box in sorted(fill.get(name, []), key=lambda box: (box.left, box.bottom)):
+                corners = (box.left, box.bottom, box.right, box.top)
+                listing.write(name + " " + " ".join(str(int(round(value * scale))) for value in corners) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
