@@ -35,7 +35,8 @@ fill_top     = $(filter TopMetal%,$(call fill_setting,LAYERS,$(1)))
 
 # The rules of one release: $(1) is the release
 define fill_release
-.PHONY: fill-$(1) check-fill-density-$(1) check-fill-density-broken-$(1) check-fill-topmetal2-$(1)
+.PHONY: fill-$(1) check-fill-density-$(1) check-fill-density-broken-$(1) check-fill-topmetal2-$(1) \
+	check-fill-chip-$(1) check-fill-chip-broken-$(1)
 
 fill-$(1): $(FILL_DIR_$(1))/final.gds $(FILL_DIR_$(1))/fill_metal.txt $(FILL_DIR_$(1))/density.txt
 
@@ -84,11 +85,13 @@ $(FILL_DIR_$(1))/density.txt: scripts/fill_density.py $(FILL_DIR_$(1))/final.gds
 		--top cheddar_mac --threads $(FILL_THREADS) --out $$@.tmp
 	mv $$@.tmp $$@
 
-# The kit's density deck on the filled GDS must leave no marker
+# The kit's density deck on the filled GDS must leave no marker. The deck
+# takes a relative report path from the input's folder, so every path is
+# absolute.
 check-fill-density-$(1): scripts/density_markers.py $(FILL_DIR_$(1))/final.gds
 	rm -f $(FILL_DIR_$(1))/density.lyrdb $(FILL_DIR_$(1))/density_deck.log
-	klayout -b -r $(DENSITY_DECK) -rd input=$(FILL_DIR_$(1))/final.gds -rd topcell=cheddar_mac \
-		-rd report=$(FILL_DIR_$(1))/density.lyrdb -rd log=$(FILL_DIR_$(1))/density_deck.log \
+	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(FILL_DIR_$(1))/final.gds) -rd topcell=cheddar_mac \
+		-rd report=$(abspath $(FILL_DIR_$(1))/density.lyrdb) -rd log=$(abspath $(FILL_DIR_$(1))/density_deck.log) \
 		-rd threads=$(FILL_THREADS) > $(FILL_DIR_$(1))/density_deck.out 2>&1
 	$(PYTHON_EXE) scripts/density_markers.py $(FILL_DIR_$(1))/density.lyrdb $(FILL_DIR_$(1))/density_deck.log \
 		| tee $(FILL_DIR_$(1))/density_markers.txt
@@ -97,13 +100,37 @@ check-fill-density-$(1): scripts/density_markers.py $(FILL_DIR_$(1))/final.gds
 check-fill-density-broken-$(1): scripts/density_markers.py $(FILL_GDS_$(1))
 	mkdir -p $(FILL_DIR_$(1))/broken
 	rm -f $(FILL_DIR_$(1))/broken/density.lyrdb $(FILL_DIR_$(1))/broken/density_deck.log
-	klayout -b -r $(DENSITY_DECK) -rd input=$(FILL_GDS_$(1)) -rd topcell=cheddar_mac \
-		-rd report=$(FILL_DIR_$(1))/broken/density.lyrdb -rd log=$(FILL_DIR_$(1))/broken/density_deck.log \
+	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(FILL_GDS_$(1))) -rd topcell=cheddar_mac \
+		-rd report=$(abspath $(FILL_DIR_$(1))/broken/density.lyrdb) \
+		-rd log=$(abspath $(FILL_DIR_$(1))/broken/density_deck.log) \
 		-rd threads=$(FILL_THREADS) > $(FILL_DIR_$(1))/broken/density_deck.out 2>&1
 	$(PYTHON_EXE) scripts/density_markers.py $(FILL_DIR_$(1))/broken/density.lyrdb \
 		$(FILL_DIR_$(1))/broken/density_deck.log > $(FILL_DIR_$(1))/broken/density_markers.txt; test $$$$? -eq 1
 	grep "^DENSITY FAIL: .* markers" $(FILL_DIR_$(1))/broken/density_markers.txt
 	grep "^M2.j " $(FILL_DIR_$(1))/broken/density_markers.txt
+
+# The chip's run of the generator must leave the block alone, given the
+# markers of the integration notes, and must fill it without them. Its Activ
+# and GatPoly step is left out, since on the whole block it runs for hours.
+check-fill-chip-$(1): scripts/fill_chip.py $(FILL_DIR_$(1))/final.gds
+	mkdir -p $(FILL_DIR_$(1))/chip
+	$(PYTHON_EXE) scripts/fill_chip.py --top cheddar_mac build --gds $(FILL_DIR_$(1))/final.gds --markers \
+		--out $(FILL_DIR_$(1))/chip/marked.gds
+	cd $(FILL_DIR_$(1))/chip && $(FILL_TIME) -o marked.time $(FILL_RUN) -rd output_file=marked_filled.gds \
+		-rd no_activ marked.gds > marked.log 2>&1
+	$(PYTHON_EXE) scripts/fill_chip.py --top cheddar_mac count --gds $(FILL_DIR_$(1))/chip/marked_filled.gds \
+		| tee $(FILL_DIR_$(1))/chip/marked.txt
+
+check-fill-chip-broken-$(1): scripts/fill_chip.py $(FILL_DIR_$(1))/final.gds
+	mkdir -p $(FILL_DIR_$(1))/chip
+	$(PYTHON_EXE) scripts/fill_chip.py --top cheddar_mac build --gds $(FILL_DIR_$(1))/final.gds \
+		--out $(FILL_DIR_$(1))/chip/unmarked.gds
+	cd $(FILL_DIR_$(1))/chip && $(FILL_TIME) -o unmarked.time $(FILL_RUN) -rd output_file=unmarked_filled.gds \
+		-rd no_activ unmarked.gds > unmarked.log 2>&1
+	$(PYTHON_EXE) scripts/fill_chip.py --top cheddar_mac count --gds $(FILL_DIR_$(1))/chip/unmarked_filled.gds \
+		> $(FILL_DIR_$(1))/chip/unmarked.txt; test $$$$? -eq 1
+	cat $(FILL_DIR_$(1))/chip/unmarked.txt
+	grep -q "^FILL CHIP FAIL: the chip's fill put" $(FILL_DIR_$(1))/chip/unmarked.txt
 
 check-fill-topmetal2-$(1): scripts/check_topmetal2.py $(FILL_DIR_$(1))/final.gds
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FILL_DIR_$(1))/final.gds $(FILL_DIR_$(1))/topmetal2.txt \
