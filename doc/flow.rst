@@ -211,6 +211,92 @@ stage's names, so that the flow's own scripts serve it as they are.
 ``make eco-checks`` (``make eco-checks-1.2``) runs the project's checks there
 against the release's sign-off.
 
+Metal fill stage
+----------------
+
+The fill comes from the kit's own generator, ``filler.py`` with its three
+macros, run from the installed PDK. It fills only inside the hole of a seal
+ring (EdgeSeal) and keeps out of the nofill layers (datatype 23), so the
+stage prepares an input for it, runs it, and takes its fill into a copy of
+the release's GDS. The database keeps no fill. ``make fill-1.2`` runs these
+steps in ``build/fill_1_2/``, on release 1.2's ``8_eco.def`` and GDS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Step
+     - Script
+     - Result
+   * - The block's GDS with a seal-ring frame around the die and nofill
+       markers over the keep-outs, for the metal steps. The die with one
+       nofill box for each instance, for the Activ and GatPoly step
+     - ``flow/fill_prepare.py``
+     - ``work/metal_in.gds``, ``work/activ_in.gds``
+   * - The kit's generator on each input (``make -j2`` runs both at once)
+     - ``filler.py``
+     - ``work/metal_out.gds``, ``work/activ_out.gds``
+   * - Fill shapes (datatype 22) flat into the top cell of a copy of the
+       GDS, and the list of the metal fill rectangles
+     - ``flow/fill_merge.py``
+     - ``final.gds``, ``fill_metal.txt``, ``fill.log``
+   * - Densities before and after, whole die and 800 um windows
+     - ``scripts/fill_density.py``
+     - ``density.txt``
+
+The Activ and GatPoly step did not end within half an hour when given a
+whole die of this size. Device layers never go over a cell, and the filler
+cells carry Activ and GatPoly of their own, so that step gets the die and
+one nofill box for each instance (its device layers grown by 1.5 um, the
+largest distance that the kit's fill keeps from them) and ends in seconds.
+
+``fill_metal.txt`` has one line for each metal fill rectangle: the layer's
+name in the technology LEF (``Metal1`` to ``Metal5``, ``TopMetal1``,
+``TopMetal2``), then x1, y1, x2 and y2 in units of 1/1000 um.
+
+The settings are make variables, which a release can set for itself as
+``FILL_NAME_RELEASE``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``FILL_LAYERS``
+     - all nine
+     - Layers whose fill is taken, from ``Activ GatPoly Metal1`` to
+       ``TopMetal2``. A step with none of its layers listed is skipped
+   * - ``FILL_EDGE``
+     - 3.05 um
+     - Fill-free margin inside the die edge
+   * - ``FILL_CLOCK_KEEPOUT``
+     - 2.0 um
+     - Clear space around the wires of every net that the DEF marks
+       ``USE CLOCK``, on the wire's own layer
+   * - ``FILL_MACRO_LAYERS``
+     - Metal1 to Metal4
+     - Layers kept clear over each SRAM
+   * - ``FILL_MACRO_PIN_BAND``
+     - 10 um
+     - Depth of the band kept clear on Metal1 to Metal5 outside each
+       SRAM's pin edge (the bottom edge of the macro as drawn)
+   * - ``FILL_DEVICE_MARGIN``
+     - 1.5 um
+     - Growth of each instance's device layers for the Activ and GatPoly
+       step
+
+The reasons for these values are given in *Cheddar-MAC integration notes*,
+section "Metal fill". ``make check-fill-density-1.2`` runs the kit's density
+deck on the filled GDS and fails on any marker, and
+``make check-fill-topmetal2-1.2`` runs the TopMetal2 check on it.
+``make check-fill-chip-1.2`` places the filled block in a small chip with a
+seal ring and the nofill markers that the integration notes ask for, runs
+the generator's metal steps over it, and fails if any new fill lands on the
+block. The ``-broken`` twin of each of these two checks must fail, on the
+unfilled GDS and on a chip without the markers.
+
 Synthesis
 ---------
 

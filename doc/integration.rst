@@ -381,64 +381,174 @@ reaches the straps only at their two ends adds about 0.6 mV along them
 Metal fill
 ==========
 
-The block contains no metal fill. The kit's rules count drawn metal and fill
-together. Each of Metal1 to Metal5 must cover at least 25% of every
-800 × 800 um window (MFil.h) and 35% of the chip (Mn.j), TopMetal1 and
-TopMetal2 at least 25% of the chip (TM1.c, TM2.c), and Activ at least 35%
-(AFil.g). The block alone falls short on every one of these layers. The
-kit's density check (``run_drc.py --density_only``, run D1 in the run table,
-7 minutes) on the final GDS fails on exactly these rules, with the whole-block
-densities of the table below (Activ 30.7%, GatPoly 23.8% against its 15%).
-It marks 6, 15, 11, 15 and 15 failing windows on Metal1 to Metal5. The
-columns for the windows come from our own count over 800 um windows, which
-is not kept in the repository. Sign-off's DRC leaves density out.
+From release 1.3 on, the block's GDS carries its own fill, made by the kit's
+generator (``filler.py``) in the fill stage (*Cheddar-MAC flow*, section
+"Metal fill stage"). The fill lies in the top cell ``cheddar_mac`` on
+datatype 22 of Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2. The
+database, the netlists and the hand-off LEF hold none, and sign-off's
+extraction does not see it. ``fill_metal.txt`` lists every metal fill
+rectangle for an extraction with fill. Releases 1.0 to 1.2 have no fill.
 
-.. list-table:: Metal density of the final GDS without fill, run W5 build
+Keep-outs
+---------
+
+The generator keeps its own distances from drawn shapes, and the stage adds
+nofill markers where we want more room:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 16 40
+
+   * - Keep-out
+     - Layers
+     - Distance
+     - Reason
+   * - Signal and supply wires
+     - Metal1 to Metal5
+     - 0.42 um
+     - The generator's own (MFil.c). Its squares are 3.5 um at a 5 um pitch
+       on Metal1 and Metal2 and 4 um at a 6 um pitch on Metal3 to Metal5,
+       1.5 and 2.0 um apart
+   * - TopMetal wires
+     - TopMetal1, TopMetal2
+     - 3.0 um
+     - The generator's own (TMxFil.c), 5 x 10 um squares
+   * - Clock wires (725 nets marked ``USE CLOCK``)
+     - their own layer
+     - 2.0 um
+     - Fill at 0.42 um can double the capacitance of a lone wire (see
+       below). At 2.0 um, about four routing pitches, it adds little, so the
+       trees' skew and insertion delay stay as signed off
+   * - SRAM outline
+     - Metal1 to Metal4
+     - the whole macro
+     - The macro's own layers, already 38 to 48% dense. Fill goes over the
+       SRAMs on Metal5, TopMetal1 and TopMetal2, where only the block's grid
+       runs, because Metal5 cannot reach its window density without them
+   * - SRAM pin edge
+     - Metal1 to Metal5
+     - 10 um band
+     - The logic's wires land on the pins here, and an ECO must still reach
+       them
+   * - Die edge
+     - all
+     - 3.05 um
+     - The largest fill spacing of the kit (TopMetal), so the chip's own
+       fill and wires next to the block keep their distances
+   * - Cells
+     - Activ, GatPoly
+     - device layers + 1.5 um
+     - Device layers never go over a cell. The Activ and GatPoly fill lands
+       only in the margin between the core and the die edge
+
+Taking every keep-out of ours away, and the edge margin down to 0.5 um,
+raised no layer by more than 1 point over the die and 0.7 point in the
+lowest window, so they are not what limits the density below.
+
+Density
+-------
+
+.. list-table:: Density of release 1.2's GDS before and after fill, run F1 (%)
    :header-rows: 1
 
    * - Layer
-     - Whole block
-     - 800 um windows, lowest
-     - 800 um windows, highest
+     - Whole, before
+     - Whole, after
+     - Lowest window, before
+     - Lowest window, after
+     - Kit's limits, whole and window
+   * - Activ
+     - 30.7
+     - 32.9
+     - 30.2
+     - 32.2
+     - 35 to 55, 25 to 65
+   * - GatPoly
+     - 23.8
+     - 25.1
+     - 21.0
+     - 22.2
+     - 15 at least
    * - Metal1
-     - 25.6%
-     - 22.5%
-     - 30.6%
+     - 25.7
+     - 28.1
+     - 22.7
+     - 24.5
+     - 35 to 60, 25 to 75
    * - Metal2
-     - 17.8%
-     - 12.4%
-     - 22.0%
+     - 17.9
+     - 29.5
+     - 12.5
+     - 23.0
+     - 35 to 60, 25 to 75
    * - Metal3
-     - 21.2%
-     - 15.7%
-     - 26.8%
+     - 21.3
+     - 29.0
+     - 15.9
+     - 23.6
+     - 35 to 60, 25 to 75
    * - Metal4
-     - 20.3%
-     - 12.7%
-     - 24.2%
+     - 20.5
+     - 31.3
+     - 12.8
+     - 25.8
+     - 35 to 60, 25 to 75
    * - Metal5
-     - 14.5%
-     - 12.6%
-     - 17.1%
+     - 14.7
+     - 27.2
+     - 12.8
+     - 24.0
+     - 35 to 60, 25 to 75
    * - TopMetal1
-     - 14.9%
-     - 14.5%
-     - 16.0%
+     - 14.9
+     - 28.6
+     - 14.5
+     - 27.7
+     - 25 to 70
    * - TopMetal2
-     - 22.6%
-     - 22.3%
-     - 24.0%
+     - 22.6
+     - 23.4
+     - 22.3
+     - 23.2
+     - 25 to 70
+
+The windows are 800 um squares at a 400 um step, 15 of them, as in the
+kit's density deck, whose whole-die figures equal ours to 0.01 point. The
+fill raises every layer, but the kit's generator cannot bring the block to
+the kit's limits. Its batch pattern covers at most 49% of open area on
+Metal1 and Metal2 and 44% on Metal3 to Metal5, against the 35% that the
+whole die needs, and this block's wires cover only 15 to 26%. TopMetal2 is
+mostly supply straps, and a 5 x 10 um square with 3 um on each side fits
+between few of them. Activ fill can only go outside the rows, in 6% of the
+die. The deck's markers on the filled GDS are listed in *Metal fill of
+release 1.2's layout*.
 
 Whole 800 um windows fit inside the block, so no fill outside it can make up
-for them, and a keep-out over the block would leave those windows failing.
-The chip's fill must therefore enter the block. We ask the chip to run the
-kit's fill generator over the block like the rest of the die, with its
-default settings, and then to time the block again with the fill extracted.
-The hand-off Liberty and SPEF were made without fill and are optimistic
-once it is in.
+for them. Meeting the limits needs a denser fill than the generator's batch
+pattern. Its interactive dialog takes distances down to 0.42 um, or the
+block can carry a fill of its own, drawn to the same rules and checked by
+the kit's deck. Which one is for the integrator to decide.
 
-Fill adds capacitance to the block's wires that sign-off did not extract. We
-estimated it with OpenRCX and the kit's rules on a Metal3 wire, with fill laid
+The chip's fill
+---------------
+
+The chip's own run of the generator must leave the block alone. Run over the
+filled block without markers, its metal steps put fill between ours on the
+block (check ``make check-fill-chip-broken-1.2``). The chip therefore draws
+one rectangle over the block's outline on each of these nofill layers:
+Activ (1/23), Metal1 to Metal5 (8/23, 10/23, 30/23, 50/23, 67/23),
+TopMetal1 (126/23) and TopMetal2 (134/23). With them the generator puts no
+fill on the block (``make check-fill-chip-1.2``). GatPoly gets no marker,
+because the kit limits a GatPoly:nofill shape to 400 x 400 um (GFil.i). It
+needs none: the Activ and GatPoly step takes both fills from the same area,
+from which the Activ marker is cut. That step does not keep away from
+existing Activ fill, so without the Activ marker it would lay Activ fill
+over ours. No rule limits the size of the other markers. Our fill stops
+3.05 um inside the die, so the chip's fill along the block's edge keeps its
+spacing.
+
+Fill adds capacitance to the block's wires that sign-off did not extract. Before
+the block had fill of its own, we estimated it with OpenRCX and the kit's rules on a Metal3 wire, with fill laid
 as the generator lays it (4 um squares at a 6 um pitch, 0.42 um from drawn
 metal). A wire with neighbours on every second track, which is what the
 routed block looks like on average, gains 7% from fill beside the bundle,
@@ -477,6 +587,8 @@ adds about 27% to the wires of its worst paths (the CRC of the ACK frame,
 between the two cases above, which leaves 0.1 to 0.24 ns. Hold and the skew
 budget between the clocks barely move. If the timing with fill fails, the
 block is closed again with fill in its own flow, rather than with a keep-out.
+The block is timed with its fill extracted from ``fill_metal.txt``, outside
+sign-off.
 
 Scan and test
 =============

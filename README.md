@@ -105,9 +105,9 @@ reset), the TopMetal2 spacing, both correlation figures and the read-back
 of the hand-off views.
 
 Open or not checked, and listed in `doc/release_notes.rst` with the limits of the
-bench and of the hand-off: metal density (the block has no fill and fails
-the kit's density check, so the chip's fill must enter it, see
-`doc/integration.rst`), the IR drop of the
+bench and of the hand-off: metal density (releases 1.0 to 1.2 have no
+fill, and the fill stage for release 1.3 raises every layer but leaves the block
+short of the kit's density limits, run F1 in `runs/fill_1_2.rst`), the IR drop of the
 chip's grid above the block's TopMetal2 pins, and capture cycles in scan
 mode.
 
@@ -149,6 +149,10 @@ rest. The kit is read at run time from `$PDK_ROOT/ihp-sg13g2`.
 | `make eco-source-1.2`, `make eco-synth-1.2` | release 1.2's patched copy, and its synthesis |
 | `make eco-checks-1.2` | the project's checks on release 1.2's layout, after its sign-off (`signoff run signoff/cheddar_mac_eco_1_2.toml`) |
 | `make eco-exceptions-1.2` | writes the list of cells that release 1.2's ECO removed, for review and commit |
+| `make -j2 fill-1.2` | the fill stage on release 1.2's layout, the stand-in for release 1.3: the kit's fill generator, the filled GDS, the list of metal fill rectangles and the densities in `build/fill_1_2/` (about 4 minutes) |
+| `make check-fill-density-1.2` | the kit's density deck on the filled GDS, failing on any marker (about 4 minutes). `make check-fill-density-broken-1.2` requires it to fail on the unfilled GDS |
+| `make check-fill-chip-1.2` | runs the generator's metal steps over the filled block in a small chip with the nofill markers of `doc/integration.rst`, and fails if any chip fill lands on the block. `make check-fill-chip-broken-1.2` requires fill on it without the markers |
+| `make check-fill-topmetal2-1.2` | the TopMetal2 check on the filled GDS |
 | `make signoff` | everything from a clean checkout: the three releases, their sign-off runs and the project's own scripts on each layout |
 | `make check-eco-ack-frees-unsent` | runs release 1.2's `ack_in_flight` on the RTL of each release and requires it to fail on 1.0 and 1.1 (their erratum) and to pass on 1.2; part of `make signoff` |
 | `make model` | the two Murphi models of the window protocol, and the pipeline model with the CRC beat rule of releases 1.0 and 1.1, which must fail (outside CI, about 35 s) |
