@@ -264,7 +264,7 @@ The settings are make variables, which a release can set for itself as
    * - Variable
      - Default
      - Meaning
-   * - ``FILL_LAYERS``
+   * - ``FILL_STAGE_LAYERS``
      - all nine
      - Layers whose fill is taken, from ``Activ GatPoly Metal1`` to
        ``TopMetal2``. A step with none of its layers listed is skipped

@@ -4,14 +4,18 @@
 # prepares: the block's GDS with a seal-ring frame on EdgeSeal around the die,
 # and nofill markers (x/23) over the keep-outs. The fill goes into a copy of
 # the GDS alone, the database keeps none.
-FILL_RELEASES := 1.2
+FILL_RELEASES := 1.2 $(if $(ECO_DIR_1.3),1.3)
 
 FILL_DIR_1.2 := build/fill_1_2
 FILL_DEF_1.2 := $(ECO_DIR_1.2)/layout/8_eco.def
 FILL_GDS_1.2 := $(ECO_DIR_1.2)/layout/final.gds
 
+FILL_DIR_1.3 := build/fill_1_3
+FILL_DEF_1.3 := $(ECO_DIR_1.3)/layout/8_eco.def
+FILL_GDS_1.3 := $(ECO_DIR_1.3)/layout/final.gds
+
 # Settings, for every release unless one sets its own
-FILL_LAYERS         ?= Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+FILL_STAGE_LAYERS   ?= Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 FILL_EDGE           ?= 3.05
 FILL_CLOCK_KEEPOUT  ?= 2.0
 FILL_MACRO_LAYERS   ?= Metal1 Metal2 Metal3 Metal4
@@ -29,9 +33,9 @@ FILL_RUN       := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(FILL_KIT) klayout -n sg13g2 
 
 # The generator's steps that the layers need, and the switches that skip the others
 fill_setting = $(or $(FILL_$(1)_$(2)),$(FILL_$(1)))
-fill_device  = $(filter Activ GatPoly,$(call fill_setting,LAYERS,$(1)))
-fill_metal   = $(filter Metal%,$(call fill_setting,LAYERS,$(1)))
-fill_top     = $(filter TopMetal%,$(call fill_setting,LAYERS,$(1)))
+fill_device  = $(filter Activ GatPoly,$(call fill_setting,STAGE_LAYERS,$(1)))
+fill_metal   = $(filter Metal%,$(call fill_setting,STAGE_LAYERS,$(1)))
+fill_top     = $(filter TopMetal%,$(call fill_setting,STAGE_LAYERS,$(1)))
 
 # The rules of one release: $(1) is the release
 define fill_release
@@ -73,7 +77,7 @@ FILL_OUTPUTS_$(1) := $(if $(call fill_device,$(1)),$(FILL_DIR_$(1))/work/activ_o
 $(FILL_DIR_$(1))/final.gds: flow/fill_merge.py $(FILL_GDS_$(1)) $$(FILL_OUTPUTS_$(1))
 	$(FILL_TIME) -o $(FILL_DIR_$(1))/work/merge.time $(PYTHON_EXE) flow/fill_merge.py \
 		--gds $(FILL_GDS_$(1)) --top cheddar_mac $$(addprefix --fill ,$$(FILL_OUTPUTS_$(1))) \
-		--layers "$(call fill_setting,LAYERS,$(1))" --edge $(call fill_setting,EDGE,$(1)) \
+		--layers "$(call fill_setting,STAGE_LAYERS,$(1))" --edge $(call fill_setting,EDGE,$(1)) \
 		--out $$@ --list $(FILL_DIR_$(1))/fill_metal.txt 2>&1 | tee $(FILL_DIR_$(1))/work/merge.log
 	cd $(FILL_DIR_$(1))/work && for step in prepare activ metal merge; do \
 		test -f $$$$step.log || continue; echo "== $$$$step"; cat $$$$step.log $$$$step.time; done > ../fill.log

@@ -28,6 +28,8 @@ def parse_arguments():
 def main():
     arguments = parse_arguments()
     names = arguments.layers.split()
+    if not names:
+        sys.exit("no layer to take fill from")
     for name in names:
         if name not in LAYERS:
             sys.exit(f"unknown layer {name}")
