@@ -187,6 +187,15 @@ on the whole block. That it leaves the block alone under the Activ marker is
 read from the step's code, which cuts the marker from the area of both
 fills.
 
+Release 1.3's layout
+--------------------
+
+Run F2 took the same stage to release 1.3's own layout, ``build/eco_1_3``
+from its ECO (``make -j2 fill-1.3``), in the same time. Its fill differs
+from F1's by under 0.2% of the rectangles on every layer (Metal2 60,348,
+Metal4 58,888), its densities by at most 0.1 point, and the density deck
+gives the same 19 markers of the same 11 rules. The TopMetal2 check passes.
+
 Not checked
 -----------
 

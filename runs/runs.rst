@@ -440,3 +440,12 @@ record of each run that decided something is named in the last column.
      - density deck: 19 markers, AFil.g, M1.j to M5.j, M1Fil.h, M2Fil.h, M3Fil.h, M5Fil.h (3 windows each), TM2.c
      - 441,554
      - Metal fill of release 1.2's layout
+   * - F2
+     - fill stage on release 1.3's layout (``make -j2 fill-1.3``) and the kit's density deck on its GDS
+     - –
+     - –
+     - –
+     - –
+     - density deck: the same 19 markers as F1
+     - –
+     - Metal fill of release 1.2's layout
