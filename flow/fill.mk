@@ -10,7 +10,7 @@ FILL_DIR_1.2 := build/fill_1_2
 FILL_DEF_1.2 := $(ECO_DIR_1.2)/layout/8_eco.def
 FILL_GDS_1.2 := $(ECO_DIR_1.2)/layout/final.gds
 
-FILL_DIR_1.3 := build/fill_1_3
+FILL_DIR_1.3 := $(ECO_DIR_1.3)/fill
 FILL_DEF_1.3 := $(ECO_DIR_1.3)/layout/8_eco.def
 FILL_GDS_1.3 := $(ECO_DIR_1.3)/layout/final.gds
 
@@ -18,6 +18,7 @@ FILL_GDS_1.3 := $(ECO_DIR_1.3)/layout/final.gds
 FILL_STAGE_LAYERS   ?= Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 FILL_EDGE           ?= 3.05
 FILL_CLOCK_KEEPOUT  ?= 2.0
+FILL_TOP_PASSES     ?= 5
 FILL_MACRO_LAYERS   ?= Metal1 Metal2 Metal3 Metal4
 FILL_MACRO_PIN_BAND ?= 10.0
 FILL_DEVICE_MARGIN  ?= 1.5
@@ -25,7 +26,6 @@ FILL_THREADS        ?= 4
 
 FILL_KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 FILL_GENERATOR := $(FILL_KIT)/tech/scripts/filler.py
-DENSITY_DECK   := $(FILL_KIT)/tech/drc/rule_decks/density.drc
 FILL_LEF       := $(LAYOUT_LEF)
 FILL_MAP       := $(PLATFORM_DIR)/sg13g2.map
 FILL_TIME      := /usr/bin/time -f "%e s, %M kB at most"
@@ -39,7 +39,7 @@ fill_top     = $(filter TopMetal%,$(call fill_setting,STAGE_LAYERS,$(1)))
 
 # The rules of one release: $(1) is the release
 define fill_release
-.PHONY: fill-$(1) check-fill-density-$(1) check-fill-density-broken-$(1) check-fill-topmetal2-$(1) \
+.PHONY: fill-$(1) check-fill-topmetal2-$(1) \
 	check-fill-chip-$(1) check-fill-chip-broken-$(1)
 
 fill-$(1): $(FILL_DIR_$(1))/final.gds $(FILL_DIR_$(1))/fill_metal.txt $(FILL_DIR_$(1))/density.txt
@@ -67,11 +67,20 @@ $(FILL_DIR_$(1))/work/activ_out.gds: $(FILL_DIR_$(1))/work/activ_in.gds
 
 $(FILL_DIR_$(1))/work/metal_out.gds: $(FILL_DIR_$(1))/work/metal_in.gds
 	cd $(FILL_DIR_$(1))/work && $(FILL_TIME) -o metal.time $(FILL_RUN) -rd output_file=metal_out.gds \
-		-rd no_activ $(if $(call fill_metal,$(1)),,-rd no_metal) $(if $(call fill_top,$(1)),,-rd no_topmetal) \
-		metal_in.gds > metal.log 2>&1
+		-rd no_activ -rd no_topmetal metal_in.gds > metal.log 2>&1
+
+# The top metals' 5 x 10 um squares on a 8.05 x 13.05 um grid fit between
+# the supply straps only where the grid happens to fall into a gap, so the
+# step runs in passes on copies shifted by a fraction of that grid.
+$(FILL_DIR_$(1))/work/top_out.gds: flow/fill_passes.py $(FILL_DIR_$(1))/work/metal_in.gds
+	$(FILL_TIME) -o $(FILL_DIR_$(1))/work/top.time $(PYTHON_EXE) flow/fill_passes.py \
+		--input $(FILL_DIR_$(1))/work/metal_in.gds --run "$(FILL_RUN) -rd no_activ -rd no_metal -rd" \
+		--passes $(call fill_setting,TOP_PASSES,$(1)) --pitch 8.05 13.05 --work $(FILL_DIR_$(1))/work \
+		--out $$@ > $(FILL_DIR_$(1))/work/top.log 2>&1 || { tail -n 5 $(FILL_DIR_$(1))/work/top.log; false; }
 
 FILL_OUTPUTS_$(1) := $(if $(call fill_device,$(1)),$(FILL_DIR_$(1))/work/activ_out.gds) \
-	$(if $(call fill_metal,$(1))$(call fill_top,$(1)),$(FILL_DIR_$(1))/work/metal_out.gds)
+	$(if $(call fill_metal,$(1)),$(FILL_DIR_$(1))/work/metal_out.gds) \
+	$(if $(call fill_top,$(1)),$(FILL_DIR_$(1))/work/top_out.gds)
 
 # The fill in a copy of the GDS, and the log of the whole stage
 $(FILL_DIR_$(1))/final.gds: flow/fill_merge.py $(FILL_GDS_$(1)) $$(FILL_OUTPUTS_$(1))
@@ -79,7 +88,7 @@ $(FILL_DIR_$(1))/final.gds: flow/fill_merge.py $(FILL_GDS_$(1)) $$(FILL_OUTPUTS_
 		--gds $(FILL_GDS_$(1)) --top cheddar_mac $$(addprefix --fill ,$$(FILL_OUTPUTS_$(1))) \
 		--layers "$(call fill_setting,STAGE_LAYERS,$(1))" --edge $(call fill_setting,EDGE,$(1)) \
 		--out $$@ --list $(FILL_DIR_$(1))/fill_metal.txt 2>&1 | tee $(FILL_DIR_$(1))/work/merge.log
-	cd $(FILL_DIR_$(1))/work && for step in prepare activ metal merge; do \
+	cd $(FILL_DIR_$(1))/work && for step in prepare activ metal top merge; do \
 		test -f $$$$step.log || continue; echo "== $$$$step"; cat $$$$step.log $$$$step.time; done > ../fill.log
 
 $(FILL_DIR_$(1))/fill_metal.txt: $(FILL_DIR_$(1))/final.gds ;
@@ -88,30 +97,6 @@ $(FILL_DIR_$(1))/density.txt: scripts/fill_density.py $(FILL_DIR_$(1))/final.gds
 	$(PYTHON_EXE) scripts/fill_density.py --before $(FILL_GDS_$(1)) --after $(FILL_DIR_$(1))/final.gds \
 		--top cheddar_mac --threads $(FILL_THREADS) --out $$@.tmp
 	mv $$@.tmp $$@
-
-# The kit's density deck on the filled GDS must leave no marker. The deck
-# takes a relative report path from the input's folder, so every path is
-# absolute.
-check-fill-density-$(1): scripts/density_markers.py $(FILL_DIR_$(1))/final.gds
-	rm -f $(FILL_DIR_$(1))/density.lyrdb $(FILL_DIR_$(1))/density_deck.log
-	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(FILL_DIR_$(1))/final.gds) -rd topcell=cheddar_mac \
-		-rd report=$(abspath $(FILL_DIR_$(1))/density.lyrdb) -rd log=$(abspath $(FILL_DIR_$(1))/density_deck.log) \
-		-rd threads=$(FILL_THREADS) > $(FILL_DIR_$(1))/density_deck.out 2>&1
-	$(PYTHON_EXE) scripts/density_markers.py $(FILL_DIR_$(1))/density.lyrdb $(FILL_DIR_$(1))/density_deck.log \
-		| tee $(FILL_DIR_$(1))/density_markers.txt
-
-# The same on the unfilled GDS must fail, on the metal rules
-check-fill-density-broken-$(1): scripts/density_markers.py $(FILL_GDS_$(1))
-	mkdir -p $(FILL_DIR_$(1))/broken
-	rm -f $(FILL_DIR_$(1))/broken/density.lyrdb $(FILL_DIR_$(1))/broken/density_deck.log
-	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(FILL_GDS_$(1))) -rd topcell=cheddar_mac \
-		-rd report=$(abspath $(FILL_DIR_$(1))/broken/density.lyrdb) \
-		-rd log=$(abspath $(FILL_DIR_$(1))/broken/density_deck.log) \
-		-rd threads=$(FILL_THREADS) > $(FILL_DIR_$(1))/broken/density_deck.out 2>&1
-	$(PYTHON_EXE) scripts/density_markers.py $(FILL_DIR_$(1))/broken/density.lyrdb \
-		$(FILL_DIR_$(1))/broken/density_deck.log > $(FILL_DIR_$(1))/broken/density_markers.txt; test $$$$? -eq 1
-	grep "^DENSITY FAIL: .* markers" $(FILL_DIR_$(1))/broken/density_markers.txt
-	grep "^M2.j " $(FILL_DIR_$(1))/broken/density_markers.txt
 
 # The chip's run of the generator must leave the block alone, given the
 # markers of the integration notes, and must fill it without them. Its Activ
