@@ -121,6 +121,7 @@ $(HANDOFF)/cheddar_mac.sdc: $(LAYOUT)/7_final.sdc $(LAYOUT)/7_final.odb
 -include scripts/handoff.mk
 -include flow/eco.mk
 -include flow/fill.mk
+-include scripts/fill_checks.mk
 -include scripts/eco_bench.mk
 
 check-floorplan: $(LAYOUT)/3_place.odb

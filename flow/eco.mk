@@ -57,6 +57,14 @@ ECO_REMOVED_1.3    := signoff/cheddar_mac_eco_1_3_removed.toml
 ECO_SIGNOFF_1.3    ?= build/signoff/cheddar_mac_eco_1_3
 ECO_REASON_1.3     := release 1.3 adds spare cells and repairs only, and removes no cell, so the list stays empty
 
+# The GDS that each release signs, and for a filled one its fill and the
+# project's checks of the timing with fill, which stand in beside sign-off
+ECO_GDS_1.1         := $(ECO_DIR_1.1)/layout/final.gds
+ECO_GDS_1.2         := $(ECO_DIR_1.2)/layout/final.gds
+ECO_GDS_1.3         := $(ECO_DIR_1.3)/fill/final.gds
+ECO_FILL_1.3        := $(ECO_DIR_1.3)/fill/fill_metal.txt
+ECO_FILL_CHECKS_1.3 := $(ECO_DIR_1.3)/fill_checks
+
 ECO_COPIED   := rtl tb model constraints design.json
 ECO_CELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_LEF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -74,7 +82,7 @@ ECO_ROOT_$(1)   := $(ECO_DIR_$(1))/root
 
 .PHONY: eco$(2) eco-source$(2) eco-synth$(2) eco-views$(2) eco-checks$(2) eco-exceptions$(2) eco-removed$(2)
 
-eco$(2): $(ECO_DIR_$(1))/layout/8_eco.odb eco-removed$(2) $(ECO_DIR_$(1))/layout/final.gds \
+eco$(2): $(ECO_DIR_$(1))/layout/8_eco.odb eco-removed$(2) $(ECO_GDS_$(1)) \
 	$(ECO_DIR_$(1))/layout/8_eco.png eco-views$(2)
 
 eco-source$(2): $(ECO_DIR_$(1))/source/design.json
@@ -140,7 +148,7 @@ $(ECO_DIR_$(1))/layout/8_eco.png: scripts/eco_picture.py $(ECO_DIR_$(1))/layout/
 # the project's root, so that the flow's own scripts serve it as they are:
 # the ECO's database under the final stage's names, the patched copy's RTL,
 # release 1.0's floorplan and placement, and everything else as it is.
-$(ECO_DIR_$(1))/root/.made: $(ECO_DIR_$(1))/layout/8_eco.odb $(ECO_DIR_$(1))/layout/final.gds \
+$(ECO_DIR_$(1))/root/.made: $(ECO_DIR_$(1))/layout/8_eco.odb $(ECO_GDS_$(1)) \
 		$(ECO_DIR_$(1))/source/design.json
 	rm -rf $(ECO_DIR_$(1))/root
 	mkdir -p $(addprefix $(ECO_DIR_$(1))/root/build/,layout/reports layout/logs handoff)
@@ -153,7 +161,7 @@ $(ECO_DIR_$(1))/root/.made: $(ECO_DIR_$(1))/layout/8_eco.odb $(ECO_DIR_$(1))/lay
 	ln -s $(abspath build/signoff) $(ECO_DIR_$(1))/root/build/signoff
 	for file in $(ECO_FINAL); do \
 		ln -s $(abspath $(ECO_DIR_$(1))/layout)/$$$${file/7_final/8_eco} $(ECO_DIR_$(1))/root/build/layout/$$$$file; done
-	ln -s $(abspath $(ECO_DIR_$(1))/layout)/final.gds $(ECO_DIR_$(1))/root/build/layout/final.gds
+	ln -s $(abspath $(ECO_GDS_$(1))) $(ECO_DIR_$(1))/root/build/layout/final.gds
 	for file in 1_floorplan.def 3_place.v; do \
 		ln -s $(abspath $(LAYOUT))/$$$$file $(ECO_DIR_$(1))/root/build/layout/$$$$file; done
 	for file in $(ECO_DIR_$(1))/layout/reports/*; do \
@@ -161,16 +169,32 @@ $(ECO_DIR_$(1))/root/.made: $(ECO_DIR_$(1))/layout/8_eco.odb $(ECO_DIR_$(1))/lay
 	touch $$@
 
 eco-views$(2): $(ECO_DIR_$(1))/root/.made
-	$$(call eco_make,$(1)) handoff
+	$$(call eco_make,$(1)) handoff $(if $(ECO_FILL_$(1)),FILL_METAL=$(abspath $(ECO_FILL_$(1))))
 
 # The project's checks on the ECO's layout, against the ECO's sign-off. Its
 # checkpoints are the global route of each repair round and the extracted
 # end. The stage runs at least two rounds.
-eco-checks$(2): $(ECO_DIR_$(1))/root/.made eco-views$(2)
+# A filled release is held to the timing with fill: its checkpoints
+# correlate with that timing's endpoints, and its views equal that
+# extraction.
+eco-checks$(2): $(ECO_DIR_$(1))/root/.made eco-views$(2) $(if $(ECO_FILL_$(1)),eco-fill-checks$(2))
 	checkpoints="$$$$(ls $(ECO_DIR_$(1))/layout/reports | sed -n 's/^\(8_eco_grt[0-9]\)\.endpoints\.txt$$$$/\1/p' | tr '\n' ' ')" && \
 	test -n "$$$$checkpoints" && \
 	$$(call eco_make,$(1)) -k checks SIGNOFF_OUT=$$(ECO_SIGNOFF_$(1)) HANDOFF_SIGNOFF=$$(ECO_SIGNOFF_$(1)) \
-		CHECKPOINTS="$$$${checkpoints}8_eco"
+		CHECKPOINTS="$$$${checkpoints}8_eco" $(if $(ECO_FILL_$(1)),FILL_METAL=$(abspath $(ECO_FILL_$(1))) \
+		CORRELATION_REFERENCE=$(abspath $(ECO_FILL_CHECKS_$(1)))/filled/func_slow.endpoints.txt \
+		HANDOFF_PARASITICS=$(abspath $(ECO_FILL_CHECKS_$(1)))/parasitics)
+
+# Timing with fill, against the release's sign-off of the unfilled extraction
+.PHONY: eco-fill-checks$(2)
+eco-fill-checks$(2): $(ECO_GDS_$(1))
+	$(MAKE) fill-checks FILL_METAL=$(ECO_FILL_$(1)) FILL_DEF=$(ECO_DIR_$(1))/layout/8_eco.def \
+		FILL_NETLIST=$(ECO_DIR_$(1))/layout/8_eco.v FILL_CONFIG=$(ECO_CONFIG_$(1)) \
+		FILL_SIGNOFF=$$(ECO_SIGNOFF_$(1)) FILL_DIR=$(ECO_FILL_CHECKS_$(1))
+	mkdir -p $(ECO_FILL_CHECKS_$(1))/parasitics
+	ln -sfn ../filled/rcx_slow.spef $(ECO_FILL_CHECKS_$(1))/parasitics/slow_1p08V_125C.spef
+	ln -sfn ../filled/rcx.spef $(ECO_FILL_CHECKS_$(1))/parasitics/typ_1p20V_25C.spef
+	ln -sfn ../filled/rcx_fast.spef $(ECO_FILL_CHECKS_$(1))/parasitics/fast_1p32V_m40C.spef
 
 # The frozen check's exceptions are the cells that the stage removed. The list
 # is committed, and the stage fails when it changes, so that a change of the

@@ -36,13 +36,15 @@ CHECK_TARGETS := check-scan check-reset-rtl check-reset-netlist check-clock-slew
 
 .PHONY: signoff checks checks-selftest $(CHECK_TARGETS)
 
-# Whole sign-off of release 1.0 and of each ECO release
+# Whole sign-off of release 1.0 and of each ECO release, and on release 1.3
+# the project's timing with fill, which stands in where sign-off's extraction
+# leaves the fill out
 # Each command runs alone, and the checks run even when it fails, so that one
 # run shows every miss. Only SIGNOFF PASS counts, since an open item still
 # exits 0. The sub-make has a line of its own, because make -n runs every
 # line that calls it. SIGNOFF_FLAGS=--record renews the record of the main
 # figures in the same run, after a change that moves them.
-signoff: final eco eco-1.2
+signoff: final eco eco-1.2 eco-1.3
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.misses
 	flock build/signoff.lock signoff run signoff/cheddar_mac.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log; \
@@ -55,6 +57,10 @@ signoff: final eco eco-1.2
 	flock build/signoff.lock signoff run $(ECO_CONFIG_1.2) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_eco_1_2.log; \
 	tail -n 1 $(CHECKS)/signoff_eco_1_2.log | grep -q "^SIGNOFF PASS" || echo "ECO 1.2 sign-off" >> $(CHECKS)/signoff.misses
 	$(MAKE) -k eco-checks-1.2 || echo "ECO 1.2 checks" >> $(CHECKS)/signoff.misses
+	flock build/signoff.lock signoff run $(ECO_CONFIG_1.3) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_eco_1_3.log; \
+	tail -n 1 $(CHECKS)/signoff_eco_1_3.log | grep -q "^SIGNOFF PASS" || echo "ECO 1.3 sign-off" >> $(CHECKS)/signoff.misses
+	$(MAKE) eco-fill-checks-1.3 || echo "ECO 1.3 timing with fill" >> $(CHECKS)/signoff.misses
+	$(MAKE) -k eco-checks-1.3 || echo "ECO 1.3 checks" >> $(CHECKS)/signoff.misses
 	cat $(CHECKS)/signoff.misses 2>/dev/null || true
 	test ! -s $(CHECKS)/signoff.misses
 
@@ -137,8 +143,11 @@ check-layer-rc: scripts/layer_rc_fit.py $(CHECKS)/routed_nominal.spef build/tech
 		2>&1 | tee $(CHECKS)/layer_rc.log
 
 # Checkpoint slack against sign-off on the 500 worst endpoints
+# With CORRELATION_REFERENCE, the endpoints of the timing with fill stand in
+# for sign-off's, which does not count the fill.
 check-slack-correlation: scripts/slack_correlation.py
 	$(PYTHON) scripts/slack_correlation.py --signoff $(SIGNOFF_SLOW) --signoff-def $(SIGNOFF_OUT)/layout/final.def \
+		$(if $(CORRELATION_REFERENCE),--reference $(CORRELATION_REFERENCE)) \
 		--def $(FINAL_DEF) --reports build/layout/reports $(addprefix --checkpoint ,$(CHECKPOINTS)) \
 		--table $(CHECKS)/slack_correlation.txt --details $(CHECKS)/slack_correlation \
 		2>&1 | tee $(CHECKS)/slack_correlation.log

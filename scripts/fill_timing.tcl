@@ -106,6 +106,13 @@ foreach path [lrange $paths 0 19] {
 }
 close $path_file
 
+# Every setup endpoint, for the checkpoint slack correlation against timing with fill
+set endpoint_file [open $report_base.endpoints.txt w]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+    puts $endpoint_file [format "%s %.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+close $endpoint_file
+
 set result [open $result_file w]
 puts $result [format "%s %s setup %.6f %.6f hold %.6f %.6f" $mode $corner \
     $setup_slack $setup_tns $hold_slack $hold_tns]

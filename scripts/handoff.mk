@@ -8,6 +8,9 @@ HANDOFF_VIEWS     = $(addprefix $(HANDOFF)/cheddar_mac,.gds .lef .v _pg.v .sdc) 
 # The sign-off run to compare with, and the checkout it ran in
 HANDOFF_SIGNOFF      ?= build/signoff/cheddar_mac
 HANDOFF_SIGNOFF_ROOT ?= .
+# The extraction that the views must equal: sign-off's, or for a filled
+# layout the project's extraction with fill, under the same names
+HANDOFF_PARASITICS   ?= $(HANDOFF_SIGNOFF)/parasitics
 SIGNOFF_SPEF_slow    := slow_1p08V_125C
 SIGNOFF_SPEF_typical := typ_1p20V_25C
 SIGNOFF_SPEF_fast    := fast_1p32V_m40C
@@ -67,14 +70,14 @@ $(HANDOFF_CHECKS)/sdc_handoff_%.txt: scripts/handoff_timing.tcl $(HANDOFF)/chedd
 
 $(HANDOFF_CHECKS)/sdc_signoff_%.txt: scripts/handoff_timing.tcl $(HANDOFF)/cheddar_mac.sdc
 	mkdir -p $(HANDOFF_CHECKS)
-	$(call handoff_timing,$*,$@,$(HANDOFF)/cheddar_mac.v,cheddar_mac,$(HANDOFF)/cheddar_mac.sdc,TIMING_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(SIGNOFF_SPEF_$*).spef)
+	$(call handoff_timing,$*,$@,$(HANDOFF)/cheddar_mac.v,cheddar_mac,$(HANDOFF)/cheddar_mac.sdc,TIMING_SPEF=$(HANDOFF_PARASITICS)/$(SIGNOFF_SPEF_$*).spef)
 
 check-handoff-spef: scripts/handoff_spef.py $(foreach corner,$(CORNERS),$(HANDOFF_CHECKS)/sdc_handoff_$(corner).txt $(HANDOFF_CHECKS)/sdc_signoff_$(corner).txt)
 	status=0; \
 	for corner in $(CORNERS); do \
 		case $$corner in slow) name=$(SIGNOFF_SPEF_slow);; typical) name=$(SIGNOFF_SPEF_typical);; fast) name=$(SIGNOFF_SPEF_fast);; esac; \
 		$(PYTHON) scripts/handoff_spef.py --corner $$corner --handoff $(HANDOFF)/cheddar_mac_$$corner.spef \
-			--signoff $(HANDOFF_SIGNOFF)/parasitics/$$name.spef \
+			--signoff $(HANDOFF_PARASITICS)/$$name.spef \
 			--handoff-timing $(HANDOFF_CHECKS)/sdc_handoff_$$corner.txt --signoff-timing $(HANDOFF_CHECKS)/sdc_signoff_$$corner.txt \
 			--cap-tolerance $(SPEF_CAP_TOLERANCE) --slack-tolerance $(SPEF_SLACK_TOLERANCE) \
 			--report $(HANDOFF_CHECKS)/spef_$$corner.txt || status=1; \
@@ -118,7 +121,7 @@ check-handoff-selftest: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)/wrapper.v $(HANDOFF_C
 	sed -e 's/^\*C_UNIT .*/*C_UNIT 2.24 PF/' $(HANDOFF)/cheddar_mac_slow.spef > $(HANDOFF_SELFTEST)/doubled_slow.spef
 	$(call handoff_timing,slow,$(HANDOFF_SELFTEST)/sdc_doubled.txt,$(HANDOFF)/cheddar_mac.v,cheddar_mac,$(HANDOFF)/cheddar_mac.sdc,TIMING_SPEF=$(HANDOFF_SELFTEST)/doubled_slow.spef)
 	$(PYTHON) scripts/handoff_spef.py --corner slow --handoff $(HANDOFF_SELFTEST)/doubled_slow.spef \
-		--signoff $(HANDOFF_SIGNOFF)/parasitics/$(SIGNOFF_SPEF_slow).spef \
+		--signoff $(HANDOFF_PARASITICS)/$(SIGNOFF_SPEF_slow).spef \
 		--handoff-timing $(HANDOFF_SELFTEST)/sdc_doubled.txt --signoff-timing $(HANDOFF_CHECKS)/sdc_signoff_slow.txt \
 		--cap-tolerance $(SPEF_CAP_TOLERANCE) --slack-tolerance $(SPEF_SLACK_TOLERANCE) \
 		--report $(HANDOFF_SELFTEST)/spef.txt > $(HANDOFF_SELFTEST)/spef.log 2>&1; test $$? -eq 1

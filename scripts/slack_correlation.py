@@ -53,6 +53,8 @@ def checkpoint_slacks(endpoint_file):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True, help="sign-off timing folder of func mode at the slow corner")
+    parser.add_argument("--reference", help="endpoint list of another timing of the same layout, such as the "
+                        "timing with fill, which then stands in for sign-off's")
     parser.add_argument("--reports", required=True, help="folder of the checkpoints' endpoint lists")
     parser.add_argument("--checkpoint", action="append", default=[], help="a checkpoint from the clock tree on")
     parser.add_argument("--signoff-def", required=True, help="the DEF that sign-off wrote of the layout it judged")
@@ -66,8 +68,12 @@ def main():
         # Sign-off writes the DEF back unchanged, so the two files match.
         if not filecmp.cmp(args.signoff_def, args.def_file, shallow=False):
             raise CheckError(f"sign-off judged another layout than {args.def_file}; run it again")
-        facts = os.path.join(args.signoff, "sta.tsv")
-        signoff = signoff_slacks(facts)
+        if args.reference:
+            facts = args.reference
+            signoff = checkpoint_slacks(facts)
+        else:
+            facts = os.path.join(args.signoff, "sta.tsv")
+            signoff = signoff_slacks(facts)
 
         if not args.checkpoint:
             raise CheckError("no checkpoint from the clock tree on")

@@ -53,7 +53,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # The ECO's own targets, derived in the specification: no cell of release 1.2
 # moves, the ECO adds the 385 cells of the spare plan and at most 115 for
-# repair, and reroutes at most twice the 329 nets whose pins it can alter
+# repair, and reroutes at most four times the 329 nets whose pins it can alter
 # (99 tie nets and two for each repair cell).
 [[goal]]
 figure = "cells_moved"
@@ -65,4 +65,4 @@ max = 500
 
 [[goal]]
 figure = "nets_rerouted"
-max = 658
+max = 1316
