@@ -196,6 +196,12 @@ eco-fill-checks$(2): $(ECO_GDS_$(1))
 	ln -sfn ../filled/rcx.spef $(ECO_FILL_CHECKS_$(1))/parasitics/typ_1p20V_25C.spef
 	ln -sfn ../filled/rcx_fast.spef $(ECO_FILL_CHECKS_$(1))/parasitics/fast_1p32V_m40C.spef
 
+.PHONY: eco-fill-checks-selftest$(2)
+eco-fill-checks-selftest$(2): eco-fill-checks$(2)
+	$(MAKE) fill-checks-selftest FILL_METAL=$(ECO_FILL_$(1)) FILL_DEF=$(ECO_DIR_$(1))/layout/8_eco.def \
+		FILL_NETLIST=$(ECO_DIR_$(1))/layout/8_eco.v FILL_CONFIG=$(ECO_CONFIG_$(1)) \
+		FILL_SIGNOFF=$$(ECO_SIGNOFF_$(1)) FILL_DIR=$(ECO_FILL_CHECKS_$(1))
+
 # The frozen check's exceptions are the cells that the stage removed. The list
 # is committed, and the stage fails when it changes, so that a change of the
 # removed logic shows in a commit. make eco-exceptions writes it anew.

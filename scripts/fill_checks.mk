@@ -147,6 +147,15 @@ fill-checks-selftest: $(FILL_DIR)/unfilled/rcx_slow.spef
 		--table $(FILL_SELFTEST)/unreadable.txt > $(FILL_SELFTEST)/unreadable.log 2>&1; test $$? -eq 1
 	grep "^FILL TIMING FAIL: .*func_slow.txt cannot be read" $(FILL_SELFTEST)/unreadable.log
 
+	mkdir -p $(FILL_SELFTEST)/reports
+	cp $(FILL_DIR)/unfilled/func_slow.endpoints.txt $(FILL_SELFTEST)/reports/unfilled.endpoints.txt
+	awk '{ printf "%s %.4f\n", $$1, $$2 - 0.3 }' $(FILL_DIR)/unfilled/func_slow.endpoints.txt > $(FILL_SELFTEST)/lower.endpoints.txt
+	$(PYTHON) scripts/slack_correlation.py --signoff none --reference $(FILL_SELFTEST)/lower.endpoints.txt \
+		--signoff-def $(FILL_DEF) --def $(FILL_DEF) --reports $(FILL_SELFTEST)/reports --checkpoint unfilled \
+		--table $(FILL_SELFTEST)/correlation.txt --details $(FILL_SELFTEST)/correlation \
+		> $(FILL_SELFTEST)/correlation.log 2>&1; test $$? -eq 1
+	grep -E "^SLACK CORRELATION FAIL: unfilled: [0-9]+ endpoints off by more than" $(FILL_SELFTEST)/correlation.log
+
 	printf 'u_tx_window.ack_ignore/D 0.2 no_such_net\n' > $(FILL_SELFTEST)/paths.txt
 	$(PYTHON) scripts/fill_capacitance.py --unfilled $(FILL_DIR)/unfilled/rcx.spef --filled $(FILL_DIR)/unfilled/rcx.spef \
 		--paths $(FILL_SELFTEST)/paths.txt --filled-paths $(FILL_SELFTEST)/paths.txt --table $(FILL_SELFTEST)/capacitance.txt \
