@@ -480,3 +480,138 @@ second review's, of the patch as changed.
        positions need such a PHY.
      - Not covered. The bench's PHY that delivers inside an open frame is
        used only for the new subframe in flight
+
+Release 1.3
+===========
+
+The plan of release 1.3 (specification, "Release 1.3") was reviewed by a
+reviewer who had no part in it and had the requirements, the specification
+and the plan, with release 1.3's layout before fill, the fill stage's trial
+on release 1.2's layout and the timing with that fill. The review worked fill
+beside the window's range check and the ACK frame's CRC, beside the clock
+wires and the SRAM buses, over the SRAMs and at the block's edge (with the
+kit's generator run over a small chip that holds the filled block), capture
+hold from the core to the register domain, back and into the SRAMs, a
+counter bit, a compare bit and a read mux bit built from the spares, and the
+goals. The plan was written while the spares were placed, and the review
+came before the fill and sign-off of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The kit's density deck leaves 19 markers on the filled trial: the
+       global minima of Activ, Metal1 to Metal5 and TopMetal2, and the
+       800 um windows of Metal1, Metal2, Metal3 and Metal5 over the logic
+       (lowest 23.0% on Metal2 against 25%).
+     - High
+     - TopMetal2 now passes, by passes of the generator's top-metal step on
+       shifted copies (26.0%). The others cannot be reached with the kit's
+       generator in batch mode on this block's wiring, which the
+       specification derives. They stand in ``signoff/pending``.
+     - Sign-off's ``drc`` with density on release 1.3 (run X7), and
+       ``density.txt`` of the fill stage (run F3)
+   * - H2
+     - The scan chain check counts the 22 spare flops as scan flops on no
+       chain and fails on release 1.3 (3,516 of 3,538 on a chain).
+     - High
+     - A flop whose clock net is driven by a tie cell is a spare and is
+       counted apart. The specification and the integration notes say that
+       spare flops are off the chains.
+     - ``make eco-checks-1.3`` (scan chains), and its self-test on a cut
+       chain
+   * - H3
+     - A fix of the window's range check, the worst path, from the
+       ``mac_tx_window`` group: that group is about 210 um from the
+       compare's last gate, and 230 um of wire there alone costs about
+       0.25 ns, more than the path's slack with fill.
+     - Medium
+     - The specification states that a fix on a path with less than about
+       0.5 ns of slack needs a spare within about 100 um, which the groups
+       do not promise. More, smaller groups are left to a later layout.
+     - Not tested; stated as a limit of the spares
+   * - H4
+     - The plan gave 1.5 and 2.0 um as fill's distance from wires. Those are
+       the gaps between fill squares. Fill keeps 0.42 um from wires, and the
+       integration notes' 0.14 ns per 10% underestimates the cost on the
+       worst path about threefold.
+     - Medium
+     - Distances corrected, and the timing with fill is the project's
+       extraction rather than the scaling rule.
+     - ``make eco-fill-checks-1.3``
+   * - H5
+     - The chip's own fill run over the filled block added 67,322 shapes
+       inside it, over the SRAMs on Metal4 and in the pin bands among them.
+     - Medium
+     - The integration notes ask the chip to draw a no-fill rectangle over
+       the block on Activ and on every metal, which the generator honours.
+     - ``make check-fill-chip-1.3`` and its ``-broken`` twin
+   * - H6
+     - The nets-rerouted goal of 658 assumed two reroutes for each changed
+       net. Routing the spares alone rerouted 377 nets, 3.8 for each new
+       net, which leaves room for about 37 repair cells, not the 115 that
+       the cells-added goal allows.
+     - Medium
+     - Bound derived from the measured ratio: 1,316 (specification, "ECO of
+       release 1.3").
+     - Sign-off's ``goals`` on release 1.3
+   * - H7
+     - The plan gave 1,000 um² for the spares. One group covers 457 um²,
+       the eleven 5,030 um² (1.1% of the cell area), which sign-off's cell
+       area shows exactly.
+     - Medium
+     - Figure corrected.
+     - Sign-off's ``placement`` on release 1.3
+   * - H8
+     - Fill moves Metal3's capacitance in the layer RC fit from −5.2% to
+       −9.0% against the 10% limit, and the chip's fill on top to −9.6%.
+     - Medium
+     - Stated in the specification. No fill part is added to the RC table
+       while the fit stays within its limit.
+     - ``make eco-fill-checks-1.3`` (layer RC on the filled extraction)
+   * - H9
+     - The TopMetal2 check reads only drawn TopMetal2 (134/0) and so
+       ignored the fill.
+     - Low
+     - It reads TopMetal2 fill (134/22) too. No fill square runs 50 um
+       beside a wide strap.
+     - ``make eco-checks-1.3`` (TopMetal2) and ``make checks-selftest``
+   * - H10
+     - A spare flop holds ``RESET_B`` low, and the group has no tie-high
+       cell, so a fix that uses it needs a 1 from elsewhere.
+     - Low
+     - The specification says that a spare inverter of the group on its tie
+       net gives the 1.
+     - Not tested
+   * - H11
+     - ``scan_en`` is held by case analysis in every sign-off mode, so its
+       fall ahead of the first capture edge is never timed by sign-off.
+     - Low
+     - The specification gives the flow's timing of it (4.35 ns of input
+       delay against the core clock, met) against the 40 ns that the
+       tester allows.
+     - The ECO's final timing report
+   * - H12
+     - Sign-off's capture figures are those of shift, from the same input
+       port paths, and say nothing of the block's internal paths.
+     - Low
+     - The specification quotes the internal capture hold figures (core to
+       register +0.360 ns, register to core +0.202 ns, SRAM inputs
+       +0.138 ns).
+     - The reviewer's timing of release 1.3 before fill
+
+The review found capture sound: no path is untimed or needs an exception
+beyond the two case analyses, clock gates and SRAM enables are timed as in
+func, and ``core_clk`` and ``reg_clk`` reach only the unselected mux inputs.
+Setup with fill is met on the worst paths (+0.132 ns with the block's fill,
++0.129 ns with the chip's fill added), hold moves from +0.055 to +0.062 ns,
+fill stays at least 2.42 um from the clock wires, off the SRAMs on Metal1 to
+Metal4 and out of the pin bands, the spares' ties drive 8 pins each,
+equivalence holds on every register, and a rewire of the spares changes
+only metal, vias and the fill near them.

@@ -177,6 +177,17 @@ nearest net of its tree and join the shortest chain at its head, as long as
 that chain stays within the longest one. The fillers that no new cell needs
 go back with their names and places, and the gaps are filled anew.
 
+Two settings serve release 1.3, which changes no logic. With
+``ECO_SPARES`` (``flow/spares.tcl``) the stage places a group of spare cells
+at the centre of each listed unit's registers, legalised onto the nearest
+free sites with the old cells locked, ties every input low through tie
+cells of the group (at most eight pins each) and marks the spares and their
+tie nets don't-touch. The spare flops' clocks are tied too, so they join no
+tree and no chain. With ``ECO_CAPTURE`` the stage also times the scan
+capture mode at both corners, and a capture hold miss keeps the repair
+rounds going like a func one. Releases 1.1 and 1.2 set neither and rebuild
+as before.
+
 The patch is routed as placed first, and repair then runs in rounds on the
 extracted wires with the ECO margin, at least once and until setup meets
 that margin and hold meets, four rounds in all at most. The start
@@ -218,8 +229,10 @@ The fill comes from the kit's own generator, ``filler.py`` with its three
 macros, run from the installed PDK. It fills only inside the hole of a seal
 ring (EdgeSeal) and keeps out of the nofill layers (datatype 23), so the
 stage prepares an input for it, runs it, and takes its fill into a copy of
-the release's GDS. The database keeps no fill. ``make fill-1.2`` runs these
-steps in ``build/fill_1_2/``, on release 1.2's ``8_eco.def`` and GDS:
+the release's GDS. The database keeps no fill. ``make fill-1.3`` runs these
+steps in ``build/eco_1_3/fill/``, on release 1.3's ``8_eco.def`` and GDS
+(``make fill-1.2`` is the trial on release 1.2's layout, in
+``build/fill_1_2/``):
 
 .. list-table::
    :header-rows: 1
@@ -233,9 +246,11 @@ steps in ``build/fill_1_2/``, on release 1.2's ``8_eco.def`` and GDS:
        nofill box for each instance, for the Activ and GatPoly step
      - ``flow/fill_prepare.py``
      - ``work/metal_in.gds``, ``work/activ_in.gds``
-   * - The kit's generator on each input (``make -j2`` runs both at once)
-     - ``filler.py``
-     - ``work/metal_out.gds``, ``work/activ_out.gds``
+   * - The kit's generator on each input (``make -j3`` runs the steps at
+       once): Activ and GatPoly, Metal1 to Metal5, and the top metals in
+       passes
+     - ``filler.py``, ``flow/fill_passes.py``
+     - ``work/activ_out.gds``, ``work/metal_out.gds``, ``work/top_out.gds``
    * - Fill shapes (datatype 22) flat into the top cell of a copy of the
        GDS, and the list of the metal fill rectangles
      - ``flow/fill_merge.py``
@@ -249,6 +264,17 @@ whole die of this size. Device layers never go over a cell, and the filler
 cells carry Activ and GatPoly of their own, so that step gets the die and
 one nofill box for each instance (its device layers grown by 1.5 um, the
 largest distance that the kit's fill keeps from them) and ends in seconds.
+
+The top metals' fill squares (5 x 10 um on a grid of 8.05 x 13.05 um that
+is fixed to the origin) fit between the supply straps only where a grid row
+happens to fall into a gap. TopMetal2's straps are 6 um wide on a 25.2 um
+pitch, so one pass filled only 0.8% of the die. The stage therefore runs
+the generator's top-metal step five times on copies of its input shifted by
+a fifth of the grid, each pass seeing the fill of the passes before as drawn
+metal, so that the generator's own 3 um distance holds between passes too.
+On release 1.3 that took TopMetal2 from 23.4% to 26.0%, above the kit's 25%.
+The metal layers gain nothing from more passes: a second pass on a shifted
+copy found no room left on Metal1 to Metal5.
 
 ``fill_metal.txt`` has one line for each metal fill rectangle: the layer's
 name in the technology LEF (``Metal1`` to ``Metal5``, ``TopMetal1``,
@@ -286,16 +312,46 @@ The settings are make variables, which a release can set for itself as
      - 1.5 um
      - Growth of each instance's device layers for the Activ and GatPoly
        step
+   * - ``FILL_TOP_PASSES``
+     - 5
+     - Passes of the top-metal step, each shifted by that share of the grid
 
 The reasons for these values are given in *Cheddar-MAC integration notes*,
-section "Metal fill". ``make check-fill-density-1.2`` runs the kit's density
-deck on the filled GDS and fails on any marker, and
-``make check-fill-topmetal2-1.2`` runs the TopMetal2 check on it.
+section "Metal fill". Sign-off judges the densities (``[decks] density``),
+so the stage only measures them. ``make check-fill-topmetal2-1.3`` runs the
+TopMetal2 check on the filled GDS.
 ``make check-fill-chip-1.2`` places the filled block in a small chip with a
 seal ring and the nofill markers that the integration notes ask for, runs
 the generator's metal steps over it, and fails if any new fill lands on the
 block. The ``-broken`` twin of each of these two checks must fail, on the
 unfilled GDS and on a chip without the markers.
+
+Timing with fill
+----------------
+
+Sign-off extracts the database, which holds no fill, and its extractor
+leaves out fill shapes even where the database has them (a DEF with 12,800
+fill squares gave a byte-identical SPEF). It does count the wires of a
+special net. ``scripts/extract_routed.tcl`` therefore takes the fill list as
+the wires of one special net of type GROUND, in a session that writes
+nothing back, and writes the nominal SPEF with the slow and fast copies
+scaled as the flow scales its own. Grounded fill couples more than floating
+fill, so the figures are pessimistic. ``scripts/fill_timing.tcl`` then times
+the final netlist on that extraction with sign-off's constraints, one
+session for each mode (func, shift, capture) and corner (slow, fast), as
+sign-off does, and the same without fill. ``scripts/fill_table.py`` fails
+on a negative slack with fill, on a missing or unreadable session, and on an
+unfilled figure more than 5 ps from sign-off's own, which shows that the
+sessions time the layout as sign-off does. ``make eco-fill-checks-1.3`` runs
+them on release 1.3, with the fill's capacitance per layer and on the worst
+paths (``scripts/fill_capacitance.py``) and the layer RC fit on the filled
+extraction, and ``make fill-checks-selftest`` shows each of them failing on
+a bad input.
+
+Release 1.3's hand-off SPEF and Liberty come from the filled extraction
+(``make eco-views-1.3`` passes the fill list), and its checkpoint slack
+correlation compares the checkpoints with the timing with fill rather than
+with sign-off's.
 
 Synthesis
 ---------

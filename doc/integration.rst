@@ -19,41 +19,54 @@ Release 1.1
 ===========
 
 Release 1.1 is an ECO on release 1.0's layout that adds the register
-ACKS_IGNORED, and release 1.2 an ECO on release 1.1's layout that fixes the
-transmit window's fault L2 (*Cheddar-MAC release notes*). The outline, the
-pins and their order, and every cell of the release before stay where they
-are, so the chip replaces the block's views without moving anything around
-it. The figures below are release 1.0's. Releases 1.1 and 1.2 differ in
-these:
+ACKS_IGNORED, release 1.2 an ECO on release 1.1's layout that fixes the
+transmit window's fault L2, and release 1.3 an ECO on release 1.2's layout
+that adds spare cells, capture timing and metal fill (*Cheddar-MAC release
+notes*). The outline, the pins and their order, and every cell of the
+release before stay where they are, so the chip replaces the block's views
+without moving anything around it. The figures below are release 1.0's.
+Releases 1.1 to 1.3 differ in these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
      - Release 1.0
      - Release 1.1 (run X5)
      - Release 1.2 (run X6)
+     - Release 1.3 (run X7)
    * - Mean insertion of ``core_clk``, slow, typical, fast
      - 1.770, 1.121, 0.748 ns
      - 1.773, 1.124, 0.751 ns
      - 1.781, 1.129, 0.754 ns
+     - not measured; latest arrival 2.009 ns at slow, 3 ps above 1.2's
    * - Mean insertion of ``reg_clk``, slow, typical, fast
      - 1.786, 1.141, 0.771 ns
      - 1.800, 1.152, 0.779 ns
      - 1.808, 1.157, 0.781 ns
+     - not measured; latest arrival 1.937 ns at slow, 3 ps above 1.2's
    * - Scan chains
      - chain 6 holds 119 flops
      - chain 6 holds 153 flops, the 34 new ones first; a load still takes
        481 cycles
      - as release 1.1
+     - as release 1.1; 22 spare flops on no chain
    * - Setup and hold slack inside the block
      - +0.375 and +0.040 ns
      - +0.247 and +0.054 ns
      - +0.219 and +0.055 ns
+     - +0.215 and +0.055 ns; with fill +0.120 and +0.062 ns
+   * - Fill
+     - none
+     - none
+     - none
+     - in the GDS (see "Metal fill")
 
-The views of release 1.1 come from ``make eco`` and those of release 1.2
-from ``make eco-1.2``, with the same file names as release 1.0's.
+The views of release 1.1 come from ``make eco``, those of release 1.2 from
+``make eco-1.2`` and those of release 1.3 from ``make eco-1.3``, with the
+same file names as release 1.0's. Release 1.3's GDS holds the fill, and its
+SPEF and Liberty come from the extraction with fill.
 
 Outline and pins
 ================
@@ -448,7 +461,7 @@ lowest window, so they are not what limits the density below.
 Density
 -------
 
-.. list-table:: Density of release 1.2's GDS before and after fill, run F1 (%)
+.. list-table:: Density of release 1.3's GDS before and after fill, run F3 (%)
    :header-rows: 1
 
    * - Layer
@@ -459,19 +472,19 @@ Density
      - Kit's limits, whole and window
    * - Activ
      - 30.7
-     - 32.9
+     - 33.0
      - 30.2
      - 32.2
      - 35 to 55, 25 to 65
    * - GatPoly
-     - 23.8
+     - 23.7
      - 25.1
-     - 21.0
-     - 22.2
+     - 20.9
+     - 22.1
      - 15 at least
    * - Metal1
      - 25.7
-     - 28.1
+     - 28.2
      - 22.7
      - 24.5
      - 35 to 60, 25 to 75
@@ -484,7 +497,7 @@ Density
    * - Metal3
      - 21.3
      - 29.0
-     - 15.9
+     - 16.0
      - 23.6
      - 35 to 60, 25 to 75
    * - Metal4
@@ -501,44 +514,47 @@ Density
      - 35 to 60, 25 to 75
    * - TopMetal1
      - 14.9
-     - 28.6
+     - 30.7
      - 14.5
-     - 27.7
+     - 30.3
      - 25 to 70
    * - TopMetal2
      - 22.6
-     - 23.4
+     - 26.0
      - 22.3
-     - 23.2
+     - 25.5
      - 25 to 70
 
 The windows are 800 um squares at a 400 um step, 15 of them, as in the
 kit's density deck, whose whole-die figures equal ours to 0.01 point. The
-fill raises every layer, but the kit's generator cannot bring the block to
-the kit's limits. Its batch pattern covers at most 49% of open area on
-Metal1 and Metal2 and 44% on Metal3 to Metal5, against the 35% that the
-whole die needs, and this block's wires cover only 15 to 26%. TopMetal2 is
-mostly supply straps, and a 5 x 10 um square with 3 um on each side fits
-between few of them. Activ fill can only go outside the rows, in 6% of the
-die. The deck's markers on the filled GDS are listed in *Metal fill of
-release 1.2's layout*.
+fill raises every layer and meets every maximum, and TopMetal1 and
+TopMetal2 now meet their minimum (the top-metal step runs in five shifted
+passes, since one pass filled only 0.8% of the die on TopMetal2). The other
+minima are not met. The generator's batch pattern covers at most 49% of
+open area on Metal1 and Metal2 and 44% on Metal3 to Metal5, and the logic's
+wires (15 to 26%) leave few gaps that take a 1 um square with 0.42 um on
+each side. Activ fill can only go where no cell stands, 8.3% of the die.
+Sign-off's DRC with density lists exactly these rules on release 1.3, and
+they stand open in ``signoff/pending``.
 
-Whole 800 um windows fit inside the block, so no fill outside it can make up
-for them. Meeting the limits needs a denser fill than the generator's batch
-pattern. Its interactive dialog takes distances down to 0.42 um, or the
-block can carry a fill of its own, drawn to the same rules and checked by
-the kit's deck. Which one is for the integrator to decide.
+The whole-block minima are the chip's global rules, which the rest of the
+die can carry. The 800 um windows over the logic (Metal1, Metal2, Metal3 and
+Metal5, lowest 23.0% on Metal2) cannot be made up from outside the block.
+Meeting them needs a denser fill than the generator's batch pattern (its
+interactive dialog takes gaps down to 0.42 um), a fill of the block's own
+drawn to the kit's fill rules, or decap cells in place of fillers in a new
+layout. None of these is in release 1.3.
 
 The chip's fill
 ---------------
 
 The chip's own run of the generator must leave the block alone. Run over the
 filled block without markers, its metal steps put fill between ours on the
-block (check ``make check-fill-chip-broken-1.2``). The chip therefore draws
+block (check ``make check-fill-chip-broken-1.3``). The chip therefore draws
 one rectangle over the block's outline on each of these nofill layers:
 Activ (1/23), Metal1 to Metal5 (8/23, 10/23, 30/23, 50/23, 67/23),
 TopMetal1 (126/23) and TopMetal2 (134/23). With them the generator puts no
-fill on the block (``make check-fill-chip-1.2``). GatPoly gets no marker,
+fill on the block (``make check-fill-chip-1.3``). GatPoly gets no marker,
 because the kit limits a GatPoly:nofill shape to 400 x 400 um (GFil.i). It
 needs none: the Activ and GatPoly step takes both fills from the same area,
 from which the Activ marker is cut. That step does not keep away from
@@ -547,48 +563,45 @@ over ours. No rule limits the size of the other markers. Our fill stops
 3.05 um inside the die, so the chip's fill along the block's edge keeps its
 spacing.
 
-Fill adds capacitance to the block's wires that sign-off did not extract. Before
-the block had fill of its own, we estimated it with OpenRCX and the kit's rules on a Metal3 wire, with fill laid
-as the generator lays it (4 um squares at a 6 um pitch, 0.42 um from drawn
-metal). A wire with neighbours on every second track, which is what the
-routed block looks like on average, gains 7% from fill beside the bundle,
-since no fill fits into gaps under 1.84 um. A wire with nothing near it
-gains up to 106% (0.078 to 0.161 fF/um), because fill then lies beside it
-and above and below it. Scaling every wire's capacitance in sign-off's own
-extraction shows what that costs:
+Timing with fill
+----------------
 
-.. list-table:: Slack against wire capacitance, func mode, W5 build (ns)
+Sign-off's extraction leaves fill out, so release 1.3 is also timed on the
+project's own extraction with the fill as a grounded net, which is
+pessimistic against floating fill, with sign-off's constraints in each mode
+at the slow and fast corners (run FC1). Fill adds 2.3% to the block's wire
+capacitance and costs 95 ps of setup on the worst path, the window's range
+check, whose weakly driven last nets gain up to 8%:
+
+.. list-table:: Slack of release 1.3 without and with fill, run FC1 (ns)
    :header-rows: 1
 
-   * - Capacitance
+   * - Mode
      - Setup, slow
+     - With fill
      - Hold, fast
-     - Crossing hold, fast
-   * - As extracted
-     - +0.375
-     - +0.040
-     - +0.186
-   * - +10%
-     - +0.237
-     - +0.036
-     - +0.185
-   * - +20%
-     - +0.097
-     - +0.033
-     - +0.184
-   * - +30%
-     - −0.042
-     - +0.030
-     - +0.184
+     - With fill
+   * - func
+     - +0.215
+     - +0.120
+     - +0.055
+     - +0.062
+   * - shift
+     - +16.078
+     - +15.954
+     - +0.056
+     - +0.062
+   * - capture
+     - +16.078
+     - +15.954
+     - +0.056
+     - +0.062
 
-Setup loses about 0.14 ns for every 10%, so the block fails setup once fill
-adds about 27% to the wires of its worst paths (the CRC of the ACK frame,
-``u_rx_deaggregator.answer`` to ``u_tx_mux.crc_state``). We expect 10 to 20%,
-between the two cases above, which leaves 0.1 to 0.24 ns. Hold and the skew
-budget between the clocks barely move. If the timing with fill fails, the
-block is closed again with fill in its own flow, rather than with a keep-out.
-The block is timed with its fill extracted from ``fill_metal.txt``, outside
-sign-off.
+The hand-off SPEF and Liberty of release 1.3 come from that extraction, so
+the chip times the block with its fill. The chip's own fill around the block
+was not timed. With the no-fill markers above it stays off the block, and a
+trial of the chip's generator over the filled block without them moved
+setup by another 3 ps (design review H5).
 
 Scan and test
 =============
@@ -632,9 +645,17 @@ chain.
      -
      - 3,482
 
-The block is timed in two modes. In ``func`` both ``scan_mode`` and
-``scan_en`` are 0 and only ``core_clk`` and ``reg_clk`` are defined. In
-``shift`` both are 1 and only ``scan_clk`` is defined.
+The block is timed in two modes up to release 1.2 and in three from release
+1.3. In ``func`` both ``scan_mode`` and ``scan_en`` are 0 and only
+``core_clk`` and ``reg_clk`` are defined. In ``shift`` both are 1 and only
+``scan_clk`` is defined. In ``capture`` (release 1.3) ``scan_mode`` is 1,
+``scan_en`` is 0 and ``scan_clk`` at 40 ns drives both trees through the root
+muxes, so every flop loads its functional input and the paths between the
+two domains are single-cycle paths of ``scan_clk``.
+
+Release 1.3 adds 22 spare flops (see "Spare cells" below). Their clock, scan
+enable and scan input are tied low, so they are on no chain, and the chains
+and their lengths stay as in release 1.1.
 
 SRAM test pins
 --------------
@@ -664,23 +685,37 @@ test access to the arrays other than through the functional paths.
 What is not timed
 -----------------
 
-Capture cycles (``scan_mode`` = 1, ``scan_en`` = 0) are not a timed mode of
-their own. In capture ``scan_clk`` drives both trees through the root muxes
-and every flop loads its functional input, so the paths are those of func
-mode with 40 ns in place of 8.70 ns. The trees behind the muxes are the same
-as in func, so hold in capture follows func hold. A session of our own on the
-W5 build, with a capture constraint that sign-off does not run, found setup
-+31.67 ns at the slow corner and hold +0.040 ns at the fast corner, on the
-same path as func hold. That covers capture at the 40 ns of ``scan_clk``
-only, so the tester must not pulse ``scan_clk`` faster, and capture at speed
-is not supported.
+Up to release 1.2 capture cycles (``scan_mode`` = 1, ``scan_en`` = 0) were
+not a timed mode. Release 1.3 signs capture off at the slow and fast corners
+(*Cheddar-MAC specification*, section "Scan capture"). It covers capture at
+the 40 ns of ``scan_clk`` only, so the tester must not pulse ``scan_clk``
+faster, and capture at speed is not supported.
 
-``scan_mode`` and ``scan_en`` are held constant in both modes, so their
+``scan_mode`` and ``scan_en`` are held constant in every mode, so their
 switching is not timed at sign-off. The layout flow's checkpoints time
 ``scan_en`` as an input of ``core_clk`` with the 4.35 ns budget, far inside a
 ``scan_clk`` period. ``scan_mode`` switches the root muxes, which are plain
 multiplexers and can glitch the trees, so the chip should change it only
 with both resets asserted or the clocks stopped.
+
+Spare cells
+===========
+
+Release 1.3 carries 286 spare cells and 99 tie cells in eleven groups, one
+beside each unit that holds registers, for a later fix in metal alone. Each
+group holds two ``sg13g2_sdfrbpq_1``, two ``xor2``, four ``xnor2``, a
+``nand4``, two ``a22oi``, an ``a221oi``, two ``a21oi``, two ``o21ai``, two
+``mux2``, two ``nand2``, two ``nor2``, a ``nor3``, two ``inv_1`` and a
+``buf_2``, with every input tied low by nine ``sg13g2_tielo`` and the
+outputs open. The cells are named ``eco_1_3_spare_UNIT_CELL_N``, their ties
+``eco_1_3_spare_UNIT_tie_N``, for example
+``eco_1_3_spare_tx_window_xnor2_1_3``. A spare flop holds 0 and draws only
+leakage. A fix that uses one needs a 1 on ``RESET_B`` (a spare inverter on
+its tie net gives one) and a clock from a tree leaf with fewer than eight
+sinks. A rewire of spares changes Metal1 to Metal5, their vias and the
+fill near the new wires, and no base layer. The spares are in the netlists
+and the Liberty views like any cell. They add 5,030 um² of cells and no
+switching power.
 
 Hand-off views
 ==============
@@ -700,7 +735,8 @@ checksums of the released files.
    * - GDS
      - ``cheddar_mac.gds``
      - The layout, merged with the kit's cell and SRAM layouts, written
-       without timestamps. It is the file that sign-off's DRC and LVS read
+       without timestamps. It is the file that sign-off's DRC and LVS read.
+       From release 1.3 it holds the block's fill
    * - LEF
      - ``cheddar_mac.lef``
      - Outline, pins with their layers, the TopMetal2 straps as supply pins,
@@ -721,7 +757,8 @@ checksums of the released files.
        ``cheddar_mac_fast.spef``
      - OpenRCX extraction of the routed block, the capacitance scaled by
        1.12, 1.0 and 0.88, as sign-off times it. The chip should take these
-       files, since they are sign-off's parasitics
+       files, since they are sign-off's parasitics. From release 1.3 they
+       count the fill as a grounded net, which sign-off's do not
    * - SDC
      - ``cheddar_mac.sdc``
      - The block's functional constraints as the flow read them, without the

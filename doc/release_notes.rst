@@ -5,9 +5,151 @@ Cheddar-MAC release notes
 ``cheddar_mac`` is the aggregation and retransmission MAC of the link chip,
 a hard block on IHP SG13G2 at 115 MHz, handed to chip integration with the
 flow that built it. Release 1.1 is an ECO on release 1.0's layout that adds
-one register, and release 1.2 an ECO on release 1.1's layout that fixes a
-fault of the transmit window. All three releases are rebuilt by
-``make signoff`` from a clean checkout.
+one register, release 1.2 an ECO on release 1.1's layout that fixes a fault
+of the transmit window, and release 1.3, the tape-out database, an ECO on
+release 1.2's layout that adds spare cells, timing of scan capture and metal
+fill. All four releases are rebuilt by ``make signoff`` from a clean
+checkout.
+
+Release 1.3
+===========
+
+Release 1.3 is the database for tape-out. Its logic, ports, registers and
+every figure of the interface are release 1.2's. It adds eleven groups of
+spare cells for a later fix in metal alone, signs off the scan capture
+cycles as a third mode, and carries metal fill from the kit's generator in
+its GDS (*Cheddar-MAC specification*, section "Release 1.3"). It was made as
+an ECO on release 1.2's routed database, so the chip keeps the outline, the
+pins and every cell of release 1.2 in its place.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - Change
+   * - RTL and bench
+     - None; release 1.2's patches
+   * - Spare cells
+     - One group beside each of the eleven units with registers: two scan
+       flops, two XOR, four XNOR, a NAND4, two A22OI, an A221OI, two A21OI,
+       two O21AI, two MUX2, two NAND2, two NOR2, a NOR3, two inverters and a
+       buffer, 286 spares with every input tied low by 99 tie cells, outputs
+       open, 5,030 um² (*Cheddar-MAC integration notes*, section "Spare
+       cells")
+   * - Capture
+     - The mode ``capture`` (``scan_mode`` 1, ``scan_en`` 0, ``scan_clk``
+       at 40 ns) is timed at every corner (``cheddar_mac_capture.sdc``) and
+       by the ECO's repair
+   * - Fill
+     - The kit's generator from the installed PDK in the fill stage, into the
+       GDS alone, with keep-outs round the clock wires, over the SRAMs on
+       Metal1 to Metal4 and along their pin edge, the top metals in five
+       shifted passes
+   * - Layout
+     - 385 cells added, none moved, resized or removed, 377 nets rerouted
+   * - Views
+     - Written by ``make eco-1.3`` into ``build/eco_1_3/root/build/handoff/``.
+       The GDS holds the fill, and the SPEF and Liberty come from the
+       extraction with fill. The LEF is release 1.2's byte for byte
+   * - Flow
+     - The fill stage (``flow/fill.mk``), the timing with fill
+       (``scripts/fill_checks.mk``), the ECO stage's spare and capture
+       settings, and release 1.3's sign-off configuration with the tape-out
+       limits, its frozen table and goals (``signoff/cheddar_mac_eco_1_3.toml``)
+
+Sign-off
+--------
+
+The whole sign-off X7 of release 1.3 passed 29 checks and left ``drc``
+open on the kit's density rules alone, so it ended SIGNOFF OPEN: setup
++0.215 ns and hold +0.055 ns in func (no worse in shift and capture), no
+marker of the main DRC rules on the filled GDS, LVS passing, 31.4 mW and
+0.031% IR drop, and its frozen check and three goals passed (*ECO of release
+1.3*). Sign-off's extraction does not see the fill, so the project's timing
+with fill stands in (``make eco-fill-checks-1.3``): setup +0.120 ns and hold
++0.062 ns in func, and every mode met at both corners. Every project script
+passed on the filled layout but the clock tree. The release run is given
+in *Sign-off for release 1.3*.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Figure
+     - Cause
+   * - The kit's global density minima (AFil.g, M1.j to M5.j)
+     - Activ 33.0%, Metal1 to Metal5 28.2, 29.5, 29.0, 31.3 and 27.2%
+       against 35% (run F3)
+     - The kit's generator in batch mode cannot fill this block's logic
+       region more densely. The whole-block minima are the chip's rules,
+       which the rest of the die can carry
+   * - The kit's window minima (M1Fil.h, M2Fil.h, M3Fil.h, M5Fil.h)
+     - Worst 800 um windows 24.5, 23.0, 23.6 and 24.0% against 25%
+     - As above, in the windows over the logic between the SRAM bands.
+       Meeting them needs a denser fill than the generator's batch mode
+       lays or decap cells in the rows of a new layout
+   * - Timing with fill at sign-off
+     - Sign-off's extraction leaves fill out
+     - A fault of the sign-off command's extraction for this purpose
+       (``tool:`` row); the project's extraction with fill stands in
+   * - Clock-tree insertion delay and skew, as in releases 1.0 to 1.2
+     - ``core_clk`` 2.009 ns and 0.211 ns, ``reg_clk`` 1.937 ns (slow,
+       func)
+     - The ECO keeps release 1.0's tree (release 1.0, "Open items")
+
+View checksums
+--------------
+
+SHA-256 of the views that ``make eco-1.3`` wrote for the build of X7, with
+the GDS written again without a timestamp (the same shapes as X7's). The
+SPEF files carry the time of their run and are compared net by net instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - SHA-256
+   * - ``cheddar_mac.gds``
+     - ``d1384ef838a8ce78fa7abafaabdcaac3d445829d2eda45b542e152f0748b40be``
+   * - ``cheddar_mac.v``
+     - ``c039989f1b47f18bba92b309594437a6ecbb6aa7fed00c1dcbd29eb7d41ba748``
+   * - ``cheddar_mac_pg.v``
+     - ``942544b79f042d561b4fa2a593dfa39c43711a2372b8624c7407ab13cf4b5bf9``
+   * - ``cheddar_mac.lef``
+     - ``990681a3678ee64c0311fb4d75dc97535b6be29960123a244af7e2c367eb1885``
+   * - ``cheddar_mac_slow.lib``
+     - ``5d475d0e6b9f7db217cca183a57e4b48e7b74e1f356b54b5a113a22f175d405a``
+   * - ``cheddar_mac_typical.lib``
+     - ``73ec6d5ec2b00a5a684ed37ad810dc8e2e4a21ab9f2a6cd72fd3462be6c719cd``
+   * - ``cheddar_mac_fast.lib``
+     - ``37ea7083ee237d4986e7e2c41264979e7e55716c1d6437c9c89d8e8ff99b9882``
+   * - ``cheddar_mac.sdc``
+     - ``82195eaa44d7699faf1515db40bbbc1fb2b8cb1f147c31f60ec55891b459aa7b``
+
+Known limits
+------------
+
+The limits of releases 1.0 to 1.2 below hold for release 1.3 too. Besides
+them:
+
+* A spare group can lie a few hundred micrometres from the logic that a fix
+  changes (about 210 um from the window's range check), so a fix on a path
+  with less than about 0.5 ns of slack cannot count on a spare (design
+  review H3). No trial fix was made with the spares.
+* The timing with fill counts the fill as grounded metal, which is
+  pessimistic against the floating fill of the die. The chip's own fill
+  around the block was not timed.
+* Capture is signed off at the 40 ns of ``scan_clk`` only, and ``scan_en``'s
+  fall before the capture edge is timed only by the layout flow.
 
 Release 1.2
 ===========

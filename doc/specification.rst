@@ -1222,3 +1222,333 @@ timing elsewhere.
 
 The checkpoint slack correlation holds at each repair round's checkpoint as
 for release 1.1, with the ECO's 0.04 ns of "Margins".
+
+Release 1.3
+-----------
+
+Release 1.3 is the tape-out database. It changes no logic, no port and no
+register, and the bench, the models and every figure of the interface stay
+as in release 1.2. It adds three things that the chip needs before the masks
+are made: spare cells for a later fix in metal alone, timing of the scan
+capture cycles, and metal fill to the kit's density rules. Like the releases
+before it, it is an ECO on the routed database of the release before, and the
+repository still rebuilds releases 1.0, 1.1 and 1.2 byte for byte.
+
+The ECO starts from release 1.2's final database (``8_eco`` of release 1.2's
+ECO, GDS ``e0f7f581…``), the routed and signed-off layout of its release run,
+which is what chip integration holds. Its stages run in this order: the spare
+cells, repair of any capture hold miss, fill, timing with the fill, and repair
+on the filled layout of whatever then fails. A repair on the filled layout
+is another round of the ECO stage on release 1.3's database, after which the
+fill stage runs again. The generator's grid is fixed to the origin, so that
+changes fill only where the repair changed wires. Release 1.3 needed none,
+since the timing with fill meets setup and hold in every mode.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix rewires cells that are already on the die. The fixes so far
+show what such a fix needs. Release 1.1 needed a read multiplexer slice
+(``a22oi``, ``a221oi``, ``nand4``), a counter and 34 flops, and release 1.2 a
+compare of the window index (``xnor2``, ``nor3``, ``a21oi`` and inverters).
+Both were far larger than a spare group can serve, so the groups are sized for
+the small fixes that follow a tape-out: a counter bit or a pipeline stage (a
+flop, an XOR and a NAND), a compare of four bits (four XNORs and a NAND4), and
+one or two bits of a select or read mux.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - Counter bit, pipeline stage or a retimed flag
+   * - ``sg13g2_xor2_1``
+     - 2
+     - Half adder of a counter bit, parity
+   * - ``sg13g2_xnor2_1``
+     - 4
+     - Four-bit equality compare
+   * - ``sg13g2_nand4_1``
+     - 1
+     - Reduction of the compare
+   * - ``sg13g2_a22oi_1``, ``sg13g2_a221oi_1``
+     - 2, 1
+     - Mux slice of a read or select path
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2, 2
+     - Enables and next-state terms
+   * - ``sg13g2_mux2_1``
+     - 2
+     - Select of one bit
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_nor3_1``
+     - 2, 2, 1
+     - Glue logic
+   * - ``sg13g2_inv_1``, ``sg13g2_buf_2``
+     - 2, 1
+     - Polarity and drive
+   * - ``sg13g2_tielo``
+     - 9
+     - Ties of the group's 71 inputs, eight at most on each (the library's
+       fanout limit)
+
+Each of the eleven units that hold registers gets one group: 26 spare cells
+and 9 tie cells, 385 cells in all. A group covers 457 um², so the eleven add
+5,030 um², 1.1% of the cell area.
+A group is placed at the centre of its unit's registers, and the legaliser
+puts each cell on the free site nearest to that point, where only fillers
+stood, so no cell of release 1.2 moves. Where a unit's centre falls in a full
+region, its group lands further out (up to 155 um for the retry buffer, whose
+registers sit around four SRAMs). Every input of a spare cell is tied low,
+flops included: their clock and reset pins are held low, so a spare flop
+holds 0, joins no clock tree and no scan chain, and draws only leakage. The
+outputs are left open. Spares and their ties are kept from repair.
+
+A group serves logic near it. The units are long (the reorder and retry
+buffers span about 1.5 mm, ``mac_tx_mux`` about 1 mm), so a spare can be a few
+hundred micrometres from the logic that a fix changes. On the window's range
+check, the worst path, the group of ``mac_tx_window`` lies about 210 um from
+the compare's last gate, and the wire there alone would cost about 0.25 ns.
+A fix on a path with less than about 0.5 ns of slack therefore needs a
+spare within about 100 um, which the groups do not promise. A spare flop
+that is put to use needs a 1 on ``RESET_B`` (a spare inverter of its group
+on its tie net gives one) and a clock from a tree leaf with fewer than 8
+sinks. It stays off the scan chains, since its scan enable is tied.
+
+The cells are named by unit and kind, ``eco_1_3_spare_UNIT_CELL_N`` (for
+example ``eco_1_3_spare_tx_window_xnor2_1_3``), their ties
+``eco_1_3_spare_UNIT_tie_N`` and the tie nets ``eco_1_3_spare_UNIT_low_N``. A
+metal-only ECO finds the spares it needs by that name and by distance from
+the logic it changes, in an ECO script on the routed database: it disconnects
+each used input from its tie net and connects it to the fix, connects the
+output, and routes only those nets. That changes Metal1 to Metal5, their vias
+and the fill on those layers near the new wires. Activ, GatPoly, the contacts
+and the wells stay as they are, so only the metal masks are made again.
+
+Scan capture
+~~~~~~~~~~~~
+
+In capture, ``scan_mode`` is 1 and ``scan_en`` is 0 for the one or more
+cycles between two shifts. Both root clock muxes then pass ``scan_clk``, so
+the core and register trees run from one clock, and the paths between them
+are single-cycle paths of that clock, timed for setup and hold like any
+other. The block has no divider of its own (``reg_clk`` arrives divided at
+its port), so nothing else changes at the roots. With ``scan_en`` low every
+flop takes its functional input and every clock gate follows its own enable,
+as in functional mode, and the SRAMs take their functional enables. The
+constraints of the mode (``cheddar_mac_capture.sdc``) follow the shift mode's:
+``scan_clk`` at 40 ns with 0.26 ns of setup and 0.05 ns of hold uncertainty,
+``scan_mode`` and ``scan_en`` held by case analysis, and every port at 20 ns,
+half the period, against the mean clock arrival. ``core_clk`` and ``reg_clk``
+reach only the unselected inputs of the muxes and are constrained like the
+other inputs. Apart from the two case analyses, which make the mode, there
+is no false path, multicycle path or other exception.
+
+Sign-off's worst capture figures are those of shift, since both modes'
+worst paths are the same input ports (+16.08 ns of setup at the slow
+corner, +0.055 ns of hold at the fast one). Inside the block, capture hold at
+the fast corner on release 1.3 before fill is +0.202 ns from the register to
+the core domain (func +0.185 ns), +0.360 ns from the core to the register
+domain (``axi_rdata``, func +0.358 ns), +0.138 ns into the SRAMs' inputs and
++2.15 ns into their capture registers, as in func. The ECO times capture at
+both corners beside func and shift, so that its hold repair would see a
+capture miss.
+
+In every mode ``scan_en`` is held by case analysis, so its fall ahead of the
+first capture edge is not timed by sign-off. The layout flow leaves it free
+in func and times it there as a ``core_clk`` input with 4.35 ns of input
+delay, which the ECO's final timing meets, so it reaches the 3,516 flops,
+the 33 clock gates and the SRAM enables well within the 40 ns that the tester
+gives it ahead of the capture edge.
+
+Metal fill
+~~~~~~~~~~
+
+Fill comes from the kit's own generator (``filler.py`` and its three macros
+for Activ and GatPoly, Metal1 to Metal5, and the two top metals), run from
+the installed PDK in batch mode, as the fill stage of the flow
+(*Cheddar-MAC flow*, section "Metal fill stage"). In batch mode the generator
+keeps 0.42 um between metal fill and wires on Metal1 to Metal5 and 3.0 um on
+the top metals, and lays 3.5 um squares on a 5 um pitch (Metal1 and Metal2)
+or 4 um squares on a 6 um pitch (Metal3 to Metal5), then 1 um squares in
+what is left. It fills only inside a seal ring, which a block has not, so the
+stage hands it the block inside a seal-ring frame and removes the frame
+again. Keep-outs of the stage's own go in as the kit's no-fill layers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Keep-out
+     - Size
+     - Reason
+   * - Clock wires
+     - 2.0 um on their own layer
+     - Clock nets carry the largest share of the block's skew budget, so
+       fill beside them is kept to what lies above and below
+   * - SRAMs
+     - Outline, Metal1 to Metal4
+     - The macro's own layers, 38 to 48% dense already. Metal5 and the top
+       metals are filled over it, since Metal5 cannot reach its window
+       density otherwise
+   * - SRAM pin edge
+     - 10 um band, Metal1 to Metal5
+     - The read and write buses land there, and the pins' own spacing rules
+       stay clear of fill
+   * - Die edge
+     - 3.05 um
+     - The largest fill distance of the kit (the top metals), so that the
+       chip's fill outside keeps its own
+   * - Activ and GatPoly
+     - Every instance, grown by 1.5 um
+     - Device layers never go over a cell, and the generator's Activ step
+       ends in seconds with this input instead of not within half an hour
+
+The top metals' 5 x 10 um squares fit between the supply straps only where
+the generator's fixed grid falls into a gap, so the stage runs that step in
+five passes on shifted copies (*Cheddar-MAC flow*, section "Metal fill
+stage").
+
+Fill goes into the GDS alone, in the block's top cell, and the database keeps
+none. The decks accept fill in the GDS alone, and a later ECO then routes in
+the database with no fill in its way and runs the fill stage again after it.
+The generator's grid is fixed to the origin, so that rerun changes fill only
+near the new wires. Sign-off's extractor ignores fill shapes in the database
+anyway (a DEF with 12,800 fill squares gave a byte-identical SPEF).
+
+Densities after fill, release 1.3 (run F3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Whole block, before
+     - Whole block, after
+     - Worst 800 um window, after
+     - Kit's minimum, whole and window
+   * - Activ
+     - 30.7%
+     - 33.0%
+     - 32.2%
+     - 35%, 25%
+   * - GatPoly
+     - 23.7%
+     - 25.1%
+     - 22.1%
+     - 15%, none
+   * - Metal1
+     - 25.7%
+     - 28.2%
+     - 24.5%
+     - 35%, 25%
+   * - Metal2
+     - 17.9%
+     - 29.5%
+     - 23.0%
+     - 35%, 25%
+   * - Metal3
+     - 21.3%
+     - 29.0%
+     - 23.6%
+     - 35%, 25%
+   * - Metal4
+     - 20.5%
+     - 31.3%
+     - 25.8%
+     - 35%, 25%
+   * - Metal5
+     - 14.7%
+     - 27.2%
+     - 24.0%
+     - 35%, 25%
+   * - TopMetal1
+     - 14.9%
+     - 30.7%
+     - 30.3%
+     - 25%, none
+   * - TopMetal2
+     - 22.6%
+     - 26.0%
+     - 25.5%
+     - 25%, none
+
+Every maximum is met. The kit's generator cannot bring this block to every
+minimum. Activ fill may go only where no cell or SRAM stands, 8.3% of the
+die, which allows about 34% at most. On Metal1 to Metal5 the logic's wiring
+(15 to 26%) leaves gaps that rarely take a 1 um square with 0.42 um on each
+side, and a run without any keep-out of the stage's gained at most a point.
+The minimum whole-block figures are the chip's global rules, which the rest
+of the die (pads, seal ring, the chip's own fill) can carry, but the windows
+over the logic between the SRAM bands fail on their own. These misses stand
+in ``signoff/pending``. Meeting them needs a denser fill than the
+generator's batch mode lays (its interactive mode takes smaller gaps), a
+fill of the project's own, or decap cells in the rows in place of fillers
+in a later layout, and none of these is part of release 1.3.
+
+The TopMetal2 check (TM2.bR) reads the fill with the drawn metal. A fill
+square is 10 um long, so it never runs 50 um beside a wide strap, and the
+check passes on the filled GDS.
+
+The chip's own run of the generator would fill the gaps of the block's fill
+and over the SRAMs on Metal1 to Metal4. The chip draws one rectangle over
+the block's outline on the no-fill layers of Activ and of every metal
+(1/23, 8/23, 10/23, 30/23, 50/23, 67/23, 126/23 and 134/23), which the
+generator honours (*Cheddar-MAC integration notes*, section "Metal fill").
+GatPoly needs none, since the Activ marker keeps the generator's GatPoly
+fill off too, and a GatPoly no-fill shape may not exceed 400 x 400 um.
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+Fill adds capacitance that sign-off's extraction does not see. The project's
+own extraction of the filled layout therefore stands in: the fill's metal
+goes into the database as one grounded net for the extraction alone, which
+is pessimistic against floating fill, and the layout is timed with
+sign-off's constraints at the slow and fast corners in func, shift and
+capture (*Cheddar-MAC flow*, section "Timing with fill"). ``make signoff``
+fails where that timing misses setup or hold. The integration notes'
+estimate of 0.14 ns of setup for every 10% of wire capacitance turned out
+three times too mild for the worst path, because fill lands on the weakly
+driven last nets of the window's range check (one of them gains 8%). On
+release 1.2's layout with the trial fill, fill added 2.3% to the wire
+capacitance and cost 87 ps of setup in func at the slow corner (+0.219 to
++0.132 ns), and hold stayed above +0.055 ns. The checkpoint slack
+correlation of release 1.3 is measured against that timing, and the layer
+RC fit on the filled extraction moves Metal3's capacitance from −5.2% to
+−9.0% against the 10% limit, so neither needs a fill part in the RC table
+or the stage margins as long as fill stays at the generator's density.
+
+ECO of release 1.3
+------------------
+
+The ECO starts from release 1.2's final database for the reason release 1.2
+started from release 1.1's: it is what the chip holds, and what the ECO
+changes is measured against it. Release 1.2's RTL is synthesized again, and
+the comparison with release 1.2's netlist finds no register changed, so the
+ECO brings in no logic and removes none. It places the spares, times
+capture, routes the tie nets and repairs in rounds as the releases before.
+Fill follows the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells of release 1.2 moved
+     - 0
+     - Spares go on sites where only fillers stood
+   * - Cells added
+     - 500
+     - The 385 cells of the spare plan, and 115 for repair, as many as
+       release 1.2's repair added (113) with a little room
+   * - Nets rerouted
+     - 1,316
+     - The ECO alters the pins of the 99 tie nets and of at most two nets
+       for each repair cell, 329 in all. Routing the spares' tie nets moved
+       2.8 neighbours for each new net, so the bound allows four nets for
+       each of the 329

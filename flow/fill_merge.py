@@ -78,7 +78,10 @@ def main():
         for box in fill[name]:
             target.insert(box)
         print(f"fill merge: {name:<10} {len(fill[name]):>8} rectangles")
-    layout.write(arguments.out)
+    # Without a timestamp, so that the same fill gives the same file
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
 
     # Coordinates in 1/1000 um, whatever the GDS's database unit
     scale = dbu * 1000.0

@@ -449,3 +449,39 @@ record of each run that decided something is named in the last column.
      - density deck: the same 19 markers as F1
      - –
      - Metal fill of release 1.2's layout
+   * - F3
+     - fill stage on release 1.3's layout with the top-metal step in five shifted passes (``make -j3 fill-1.3``, 4.2 min)
+     - –
+     - –
+     - –
+     - –
+     - TopMetal2 26.0%, TopMetal1 30.7%; the other minima as F1 (Activ 33.0%, Metal1 to Metal5 27.2 to 31.3%, four windows under 25%)
+     - –
+     - ECO of release 1.3
+   * - X7
+     - whole sign-off of release 1.3's ECO and fill, build of ``5698611``, with ``--record``: SIGNOFF OPEN, 29 checks passed, ``drc`` open on the density rules alone; frozen 0 moved, 385 added, 377 rerouted; 20.3 min on 8 threads
+     - +0.215
+     - 0
+     - +0.055
+     - –
+     - 0 but density (AFil.g, M1.j to M5.j, M1Fil.h, M2Fil.h, M3Fil.h, M5Fil.h)
+     - 446,584
+     - ECO of release 1.3
+   * - FC1
+     - timing with fill of X7's build (``make eco-fill-checks-1.3``): func, shift and capture at slow and fast, unfilled equal to sign-off; fill +2.33% of wire capacitance; ``make eco-checks-1.3`` passes but the clock tree
+     - +0.120 with fill
+     - 0
+     - +0.062 with fill
+     - –
+     - –
+     - –
+     - ECO of release 1.3
+   * - C3
+     - CI, ``bash .ci/run`` in a clean clone of ``a7cf215`` with an empty HOME, now with release 1.3's function checks and its early check with the capture mode; 4.7 min on 8 threads
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –

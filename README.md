@@ -12,8 +12,9 @@ with a block ack. Registers and counters sit behind AXI4-Lite (north edge).
 Each direction sustains one subframe every 34 cycles of the 115 MHz core
 clock, about 6.9 Gb/s. Release 1.0 was handed to chip integration,
 release 1.1 adds one register, ACKS_IGNORED, as an ECO on its routed layout,
-and release 1.2 fixes the window's sent entries (design review L2) as an ECO
-on release 1.1's.
+release 1.2 fixes the window's sent entries (design review L2) as an ECO
+on release 1.1's, and release 1.3, the tape-out database, adds spare cells,
+timing of scan capture and metal fill as an ECO on release 1.2's.
 
 ![Routed layout](doc/images/cheddar_mac_routed.png)
 
@@ -22,6 +23,11 @@ The picture is the final layout, drawn from the build of run W5 by
 run of the default flow rebuilt that layout byte for byte. The
 two SRAM bands (retry buffer south, reorder buffer north) face each other
 across their channels, and the logic fills the region between them.
+
+![Release 1.3's spare cells](doc/images/cheddar_mac_eco_1_3.png)
+
+Release 1.3's ECO, drawn by `scripts/eco_picture.py` from the build of run
+X7: its eleven groups of spare cells in red over release 1.2's cells.
 
 ## Targets and results
 
@@ -32,84 +38,100 @@ are from run X5, the ECO's whole sign-off of commit `1a693ac`, and from
 `make eco-checks` on the same build (`runs/eco_release_1_1.rst`). Release
 1.2's are from run X6, the whole sign-off of its ECO built from commit
 `4718748`, and from `make eco-checks-1.2` on the same build
-(`runs/eco_release_1_2.rst`). The bench figures are the largest over all
-runs of each release's bench (ten for 1.0 and 1.1, twelve for 1.2). X6
-ran release 1.2's bench before its last two tests, whose runs give the same
-figures.
+(`runs/eco_release_1_2.rst`). Release 1.3's are from run X7, the whole
+sign-off of its ECO and fill built from commit `5698611`, from the fill
+stage's run F3 on the same build, and from `make eco-fill-checks-1.3` and
+`make eco-checks-1.3` on it at commit `a7cf215` (`runs/eco_release_1_3.rst`).
+The bench figures are the largest over all runs of each release's bench (ten
+for 1.0 and 1.1, twelve for 1.2 and 1.3). Figures "with fill" are the
+project's own extraction and timing of the filled layout, which stand in
+because sign-off's extraction leaves fill out.
 
-| Target | Release 1.0 (W8, `f828ca7`) | Release 1.1 (X5, `1a693ac`) | Release 1.2 (X6, `4718748`) | Status |
-|---|---|---|---|---|
-| Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | setup slack +0.375 ns | +0.247 ns | +0.219 ns | met |
-| Register clock 17.40 ns, scan shift 40 ns | shift setup +16.09 ns | +16.08 ns | +16.08 ns | met |
-| Hold at the fast corner, 50 ps uncertainty | +0.040 ns | +0.054 ns | +0.055 ns | met |
-| Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50% | sign-off `sdc`, `slack` and `clocks` pass; port skew 0.097 ns | pass; port skew 0.096 ns | pass; port skew 0.094 ns | met |
-| Modes func and shift, full scan, clock gating | 3,482 scan flops in 8 chains, longest 481; 32 clock gates | 3,516 in 8 chains, longest 481; 33 clock gates; all shifted through in simulation | the same, no flop added; all shifted through in simulation | met |
-| Outline 1.6:1, PHY west, host east, AXI4-Lite north | die 2233.44 x 1394.82 um, ratio 1.6012 | the same; ports, pins and outline frozen | the same, frozen | met |
-| 54% starting utilization | 53.6% at the floorplan | the ECO starts from release 1.0's layout | the ECO starts from release 1.1's layout | met |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | `routing` and the TopMetal2 check pass | pass | pass | met |
-| Static IR drop 2% per rail | 0.030% (0.36 mV) | 0.030% (0.37 mV) | 0.030% (0.37 mV) | met |
-| DRC and LVS | 0 DRC markers, LVS passes; the kit's density check fails without fill (run D1) | 0 markers, LVS passes | 0 markers, LVS passes | met, density left to the chip's fill |
-| One subframe per 34 cycles each way | tx 34.0, rx 33.98 cycles per subframe | the same | the same | met |
-| New subframe host to PHY in at most 6 cycles; block ack at most 10 cycles after the last received beat | 5 and 5 cycles | 5 and 5 cycles | 5 and 5 cycles | met |
-| About 19,400 cells (first estimate 31,000, corrected from the measured netlist) | 19,430 synthesized | patched RTL 19,272 synthesized; the ECO adds 765 cells to 1.0's layout | patched RTL 19,352 synthesized; the ECO adds 375 cells to 1.1's layout | met |
-| ECO: no 1.0 cell moved, cells added at most 1,188, nets rerouted at most 4,036 | – | 0 moved, 0 resized, 765 added, 389 removed, 1,946 rerouted; frozen check passes | – | met |
-| ECO of 1.2: no 1.1 cell moved, cells added at most 524, nets rerouted at most 1,762 | – | – | 0 moved, 0 resized, 375 added, 154 removed, 914 rerouted; frozen check passes | met |
-| No number sent outside [base, next), whatever ACK arrives (design review L2) | fails: an ACK that frees a subframe in flight makes it send the number plus 64 | fails, as 1.0 | `ack_in_flight` passes over 39 positions; the pipeline model passes | met on 1.2; erratum of 1.0 and 1.1 |
-| Pre-route per-layer R and C within 10% of OpenRCX | R within 1.0%, C within 5.8% | R within 0.8%, C within 5.2% | R within 0.9%, C within 5.2% | met |
-| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint from the clock tree on | largest gap 0.226 ns (clock tree), 0.214 ns (global route), 0.127 ns (routed) | 0.191 ns and 0.164 ns at the global route of its two repair rounds, 0.175 ns routed | 0.175 ns at the global route of its repair round, 0.175 ns routed | met |
-| Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.203 ns and 1.993 ns, reg_clk 1.909 ns; best insertion found 1.788 ns (run T1, not adopted) | core_clk 0.211 ns and 2.001 ns, reg_clk 1.928 ns | core_clk 0.211 ns and 2.006 ns, reg_clk 1.934 ns | open after four attempts, see `runs/clock_tree_attempt4.rst` |
-| Hand-off views read back as the chip reads them | LEF, Liberty within 5 ps of flat timing at three corners, SPEF equal to sign-off's, netlists and GDS equal to what sign-off checked | the same checks pass on the ECO's views | the same checks pass on its views | met |
+| Target | Release 1.0 (W8, `f828ca7`) | Release 1.1 (X5, `1a693ac`) | Release 1.2 (X6, `4718748`) | Release 1.3 (X7, `5698611`) | Status |
+|---|---|---|---|---|---|
+| Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | setup slack +0.375 ns | +0.247 ns | +0.219 ns | +0.215 ns; +0.120 ns with fill | met |
+| Register clock 17.40 ns, scan shift and (from 1.3) capture 40 ns | shift setup +16.09 ns | +16.08 ns | +16.08 ns | shift and capture +16.08 ns; +15.95 ns with fill | met |
+| Hold at the fast corner, 50 ps uncertainty | +0.040 ns | +0.054 ns | +0.055 ns | +0.055 ns in func, shift and capture; +0.062 ns with fill | met |
+| Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50% | sign-off `sdc`, `slack` and `clocks` pass; port skew 0.097 ns | pass; port skew 0.096 ns | pass; port skew 0.094 ns | pass in three modes; port skew 0.100 ns | met |
+| Modes func and shift (and capture from 1.3), full scan, clock gating | 3,482 scan flops in 8 chains, longest 481; 32 clock gates | 3,516 in 8 chains, longest 481; 33 clock gates; all shifted through in simulation | the same, no flop added; all shifted through in simulation | the same chains, all shifted through; 22 spare flops off the chains | met |
+| Outline 1.6:1, PHY west, host east, AXI4-Lite north | die 2233.44 x 1394.82 um, ratio 1.6012 | the same; ports, pins and outline frozen | the same, frozen | the same, frozen | met |
+| 54% starting utilization | 53.6% at the floorplan | the ECO starts from release 1.0's layout | the ECO starts from release 1.1's layout | the ECO starts from release 1.2's layout | met |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | `routing` and the TopMetal2 check pass | pass | pass | pass, the TopMetal2 check with fill | met |
+| Static IR drop 2% per rail | 0.030% (0.36 mV) | 0.030% (0.37 mV) | 0.030% (0.37 mV) | 0.031% (0.37 mV) | met |
+| DRC and LVS | 0 DRC markers, LVS passes; the kit's density check fails without fill (run D1) | 0 markers, LVS passes | 0 markers, LVS passes | filled GDS: 0 markers but density, LVS passes | met but density |
+| The kit's density rules after fill (from 1.3) | – | – | – | every maximum met, TopMetal1 30.7% and TopMetal2 26.0%; Activ 33.0% and Metal1 to Metal5 27.2 to 31.3% under the global 35%, four metals' worst window 23.0 to 24.5% under 25% | open, see below |
+| One subframe per 34 cycles each way | tx 34.0, rx 33.98 cycles per subframe | the same | the same | the same | met |
+| New subframe host to PHY in at most 6 cycles; block ack at most 10 cycles after the last received beat | 5 and 5 cycles | 5 and 5 cycles | 5 and 5 cycles | 5 and 5 cycles | met |
+| About 19,400 cells (first estimate 31,000, corrected from the measured netlist) | 19,430 synthesized | patched RTL 19,272 synthesized; the ECO adds 765 cells to 1.0's layout | patched RTL 19,352 synthesized; the ECO adds 375 cells to 1.1's layout | RTL of 1.2, 19,352 synthesized; the ECO adds 385 spare and tie cells to 1.2's layout | met |
+| ECO: no 1.0 cell moved, cells added at most 1,188, nets rerouted at most 4,036 | – | 0 moved, 0 resized, 765 added, 389 removed, 1,946 rerouted; frozen check passes | – | – | met |
+| ECO of 1.2: no 1.1 cell moved, cells added at most 524, nets rerouted at most 1,762 | – | – | 0 moved, 0 resized, 375 added, 154 removed, 914 rerouted; frozen check passes | – | met |
+| ECO of 1.3: no 1.2 cell moved, cells added at most 500, nets rerouted at most 1,316 | – | – | – | 0 moved, 0 resized, 385 added, 0 removed, 377 rerouted; frozen check passes | met |
+| No number sent outside [base, next), whatever ACK arrives (design review L2) | fails: an ACK that frees a subframe in flight makes it send the number plus 64 | fails, as 1.0 | `ack_in_flight` passes over 39 positions; the pipeline model passes | the RTL of 1.2 | met on 1.2 and 1.3; erratum of 1.0 and 1.1 |
+| Pre-route per-layer R and C within 10% of OpenRCX | R within 1.0%, C within 5.8% | R within 0.8%, C within 5.2% | R within 0.9%, C within 5.2% | R within 0.9%, C within 5.4%; with fill C within 9.2% | met |
+| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint from the clock tree on | largest gap 0.226 ns (clock tree), 0.214 ns (global route), 0.127 ns (routed) | 0.191 ns and 0.164 ns at the global route of its two repair rounds, 0.175 ns routed | 0.175 ns at the global route of its repair round, 0.175 ns routed | against the timing with fill: 0.171 ns at the global route of its repair round and routed | met |
+| Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.203 ns and 1.993 ns, reg_clk 1.909 ns; best insertion found 1.788 ns (run T1, not adopted) | core_clk 0.211 ns and 2.001 ns, reg_clk 1.928 ns | core_clk 0.211 ns and 2.006 ns, reg_clk 1.934 ns | core_clk 0.211 ns and 2.009 ns, reg_clk 1.937 ns | open after four attempts, see `runs/clock_tree_attempt4.rst` |
+| Hand-off views read back as the chip reads them | LEF, Liberty within 5 ps of flat timing at three corners, SPEF equal to sign-off's, netlists and GDS equal to what sign-off checked | the same checks pass on the ECO's views | the same checks pass on its views | the same checks pass; SPEF and Liberty from the extraction with fill, and equal to it | met |
 
 ## What is closed and what is open
 
-The block is **not signed off**. The sign-off command passes on all three
-releases: SIGNOFF PASS with 30 checks for release 1.0 (W8), for the ECO of
-release 1.1 (X5) and for the ECO of release 1.2 (X6), each ECO with its
-frozen check and goals. Release 1.1's release run W10 rebuilt releases 1.0
-and 1.1 byte for byte from a clean checkout of `076f2f7` and gave SIGNOFF
-PASS for both (`runs/signoff_release_1_1.rst`). Release 1.2's release run
-W12 is `make signoff` in a clean checkout of its release commit `b850445`.
-It rebuilt all three layouts byte for byte and gave SIGNOFF PASS for each,
-with every recorded figure unchanged (`runs/signoff_release_1_2.rst`). One
-of the project's own checks still fails, so `make signoff` fails. It stands
-in `signoff/pending` with its figures: the clock tree's insertion delay and
-skew against the specification's planning limits, on every release, missed
-after four attempts (`runs/clock_tree_attempt4.rst`).
+Sign-off gave SIGNOFF PASS with 30 checks for release 1.0 (W8), for the ECO
+of release 1.1 (X5) and for the ECO of release 1.2 (X6), each ECO with its
+frozen check and goals. Release 1.2's release run W12, `make signoff` in a
+clean checkout of `b850445`, rebuilt all three layouts byte for byte and gave
+SIGNOFF PASS for each with every recorded figure unchanged
+(`runs/signoff_release_1_2.rst`).
 
-Release 1.2 closes design review L2. Releases 1.0 and 1.1 keep it as their
-erratum: an ACK that frees a subframe whose CRC beat has not gone makes them
-retransmit that number plus 64, outside the window.
+Release 1.3 did not get SIGNOFF PASS. Its whole sign-off X7 passed 29 checks
+(its frozen check, goals and capture mode among them) and left `drc` open,
+on the kit's density rules alone: the global minima of Activ and Metal1 to
+Metal5 and the 800 um windows of Metal1, Metal2, Metal3 and Metal5 over the
+logic, which the kit's fill generator cannot reach on this block
+(`doc/specification.rst`, "Metal fill"). They stand in `signoff/pending`,
+so sign-off says SIGNOFF OPEN. Sign-off's extraction leaves the fill out,
+which a row beginning with 'tool:' in `signoff/pending` records. The
+project's extraction and timing of the filled layout stand in for it
+(`make eco-fill-checks-1.3`), and meet setup and hold in func, shift and
+capture at both corners.
+
+Of the project's own checks, only the clock tree's planning limits fail, on
+every release: its insertion delay and skew, missed after four attempts
+(`runs/clock_tree_attempt4.rst`). So `make signoff` fails and the block is
+not signed off.
+
+Release 1.2 and 1.3 close design review L2. Releases 1.0 and 1.1 keep it as
+their erratum: an ACK that frees a subframe whose CRC beat has not gone makes
+them retransmit that number plus 64, outside the window.
 `make check-eco-ack-frees-unsent` requires that run to fail on 1.0 and 1.1
 and to pass on 1.2, and `doc/release_notes.rst` says what a system on the
 old releases can do about it.
 
 A first release commit of release 1.1, `6c2a163` (run W9), missed the
 checkpoint slack correlation on the ECO. The ECO stage changed after it,
-and its figures above replace that commit's.
+and its figures above replace that commit's. A first release commit of
+release 1.2, `ce6f552` (run W11), gave SIGNOFF PASS on all three releases
+with the figures above. Two mutants of further draws then proved visible,
+and release 1.2's bench gained a test for each, so the release was cut again
+with the same layout.
 
-A first release commit of release 1.2, `ce6f552` (run W11), gave SIGNOFF
-PASS on all three releases with the figures above. Two mutants of further
-draws then proved visible, and release 1.2's bench gained a test for each,
-so the release was cut again with the same layout.
-
-Closed on every release: bench (ten runs, twelve on 1.2), coverage (98.4% of
-lines and 96.7% of branches on 1.1's patched RTL, 99.7% and 98.1% on 1.2's),
-mutants (all drawn caught, and on 1.2 the survivors of four more draws have
-tests or a proof that no output of their unit sees them, `make ci-proofs`),
-gate-level
-simulation, equivalence and RTL checks, crossings, timing in both modes at
-every corner, electrical rules, power (31.4 mW on the workload), IR drop,
-routing, antennas, DRC, LVS, the outline goal, the scan shift through every
+Closed on every release: bench (ten runs, twelve on 1.2 and 1.3), coverage
+(98.4% of lines and 96.7% of branches on 1.1's patched RTL, 99.7% and 98.1%
+on 1.2's and 1.3's), mutants (all drawn caught, and on 1.2 the survivors of
+four more draws have tests or a proof that no output of their unit sees
+them, `make ci-proofs`), gate-level simulation, equivalence and RTL checks,
+crossings, timing in every mode at every corner, electrical rules, power
+(31.4 mW on the workload), IR drop, routing, antennas, LVS, DRC but the
+density rules of release 1.3, the outline goal, the scan shift through every
 chain, the reset check (control outputs and every register read after
 reset), the TopMetal2 spacing, both correlation figures and the read-back
 of the hand-off views.
 
-Open or not checked, and listed in `doc/release_notes.rst` with the limits of the
-bench and of the hand-off: metal density (releases 1.0 to 1.2 have no
-fill, and the fill stage for release 1.3 raises every layer but leaves the block
-short of the kit's density limits, run F1 in `runs/fill_1_2.rst`), the IR drop of the
-chip's grid above the block's TopMetal2 pins, and capture cycles in scan
-mode.
+Open or not checked, and listed in `doc/release_notes.rst` with the limits of
+the bench and of the hand-off: the density minima above on release 1.3
+(releases 1.0 to 1.2 have no fill), the IR drop of the chip's grid above the
+block's TopMetal2 pins, and capture cycles in scan mode on releases 1.0 to
+1.2. A spare cell lies up to a few hundred micrometres from the logic that a
+fix would change, so a fix on a path with under about 0.5 ns of slack cannot
+count on one.
 
 The block is one level with no hardened partition, so there is no
 hierarchy to time flat and the flat-timing script of a hierarchical block
@@ -149,11 +171,14 @@ rest. The kit is read at run time from `$PDK_ROOT/ihp-sg13g2`.
 | `make eco-source-1.2`, `make eco-synth-1.2` | release 1.2's patched copy, and its synthesis |
 | `make eco-checks-1.2` | the project's checks on release 1.2's layout, after its sign-off (`signoff run signoff/cheddar_mac_eco_1_2.toml`) |
 | `make eco-exceptions-1.2` | writes the list of cells that release 1.2's ECO removed, for review and commit |
-| `make -j2 fill-1.2` | the fill stage on release 1.2's layout, the stand-in for release 1.3: the kit's fill generator, the filled GDS, the list of metal fill rectangles and the densities in `build/fill_1_2/` (about 4 minutes) |
-| `make check-fill-density-1.2` | the kit's density deck on the filled GDS, failing on any marker (about 4 minutes). `make check-fill-density-broken-1.2` requires it to fail on the unfilled GDS |
-| `make check-fill-chip-1.2` | runs the generator's metal steps over the filled block in a small chip with the nofill markers of `doc/integration.rst`, and fails if any chip fill lands on the block. `make check-fill-chip-broken-1.2` requires fill on it without the markers |
-| `make check-fill-topmetal2-1.2` | the TopMetal2 check on the filled GDS |
-| `make signoff` | everything from a clean checkout: the three releases, their sign-off runs and the project's own scripts on each layout |
+| `make eco-1.3` | release 1.3: release 1.2's RTL on a copy, its synthesis, the ECO stage with the spare cells and capture timing on release 1.2's routed database, and the fill stage, with the filled GDS, picture and hand-off views (SPEF and Liberty with fill) in `build/eco_1_3/` |
+| `make -j3 fill-1.3` | the fill stage alone: the kit's fill generator on release 1.3's layout, the filled GDS, the list of metal fill rectangles and the densities (`build/eco_1_3/fill/`, about 4 minutes). `make -j3 fill-1.2` is the trial on release 1.2's layout |
+| `make eco-fill-checks-1.3` | the timing with fill: release 1.3 extracted with its fill and timed in func, shift and capture at the slow and fast corners, the fill's capacitance and the layer RC fit with fill; fails on a negative slack (after its sign-off) |
+| `make eco-fill-checks-selftest-1.3` | shows each of those checks, and the correlation against a reference, failing on a bad input |
+| `make eco-checks-1.3` | the project's checks on release 1.3's filled layout, its checkpoints held to the timing with fill |
+| `make check-fill-chip-1.3` | runs the generator's metal steps over the filled block in a small chip with the no-fill markers of `doc/integration.rst`, and fails if any chip fill lands on the block. `make check-fill-chip-broken-1.3` requires it to fail without the markers |
+| `make check-fill-topmetal2-1.3` | the TopMetal2 check on the filled GDS |
+| `make signoff` | everything from a clean checkout: the four releases, their sign-off runs, the timing with fill of release 1.3 and the project's own scripts on each layout |
 | `make check-eco-ack-frees-unsent` | runs release 1.2's `ack_in_flight` on the RTL of each release and requires it to fail on 1.0 and 1.1 (their erratum) and to pass on 1.2; part of `make signoff` |
 | `make model` | the two Murphi models of the window protocol, and the pipeline model with the CRC beat rule of releases 1.0 and 1.1, which must fail (outside CI, about 35 s) |
 | `make prove-release-drain` | proves with SymbiYosys that the mutant `~drain_active` of `mac_rx_release` changes no output (about 80 s with its covers, `runs/release_drain_proof.rst`); `make prove-release-drain-broken` shows the proof failing on an observable mutant |
@@ -173,7 +198,8 @@ left to `make signoff` alone.
 - `doc/integration.rst`: notes for chip integration.
 - `doc/flow.rst`: the flow, its technology set-up and margins, and how to
   measure the correlation figures on a new block.
-- `doc/release_notes.rst`: what releases 1.0, 1.1 and 1.2 hold, their sign-off
+- `doc/release_notes.rst`: what releases 1.0 to 1.3 hold, their sign-off
   runs, the open items, the views' checksums and the known limits.
-- `eco/`: the RTL and bench patches of each release after 1.0, a folder each.
+- `eco/`: the RTL and bench patches of releases 1.1 and 1.2, a folder each
+  (release 1.3 changes no RTL).
 - `runs/`: the run table and a record of each run that decided something.
