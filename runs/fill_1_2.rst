@@ -126,9 +126,9 @@ whole-die figures to 0.01 point.
 The density deck
 ----------------
 
-``make check-fill-density-1.2`` fails with 19 markers, against 69 on the
-unfilled GDS of the same layout (``make check-fill-density-broken-1.2``,
-which requires that failure). TM1.c and M4Fil.h now pass, and the failing
+The stage's own run of the kit's density deck (a target since removed, as
+sign-off's DRC runs that deck with ``[decks] density``) failed with 19
+markers, against 69 on the unfilled GDS of the same layout. TM1.c and M4Fil.h now pass, and the failing
 windows on Metal1, Metal2, Metal3 and Metal5 fell from 6, 15, 10 and 15 to 3
 each, all in the middle row of windows (y from 400 to 1,200 um), where the
 logic lies between the two SRAM bands. Each deck run took about 4 minutes on
