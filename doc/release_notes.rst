@@ -72,8 +72,12 @@ marker of the main DRC rules on the filled GDS, LVS passing, 31.4 mW and
 1.3*). Sign-off's extraction does not see the fill, so the project's timing
 with fill stands in (``make eco-fill-checks-1.3``): setup +0.120 ns and hold
 +0.062 ns in func, and every mode met at both corners. Every project script
-passed on the filled layout but the clock tree. The release run is given
-in *Sign-off for release 1.3*.
+passed on the filled layout but the clock tree. The release commit is
+``7694cb1``. The release run W13 is ``make signoff`` in a fresh clone of it,
+which rebuilt all four releases byte for byte, gave SIGNOFF PASS for
+releases 1.0 to 1.2 and SIGNOFF OPEN for release 1.3 on its density rules,
+met the timing with fill, and failed among the project's scripts only on
+the clock tree (*Sign-off for release 1.3*).
 
 Open items
 ----------

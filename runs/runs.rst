@@ -485,3 +485,12 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - –
+   * - W13
+     - release run of release 1.3, make signoff from a clean checkout of ``7694cb1``: all four layouts at their checksums, SIGNOFF PASS on 1.0 to 1.2 with the record unchanged, SIGNOFF OPEN on 1.3 (30 passed, ``drc`` open on density); timing with fill met; only the clock tree fails among the project's scripts; 91.0 min on 8 threads
+     - +0.375 / +0.247 / +0.219 / +0.215
+     - 0
+     - +0.040 / +0.054 / +0.055 / +0.055
+     - –
+     - 0 (kit deck) on 1.0 to 1.2; 1.3 density only
+     - 434,066 / 439,669 / 441,554 / 446,584
+     - Sign-off for release 1.3

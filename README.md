@@ -81,6 +81,12 @@ clean checkout of `b850445`, rebuilt all three layouts byte for byte and gave
 SIGNOFF PASS for each with every recorded figure unchanged
 (`runs/signoff_release_1_2.rst`).
 
+Release 1.3's release run W13 is `make signoff` in a clean checkout of its
+release commit `7694cb1`. It rebuilt all four layouts byte for byte, gave
+SIGNOFF PASS for releases 1.0 to 1.2 with their records unchanged and
+SIGNOFF OPEN for release 1.3, and among the project's scripts failed only on
+the clock tree (`runs/signoff_release_1_3.rst`).
+
 Release 1.3 did not get SIGNOFF PASS. Its whole sign-off X7 passed 29 checks
 (its frozen check, goals and capture mode among them) and left `drc` open,
 on the kit's density rules alone: the global minima of Activ and Metal1 to
@@ -185,9 +191,10 @@ rest. The kit is read at run time from `$PDK_ROOT/ihp-sg13g2`.
 | `make prove-scoreboard-offset`, `make prove-tx-held`, `make prove-rx-answer` | prove that the survivors `offset[5]` stuck at 1, `held_owed`'s clear stuck at 1 and `answer` without reset change no output of their units (a few seconds each, `runs/survivor_proofs.rst`); each has a `-broken` target that must fail |
 | `make show-release-slot` | shows the survivor `drain_slot` of `mac_rx_release` at the scoreboard's `header_accept` in a short simulation; `make show-release-slot-broken` runs it on the unmutated unit, where it must fail |
 
-CI runs `bash .ci/run`, which calls `make ci`. It takes about four minutes
-(run C1) and runs the function checks of every release, so none of them is
-left to `make signoff` alone.
+CI runs `bash .ci/run`, which calls `make ci`. It takes about five minutes
+(run C3, 4.7 minutes) and runs the function checks of every release and the
+early constraint check of release 1.3 with its capture mode, so none of them
+is left to `make signoff` alone.
 
 ## Documents
 
