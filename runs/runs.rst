@@ -494,3 +494,12 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck) on 1.0 to 1.2; 1.3 density only
      - 434,066 / 439,669 / 441,554 / 446,584
      - Sign-off for release 1.3
+   * - C4
+     - CI, ``bash .ci/run`` in a clean clone of ``647726c`` (release 1.3's records on top of its release commit) with an empty HOME; 4.9 min on 8 threads
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
