@@ -9,10 +9,12 @@ FILL_RELEASES := 1.2 $(if $(ECO_DIR_1.3),1.3)
 FILL_DIR_1.2 := build/fill_1_2
 FILL_DEF_1.2 := $(ECO_DIR_1.2)/layout/8_eco.def
 FILL_GDS_1.2 := $(ECO_DIR_1.2)/layout/final.gds
+FILL_NETLIST_1.2 := $(ECO_DIR_1.2)/layout/8_eco.v
 
 FILL_DIR_1.3 := $(ECO_DIR_1.3)/fill
 FILL_DEF_1.3 := $(ECO_DIR_1.3)/layout/8_eco.def
 FILL_GDS_1.3 := $(ECO_DIR_1.3)/layout/final.gds
+FILL_NETLIST_1.3 := $(ECO_DIR_1.3)/layout/8_eco.v
 
 # Settings, for every release unless one sets its own
 FILL_STAGE_LAYERS   ?= Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
@@ -24,12 +26,32 @@ FILL_MACRO_PIN_BAND ?= 10.0
 FILL_DEVICE_MARGIN  ?= 1.5
 FILL_THREADS        ?= 4
 
+# Fill-to-fill distances of the Metal step, Metal1 to Metal5, as typed into
+# the generator's dialog (flow/fill_distances.rb); empty: its batch mode's own
+# 1.5 and 2.0 um, which leave this block under the density minima. 0.45 um
+# keeps a little over the rules' 0.42 um.
+FILL_METAL_DISTANCES ?= 0.45 0.45 0.45 0.45 0.45
+
+# Wires of the setup paths under FILL_CRITICAL_SLACK (ns, slow corner, func,
+# on the unfilled extraction) keep FILL_CRITICAL_KEEPOUT (um) of fill-free
+# room on their layer and the layers above and below; empty: none
+FILL_CRITICAL_SLACK   ?= 0.6
+FILL_CRITICAL_KEEPOUT ?= 2.0
+FILL_CRITICAL_SDC     ?= constraints/cheddar_mac_func.sdc
+FILL_CRITICAL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+
 FILL_KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 FILL_GENERATOR := $(FILL_KIT)/tech/scripts/filler.py
 FILL_LEF       := $(LAYOUT_LEF)
 FILL_MAP       := $(PLATFORM_DIR)/sg13g2.map
 FILL_TIME      := /usr/bin/time -f "%e s, %M kB at most"
 FILL_RUN       := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(FILL_KIT) klayout -n sg13g2 -zz -r $(FILL_GENERATOR)
+FILL_DISTANCES_RUN := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(FILL_KIT) klayout -n sg13g2 -zz \
+	-r $(abspath flow/fill_distances.rb) -rd generator=$(FILL_GENERATOR)
+fill_empty :=
+fill_space := $(fill_empty) $(fill_empty)
+fill_comma := ,
 
 # The generator's steps that the layers need, and the switches that skip the others
 fill_setting = $(or $(FILL_$(1)_$(2)),$(FILL_$(1)))
@@ -44,8 +66,29 @@ define fill_release
 
 fill-$(1): $(FILL_DIR_$(1))/final.gds $(FILL_DIR_$(1))/fill_metal.txt $(FILL_DIR_$(1))/density.txt
 
+# The setup paths with least slack, on the project's extraction of the
+# unfilled layout (equal to sign-off's), and the nets that fill keeps clear of
+$(FILL_DIR_$(1))/critical/rcx_slow.spef: scripts/extract_routed.tcl $(FILL_DEF_$(1)) $(TECH_DIR)/tech.tcl
+	rm -rf $(FILL_DIR_$(1))/critical
+	mkdir -p $(FILL_DIR_$(1))/critical
+	CHECK_DEF=$(FILL_DEF_$(1)) CHECK_SPEF=$(FILL_DIR_$(1))/critical/rcx.spef CHECK_TECH=$(TECH_DIR)/tech.tcl \
+		$(OPENROAD) -exit -no_init -threads 1 scripts/extract_routed.tcl > $(FILL_DIR_$(1))/critical/rcx.log 2>&1 \
+		|| { tail -n 5 $(FILL_DIR_$(1))/critical/rcx.log; false; }
+
+$(FILL_DIR_$(1))/critical/nets.txt: flow/fill_critical_nets.tcl $(FILL_DIR_$(1))/critical/rcx_slow.spef \
+		$(FILL_NETLIST_$(1)) $(FILL_CRITICAL_SDC)
+	CRITICAL_LIBERTY="$(FILL_CRITICAL_LIBERTY)" CRITICAL_NETLIST=$(FILL_NETLIST_$(1)) \
+		CRITICAL_SPEF=$(FILL_DIR_$(1))/critical/rcx_slow.spef CRITICAL_SDC=$(FILL_CRITICAL_SDC) \
+		CRITICAL_SLACK=$(call fill_setting,CRITICAL_SLACK,$(1)) CRITICAL_NETS=$$@.tmp \
+		$(OPENROAD) -exit -no_init -threads 1 flow/fill_critical_nets.tcl > $(FILL_DIR_$(1))/critical/nets.log 2>&1 \
+		|| { tail -n 5 $(FILL_DIR_$(1))/critical/nets.log; false; }
+	tail -n 1 $(FILL_DIR_$(1))/critical/nets.log
+	mv $$@.tmp $$@
+
+FILL_CRITICAL_$(1) := $(if $(call fill_setting,CRITICAL_SLACK,$(1)),$(FILL_DIR_$(1))/critical/nets.txt)
+
 # Inputs of the generator
-$(FILL_DIR_$(1))/work/metal_in.gds: flow/fill_prepare.py $(FILL_DEF_$(1)) $(FILL_GDS_$(1))
+$(FILL_DIR_$(1))/work/metal_in.gds: flow/fill_prepare.py $(FILL_DEF_$(1)) $(FILL_GDS_$(1)) $$(FILL_CRITICAL_$(1))
 	rm -rf $(FILL_DIR_$(1))/work
 	mkdir -p $(FILL_DIR_$(1))/work
 	$(FILL_TIME) -o $(FILL_DIR_$(1))/work/prepare.time $(PYTHON_EXE) flow/fill_prepare.py \
@@ -55,6 +98,8 @@ $(FILL_DIR_$(1))/work/metal_in.gds: flow/fill_prepare.py $(FILL_DEF_$(1)) $(FILL
 		--macro-layers "$(call fill_setting,MACRO_LAYERS,$(1))" \
 		--macro-pin-band $(call fill_setting,MACRO_PIN_BAND,$(1)) \
 		--device-margin $(call fill_setting,DEVICE_MARGIN,$(1)) \
+		$(if $(FILL_CRITICAL_$(1)),--critical-nets $(FILL_CRITICAL_$(1)) \
+			--critical-keepout $(call fill_setting,CRITICAL_KEEPOUT,$(1))) \
 		--metal-out $(FILL_DIR_$(1))/work/metal_in.gds --activ-out $(FILL_DIR_$(1))/work/activ_in.gds \
 		2>&1 | tee $(FILL_DIR_$(1))/work/prepare.log
 
@@ -65,9 +110,12 @@ $(FILL_DIR_$(1))/work/activ_out.gds: $(FILL_DIR_$(1))/work/activ_in.gds
 	cd $(FILL_DIR_$(1))/work && $(FILL_TIME) -o activ.time $(FILL_RUN) -rd output_file=activ_out.gds \
 		-rd no_metal -rd no_topmetal activ_in.gds > activ.log 2>&1
 
-$(FILL_DIR_$(1))/work/metal_out.gds: $(FILL_DIR_$(1))/work/metal_in.gds
-	cd $(FILL_DIR_$(1))/work && $(FILL_TIME) -o metal.time $(FILL_RUN) -rd output_file=metal_out.gds \
-		-rd no_activ -rd no_topmetal metal_in.gds > metal.log 2>&1
+$(FILL_DIR_$(1))/work/metal_out.gds: $(FILL_DIR_$(1))/work/metal_in.gds flow/fill_distances.rb
+	cd $(FILL_DIR_$(1))/work && $(FILL_TIME) -o metal.time \
+		$(if $(call fill_setting,METAL_DISTANCES,$(1)),$(FILL_DISTANCES_RUN) \
+			-rd distances=$(subst $(fill_space),$(fill_comma),$(strip $(call fill_setting,METAL_DISTANCES,$(1)))),$(FILL_RUN)) \
+		-rd output_file=metal_out.gds -rd no_activ -rd no_topmetal metal_in.gds > metal.log 2>&1 \
+		|| { tail -n 5 metal.log; false; }
 
 # The top metals' 5 x 10 um squares on a 8.05 x 13.05 um grid fit between
 # the supply straps only where the grid happens to fall into a gap, so the

@@ -28,6 +28,9 @@ def parse_arguments():
     parser.add_argument("--top", required=True)
     parser.add_argument("--edge", type=float, required=True, help="fill-free margin inside the die, um")
     parser.add_argument("--clock-keepout", type=float, required=True, help="um around clock wires")
+    parser.add_argument("--critical-nets", help="file of nets, one a line, that fill keeps further from")
+    parser.add_argument("--critical-keepout", type=float, default=0.0,
+                        help="um around those nets' wires, on their layer and the layers above and below")
     parser.add_argument("--macro-layers", required=True, help="layers kept clear over the macros")
     parser.add_argument("--macro-pin-band", type=float, required=True,
                         help="depth of the band kept clear outside a macro's pin edge, um")
@@ -101,7 +104,7 @@ def clock_nets(def_file):
 
 
 def clock_wires(routed, names, layer):
-    """Routing and via shapes of the clock nets on one GDS layer, in the top cell's frame."""
+    """Routing and via shapes of the named nets (clock nets, or others) on one GDS layer, in the top cell's frame."""
     top = routed.top_cell()
     index = routed.find_layer(layer, 0)
     wires = kdb.Region()
@@ -187,6 +190,30 @@ def main():
     if not clock_zones:
         sys.exit("no routed clock wire found")
 
+    # Wires of the nets on the setup paths with least slack: fill keeps the
+    # keep-out from them on their own layer and on the layers above and below,
+    # where it would face them across the dielectric
+    critical_zones = {}
+    if arguments.critical_nets:
+        with open(arguments.critical_nets) as lines:
+            critical = {line.strip().replace("\\", "") for line in lines if line.strip() and not line.startswith("#")}
+        if not critical:
+            sys.exit(f"no net in {arguments.critical_nets}")
+        critical_keepout = int(round(arguments.critical_keepout / dbu))
+        stack = SIGNAL_LAYERS + ["TopMetal1", "TopMetal2"]
+        wires = {name: clock_wires(routed, critical, LAYERS[name]) for name in stack}
+        found = sum(region.count() for region in wires.values())
+        if found == 0:
+            sys.exit(f"no routed wire of the nets in {arguments.critical_nets}")
+        for position, name in enumerate(stack):
+            near = kdb.Region()
+            for other in stack[max(0, position - 1):position + 2]:
+                near += wires[other]
+            if not near.is_empty():
+                critical_zones[name] = near.sized(critical_keepout)
+        print(f"fill prepare: {found} shapes of {len(critical)} critical nets, kept {arguments.critical_keepout} um "
+              f"clear on their layers and the layers beside")
+
     # Metal input: the block as it is, the frame and the keep-outs
     layout = kdb.Layout()
     layout.read(arguments.gds)
@@ -208,6 +235,8 @@ def main():
     for name in SIGNAL_LAYERS:
         block.shapes(layout.layer(LAYERS[name], NOFILL)).insert(pin_bands)
     for name, zone in clock_zones.items():
+        block.shapes(layout.layer(LAYERS[name], NOFILL)).insert(zone)
+    for name, zone in critical_zones.items():
         block.shapes(layout.layer(LAYERS[name], NOFILL)).insert(zone)
     layout.write(arguments.metal_out)
 
