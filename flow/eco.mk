@@ -52,6 +52,7 @@ ECO_REPAIR_1.3     := touched
 ECO_CHECKPOINT_1.3 := connected
 ECO_SPARES_1.3     := flow/spares.tcl
 ECO_CAPTURE_1.3    := constraints/cheddar_mac_capture.sdc
+ECO_DECAPS_1.3     := sg13g2_decap_4
 ECO_CONFIG_1.3     := signoff/cheddar_mac_eco_1_3.toml
 ECO_REMOVED_1.3    := signoff/cheddar_mac_eco_1_3_removed.toml
 ECO_SIGNOFF_1.3    ?= build/signoff/cheddar_mac_eco_1_3
@@ -64,6 +65,15 @@ ECO_GDS_1.2         := $(ECO_DIR_1.2)/layout/final.gds
 ECO_GDS_1.3         := $(ECO_DIR_1.3)/fill/final.gds
 ECO_FILL_1.3        := $(ECO_DIR_1.3)/fill/fill_metal.txt
 ECO_FILL_CHECKS_1.3 := $(ECO_DIR_1.3)/fill_checks
+
+# Decaps in place of fillers, for a release that sets ECO_DECAPS_x: each
+# filler of 8 sites is two slots of the 4-site decap, one of 4 sites one;
+# a slot where the decap's Metal1 would come within the clearance of the
+# routed Metal1 (0.22 um is the widest Metal1 spacing of the technology
+# LEF) keeps a filler of 4 sites
+ECO_DECAP_SPACER    := sg13g2_fill_4
+ECO_DECAP_SLOTS     := sg13g2_fill_8=2 sg13g2_fill_4=1
+ECO_DECAP_CLEARANCE := 0.25
 
 ECO_COPIED   := rtl tb model constraints design.json
 ECO_CELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -127,12 +137,15 @@ $(ECO_DIR_$(1))/cones.json: flow/eco_cones.py $(ECO_DIR_$(1))/compare/report.jso
 
 # The stage
 $(ECO_DIR_$(1))/layout/8_eco.odb: flow/eco.tcl $(BACKEND_COMMON) $(ECO_DIR_$(1))/cones.json $(ECO_START_$(1)).odb \
-		$(ECO_SPARES_$(1)) $(ECO_CAPTURE_$(1))
+		$(ECO_SPARES_$(1)) $(ECO_CAPTURE_$(1)) $(if $(ECO_DECAPS_$(1)),flow/decap_select.py)
 	rm -rf $(ECO_DIR_$(1))/layout/reports
 	mkdir -p $(ECO_DIR_$(1))/layout
 	ECO_DIR=$(ECO_DIR_$(1))/layout ECO_CONES=$(ECO_DIR_$(1))/cones.tcl ECO_START=$(ECO_START_$(1)).odb \
 		ECO_PREFIX=$(ECO_PREFIX_$(1)) ECO_REPAIR=$(ECO_REPAIR_$(1)) \
 		ECO_CHECKPOINT=$(ECO_CHECKPOINT_$(1)) ECO_SPARES=$(ECO_SPARES_$(1)) ECO_CAPTURE=$(ECO_CAPTURE_$(1)) \
+		$(if $(ECO_DECAPS_$(1)),ECO_DECAPS=$(ECO_DECAPS_$(1)) ECO_DECAP_SPACER=$(ECO_DECAP_SPACER) \
+		ECO_DECAP_SLOTS="$(ECO_DECAP_SLOTS)" ECO_DECAP_CLEARANCE=$(ECO_DECAP_CLEARANCE) \
+		ECO_DECAP_LEF="$(LAYOUT_LEF)" ECO_PYTHON=$(PYTHON_EXE)) \
 		$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ECO_DIR_$(1))/layout/8_eco.log
 
 $(ECO_DIR_$(1))/layout/final.gds: scripts/merge_gds.py $(ECO_DIR_$(1))/layout/8_eco.odb

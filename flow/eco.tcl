@@ -960,6 +960,73 @@ while {$round < 2 || (([worst_slack max slow] < $tech(margin,eco) || [worst_slac
     }
 }
 
+# With ECO_DECAPS set to a decap master, fillers give way to decap cells of
+# the same sites where the decap's Metal1 keeps ECO_DECAP_CLEARANCE from the
+# routed Metal1 beside it (flow/decap_select.py). Decaps carry more Activ and
+# Metal1 than fillers, for the kit's density rules; no wire changes.
+proc place_decaps {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set fillers_def $::eco_dir/8_eco_fillers.def
+    set list_file $::eco_dir/8_eco_decaps.txt
+    write_def $fillers_def
+    set lefs {}
+    foreach lef $::env(ECO_DECAP_LEF) {
+        lappend lefs --lef $lef
+    }
+    puts [exec $::env(ECO_PYTHON) flow/decap_select.py --def $fillers_def {*}$lefs \
+        --decap $::env(ECO_DECAPS) --spacer $::env(ECO_DECAP_SPACER) --slots {*}$::env(ECO_DECAP_SLOTS) \
+        --clearance $::env(ECO_DECAP_CLEARANCE) --out $list_file]
+    file delete $fillers_def
+    set decap [$db findMaster $::env(ECO_DECAPS)]
+    set spacer [$db findMaster $::env(ECO_DECAP_SPACER)]
+    if {$decap eq "NULL" || $spacer eq "NULL"} {
+        error "decaps: no master $::env(ECO_DECAPS) or $::env(ECO_DECAP_SPACER)"
+    }
+    set step [$decap getWidth]
+    set prefix [string toupper $::name_prefix]
+    set count 0
+    set changed 0
+    set source [open $list_file]
+    while {[gets $source line] >= 0} {
+        if {[string match "#*" $line]} continue
+        set masters [lassign $line name]
+        set filler [$block findInst $name]
+        if {$filler eq "NULL"} {
+            error "decaps: no filler $name"
+        }
+        lassign [$filler getLocation] x y
+        set orient [$filler getOrient]
+        if {[llength $masters] * $step != [[$filler getMaster] getWidth]} {
+            error "decaps: $name is not [llength $masters] slots of [$decap getName]"
+        }
+        odb::dbInst_destroy $filler
+        incr changed
+        foreach master_name $masters {
+            set master [expr {$master_name eq [$decap getName] ? $decap : $spacer}]
+            set inst [odb::dbInst_create $block $master "${prefix}DECAP_$count"]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr count
+            incr x $step
+        }
+    }
+    close $source
+    global_connect
+    check_placement -verbose
+    set decaps 0
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] eq $decap} {
+            incr decaps
+        }
+    }
+    puts "ECO decaps: $changed fillers cut into $count cells, $decaps of them [$decap getName]"
+}
+if {[info exists ::env(ECO_DECAPS)] && $::env(ECO_DECAPS) ne ""} {
+    place_decaps
+}
+
 set drc_file [open $eco_report/eco_drc.rpt]
 set router_violations [regexp -all -line {^violation type} [read $drc_file]]
 close $drc_file
