@@ -35,7 +35,7 @@ FILL_METAL_DISTANCES ?= 0.45 0.45 0.45 0.45 0.45
 # Wires of the setup paths under FILL_CRITICAL_SLACK (ns, slow corner, func,
 # on the unfilled extraction) keep FILL_CRITICAL_KEEPOUT (um) of fill-free
 # room on their layer and the layers above and below; empty: none
-FILL_CRITICAL_SLACK   ?= 0.6
+FILL_CRITICAL_SLACK   ?= 2.0
 FILL_CRITICAL_KEEPOUT ?= 2.0
 FILL_CRITICAL_SDC     ?= constraints/cheddar_mac_func.sdc
 FILL_CRITICAL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -98,7 +98,7 @@ $(FILL_DIR_$(1))/work/metal_in.gds: flow/fill_prepare.py $(FILL_DEF_$(1)) $(FILL
 		--macro-layers "$(call fill_setting,MACRO_LAYERS,$(1))" \
 		--macro-pin-band $(call fill_setting,MACRO_PIN_BAND,$(1)) \
 		--device-margin $(call fill_setting,DEVICE_MARGIN,$(1)) \
-		$(if $(FILL_CRITICAL_$(1)),--critical-nets $(FILL_CRITICAL_$(1)) \
+		$$(if $$(FILL_CRITICAL_$(1)),--critical-nets $$(FILL_CRITICAL_$(1)) \
 			--critical-keepout $(call fill_setting,CRITICAL_KEEPOUT,$(1))) \
 		--metal-out $(FILL_DIR_$(1))/work/metal_in.gds --activ-out $(FILL_DIR_$(1))/work/activ_in.gds \
 		2>&1 | tee $(FILL_DIR_$(1))/work/prepare.log

@@ -56,10 +56,12 @@ set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint
 set nets [dict create]
 foreach path $paths {
     foreach point [get_property $path points] {
+        if {$point eq "NULL"} continue
         set pin [get_property $point pin]
         if {$pin eq "" || $pin eq "NULL" || [get_property $pin direction] ne "output"} continue
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
+        # an output port's point has no net of its own; its driver's has
+        if {$net eq "" || $net eq "NULL"} continue
         set name [get_full_name $net]
         dict set nets $name 1
     }
