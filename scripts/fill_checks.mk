@@ -96,15 +96,19 @@ check-fill-capacitance: scripts/fill_capacitance.py $(FILL_DIR)/unfilled/rcx.spe
 		--paths $(FILL_DIR)/unfilled/func_slow.paths.txt --filled-paths $(FILL_DIR)/filled/func_slow.paths.txt \
 		--table $(FILL_DIR)/capacitance.txt 2>&1 | tee $(FILL_DIR)/capacitance.log
 
-check-fill-layer-rc: scripts/layer_rc_fit.py $(FILL_DIR)/filled/rcx.spef $(FILL_TECH)
+# The flow's table with fill's part (flow/tech/fill_rc.txt) against the
+# filled extraction
+FILL_RC_PART ?= flow/tech/fill_rc.txt
+
+check-fill-layer-rc: scripts/layer_rc_fit.py $(FILL_DIR)/filled/rcx.spef $(FILL_TECH) $(FILL_RC_PART)
 	$(PYTHON) scripts/layer_rc_fit.py --def $(FILL_DEF) --spef $(FILL_DIR)/filled/rcx.spef \
-		--tech $(FILL_TECH) $(addprefix --lef ,$(LAYOUT_LEFS)) --table $(FILL_DIR)/layer_rc.txt \
+		--tech $(FILL_TECH) $(addprefix --lef ,$(LAYOUT_LEFS)) --fill-part $(FILL_RC_PART) --table $(FILL_DIR)/layer_rc.txt \
 		2>&1 | tee $(FILL_DIR)/layer_rc.log
 
 # Each check on an input that must fail it
 FILL_SELFTEST := $(FILL_DIR)/selftest
 
-fill-checks-selftest: $(FILL_DIR)/unfilled/rcx_slow.spef
+fill-checks-selftest: $(FILL_DIR)/unfilled/rcx_slow.spef $(FILL_DIR)/filled/rcx.spef
 	rm -rf $(FILL_SELFTEST)
 	mkdir -p $(FILL_SELFTEST)
 
@@ -161,6 +165,17 @@ fill-checks-selftest: $(FILL_DIR)/unfilled/rcx_slow.spef
 		--paths $(FILL_SELFTEST)/paths.txt --filled-paths $(FILL_SELFTEST)/paths.txt --table $(FILL_SELFTEST)/capacitance.txt \
 		> $(FILL_SELFTEST)/capacitance.log 2>&1; test $$? -eq 1
 	grep "^FILL CAPACITANCE FAIL: 1 of 1 path nets are not in" $(FILL_SELFTEST)/capacitance.log
+
+	printf 'Metal1 0.0\nMetal2 0.0\nMetal3 0.0\nMetal4 0.0\nMetal5 0.0\n' > $(FILL_SELFTEST)/no_fill_part.txt
+	$(PYTHON) scripts/layer_rc_fit.py --def $(FILL_DEF) --spef $(FILL_DIR)/filled/rcx.spef --tech $(FILL_TECH) \
+		$(addprefix --lef ,$(LAYOUT_LEFS)) --fill-part $(FILL_SELFTEST)/no_fill_part.txt \
+		--table $(FILL_SELFTEST)/layer_rc.txt > $(FILL_SELFTEST)/layer_rc.log 2>&1; test $$? -eq 1
+	grep "^LAYER RC FAIL: Metal3 R .* C -1[0-9.]*%" $(FILL_SELFTEST)/layer_rc.log
+	printf 'Metal1 0.0\nMetal2 2.4 3\n' > $(FILL_SELFTEST)/bad_fill_part.txt
+	$(PYTHON) scripts/layer_rc_fit.py --def $(FILL_DEF) --spef $(FILL_DIR)/filled/rcx.spef --tech $(FILL_TECH) \
+		$(addprefix --lef ,$(LAYOUT_LEFS)) --fill-part $(FILL_SELFTEST)/bad_fill_part.txt \
+		--table $(FILL_SELFTEST)/layer_rc_bad.txt > $(FILL_SELFTEST)/layer_rc_bad.log 2>&1; test $$? -eq 1
+	grep "^LAYER RC FAIL: .*bad_fill_part.txt:2: want LAYER PERCENT" $(FILL_SELFTEST)/layer_rc_bad.log
 	@echo "fill-checks-selftest: every check failed on its bad input"
 
 # The hand-off views from the filled extraction: make handoff FILL_METAL=FILE.

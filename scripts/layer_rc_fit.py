@@ -154,6 +154,22 @@ def flow_table(tech_file):
     return wires, cuts
 
 
+def fill_table(fill_file):
+    """Fill's part of each layer's capacitance, percent."""
+    parts = {}
+    with open(fill_file) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 2:
+                raise CheckError(f"{fill_file}:{number}: want LAYER PERCENT, read {line.strip()!r}")
+            parts[words[0]] = float(words[1])
+    if not parts:
+        raise CheckError(f"{fill_file} has no layer")
+    return parts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -161,6 +177,8 @@ def main():
     parser.add_argument("--tech", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--fill-part", help="fill's part of each layer's C, percent (LAYER PCT a line), "
+                        "added to the table's C for a filled extraction")
     args = parser.parse_args()
 
     try:
@@ -168,6 +186,7 @@ def main():
         routes = def_routes(args.def_file, routing, cuts, via_cut)
         totals = spef_totals(args.spef)
         wires, cut_ohms = flow_table(args.tech)
+        fill_part = fill_table(args.fill_part) if args.fill_part else None
     except (OSError, CheckError, ValueError, KeyError) as error:
         print(f"LAYER RC FAIL: {error}")
         return 1
@@ -197,6 +216,11 @@ def main():
             failures.append(f"{layer} is routed but has no entry in {args.tech}")
             continue
         table_r, table_c = wires[layer]
+        if fill_part is not None:
+            if layer not in fill_part:
+                failures.append(f"{layer} is routed but has no fill part in {args.fill_part}")
+                continue
+            table_c *= 1.0 + fill_part[layer] / 100.0
         r_error = 100.0 * (table_r - r_fit[index]) / r_fit[index]
         c_error = 100.0 * (table_c - c_fit[index]) / c_fit[index]
         judged = share >= MIN_SHARE_PCT
@@ -215,6 +239,8 @@ def main():
         rows.append(f"{cut:<10} {counts[:, index].sum():12.0f} {'':6} {table:8.2f} {fitted:8.2f}  (ohm per via, reported only)")
 
     with open(args.table, "w") as table:
+        if fill_part is not None:
+            table.write(f"# table C with fill's part from {args.fill_part}\n")
         table.write(f"# {len(nets)} nets; layer wire_um share_pct table_ohm_um fit_ohm_um r_diff_pct table_ff_um fit_ff_um c_diff_pct verdict\n")
         table.write("\n".join(rows) + "\n")
     print("\n".join(rows))
