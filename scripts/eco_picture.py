@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Picture of the ECO's layout, with the cells it added in red"""
+"""Picture of the ECO's layout, with the cells it added in red
+
+Fillers and decap cells in the rows are left out, like the empty rows they
+stand in.
+"""
 
 import argparse
 import re
@@ -54,8 +58,11 @@ def main():
     new_cells = layout.layer(4, 0)
     top.shapes(outline).insert(db.Box(*die))
     added = 0
+    decaps = 0
     for name, (master, x, y, orient) in after.items():
-        if master.startswith("sg13g2_fill") or master not in sizes:
+        if master.startswith("sg13g2_decap"):
+            decaps += 1
+        if master.startswith(("sg13g2_fill", "sg13g2_decap")) or master not in sizes:
             continue
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
@@ -87,7 +94,7 @@ def main():
     view.max_hier()
     view.zoom_fit()
     view.save_image(args.out, 1200, 760)
-    print(f"ECO PICTURE {args.out}: {added} cells added, in red")
+    print(f"ECO PICTURE {args.out}: {added} cells added, in red; {decaps} decap cells left out with the fillers")
 
 
 if __name__ == "__main__":
