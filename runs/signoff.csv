@@ -66,7 +66,7 @@ cheddar_mac_eco_1_3,excepted_endpoints,0
 cheddar_mac_eco_1_3,exceptions,6
 cheddar_mac_eco_1_3,hold_slack_ns,0.055276
 cheddar_mac_eco_1_3,period_ns,8.7
-cheddar_mac_eco_1_3,power_mw,31.4245
+cheddar_mac_eco_1_3,power_mw,31.4784
 cheddar_mac_eco_1_3,setup_slack_ns,0.214961
 cheddar_mac_eco_1_3,synth_cells,19352
 cheddar_mac_eco_1_3,timed_endpoints,22946
