@@ -512,11 +512,12 @@ came before the fill and sign-off of release 1.3.
        (lowest 23.0% on Metal2 against 25%).
      - High
      - TopMetal2 now passes, by passes of the generator's top-metal step on
-       shifted copies (26.0%). The others cannot be reached with the kit's
-       generator in batch mode on this block's wiring, which the
-       specification derives. They stand in ``signoff/pending``.
-     - Sign-off's ``drc`` with density on release 1.3 (run X7), and
-       ``density.txt`` of the fill stage (run F3)
+       shifted copies (26.0%). The others stood in ``signoff/pending`` after
+       the review (run X7); they are closed since: the generator's Metal
+       step runs at the 0.45 um of its dialog, and decap cells stand in the
+       rows in place of fillers (rows H13 and H14).
+     - Sign-off's ``drc`` with density on release 1.3 (run X9), and
+       ``density.txt`` of the fill stage (run F6)
    * - H2
      - The scan chain check counts the 22 spare flops as scan flops on no
        chain and fails on release 1.3 (3,516 of 3,538 on a chain).
@@ -615,3 +616,53 @@ fill stays at least 2.42 um from the clock wires, off the SRAMs on Metal1 to
 Metal4 and out of the pin bands, the spares' ties drive 8 pins each,
 equivalence holds on every register, and a rewire of the spares changes
 only metal, vias and the fill near them.
+
+Rows H13 to H16 were found after the review, by the runs that closed H1,
+not by the reviewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H13
+     - The generator in batch mode lays its fill 1.5 um (Metal1, Metal2) and
+       2.0 um (Metal3 to Metal5) apart and leaves every metal under the
+       kit's 35%; its dialog, which takes smaller distances, shows only with
+       a main window.
+     - High
+     - ``flow/fill_distances.rb`` stands in for the dialog's widgets and
+       gives 0.45 um; the generator runs unchanged from the PDK. The script
+       fails if no dialog is asked.
+     - Densities of run F6; sign-off's ``drc`` (run X9)
+   * - H14
+     - Activ fill cannot enter a row (3.4 um squares, 1.0 um from the NWell
+       edge inside each 3.78 um row), so Activ stays at 33.0% against 35%.
+     - High
+     - The ECO stage puts ``sg13g2_decap_4`` in filler slots where its
+       Metal1 clears the routed Metal1 by 0.25 um (136,188 decaps):
+       Activ 36.8%, Metal1 41.0%.
+     - Sign-off's ``routing``, ``lvs`` and ``drc`` (run X9)
+   * - H15
+     - The dense fill costs long, weakly driven paths: the range check fell
+       to −0.028 ns (trial FT1), and with a keep-out only from paths under
+       0.6 ns the register read paths lost up to 0.58 ns, so the ECO's
+       checkpoints missed the timing with fill by 0.262 ns (run FC2).
+     - High
+     - The stage keeps fill 2.0 um from the wires of every path under
+       2.0 ns, on their layer and those beside: worst path +0.208 ns,
+       checkpoints within 0.176 ns (run FC3). The RC table and the stage
+       margins gain fill's part.
+     - ``make eco-fill-checks-1.3`` and ``make eco-checks-1.3`` (run FC3)
+   * - H16
+     - Decaps are spacer cells: an ECO's ``remove_fillers`` takes them out,
+       and the stage puts back only the set-up's fillers, so a release on
+       top of release 1.3 would lose them and fail density again.
+     - Medium
+     - Not fixed: a later release must set ``ECO_DECAPS`` too (flow
+       document, "ECO stage"; release notes, "Known limits").
+     - Nothing yet; no release starts from release 1.3

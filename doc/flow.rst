@@ -185,8 +185,27 @@ cells of the group (at most eight pins each) and marks the spares and their
 tie nets don't-touch. The spare flops' clocks are tied too, so they join no
 tree and no chain. With ``ECO_CAPTURE`` the stage also times the scan
 capture mode at both corners, and a capture hold miss keeps the repair
-rounds going like a func one. Releases 1.1 and 1.2 set neither and rebuild
-as before.
+rounds going like a func one. With ``ECO_DECAPS`` (``sg13g2_decap_4`` for
+release 1.3) the stage ends, after the last round is routed, by putting
+decap cells where fillers stood, for the kit's Activ and Metal1 density
+(*Cheddar-MAC specification*, section "Metal fill"): it writes the routed
+DEF, ``flow/decap_select.py`` cuts each filler named in
+``ECO_DECAP_SLOTS`` (8 sites: two slots, 4 sites: one) into slots of the
+decap's width and keeps a slot for the decap where the decap's Metal1, its
+rails left out, stays ``ECO_DECAP_CLEARANCE`` (0.25 um) from every other
+Metal1 shape of the routed DEF read with the LEF views (wires, vias, cells'
+pins and obstructions; the widest Metal1 spacing of the technology LEF is
+0.22 um), and puts ``ECO_DECAP_SPACER`` (``sg13g2_fill_4``) in the others.
+The stage swaps the fillers for that list, joins the new cells to the
+supplies and checks the placement; no wire changes, and sign-off's router
+check and DRC judge the result. Releases 1.1 and 1.2 set none of the three
+and rebuild as before. Decaps are spacer cells like the fillers, so the
+stage's ``remove_fillers`` takes them out too, and it puts back only the
+set-up's fillers, which leave decap cells out: a release that starts from
+release 1.3's database must set ``ECO_DECAPS`` as well, or its Activ and
+Metal1 densities fall back under the kit's minima (listed under "Known
+limits" of release 1.3's notes; not tried, since no release starts there
+yet).
 
 The patch is routed as placed first, and repair then runs in rounds on the
 extracted wires with the ECO margin, at least once and until setup meets
@@ -241,15 +260,20 @@ steps in ``build/eco_1_3/fill/``, on release 1.3's ``8_eco.def`` and GDS
    * - Step
      - Script
      - Result
+   * - The project's extraction of the unfilled layout (equal to
+       sign-off's), and the nets of the setup paths under
+       ``FILL_CRITICAL_SLACK`` on it at the slow corner in func
+     - ``scripts/extract_routed.tcl``, ``flow/fill_critical_nets.tcl``
+     - ``critical/rcx_slow.spef``, ``critical/nets.txt``
    * - The block's GDS with a seal-ring frame around the die and nofill
        markers over the keep-outs, for the metal steps. The die with one
        nofill box for each instance, for the Activ and GatPoly step
      - ``flow/fill_prepare.py``
      - ``work/metal_in.gds``, ``work/activ_in.gds``
    * - The kit's generator on each input (``make -j3`` runs the steps at
-       once): Activ and GatPoly, Metal1 to Metal5, and the top metals in
-       passes
-     - ``filler.py``, ``flow/fill_passes.py``
+       once): Activ and GatPoly, Metal1 to Metal5 with the distances of
+       its dialog, and the top metals in passes
+     - ``filler.py``, ``flow/fill_distances.rb``, ``flow/fill_passes.py``
      - ``work/activ_out.gds``, ``work/metal_out.gds``, ``work/top_out.gds``
    * - Fill shapes (datatype 22) flat into the top cell of a copy of the
        GDS, and the list of the metal fill rectangles
@@ -265,6 +289,28 @@ cells carry Activ and GatPoly of their own, so that step gets the die and
 one nofill box for each instance (its device layers grown by 1.5 um, the
 largest distance that the kit's fill keeps from them) and ends in seconds.
 
+The generator's Metal step asks for its fill-to-fill distances in a dialog
+when KLayout has a main window, and takes 1.5 um on Metal1 and Metal2 and
+2.0 um on Metal3 to Metal5 in batch mode, which leaves this block under the
+kit's density minima on every metal (run F3). ``flow/fill_distances.rb``
+runs the generator unchanged from the PDK in batch mode and stands in for the
+dialog's Qt widgets (the application reports a main window, the dialog's
+fields take the given distances and its ``exec`` accepts), so the
+generator's own code reads ``FILL_METAL_DISTANCES`` as if typed and raises
+any value under its rule M*Fil.b (0.42 um) to 0.42. The script fails if the
+generator shows no dialog or one with another number of fields, so a new
+version of the kit's macro cannot silently fall back to its batch distances.
+Its distance from drawn metal stays the generator's 0.42 um.
+
+Dense fill costs setup where it lands beside weakly driven long wires. The
+stage therefore lists the nets of every setup path under
+``FILL_CRITICAL_SLACK`` (one path an endpoint, on the unfilled extraction
+that equals sign-off's) and keeps ``FILL_CRITICAL_KEEPOUT`` of fill-free room
+around their wires, on their own layer and the layers above and below, where
+fill would face them across the dielectric. On release 1.3 that is 4,116
+nets of 1,353 paths, and the keep-out costs 3.0 points of Metal4 density
+and under 1 point on the other layers (runs F4 and F6).
+
 The top metals' fill squares (5 x 10 um on a grid of 8.05 x 13.05 um that
 is fixed to the origin) fit between the supply straps only where a grid row
 happens to fall into a gap. TopMetal2's straps are 6 um wide on a 25.2 um
@@ -273,8 +319,8 @@ the generator's top-metal step five times on copies of its input shifted by
 a fifth of the grid, each pass seeing the fill of the passes before as drawn
 metal, so that the generator's own 3 um distance holds between passes too.
 On release 1.3 that took TopMetal2 from 23.4% to 26.0%, above the kit's 25%.
-The metal layers gain nothing from more passes: a second pass on a shifted
-copy found no room left on Metal1 to Metal5.
+At the batch distances the metal layers gained nothing from more passes: a
+second pass on a shifted copy found no room left on Metal1 to Metal5.
 
 ``fill_metal.txt`` has one line for each metal fill rectangle: the layer's
 name in the technology LEF (``Metal1`` to ``Metal5``, ``TopMetal1``,
@@ -315,6 +361,19 @@ The settings are make variables, which a release can set for itself as
    * - ``FILL_TOP_PASSES``
      - 5
      - Passes of the top-metal step, each shifted by that share of the grid
+   * - ``FILL_METAL_DISTANCES``
+     - 0.45 um five times
+     - Fill-to-fill distance of the Metal step on Metal1 to Metal5, given
+       through the generator's dialog; empty runs the generator's batch
+       mode as it is
+   * - ``FILL_CRITICAL_SLACK``
+     - 0.6 ns
+     - Setup slack under which a path's nets keep fill further off; empty
+       for none
+   * - ``FILL_CRITICAL_KEEPOUT``
+     - 2.0 um
+     - Clear space around those nets' wires, on their layer and the layers
+       above and below
 
 The reasons for these values are given in *Cheddar-MAC integration notes*,
 section "Metal fill". Sign-off judges the densities (``[decks] density``),
@@ -331,7 +390,8 @@ Timing with fill
 
 Sign-off extracts the database, which holds no fill, and its extractor
 leaves out fill shapes even where the database has them (a DEF with 12,800
-fill squares gave a byte-identical SPEF). It does count the wires of a
+fill squares gave a byte-identical SPEF, and on signoff 1.6d one with 20,000,
+which sign-off's own exported database kept, gave the same, run FP2). It does count the wires of a
 special net. ``scripts/extract_routed.tcl`` therefore takes the fill list as
 the wires of one special net of type GROUND, in a session that writes
 nothing back, and writes the nominal SPEF with the slow and fast copies
@@ -352,6 +412,60 @@ Release 1.3's hand-off SPEF and Liberty come from the filled extraction
 (``make eco-views-1.3`` passes the fill list), and its checkpoint slack
 correlation compares the checkpoints with the timing with fill rather than
 with sign-off's.
+
+Fill's part of the RC table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's RC table (``build/tech/tech.tcl``, from the OpenRCX bundles)
+describes unfilled wires. At the fill stage's density of release 1.3 the
+layer fit of the filled extraction reads Metal3 14.8% and Metal4 11.5% over
+the table, past the requirements' 10%, where the unfilled fit reads at most
+5.4%. Fill's part of each layer is therefore measured as the filled fit over
+the unfilled fit on the same 26,208 routed nets (run FC3):
+
+.. list-table:: Fill's part of the wire capacitance, release 1.3's fill (%)
+   :header-rows: 1
+
+   * - Layer
+     - Unfilled fit (fF/um)
+     - Filled fit (fF/um)
+     - Fill's part
+   * - Metal1
+     - 0.1824
+     - 0.1818
+     - 0 (−0.3, noise)
+   * - Metal2
+     - 0.1468
+     - 0.1472
+     - +0.3
+   * - Metal3
+     - 0.1496
+     - 0.1660
+     - +11.0
+   * - Metal4
+     - 0.1348
+     - 0.1476
+     - +9.5
+   * - Metal5
+     - 0.1407
+     - 0.1487
+     - +5.7
+
+``flow/tech/fill_rc.txt`` holds the parts, and the layer RC check of a
+filled layout (``make eco-fill-checks-1.3``) judges the table with them
+added: the largest error is then Metal3's −5.5%, the same as unfilled. The
+technology set-up itself is unchanged, so that releases 1.0 to 1.2 rebuild
+byte for byte; a stage that estimates wires on a layout that will be filled
+multiplies the table's capacitance by these parts. The parts hold for the
+stage's settings of release 1.3 only: a fill that changes its distances,
+its keep-outs or the routing's density must be measured again, and the
+check fails if it differs by more than the 10%.
+
+Fill's part of the stage margins is the setup that fill takes from the
+endpoints that repair works on. With the keep-outs of release 1.3 it is at
+most 0.10 ns on the 500 worst endpoints (a clock gate's enable in the
+counters; mean 0.023 ns) and 7 ps on the worst path (run FC3). Part G in
+"Stage margins" below.
 
 Synthesis
 ---------
@@ -827,6 +941,11 @@ resistance and capacitance, which the first routed run must confirm.
    * - F
      - Hold repair and legalization after the checkpoint
      - 0.04 ns
+   * - G
+     - Fill, for the last stage before the fill stage, on release 1.3's
+       fill with its keep-outs (section "Timing with fill"); none for a
+       layout that is not filled
+     - 0.10 ns
 
 The final run puts the wire share of a worst path higher than 0.6 ns.
 Scaling every wire's capacitance in sign-off's extraction by 1.1 lowers the
@@ -891,7 +1010,13 @@ tree to 0.004 ns once the block is routed and extracted, so the routed stages
 need little margin.
 
 The ECO repairs on the previous round's extracted wires, so its margin
-covers part E alone. Its checkpoints after global route came out
+covers part E alone. Release 1.3's ECO precedes the fill and kept the
+margin of 0.04 ns without part G: against the timing with fill its
+checkpoints read at most 0.102 ns optimistic (second round's global route)
+and 0.085 ns routed, inside the correlation limit, because its estimates lie
+0.13 ns under sign-off's slack on the worst paths, and the worst path keeps
++0.208 ns with fill (run FC3). A later ECO whose estimates lie closer would
+need the 0.14 ns of E and G. Its checkpoints after global route came out
 pessimistic on the whole, with the largest optimistic gap at 0.072 ns on
 release 1.1 and 0.026 ns on release 1.2.
 

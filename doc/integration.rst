@@ -35,7 +35,7 @@ Releases 1.1 to 1.3 differ in these:
      - Release 1.0
      - Release 1.1 (run X5)
      - Release 1.2 (run X6)
-     - Release 1.3 (run X7)
+     - Release 1.3 (run X9)
    * - Mean insertion of ``core_clk``, slow, typical, fast
      - 1.770, 1.121, 0.748 ns
      - 1.773, 1.124, 0.751 ns
@@ -56,12 +56,17 @@ Releases 1.1 to 1.3 differ in these:
      - +0.375 and +0.040 ns
      - +0.247 and +0.054 ns
      - +0.219 and +0.055 ns
-     - +0.215 and +0.055 ns; with fill +0.120 and +0.062 ns
+     - +0.215 and +0.055 ns; with fill +0.208 and +0.067 ns (run FC3)
    * - Fill
      - none
      - none
      - none
      - in the GDS (see "Metal fill")
+   * - Row fillers
+     - fillers
+     - fillers
+     - fillers
+     - 136,188 decap cells in place of fillers (see "Metal fill")
 
 The views of release 1.1 come from ``make eco``, those of release 1.2 from
 ``make eco-1.2`` and those of release 1.3 from ``make eco-1.3``, with the
@@ -419,9 +424,10 @@ nofill markers where we want more room:
    * - Signal and supply wires
      - Metal1 to Metal5
      - 0.42 um
-     - The generator's own (MFil.c). Its squares are 3.5 um at a 5 um pitch
-       on Metal1 and Metal2 and 4 um at a 6 um pitch on Metal3 to Metal5,
-       1.5 and 2.0 um apart
+     - The generator's own (MFil.c). Its squares are 2.45 um at a 2.9 um
+       pitch, then 1 um at a 1.45 um pitch, 0.45 um apart: the distance of
+       its dialog, which the stage answers in batch mode (its batch default
+       of 1.5 and 2.0 um left every metal under 35%)
    * - TopMetal wires
      - TopMetal1, TopMetal2
      - 3.0 um
@@ -432,6 +438,13 @@ nofill markers where we want more room:
      - Fill at 0.42 um can double the capacitance of a lone wire (see
        below). At 2.0 um, about four routing pitches, it adds little, so the
        trees' skew and insertion delay stay as signed off
+   * - Wires of every setup path under 2.0 ns (4,116 nets)
+     - their own layer and the layers above and below
+     - 2.0 um
+     - Dense fill beside long, weakly driven nets cost the worst path
+       0.24 ns and register read paths up to 0.58 ns. With the keep-out it
+       costs the worst path 7 ps and the 500 worst endpoints at most
+       0.10 ns
    * - SRAM outline
      - Metal1 to Metal4
      - the whole macro
@@ -454,14 +467,18 @@ nofill markers where we want more room:
      - Device layers never go over a cell. The Activ and GatPoly fill lands
        only in the margin between the core and the die edge
 
-Taking every keep-out of ours away, and the edge margin down to 0.5 um,
-raised no layer by more than 1 point over the die and 0.7 point in the
-lowest window, so they are not what limits the density below.
+Activ fill cannot go into a row: the generator's 3.4 um squares must keep
+1.0 um from the NWell edge that crosses every 3.78 um row. Release 1.3's
+rows therefore carry decap cells (``sg13g2_decap_4``) in place of 136,188
+of 159,476 four-site filler slots, where the decap's Metal1 clears the
+routed Metal1 by 0.25 um; the other slots keep fillers. Decaps are spacer
+cells and have no signal pin. The netlists and the DEF list them; LVS and
+sign-off's router check pass with them (run X9).
 
 Density
 -------
 
-.. list-table:: Density of release 1.3's GDS before and after fill, run F3 (%)
+.. list-table:: Density of release 1.3's GDS before and after fill, run F6 (%)
    :header-rows: 1
 
    * - Layer
@@ -471,52 +488,52 @@ Density
      - Lowest window, after
      - Kit's limits, whole and window
    * - Activ
-     - 30.7
-     - 33.0
-     - 30.2
-     - 32.2
+     - 34.5
+     - 36.8
+     - 34.3
+     - 36.2
      - 35 to 55, 25 to 65
    * - GatPoly
-     - 23.7
-     - 25.1
+     - 23.5
+     - 24.9
      - 20.9
      - 22.1
      - 15 at least
    * - Metal1
-     - 25.7
-     - 28.2
-     - 22.7
-     - 24.5
+     - 37.1
+     - 41.0
+     - 35.3
+     - 38.6
      - 35 to 60, 25 to 75
    * - Metal2
      - 17.9
-     - 29.5
+     - 38.8
      - 12.5
-     - 23.0
+     - 27.4
      - 35 to 60, 25 to 75
    * - Metal3
      - 21.3
-     - 29.0
+     - 39.0
      - 16.0
-     - 23.6
+     - 29.4
      - 35 to 60, 25 to 75
    * - Metal4
      - 20.5
-     - 31.3
+     - 44.6
      - 12.8
-     - 25.8
+     - 33.5
      - 35 to 60, 25 to 75
    * - Metal5
      - 14.7
-     - 27.2
+     - 48.9
      - 12.8
-     - 24.0
+     - 39.3
      - 35 to 60, 25 to 75
    * - TopMetal1
      - 14.9
-     - 30.7
+     - 29.3
      - 14.5
-     - 30.3
+     - 26.9
      - 25 to 70
    * - TopMetal2
      - 22.6
@@ -525,25 +542,13 @@ Density
      - 25.5
      - 25 to 70
 
-The windows are 800 um squares at a 400 um step, 15 of them, as in the
-kit's density deck, whose whole-die figures equal ours to 0.01 point. The
-fill raises every layer and meets every maximum, and TopMetal1 and
-TopMetal2 now meet their minimum (the top-metal step runs in five shifted
-passes, since one pass filled only 0.8% of the die on TopMetal2). The other
-minima are not met. The generator's batch pattern covers at most 49% of
-open area on Metal1 and Metal2 and 44% on Metal3 to Metal5, and the logic's
-wires (15 to 26%) leave few gaps that take a 1 um square with 0.42 um on
-each side. Activ fill can only go where no cell stands, 8.3% of the die.
-Sign-off's DRC with density lists exactly these rules on release 1.3, and
-they stand open in ``signoff/pending``.
-
-The whole-block minima are the chip's global rules, which the rest of the
-die can carry. The 800 um windows over the logic (Metal1, Metal2, Metal3 and
-Metal5, lowest 23.0% on Metal2) cannot be made up from outside the block.
-Meeting them needs a denser fill than the generator's batch pattern (its
-interactive dialog takes gaps down to 0.42 um), a fill of the block's own
-drawn to the kit's fill rules, or decap cells in place of fillers in a new
-layout. None of these is in release 1.3.
+"Before" is the GDS of the ECO with its decaps and without fill, which
+raise Activ from 30.7 and Metal1 from 25.7 (release 1.2's rows with
+fillers). The windows are 800 um squares at a 400 um step, 15 of them, as in
+the kit's density deck. Every minimum and maximum of the kit is met, and
+sign-off's DRC with the density rules passes (run X9). Activ has the least
+room, 1.8 points over its global minimum; the global minima are the chip's
+rules, and the block now meets them on its own.
 
 The chip's fill
 ---------------
@@ -569,11 +574,13 @@ Timing with fill
 Sign-off's extraction leaves fill out, so release 1.3 is also timed on the
 project's own extraction with the fill as a grounded net, which is
 pessimistic against floating fill, with sign-off's constraints in each mode
-at the slow and fast corners (run FC1). Fill adds 2.3% to the block's wire
-capacitance and costs 95 ps of setup on the worst path, the window's range
-check, whose weakly driven last nets gain up to 8%:
+at the slow and fast corners (run FC3). Fill adds 5.2% to the block's wire
+capacitance, mostly on paths with slack to spare, since the wires of every
+path under 2.0 ns keep fill 2.0 um off. It costs the worst path, the
+window's range check, 7 ps, the 500 worst endpoints at most 0.10 ns, and a
+register read path with 2.77 ns to spare 0.51 ns:
 
-.. list-table:: Slack of release 1.3 without and with fill, run FC1 (ns)
+.. list-table:: Slack of release 1.3 without and with fill, run FC3 (ns)
    :header-rows: 1
 
    * - Mode
@@ -583,19 +590,19 @@ check, whose weakly driven last nets gain up to 8%:
      - With fill
    * - func
      - +0.215
-     - +0.120
+     - +0.208
      - +0.055
-     - +0.062
+     - +0.067
    * - shift
      - +16.078
-     - +15.954
+     - +16.070
      - +0.056
-     - +0.062
+     - +0.067
    * - capture
      - +16.078
-     - +15.954
+     - +16.070
      - +0.056
-     - +0.062
+     - +0.067
 
 The hand-off SPEF and Liberty of release 1.3 come from that extraction, so
 the chip times the block with its fill. The chip's own fill around the block

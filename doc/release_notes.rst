@@ -17,10 +17,12 @@ Release 1.3
 Release 1.3 is the database for tape-out. Its logic, ports, registers and
 every figure of the interface are release 1.2's. It adds eleven groups of
 spare cells for a later fix in metal alone, signs off the scan capture
-cycles as a third mode, and carries metal fill from the kit's generator in
-its GDS (*Cheddar-MAC specification*, section "Release 1.3"). It was made as
-an ECO on release 1.2's routed database, so the chip keeps the outline, the
-pins and every cell of release 1.2 in its place.
+cycles as a third mode, puts decap cells in the rows where fillers stood,
+and carries metal fill from the kit's generator in its GDS, so that it meets
+every density rule of the kit on its own (*Cheddar-MAC specification*,
+section "Release 1.3"). It was made as an ECO on release 1.2's routed
+database, so the chip keeps the outline, the pins and every cell of release
+1.2 in its place.
 
 What changed
 ------------
@@ -46,38 +48,41 @@ What changed
        by the ECO's repair
    * - Fill
      - The kit's generator from the installed PDK in the fill stage, into the
-       GDS alone, with keep-outs round the clock wires, over the SRAMs on
-       Metal1 to Metal4 and along their pin edge, the top metals in five
-       shifted passes
+       GDS alone, its Metal step at the 0.45 um fill-to-fill distance of its
+       dialog, with keep-outs round the clock wires and the wires of every
+       setup path under 2.0 ns, over the SRAMs on Metal1 to Metal4 and along
+       their pin edge, the top metals in five shifted passes
+   * - Decaps
+     - 136,188 ``sg13g2_decap_4`` in filler slots where their Metal1 clears
+       the routed Metal1, for Activ and Metal1 density; no wire changed
    * - Layout
      - 385 cells added, none moved, resized or removed, 377 nets rerouted
+       (decaps and fillers are not counted)
    * - Views
      - Written by ``make eco-1.3`` into ``build/eco_1_3/root/build/handoff/``.
        The GDS holds the fill, and the SPEF and Liberty come from the
        extraction with fill. The LEF is release 1.2's byte for byte
    * - Flow
      - The fill stage (``flow/fill.mk``), the timing with fill
-       (``scripts/fill_checks.mk``), the ECO stage's spare and capture
+       (``scripts/fill_checks.mk``), fill's part of the RC table
+       (``flow/tech/fill_rc.txt``), the ECO stage's spare, capture and decap
        settings, and release 1.3's sign-off configuration with the tape-out
        limits, its frozen table and goals (``signoff/cheddar_mac_eco_1_3.toml``)
 
 Sign-off
 --------
 
-The whole sign-off X7 of release 1.3 passed 29 checks and left ``drc``
-open on the kit's density rules alone, so it ended SIGNOFF OPEN: setup
-+0.215 ns and hold +0.055 ns in func (no worse in shift and capture), no
-marker of the main DRC rules on the filled GDS, LVS passing, 31.4 mW and
-0.031% IR drop, and its frozen check and three goals passed (*ECO of release
-1.3*). Sign-off's extraction does not see the fill, so the project's timing
-with fill stands in (``make eco-fill-checks-1.3``): setup +0.120 ns and hold
-+0.062 ns in func, and every mode met at both corners. Every project script
-passed on the filled layout but the clock tree. The release commit is
-``7694cb1``. The release run W13 is ``make signoff`` in a fresh clone of it,
-which rebuilt all four releases byte for byte, gave SIGNOFF PASS for
-releases 1.0 to 1.2 and SIGNOFF OPEN for release 1.3 on its density rules,
-met the timing with fill, and failed among the project's scripts only on
-the clock tree (*Sign-off for release 1.3*).
+The whole sign-off X9 of release 1.3 gave SIGNOFF PASS with 30 checks,
+the kit's density rules on the filled GDS among them: setup +0.215 ns and
+hold +0.055 ns in func (no worse in shift and capture), no DRC marker, LVS
+passing with the decaps, 31.5 mW and 0.032% IR drop, and its frozen check
+and three goals passed (*ECO of release 1.3*). Sign-off's extraction does
+not see the fill, so the project's timing with fill stands in (``make
+eco-fill-checks-1.3``, run FC3): setup +0.208 ns and hold +0.067 ns in func,
+and every mode met at both corners. Every project script passed on the
+filled layout but the clock tree. The first release commit of release 1.3,
+``7694cb1`` (run W13), left the density rules open; this release replaces
+it with the same logic, spares and routing, and decaps and a denser fill.
 
 Open items
 ----------
@@ -89,17 +94,6 @@ Open items
    * - Item
      - Figure
      - Cause
-   * - The kit's global density minima (AFil.g, M1.j to M5.j)
-     - Activ 33.0%, Metal1 to Metal5 28.2, 29.5, 29.0, 31.3 and 27.2%
-       against 35% (run F3)
-     - The kit's generator in batch mode cannot fill this block's logic
-       region more densely. The whole-block minima are the chip's rules,
-       which the rest of the die can carry
-   * - The kit's window minima (M1Fil.h, M2Fil.h, M3Fil.h, M5Fil.h)
-     - Worst 800 um windows 24.5, 23.0, 23.6 and 24.0% against 25%
-     - As above, in the windows over the logic between the SRAM bands.
-       Meeting them needs a denser fill than the generator's batch mode
-       lays or decap cells in the rows of a new layout
    * - Timing with fill at sign-off
      - Sign-off's extraction leaves fill out
      - A fault of the sign-off command's extraction for this purpose
@@ -112,8 +106,7 @@ Open items
 View checksums
 --------------
 
-SHA-256 of the views that ``make eco-1.3`` wrote for the build of X7, with
-the GDS written again without a timestamp (the same shapes as X7's). The
+SHA-256 of the views that ``make eco-1.3`` wrote for the build of X9. The
 SPEF files carry the time of their run and are compared net by net instead.
 
 .. list-table::
@@ -123,19 +116,19 @@ SPEF files carry the time of their run and are compared net by net instead.
    * - File
      - SHA-256
    * - ``cheddar_mac.gds``
-     - ``d1384ef838a8ce78fa7abafaabdcaac3d445829d2eda45b542e152f0748b40be``
+     - ``227e05eaa82c95de8b491880378945b64ea66da0856b809548a1116bf9ac5da6``
    * - ``cheddar_mac.v``
-     - ``c039989f1b47f18bba92b309594437a6ecbb6aa7fed00c1dcbd29eb7d41ba748``
+     - ``b9ddf328b058241ad9a496d6305c053d4a571a20211cda653d0388d3b72714f2``
    * - ``cheddar_mac_pg.v``
-     - ``942544b79f042d561b4fa2a593dfa39c43711a2372b8624c7407ab13cf4b5bf9``
+     - ``46dd093122478fcf81127cf70d08b3d67c12db9754c27055855b97397e8a5a24``
    * - ``cheddar_mac.lef``
      - ``990681a3678ee64c0311fb4d75dc97535b6be29960123a244af7e2c367eb1885``
    * - ``cheddar_mac_slow.lib``
-     - ``5d475d0e6b9f7db217cca183a57e4b48e7b74e1f356b54b5a113a22f175d405a``
+     - ``c485b9a491f1466a4792170720a97ab855815baf7bc08b364268e96071a7c2ff``
    * - ``cheddar_mac_typical.lib``
-     - ``73ec6d5ec2b00a5a684ed37ad810dc8e2e4a21ab9f2a6cd72fd3462be6c719cd``
+     - ``b3d46512dba8f1529d399c607907e971d0f94e3bac6bd3c8f181f124658dd4ec``
    * - ``cheddar_mac_fast.lib``
-     - ``37ea7083ee237d4986e7e2c41264979e7e55716c1d6437c9c89d8e8ff99b9882``
+     - ``abfbdf40d7e1ccf9b8a51d79184c72470a25ef5d970e84bae44b371e907a44cb``
    * - ``cheddar_mac.sdc``
      - ``82195eaa44d7699faf1515db40bbbc1fb2b8cb1f147c31f60ec55891b459aa7b``
 
@@ -152,6 +145,15 @@ them:
 * The timing with fill counts the fill as grounded metal, which is
   pessimistic against the floating fill of the die. The chip's own fill
   around the block was not timed.
+* Paths with more than 2.0 ns of setup slack get the dense fill beside their
+  wires; a register read path loses up to 0.51 ns of its 2.77 ns to it (run
+  FC3).
+* Decaps are spacer cells, so an ECO's ``remove_fillers`` takes them out,
+  and the ECO stage puts back only fillers: a release on top of release 1.3
+  must set ``ECO_DECAPS`` again or fail density (design review H16; not
+  tried).
+* Fill's part of the RC table (``flow/tech/fill_rc.txt``) was measured on
+  this release's fill alone.
 * Capture is signed off at the 40 ns of ``scan_clk`` only, and ``scan_en``'s
   fall before the capture edge is timed only by the layout flow.
 

@@ -1237,8 +1237,9 @@ repository still rebuilds releases 1.0, 1.1 and 1.2 byte for byte.
 The ECO starts from release 1.2's final database (``8_eco`` of release 1.2's
 ECO, GDS ``e0f7f581…``), the routed and signed-off layout of its release run,
 which is what chip integration holds. Its stages run in this order: the spare
-cells, repair of any capture hold miss, fill, timing with the fill, and repair
-on the filled layout of whatever then fails. A repair on the filled layout
+cells, repair of any capture hold miss, decap cells in place of fillers,
+fill, timing with the fill, and repair on the filled layout of whatever then
+fails. A repair on the filled layout
 is another round of the ECO stage on release 1.3's database, after which the
 fill stage runs again. The generator's grid is fixed to the origin, so that
 changes fill only where the repair changed wires. Release 1.3 needed none,
@@ -1368,15 +1369,22 @@ Metal fill
 ~~~~~~~~~~
 
 Fill comes from the kit's own generator (``filler.py`` and its three macros
-for Activ and GatPoly, Metal1 to Metal5, and the two top metals), run from
-the installed PDK in batch mode, as the fill stage of the flow
-(*Cheddar-MAC flow*, section "Metal fill stage"). In batch mode the generator
-keeps 0.42 um between metal fill and wires on Metal1 to Metal5 and 3.0 um on
-the top metals, and lays 3.5 um squares on a 5 um pitch (Metal1 and Metal2)
-or 4 um squares on a 6 um pitch (Metal3 to Metal5), then 1 um squares in
-what is left. It fills only inside a seal ring, which a block has not, so the
-stage hands it the block inside a seal-ring frame and removes the frame
-again. Keep-outs of the stage's own go in as the kit's no-fill layers:
+for Activ and GatPoly, Metal1 to Metal5, and the two top metals), run
+unchanged from the installed PDK, as the fill stage of the flow
+(*Cheddar-MAC flow*, section "Metal fill stage"). The generator keeps 0.42 um
+between metal fill and wires on Metal1 to Metal5 and 3.0 um on the top
+metals. Its Metal step lays large squares, then 1 um squares in what is
+left, at a fill-to-fill distance that it asks for in a dialog when KLayout
+has a window, and takes as 1.5 um (Metal1, Metal2) and 2.0 um (Metal3 to
+Metal5) without one. At those batch distances the block stays under the
+kit's minima on every metal (run F3: 27 to 31% against 35%). The stage
+therefore answers the dialog: a short script stands in for its widgets, so
+that the generator in batch mode reads 0.45 um on Metal1 to Metal5, a little
+over its rule M*Fil.b of 0.42 um, with 2.45 um squares on a 2.9 um pitch and
+1 um squares on a 1.45 um pitch. The generator fills only inside a seal
+ring, which a block has not, so the stage hands it the block inside a
+seal-ring frame and removes the frame again. Keep-outs of the stage's own go
+in as the kit's no-fill layers:
 
 .. list-table::
    :header-rows: 1
@@ -1389,6 +1397,16 @@ again. Keep-outs of the stage's own go in as the kit's no-fill layers:
      - 2.0 um on their own layer
      - Clock nets carry the largest share of the block's skew budget, so
        fill beside them is kept to what lies above and below
+   * - Wires of the setup paths with least slack
+     - 2.0 um on their layer and the layers above and below
+     - Every path under 2.0 ns of setup slack on the unfilled layout (func,
+       slow corner, one path an endpoint: 1,353 paths and 4,116 nets on
+       release 1.3). Without it, the dense fill took the window's range
+       check from +0.215 to −0.028 ns (trial run FT1). A bound of 0.6 ns
+       (41 paths) kept the range check at +0.175 ns, but the register read
+       paths (``axi_rdata``) lost up to 0.58 ns, which broke the checkpoint
+       slack correlation (runs F5, FC2). At 2.0 ns fill costs the 500 worst
+       endpoints at most 0.10 ns (run FC3)
    * - SRAMs
      - Outline, Metal1 to Metal4
      - The macro's own layers, 38 to 48% dense already. Metal5 and the top
@@ -1412,14 +1430,34 @@ the generator's fixed grid falls into a gap, so the stage runs that step in
 five passes on shifted copies (*Cheddar-MAC flow*, section "Metal fill
 stage").
 
+Activ is the one layer that fill cannot raise far enough. The generator's
+Activ squares are 3.4 um, and a standard-cell row is 3.78 um high with an
+NWell edge across its middle, which Activ fill must keep 1.0 um from, so
+Activ fill goes only where no row or SRAM stands (33.0% of the block after
+fill in run F3, against 35%). The fillers in the rows are the place left: an
+8-site filler carries 5.3 um² of Activ and 3.4 um² of Metal1, two 4-site
+decap cells (``sg13g2_decap_4``) in its place 7.1 um² and 8.6 um². The ECO
+stage of release 1.3 therefore ends by cutting each filler of 8 or 4 sites
+into 4-site slots and putting a decap in each slot where the decap's Metal1
+off its rails keeps 0.25 um from every other Metal1 shape that the router
+sees (wires, the Metal1 of vias, pins and obstructions of the cells beside
+it; the technology LEF's widest Metal1 spacing is 0.22 um), and a 4-site
+filler where it does not (*Cheddar-MAC flow*, section "ECO stage"). No wire
+moves. On release 1.3, 136,188 of 159,476 slots take a decap; the others
+lie beside the routers' Metal1 pieces. Decaps are spacer cells: sign-off
+counts them neither as added cells nor in the cell area, and they add
+0.054 mW to the block's power on sign-off's workload (run X8).
+
 Fill goes into the GDS alone, in the block's top cell, and the database keeps
 none. The decks accept fill in the GDS alone, and a later ECO then routes in
 the database with no fill in its way and runs the fill stage again after it.
 The generator's grid is fixed to the origin, so that rerun changes fill only
 near the new wires. Sign-off's extractor ignores fill shapes in the database
-anyway (a DEF with 12,800 fill squares gave a byte-identical SPEF).
+anyway (a DEF with 12,800 fill squares gave a byte-identical SPEF, and again
+with 20,000 on signoff 1.6d, run FP2).
 
-Densities after fill, release 1.3 (run F3):
+Densities after fill, release 1.3 (run F6; "before" is the unfilled GDS,
+decaps in):
 
 .. list-table::
    :header-rows: 1
@@ -1430,44 +1468,44 @@ Densities after fill, release 1.3 (run F3):
      - Worst 800 um window, after
      - Kit's minimum, whole and window
    * - Activ
-     - 30.7%
-     - 33.0%
-     - 32.2%
+     - 34.5%
+     - 36.8%
+     - 36.2%
      - 35%, 25%
    * - GatPoly
-     - 23.7%
-     - 25.1%
+     - 23.5%
+     - 24.9%
      - 22.1%
      - 15%, none
    * - Metal1
-     - 25.7%
-     - 28.2%
-     - 24.5%
+     - 37.1%
+     - 41.0%
+     - 38.6%
      - 35%, 25%
    * - Metal2
      - 17.9%
-     - 29.5%
-     - 23.0%
+     - 38.8%
+     - 27.4%
      - 35%, 25%
    * - Metal3
      - 21.3%
-     - 29.0%
-     - 23.6%
+     - 39.0%
+     - 29.4%
      - 35%, 25%
    * - Metal4
      - 20.5%
-     - 31.3%
-     - 25.8%
+     - 44.6%
+     - 33.5%
      - 35%, 25%
    * - Metal5
      - 14.7%
-     - 27.2%
-     - 24.0%
+     - 48.9%
+     - 39.3%
      - 35%, 25%
    * - TopMetal1
      - 14.9%
-     - 30.7%
-     - 30.3%
+     - 29.3%
+     - 26.9%
      - 25%, none
    * - TopMetal2
      - 22.6%
@@ -1475,18 +1513,10 @@ Densities after fill, release 1.3 (run F3):
      - 25.5%
      - 25%, none
 
-Every maximum is met. The kit's generator cannot bring this block to every
-minimum. Activ fill may go only where no cell or SRAM stands, 8.3% of the
-die, which allows about 34% at most. On Metal1 to Metal5 the logic's wiring
-(15 to 26%) leaves gaps that rarely take a 1 um square with 0.42 um on each
-side, and a run without any keep-out of the stage's gained at most a point.
-The minimum whole-block figures are the chip's global rules, which the rest
-of the die (pads, seal ring, the chip's own fill) can carry, but the windows
-over the logic between the SRAM bands fail on their own. These misses stand
-in ``signoff/pending``. Meeting them needs a denser fill than the
-generator's batch mode lays (its interactive mode takes smaller gaps), a
-fill of the project's own, or decap cells in the rows in place of fillers
-in a later layout, and none of these is part of release 1.3.
+Every minimum and every maximum is met (highest: Metal5 50.8% in a window,
+against 60% whole and 75% in a window), and the kit's density rules pass in
+sign-off (run X9). Activ has the least room, 1.8
+points over its minimum in the whole block.
 
 The TopMetal2 check (TM2.bR) reads the fill with the drawn metal. A fill
 square is 10 um long, so it never runs 50 um beside a wide strap, and the
@@ -1511,15 +1541,22 @@ sign-off's constraints at the slow and fast corners in func, shift and
 capture (*Cheddar-MAC flow*, section "Timing with fill"). ``make signoff``
 fails where that timing misses setup or hold. The integration notes'
 estimate of 0.14 ns of setup for every 10% of wire capacitance turned out
-three times too mild for the worst path, because fill lands on the weakly
-driven last nets of the window's range check (one of them gains 8%). On
-release 1.2's layout with the trial fill, fill added 2.3% to the wire
-capacitance and cost 87 ps of setup in func at the slow corner (+0.219 to
-+0.132 ns), and hold stayed above +0.055 ns. The checkpoint slack
-correlation of release 1.3 is measured against that timing, and the layer
-RC fit on the filled extraction moves Metal3's capacitance from −5.2% to
-−9.0% against the 10% limit, so neither needs a fill part in the RC table
-or the stage margins as long as fill stays at the generator's density.
+too mild for the paths with long, weakly driven nets. With the batch fill
+(run FC1: 2.3% more wire capacitance) the window's range check lost 95 ps.
+The dense fill without keep-outs from the paths (trial FT1: 7.6%) cost it
+0.24 ns and left it at −0.028 ns; with the keep-out from paths under 0.6 ns
+it kept +0.175 ns, but a register read path lost 0.58 ns of its 2.8 ns (run
+FC2). With the stage's keep-out from every path under 2.0 ns (run
+FC3), fill adds 5.2% to the wire capacitance, mostly on paths with slack to
+spare, and costs the worst path 7 ps (+0.215 to +0.208 ns in func at the
+slow corner), the 500 worst endpoints at most 0.10 ns, and any endpoint at
+most 0.51 ns (a register read path, from 2.77 to 2.26 ns). Hold rises by
+11 to 48 ps. The checkpoint slack correlation of release 1.3 is measured
+against that timing and holds (largest difference 0.176 ns). The layer RC
+fit on the filled extraction moves Metal3's capacitance to −14.8% and
+Metal4's to −11.5% against the 10% limit, so the RC table gains fill's
+part of each layer, and the stage margins a part for fill (*Cheddar-MAC
+flow*, sections "Timing with fill" and "Stage margins").
 
 ECO of release 1.3
 ------------------
@@ -1529,8 +1566,10 @@ started from release 1.1's: it is what the chip holds, and what the ECO
 changes is measured against it. Release 1.2's RTL is synthesized again, and
 the comparison with release 1.2's netlist finds no register changed, so the
 ECO brings in no logic and removes none. It places the spares, times
-capture, routes the tie nets and repairs in rounds as the releases before.
-Fill follows the stage.
+capture, routes the tie nets and repairs in rounds as the releases before,
+and ends by putting decap cells where fillers stood (section "Metal fill").
+Fill follows the stage. Sign-off counts neither decaps nor fillers among the
+added cells.
 
 .. list-table::
    :header-rows: 1

@@ -190,8 +190,8 @@ The largest optimistic difference is +0.102 ns at the global route of the
 repair round and +0.088 ns routed. The layer RC fit on the filled extraction
 passes (``make eco-fill-checks-1.3``), Metal3's capacitance −9.2% against
 the table and the 10% limit, where the unfilled fit of ``make
-eco-checks-1.3`` reads −5.4%. Fill therefore adds no part to the RC table
-or the stage margins.
+eco-checks-1.3`` reads −5.4%. At that fill's density, fill therefore added
+no part to the RC table or the stage margins; the dense fill below does.
 
 Project checks and frozen figures
 ---------------------------------
@@ -228,6 +228,133 @@ Sign-off's frozen check against release 1.2's DEF and the goals:
 
 X7 ran with the first bound of 658 nets, which the review found too tight
 for the repair that the cells-added goal allows (design review H6).
+
+Dense fill and decaps (runs FT1 to FT3, F4 to F6, FC2, FC3, FP2, X8, X9)
+------------------------------------------------------------------------
+
+The batch fill of F3 left the kit's minima open. Two measures close them,
+and the runs below found what the denser fill costs.
+
+**Distances of the generator's dialog.** ``flow/fill_distances.rb`` runs
+the kit's ``filler.py`` unchanged and stands in for the Qt widgets of the
+Metal step's distance dialog, which batch mode does not show. The step
+prints what it was asked and given::
+
+    fill distances: dialog 'Metal Fill Distances', defaults 1.5 1.5 2.0 2.0 2.0, given 0.45 0.45 0.45 0.45 0.45
+
+A first run at the rule's 0.42 um on F3's input (trial FT1, by hand with the
+stage's scripts, not through make) raised Metal2 to Metal5 to 40.3, 40.3,
+48.4 and 51.0% and Metal1 to 34.4%. Its timing with fill (the stage's
+``make check-fill-timing`` on that list) added 7.56% of wire capacitance
+and took the window's range check from +0.215 to −0.028 ns.
+
+**Keep-out from near-critical nets.** Trial FT2 kept fill 1.0 um from the
+wires of the 506 nets of the 41 setup paths under 0.6 ns, on their layer and
+the layers above and below: the range check kept +0.112 ns at 7.44% more
+capacitance, and density fell by at most 0.3 point. The stage then took the
+keep-out (``FILL_CRITICAL_SLACK``, ``FILL_CRITICAL_KEEPOUT``) at 2.0 um.
+
+**Decaps.** ``flow/decap_select.py`` reads the routed DEF with the LEF views
+in 19 s and found room for a decap in 136,188 of 159,476 four-site slots
+(83,119 fillers of 8 and 4 sites); the other 23,288 lie within 0.25 um of
+other Metal1. The ECO stage swapped 71,211 fillers for 137,974 cells; no
+wire changed, and the rebuilt databases of releases 1.1 and 1.2 kept their
+checksums.
+
+**Runs through make.** ``make -j3 fill-1.3`` on the ECO with decaps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Run
+     - Settings
+     - Timing with fill (func, slow)
+     - Outcome
+   * - F4, FT3
+     - 0.45 um; the keep-out from near-critical nets was not applied (the
+       recipe expanded the list's name before the release defined it)
+     - +0.033 ns; 7.05% more capacitance
+     - Layer RC with fill: Metal3 −16.1%, Metal4 −13.7%; checkpoint gap
+       +0.282 ns at ``u_regs.axi_rdata[3]``
+   * - X8
+     - whole sign-off on F4's GDS with ``--record`` (23.3 min)
+     - –
+     - SIGNOFF FAIL on ``drc`` only: the density rules passed, and
+       sign-off failed the three pending rows that no longer matched a
+       failure; frozen 0 moved, 385 added; power 31.478 mW (31.425 before
+       the decaps)
+   * - F5, FC2
+     - keep-out from the 41 paths under 0.6 ns (506 nets)
+     - +0.175 ns
+     - The register read paths lost up to 0.58 ns; checkpoint gap +0.262 ns
+       at ``u_regs.axi_rdata[3]``, over 0.26 ns
+   * - F6, FC3
+     - keep-out from the 1,353 paths under 2.0 ns (4,116 nets), 5.6 min
+     - +0.208 ns; 5.21% more capacitance
+     - Every check of ``make eco-checks-1.3`` passes but the clock tree
+       (and the identity of the GDS, until a sign-off of this GDS)
+
+F6 laid 865,952 metal rectangles (Metal1 32,591, Metal2 163,471, Metal3
+144,113, Metal4 194,401, Metal5 320,249, TopMetal1 8,983, TopMetal2 2,144);
+the metal step took 163 s and 3.2 GB. Its timing with fill::
+
+    mode     corner     setup    filled     cost      hold    filled     cost
+    func     slow     +0.2150   +0.2083  -0.0067   +0.2379   +0.2858  +0.0479
+    func     fast     +2.7547   +2.7498  -0.0049   +0.0553   +0.0666  +0.0114
+    shift    slow    +16.0781  +16.0696  -0.0085   +0.2387   +0.2863  +0.0476
+    shift    fast    +18.3404  +18.3354  -0.0051   +0.0556   +0.0668  +0.0111
+    capture  slow    +16.0781  +16.0696  -0.0085   +0.2387   +0.2863  +0.0476
+    capture  fast    +18.3404  +18.3354  -0.0051   +0.0556   +0.0668  +0.0111
+
+Metal4 fill adds the most capacitance (2.18%), then Metal5 (0.98%), Metal2
+(0.67%), Metal3 (0.49%) and TopMetal1 (0.44%). On the 500 worst endpoints
+fill costs at most 0.102 ns (``u_counters.g_counter[10].u_gate.u_cell/GATE``,
+mean 0.023 ns); the most any endpoint loses is 0.509 ns
+(``u_regs.axi_rdata[7]``, 2.766 to 2.257 ns). The checkpoint slack
+correlation against it::
+
+    8_eco_grt2   500    500   -0.013   -0.172     0      0  pass  u_counters.g_counter[7].value[31]$_SDFF_PP0_/D
+    8_eco        500    500   -0.021   -0.176     0      0  pass  u_counters.g_counter[7].value[31]$_SDFF_PP0_/D
+
+with the largest optimistic difference +0.102 ns at the second round's
+global route and +0.085 ns routed. The layer fit of the filled extraction
+reads Metal3 −14.8% and Metal4 −11.5% against the flow's table; with fill's
+part (``flow/tech/fill_rc.txt``, derived from this run in *Cheddar-MAC
+flow*, section "Timing with fill") the largest is Metal3 −5.5%.
+
+**The 'tool:' row, tried again (FP2).** On signoff 1.6d, a copy of the
+configuration whose DEF held 20,000 of F4's Metal3 and Metal4
+fill squares in a FILLS section, run ``--only parasitics`` with its own
+output folder: sign-off's exported database kept the 20,000 fills, and its
+three SPEFs equal those of the run without them but for the date. The row
+``fill_parasitics`` stays.
+
+**The chip's fill (F6).** ``make check-fill-chip-1.3`` runs the kit's
+metal steps over a small chip that holds F6's filled block with the
+integration notes' no-fill markers: 86,818 chip fill shapes around the
+block, none over it. Its ``-broken`` twin without the markers puts 30,625
+shapes over the block and fails, as it must (5.4 min for both).
+
+**Whole sign-off X9.** ``signoff run signoff/cheddar_mac_eco_1_3.toml
+--record`` on F6's GDS and the ECO with decaps, after the three density rows
+left ``signoff/pending`` (23.0 min on 8 threads)::
+
+    PASS  frozen       5 of 5 items passed, 104 s
+    PASS  power        4 of 4 items passed, 180 s
+    PASS  ir           2 of 2 items passed, 357 s
+    PASS  lvs          10 of 10 items passed, 560 s
+    PASS  routing      6 of 6 items passed, 1170 s
+    PASS  drc          3 of 3 items passed, 1378 s
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS cheddar_mac_eco_1_3: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +0.215 ns and hold +0.055 ns as before (sign-off's extraction leaves
+the fill out), 385 cells added, 0 moved, 377 nets rerouted, 31.478 mW
+(+0.054 mW for the decaps), IR drop 0.032%. The record's power figure moved
+from 31.4245 to 31.4784 mW, which ``--record`` wrote to ``runs/signoff.csv``.
+After X9, ``make eco-checks-1.3`` passed every check but the clock tree,
+the identity of the hand-off GDS with sign-off's included.
 
 Not checked
 -----------

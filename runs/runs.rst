@@ -503,3 +503,75 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - –
+   * - FT1
+     - trial by hand with the fill stage's scripts on F3's input: the kit's Metal step at the dialog distance of 0.42 um, timed with ``make check-fill-timing`` on that list
+     - −0.028 with fill
+     - –
+     - –
+     - –
+     - Metal2 to Metal5 40.3 to 51.0%, Metal1 34.4%
+     - –
+     - ECO of release 1.3
+   * - FT2
+     - as FT1, with fill kept 1.0 um from the wires of the 506 nets of the setup paths under 0.6 ns
+     - +0.112 with fill
+     - –
+     - –
+     - –
+     - density at most 0.3 point below FT1
+     - –
+     - ECO of release 1.3
+   * - F4
+     - ECO with decaps (136,188) and ``make -j3 fill-1.3`` at 0.45 um; the keep-out from near-critical nets not applied by a fault of the recipe; its timing with fill is FT3
+     - +0.033 with fill
+     - 0
+     - –
+     - –
+     - every density rule met
+     - 446,584
+     - ECO of release 1.3
+   * - X8
+     - whole sign-off of F4's GDS with ``--record``: SIGNOFF FAIL on ``drc`` alone, whose density rules now passed while ``signoff/pending`` still listed them; 23.3 min on 8 threads
+     - +0.215
+     - 0
+     - +0.055
+     - –
+     - 0
+     - 446,584
+     - ECO of release 1.3
+   * - FP2
+     - the ``tool:`` row tried again: ``--only parasitics`` on a DEF with 20,000 fill squares; SPEFs equal to X8's but for the date
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ECO of release 1.3
+   * - F5
+     - fill stage with the keep-out from paths under 0.6 ns; timing with fill FC2 and ``make eco-checks-1.3``: checkpoint gap +0.262 ns at ``u_regs.axi_rdata[3]``
+     - +0.175 with fill
+     - 0
+     - +0.066 with fill
+     - –
+     - every density rule met
+     - –
+     - ECO of release 1.3
+   * - F6
+     - fill stage with the keep-out from paths under 2.0 ns (4,116 nets), 5.6 min; timing with fill FC3 (fill +5.21% of wire capacitance) and ``make eco-checks-1.3`` pass but the clock tree
+     - +0.208 with fill
+     - 0
+     - +0.067 with fill
+     - –
+     - every density rule met (lowest window: Metal4 33.5%)
+     - –
+     - ECO of release 1.3
+   * - X9
+     - whole sign-off of F6's GDS and the ECO with decaps, build of ``148dde6``, with ``--record``: SIGNOFF PASS, 30 checks, the kit's density rules included; frozen 0 moved, 385 added, 377 rerouted; 23.0 min on 8 threads
+     - +0.215; +0.208 with fill
+     - 0
+     - +0.055; +0.067 with fill
+     - –
+     - 0, density included
+     - 446,584
+     - ECO of release 1.3

@@ -14,7 +14,8 @@ clock, about 6.9 Gb/s. Release 1.0 was handed to chip integration,
 release 1.1 adds one register, ACKS_IGNORED, as an ECO on its routed layout,
 release 1.2 fixes the window's sent entries (design review L2) as an ECO
 on release 1.1's, and release 1.3, the tape-out database, adds spare cells,
-timing of scan capture and metal fill as an ECO on release 1.2's.
+timing of scan capture, decap cells in the rows and metal fill to the kit's
+density rules as an ECO on release 1.2's.
 
 ![Routed layout](doc/images/cheddar_mac_routed.png)
 
@@ -27,7 +28,8 @@ across their channels, and the logic fills the region between them.
 ![Release 1.3's spare cells](doc/images/cheddar_mac_eco_1_3.png)
 
 Release 1.3's ECO, drawn by `scripts/eco_picture.py` from the build of run
-X7: its eleven groups of spare cells in red over release 1.2's cells.
+X9 (the same picture as X7's): its eleven groups of spare cells in red over
+release 1.2's cells, with the rows' fillers and decap cells left out.
 
 ## Targets and results
 
@@ -38,37 +40,38 @@ are from run X5, the ECO's whole sign-off of commit `1a693ac`, and from
 `make eco-checks` on the same build (`runs/eco_release_1_1.rst`). Release
 1.2's are from run X6, the whole sign-off of its ECO built from commit
 `4718748`, and from `make eco-checks-1.2` on the same build
-(`runs/eco_release_1_2.rst`). Release 1.3's are from run X7, the whole
-sign-off of its ECO and fill built from commit `5698611`, from the fill
-stage's run F3 on the same build, and from `make eco-fill-checks-1.3` and
-`make eco-checks-1.3` on it at commit `a7cf215` (`runs/eco_release_1_3.rst`).
+(`runs/eco_release_1_2.rst`). Release 1.3's are from run X9, the whole
+sign-off of its ECO (with decaps) and fill built from commit `148dde6`, from
+the fill stage's run F6 on the same build, and from `make
+eco-fill-checks-1.3` (run FC3) and `make eco-checks-1.3` on it
+(`runs/eco_release_1_3.rst`).
 The bench figures are the largest over all runs of each release's bench (ten
 for 1.0 and 1.1, twelve for 1.2 and 1.3). Figures "with fill" are the
 project's own extraction and timing of the filled layout, which stand in
 because sign-off's extraction leaves fill out.
 
-| Target | Release 1.0 (W8, `f828ca7`) | Release 1.1 (X5, `1a693ac`) | Release 1.2 (X6, `4718748`) | Release 1.3 (X7, `5698611`) | Status |
+| Target | Release 1.0 (W8, `f828ca7`) | Release 1.1 (X5, `1a693ac`) | Release 1.2 (X6, `4718748`) | Release 1.3 (X9, `148dde6`) | Status |
 |---|---|---|---|---|---|
-| Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | setup slack +0.375 ns | +0.247 ns | +0.219 ns | +0.215 ns; +0.120 ns with fill | met |
-| Register clock 17.40 ns, scan shift and (from 1.3) capture 40 ns | shift setup +16.09 ns | +16.08 ns | +16.08 ns | shift and capture +16.08 ns; +15.95 ns with fill | met |
-| Hold at the fast corner, 50 ps uncertainty | +0.040 ns | +0.054 ns | +0.055 ns | +0.055 ns in func, shift and capture; +0.062 ns with fill | met |
+| Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | setup slack +0.375 ns | +0.247 ns | +0.219 ns | +0.215 ns; +0.208 ns with fill | met |
+| Register clock 17.40 ns, scan shift and (from 1.3) capture 40 ns | shift setup +16.09 ns | +16.08 ns | +16.08 ns | shift and capture +16.08 ns; +16.07 ns with fill | met |
+| Hold at the fast corner, 50 ps uncertainty | +0.040 ns | +0.054 ns | +0.055 ns | +0.055 ns in func, shift and capture; +0.067 ns with fill | met |
 | Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50% | sign-off `sdc`, `slack` and `clocks` pass; port skew 0.097 ns | pass; port skew 0.096 ns | pass; port skew 0.094 ns | pass in three modes; port skew 0.100 ns | met |
 | Modes func and shift (and capture from 1.3), full scan, clock gating | 3,482 scan flops in 8 chains, longest 481; 32 clock gates | 3,516 in 8 chains, longest 481; 33 clock gates; all shifted through in simulation | the same, no flop added; all shifted through in simulation | the same chains, all shifted through; 22 spare flops off the chains | met |
 | Outline 1.6:1, PHY west, host east, AXI4-Lite north | die 2233.44 x 1394.82 um, ratio 1.6012 | the same; ports, pins and outline frozen | the same, frozen | the same, frozen | met |
 | 54% starting utilization | 53.6% at the floorplan | the ECO starts from release 1.0's layout | the ECO starts from release 1.1's layout | the ECO starts from release 1.2's layout | met |
 | Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | `routing` and the TopMetal2 check pass | pass | pass | pass, the TopMetal2 check with fill | met |
 | Static IR drop 2% per rail | 0.030% (0.36 mV) | 0.030% (0.37 mV) | 0.030% (0.37 mV) | 0.031% (0.37 mV) | met |
-| DRC and LVS | 0 DRC markers, LVS passes; the kit's density check fails without fill (run D1) | 0 markers, LVS passes | 0 markers, LVS passes | filled GDS: 0 markers but density, LVS passes | met but density |
-| The kit's density rules after fill (from 1.3) | – | – | – | every maximum met, TopMetal1 30.7% and TopMetal2 26.0%; Activ 33.0% and Metal1 to Metal5 27.2 to 31.3% under the global 35%, four metals' worst window 23.0 to 24.5% under 25% | open, see below |
+| DRC and LVS | 0 DRC markers, LVS passes; the kit's density check fails without fill (run D1) | 0 markers, LVS passes | 0 markers, LVS passes | filled GDS: 0 markers, the density rules included; LVS passes with the decaps | met |
+| The kit's density rules after fill (from 1.3) | – | – | – | every minimum and maximum met: Activ 36.8%, Metal1 to Metal5 38.8 to 48.9%, TopMetal1 29.3%, TopMetal2 26.0%; lowest 800 um window 27.4% (Metal2) against 25% | met |
 | One subframe per 34 cycles each way | tx 34.0, rx 33.98 cycles per subframe | the same | the same | the same | met |
 | New subframe host to PHY in at most 6 cycles; block ack at most 10 cycles after the last received beat | 5 and 5 cycles | 5 and 5 cycles | 5 and 5 cycles | 5 and 5 cycles | met |
-| About 19,400 cells (first estimate 31,000, corrected from the measured netlist) | 19,430 synthesized | patched RTL 19,272 synthesized; the ECO adds 765 cells to 1.0's layout | patched RTL 19,352 synthesized; the ECO adds 375 cells to 1.1's layout | RTL of 1.2, 19,352 synthesized; the ECO adds 385 spare and tie cells to 1.2's layout | met |
+| About 19,400 cells (first estimate 31,000, corrected from the measured netlist) | 19,430 synthesized | patched RTL 19,272 synthesized; the ECO adds 765 cells to 1.0's layout | patched RTL 19,352 synthesized; the ECO adds 375 cells to 1.1's layout | RTL of 1.2, 19,352 synthesized; the ECO adds 385 spare and tie cells to 1.2's layout, and 136,188 decaps in filler slots | met |
 | ECO: no 1.0 cell moved, cells added at most 1,188, nets rerouted at most 4,036 | – | 0 moved, 0 resized, 765 added, 389 removed, 1,946 rerouted; frozen check passes | – | – | met |
 | ECO of 1.2: no 1.1 cell moved, cells added at most 524, nets rerouted at most 1,762 | – | – | 0 moved, 0 resized, 375 added, 154 removed, 914 rerouted; frozen check passes | – | met |
 | ECO of 1.3: no 1.2 cell moved, cells added at most 500, nets rerouted at most 1,316 | – | – | – | 0 moved, 0 resized, 385 added, 0 removed, 377 rerouted; frozen check passes | met |
 | No number sent outside [base, next), whatever ACK arrives (design review L2) | fails: an ACK that frees a subframe in flight makes it send the number plus 64 | fails, as 1.0 | `ack_in_flight` passes over 39 positions; the pipeline model passes | the RTL of 1.2 | met on 1.2 and 1.3; erratum of 1.0 and 1.1 |
-| Pre-route per-layer R and C within 10% of OpenRCX | R within 1.0%, C within 5.8% | R within 0.8%, C within 5.2% | R within 0.9%, C within 5.2% | R within 0.9%, C within 5.4%; with fill C within 9.2% | met |
-| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint from the clock tree on | largest gap 0.226 ns (clock tree), 0.214 ns (global route), 0.127 ns (routed) | 0.191 ns and 0.164 ns at the global route of its two repair rounds, 0.175 ns routed | 0.175 ns at the global route of its repair round, 0.175 ns routed | against the timing with fill: 0.171 ns at the global route of its repair round and routed | met |
+| Pre-route per-layer R and C within 10% of OpenRCX | R within 1.0%, C within 5.8% | R within 0.8%, C within 5.2% | R within 0.9%, C within 5.2% | R within 0.9%, C within 5.4%; with fill and the table's fill part C within 5.5% (without that part 14.8%) | met |
+| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint from the clock tree on | largest gap 0.226 ns (clock tree), 0.214 ns (global route), 0.127 ns (routed) | 0.191 ns and 0.164 ns at the global route of its two repair rounds, 0.175 ns routed | 0.175 ns at the global route of its repair round, 0.175 ns routed | against the timing with fill: 0.172 ns at the global route of its repair round, 0.176 ns routed | met |
 | Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.203 ns and 1.993 ns, reg_clk 1.909 ns; best insertion found 1.788 ns (run T1, not adopted) | core_clk 0.211 ns and 2.001 ns, reg_clk 1.928 ns | core_clk 0.211 ns and 2.006 ns, reg_clk 1.934 ns | core_clk 0.211 ns and 2.009 ns, reg_clk 1.937 ns | open after four attempts, see `runs/clock_tree_attempt4.rst` |
 | Hand-off views read back as the chip reads them | LEF, Liberty within 5 ps of flat timing at three corners, SPEF equal to sign-off's, netlists and GDS equal to what sign-off checked | the same checks pass on the ECO's views | the same checks pass on its views | the same checks pass; SPEF and Liberty from the extraction with fill, and equal to it | met |
 
@@ -81,23 +84,20 @@ clean checkout of `b850445`, rebuilt all three layouts byte for byte and gave
 SIGNOFF PASS for each with every recorded figure unchanged
 (`runs/signoff_release_1_2.rst`).
 
-Release 1.3's release run W13 is `make signoff` in a clean checkout of its
-release commit `7694cb1`. It rebuilt all four layouts byte for byte, gave
-SIGNOFF PASS for releases 1.0 to 1.2 with their records unchanged and
-SIGNOFF OPEN for release 1.3, and among the project's scripts failed only on
-the clock tree (`runs/signoff_release_1_3.rst`).
-
-Release 1.3 did not get SIGNOFF PASS. Its whole sign-off X7 passed 29 checks
-(its frozen check, goals and capture mode among them) and left `drc` open,
-on the kit's density rules alone: the global minima of Activ and Metal1 to
-Metal5 and the 800 um windows of Metal1, Metal2, Metal3 and Metal5 over the
-logic, which the kit's fill generator cannot reach on this block
-(`doc/specification.rst`, "Metal fill"). They stand in `signoff/pending`,
-so sign-off says SIGNOFF OPEN. Sign-off's extraction leaves the fill out,
-which a row beginning with 'tool:' in `signoff/pending` records. The
-project's extraction and timing of the filled layout stand in for it
-(`make eco-fill-checks-1.3`), and meet setup and hold in func, shift and
-capture at both corners.
+Release 1.3's first release run W13, `make signoff` in a clean checkout of
+`7694cb1`, rebuilt all four layouts byte for byte, gave SIGNOFF PASS for
+releases 1.0 to 1.2 and SIGNOFF OPEN for release 1.3 on the kit's density
+rules (`runs/signoff_release_1_3.rst`). Release 1.3 now meets them: the fill
+stage answers the kit's generator's distance dialog in batch mode (0.45 um
+between squares), keeps fill 2.0 um off the wires of every setup path under
+2.0 ns, and the ECO stage puts 136,188 decap cells in the rows where fillers
+stood, for Activ (`doc/specification.rst`, "Metal fill"). Its whole
+sign-off X9 gave SIGNOFF PASS with 30 checks, density, frozen check, goals
+and the capture mode included. Sign-off's extraction leaves the fill out,
+which a row beginning with 'tool:' in `signoff/pending` records (tried again
+on signoff 1.6d, run FP2). The project's extraction and timing of the filled
+layout stand in for it (`make eco-fill-checks-1.3`), and meet setup and hold
+in func, shift and capture at both corners (+0.208 ns setup with fill).
 
 Of the project's own checks, only the clock tree's planning limits fail, on
 every release: its insertion delay and skew, missed after four attempts
@@ -125,15 +125,15 @@ on 1.2's and 1.3's), mutants (all drawn caught, and on 1.2 the survivors of
 four more draws have tests or a proof that no output of their unit sees
 them, `make ci-proofs`), gate-level simulation, equivalence and RTL checks,
 crossings, timing in every mode at every corner, electrical rules, power
-(31.4 mW on the workload), IR drop, routing, antennas, LVS, DRC but the
-density rules of release 1.3, the outline goal, the scan shift through every
+(31.4 to 31.5 mW on the workload), IR drop, routing, antennas, LVS, DRC with
+the kit's density rules on release 1.3, the outline goal, the scan shift through every
 chain, the reset check (control outputs and every register read after
 reset), the TopMetal2 spacing, both correlation figures and the read-back
 of the hand-off views.
 
 Open or not checked, and listed in `doc/release_notes.rst` with the limits of
-the bench and of the hand-off: the density minima above on release 1.3
-(releases 1.0 to 1.2 have no fill), the IR drop of the chip's grid above the
+the bench and of the hand-off: fill on releases 1.0 to 1.2 (which have
+none), the IR drop of the chip's grid above the
 block's TopMetal2 pins, and capture cycles in scan mode on releases 1.0 to
 1.2. A spare cell lies up to a few hundred micrometres from the logic that a
 fix would change, so a fix on a path with under about 0.5 ns of slack cannot
