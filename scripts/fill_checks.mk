@@ -97,12 +97,14 @@ check-fill-capacitance: scripts/fill_capacitance.py $(FILL_DIR)/unfilled/rcx.spe
 		--table $(FILL_DIR)/capacitance.txt 2>&1 | tee $(FILL_DIR)/capacitance.log
 
 # The flow's table with fill's part (flow/tech/fill_rc.txt) against the
-# filled extraction
+# filled extraction, and fill's part measured again on this layout against
+# the one given
 FILL_RC_PART ?= flow/tech/fill_rc.txt
 
-check-fill-layer-rc: scripts/layer_rc_fit.py $(FILL_DIR)/filled/rcx.spef $(FILL_TECH) $(FILL_RC_PART)
+check-fill-layer-rc: scripts/layer_rc_fit.py $(FILL_DIR)/filled/rcx.spef $(FILL_DIR)/unfilled/rcx.spef $(FILL_TECH) $(FILL_RC_PART)
 	$(PYTHON) scripts/layer_rc_fit.py --def $(FILL_DEF) --spef $(FILL_DIR)/filled/rcx.spef \
-		--tech $(FILL_TECH) $(addprefix --lef ,$(LAYOUT_LEFS)) --fill-part $(FILL_RC_PART) --table $(FILL_DIR)/layer_rc.txt \
+		--unfilled-spef $(FILL_DIR)/unfilled/rcx.spef --tech $(FILL_TECH) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+		--fill-part $(FILL_RC_PART) --table $(FILL_DIR)/layer_rc.txt \
 		2>&1 | tee $(FILL_DIR)/layer_rc.log
 
 # Each check on an input that must fail it
@@ -176,6 +178,12 @@ fill-checks-selftest: $(FILL_DIR)/unfilled/rcx_slow.spef $(FILL_DIR)/filled/rcx.
 		$(addprefix --lef ,$(LAYOUT_LEFS)) --fill-part $(FILL_SELFTEST)/bad_fill_part.txt \
 		--table $(FILL_SELFTEST)/layer_rc_bad.txt > $(FILL_SELFTEST)/layer_rc_bad.log 2>&1; test $$? -eq 1
 	grep "^LAYER RC FAIL: .*bad_fill_part.txt:2: want LAYER PERCENT" $(FILL_SELFTEST)/layer_rc_bad.log
+	sed -e 's/^Metal4 .*/Metal4 5.0/' $(FILL_RC_PART) > $(FILL_SELFTEST)/other_fill_part.txt
+	$(PYTHON) scripts/layer_rc_fit.py --def $(FILL_DEF) --spef $(FILL_DIR)/filled/rcx.spef \
+		--unfilled-spef $(FILL_DIR)/unfilled/rcx.spef --tech $(FILL_TECH) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+		--fill-part $(FILL_SELFTEST)/other_fill_part.txt --table $(FILL_SELFTEST)/layer_rc_other.txt \
+		> $(FILL_SELFTEST)/layer_rc_other.log 2>&1; test $$? -eq 1
+	grep "^LAYER RC FAIL: Metal4 fill part +[0-9.]*% measured against +5.0% given" $(FILL_SELFTEST)/layer_rc_other.log
 	@echo "fill-checks-selftest: every check failed on its bad input"
 
 # The hand-off views from the filled extraction: make handoff FILL_METAL=FILE.

@@ -179,19 +179,24 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--fill-part", help="fill's part of each layer's C, percent (LAYER PCT a line), "
                         "added to the table's C for a filled extraction")
+    parser.add_argument("--unfilled-spef", help="extraction of the same layout without fill: fill's part is "
+                        "measured again as the filled fit over this fit, and must match --fill-part")
+    parser.add_argument("--part-tolerance", type=float, default=2.0,
+                        help="points by which the measured fill part may differ from --fill-part")
     args = parser.parse_args()
 
     try:
         routing, cuts, via_cut = lef_layers(args.lef)
         routes = def_routes(args.def_file, routing, cuts, via_cut)
         totals = spef_totals(args.spef)
+        unfilled_totals = spef_totals(args.unfilled_spef) if args.unfilled_spef else None
         wires, cut_ohms = flow_table(args.tech)
         fill_part = fill_table(args.fill_part) if args.fill_part else None
     except (OSError, CheckError, ValueError, KeyError) as error:
         print(f"LAYER RC FAIL: {error}")
         return 1
 
-    nets = [net for net in routes if net in totals]
+    nets = [net for net in routes if net in totals and (unfilled_totals is None or net in unfilled_totals)]
     if len(nets) < 100:
         print(f"LAYER RC FAIL: only {len(nets)} routed nets are in both {args.def_file} and {args.spef}")
         return 1
@@ -205,11 +210,17 @@ def main():
     farads = numpy.array([totals[net][0] for net in nets])
     ohms = numpy.array([totals[net][1] for net in nets])
     c_fit = numpy.linalg.lstsq(lengths, farads * 1e15, rcond=None)[0]
+    c_unfilled = None
+    if unfilled_totals is not None:
+        unfilled_farads = numpy.array([unfilled_totals[net][0] for net in nets])
+        c_unfilled = numpy.linalg.lstsq(lengths, unfilled_farads * 1e15, rcond=None)[0]
     r_fit = numpy.linalg.lstsq(numpy.hstack([lengths, counts]), ohms, rcond=None)[0]
 
     total_length = lengths.sum()
     failures = []
     rows = []
+    part_rows = []
+    part_failures = []
     for index, layer in enumerate(layers):
         share = 100.0 * lengths[:, index].sum() / total_length
         if layer not in wires:
@@ -221,6 +232,12 @@ def main():
                 failures.append(f"{layer} is routed but has no fill part in {args.fill_part}")
                 continue
             table_c *= 1.0 + fill_part[layer] / 100.0
+            if c_unfilled is not None and share >= MIN_SHARE_PCT:
+                measured = 100.0 * (c_fit[index] / c_unfilled[index] - 1.0)
+                part_rows.append(f"{layer:<10} fill part {fill_part[layer]:+6.1f}% given, {measured:+6.1f}% measured")
+                if abs(measured - fill_part[layer]) > args.part_tolerance:
+                    part_failures.append(f"{layer} fill part {measured:+.1f}% measured against "
+                                         f"{fill_part[layer]:+.1f}% given (tolerance {args.part_tolerance} points)")
         r_error = 100.0 * (table_r - r_fit[index]) / r_fit[index]
         c_error = 100.0 * (table_c - c_fit[index]) / c_fit[index]
         judged = share >= MIN_SHARE_PCT
@@ -238,6 +255,10 @@ def main():
         table = cut_ohms.get(cut, float("nan"))
         rows.append(f"{cut:<10} {counts[:, index].sum():12.0f} {'':6} {table:8.2f} {fitted:8.2f}  (ohm per via, reported only)")
 
+    rows += part_rows
+    failures += part_failures
+    if args.unfilled_spef and fill_part is not None and not part_rows:
+        failures.append("no layer's fill part could be measured")
     with open(args.table, "w") as table:
         if fill_part is not None:
             table.write(f"# table C with fill's part from {args.fill_part}\n")
