@@ -120,12 +120,8 @@ def main():
     half = int(round(rail_half / dbu))
     rails = kdb.Region([kdb.Box(die.left, y - half, die.right, y + half) for y in edges])
 
-    # Every Metal1 shape that the router sees, fillers' own rails left out
+    # Every Metal1 shape that the router sees; the rail bands go, fillers' rails with them
     metal1 = kdb.Region()
-    filler_cells = set()
-    for cell in layout.each_cell():
-        if cell.name in slot_count or cell.name == arguments.spacer:
-            filler_cells.add(cell.cell_index())
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if info.name in ("Metal1", "Metal1.PIN", "Metal1.OBS"):

@@ -4,9 +4,8 @@
 # setup slack, on the unfilled extraction at the slow corner, lies below
 # CRITICAL_SLACK (ns): fill adds capacitance to the wires beside and over it,
 # and these paths have the least slack to give. Every data net of each such
-# path (one path per endpoint) goes into CRITICAL_NETS, one name a line;
-# the launching clock pin's net comes in too, though clock nets have a wider
-# keep-out of their own.
+# path (one path per endpoint, the nets that its cells' outputs drive) goes
+# into CRITICAL_NETS, one name a line.
 #
 # Inputs (environment): CRITICAL_LIBERTY (list), CRITICAL_NETLIST,
 # CRITICAL_SPEF, CRITICAL_SDC, CRITICAL_SLACK, CRITICAL_NETS (output).

@@ -7,17 +7,18 @@
 # on Metal3 to Metal5 without one. Those distances leave the block under the
 # kit's density minima. This script stands in for the dialog's widgets, so
 # that the generator, run unchanged from the installed kit, reads the
-# distances given here as if typed into its fields; the generator itself
-# raises any distance under its rule M*Fil.b (0.42 um) to 0.42. Its distance
-# from drawn metal stays its own (0.42 um).
+# distances given here as if typed into its fields. Its distance from drawn
+# metal stays its own (0.42 um).
 #
 #   klayout -n sg13g2 -zz -r flow/fill_distances.rb \
 #       -rd generator=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
 #       -rd distances=0.45,0.45,0.45,0.45,0.45 \
 #       -rd output_file=OUT.gds -rd no_activ -rd no_topmetal IN.gds
 #
-# The run fails if the generator shows no dialog, or one whose fields differ
-# in number from the distances given.
+# The run fails if the generator shows no dialog, if the dialog's fields are
+# not "M1 Distance" to "Mn Distance" for the n distances given, or if a
+# distance is not a number of at least 0.42 um, which the generator would
+# otherwise raise to 0.42 without a word.
 
 module FillDistances
   # A widget that takes any call and does nothing
@@ -61,13 +62,17 @@ module FillDistances
 
   # A form of label and field rows: itemAt(2 * row + 1) is the row's field
   class FormLayout < Widget
+    attr_reader :labels
+
     def initialize(dialog)
       @items = []
+      @labels = []
       dialog.form = self
     end
 
-    def addRow(_label, field)
+    def addRow(label, field)
       @items << Item.new(Widget.new) << Item.new(field)
+      @labels << label if field.is_a?(LineEdit)
     end
 
     def itemAt(index)
@@ -92,6 +97,14 @@ module FillDistances
       values = $distances.to_s.split(",").map(&:strip)
       if fields.empty? || values.size != fields.size
         raise "fill distances: the dialog '#{@windowTitle}' has #{fields.size} fields, #{values.size} distances given"
+      end
+      expected = (1..values.size).map { |layer| "M#{layer} Distance" }
+      if @form.labels != expected
+        raise "fill distances: the dialog's fields are #{@form.labels.inspect}, not #{expected.inspect}"
+      end
+      values.each do |value|
+        number = Float(value, exception: false)
+        raise "fill distances: #{value.inspect} is not a distance of at least 0.42 um" unless number && number >= 0.42
       end
       STDOUT.puts "fill distances: dialog '#{@windowTitle}', defaults #{fields.map(&:text).join(' ')}, " \
                   "given #{values.join(' ')}"
