@@ -666,3 +666,72 @@ not by the reviewer.
      - Not fixed: a later release must set ``ECO_DECAPS`` too (flow
        document, "ECO stage"; release notes, "Known limits").
      - Nothing yet; no release starts from release 1.3
+
+A second reviewer with no part in the plan then reviewed its changes (rows
+H13 to H16, the dialog stand-in, the keep-out from near-critical nets, the
+decaps and fill's part of the RC table) on the build of run X9, measured
+every decap's Metal1 clearance on the GDS (nearest 0.255 um), recomputed the
+densities and the decaps' power, and tried the dialog stand-in on altered
+copies of the kit's macro. It confirmed H16 and found these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H17
+     - The layer RC check of a filled layout adds a fill part measured on
+       that same layout, so it returns the unfilled error and would pass
+       any fill, F4's too (Metal3 −6.9%, Metal4 −5.5%). No stage uses the
+       part.
+     - Medium
+     - The check measures the part again (filled over unfilled fit) and
+       fails beyond 2 points a layer; F4 would fail on Metal4. The flow
+       document says that no stage uses the part yet, and that the table
+       alone reads −14.8% on Metal3 against the filled extraction.
+     - ``make eco-fill-checks-1.3`` and its selftest (case
+       ``other_fill_part``)
+   * - H18
+     - A later ECO on release 1.3 loses the decaps (H16), and so would the
+       specification's repair on the filled layout.
+     - Medium
+     - As H16: not fixed, listed in the release notes.
+     - Nothing yet
+   * - H19
+     - The keep-out takes one path an endpoint and the nets that cells
+       drive: with up to 50 paths an endpoint, 14,661 of 16,464 paths under
+       2.0 ns have a net outside it (``header_accept``'s worst path moved
+       to one with 5 of 39 nets exposed, +0.387 ns), and input ports' nets
+       are never in it.
+     - Low
+     - Not changed in release 1.3, since fill costs the 500 worst endpoints
+       at most 0.10 ns; listed in the release notes. A later fill should
+       take every path under the bound and the ports' nets.
+     - Run FC3
+   * - H20
+     - The documents call the grounded-fill extraction pessimistic without
+       qualification; for hold it is optimistic (func fast +0.055 to
+       +0.067 ns), and the hand-off views come from it.
+     - Low
+     - The documents say it bounds setup only, and quote the unfilled hold
+       as the bound.
+     - Documents
+   * - H21
+     - The dialog stand-in matched the fields by count only, and a value
+       that is no number became 0 and was raised to 0.42 um in silence.
+     - Low
+     - ``flow/fill_distances.rb`` checks the labels ``M1 Distance`` to
+       ``M5 Distance`` and that each value is a number of at least
+       0.42 um.
+     - Runs with ``0.40,abc,…`` and with four distances fail (run record)
+   * - H22
+     - The flow document gave ``FILL_CRITICAL_SLACK`` 0.6 ns, the make file
+       2.0 ns; a comment claimed the clock pin's net; an unused set in
+       ``flow/decap_select.py``.
+     - Low
+     - Corrected.
+     - Documents

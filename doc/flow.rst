@@ -367,7 +367,7 @@ The settings are make variables, which a release can set for itself as
        through the generator's dialog; empty runs the generator's batch
        mode as it is
    * - ``FILL_CRITICAL_SLACK``
-     - 0.6 ns
+     - 2.0 ns
      - Setup slack under which a path's nets keep fill further off; empty
        for none
    * - ``FILL_CRITICAL_KEEPOUT``
@@ -396,7 +396,9 @@ special net. ``scripts/extract_routed.tcl`` therefore takes the fill list as
 the wires of one special net of type GROUND, in a session that writes
 nothing back, and writes the nominal SPEF with the slow and fast copies
 scaled as the flow scales its own. Grounded fill couples more than floating
-fill, so the figures are pessimistic. ``scripts/fill_timing.tcl`` then times
+fill, so the setup figures are pessimistic. Hold gains from the added
+capacitance, so for hold the unfilled figure (sign-off's) is the bound, and
+the lower of the two is quoted. ``scripts/fill_timing.tcl`` then times
 the final netlist on that extraction with sign-off's constraints, one
 session for each mode (func, shift, capture) and corner (slow, fast), as
 sign-off does, and the same without fill. ``scripts/fill_table.py`` fails
@@ -453,13 +455,19 @@ the unfilled fit on the same 26,208 routed nets (run FC3):
 
 ``flow/tech/fill_rc.txt`` holds the parts, and the layer RC check of a
 filled layout (``make eco-fill-checks-1.3``) judges the table with them
-added: the largest error is then Metal3's −5.5%, the same as unfilled. The
-technology set-up itself is unchanged, so that releases 1.0 to 1.2 rebuild
+added: the largest error is then Metal3's −5.5%, the same as unfilled. Since
+the part was measured on this very layout, that alone would be circular, so
+the check also measures the part again (filled fit over unfilled fit) and
+fails where it differs from the file by more than 2 points on a layer: the
+fill of run F4, without the keep-out from near-critical nets, would fail on
+Metal4 (+12.3% against +9.5%). The technology set-up itself is unchanged, so that releases 1.0 to 1.2 rebuild
 byte for byte; a stage that estimates wires on a layout that will be filled
-multiplies the table's capacitance by these parts. The parts hold for the
-stage's settings of release 1.3 only: a fill that changes its distances,
-its keep-outs or the routing's density must be measured again, and the
-check fails if it differs by more than the 10%.
+multiplies the table's capacitance by these parts. No stage of this project
+does so yet: release 1.3's ECO estimated its few new wires before the fill,
+on the table without the part, which reads −14.8% on Metal3 against the
+filled extraction. The parts hold for the stage's settings of release 1.3
+only; a fill with other distances or keep-outs, or other routing, must be
+measured again.
 
 Fill's part of the stage margins is the setup that fill takes from the
 endpoints that repair works on. With the keep-outs of release 1.3 it is at

@@ -573,7 +573,7 @@ Timing with fill
 
 Sign-off's extraction leaves fill out, so release 1.3 is also timed on the
 project's own extraction with the fill as a grounded net, which is
-pessimistic against floating fill, with sign-off's constraints in each mode
+pessimistic for setup against floating fill, with sign-off's constraints in each mode
 at the slow and fast corners (run FC3). Fill adds 5.2% to the block's wire
 capacitance, mostly on paths with slack to spare, since the wires of every
 path under 2.0 ns keep fill 2.0 um off. It costs the worst path, the
@@ -605,7 +605,9 @@ register read path with 2.77 ns to spare 0.51 ns:
      - +0.067
 
 The hand-off SPEF and Liberty of release 1.3 come from that extraction, so
-the chip times the block with its fill. The chip's own fill around the block
+the chip times the block with its fill. For hold that is about 11 ps
+optimistic at the fast corner: floating fill adds less delay than grounded
+fill, so the block's own bound for hold is the unfilled +0.055 ns. The chip's own fill around the block
 was not timed. With the no-fill markers above it stays off the block, and a
 trial of the chip's generator over the filled block without them moved
 setup by another 3 ps (design review H5).

@@ -143,8 +143,15 @@ them:
   with less than about 0.5 ns of slack cannot count on a spare (design
   review H3). No trial fix was made with the spares.
 * The timing with fill counts the fill as grounded metal, which is
-  pessimistic against the floating fill of the die. The chip's own fill
+  pessimistic for setup against the floating fill of the die, but not for
+  hold: the hand-off SPEF and Liberty, from that extraction, show about
+  11 ps more hold than the unfilled bound (+0.055 ns). The chip's own fill
   around the block was not timed.
+* The keep-out of fill follows one path an endpoint under 2.0 ns, and the
+  nets that cells drive: other paths to the same endpoints (14,661 of
+  16,464 with up to 50 paths an endpoint) and the nets of input ports run
+  partly beside dense fill. On release 1.3 that costs at most 0.10 ns on the
+  500 worst endpoints (design review H19).
 * Paths with more than 2.0 ns of setup slack get the dense fill beside their
   wires; a register read path loses up to 0.51 ns of its 2.77 ns to it (run
   FC3).

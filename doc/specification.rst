@@ -1536,7 +1536,8 @@ Timing with fill
 Fill adds capacitance that sign-off's extraction does not see. The project's
 own extraction of the filled layout therefore stands in: the fill's metal
 goes into the database as one grounded net for the extraction alone, which
-is pessimistic against floating fill, and the layout is timed with
+is pessimistic for setup against floating fill (for hold the unfilled
+figure is the bound, since fill only adds delay), and the layout is timed with
 sign-off's constraints at the slow and fast corners in func, shift and
 capture (*Cheddar-MAC flow*, section "Timing with fill"). ``make signoff``
 fails where that timing misses setup or hold. The integration notes'

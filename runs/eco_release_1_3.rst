@@ -356,6 +356,21 @@ from 31.4245 to 31.4784 mW, which ``--record`` wrote to ``runs/signoff.csv``.
 After X9, ``make eco-checks-1.3`` passed every check but the clock tree,
 the identity of the hand-off GDS with sign-off's included.
 
+**After the second review (design review H17 to H22).** The layer RC check
+of a filled layout now also measures fill's part again and holds it within
+2 points of ``flow/tech/fill_rc.txt`` (measured: Metal3 +11.0%, Metal4
++9.6%, Metal5 +5.6%); its selftest fails on a part file with Metal4 at 5.0%.
+``flow/fill_distances.rb`` now checks the dialog's labels and the values,
+and fails as it must on a small test layout::
+
+    0.45,0.45,0.45,0.45,0.45  rc=0
+    0.40,abc,0.45,0.45,0.45   rc=1  fill distances: "0.40" is not a distance of at least 0.42 um
+    0.45,0.45,0.45,0.45       rc=1  fill distances: the dialog 'Metal Fill Distances' has 5 fields, 4 distances given
+
+``make -j3 eco-1.3`` after these changes rebuilt the ECO, the fill and the
+views with the same ``8_eco.odb``, ``8_eco.def`` and filled GDS as X9's
+(5.2 min), so X9 stands for them.
+
 Not checked
 -----------
 

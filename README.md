@@ -54,7 +54,7 @@ because sign-off's extraction leaves fill out.
 |---|---|---|---|---|---|
 | Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | setup slack +0.375 ns | +0.247 ns | +0.219 ns | +0.215 ns; +0.208 ns with fill | met |
 | Register clock 17.40 ns, scan shift and (from 1.3) capture 40 ns | shift setup +16.09 ns | +16.08 ns | +16.08 ns | shift and capture +16.08 ns; +16.07 ns with fill | met |
-| Hold at the fast corner, 50 ps uncertainty | +0.040 ns | +0.054 ns | +0.055 ns | +0.055 ns in func, shift and capture; +0.067 ns with fill | met |
+| Hold at the fast corner, 50 ps uncertainty | +0.040 ns | +0.054 ns | +0.055 ns | +0.055 ns in func, shift and capture; +0.067 ns with fill (grounded fill helps hold, so the unfilled figure is the bound) | met |
 | Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50% | sign-off `sdc`, `slack` and `clocks` pass; port skew 0.097 ns | pass; port skew 0.096 ns | pass; port skew 0.094 ns | pass in three modes; port skew 0.100 ns | met |
 | Modes func and shift (and capture from 1.3), full scan, clock gating | 3,482 scan flops in 8 chains, longest 481; 32 clock gates | 3,516 in 8 chains, longest 481; 33 clock gates; all shifted through in simulation | the same, no flop added; all shifted through in simulation | the same chains, all shifted through; 22 spare flops off the chains | met |
 | Outline 1.6:1, PHY west, host east, AXI4-Lite north | die 2233.44 x 1394.82 um, ratio 1.6012 | the same; ports, pins and outline frozen | the same, frozen | the same, frozen | met |
