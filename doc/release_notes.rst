@@ -80,9 +80,14 @@ and three goals passed (*ECO of release 1.3*). Sign-off's extraction does
 not see the fill, so the project's timing with fill stands in (``make
 eco-fill-checks-1.3``, run FC3): setup +0.208 ns and hold +0.067 ns in func,
 and every mode met at both corners. Every project script passed on the
-filled layout but the clock tree. The first release commit of release 1.3,
-``7694cb1`` (run W13), left the density rules open; this release replaces
-it with the same logic, spares and routing, and decaps and a denser fill.
+filled layout but the clock tree. The release commit is ``072dd39``. The
+release run W14 is ``make signoff`` in a fresh clone of it, which rebuilt
+all four releases byte for byte, gave SIGNOFF PASS for each with its record
+unchanged, met the timing with fill, and failed among the project's scripts
+only on the clock tree (*Sign-off for release 1.3*). The first release
+commit of release 1.3, ``7694cb1`` (run W13), left the density rules open;
+this release replaces it with the same logic, spares and routing, and
+decaps and a denser fill.
 
 Open items
 ----------

@@ -575,3 +575,12 @@ record of each run that decided something is named in the last column.
      - 0, density included
      - 446,584
      - ECO of release 1.3
+   * - W14
+     - release run of release 1.3, make signoff from a clean checkout of ``072dd39``: all four layouts at their checksums, SIGNOFF PASS on all four with the records unchanged, the kit's density rules included on 1.3; timing with fill met; only the clock tree fails among the project's scripts; 99.5 min on 8 threads
+     - +0.375 / +0.247 / +0.219 / +0.215 (+0.208 with fill)
+     - 0
+     - +0.040 / +0.054 / +0.055 / +0.055
+     - –
+     - 0 (kit deck, density on 1.3)
+     - 434,066 / 439,669 / 441,554 / 446,584
+     - Sign-off for release 1.3

@@ -98,6 +98,10 @@ which a row beginning with 'tool:' in `signoff/pending` records (tried again
 on signoff 1.6d, run FP2). The project's extraction and timing of the filled
 layout stand in for it (`make eco-fill-checks-1.3`), and meet setup and hold
 in func, shift and capture at both corners (+0.208 ns setup with fill).
+Its release run W14, `make signoff` in a clean checkout of its release
+commit `072dd39`, rebuilt all four layouts byte for byte and gave SIGNOFF
+PASS for all four with their records unchanged; among the project's scripts
+only the clock tree failed (`runs/signoff_release_1_3.rst`).
 
 Of the project's own checks, only the clock tree's planning limits fail, on
 every release: its insertion delay and skew, missed after four attempts
