@@ -584,3 +584,12 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck, density on 1.3)
      - 434,066 / 439,669 / 441,554 / 446,584
      - Sign-off for release 1.3
+   * - C5
+     - CI, ``bash .ci/run`` in a clean clone of ``e9ef7df`` (release 1.3's record of W14 on top of its release commit) with an empty HOME; 4.7 min on 8 threads
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
