@@ -692,6 +692,25 @@ Requests that meet
        number in [base, next), and an entry the ACK freed or acknowledged is
        not sent. This holds also for an ACK that arrives after the ack timer
        has expired.
+   * - Block ack inside our open frame (a PHY fault)
+     - A PHY that breaks its contract can deliver an ACK while one of our
+       frames is open. R is the edge that samples its ``phy_rx_end`` beat,
+       and the window applies it at R + 4. From release 1.4 a retransmission
+       taken from the queue inside the frame is dropped at R + 4 if in the
+       cycle before it is still being read from the retry buffer or its
+       header still waits in the data path. The ACK queues the number again
+       if it leaves it unacknowledged in [base, next), so it goes later with
+       the new base, and an entry the ACK freed or acknowledged is not sent.
+       A retransmission whose header entered the output stage at R + 3 or
+       earlier is sent to its end unchanged. The output stage holds the beat
+       presented at the port and at most one beat behind it, so a number the
+       ACK freed can reach the port only as one of the two beats after the
+       last beat accepted at or before R + 3, and only if a beat is presented
+       in the cycle after R + 3. A drop that leaves nothing to follow a CRC
+       beat sent without end keeps the frame open, with idle cycles, until
+       the next subframe or retransmission. Releases 1.0 to 1.3 send the
+       retransmission in every case, also outside [base, next) (design
+       review G9).
    * - Block ack covering a subframe in flight
      - A subframe is in flight from the edge that accepts its first host beat
        (E) until the PHY accepts its CRC beat (edge C). An ACK counts it when

@@ -9,7 +9,7 @@
 # of the same logic too, which brings in far fewer cells, repair only the nets
 # that the change touched, until the margin within each round, and time the
 # nets whose pins stay at a checkpoint on their extraction.
-ECO_RELEASES := 1.1 1.2 1.3
+ECO_RELEASES := 1.1 1.2 1.3 1.4
 
 ECO_DIR_1.1        := build/eco
 ECO_PATCHES_1.1    := $(sort $(wildcard eco/1.1/*.patch))
@@ -57,6 +57,26 @@ ECO_CONFIG_1.3     := signoff/cheddar_mac_eco_1_3.toml
 ECO_REMOVED_1.3    := signoff/cheddar_mac_eco_1_3_removed.toml
 ECO_SIGNOFF_1.3    ?= build/signoff/cheddar_mac_eco_1_3
 ECO_REASON_1.3     := release 1.3 adds spare cells and repairs only, and removes no cell, so the list stays empty
+
+# Release 1.4 is the first metal-only ECO, on release 1.3's tape-out
+# database: its logic change is made with 1.3's spare cells alone, by the
+# stage's metal-only mode, which rewires spare pins from their tie nets as
+# the plan of eco/1.4/spares.txt says, and adds, removes, moves and resizes
+# no cell.
+ECO_DIR_1.4        := build/eco_1_4
+ECO_PATCHES_1.4    := $(ECO_PATCHES_1.3) $(sort $(wildcard eco/1.4/*.patch))
+ECO_START_1.4      := $(ECO_DIR_1.3)/layout/8_eco
+ECO_REFERENCE_1.4  := $(ECO_DIR_1.3)/synth/cheddar_mac.v
+ECO_PREFIX_1.4     := eco_1_4_
+ECO_MATCH_1.4      := logic
+ECO_REPAIR_1.4     := none
+ECO_CHECKPOINT_1.4 := connected
+ECO_METAL_1.4      := eco/1.4/spares.txt
+ECO_CAPTURE_1.4    := constraints/cheddar_mac_capture.sdc
+ECO_CONFIG_1.4     := signoff/cheddar_mac_eco_1_4.toml
+ECO_REMOVED_1.4    := signoff/cheddar_mac_eco_1_4_removed.toml
+ECO_SIGNOFF_1.4    ?= build/signoff/cheddar_mac_eco_1_4
+ECO_REASON_1.4     := release 1.4 is a metal-only ECO and removes no cell, so the list stays empty
 
 # The GDS that each release signs, and for a filled one its fill and the
 # project's checks of the timing with fill, which stand in beside sign-off
@@ -233,3 +253,4 @@ eco_make = $(MAKE) -C $(ECO_ROOT_$(1)) $(addprefix -o build/layout/,$(ECO_FINAL)
 $(eval $(call eco_release,1.1,))
 $(eval $(call eco_release,1.2,-1.2))
 $(eval $(call eco_release,1.3,-1.3))
+$(eval $(call eco_release,1.4,-1.4))
