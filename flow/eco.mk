@@ -72,6 +72,7 @@ ECO_MATCH_1.4      := logic
 ECO_REPAIR_1.4     := none
 ECO_CHECKPOINT_1.4 := connected
 ECO_METAL_1.4      := eco/1.4/spares.txt
+ECO_SPARE_CELLS_1.4 := eco_1_3_spare_
 ECO_CAPTURE_1.4    := constraints/cheddar_mac_capture.sdc
 ECO_CONFIG_1.4     := signoff/cheddar_mac_eco_1_4.toml
 ECO_REMOVED_1.4    := signoff/cheddar_mac_eco_1_4_removed.toml
@@ -155,12 +156,23 @@ $(ECO_DIR_$(1))/cones.json: flow/eco_cones.py $(ECO_DIR_$(1))/compare/report.jso
 		--prefix $(ECO_PREFIX_$(1)) --match $(ECO_MATCH_$(1)) --liberty $(ECO_CELL_LIB) \
 		--out $$@ --tcl $(ECO_DIR_$(1))/cones.tcl 2>&1 | tee $(ECO_DIR_$(1))/cones.log
 
+# A metal-only release's spares, found by kind and distance on the start
+# database
+ifneq ($(ECO_METAL_$(1)),)
+$(ECO_DIR_$(1))/spares.tcl: flow/spare_select.py $(ECO_METAL_$(1)) $(ECO_START_$(1)).def
+	mkdir -p $(ECO_DIR_$(1))
+	python3 flow/spare_select.py --def $(ECO_START_$(1)).def $(addprefix --lef ,$(ECO_LEF)) --plan $(ECO_METAL_$(1)) \
+		--spares $(ECO_SPARE_CELLS_$(1)) --tcl $$@ --report $(ECO_DIR_$(1))/spares.rpt
+endif
+
 # The stage
-$(ECO_DIR_$(1))/layout/8_eco.odb: flow/eco.tcl $(BACKEND_COMMON) $(ECO_DIR_$(1))/cones.json $(ECO_START_$(1)).odb \
+$(ECO_DIR_$(1))/layout/8_eco.odb: flow/eco.tcl $(BACKEND_COMMON) $(ECO_START_$(1)).odb \
+		$(if $(ECO_METAL_$(1)),$(ECO_DIR_$(1))/spares.tcl,$(ECO_DIR_$(1))/cones.json) \
 		$(ECO_SPARES_$(1)) $(ECO_CAPTURE_$(1)) $(if $(ECO_DECAPS_$(1)),flow/decap_select.py)
 	rm -rf $(ECO_DIR_$(1))/layout/reports
 	mkdir -p $(ECO_DIR_$(1))/layout
 	ECO_DIR=$(ECO_DIR_$(1))/layout ECO_CONES=$(ECO_DIR_$(1))/cones.tcl ECO_START=$(ECO_START_$(1)).odb \
+		$(if $(ECO_METAL_$(1)),ECO_METAL=$(ECO_DIR_$(1))/spares.tcl) \
 		ECO_PREFIX=$(ECO_PREFIX_$(1)) ECO_REPAIR=$(ECO_REPAIR_$(1)) \
 		ECO_CHECKPOINT=$(ECO_CHECKPOINT_$(1)) ECO_SPARES=$(ECO_SPARES_$(1)) ECO_CAPTURE=$(ECO_CAPTURE_$(1)) \
 		$(if $(ECO_DECAPS_$(1)),ECO_DECAPS=$(ECO_DECAPS_$(1)) ECO_DECAP_SPACER=$(ECO_DECAP_SPACER) \
