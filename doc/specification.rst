@@ -1592,3 +1592,215 @@ added cells.
        for each repair cell, 329 in all. Routing the spares' tie nets moved
        2.8 neighbours for each new net, so the bound allows four nets for
        each of the 329
+
+Release 1.4
+-----------
+
+Release 1.4 fixes design review row G9, the one functional weakness listed
+for every release. With a PHY that breaks its contract and delivers an ACK
+while our frame is open, a retransmission that the mux had already taken
+from the queue was still sent after the ACK freed it, outside [base, next).
+A PHY fault must not make the MAC break its own window rule. Release 1.3 is
+the tape-out database, so the fix is made in metal alone, with release 1.3's
+spare cells, as an ECO on release 1.3's final database. Ports, registers,
+every outcome with an honest PHY, the rate and both latencies stay as in
+release 1.3, and the repository still rebuilds releases 1.0 to 1.3 byte for
+byte.
+
+The fix
+~~~~~~~
+
+The ACK is sampled at edge R (its ``phy_rx_end`` beat), and the window
+applies it at R + 4, when base moves. ``ack_apply`` is the window's register
+that is 1 in the cycle before R + 4. A retransmission taken inside an open
+frame goes through four places before its header reaches the PHY: it is
+loaded (``retx_loaded``, the retry buffer reading it), its header waits in
+the data path register (``m_data``), the header enters the output stage (the
+output register or the skid buffer behind it), and the PHY accepts it. In the
+cycle before R + 4 the mux does this with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Where the retransmission is
+     - What the mux does at R + 4
+   * - Not yet taken
+     - Nothing. The queue offers no retransmission from the ACK's capture to
+       R + 4, and after it only numbers in the new [base, next).
+   * - Loaded, header not yet in the data path register
+     - Aborts the read as a withdrawn start does, and drops it.
+   * - Header waiting in the data path register
+     - Does not take the header into the output stage at R + 4, and drops
+       the retransmission with the same abort.
+   * - Header in the output stage, or accepted
+     - Nothing. The header was taken at R + 3 or earlier and goes to its end
+       unchanged, as a subframe in flight does.
+
+A dropped retransmission left the queue when it was taken, so the ACK itself
+decides its fate: at R + 4 the window frees it, marks it acknowledged, or
+queues it again if it stays in [base, next) unacknowledged. It is then sent
+again later with the new base. A retransmission only looked at between
+frames (not taken) keeps the rules between frames, which withdraw it when a
+frame arrives. The interface row "Block ack inside our open frame" gives the
+promise at the ports. A drop that leaves nothing to follow a CRC beat sent
+without end keeps the frame open with idle cycles until the next subframe or
+retransmission, which a new host subframe or the ack timer brings.
+
+A compare of the loaded number against base would also tell whether the ACK
+freed it, and 7 bits are enough. The number L was in [base, next) when it
+was taken, base only moves forward and never past next, and next − base is at
+most 64, so at any later time L − base lies in [−64, 63]. Bit 6 of
+(L − base) mod 128 is 1 exactly when base has passed L. We do not use it. As
+a gate chain it is an XNOR and a borrow through six bits, estimated at about
+2.2 ns at the slow corner with the wires from the window's base to a spare group, and the
+drop has to reach the data path register's valid, whose loads have 2.7 ns of
+slack, and the abort, which has 1.9 ns. A spare flop holding the compare
+would answer one edge late: in the cycle after R + 4 it still gives the
+answer for the old base, and the header could be taken at R + 5. The drop on ``ack_apply`` is exact at R + 4, needs no compare and no
+flop, and costs a retransmission that the ACK leaves unacknowledged only a
+later slot.
+
+The RTL change is in ``mac_tx_mux`` (patch ``eco/1.4/rtl.patch`` on release
+1.2's RTL, which release 1.3 kept). The window passes ``ack_apply`` to the mux
+as ``ack_applying``. With ``header_retx`` = ``m_header`` and ``source`` being
+a retransmission, the abort gains the term ``ack_applying`` and not peeked and
+(``retx_loaded`` or ``header_retx``), and the data path register counts as
+empty (``m_present``) while ``ack_applying``, not peeked and ``header_retx``
+hold. The frame decisions (``data_ok``, ``dp_next``) still read the raw
+``m_valid``, because they sit on the CRC path, the worst in the mux (0.59 ns
+of slack through ``m_valid``).
+
+The cells
+~~~~~~~~~
+
+The patch is nine gates. Each was mapped by ``flow/spare_select.py`` to the
+nearest free spare of its kind, measured from the middle of the cells it
+connects to, and all nine came from the group of ``mac_tx_mux``. The group of
+``mac_tx_window`` is 450 um further from the mux's abort and data path logic.
+Distances and lengths are from the trial stage run M1, slacks from the
+project's extraction of that run's layout (slow corner, func), against
+release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 34 10
+
+   * - Gate
+     - Function
+     - Spare
+     - Distance
+   * - header_n
+     - ¬(``m_header`` ∧ ``source[1]``)
+     - ``eco_1_3_spare_tx_mux_nand2_1_1``
+     - 219 um
+   * - header
+     - ``header_retx`` (NOR2 with its tied input)
+     - ``eco_1_3_spare_tx_mux_nor2_1_0``
+     - 17 um
+   * - drop_n
+     - ¬((``retx_loaded`` ∨ ``header_retx``) ∧ not peeked)
+     - ``eco_1_3_spare_tx_mux_o21ai_1_0``
+     - 183 um
+   * - drop
+     - inverter
+     - ``eco_1_3_spare_tx_mux_inv_1_0``
+     - 21 um
+   * - abort_n
+     - ¬(``ack_apply`` ∧ drop ∨ old abort)
+     - ``eco_1_3_spare_tx_mux_a21oi_1_0``
+     - 272 um
+   * - abort
+     - inverter, drives the abort net
+     - ``eco_1_3_spare_tx_mux_inv_1_1``
+     - 124 um
+   * - hold_n
+     - ¬(``ack_apply`` ∧ ``header_retx`` ∧ not peeked)
+     - ``eco_1_3_spare_tx_mux_nand4_1_0``
+     - 155 um
+   * - present_n
+     - ¬(``m_valid`` ∧ hold_n)
+     - ``eco_1_3_spare_tx_mux_nand2_1_0``
+     - 85 um
+   * - present
+     - ``m_present`` (NOR2 with its tied input), drives four loads of
+       ``m_valid``
+     - ``eco_1_3_spare_tx_mux_nor2_1_1``
+     - 84 um
+
+The group sits at the west end of the mux, 100 to 350 um from the signals
+it reads, so the distance costs wire on the inputs. The longest new wire is
+``ack_apply``'s, 447 um of half perimeter from the window's flop, which
+makes that flop's output 0.30 ns later. The paths that the patch joins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Path
+     - Slack, 1.3
+     - Slack, 1.4
+     - Margin used
+   * - Abort (through ``_06175_``) to ``m_data``
+     - 1.864 ns
+     - 0.960 ns
+     - 0.904 ns
+   * - ``m_valid``'s four other loads, now on ``m_present``
+     - 2.735 ns
+     - 0.565 ns
+     - 2.170 ns
+   * - ``ack_apply`` to the window's entries
+     - 1.509 ns
+     - 1.073 ns
+     - 0.436 ns
+   * - ``m_valid`` and ``m_header`` to the CRC (``_17279_``)
+     - 0.594 ns
+     - 0.590 ns
+     - 0.004 ns
+
+The worst setup slack of the block stays 0.215 ns. No path of the patch
+comes within 0.35 ns of it, so fill, which cost at most 0.10 ns on the 500
+worst endpoints of release 1.3, leaves them met.
+
+No spare flop is used, so no scan chain changes: the chains keep their
+lengths (longest 481), and nothing new needs a clock, a reset or a hold
+check of its own. New hold paths all start at registers and pass at least
+three gates, and are checked at the fast corner with the rest.
+
+The masks
+~~~~~~~~~
+
+The ECO may change Metal1 to Metal5, Via1 to Via4, and the metal fill on
+those layers. Every cell, filler and decap stays, with its master, place and
+orientation, so Activ, GatPoly, the contacts, the wells, TopMetal1 and 2 and
+the device fill stay exactly as in release 1.3. A spare's pins are on Metal1,
+so its new wires start there. Release notes 1.4 give the masks that change,
+from a comparison of the filled GDS of 1.4 and 1.3, layer by layer.
+
+ECO of release 1.4
+------------------
+
+The ECO starts from release 1.3's final database (``8_eco`` of release 1.3's
+ECO, filled GDS ``227e05ea…``), what the base masks hold. The stage runs in
+its metal-only mode (*Cheddar-MAC flow*, section "ECO stage"): it rewires the
+plan's spare pins from their tie nets, takes up the wires of every net whose
+pins changed, routes those nets again, and runs no repair, since repair adds
+cells. The fill stage then fills the new GDS as for release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells added, removed, resized or moved
+     - 0 each
+     - A metal-only change. Spares are release 1.3's cells, and their
+       fillers and decaps stay
+   * - Nets rerouted
+     - 88
+     - The plan changes the pins of 22 nets: the 9 new ones, 7 signal nets
+       that gain or lose a pin, and 6 tie nets that lose inputs. Routing
+       release 1.3's spares moved 2.8 neighbours for each new net, so the
+       bound allows four nets for each of the 22

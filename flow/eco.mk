@@ -86,6 +86,9 @@ ECO_GDS_1.2         := $(ECO_DIR_1.2)/layout/final.gds
 ECO_GDS_1.3         := $(ECO_DIR_1.3)/fill/final.gds
 ECO_FILL_1.3        := $(ECO_DIR_1.3)/fill/fill_metal.txt
 ECO_FILL_CHECKS_1.3 := $(ECO_DIR_1.3)/fill_checks
+ECO_GDS_1.4         := $(ECO_DIR_1.4)/fill/final.gds
+ECO_FILL_1.4        := $(ECO_DIR_1.4)/fill/fill_metal.txt
+ECO_FILL_CHECKS_1.4 := $(ECO_DIR_1.4)/fill_checks
 
 # Decaps in place of fillers, for a release that sets ECO_DECAPS_x: each
 # filler of 8 sites is two slots of the 4-site decap, one of 4 sites one;

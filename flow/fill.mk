@@ -4,7 +4,7 @@
 # prepares: the block's GDS with a seal-ring frame on EdgeSeal around the die,
 # and nofill markers (x/23) over the keep-outs. The fill goes into a copy of
 # the GDS alone, the database keeps none.
-FILL_RELEASES := 1.2 $(if $(ECO_DIR_1.3),1.3)
+FILL_RELEASES := 1.2 $(if $(ECO_DIR_1.3),1.3) $(if $(ECO_DIR_1.4),1.4)
 
 FILL_DIR_1.2 := build/fill_1_2
 FILL_DEF_1.2 := $(ECO_DIR_1.2)/layout/8_eco.def
@@ -15,6 +15,11 @@ FILL_DIR_1.3 := $(ECO_DIR_1.3)/fill
 FILL_DEF_1.3 := $(ECO_DIR_1.3)/layout/8_eco.def
 FILL_GDS_1.3 := $(ECO_DIR_1.3)/layout/final.gds
 FILL_NETLIST_1.3 := $(ECO_DIR_1.3)/layout/8_eco.v
+
+FILL_DIR_1.4 := $(ECO_DIR_1.4)/fill
+FILL_DEF_1.4 := $(ECO_DIR_1.4)/layout/8_eco.def
+FILL_GDS_1.4 := $(ECO_DIR_1.4)/layout/final.gds
+FILL_NETLIST_1.4 := $(ECO_DIR_1.4)/layout/8_eco.v
 
 # Settings, for every release unless one sets its own
 FILL_STAGE_LAYERS   ?= Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2

@@ -55,8 +55,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
 
 # The ECO's own targets, derived in the specification: no cell is added,
-# removed, resized or moved, and the router lays again at most the bound
-# on nets of the specification, "ECO of release 1.4".
+# removed, resized or moved, and the router lays again at most four nets for
+# each of the 22 whose pins the plan changes.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -75,4 +75,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 88
