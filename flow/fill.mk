@@ -21,6 +21,16 @@ FILL_DEF_1.4 := $(ECO_DIR_1.4)/layout/8_eco.def
 FILL_GDS_1.4 := $(ECO_DIR_1.4)/layout/final.gds
 FILL_NETLIST_1.4 := $(ECO_DIR_1.4)/layout/8_eco.v
 
+# Release 1.4 changes metal alone, so the generator fills Metal1 to Metal5
+# only, and the device and top-metal fill stay release 1.3's. The nets that
+# fill keeps clear of are release 1.3's and those that the change brought
+# under the slack bound, so that fill changes only near changed wires and
+# such nets.
+FILL_STAGE_LAYERS_1.4 := Metal1 Metal2 Metal3 Metal4 Metal5
+FILL_REUSE_1.4        := $(ECO_DIR_1.3)/fill/final.gds
+FILL_REUSE_LAYERS_1.4 := Activ GatPoly TopMetal1 TopMetal2
+FILL_CRITICAL_KEPT_1.4 := $(ECO_DIR_1.3)/fill/critical/nets.txt
+
 # Settings, for every release unless one sets its own
 FILL_STAGE_LAYERS   ?= Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 FILL_EDGE           ?= 3.05
@@ -81,13 +91,14 @@ $(FILL_DIR_$(1))/critical/rcx_slow.spef: scripts/extract_routed.tcl $(FILL_DEF_$
 		|| { tail -n 5 $(FILL_DIR_$(1))/critical/rcx.log; false; }
 
 $(FILL_DIR_$(1))/critical/nets.txt: flow/fill_critical_nets.tcl $(FILL_DIR_$(1))/critical/rcx_slow.spef \
-		$(FILL_NETLIST_$(1)) $(FILL_CRITICAL_SDC)
+		$(FILL_NETLIST_$(1)) $(FILL_CRITICAL_SDC) $(FILL_CRITICAL_KEPT_$(1))
 	CRITICAL_LIBERTY="$(FILL_CRITICAL_LIBERTY)" CRITICAL_NETLIST=$(FILL_NETLIST_$(1)) \
 		CRITICAL_SPEF=$(FILL_DIR_$(1))/critical/rcx_slow.spef CRITICAL_SDC=$(FILL_CRITICAL_SDC) \
 		CRITICAL_SLACK=$(call fill_setting,CRITICAL_SLACK,$(1)) CRITICAL_NETS=$$@.tmp \
 		$(OPENROAD) -exit -no_init -threads 1 flow/fill_critical_nets.tcl > $(FILL_DIR_$(1))/critical/nets.log 2>&1 \
 		|| { tail -n 5 $(FILL_DIR_$(1))/critical/nets.log; false; }
 	tail -n 1 $(FILL_DIR_$(1))/critical/nets.log
+	$(if $(FILL_CRITICAL_KEPT_$(1)),grep -hv '^#' $(FILL_CRITICAL_KEPT_$(1)) >> $$@.tmp)
 	mv $$@.tmp $$@
 
 FILL_CRITICAL_$(1) := $(if $(call fill_setting,CRITICAL_SLACK,$(1)),$(FILL_DIR_$(1))/critical/nets.txt)
@@ -136,10 +147,11 @@ FILL_OUTPUTS_$(1) := $(if $(call fill_device,$(1)),$(FILL_DIR_$(1))/work/activ_o
 	$(if $(call fill_top,$(1)),$(FILL_DIR_$(1))/work/top_out.gds)
 
 # The fill in a copy of the GDS, and the log of the whole stage
-$(FILL_DIR_$(1))/final.gds: flow/fill_merge.py $(FILL_GDS_$(1)) $$(FILL_OUTPUTS_$(1))
+$(FILL_DIR_$(1))/final.gds: flow/fill_merge.py $(FILL_GDS_$(1)) $$(FILL_OUTPUTS_$(1)) $(FILL_REUSE_$(1))
 	$(FILL_TIME) -o $(FILL_DIR_$(1))/work/merge.time $(PYTHON_EXE) flow/fill_merge.py \
 		--gds $(FILL_GDS_$(1)) --top cheddar_mac $$(addprefix --fill ,$$(FILL_OUTPUTS_$(1))) \
 		--layers "$(call fill_setting,STAGE_LAYERS,$(1))" --edge $(call fill_setting,EDGE,$(1)) \
+		$(if $(FILL_REUSE_$(1)),--reuse $(FILL_REUSE_$(1)) --reuse-layers "$(FILL_REUSE_LAYERS_$(1))") \
 		--out $$@ --list $(FILL_DIR_$(1))/fill_metal.txt 2>&1 | tee $(FILL_DIR_$(1))/work/merge.log
 	cd $(FILL_DIR_$(1))/work && for step in prepare activ metal top merge; do \
 		test -f $$$$step.log || continue; echo "== $$$$step"; cat $$$$step.log $$$$step.time; done > ../fill.log

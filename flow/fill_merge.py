@@ -22,17 +22,24 @@ def parse_arguments():
     parser.add_argument("--edge", type=float, required=True, help="fill-free margin inside the die, um")
     parser.add_argument("--out", required=True, help="filled GDS")
     parser.add_argument("--list", dest="list_file", required=True, help="metal fill rectangles")
+    parser.add_argument("--reuse", help="filled GDS of the release before, whose fill stays on --reuse-layers")
+    parser.add_argument("--reuse-layers", default="", help="layers whose fill comes from --reuse")
     return parser.parse_args()
 
 
 def main():
     arguments = parse_arguments()
     names = arguments.layers.split()
+    reused = arguments.reuse_layers.split()
     if not names:
         sys.exit("no layer to take fill from")
-    for name in names:
+    if bool(reused) != bool(arguments.reuse):
+        sys.exit("--reuse and --reuse-layers go together")
+    for name in names + reused:
         if name not in LAYERS:
             sys.exit(f"unknown layer {name}")
+    if set(names) & set(reused):
+        sys.exit(f"layers both generated and reused: {' '.join(sorted(set(names) & set(reused)))}")
 
     layout = kdb.Layout()
     layout.read(arguments.gds)
@@ -70,6 +77,24 @@ def main():
                     sys.exit(f"fill box {box} on {name} lies outside {inside}")
                 fill[name].append(box)
                 shapes.next()
+
+    # A metal-only release keeps the fill of the masks it does not change
+    if arguments.reuse:
+        before = kdb.Layout()
+        before.read(arguments.reuse)
+        before_top = before.cell(arguments.top)
+        if before_top is None or abs(before.dbu - dbu) > 1e-9:
+            sys.exit(f"{arguments.reuse} has no cell {arguments.top} or other database units")
+        for name in reused:
+            fill[name] = []
+            index = before.find_layer(LAYERS[name], FILL)
+            if index is None:
+                sys.exit(f"{arguments.reuse} holds no fill on {name}")
+            shapes = before_top.begin_shapes_rec(index)
+            while not shapes.at_end():
+                fill[name].append(shapes.shape().box.transformed(shapes.trans()))
+                shapes.next()
+        names = names + reused
 
     for name in names:
         if not fill[name]:

@@ -44,7 +44,7 @@ CHECK_TARGETS := check-scan check-reset-rtl check-reset-netlist check-clock-slew
 # exits 0. The sub-make has a line of its own, because make -n runs every
 # line that calls it. SIGNOFF_FLAGS=--record renews the record of the main
 # figures in the same run, after a change that moves them.
-signoff: final eco eco-1.2 eco-1.3
+signoff: final eco eco-1.2 eco-1.3 eco-1.4
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.misses
 	flock build/signoff.lock signoff run signoff/cheddar_mac.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log; \
@@ -61,10 +61,35 @@ signoff: final eco eco-1.2 eco-1.3
 	tail -n 1 $(CHECKS)/signoff_eco_1_3.log | grep -q "^SIGNOFF PASS" || echo "ECO 1.3 sign-off" >> $(CHECKS)/signoff.misses
 	$(MAKE) eco-fill-checks-1.3 || echo "ECO 1.3 timing with fill" >> $(CHECKS)/signoff.misses
 	$(MAKE) -k eco-checks-1.3 || echo "ECO 1.3 checks" >> $(CHECKS)/signoff.misses
+	flock build/signoff.lock signoff run $(ECO_CONFIG_1.4) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_eco_1_4.log; \
+	tail -n 1 $(CHECKS)/signoff_eco_1_4.log | grep -q "^SIGNOFF PASS" || echo "ECO 1.4 sign-off" >> $(CHECKS)/signoff.misses
+	$(MAKE) eco-fill-checks-1.4 || echo "ECO 1.4 timing with fill" >> $(CHECKS)/signoff.misses
+	$(MAKE) -k eco-checks-1.4 || echo "ECO 1.4 checks" >> $(CHECKS)/signoff.misses
+	$(MAKE) check-eco-ack-in-open-frame || echo "ACK inside our open frame" >> $(CHECKS)/signoff.misses
+	$(MAKE) check-eco-masks-1.4 check-eco-masks-broken-1.4 || echo "ECO 1.4 masks" >> $(CHECKS)/signoff.misses
+	$(MAKE) check-fill-chip-1.4 check-fill-chip-broken-1.4 || echo "ECO 1.4 chip fill" >> $(CHECKS)/signoff.misses
 	cat $(CHECKS)/signoff.misses 2>/dev/null || true
 	test ! -s $(CHECKS)/signoff.misses
 
 checks: $(CHECK_TARGETS)
+
+# Masks of a metal-only release against the release before: only Metal1 to
+# Metal5 and their vias may change. Release 1.3 against 1.2, which added
+# cells and top-metal fill, must fail.
+ECO_METAL_MASKS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+.PHONY: check-eco-masks-1.4 check-eco-masks-broken-1.4
+check-eco-masks-1.4: scripts/mask_changes.py $(ECO_GDS_1.3) $(ECO_GDS_1.4)
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/mask_changes.py --before $(ECO_GDS_1.3) --after $(ECO_GDS_1.4) --top cheddar_mac \
+		--allowed $(ECO_METAL_MASKS) --out $(CHECKS)/masks_1_4.txt 2>&1 | tee $(CHECKS)/masks_1_4.log
+	grep -q "^MASK CHANGES PASS" $(CHECKS)/masks_1_4.log
+
+check-eco-masks-broken-1.4: scripts/mask_changes.py $(ECO_GDS_1.2) $(ECO_GDS_1.3)
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/mask_changes.py --before $(ECO_GDS_1.2) --after $(ECO_GDS_1.3) --top cheddar_mac \
+		--allowed $(ECO_METAL_MASKS) --out $(CHECKS)/masks_broken.txt > $(CHECKS)/masks_broken.log 2>&1; test $$? -eq 1
+	grep -q "^MASK CHANGES FAIL: Activ, GatPoly" $(CHECKS)/masks_broken.log
 
 # Scan shift through every chain of the final netlist
 $(CHECKS)/scan_chains.txt: scripts/scan_chains.tcl $(FINAL_DEF)
