@@ -35,3 +35,44 @@ check-eco-ack-frees-unsent: $(addprefix ack-frees-unsent-run-,$(IN_FLIGHT_RELEAS
 	grep -q "$(IN_FLIGHT_FAULT)" $(IN_FLIGHT)/1.1/run.log
 	tail -n 1 $(IN_FLIGHT)/1.2/run.log | grep -qx 'BENCH PASS'
 	@echo "ack freeing a subframe in flight: fails on 1.0 and 1.1 as their erratum, passes on 1.2"
+
+# ACKs inside our open frame (design review G9) on each release
+
+# Release 1.4's bench runs ack_in_open_frame on the RTL of each release.
+# Releases 1.0 to 1.3 send a retransmission that the ACK freed, so
+# check-eco-ack-in-open-frame asks for that fault as the first failure on
+# each of them, and for BENCH PASS on 1.4.
+ECO_1_3_SOURCE      ?= build/eco_1_3/source
+ECO_1_4_SOURCE      ?= build/eco_1_4/source
+OPEN_FRAME          := build/ack_in_open_frame
+OPEN_FRAME_RUN      := ack_in_open_frame
+OPEN_FRAME_FAULT    := ^BENCH FAIL: .*: retransmission of seq [0-9]* after the ACK that freed it
+OPEN_FRAME_RTL_1.0  := rtl
+OPEN_FRAME_RTL_1.1  := $(ECO_1_1_SOURCE)/rtl
+OPEN_FRAME_RTL_1.2  := $(ECO_1_2_SOURCE)/rtl
+OPEN_FRAME_RTL_1.3  := $(ECO_1_3_SOURCE)/rtl
+OPEN_FRAME_RTL_1.4  := $(ECO_1_4_SOURCE)/rtl
+OPEN_FRAME_FAULTY   := 1.0 1.1 1.2 1.3
+OPEN_FRAME_RELEASES := $(OPEN_FRAME_FAULTY) 1.4
+
+.PHONY: check-eco-ack-in-open-frame $(addprefix ack-in-open-frame-run-,$(OPEN_FRAME_RELEASES))
+
+# The release's RTL beside release 1.4's bench and model, and one run
+$(addprefix ack-in-open-frame-run-,$(OPEN_FRAME_RELEASES)): ack-in-open-frame-run-%: $(ECO_1_1_SOURCE)/design.json \
+		$(ECO_1_2_SOURCE)/design.json $(ECO_1_3_SOURCE)/design.json $(ECO_1_4_SOURCE)/design.json
+	rm -rf $(OPEN_FRAME)/$*
+	mkdir -p $(OPEN_FRAME)/$*
+	cp -r $(OPEN_FRAME_RTL_$*) $(OPEN_FRAME)/$*/rtl
+	cp -r $(ECO_1_4_SOURCE)/tb $(ECO_1_4_SOURCE)/model $(OPEN_FRAME)/$*/
+	$(call bench_run,$(OPEN_FRAME)/$*,$(OPEN_FRAME_RUN),run.log) || true
+	grep -m 1 "^BENCH FAIL" $(OPEN_FRAME)/$*/run.log || tail -n 1 $(OPEN_FRAME)/$*/run.log
+
+# The fault must be the first failure, so a release that fails for another
+# reason first does not count
+check-eco-ack-in-open-frame: $(addprefix ack-in-open-frame-run-,$(OPEN_FRAME_RELEASES))
+	for release in $(OPEN_FRAME_FAULTY); do \
+		grep -m 1 "^BENCH FAIL" $(OPEN_FRAME)/$$release/run.log | grep -q "$(OPEN_FRAME_FAULT)" || \
+			{ echo "release $$release: the fault is not the first failure"; exit 1; }; \
+	done
+	tail -n 1 $(OPEN_FRAME)/1.4/run.log | grep -qx 'BENCH PASS' || { echo "release 1.4 does not pass"; exit 1; }
+	@echo "ACK inside our open frame: 1.0 to 1.3 send the freed retransmission, 1.4 passes"
