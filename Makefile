@@ -143,10 +143,10 @@ clean:
 SIGNOFF_CONFIG := signoff/cheddar_mac.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-eco-function ci-eco-function-1.2 ci-eco-function-1.3 ci-flow ci-equiv ci-early ci-early-1.3
+.PHONY: ci ci-function ci-eco-function ci-eco-function-1.2 ci-eco-function-1.3 ci-eco-function-1.4 ci-flow ci-equiv ci-early ci-early-1.3
 .PHONY: ci-proofs
 
-ci: ci-function ci-eco-function ci-eco-function-1.2 ci-eco-function-1.3 ci-flow ci-equiv ci-early ci-early-1.3 ci-proofs
+ci: ci-function ci-eco-function ci-eco-function-1.2 ci-eco-function-1.3 ci-eco-function-1.4 ci-flow ci-equiv ci-early ci-early-1.3 ci-proofs
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function -j $(THREADS)
@@ -160,6 +160,9 @@ ci-eco-function-1.2: $(ECO_SOURCE_1.2)/design.json
 
 ci-eco-function-1.3: $(ECO_SOURCE_1.3)/design.json
 	signoff run $(ECO_CONFIG_1.3) --only $(CI_CHECKS) --out build/signoff/ci_eco_1_3_function -j $(THREADS)
+
+ci-eco-function-1.4: $(ECO_SOURCE_1.4)/design.json
+	signoff run $(ECO_CONFIG_1.4) --only $(CI_CHECKS) --out build/signoff/ci_eco_1_4_function -j $(THREADS)
 
 ci-flow: place check-floorplan check-floorplan-broken
 

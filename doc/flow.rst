@@ -200,12 +200,13 @@ The stage swaps the fillers for that list, joins the new cells to the
 supplies and checks the placement; no wire changes, and sign-off's router
 check and DRC judge the result. Releases 1.1 and 1.2 set none of the three
 and rebuild as before. Decaps are spacer cells like the fillers, so the
-stage's ``remove_fillers`` takes them out too, and it puts back only the
-set-up's fillers, which leave decap cells out: a release that starts from
-release 1.3's database must set ``ECO_DECAPS`` as well, or its Activ and
-Metal1 densities fall back under the kit's minima (listed under "Known
-limits" of release 1.3's notes; not tried, since no release starts there
-yet).
+stage's ``remove_fillers`` takes them out too. From release 1.4 on the stage
+counts an earlier ECO's decaps (``*DECAP_*``) among the fillers it puts back
+where no new cell stands, so a base-layer release that starts from release
+1.3's database keeps them without a setting of its own. Releases 1.1 to 1.3
+start from databases without decaps and rebuild as before; no base-layer
+release has started from release 1.3's database yet, so that path has run
+only in its releases' rebuilds.
 
 The patch is routed as placed first, and repair then runs in rounds on the
 extracted wires with the ECO margin, at least once and until setup meets
@@ -240,6 +241,33 @@ folder laid out like the project with the ECO's database under the final
 stage's names, so that the flow's own scripts serve it as they are.
 ``make eco-checks`` (``make eco-checks-1.2``) runs the project's checks there
 against the release's sign-off.
+
+Metal-only mode
+~~~~~~~~~~~~~~~
+
+A release whose fix uses the spare cells alone (release 1.4) sets
+``ECO_METAL_x`` to a plan, ``eco/1.4/spares.txt``. The plan lists the fix as
+gates by kind, with the nets of each pin, and the pins of existing nets that
+change driver or move to a new net. ``flow/spare_select.py`` maps each gate,
+in the plan's order, to the nearest free spare of its kind, measured from
+the middle of the cells it connects to, and writes the mapping and a report
+of distances and net lengths (``spares.rpt``). The stage then runs in its
+metal-only mode: it takes no filler out, locks nothing new, rewires the
+spare pins from their tie nets as the mapping says, takes up the wires of
+every net whose pins changed, routes those again (global route in its
+incremental mode, then the detailed router), and runs no repair, since
+repair inserts cells. Spares and tie nets stay marked don't-touch. One
+checkpoint, ``8_eco_grt1``, times the changed nets on the global route's
+estimate and the others on the start database's extraction, and the
+extracted end follows. The sign-off configuration's ``[frozen]`` table
+keeps ``base_layers`` against the start DEF, with ``layers`` limited to
+Metal1 to Metal5 and their vias.
+
+A fix in metal needs a spare of each kind within a few hundred micrometres
+of the logic it joins. The plan gives its figures in the specification
+(section "Release 1.4"), and ``make check-eco-masks-1.4`` compares the
+filled GDS with the release before, layer by layer, and fails when any mask
+but Metal1 to Metal5 and Via1 to Via4 changed.
 
 Metal fill stage
 ----------------
@@ -374,6 +402,18 @@ The settings are make variables, which a release can set for itself as
      - 2.0 um
      - Clear space around those nets' wires, on their layer and the layers
        above and below
+   * - ``FILL_REUSE``, ``FILL_REUSE_LAYERS``
+     - none
+     - Filled GDS of the release before, and the layers whose fill is taken
+       from it as it is. Release 1.4 keeps release 1.3's Activ, GatPoly,
+       TopMetal1 and TopMetal2 fill and sets ``FILL_STAGE_LAYERS`` to Metal1
+       to Metal5
+   * - ``FILL_CRITICAL_KEPT``
+     - none
+     - Keep-out net list of the release before, added to this release's.
+       Release 1.4 keeps release 1.3's 4,116 nets, so that fill moves only
+       near changed wires and near nets that the change brought under the
+       slack bound
 
 The reasons for these values are given in *Cheddar-MAC integration notes*,
 section "Metal fill". Sign-off judges the densities (``[decks] density``),

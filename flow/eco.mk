@@ -166,6 +166,8 @@ $(ECO_DIR_$(1))/spares.tcl: flow/spare_select.py $(ECO_METAL_$(1)) $(ECO_START_$
 	mkdir -p $(ECO_DIR_$(1))
 	python3 flow/spare_select.py --def $(ECO_START_$(1)).def $(addprefix --lef ,$(ECO_LEF)) --plan $(ECO_METAL_$(1)) \
 		--spares $(ECO_SPARE_CELLS_$(1)) --tcl $$@ --report $(ECO_DIR_$(1))/spares.rpt
+
+$(ECO_DIR_$(1))/spares.rpt: $(ECO_DIR_$(1))/spares.tcl ;
 endif
 
 # The stage
@@ -188,9 +190,10 @@ $(ECO_DIR_$(1))/layout/final.gds: scripts/merge_gds.py $(ECO_DIR_$(1))/layout/8_
 		$(addprefix --lef ,$(LAYOUT_LEF)) $(addprefix --gds ,$(CELL_GDS)) \
 		--map $(PLATFORM_DIR)/sg13g2.map --top cheddar_mac --out $$@ 2>&1 | tee $(ECO_DIR_$(1))/layout/final_gds.log
 
-$(ECO_DIR_$(1))/layout/8_eco.png: scripts/eco_picture.py $(ECO_DIR_$(1))/layout/8_eco.odb $(ECO_START_$(1)).def
+$(ECO_DIR_$(1))/layout/8_eco.png: scripts/eco_picture.py $(ECO_DIR_$(1))/layout/8_eco.odb $(ECO_START_$(1)).def \
+		$(if $(ECO_METAL_$(1)),$(ECO_DIR_$(1))/spares.rpt)
 	$(PYTHON_EXE) scripts/eco_picture.py --start $(ECO_START_$(1)).def --def $(ECO_DIR_$(1))/layout/8_eco.def \
-		$(addprefix --lef ,$(ECO_LEF)) --out $$@
+		$(addprefix --lef ,$(ECO_LEF)) $(if $(ECO_METAL_$(1)),--used $(ECO_DIR_$(1))/spares.rpt) --out $$@
 
 # The views and the project's checks of the ECO run in a folder laid out like
 # the project's root, so that the flow's own scripts serve it as they are:

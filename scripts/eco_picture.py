@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--def", dest="final", required=True, help="DEF after the ECO")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="spare report of a metal-only ECO, whose spares are marked")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -59,6 +60,15 @@ def main():
     top.shapes(outline).insert(db.Box(*die))
     added = 0
     decaps = 0
+
+    # Spares that a metal-only ECO put to use, marked 20 um wide to be seen
+    used = set()
+    if args.used:
+        used = {line.split()[2] for line in open(args.used) if line.startswith("gate ")}
+    for name in sorted(used):
+        master, x, y, orient = after[name]
+        half = 10 * units
+        top.shapes(new_cells).insert(db.Box(x - half, y - half, x + half, y + half))
     for name, (master, x, y, orient) in after.items():
         if master.startswith("sg13g2_decap"):
             decaps += 1
@@ -94,7 +104,8 @@ def main():
     view.max_hier()
     view.zoom_fit()
     view.save_image(args.out, 1200, 760)
-    print(f"ECO PICTURE {args.out}: {added} cells added, in red; {decaps} decap cells left out with the fillers")
+    print(f"ECO PICTURE {args.out}: {added} cells added and {len(used)} spares used, in red; "
+          f"{decaps} decap cells left out with the fillers")
 
 
 if __name__ == "__main__":

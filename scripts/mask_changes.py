@@ -6,6 +6,9 @@ import sys
 
 import klayout.db as kdb
 
+# Datatype of the fill shapes
+FILL = 22
+
 # The kit's drawn layers by GDS number, as the mask list names them
 MASKS = {
     1: "Activ", 5: "GatPoly", 6: "Cont", 7: "nSD", 8: "Metal1", 10: "Metal2", 14: "pSD",
@@ -102,6 +105,7 @@ def main():
     # Placements of every cell in the new layout weight its changes
     weight = placements(after, after_top)
     changed = collections.Counter()
+    fill_changed = collections.Counter()
     cells_changed = collections.defaultdict(set)
     names = sorted({cell.name for cell in after.each_cell()} | {cell.name for cell in before.each_cell()})
     for name in names:
@@ -130,13 +134,14 @@ def main():
             count = sum(difference.values())
             if count:
                 changed[layer] += count * times
+                fill_changed[layer] += sum(value for (datatype, _), value in difference.items() if datatype == FILL) * times
                 cells_changed[layer].add(name)
 
     allowed = set(arguments.allowed)
     failures = []
     with open(arguments.out, "w") as out:
         out.write(f"# Masks of {arguments.after} against {arguments.before}, made by scripts/mask_changes.py\n")
-        out.write("# layer mask shapes_changed cells status\n")
+        out.write("# layer mask shapes_changed of_them_fill cells status\n")
         layers = sorted({info.layer for layout, _ in layouts for info in
                          (layout.get_info(index) for index in layout.layer_indexes())})
         for layer in layers:
@@ -145,7 +150,7 @@ def main():
             if changed[layer] and name not in allowed:
                 status = "CHANGED, NOT ALLOWED"
                 failures.append(name)
-            out.write(f"{layer} {name} {changed[layer]} {len(cells_changed[layer])} {status}\n")
+            out.write(f"{layer} {name} {changed[layer]} {fill_changed[layer]} {len(cells_changed[layer])} {status}\n")
         if cells_changed["(cells)"]:
             out.write(f"# cells in one file only: {' '.join(sorted(cells_changed['(cells)'])[:10])}\n")
     print(open(arguments.out).read(), end="")
