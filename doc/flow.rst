@@ -260,8 +260,11 @@ repair inserts cells. Spares and tie nets stay marked don't-touch. One
 checkpoint, ``8_eco_grt1``, times the changed nets on the global route's
 estimate and the others on the start database's extraction, and the
 extracted end follows. The sign-off configuration's ``[frozen]`` table
-keeps ``base_layers`` against the start DEF, with ``layers`` limited to
-Metal1 to Metal5 and their vias.
+keeps ``base_layers`` against the start DEF, and its ``layers``, the layers
+whose wires it holds, name TopVia1, TopMetal1, TopVia2 and TopMetal2, so
+that the change is limited to Metal1 to Metal5 and their vias. A first
+configuration that listed Metal1 to Metal5 there (run X10) failed on every
+changed wire, since sign-off reads the list as layers to hold.
 
 A fix in metal needs a spare of each kind within a few hundred micrometres
 of the logic it joins. The plan gives its figures in the specification

@@ -29,7 +29,7 @@ def read_def(path):
                 section = None
                 continue
             if section == "components":
-                match = re.match(r"- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", stripped)
+                match = re.match(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", stripped)
                 if match:
                     cells[unescape(match.group(1))] = (match.group(2), int(match.group(3)), int(match.group(4)))
             elif section == "nets":
@@ -136,18 +136,26 @@ def main():
                 found.append(cells[gate["spare"]][1:])
         return found
 
+    # A wide net is tapped where it comes nearest, so each net counts with
+    # its pin nearest to the middle of all the gate's pins
+    def mean(found):
+        return (sum(x for x, _ in found) / len(found), sum(y for _, y in found) / len(found))
+
     for gate in gates:
         moved_away = {pin.split("/")[0] for move in drivers for pin in [move["pin"]] if move["net"] in gate["pins"].values()}
-        found = [point for net in gate["pins"].values() for point in points(net, moved_away)]
+        by_net = [points(net, moved_away) for net in gate["pins"].values()]
         for move in drivers:
             if move["new"] in gate["pins"].values():
-                found.append(cells[move["pin"].split("/")[0]][1:])
+                by_net.append([cells[move["pin"].split("/")[0]][1:]])
         for move in loads:
             if move["new"] in gate["pins"].values():
-                found.extend(cells[pin.split("/")[0]][1:] for pin in move["pins"])
+                by_net.append([cells[pin.split("/")[0]][1:] for pin in move["pins"]])
+        found = [point for group in by_net for point in group]
         if not found:
             sys.exit(f"gate {gate['name']} connects to nothing placed")
-        middle = (sum(x for x, _ in found) / len(found), sum(y for _, y in found) / len(found))
+        first = mean(found)
+        middle = mean([min(group, key=lambda point: abs(point[0] - first[0]) + abs(point[1] - first[1]))
+                       for group in by_net if group])
         choices = free.get(gate["kind"], [])
         if not choices:
             sys.exit(f"no free spare of kind {gate['kind']} for gate {gate['name']}")

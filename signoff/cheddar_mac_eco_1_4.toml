@@ -47,16 +47,16 @@ reason = "no writable register holds bits 31:16, so those data bits and their by
 # Release 1.3's final database, as the chip's base masks hold it, is the
 # start. The ECO keeps its ports, pin shapes and order, outline, every
 # cell's place and every cell, fillers and decaps included, so that the
-# masks below Metal1 stay as they are, and changes wires, vias and fill on
-# Metal1 to Metal5 only.
+# masks below Metal1 stay as they are. Its changes are limited to wires and
+# vias on Metal1 to Metal5, so the layers above them are held as well.
 [frozen]
 start = "build/eco_1_3/layout/8_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # The ECO's own targets, derived in the specification: no cell is added,
 # removed, resized or moved, and the router lays again at most four nets for
-# each of the 22 whose pins the plan changes.
+# each of the 35 whose pins the plan changes.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -75,4 +75,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 88
+max = 140

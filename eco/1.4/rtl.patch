@@ -34,7 +34,7 @@
  
      input         ack_valid,
      input  [63:0] ack_data,
-@@ -153,6 +154,23 @@
+@@ -153,6 +154,28 @@
      wire out_free = ~out_valid | phy_tx_ready;
      wire preempt  = link_hold | ack_valid;
  
@@ -51,14 +51,19 @@
 +    // if it leaves it in [base, next) unacknowledged. A retransmission only
 +    // looked at is left to the rules between frames, and the frame decisions
 +    // still see the header.
++    // The abort empties the retry buffer's queue, which can still hold the
++    // last beats of the retransmission before, so a drop behind one is owed
++    // until its last beat has loaded.
++    reg  drop_owed;
 +    wire header_retx = m_header & source[1];
-+    wire ack_drop    = ack_applying & ~peeked & (retx_loaded | header_retx);
++    wire retx_next   = source[1] ? m_header : retx_loaded;
++    wire ack_drop    = (ack_applying | drop_owed) & ~peeked & retx_next;
 +    wire m_present   = m_valid & ~(ack_applying & ~peeked & header_retx);
 +
      // Fixed headers
      wire [63:8] sync_fields = {SIGNATURE, TYPE_SYNC, 12'd0, 12'd0, 1'b0, 11'd0};
      wire [7:0]  sync_check;
-@@ -252,12 +270,12 @@
+@@ -252,12 +275,12 @@
              end
  
              DATA: begin
@@ -73,7 +78,7 @@
                      state_next = DATA_CRC;
                  end
              end
-@@ -421,11 +439,10 @@
+@@ -421,11 +444,18 @@
      // Inside an open frame the next retransmission is taken from the queue as
      // soon as the retry buffer is free. Between frames it is only looked at:
      // its queued bit stays set until the PHY accepts its first beat.
@@ -84,10 +89,18 @@
                      ~park_valid & ~agg_valid & retx_valid & retry_read_idle & ~preempt & ~tx_waiting;
 -    wire abort    = peeked & (((state == IDLE) & preempt) | start_withdrawn);
 +    wire abort    = (peeked & (((state == IDLE) & preempt) | start_withdrawn)) | ack_drop;
++
++    always @(posedge clk) begin
++        if (!rst_n) begin
++            drop_owed <= 1'b0;
++        end else begin
++            drop_owed <= (drop_owed & ~abort) | (ack_applying & retx_loaded & source[1]);
++        end
++    end
  
      assign retry_read_start = prefetch | peek;
      assign retry_read_slot  = retx_seq[5:0];
-@@ -488,7 +505,7 @@
+@@ -488,7 +518,7 @@
  
      // Data path loading
      wire m_take           = u_take & u_from_m;
