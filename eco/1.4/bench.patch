@@ -206,7 +206,7 @@ index e0e8edf..51d3ba0 100644
  
 diff --git a/tb/tb_open_frame.svh b/tb/tb_open_frame.svh
 new file mode 100644
-index 0000000..1f836f4
+index 0000000..2b99116
 --- /dev/null
 +++ b/tb/tb_open_frame.svh
 @@ -0,0 +1,266 @@
@@ -334,8 +334,8 @@ index 0000000..1f836f4
 +  // gives the reference edges. A `reset` of 0 or more holds core reset for
 +  // two edges from R + 3 + reset.
 +  //
-+  // An ACK that leaves the number unacknowledged finds the peer without
-+  // it, so that the peer's own ACK cannot free it before it goes again.
++  // Every ACK but the freeing one finds the peer without the number, so
++  // that the peer's own ACK cannot free it before it goes again.
 +  task automatic open_frame_case(int origin, int phy, int kind, int offset, int reset = -1);
 +    phy_beat_t frame[$];
 +    int number;
@@ -346,7 +346,7 @@ index 0000000..1f836f4
 +    phy_duplex = phy == PHY_TAKES;
 +    phy_delivers_open = phy != PHY_TAKES;
 +    if (origin == AFTER_TIMER) set_ack_timeout(64);
-+    retransmission_in_frame(origin, kind != ACK_FREES, number, anchor);
++    retransmission_in_frame(origin, kind > ACK_FREES, number, anchor);
 +    apply_edge = anchor + offset;
 +    pred.watch_retx = number;
 +    pred.watch_retx_loaded.delete();
