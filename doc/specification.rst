@@ -1602,10 +1602,10 @@ while our frame is open, a retransmission that the mux had already taken
 from the queue was still sent after the ACK freed it, outside [base, next).
 A PHY fault must not make the MAC break its own window rule. Release 1.3 is
 the tape-out database, so the fix is made in metal alone, with release 1.3's
-spare cells, as an ECO on release 1.3's final database. Ports, registers,
-every outcome with an honest PHY, the rate and both latencies stay as in
-release 1.3, and the repository still rebuilds releases 1.0 to 1.3 byte for
-byte.
+spare cells, as an ECO on release 1.3's final database. Ports, the
+registers of the interface, every outcome with an honest PHY, the rate and
+both latencies stay as in release 1.3, and the repository still rebuilds
+releases 1.0 to 1.3 byte for byte.
 
 The fix
 ~~~~~~~
@@ -1624,18 +1624,30 @@ cycle before R + 4 the mux does this with it:
    :widths: 34 66
 
    * - Where the retransmission is
-     - What the mux does at R + 4
+     - What the mux does
    * - Not yet taken
      - Nothing. The queue offers no retransmission from the ACK's capture to
        R + 4, and after it only numbers in the new [base, next).
-   * - Loaded, header not yet in the data path register
-     - Aborts the read as a withdrawn start does, and drops it.
+   * - Loaded, and no retransmission before it still streams
+     - Aborts the read as a withdrawn start does, and drops it at R + 4.
+   * - Loaded behind a retransmission whose last beats are still in the
+       retry buffer's queue
+     - Owes the drop, and makes it in the first cycle after that
+       retransmission's last beat has loaded, before the later header can
+       load.
    * - Header waiting in the data path register
      - Does not take the header into the output stage at R + 4, and drops
        the retransmission with the same abort.
    * - Header in the output stage, or accepted
      - Nothing. The header was taken at R + 3 or earlier and goes to its end
        unchanged, as a subframe in flight does.
+
+The abort empties the retry buffer's read queue, and the buffer reads idle
+as soon as it has issued the last read of a retransmission, so the next one
+can be taken while up to seven beats of the one before are still in flight
+or queued. An abort then would lose that earlier retransmission's last
+beats, which the bench's ``ack_in_open_frame`` run found on the first form
+of the patch. Hence the owed drop, one flop (``drop_owed``).
 
 A dropped retransmission left the queue when it was taken, so the ACK itself
 decides its fate: at R + 4 the window frees it, marks it acknowledged, or
@@ -1653,85 +1665,110 @@ was taken, base only moves forward and never past next, and next − base is at
 most 64, so at any later time L − base lies in [−64, 63]. Bit 6 of
 (L − base) mod 128 is 1 exactly when base has passed L. We do not use it. As
 a gate chain it is an XNOR and a borrow through six bits, estimated at about
-2.2 ns at the slow corner with the wires from the window's base to a spare group, and the
-drop has to reach the data path register's valid, whose loads have 2.7 ns of
-slack, and the abort, which has 1.9 ns. A spare flop holding the compare
-would answer one edge late: in the cycle after R + 4 it still gives the
-answer for the old base, and the header could be taken at R + 5. The drop on ``ack_apply`` is exact at R + 4, needs no compare and no
-flop, and costs a retransmission that the ACK leaves unacknowledged only a
-later slot.
+2.2 ns at the slow corner with the wires from the window's base to a spare
+group, and the drop has to reach the data path register's valid, whose loads
+had 2.7 ns of slack, and the abort, which had 1.9 ns. A spare flop holding
+the compare would answer one edge late: in the cycle after R + 4 it still
+gives the answer for the old base, and the header could be taken at R + 5.
+The drop on ``ack_apply`` is exact at R + 4, needs no compare, and costs a
+retransmission that the ACK leaves unacknowledged only a later slot.
 
 The RTL change is in ``mac_tx_mux`` (patch ``eco/1.4/rtl.patch`` on release
 1.2's RTL, which release 1.3 kept). The window passes ``ack_apply`` to the mux
-as ``ack_applying``. With ``header_retx`` = ``m_header`` and ``source`` being
-a retransmission, the abort gains the term ``ack_applying`` and not peeked and
-(``retx_loaded`` or ``header_retx``), and the data path register counts as
-empty (``m_present``) while ``ack_applying``, not peeked and ``header_retx``
-hold. The frame decisions (``data_ok``, ``dp_next``) still read the raw
-``m_valid``, because they sit on the CRC path, the worst in the mux (0.59 ns
-of slack through ``m_valid``).
+as ``ack_applying``. With ``header_retx`` = ``m_header`` and ``source[1]``
+(the data path carries a retransmission), the abort gains the term
+(``ack_applying`` or ``drop_owed``) and not peeked and (``source[1]`` ?
+``m_header`` : ``retx_loaded``). ``drop_owed`` is set when an ACK applies to
+a retransmission loaded while ``source[1]`` holds, and cleared by the abort
+or a core reset. The data path register counts as empty (``m_present``)
+while ``ack_applying``, not peeked and ``header_retx`` hold. The frame
+decisions (``data_ok``, ``dp_next``) still read the raw ``m_valid``, because
+they sit on the CRC path, the worst in the mux (0.59 ns of slack through
+``m_valid``).
 
 The cells
 ~~~~~~~~~
 
-The patch is nine gates. Each was mapped by ``flow/spare_select.py`` to the
-nearest free spare of its kind, measured from the middle of the cells it
-connects to, and all nine came from the group of ``mac_tx_mux``. The group of
-``mac_tx_window`` is 450 um further from the mux's abort and data path logic.
-Distances and lengths are from the trial stage run M1, slacks from the
-project's extraction of that run's layout (slow corner, func), against
-release 1.3's.
+The patch is fourteen cells, one of them a flop. Each was mapped by
+``flow/spare_select.py`` to the nearest free spare of its kind, measured from
+the middle of the pins it connects to, a wide net counting with its pin
+nearest to the gate. Thirteen came from the group of ``mac_tx_mux``, and
+one multiplexer from the group of ``mac_tx_window``, since it reads two
+flops at the east end of the mux and feeds only the owed flop's input.
+Distances are from run M3, the stage at eight threads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 34 10
+   :widths: 14 40 34 10
 
    * - Gate
      - Function
      - Spare
      - Distance
-   * - header_n
-     - ¬(``m_header`` ∧ ``source[1]``)
-     - ``eco_1_3_spare_tx_mux_nand2_1_1``
-     - 219 um
-   * - header
-     - ``header_retx`` (NOR2 with its tied input)
-     - ``eco_1_3_spare_tx_mux_nor2_1_0``
-     - 17 um
+   * - retx_next
+     - ``source[1]`` ? ``m_header`` : ``retx_loaded``
+     - ``eco_1_3_spare_tx_mux_mux2_1_0``
+     - 238 um
    * - drop_n
-     - ¬((``retx_loaded`` ∨ ``header_retx``) ∧ not peeked)
+     - ¬((``ack_apply`` ∨ ``drop_owed``) ∧ retx_next)
      - ``eco_1_3_spare_tx_mux_o21ai_1_0``
-     - 183 um
+     - 136 um
+   * - peeked
+     - XNOR with its tied input, an inverter of not peeked
+     - ``eco_1_3_spare_tx_mux_xnor2_1_1``
+     - 151 um
    * - drop
-     - inverter
-     - ``eco_1_3_spare_tx_mux_inv_1_0``
-     - 21 um
+     - ¬(drop_n ∨ peeked)
+     - ``eco_1_3_spare_tx_mux_nor2_1_0``
+     - 8 um
    * - abort_n
-     - ¬(``ack_apply`` ∧ drop ∨ old abort)
+     - ¬(drop ∨ old abort)
      - ``eco_1_3_spare_tx_mux_a21oi_1_0``
-     - 272 um
+     - 56 um
    * - abort
      - inverter, drives the abort net
      - ``eco_1_3_spare_tx_mux_inv_1_1``
-     - 124 um
+     - 78 um
    * - hold_n
-     - ¬(``ack_apply`` ∧ ``header_retx`` ∧ not peeked)
+     - ¬(``ack_apply`` ∧ not peeked ∧ ``m_header`` ∧ ``source[1]``)
      - ``eco_1_3_spare_tx_mux_nand4_1_0``
-     - 155 um
+     - 254 um
    * - present_n
      - ¬(``m_valid`` ∧ hold_n)
-     - ``eco_1_3_spare_tx_mux_nand2_1_0``
-     - 85 um
+     - ``eco_1_3_spare_tx_mux_nand2_1_1``
+     - 25 um
    * - present
-     - ``m_present`` (NOR2 with its tied input), drives four loads of
+     - ``m_present`` (NOR with its tied input), drives four loads of
        ``m_valid``
      - ``eco_1_3_spare_tx_mux_nor2_1_1``
-     - 84 um
+     - 61 um
+   * - behind
+     - ``retx_loaded`` ∧ ``source[1]`` (multiplexer with a tied input)
+     - ``eco_1_3_spare_tx_window_mux2_1_1``
+     - 252 um
+   * - owed_n
+     - ¬(``drop_owed`` ∧ ¬abort ∨ ``ack_apply`` ∧ behind)
+     - ``eco_1_3_spare_tx_mux_a22oi_1_0``
+     - 211 um
+   * - owed
+     - ``drop_owed``, scan flop on chain 1
+     - ``eco_1_3_spare_tx_mux_sdfrbpq_1_0``
+     - 9 um
+   * - owed_next
+     - ¬(owed_n ∨ core reset)
+     - ``eco_1_3_spare_tx_mux_a21oi_1_1``
+     - 119 um
+   * - high
+     - inverter on its tie net, a 1 for the flop's ``RESET_B``
+     - ``eco_1_3_spare_tx_mux_inv_1_0``
+     - 28 um
 
 The group sits at the west end of the mux, 100 to 350 um from the signals
-it reads, so the distance costs wire on the inputs. The longest new wire is
-``ack_apply``'s, 447 um of half perimeter from the window's flop, which
-makes that flop's output 0.30 ns later. The paths that the patch joins:
+it reads, so the distance costs wire on the inputs: ``source[1]`` and
+``retx_loaded`` grow to 580 um of half perimeter, ``ack_apply`` to 448 um,
+which makes the window's flop's output 0.28 ns later. The slack of the
+paths that the patch joins, on the project's extraction of run M3's layout
+against release 1.3's (slow corner, func):
 
 .. list-table::
    :header-rows: 1
@@ -1743,29 +1780,39 @@ makes that flop's output 0.30 ns later. The paths that the patch joins:
      - Margin used
    * - Abort (through ``_06175_``) to ``m_data``
      - 1.864 ns
-     - 0.960 ns
-     - 0.904 ns
+     - 0.690 ns
+     - 1.174 ns
    * - ``m_valid``'s four other loads, now on ``m_present``
      - 2.735 ns
-     - 0.565 ns
-     - 2.170 ns
+     - 0.413 ns
+     - 2.322 ns
    * - ``ack_apply`` to the window's entries
      - 1.509 ns
-     - 1.073 ns
-     - 0.436 ns
+     - 1.065 ns
+     - 0.444 ns
    * - ``m_valid`` and ``m_header`` to the CRC (``_17279_``)
      - 0.594 ns
-     - 0.590 ns
-     - 0.004 ns
+     - 0.601 ns
+     - none
+   * - Into and out of ``drop_owed``
+     - –
+     - 2.244 ns and 2.276 ns
+     - –
 
-The worst setup slack of the block stays 0.215 ns. No path of the patch
-comes within 0.35 ns of it, so fill, which cost at most 0.10 ns on the 500
-worst endpoints of release 1.3, leaves them met.
+The worst setup slack of the block goes from 0.215 to 0.211 ns. No path of
+the patch comes within 0.2 ns of it, so fill, which cost at most 0.10 ns on
+the 500 worst endpoints of release 1.3, leaves them met.
 
-No spare flop is used, so no scan chain changes: the chains keep their
-lengths (longest 481), and nothing new needs a clock, a reset or a hold
-check of its own. New hold paths all start at registers and pass at least
-three gates, and are checked at the fast corner with the rest.
+The flop joins scan chain 1 between ``u_tx_mux.state[1]`` and
+``u_tx_mux.state[2]``: its scan input takes ``state[1]``, its scan enable the
+net of its neighbours (``net4530``), and ``state[2]``'s scan input moves to
+its output. Chain 1 grows from 480 to 481 flops, as long as the longest, so a
+scan load still takes 481 cycles. Its clock comes from tree leaf
+``clknet_leaf_51__00515_``, 16 um away, which had 6 sinks of the 8 allowed.
+Its ``RESET_B`` takes a 1 from a spare inverter on its tie net, and its reset
+is the synchronous core reset on its data input, as for every other
+register. Hold into it and out of it, and of the other new paths, is
+checked at the fast corner with the rest of the block.
 
 The masks
 ~~~~~~~~~
@@ -1785,7 +1832,8 @@ ECO, filled GDS ``227e05ea…``), what the base masks hold. The stage runs in
 its metal-only mode (*Cheddar-MAC flow*, section "ECO stage"): it rewires the
 plan's spare pins from their tie nets, takes up the wires of every net whose
 pins changed, routes those nets again, and runs no repair, since repair adds
-cells. The fill stage then fills the new GDS as for release 1.3.
+cells. The fill stage then fills Metal1 to Metal5 of the new GDS and keeps
+release 1.3's device and top-metal fill.
 
 .. list-table::
    :header-rows: 1
@@ -1799,8 +1847,9 @@ cells. The fill stage then fills the new GDS as for release 1.3.
      - A metal-only change. Spares are release 1.3's cells, and their
        fillers and decaps stay
    * - Nets rerouted
-     - 88
-     - The plan changes the pins of 22 nets: the 9 new ones, 7 signal nets
-       that gain or lose a pin, and 6 tie nets that lose inputs. Routing
-       release 1.3's spares moved 2.8 neighbours for each new net, so the
-       bound allows four nets for each of the 22
+     - 140
+     - The plan changes the pins of 35 nets: the 14 new ones, 11 that gain
+       or lose a pin (among them a clock leaf, the core reset and a scan
+       enable), and 10 tie nets that lose inputs. Routing release 1.3's
+       spares moved 2.8 neighbours for each new net, so the bound allows
+       four nets for each of the 35

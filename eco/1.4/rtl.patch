@@ -24,6 +24,23 @@
          .ack_valid        (ack_valid),
          .ack_data         (ack_data),
          .ack_last         (ack_last),
+--- a/rtl/mac_retry_buffer.v
++++ b/rtl/mac_retry_buffer.v
+@@ -53,10 +53,12 @@
+     always @(posedge clk) begin
+         if (!rst_n) begin
+             reading <= 1'b0;
+-        end else if (retry_read_abort) begin
+-            reading <= 1'b0;
+         end else if (retry_read_start & ~reading) begin
++            // A start never meets an abort, and release 1.3's gates give it
++            // priority, which release 1.4 keeps
+             reading <= 1'b1;
++        end else if (retry_read_abort) begin
++            reading <= 1'b0;
+         end else if (issue & (read_beat == 5'd31)) begin
+             reading <= 1'b0;
+         end
 --- a/rtl/mac_tx_mux.v
 +++ b/rtl/mac_tx_mux.v
 @@ -40,6 +40,7 @@
@@ -109,6 +126,23 @@
      wire drop_retx        = abort & (source == SOURCE_RETX);
      wire new_header_ready = (source == SOURCE_NONE) & agg_valid & agg_header;
      wire load_new_header  = m_free & new_header_ready;
+@@ -542,10 +572,13 @@
+             retx_loaded  <= 1'b0;
+             pending_take <= 1'b0;
+         end else begin
+-            if (abort) begin
+-                retx_loaded <= 1'b0;
+-            end else if (retry_read_start) begin
++            // A start never meets an abort. The start comes first because
++            // release 1.3's gates give it priority, and release 1.4 changes
++            // metal only.
++            if (retry_read_start) begin
+                 retx_loaded <= 1'b1;
++            end else if (abort) begin
++                retx_loaded <= 1'b0;
+             end else if (load_retx_header) begin
+                 retx_loaded <= 1'b0;
+             end
 --- a/rtl/mac_tx_window.v
 +++ b/rtl/mac_tx_window.v
 @@ -42,6 +42,7 @@
