@@ -15,7 +15,7 @@ index 65c832d..c062065 100644
      ]
    },
 diff --git a/tb/README.rst b/tb/README.rst
-index ee5d9be..062bbff 100644
+index ee5d9be..f177c11 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -35,7 +35,9 @@ header must carry the base the interface gives it: for the first subframe of
@@ -58,8 +58,8 @@ index ee5d9be..062bbff 100644
 +       around a retransmission that the MAC takes from the queue inside
 +       that frame (design review G9). An ACK that frees the number, one
 +       that leaves it at SSN or above it, with its bitmap bit set or clear,
-+       a core reset next to the edge of the drop, and an ACK after the ack
-+       timer has expired. See "ACK inside our open frame".
++       an ACK after the ack timer has expired, and a core reset at each edge
++       from R + 3 across the drop. See "ACK inside our open frame".
     * - ``scan_capture``
       - Scan mode without shift (``scan_mode`` = 1 from time 0, ``scan_en``
         = 0), so both clock roots take ``scan_clk``. The bench drives
@@ -206,10 +206,10 @@ index e0e8edf..51d3ba0 100644
  
 diff --git a/tb/tb_open_frame.svh b/tb/tb_open_frame.svh
 new file mode 100644
-index 0000000..2b99116
+index 0000000..d1b2bff
 --- /dev/null
 +++ b/tb/tb_open_frame.svh
-@@ -0,0 +1,266 @@
+@@ -0,0 +1,268 @@
 +// Block acks inside our open frame (design review G9)
 +
 +  // Where the retransmission comes from
@@ -457,11 +457,13 @@ index 0000000..2b99116
 +    sweep(AFTER_TIMER, PHY_RECEIVES, -2, 4, '{ACK_AT_CLEAR});
 +    sweep(AFTER_NEW, PHY_STALLS, 2, 9, '{ACK_AT_SET, ACK_AT_CLEAR});
 +
-+    // Core reset next to the edge of the drop
++    // Core reset at each edge across the drop, with the header entering the
++    // output stage at R + 4, and with the PHY stalled while the one ahead
++    // is still being sent
 +    open_frame_case(AFTER_RETRANSMISSION, PHY_TAKES, -1, -1);
 +    for (int reset = 0; reset <= 2; reset++) open_frame_case(AFTER_RETRANSMISSION, PHY_TAKES, ACK_FREES, -1, reset);
-+    open_frame_case(AFTER_RETRANSMISSION, PHY_RECEIVES, -1, 0);
-+    open_frame_case(AFTER_RETRANSMISSION, PHY_RECEIVES, ACK_FREES, 0, 1);
++    open_frame_case(AFTER_RETRANSMISSION, PHY_STALLS, -1, -1);
++    for (int reset = 0; reset <= 10; reset++) open_frame_case(AFTER_RETRANSMISSION, PHY_STALLS, ACK_FREES, -1, reset);
 +
 +    // Coverage of the sweep
 +    for (int origin = AFTER_RETRANSMISSION; origin <= AFTER_NEW; origin++) begin
@@ -474,7 +476,7 @@ index 0000000..2b99116
 +          (origin != AFTER_TIMER && reached_waiting[origin] == 0))
 +        fail($sformatf("the sweep %s missed a position of the retransmission", origin_name(origin)));
 +    end
-+    if (reached_resets != 4) fail($sformatf("%0d of 4 core resets at the drop were run", reached_resets));
++    if (reached_resets != 14) fail($sformatf("%0d of 14 core resets at the drop were run", reached_resets));
 +  endtask
 diff --git a/tb/tb_predictor.svh b/tb/tb_predictor.svh
 index 9e3f5c4..f34b9cb 100644
