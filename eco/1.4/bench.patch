@@ -15,7 +15,7 @@ index 65c832d..c062065 100644
      ]
    },
 diff --git a/tb/README.rst b/tb/README.rst
-index ee5d9be..f177c11 100644
+index ee5d9be..6574928 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -35,7 +35,9 @@ header must carry the base the interface gives it: for the first subframe of
@@ -49,21 +49,23 @@ index ee5d9be..f177c11 100644
     * - ``peer_reset``
       - The six cases of the second plan review: a timeout while a subframe is
         partly taken from the host, the peer's transmitter restarting inside
-@@ -192,6 +196,13 @@ those out of range.
+@@ -192,6 +196,15 @@ those out of range.
         retransmission waiting at a PHY that is not ready when an ACK frees
         its number, and the first host beat on either side of the ACK's
         judgement. See "ACK covering a subframe in flight".
 +   * - ``ack_in_open_frame``
-+     - The ``wrap`` run, then valid ACKs applied inside our open frame
-+       around a retransmission that the MAC takes from the queue inside
-+       that frame (design review G9). An ACK that frees the number, one
++     - The ``wrap`` run, then a core reset that the peer answers with head
++       2100, so that the rest retransmits numbers in the upper half of the
++       sequence space, which no other run does. Then valid ACKs applied
++       inside our open frame around a retransmission that the MAC takes
++       from the queue inside that frame (design review G9). An ACK that frees the number, one
 +       that leaves it at SSN or above it, with its bitmap bit set or clear,
 +       an ACK after the ack timer has expired, and a core reset at each edge
 +       from R + 3 across the drop. See "ACK inside our open frame".
     * - ``scan_capture``
       - Scan mode without shift (``scan_mode`` = 1 from time 0, ``scan_en``
         = 0), so both clock roots take ``scan_clk``. The bench drives
-@@ -271,6 +282,79 @@ beat one to three edges before that end, where the ACK counts the subframe,
+@@ -271,6 +284,79 @@ beat one to three edges before that end, where the ACK counts the subframe,
  and five edges after it, where the SSN is out of range and the ACK is
  ignored.
  
@@ -143,7 +145,7 @@ index ee5d9be..f177c11 100644
  Resync on a far base
  ====================
  
-@@ -379,6 +463,13 @@ rather than at an exact edge:
+@@ -379,6 +465,13 @@ rather than at an exact edge:
    only.
  * Positions 2 to 35 of ``ack_in_flight`` need a PHY that delivers during
    our open frame, which the interface rules out.
@@ -206,10 +208,10 @@ index e0e8edf..51d3ba0 100644
  
 diff --git a/tb/tb_open_frame.svh b/tb/tb_open_frame.svh
 new file mode 100644
-index 0000000..d1b2bff
+index 0000000..a237915
 --- /dev/null
 +++ b/tb/tb_open_frame.svh
-@@ -0,0 +1,268 @@
+@@ -0,0 +1,276 @@
 +// Block acks inside our open frame (design review G9)
 +
 +  // Where the retransmission comes from
@@ -441,6 +443,14 @@ index 0000000..d1b2bff
 +    test_wrap();
 +    cycle_limit = 250000;
 +    set_ack_timeout(1000);
++
++    // A core reset and the peer's head at 2100 move our numbers into the
++    // upper half, which no other run retransmits
++    drain(20000);
++    peer.preset(peer.m.next, 2100);
++    core_reset_pulse(2);
++    settle_and_check();
++    if (pred.m.base != 2100) fail($sformatf("base %0d after the resync, expected 2100", pred.m.base));
 +
 +    // ACKs that free the number, all around the retransmission
 +    sweep(AFTER_RETRANSMISSION, PHY_TAKES, -9, 2, frees);
