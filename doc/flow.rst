@@ -411,12 +411,14 @@ The settings are make variables, which a release can set for itself as
        from it as it is. Release 1.4 keeps release 1.3's Activ, GatPoly,
        TopMetal1 and TopMetal2 fill and sets ``FILL_STAGE_LAYERS`` to Metal1
        to Metal5
-   * - ``FILL_CRITICAL_KEPT``
+   * - ``FILL_CRITICAL_KEPT``, ``FILL_CRITICAL_BEFORE``
      - none
-     - Keep-out net list of the release before, added to this release's.
-       Release 1.4 keeps release 1.3's 4,116 nets, so that fill moves only
-       near changed wires and near nets that the change brought under the
-       slack bound
+     - Keep-out net list and DEF of the release before. This release's own
+       list is cut to the nets whose pins or wires differ from that DEF
+       (``flow/fill_changed_nets.py``), and the kept list is added, so that
+       fill changes only near changed wires. Release 1.4 keeps release 1.3's
+       4,116 nets. A first fill that took its whole own list changed fill
+       far from the patch, around nets whose slack the patch had moved
 
 The reasons for these values are given in *Cheddar-MAC integration notes*,
 section "Metal fill". Sign-off judges the densities (``[decks] density``),

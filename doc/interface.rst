@@ -696,11 +696,14 @@ Requests that meet
      - A PHY that breaks its contract can deliver an ACK while one of our
        frames is open. R is the edge that samples its ``phy_rx_end`` beat,
        and the window applies it at R + 4. From release 1.4 a retransmission
-       taken from the queue inside the frame is dropped at R + 4 if in the
-       cycle before it is still being read from the retry buffer or its
-       header still waits in the data path. The ACK queues the number again
-       if it leaves it unacknowledged in [base, next), so it goes later with
-       the new base, and an entry the ACK freed or acknowledged is not sent.
+       taken from the queue inside the frame is dropped if in the cycle
+       before R + 4 it is still being read from the retry buffer or its
+       header still waits in the data path. Behind a retransmission whose
+       last beats are still in the retry buffer, the drop comes once those
+       have left it, and always before its header goes. The ACK queues the
+       number again if it leaves it unacknowledged in [base, next), so it
+       goes later with the new base, and an entry the ACK freed or
+       acknowledged is not sent.
        A retransmission whose header entered the output stage at R + 3 or
        earlier is sent to its end unchanged. The output stage holds the beat
        presented at the port and at most one beat behind it, so a number the

@@ -477,6 +477,198 @@ Release 1.0's limits below hold for release 1.1 too. Besides them:
   to 209), while the bench expects the current one. Only the run of design
   review row L2 reaches that case.
 
+
+Figures of releases 1.0 to 1.3
+==============================
+
+These are the targets against the figures of each release, as the README
+held them until release 1.4. Release 1.0's figures are from its release run
+W8, ``make signoff`` in a clean checkout of its release commit ``f828ca7``
+(``runs/signoff_release.rst``), which rebuilt the final layout of commit
+``24b81a4`` byte for byte. Release 1.1's are from run X5, the ECO's whole
+sign-off of commit ``1a693ac``, and from ``make eco-checks`` on the same
+build (``runs/eco_release_1_1.rst``). Release 1.2's are from run X6, the
+whole sign-off of its ECO built from commit ``4718748``, and from ``make
+eco-checks-1.2`` on the same build (``runs/eco_release_1_2.rst``). Release
+1.3's are from run X9, the whole sign-off of its ECO (with decaps) and fill
+built from commit ``148dde6``, from the fill stage's run F6 on the same
+build, and from ``make eco-fill-checks-1.3`` (run FC3) and ``make
+eco-checks-1.3`` on it (``runs/eco_release_1_3.rst``). The bench figures are
+the largest over all runs of each release's bench (ten for 1.0 and 1.1,
+twelve for 1.2 and 1.3). Figures "with fill" are the project's own
+extraction and timing of the filled layout, which stand in because
+sign-off's extraction leaves fill out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Target
+     - Release 1.0 (W8, ``f828ca7``)
+     - Release 1.1 (X5, ``1a693ac``)
+     - Release 1.2 (X6, ``4718748``)
+     - Release 1.3 (X9, ``148dde6``)
+     - Status at release 1.3
+   * - Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns
+       setup uncertainty
+     - setup slack +0.375 ns
+     - +0.247 ns
+     - +0.219 ns
+     - +0.215 ns; +0.208 ns with fill
+     - met
+   * - Register clock 17.40 ns, scan shift and (from 1.3) capture 40 ns
+     - shift setup +16.09 ns
+     - +16.08 ns
+     - +16.08 ns
+     - shift and capture +16.08 ns; +16.07 ns with fill
+     - met
+   * - Hold at the fast corner, 50 ps uncertainty
+     - +0.040 ns
+     - +0.054 ns
+     - +0.055 ns
+     - +0.055 ns in func, shift and capture; +0.067 ns with fill (grounded
+       fill helps hold, so the unfilled figure is the bound)
+     - met
+   * - Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50%
+     - sign-off ``sdc``, ``slack`` and ``clocks`` pass; port skew 0.097 ns
+     - pass; port skew 0.096 ns
+     - pass; port skew 0.094 ns
+     - pass in three modes; port skew 0.100 ns
+     - met
+   * - Modes func and shift (and capture from 1.3), full scan, clock gating
+     - 3,482 scan flops in 8 chains, longest 481; 32 clock gates
+     - 3,516 in 8 chains, longest 481; 33 clock gates; all shifted through in
+       simulation
+     - the same, no flop added; all shifted through in simulation
+     - the same chains, all shifted through; 22 spare flops off the chains
+     - met
+   * - Outline 1.6:1, PHY west, host east, AXI4-Lite north
+     - die 2233.44 x 1394.82 um, ratio 1.6012
+     - the same; ports, pins and outline frozen
+     - the same, frozen
+     - the same, frozen
+     - met
+   * - 54% starting utilization
+     - 53.6% at the floorplan
+     - the ECO starts from release 1.0's layout
+     - the ECO starts from release 1.1's layout
+     - the ECO starts from release 1.2's layout
+     - met
+   * - Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2
+     - ``routing`` and the TopMetal2 check pass
+     - pass
+     - pass
+     - pass, the TopMetal2 check with fill
+     - met
+   * - Static IR drop 2% per rail
+     - 0.030% (0.36 mV)
+     - 0.030% (0.37 mV)
+     - 0.030% (0.37 mV)
+     - 0.031% (0.37 mV)
+     - met
+   * - DRC and LVS
+     - 0 DRC markers, LVS passes; the kit's density check fails without fill
+       (run D1)
+     - 0 markers, LVS passes
+     - 0 markers, LVS passes
+     - filled GDS: 0 markers, the density rules included; LVS passes with the
+       decaps
+     - met
+   * - The kit's density rules after fill (from 1.3)
+     - –
+     - –
+     - –
+     - every minimum and maximum met: Activ 36.8%, Metal1 to Metal5 38.8 to
+       48.9%, TopMetal1 29.3%, TopMetal2 26.0%; lowest 800 um window 27.4%
+       (Metal2) against 25%
+     - met
+   * - One subframe per 34 cycles each way
+     - tx 34.0, rx 33.98 cycles per subframe
+     - the same
+     - the same
+     - the same
+     - met
+   * - New subframe host to PHY in at most 6 cycles; block ack at most 10
+       cycles after the last received beat
+     - 5 and 5 cycles
+     - 5 and 5 cycles
+     - 5 and 5 cycles
+     - 5 and 5 cycles
+     - met
+   * - About 19,400 cells (first estimate 31,000, corrected from the measured
+       netlist)
+     - 19,430 synthesized
+     - patched RTL 19,272 synthesized; the ECO adds 765 cells to 1.0's layout
+     - patched RTL 19,352 synthesized; the ECO adds 375 cells to 1.1's layout
+     - RTL of 1.2, 19,352 synthesized; the ECO adds 385 spare and tie cells
+       to 1.2's layout, and 136,188 decaps in filler slots
+     - met
+   * - ECO: no 1.0 cell moved, cells added at most 1,188, nets rerouted at
+       most 4,036
+     - –
+     - 0 moved, 0 resized, 765 added, 389 removed, 1,946 rerouted; frozen
+       check passes
+     - –
+     - –
+     - met
+   * - ECO of 1.2: no 1.1 cell moved, cells added at most 524, nets rerouted
+       at most 1,762
+     - –
+     - –
+     - 0 moved, 0 resized, 375 added, 154 removed, 914 rerouted; frozen check
+       passes
+     - –
+     - met
+   * - ECO of 1.3: no 1.2 cell moved, cells added at most 500, nets rerouted
+       at most 1,316
+     - –
+     - –
+     - –
+     - 0 moved, 0 resized, 385 added, 0 removed, 377 rerouted; frozen check
+       passes
+     - met
+   * - No number sent outside [base, next), whatever ACK arrives (design
+       review L2)
+     - fails: an ACK that frees a subframe in flight makes it send the number
+       plus 64
+     - fails, as 1.0
+     - ``ack_in_flight`` passes over 39 positions; the pipeline model passes
+     - the RTL of 1.2
+     - met on 1.2 and 1.3; erratum of 1.0 and 1.1
+   * - Pre-route per-layer R and C within 10% of OpenRCX
+     - R within 1.0%, C within 5.8%
+     - R within 0.8%, C within 5.2%
+     - R within 0.9%, C within 5.2%
+     - R within 0.9%, C within 5.4%; with fill and the table's fill part C
+       within 5.5% (without that part 14.8%)
+     - met
+   * - Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at
+       each checkpoint from the clock tree on
+     - largest gap 0.226 ns (clock tree), 0.214 ns (global route), 0.127 ns
+       (routed)
+     - 0.191 ns and 0.164 ns at the global route of its two repair rounds,
+       0.175 ns routed
+     - 0.175 ns at the global route of its repair round, 0.175 ns routed
+     - against the timing with fill: 0.172 ns at the global route of its
+       repair round, 0.176 ns routed
+     - met
+   * - Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the
+       specification)
+     - core_clk 0.203 ns and 1.993 ns, reg_clk 1.909 ns; best insertion found
+       1.788 ns (run T1, not adopted)
+     - core_clk 0.211 ns and 2.001 ns, reg_clk 1.928 ns
+     - core_clk 0.211 ns and 2.006 ns, reg_clk 1.934 ns
+     - core_clk 0.211 ns and 2.009 ns, reg_clk 1.937 ns
+     - open after four attempts, see ``runs/clock_tree_attempt4.rst``
+   * - Hand-off views read back as the chip reads them
+     - LEF, Liberty within 5 ps of flat timing at three corners, SPEF equal
+       to sign-off's, netlists and GDS equal to what sign-off checked
+     - the same checks pass on the ECO's views
+     - the same checks pass on its views
+     - the same checks pass; SPEF and Liberty from the extraction with fill,
+       and equal to it
+     - met
+
 Release 1.0
 ===========
 

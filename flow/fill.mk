@@ -23,13 +23,14 @@ FILL_NETLIST_1.4 := $(ECO_DIR_1.4)/layout/8_eco.v
 
 # Release 1.4 changes metal alone, so the generator fills Metal1 to Metal5
 # only, and the device and top-metal fill stay release 1.3's. The nets that
-# fill keeps clear of are release 1.3's and those that the change brought
-# under the slack bound, so that fill changes only near changed wires and
-# such nets.
-FILL_STAGE_LAYERS_1.4 := Metal1 Metal2 Metal3 Metal4 Metal5
-FILL_REUSE_1.4        := $(ECO_DIR_1.3)/fill/final.gds
-FILL_REUSE_LAYERS_1.4 := Activ GatPoly TopMetal1 TopMetal2
-FILL_CRITICAL_KEPT_1.4 := $(ECO_DIR_1.3)/fill/critical/nets.txt
+# fill keeps clear of are release 1.3's, and those of this release's list
+# whose pins or wires the change touched, so that fill changes only near
+# changed wires.
+FILL_STAGE_LAYERS_1.4   := Metal1 Metal2 Metal3 Metal4 Metal5
+FILL_REUSE_1.4          := $(ECO_DIR_1.3)/fill/final.gds
+FILL_REUSE_LAYERS_1.4   := Activ GatPoly TopMetal1 TopMetal2
+FILL_CRITICAL_KEPT_1.4  := $(ECO_DIR_1.3)/fill/critical/nets.txt
+FILL_CRITICAL_BEFORE_1.4 := $(ECO_DIR_1.3)/layout/8_eco.def
 
 # Settings, for every release unless one sets its own
 FILL_STAGE_LAYERS   ?= Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
@@ -91,14 +92,17 @@ $(FILL_DIR_$(1))/critical/rcx_slow.spef: scripts/extract_routed.tcl $(FILL_DEF_$
 		|| { tail -n 5 $(FILL_DIR_$(1))/critical/rcx.log; false; }
 
 $(FILL_DIR_$(1))/critical/nets.txt: flow/fill_critical_nets.tcl $(FILL_DIR_$(1))/critical/rcx_slow.spef \
-		$(FILL_NETLIST_$(1)) $(FILL_CRITICAL_SDC) $(FILL_CRITICAL_KEPT_$(1))
+		$(FILL_NETLIST_$(1)) $(FILL_CRITICAL_SDC) $(FILL_CRITICAL_KEPT_$(1)) \
+		$(if $(FILL_CRITICAL_KEPT_$(1)),flow/fill_changed_nets.py $(FILL_CRITICAL_BEFORE_$(1)))
 	CRITICAL_LIBERTY="$(FILL_CRITICAL_LIBERTY)" CRITICAL_NETLIST=$(FILL_NETLIST_$(1)) \
 		CRITICAL_SPEF=$(FILL_DIR_$(1))/critical/rcx_slow.spef CRITICAL_SDC=$(FILL_CRITICAL_SDC) \
 		CRITICAL_SLACK=$(call fill_setting,CRITICAL_SLACK,$(1)) CRITICAL_NETS=$$@.tmp \
 		$(OPENROAD) -exit -no_init -threads 1 flow/fill_critical_nets.tcl > $(FILL_DIR_$(1))/critical/nets.log 2>&1 \
 		|| { tail -n 5 $(FILL_DIR_$(1))/critical/nets.log; false; }
 	tail -n 1 $(FILL_DIR_$(1))/critical/nets.log
-	$(if $(FILL_CRITICAL_KEPT_$(1)),grep -hv '^#' $(FILL_CRITICAL_KEPT_$(1)) >> $$@.tmp)
+	$(if $(FILL_CRITICAL_KEPT_$(1)),python3 flow/fill_changed_nets.py --before $(FILL_CRITICAL_BEFORE_$(1)) \
+		--after $(FILL_DEF_$(1)) --nets $$@.tmp > $$@.changed && \
+		grep -hv '^#' $(FILL_CRITICAL_KEPT_$(1)) >> $$@.changed && mv $$@.changed $$@.tmp && head -n 1 $$@.tmp)
 	mv $$@.tmp $$@
 
 FILL_CRITICAL_$(1) := $(if $(call fill_setting,CRITICAL_SLACK,$(1)),$(FILL_DIR_$(1))/critical/nets.txt)

@@ -82,7 +82,7 @@ ECO_METAL_MASKS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 check-eco-masks-1.4: scripts/mask_changes.py $(ECO_GDS_1.3) $(ECO_GDS_1.4)
 	mkdir -p $(CHECKS)
 	$(PYTHON_EXE) scripts/mask_changes.py --before $(ECO_GDS_1.3) --after $(ECO_GDS_1.4) --top cheddar_mac \
-		--allowed $(ECO_METAL_MASKS) --out $(CHECKS)/masks_1_4.txt 2>&1 | tee $(CHECKS)/masks_1_4.log
+		--allowed $(ECO_METAL_MASKS) --fill-reach --out $(CHECKS)/masks_1_4.txt 2>&1 | tee $(CHECKS)/masks_1_4.log
 	grep -q "^MASK CHANGES PASS" $(CHECKS)/masks_1_4.log
 
 check-eco-masks-broken-1.4: scripts/mask_changes.py $(ECO_GDS_1.2) $(ECO_GDS_1.3)

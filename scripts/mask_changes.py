@@ -25,6 +25,8 @@ def parse_arguments():
     parser.add_argument("--top", required=True)
     parser.add_argument("--allowed", nargs="*", default=[], help="masks that may change")
     parser.add_argument("--out", required=True, help="table of the masks")
+    parser.add_argument("--fill-reach", action="store_true",
+                        help="also measure how far changed metal fill lies from changed wires")
     return parser.parse_args()
 
 
@@ -137,6 +139,36 @@ def main():
                 fill_changed[layer] += sum(value for (datatype, _), value in difference.items() if datatype == FILL) * times
                 cells_changed[layer].add(name)
 
+    # How far from a changed wire, on its layer or the metal beside, the
+    # changed fill lies
+    reach_lines = []
+    if arguments.fill_reach:
+        stack = [8, 10, 30, 50, 67]
+        def region(layout, top, layer, datatype):
+            index = layout.find_layer(layer, datatype)
+            return kdb.Region() if index is None else kdb.Region(top.begin_shapes_rec(index))
+        wires = {}
+        for layer in stack:
+            wires[layer] = region(before, before_top, layer, 0) ^ region(after, after_top, layer, 0)
+        for position, layer in enumerate(stack):
+            fill = region(before, before_top, layer, FILL) ^ region(after, after_top, layer, FILL)
+            if fill.is_empty():
+                reach_lines.append(f"# fill reach {MASKS[layer]}: no fill changed")
+                continue
+            near = kdb.Region()
+            for other in stack[max(0, position - 1):position + 2]:
+                near += wires[other]
+            reach = None
+            for distance in (1, 2, 5, 10, 20, 50, 100):
+                grown = near.sized(int(round(distance / after.dbu)))
+                if fill.outside(grown).is_empty():
+                    reach = distance
+                    break
+            text = f"within {reach} um" if reach else "some beyond 100 um"
+            reach_lines.append(f"# fill reach {MASKS[layer]}: {fill.count()} changed fill shapes, all {text} "
+                               f"of a changed wire on the layer or the metal beside" if reach else
+                               f"# fill reach {MASKS[layer]}: {fill.count()} changed fill shapes, {text}")
+
     allowed = set(arguments.allowed)
     failures = []
     with open(arguments.out, "w") as out:
@@ -151,6 +183,8 @@ def main():
                 status = "CHANGED, NOT ALLOWED"
                 failures.append(name)
             out.write(f"{layer} {name} {changed[layer]} {fill_changed[layer]} {len(cells_changed[layer])} {status}\n")
+        for line in reach_lines:
+            out.write(line + "\n")
         if cells_changed["(cells)"]:
             out.write(f"# cells in one file only: {' '.join(sorted(cells_changed['(cells)'])[:10])}\n")
     print(open(arguments.out).read(), end="")
