@@ -474,12 +474,16 @@ second review's, of the patch as changed.
        queue is still sent after the ACK frees it, outside [base, next), on
        every release.
      - Low
-     - None. The PHY never delivers while our frame is open (interface,
-       "PHY transmit"), and the row "Block ack meeting a retransmission"
-       rests on that. The interface row on a subframe in flight says which
-       positions need such a PHY.
-     - Not covered. The bench's PHY that delivers inside an open frame is
-       used only for the new subframe in flight
+     - Fixed in release 1.4, in metal with release 1.3's spares: at the
+       edge the window applies such an ACK, a taken retransmission that is
+       loaded or whose header waits in the data path is dropped, and the
+       ACK queues it again if it stays unacknowledged; behind a
+       retransmission still in the retry buffer the drop is owed on a spare
+       flop (specification, "Release 1.4"; rows I1 to I12). Releases 1.0 to
+       1.3 keep it.
+     - Release 1.4's bench run ``ack_in_open_frame``, and ``make
+       check-eco-ack-in-open-frame``, which requires it to fail on 1.0 to
+       1.3 and to pass on 1.4
 
 Release 1.3
 ===========

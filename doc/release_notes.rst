@@ -6,10 +6,122 @@ Cheddar-MAC release notes
 a hard block on IHP SG13G2 at 115 MHz, handed to chip integration with the
 flow that built it. Release 1.1 is an ECO on release 1.0's layout that adds
 one register, release 1.2 an ECO on release 1.1's layout that fixes a fault
-of the transmit window, and release 1.3, the tape-out database, an ECO on
+of the transmit window, release 1.3, the tape-out database, an ECO on
 release 1.2's layout that adds spare cells, timing of scan capture and metal
-fill. All four releases are rebuilt by ``make signoff`` from a clean
-checkout.
+fill, and release 1.4 a metal-only ECO on release 1.3's that fixes design
+review G9 with the spares. All five releases are rebuilt by ``make signoff``
+from a clean checkout.
+
+Release 1.4
+===========
+
+Release 1.4 changes the metal masks of release 1.3 alone. With a PHY that
+breaks its contract and delivers a block ack inside our open frame, releases
+1.0 to 1.3 still send a retransmission that the mux had taken from the queue
+after that ACK freed it, outside [base, next) (design review G9). Release 1.4
+drops such a retransmission at the edge at which the window applies the ACK,
+if it is still loaded or its header still waits in the data path, and the
+ACK queues it again if it stays unacknowledged (*Cheddar-MAC specification*,
+section "Release 1.4"). Every outcome with an honest PHY, the ports, the
+registers, the rate and both latencies stay as in release 1.3. The fix uses
+14 of release 1.3's spare cells, so the base masks and every cell stay.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - Change
+   * - RTL
+     - ``eco/1.4/rtl.patch``: the window passes ``ack_apply`` to the mux,
+       which aborts a taken retransmission that is loaded or whose header
+       waits in the data path register in the cycle before the apply edge,
+       holds that header back, and owes the drop on one flop
+       (``drop_owed``) while the retransmission before it is still in the
+       retry buffer
+   * - Interface
+     - New row "Block ack inside our open frame (a PHY fault)" in
+       *Cheddar-MAC interface*, section "Requests that meet"
+   * - Bench
+     - ``eco/1.4/bench.patch``: a PHY that delivers ACKs inside our open
+       frame, and the run ``ack_in_open_frame`` (the run ``wrap`` now runs
+       at its start, since sign-off takes at most 12 runs)
+   * - Cells
+     - 14 spares rewired from their tie nets: 13 of ``mac_tx_mux``'s group
+       and a MUX2 of ``mac_tx_window``'s, one of them a scan flop on chain
+       1 (481 flops, as long as the longest). No cell added, removed,
+       resized or moved; fillers and decaps stay
+   * - Masks
+     - Metal1 to Metal5 and Via1 to Via4 (below); every other mask is
+       release 1.3's
+   * - Flow
+     - The ECO stage's metal-only mode and spare selection
+       (``flow/spare_select.py``, plan ``eco/1.4/spares.txt``), a fill
+       stage that keeps release 1.3's device and top-metal fill, the mask
+       comparison (``make check-eco-masks-1.4``), and release 1.4's sign-off
+       configuration with the tape-out limits, ``base_layers`` kept and
+       goals (``signoff/cheddar_mac_eco_1_4.toml``)
+
+Masks to make again
+-------------------
+
+MASK_TABLE
+
+Sign-off
+--------
+
+SIGNOFF_TEXT
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Figure
+     - Cause
+   * - Timing with fill at sign-off
+     - Sign-off's extraction leaves fill out
+     - A fault of the sign-off command's extraction for this purpose
+       (``tool:`` row); the project's extraction with fill stands in
+   * - Clock-tree insertion delay and skew, as in releases 1.0 to 1.3
+     - CLOCK_TREE
+     - The ECO keeps release 1.0's tree (release 1.0, "Open items")
+
+View checksums
+--------------
+
+CHECKSUMS
+
+Known limits
+------------
+
+The limits of releases 1.0 to 1.3 below hold for release 1.4 too, except
+that a later base-layer ECO now keeps the decaps. Besides them:
+
+* A drop that leaves nothing to follow a CRC beat sent without end keeps the
+  frame open, with idle cycles, until the next subframe or retransmission.
+  With a PHY fault only.
+* With a PHY fault only, an ACK that arrives at a subframe boundary can end
+  the aggregate while a retransmission is still queued, because the pick
+  waits for the ACK; transmit rule 8 assumes that cannot happen. The bench
+  accepts it, as release 1.2's did.
+* The port rule of the interface row lets a freed header go as the second
+  beat after R + 3. Releases 1.0 to 1.3 can send a header that was still in
+  the data path at R + 3 there, so the bench tells that case apart only for
+  an acknowledged number.
+* Release 1.4 used 14 of the 286 spares. ``mac_tx_mux``'s group has one
+  scan flop, two XOR, three XNOR, an A22OI, an A221OI, an O21AI, a MUX2, a
+  NAND2, a NOR3 and a buffer left, and no NOR2, inverter, NAND4 or A21OI;
+  ``mac_tx_window``'s has one MUX2 left.
+* A base-layer ECO whose patch brings no new cell stops in the stage (no
+  cell to pad); every release so far brought cells.
+
 
 Release 1.3
 ===========
@@ -161,9 +273,9 @@ them:
   wires; a register read path loses up to 0.51 ns of its 2.77 ns to it (run
   FC3).
 * Decaps are spacer cells, so an ECO's ``remove_fillers`` takes them out,
-  and the ECO stage puts back only fillers: a release on top of release 1.3
-  must set ``ECO_DECAPS`` again or fail density (design review H16; not
-  tried).
+  and the ECO stage of release 1.3 put back only fillers: a release on top
+  of release 1.3 had to set ``ECO_DECAPS`` again or fail density (design
+  review H16). From release 1.4 the stage puts them back itself.
 * Fill's part of the RC table (``flow/tech/fill_rc.txt``) was measured on
   this release's fill alone.
 * Capture is signed off at the 40 ns of ``scan_clk`` only, and ``scan_en``'s

@@ -71,3 +71,21 @@ cheddar_mac_eco_1_3,setup_slack_ns,0.214961
 cheddar_mac_eco_1_3,synth_cells,19352
 cheddar_mac_eco_1_3,timed_endpoints,22946
 cheddar_mac_eco_1_3,wire_length_um,1.97122e+06
+cheddar_mac_eco_1_4,bench_ack_turnaround_cycles,5
+cheddar_mac_eco_1_4,bench_aggregate_turnaround_cycles,1111.5
+cheddar_mac_eco_1_4,bench_rx_cycles_per_subframe,33.98
+cheddar_mac_eco_1_4,bench_tx_cycles_per_subframe,34
+cheddar_mac_eco_1_4,bench_tx_latency_cycles,4
+cheddar_mac_eco_1_4,cell_area_um2,446584
+cheddar_mac_eco_1_4,core_area_um2,2.94354e+06
+cheddar_mac_eco_1_4,die_area_um2,3.11525e+06
+cheddar_mac_eco_1_4,die_aspect_ratio,1.60124
+cheddar_mac_eco_1_4,excepted_endpoints,0
+cheddar_mac_eco_1_4,exceptions,6
+cheddar_mac_eco_1_4,hold_slack_ns,0.055196
+cheddar_mac_eco_1_4,period_ns,8.7
+cheddar_mac_eco_1_4,power_mw,31.4862
+cheddar_mac_eco_1_4,setup_slack_ns,0.21145
+cheddar_mac_eco_1_4,synth_cells,19265
+cheddar_mac_eco_1_4,timed_endpoints,22952
+cheddar_mac_eco_1_4,wire_length_um,1.97433e+06
