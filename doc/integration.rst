@@ -21,57 +21,70 @@ Release 1.1
 Release 1.1 is an ECO on release 1.0's layout that adds the register
 ACKS_IGNORED, release 1.2 an ECO on release 1.1's layout that fixes the
 transmit window's fault L2, and release 1.3 an ECO on release 1.2's layout
-that adds spare cells, capture timing and metal fill (*Cheddar-MAC release
-notes*). The outline, the pins and their order, and every cell of the
-release before stay where they are, so the chip replaces the block's views
-without moving anything around it. The figures below are release 1.0's.
-Releases 1.1 to 1.3 differ in these:
+that adds spare cells, capture timing and metal fill, and release 1.4 a
+metal-only ECO on release 1.3's layout that fixes design review G9 with 14
+spare cells (*Cheddar-MAC release notes*). The outline, the pins and their
+order, and every cell of the release before stay where they are, so the chip
+replaces the block's views without moving anything around it. Release 1.4
+changes only the Metal1 to Metal5 and Via1 to Via4 masks. The figures below
+are release 1.0's. Releases 1.1 to 1.4 differ in these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 15 15 15 15 16
 
    * - Figure
      - Release 1.0
      - Release 1.1 (run X5)
      - Release 1.2 (run X6)
      - Release 1.3 (run X9)
+     - Release 1.4 (run X12)
    * - Mean insertion of ``core_clk``, slow, typical, fast
      - 1.770, 1.121, 0.748 ns
      - 1.773, 1.124, 0.751 ns
      - 1.781, 1.129, 0.754 ns
      - not measured; latest arrival 2.009 ns at slow, 3 ps above 1.2's
+     - 1.784, 1.131, 0.755 ns
    * - Mean insertion of ``reg_clk``, slow, typical, fast
      - 1.786, 1.141, 0.771 ns
      - 1.800, 1.152, 0.779 ns
      - 1.808, 1.157, 0.781 ns
      - not measured; latest arrival 1.937 ns at slow, 3 ps above 1.2's
+     - 1.810, 1.158, 0.782 ns
    * - Scan chains
      - chain 6 holds 119 flops
      - chain 6 holds 153 flops, the 34 new ones first; a load still takes
        481 cycles
      - as release 1.1
      - as release 1.1; 22 spare flops on no chain
+     - chain 1 holds 481 flops, ``drop_owed`` (a spare) between
+       ``u_tx_mux.state[1]`` and ``state[2]``; a load still takes 481
+       cycles; 21 spare flops on no chain
    * - Setup and hold slack inside the block
      - +0.375 and +0.040 ns
      - +0.247 and +0.054 ns
      - +0.219 and +0.055 ns
      - +0.215 and +0.055 ns; with fill +0.208 and +0.067 ns (run FC3)
+     - +0.211 and +0.055 ns; with fill +0.205 and +0.067 ns (run FC4)
    * - Fill
      - none
      - none
      - none
      - in the GDS (see "Metal fill")
+     - in the GDS; Metal1 to Metal5 fill changed within 5 um of the
+       changed wires, the rest is release 1.3's
    * - Row fillers
      - fillers
      - fillers
      - fillers
      - 136,188 decap cells in place of fillers (see "Metal fill")
+     - as release 1.3
 
 The views of release 1.1 come from ``make eco``, those of release 1.2 from
-``make eco-1.2`` and those of release 1.3 from ``make eco-1.3``, with the
-same file names as release 1.0's. Release 1.3's GDS holds the fill, and its
-SPEF and Liberty come from the extraction with fill.
+``make eco-1.2``, those of release 1.3 from ``make eco-1.3`` and those of
+release 1.4 from ``make eco-1.4``, with the same file names as release
+1.0's. The GDS of releases 1.3 and 1.4 holds the fill, and their SPEF and
+Liberty come from the extraction with fill.
 
 Outline and pins
 ================
@@ -725,6 +738,13 @@ sinks. A rewire of spares changes Metal1 to Metal5, their vias and the
 fill near the new wires, and no base layer. The spares are in the netlists
 and the Liberty views like any cell. They add 5,030 um² of cells and no
 switching power.
+
+Release 1.4 put 14 of them to use, 13 of ``mac_tx_mux``'s group and a
+``mux2`` of ``mac_tx_window``'s, one of them a scan flop now on chain 1
+(*Cheddar-MAC specification*, section "Release 1.4"). ``mac_tx_mux``'s group
+has left one flop, two ``xor2``, three ``xnor2``, an ``a22oi``, an
+``a221oi``, an ``o21ai``, a ``mux2``, a ``nand2``, a ``nor3`` and a
+``buf_2``.
 
 Hand-off views
 ==============

@@ -68,12 +68,78 @@ What changed
 Masks to make again
 -------------------
 
-MASK_TABLE
+The masks of release 1.4 against release 1.3, from a comparison of the two
+filled GDS files layer by layer, placements of via and standard cells
+included (``make check-eco-masks-1.4``, on the build of run X12). A changed
+shape is one that is in one file and not in the other, so a moved wire
+counts twice. Every mask not listed is release 1.3's exactly: Activ,
+GatPoly, Cont, nSD, pSD, NWell, TopVia1, TopMetal1, TopVia2, TopMetal2 and
+the device and top-metal fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Mask
+     - Shapes changed
+     - Of them fill
+     - Make again
+   * - Metal1
+     - 211
+     - 44
+     - yes
+   * - Via1
+     - 105
+     - –
+     - yes
+   * - Metal2
+     - 1,170
+     - 487
+     - yes
+   * - Via2
+     - 236
+     - –
+     - yes
+   * - Metal3
+     - 1,145
+     - 510
+     - yes
+   * - Via3
+     - 107
+     - –
+     - yes
+   * - Metal4
+     - 1,168
+     - 898
+     - yes
+   * - Via4
+     - 51
+     - –
+     - yes
+   * - Metal5
+     - 418
+     - 317
+     - yes
+
+Every changed fill shape lies within 5 um of a changed wire on its layer or
+the metal beside it. The changed wires belong to 39 nets: the 35 whose pins
+the fix changed and 4 that the router moved aside.
 
 Sign-off
 --------
 
-SIGNOFF_TEXT
+The whole sign-off X12 of release 1.4 gave SIGNOFF PASS with 30 checks:
+setup +0.211 ns and hold +0.055 ns in func (no worse in shift and
+capture), no DRC marker with the density rules on the filled GDS, LVS
+passing, 31.5 mW and 0.032% IR drop, equivalence of the metal-only netlist
+with the patched RTL, the frozen check with ``base_layers`` and the top
+metals held, and its goals: no cell added, removed, resized or moved, 39
+nets rerouted against a bound of 140 (*ECO of release 1.4*). The project's
+timing with fill (``make eco-fill-checks-1.4``, run FC4) gives setup
++0.205 ns and hold +0.067 ns in func, and every mode met at both corners.
+Every project script passed on the filled layout but the clock tree,
+among them the scan shift through the grown chain 1 and both correlation
+figures. RELEASE_RUN
 
 Open items
 ----------
@@ -90,13 +156,41 @@ Open items
      - A fault of the sign-off command's extraction for this purpose
        (``tool:`` row); the project's extraction with fill stands in
    * - Clock-tree insertion delay and skew, as in releases 1.0 to 1.3
-     - CLOCK_TREE
+     - ``core_clk`` 2.009 ns and 0.209 ns, ``reg_clk`` 1.938 ns (slow,
+       func)
      - The ECO keeps release 1.0's tree (release 1.0, "Open items")
 
 View checksums
 --------------
 
-CHECKSUMS
+SHA-256 of the views that ``make eco-1.4`` wrote for the build of X12. The
+SPEF files carry the time of their run and are compared net by net instead.
+The LEF is release 1.3's byte for byte. The SDC differs from release 1.3's
+only in the reference pin of its port budgets, a flop at the mean clock
+arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - SHA-256
+   * - ``cheddar_mac.gds``
+     - ``d6b694beff1e716ac7f550e1d69b154bb912a453686f2e50e40e0d3048e60cdf``
+   * - ``cheddar_mac.v``
+     - ``1f5cf3a9f18af9d8f0fa6802f7cb75860ac9434003b1a1168f1cd435cc1a04c6``
+   * - ``cheddar_mac_pg.v``
+     - ``23d720c552d0d862809d268c25864d3e5c8173505a9ab15398b93c1970471e2e``
+   * - ``cheddar_mac.lef``
+     - ``990681a3678ee64c0311fb4d75dc97535b6be29960123a244af7e2c367eb1885``
+   * - ``cheddar_mac_slow.lib``
+     - ``dcf7a982a4de8bb7c67fe3777113209c5df58fdc5bb95e5b65004f016d497990``
+   * - ``cheddar_mac_typical.lib``
+     - ``de56ef961543c804faa87cf3ac821a4beb29e4974e680fef9278f02aa92a0ef7``
+   * - ``cheddar_mac_fast.lib``
+     - ``da4cebcd010b4b7ac452dec20565c6935320b41c395a1d4f5edf8f74d9cd7cfe``
+   * - ``cheddar_mac.sdc``
+     - ``39a16d8e943e0d9b5d2c65c3c3c0a00686fb25e11d599bfc9a7b51d8558c1e4b``
 
 Known limits
 ------------

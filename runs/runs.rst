@@ -593,3 +593,102 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - –
+   * - M1
+     - release 1.4's first plan (9 spares, drop on the apply edge) in the ECO stage's new metal-only mode on 1.3's database, trial at 3 threads; 22 nets rerouted by plan, 0 router and antenna violations; the project's equivalence tool proves its netlist equal to the patched RTL
+     - +0.084 (the stage's timing)
+     - 0
+     - +0.040
+     - –
+     - 0
+     - 446,584
+     - ECO of release 1.4
+   * - F7
+     - fill of M1 with every generator step: 83 TopMetal1 fill shapes change through the keep-out of new critical Metal5 nets, so a metal-only release keeps the device and top-metal fill of the release before
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ECO of release 1.4
+   * - M2
+     - M1's plan at 8 threads
+     - +0.084 (the stage's timing)
+     - 0
+     - +0.040
+     - –
+     - 0
+     - 446,584
+     - ECO of release 1.4
+   * - X10
+     - whole sign-off of M2 and its fill, stopped in DRC once its failures were known: bench, gate simulation and mutants fail on ``ack_in_open_frame`` (a retransmission's last beat lost to the abort of the next one), frozen fails on every wire (``layers`` lists the layers to hold); its slack check passed, figures not kept
+     - –
+     - –
+     - –
+     - –
+     - not run
+     - 446,584
+     - ECO of release 1.4
+   * - M3
+     - release 1.4's plan with the owed drop, 14 spares (one a scan flop on chain 1), at 8 threads; 35 nets with changed pins, 0 router and antenna violations; sign-off's equivalence first finds ``retx_loaded`` and ``reading`` different (start before abort in 1.3's gates), and passes once the RTL lists the start first
+     - +0.081 (the stage's timing)
+     - 0
+     - +0.040
+     - –
+     - 0
+     - 446,584
+     - ECO of release 1.4
+   * - F9
+     - fill of M3, keep-outs of 1.3 and all of 1.4's critical nets: masks pass, but 5,517 Metal4 fill shapes change, many far from the patch
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ECO of release 1.4
+   * - F10
+     - fill of M3, keep-outs of 1.3 and the 6 of 1.4's whose wires changed: only Metal1 to Metal5 and Via1 to Via4 change, every changed fill shape within 5 um of a changed wire; densities as 1.3's
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ECO of release 1.4
+   * - X12
+     - whole sign-off of M3 and F10, build of ``6327672``, with ``--record``: SIGNOFF PASS, 30 checks; frozen with ``base_layers`` and the top metals held, 0 cells added, removed, resized or moved, 39 nets rerouted; 30.3 min on 8 threads beside other runs
+     - +0.211; +0.205 with fill
+     - 0
+     - +0.055; +0.067 with fill
+     - –
+     - 0, density included
+     - 446,584
+     - ECO of release 1.4
+   * - E16
+     - trial of a base-layer ECO on 1.3's database (a second spare set, no decap setting), to show that the stage keeps 1.3's decaps: 135,750 of 136,188 come back, the rest under new cells
+     - +0.083 (the stage's timing)
+     - 0
+     - +0.040
+     - –
+     - 0
+     - –
+     - ECO of release 1.4
+   * - FC4
+     - ``make eco-fill-checks-1.4`` on X12's build: timing with fill met in func, shift and capture at both corners, unfilled equal to sign-off to the picosecond; fill adds 5.18% of wire capacitance; layer RC with fill and the table's fill part passes, fill part measured within 0.3 points of the table's
+     - +0.211 / +0.205 with fill
+     - 0
+     - +0.055 / +0.067 with fill
+     - –
+     - –
+     - –
+     - ECO of release 1.4
+   * - FP3
+     - the ``tool:`` row tried again in this release: FP2's ``--only parasitics`` run on the DEF with 20,000 fill squares, repeated on signoff 1.6d; SPEFs equal to FP2's but for the date, so sign-off still times without fill
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –

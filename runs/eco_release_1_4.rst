@@ -1,0 +1,201 @@
+ECO of release 1.4
+==================
+
+Release 1.4 fixes design review row G9 as a metal-only ECO on release 1.3's
+final database, ``build/eco_1_3/layout/8_eco.odb``, with release 1.3's spare
+cells (*Cheddar-MAC specification*, sections "Release 1.4" and "ECO of
+release 1.4"). The stage is the ECO stage of every release in its metal-only
+mode (*Cheddar-MAC flow*, section "ECO stage"). The figures below are from
+run M3 (the stage at eight threads), the fill run F10 on it, the whole
+sign-off X12 (``signoff run signoff/cheddar_mac_eco_1_4.toml --record``) and
+``make eco-fill-checks-1.4`` (run FC4) and ``make eco-checks-1.4`` on the
+same build, of commit ``6327672``.
+
+The first plan
+--------------
+
+The first plan dropped a taken retransmission with the abort whenever an
+ACK applied while it was loaded or its header waited in the data path
+register, on nine spares of ``mac_tx_mux``'s group. Its trial stage (M1,
+three threads) and its stage at eight threads (M2) routed without a
+violation, and the project's equivalence tool proved M1's netlist equal to
+the patched RTL. Two runs then showed it wrong.
+
+* The bench's new run ``ack_in_open_frame``, in sign-off X10 on M2's layout,
+  failed with the PHY model that keeps ``phy_tx_ready``::
+
+    BENCH FAIL: cycle 29632: seq 301 beat 31 data 5a3c112f12f8000f, expected bfb625cf7b339bad,
+    after: open frame after a retransmission, phy 1, ACK 0 at offset -2: R + 4 -4 edges from
+    the header's entry, -5 from its acceptance, held back
+
+  The header of retransmission 303 came where the last beat of
+  retransmission 301 was due. The retry buffer reads idle once it has issued
+  the last read of a retransmission, so 303 was taken while up to seven beats
+  of 301 were still in flight or queued, and the abort of 303 emptied the
+  queue with 301's last beat in it. The drop is now made at once only while
+  no retransmission streams, and otherwise owed on a spare flop
+  (``drop_owed``) until the earlier retransmission's last beat has loaded.
+* X10's frozen check failed on every changed wire: the configuration listed
+  Metal1 to Metal5 under ``layers``, which sign-off reads as the layers to
+  hold. It now lists the top metals and their vias.
+
+The owed drop needed a second multiplexer, a flop and a reset, fourteen
+spares in all (M3). Sign-off's equivalence of M3's netlist then found two
+registers different, ``u_tx_mux.retx_loaded`` and
+``u_retry_buffer.reading``: release 1.3's gates give a read's start priority
+over the abort, which was free while the old abort could never meet a start,
+and the new abort meets one in unreachable states. The patched RTL now lists
+the start first, and ``equiv`` and ``rtl`` pass.
+
+The stage
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 14 15 15
+
+   * - Run
+     - What it did
+     - Nets
+     - Setup (ns)
+     - Hold (ns)
+   * - M3
+     - Rewires 14 spares from their tie nets (13 of ``mac_tx_mux``'s group,
+       a ``mux2`` of ``mac_tx_window``'s), routes the 35 nets whose pins
+       changed, no repair; 6 router violations in the first pass, 0 after
+       the second, 0 antenna violations
+     - 35 changed, 21 old wires taken up
+     - +0.081 (the stage's own timing)
+     - +0.040, capture +0.040
+
+The stage takes about two minutes on eight threads. The checkpoint
+``8_eco_grt1`` times the 35 nets on the global route's estimate and the
+others on release 1.3's extraction.
+
+Fill
+----
+
+The fill stage of a metal-only release runs the generator's metal step on
+Metal1 to Metal5 and takes release 1.3's Activ, GatPoly, TopMetal1 and
+TopMetal2 fill as it is. A first fill on M1's trial layout (F7) ran every
+step and changed 83 TopMetal1 fill shapes, because new critical nets on
+Metal5 had brought their keep-out onto TopMetal1. A fill on M3 that kept
+fill off release 1.3's critical nets and all of 1.4's (F9) met every mask
+rule but changed 5,517 Metal4 fill shapes, many far from the patch, around
+nets whose slack the patch had moved. F10 keeps release 1.3's 4,116 nets and
+adds only the 6 of 1.4's list whose pins or wires changed.
+
+F10's masks against release 1.3 (``make check-eco-masks-1.4``)::
+
+    8 Metal1 211 44 1 changed
+    10 Metal2 1170 487 1 changed
+    19 Via1 105 0 1 changed
+    29 Via2 236 0 1 changed
+    30 Metal3 1145 510 1 changed
+    49 Via3 107 0 1 changed
+    50 Metal4 1168 898 1 changed
+    66 Via4 51 0 1 changed
+    67 Metal5 418 317 1 changed
+    # fill reach Metal4: 685 changed fill shapes, all within 5 um of a changed wire on the layer or the metal beside
+    MASK CHANGES PASS: only Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4 changed
+
+(shapes changed, of them fill; the reach lines count merged polygons). Every
+other mask, the device and top-metal fill included, is release 1.3's. The
+densities are release 1.3's within 0.2 points (whole die / lowest 800 um
+window, %): Metal2 38.8/27.2, Metal3 39.0/29.4, Metal4 44.5/33.3, Metal5
+48.9/39.2, the rest unchanged. The mask check fails as it must on release
+1.3 against 1.2 (``make check-eco-masks-broken-1.4``: Activ, GatPoly, Cont,
+pSD, NWell and the top metals changed).
+
+Timing with fill
+----------------
+
+``make eco-fill-checks-1.4`` (FC4) extracts the filled layout with the fill
+as a grounded net and times it with sign-off's constraints::
+
+    mode     corner     setup    filled     cost      hold    filled     cost
+    func     slow     +0.2114   +0.2048  -0.0067   +0.2377   +0.2857  +0.0480
+    func     fast     +2.7546   +2.7498  -0.0048   +0.0552   +0.0666  +0.0114
+    shift    fast    +18.3405  +18.3354  -0.0051   +0.0555   +0.0667  +0.0112
+    capture  fast    +18.3405  +18.3354  -0.0051   +0.0555   +0.0667  +0.0112
+    FILL TIMING PASS: setup and hold met in 3 modes at 2 corners with and without fill
+
+The unfilled figures equal sign-off's to the picosecond. Fill adds 5.18% of
+the wire capacitance (release 1.3: 5.21%). Layer RC with the fill and the
+table's fill part passes (C within 5.5%), and the fill part measured on this
+layout is the table's within 0.3 points on every layer, so the RC table and
+the stage margins hold as derived for release 1.3.
+
+Sign-off
+--------
+
+X12 gave SIGNOFF PASS with 30 checks (``record`` not applicable, since the
+run wrote it)::
+
+    PASS  frozen       10 of 10 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        13 of 13 items passed
+    SIGNOFF PASS cheddar_mac_eco_1_4: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its frozen figures: 0 cells added, removed, resized or moved, 39 nets
+rerouted (bound 140). ``make eco-checks-1.4`` on the same build passed every
+project check but the pending clock tree: the scan chains (3,517 flops, chain
+1 now 481 with ``drop_owed`` between ``u_tx_mux.state[1]`` and
+``state[2]``) and the shift simulation through all eight, the reset outputs
+on RTL and netlist, clock slew, TopMetal2 on the filled GDS, utilization,
+layer RC (R within 0.9%, C within 5.5%), the read-back of the hand-off
+views, and the checkpoint slack correlation against the timing with fill::
+
+    8_eco_grt1   500    500   -0.021   -0.176     0      0  pass
+    8_eco        500    500   -0.027   -0.176     0      0  pass
+    SLACK CORRELATION PASS: 2 checkpoints within 0.26 ns on the 500 worst sign-off endpoints
+
+The clock tree reads core_clk 2.009 ns and 0.209 ns, reg_clk 1.938 ns at
+the slow corner (pending since release 1.0). ``make check-fill-chip-1.4``
+passes (86,818 chip fill shapes around the block, none over it) and its
+broken twin fails as it must.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (X9, FC3)
+     - Release 1.4 (X12, FC4)
+   * - Setup, func slow
+     - +0.215 ns; +0.208 ns with fill
+     - +0.211 ns; +0.205 ns with fill
+   * - Hold, func fast
+     - +0.055 ns; +0.067 ns with fill
+     - +0.055 ns; +0.067 ns with fill
+   * - Cell area
+     - 446,584 um²
+     - 446,584 um², the same cells
+   * - Registers, longest chain
+     - 3,516, 481
+     - 3,517, 481
+   * - Power on the workload
+     - 31.48 mW
+     - 31.49 mW
+   * - IR drop
+     - 0.031%
+     - 0.032% (0.39 mV)
+   * - Wire length
+     - 1,971,220 um
+     - 1,974,329 um
+   * - Densities, lowest window (Metal2)
+     - 27.4%
+     - 27.2%
+
+Not checked
+-----------
+
+The bench reaches the drop in each cycle that the plan names, with both PHY
+models (see the bench's record in ``tb/README.rst``). A core reset in the
+cycle of the drop is worked by reasoning only: the owed flop has a
+synchronous reset on its data input like every other register.
