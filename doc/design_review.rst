@@ -479,7 +479,7 @@ second review's, of the patch as changed.
        loaded or whose header waits in the data path is dropped, and the
        ACK queues it again if it stays unacknowledged; behind a
        retransmission still in the retry buffer the drop is owed on a spare
-       flop (specification, "Release 1.4"; rows I1 to I12). Releases 1.0 to
+       flop (specification, "Release 1.4"; the rows from I1). Releases 1.0 to
        1.3 keep it.
      - Release 1.4's bench run ``ack_in_open_frame``, and ``make
        check-eco-ack-in-open-frame``, which requires it to fail on 1.0 to
@@ -739,3 +739,79 @@ copies of the kit's macro. It confirmed H16 and found these:
      - Low
      - Corrected.
      - Documents
+
+Release 1.4
+===========
+
+The plan of release 1.4 (specification, "Release 1.4") was given to a
+reviewer who had no part in it, with the requirements, the specification,
+the interface, the RTL patch, the gate plan and the trial layout. Rows I1 to
+I6 were found by the runs of release 1.4 while the review went on, and are
+listed first; the review's findings follow from row I7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The first plan aborted a loaded retransmission at the apply edge.
+       The retry buffer reads idle once it has issued a retransmission's
+       last read, so the next one can be taken while up to seven beats of
+       the one before are still queued or in flight, and the abort empties
+       the queue: the earlier retransmission lost its last beat and the
+       later one's header took its place.
+     - High
+     - The drop is made at once only while no retransmission streams, and
+       otherwise owed on a spare flop until the earlier one's last beat has
+       loaded.
+     - ``ack_in_open_frame`` (run X10 failed, X12 passes)
+   * - I2
+     - Release 1.3's gates give a retransmission read's start priority over
+       the abort, which was free while the old abort could not meet a
+       start. The new abort meets one in states no run reaches, so
+       sign-off's equivalence found ``retx_loaded`` and ``reading``
+       different.
+     - Medium
+     - The patched RTL lists the start first in both registers, which
+       changes nothing reachable.
+     - Sign-off's ``equiv`` and ``rtl`` (run X12)
+   * - I3
+     - The ``[frozen]`` table listed Metal1 to Metal5 under ``layers``,
+       which sign-off reads as the layers to hold, so every changed wire
+       failed.
+     - Low
+     - ``layers`` names the top metals and their vias; ``base_layers``
+       holds the rest.
+     - Sign-off's ``frozen`` (runs X10, X12)
+   * - I4
+     - A fill stage that ran every step changed TopMetal1 fill (83 shapes)
+       through the keep-out of new critical Metal5 nets, and one that kept
+       fill off all of 1.4's critical nets changed fill far from the patch.
+     - Medium
+     - The fill of a metal-only release keeps the device and top-metal
+       fill of the release before, and the keep-outs of the release before
+       plus the critical nets whose wires changed.
+     - ``make check-eco-masks-1.4`` with its fill reach (run F10)
+   * - I5
+     - With a PHY fault only, an ACK that arrives at a subframe boundary
+       can end the aggregate while a retransmission is still queued,
+       because the pick waits for the ACK; transmit rule 8 assumes that
+       cannot happen.
+     - Low
+     - None in metal; the bench accepts it as release 1.2's did, and the
+       release notes list it.
+     - ``ack_in_open_frame``
+   * - I6
+     - The interface's port rule lets a freed header go as the second beat
+       after R + 3. Releases 1.0 to 1.3 can send a header that was still in
+       the data path at R + 3 there, so the bench tells that case from the
+       fix only for an acknowledged number.
+     - Low
+     - None; the bench's other positions fail on 1.0 to 1.3, and the
+       release notes list it.
+     - ``make check-eco-ack-in-open-frame``

@@ -139,7 +139,8 @@ timing with fill (``make eco-fill-checks-1.4``, run FC4) gives setup
 +0.205 ns and hold +0.067 ns in func, and every mode met at both corners.
 Every project script passed on the filled layout but the clock tree,
 among them the scan shift through the grown chain 1 and both correlation
-figures. RELEASE_RUN
+figures. The release run, ``make signoff`` in a clean checkout of the
+release commit, is recorded in *Sign-off for release 1.4* once it has run.
 
 Open items
 ----------

@@ -61,7 +61,7 @@ are in `doc/release_notes.rst`.
 
 Release 1.4's whole sign-off X12 gave SIGNOFF PASS with 30 checks, its
 frozen check with `base_layers`, its goals and the density rules among them.
-RELEASE_RUN
+The release run of release 1.4, `make signoff` in a clean checkout of its release commit, rebuilds and signs releases 1.0 to 1.4; its result is recorded in `runs/signoff_release_1_4.rst` once it has run.
 
 Closed on release 1.4: bench (twelve runs, `ack_in_open_frame` among them),
 coverage (99.7% of lines, 98.1% of branches), mutants (all drawn caught),
