@@ -216,6 +216,12 @@ that a later base-layer ECO now keeps the decaps. Besides them:
   ``mac_tx_window``'s has one MUX2 left.
 * A base-layer ECO whose patch brings no new cell stops in the stage (no
   cell to pad); every release so far brought cells.
+* Of a further mutant draw of the patched units (seed 5), ``mac_tx_mux``'s
+  mutant 30 (the peek reading ``m_valid`` for ``m_present``) survives and is
+  held to be redundant, since between frames the data path never holds a
+  beat without a source, but that is not proved; mutant 26
+  (``sync_end_accepted`` without reset) shows only with a core reset shorter
+  than the two cycles specified. Sign-off's own draws were caught in full.
 
 
 Release 1.3

@@ -1811,8 +1811,10 @@ scan load still takes 481 cycles. Its clock comes from tree leaf
 ``clknet_leaf_51__00515_``, 16 um away, which had 6 sinks of the 8 allowed.
 Its ``RESET_B`` takes a 1 from a spare inverter on its tie net, and its reset
 is the synchronous core reset on its data input, as for every other
-register. Hold into it and out of it, and of the other new paths, is
-checked at the fast corner with the rest of the block.
+register. At the fast corner its hold slack is 0.356 ns at its data input,
+0.221 ns at its scan input and 0.208 ns at the scan input of ``state[2]``
+behind it, the same in func, shift and capture (project's extraction of run
+M3's layout); the other new paths are checked with the rest of the block.
 
 The masks
 ~~~~~~~~~

@@ -152,7 +152,10 @@ views, and the checkpoint slack correlation against the timing with fill::
     8_eco        500    500   -0.027   -0.176     0      0  pass
     SLACK CORRELATION PASS: 2 checkpoints within 0.26 ns on the 500 worst sign-off endpoints
 
-The clock tree reads core_clk 2.009 ns and 0.209 ns, reg_clk 1.938 ns at
+At the fast corner ``drop_owed`` has 0.356 ns of hold slack at its data
+input, 0.221 ns at its scan input and 0.208 ns at the scan input of
+``state[2]`` behind it, in func, shift and capture alike. The clock tree
+reads core_clk 2.009 ns and 0.209 ns, reg_clk 1.938 ns at
 the slow corner (pending since release 1.0). ``make check-fill-chip-1.4``
 passes (86,818 chip fill shapes around the block, none over it) and its
 broken twin fails as it must.
