@@ -68,6 +68,17 @@ The stage
      - +0.081 (the stage's own timing)
      - +0.040, capture +0.040
 
+The 39 nets whose pins or wires differ from release 1.3's DEF are the 14
+new ones (``eco_1_4_*``), the 11 existing nets that gained or lost a pin
+(``_06171_`` not peeked, ``_06175_`` the abort, ``u_tx_window.ack_apply``,
+``u_tx_mux.m_header``, ``m_valid``, ``retx_loaded``, ``source[1]``,
+``state[1]``, the core reset ``net3304``, the scan enable ``net4530`` and
+the clock leaf ``clknet_leaf_51__00515_``), 11 tie nets of the two groups
+(ten of them lost inputs, one was only moved aside), and three signal nets
+that the router moved aside (``_05681_``, ``_06246_`` and
+``u_tx_mux.held_data[25]``); sign-off counts the same 39 as rerouted. The spares used and their distances are in the
+specification's table (section "The cells").
+
 The stage takes about two minutes on eight threads. The checkpoint
 ``8_eco_grt1`` times the 35 nets on the global route's estimate and the
 others on release 1.3's extraction.
