@@ -480,7 +480,8 @@ second review's, of the patch as changed.
        ACK queues it again if it stays unacknowledged; behind a
        retransmission still in the retry buffer the drop is owed on a spare
        flop (specification, "Release 1.4"; the rows from I1). Releases 1.0 to
-       1.3 keep it.
+       1.3 keep it. The fix can leave the frame open without bound (row I7,
+       open).
      - Release 1.4's bench run ``ack_in_open_frame``, and ``make
        check-eco-ack-in-open-frame``, which requires it to fail on 1.0 to
        1.3 and to pass on 1.4
@@ -745,9 +746,21 @@ Release 1.4
 
 The plan of release 1.4 (specification, "Release 1.4") was given to a
 reviewer who had no part in it, with the requirements, the specification,
-the interface, the RTL patch, the gate plan and the trial layout. Rows I1 to
-I6 were found by the runs of release 1.4 while the review went on, and are
-listed first; the review's findings follow from row I7.
+the interface, the RTL patch, the gate plan and the trial layout, and
+rechecked the plan as changed by rows I1 and I2. Rows I1 to I6 were found
+by the runs of release 1.4 while the review went on, and are listed first;
+the review's findings are rows I7 to I9. The review also worked, and found
+holding on the final plan: the ACK at 240 positions around a six-retransmission
+frame with five kinds of ACK and three PHY behaviours (no freed or
+acknowledged header beyond the interface's two beats; release 1.3 sends one
+in 96 of 1,200 runs with a stalling PHY), a number the ACK leaves
+unacknowledged sent again with the new base, an ACK after the timer, a core
+reset from R + 2 to R + 8 with the owed drop set, a retransmission behind a
+new subframe, no peeked retransmission dropped, the routed netlist's port
+streams equal to the RTL's in 2,400 runs, the spare flop on chain 1 with
+its scan shift and hold, the timing table within 50 ps, a spare from
+``mac_tx_window``'s group failing the ``m_present`` chain by its distance,
+the masks by an XOR of its own, and the goals.
 
 .. list-table::
    :header-rows: 1
@@ -815,3 +828,35 @@ listed first; the review's findings follow from row I7.
      - None; the bench's other positions fail on 1.0 to 1.3, and the
        release notes list it.
      - ``make check-eco-ack-in-open-frame``
+   * - I7
+     - A drop after the CRC beat ahead went without end leaves the frame
+       open without bound when the ACK freed every number and the host
+       sends nothing: the ack timer does not run while our frame is open,
+       nothing is queued, and our ACKs and SYNC answers start only between
+       frames. With the PHY always ready (retransmission 4094 taken at edge
+       280, R = 282, the CRC beat of 4093 without end at 285, the drop at
+       286), ``phy_tx_valid`` stays low up to edge 20,000, where release 1.3
+       sends 4094 and closes the frame at 321. 10 to 20 of 1,200 runs per
+       PHY behaviour.
+     - High
+     - Open in release 1.4. A later release must either drop only while a
+       beat of the subframe ahead is still in the data path (the CRC beat
+       not yet decided), which lets a freed retransmission go in some
+       positions (16 of 1,200 runs with a stalling PHY in the review's RTL
+       trial), or end the frame itself. Both need new spares and a new plan.
+     - Not covered: the bench always offers one more host subframe. A test
+       must require an end beat within a bound with no further subframe
+   * - I8
+     - The plan's fill argument quoted release 1.3's bound of 0.10 ns on
+       the 500 worst endpoints; release 1.4's fill costs up to 0.124 ns
+       there, and the patch's ``m_data`` path 0.413 to 0.360 ns.
+     - Low
+     - The specification quotes run FC4's figures; every path still meets.
+     - ``make eco-fill-checks-1.4`` (run FC4)
+   * - I9
+     - The 7-bit compare argument said "at any later time"; it holds only
+       while the retransmission is loaded or in the data path, when no new
+       number is issued.
+     - Low
+     - Wording corrected; the compare is not used.
+     - Documents

@@ -711,7 +711,9 @@ Requests that meet
        last beat accepted at or before R + 3, and only if a beat is presented
        in the cycle after R + 3. A drop that leaves nothing to follow a CRC
        beat sent without end keeps the frame open, with idle cycles, until
-       the next subframe or retransmission. Releases 1.0 to 1.3 send the
+       the next subframe or retransmission; if the ACK freed every number,
+       only a new host subframe or a core reset ends it (design review I7,
+       open). Releases 1.0 to 1.3 send the
        retransmission in every case, also outside [base, next) (design
        review G9).
    * - Block ack covering a subframe in flight

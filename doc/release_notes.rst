@@ -156,6 +156,14 @@ Open items
      - Sign-off's extraction leaves fill out
      - A fault of the sign-off command's extraction for this purpose
        (``tool:`` row); the project's extraction with fill stands in
+   * - A frame left open by the fix (design review I7, High)
+     - With a PHY fault, an ACK that frees every number, and an idle host,
+       a drop after a CRC beat sent without end leaves our frame open until
+       the host sends a subframe or a core reset; our ACKs and SYNC answers
+       wait with it. 10 to 20 of 1,200 review runs per PHY behaviour
+     - The drop can come after the CRC beat ahead has promised a further
+       subframe, and the timer does not run in an open frame. A fix needs a
+       new plan and release
    * - Clock-tree insertion delay and skew, as in releases 1.0 to 1.3
      - ``core_clk`` 2.009 ns and 0.209 ns, ``reg_clk`` 1.938 ns (slow,
        func)
@@ -201,7 +209,8 @@ that a later base-layer ECO now keeps the decaps. Besides them:
 
 * A drop that leaves nothing to follow a CRC beat sent without end keeps the
   frame open, with idle cycles, until the next subframe or retransmission.
-  With a PHY fault only.
+  With a PHY fault only. When nothing follows at all, this is the open item
+  above.
 * With a PHY fault only, an ACK that arrives at a subframe boundary can end
   the aggregate while a retransmission is still queued, because the pick
   waits for the ACK; transmit rule 8 assumes that cannot happen. The bench

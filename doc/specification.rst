@@ -1657,12 +1657,18 @@ frames (not taken) keeps the rules between frames, which withdraw it when a
 frame arrives. The interface row "Block ack inside our open frame" gives the
 promise at the ports. A drop that leaves nothing to follow a CRC beat sent
 without end keeps the frame open with idle cycles until the next subframe or
-retransmission, which a new host subframe or the ack timer brings.
+retransmission. The ack timer does not run while our frame is open, and an
+ACK that freed every number leaves nothing to retransmit, so then only a
+new host subframe or a core reset ends the frame, and our ACKs and SYNC
+answers wait with it. This is open (design review I7): the fix must either
+drop only before the CRC beat ahead is decided, which lets some freed
+retransmissions go, or close the frame itself.
 
 A compare of the loaded number against base would also tell whether the ACK
 freed it, and 7 bits are enough. The number L was in [base, next) when it
 was taken, base only moves forward and never past next, and next − base is at
-most 64, so at any later time L − base lies in [−64, 63]. Bit 6 of
+most 64, so while the retransmission is loaded or in the data path, which
+keeps new numbers from being issued, L − base lies in [−64, 63]. Bit 6 of
 (L − base) mod 128 is 1 exactly when base has passed L. We do not use it. As
 a gate chain it is an XNOR and a borrow through six bits, estimated at about
 2.2 ns at the slow corner with the wires from the window's base to a spare
@@ -1799,9 +1805,12 @@ against release 1.3's (slow corner, func):
      - 2.244 ns and 2.276 ns
      - –
 
-The worst setup slack of the block goes from 0.215 to 0.211 ns. No path of
-the patch comes within 0.2 ns of it, so fill, which cost at most 0.10 ns on
-the 500 worst endpoints of release 1.3, leaves them met.
+The worst setup slack of the block goes from 0.215 to 0.211 ns. The fill
+keeps release 1.3's keep-outs, so the patch's paths get the dense fill
+beside them: with fill (run FC4) the abort path to ``m_data`` goes from
+0.413 to 0.360 ns, ``m_header``'s input loses 0.214 ns of its 2.86 ns, and
+fill costs the 500 worst endpoints at most 0.124 ns, against 0.10 ns on
+release 1.3. Every path still meets, +0.205 ns the worst.
 
 The flop joins scan chain 1 between ``u_tx_mux.state[1]`` and
 ``u_tx_mux.state[2]``: its scan input takes ``state[1]``, its scan enable the

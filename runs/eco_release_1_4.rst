@@ -206,6 +206,17 @@ Before and after
      - 27.4%
      - 27.2%
 
+The review
+----------
+
+The review of the final plan reproduced row I1 on the first form (60 of
+1,200 runs with a stalling PHY) and found it gone with the owed drop. It
+found one new fault, design review I7: with an ACK that frees every number
+and an idle host, a drop after the CRC beat ahead went without end leaves
+the frame open without bound (10 to 20 of 1,200 runs per PHY behaviour). It
+stays open in release 1.4; the bench does not cover it, since its runs always
+offer one more host subframe.
+
 Not checked
 -----------
 

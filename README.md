@@ -51,7 +51,7 @@ are in `doc/release_notes.rst`.
 | New subframe host to PHY in at most 6 cycles; block ack at most 10 cycles after the last received beat | 5 and 5 cycles | met |
 | About 19,400 cells | patched RTL 19,265 synthesized; the layout is 1.3's cells, 14 spares put to use | met |
 | Metal-only ECO: no cell added, removed, resized or moved, nets rerouted at most 140, base layers kept | 0, 0, 0, 0; 39 rerouted; frozen check with `base_layers` passes; only Metal1 to Metal5 and Via1 to Via4 change | met |
-| No number sent outside [base, next), whatever ACK arrives (design review L2, G9) | `ack_in_open_frame` passes on 1.4 and fails on 1.0 to 1.3; `ack_in_flight` passes | met on 1.4 |
+| No number sent outside [base, next), whatever ACK arrives (design review L2, G9) | `ack_in_open_frame` passes on 1.4 and fails on 1.0 to 1.3; `ack_in_flight` passes | met on 1.4, but the fix can leave a frame open (I7, open) |
 | Pre-route per-layer R and C within 10% of OpenRCX | R within 0.9%, C within 5.5%; with fill and the table's fill part C within 5.5% | met |
 | Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint | against the timing with fill: 0.176 ns at the checkpoint after global route, 0.176 ns routed | met |
 | Clock skew 0.15 ns and insertion 1.5 ns (planning limits of the specification) | core_clk 0.209 ns and 2.009 ns, reg_clk 1.938 ns, as release 1.0's tree | open since release 1.0, see `runs/clock_tree_attempt4.rst` |
@@ -73,8 +73,14 @@ chain with the grown chain 1, the reset check, the TopMetal2 spacing, the
 chip fill check, both correlation figures and the read-back of the hand-off
 views.
 
-Open: the clock tree's planning limits, on every release, so `make signoff`
-fails on the project's clock-tree check and the block is not signed off; and
+Open: design review I7 (High), found by the review of release 1.4: with a
+PHY that delivers an ACK inside our open frame, an ACK that frees every
+number and an idle host, the fix can leave our frame open until the host
+sends a subframe or a core reset, and our ACKs wait with it; release 1.3
+would have sent the freed retransmission and closed the frame. It needs a
+new plan and release. The clock tree's planning limits, on every release,
+so `make signoff` fails on the project's clock-tree check and the block is
+not signed off; and
 sign-off's extraction, which leaves fill out (a `tool:` row in
 `signoff/pending`; the project's timing with fill stands in). Releases 1.0 and
 1.1 keep design review L2, and 1.0 to 1.3 keep G9, as errata that
