@@ -116,8 +116,10 @@ ECO_ROOT_$(1)   := $(ECO_DIR_$(1))/root
 
 .PHONY: eco$(2) eco-source$(2) eco-synth$(2) eco-views$(2) eco-checks$(2) eco-exceptions$(2) eco-removed$(2)
 
+# The synthesized netlist is sign-off's reference for equivalence. A
+# metal-only release does not need it for its cones, so it is named here.
 eco$(2): $(ECO_DIR_$(1))/layout/8_eco.odb eco-removed$(2) $(ECO_GDS_$(1)) \
-	$(ECO_DIR_$(1))/layout/8_eco.png eco-views$(2)
+	$(ECO_DIR_$(1))/layout/8_eco.png eco-views$(2) $(ECO_DIR_$(1))/synth/cheddar_mac.v
 
 eco-source$(2): $(ECO_DIR_$(1))/source/design.json
 eco-synth$(2): $(ECO_DIR_$(1))/synth/cheddar_mac.v

@@ -692,3 +692,12 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - –
+   * - C6
+     - CI, ``bash .ci/run`` in a clean clone of ``c4e9374`` (release 1.4's documents, before its release commit) with an empty HOME, now with release 1.4's function checks; 6.4 min on 8 threads beside other runs
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
