@@ -139,8 +139,11 @@ timing with fill (``make eco-fill-checks-1.4``, run FC4) gives setup
 +0.205 ns and hold +0.067 ns in func, and every mode met at both corners.
 Every project script passed on the filled layout but the clock tree,
 among them the scan shift through the grown chain 1 and both correlation
-figures. The release run, ``make signoff`` in a clean checkout of the
-release commit, is recorded in *Sign-off for release 1.4* once it has run.
+figures. The release run W15, ``make signoff`` in a clean checkout of
+``c864212``, rebuilt all five releases byte for byte and signed 1.0 to 1.3;
+on 1.4 the synthesized netlist was missing, which commit ``2da7b84`` makes,
+and its sign-off on W15's build then passed (run W15b, *Sign-off for
+release 1.4*).
 
 Open items
 ----------

@@ -701,3 +701,21 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - –
+   * - W15
+     - release run of release 1.4, make signoff from a clean checkout of ``c864212``: all five layouts at their checksums, SIGNOFF PASS on 1.0 to 1.3 with the records unchanged; on 1.4 size, equiv, gate simulation and record fail on the missing synthesized netlist (no make rule asked for it), 27 checks pass; the project's scripts pass on all five but the clock tree; 148.7 min on 8 threads
+     - +0.375 / +0.247 / +0.219 / +0.215 / +0.211
+     - 0
+     - +0.040 / +0.054 / +0.055 / +0.055 / +0.055
+     - –
+     - 0 (kit deck, density on 1.3 and 1.4)
+     - 434,066 / 439,669 / 441,554 / 446,584 / 446,584
+     - Sign-off for release 1.4
+   * - W15b
+     - W15's build of release 1.4 after the make fix ``2da7b84``: its synthesized netlist built and its sign-off run again: SIGNOFF PASS, 31 checks, record unchanged from X12's
+     - +0.211
+     - 0
+     - +0.055
+     - –
+     - 0, density included
+     - 446,584
+     - Sign-off for release 1.4

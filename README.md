@@ -61,7 +61,7 @@ are in `doc/release_notes.rst`.
 
 Release 1.4's whole sign-off X12 gave SIGNOFF PASS with 30 checks, its
 frozen check with `base_layers`, its goals and the density rules among them.
-The release run of release 1.4, `make signoff` in a clean checkout of its release commit, rebuilds and signs releases 1.0 to 1.4; its result is recorded in `runs/signoff_release_1_4.rst` once it has run.
+Its release run W15, `make signoff` in a clean checkout of `c864212`, rebuilt all five layouts byte for byte and gave SIGNOFF PASS for releases 1.0 to 1.3; on 1.4 four checks failed because no make rule built the synthesized netlist that sign-off compares with. Commit `2da7b84` adds that rule, and on W15's build release 1.4 then gave SIGNOFF PASS with 31 checks (run W15b, `runs/signoff_release_1_4.rst`). A single clean run of the current commit is still to be made.
 
 Closed on release 1.4: bench (twelve runs, `ack_in_open_frame` among them),
 coverage (99.7% of lines, 98.1% of branches), mutants (all drawn caught),
