@@ -719,3 +719,12 @@ record of each run that decided something is named in the last column.
      - 0, density included
      - 446,584
      - Sign-off for release 1.4
+   * - C7
+     - CI, ``bash .ci/run`` in a clean clone of ``1f7495a`` (release 1.4's records after W15b) with an empty HOME; passes in 6.3 min on 8 threads
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
