@@ -66,6 +66,7 @@ signoff: final eco eco-1.2 eco-1.3 eco-1.4
 	$(MAKE) eco-fill-checks-1.4 || echo "ECO 1.4 timing with fill" >> $(CHECKS)/signoff.misses
 	$(MAKE) -k eco-checks-1.4 || echo "ECO 1.4 checks" >> $(CHECKS)/signoff.misses
 	$(MAKE) check-eco-ack-in-open-frame || echo "ACK inside our open frame" >> $(CHECKS)/signoff.misses
+	$(MAKE) check-eco-open-frame-ends || echo "frame left open after a drop" >> $(CHECKS)/signoff.misses
 	$(MAKE) check-eco-masks-1.4 check-eco-masks-broken-1.4 || echo "ECO 1.4 masks" >> $(CHECKS)/signoff.misses
 	$(MAKE) check-fill-chip-1.4 check-fill-chip-broken-1.4 || echo "ECO 1.4 chip fill" >> $(CHECKS)/signoff.misses
 	cat $(CHECKS)/signoff.misses 2>/dev/null || true

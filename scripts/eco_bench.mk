@@ -76,3 +76,33 @@ check-eco-ack-in-open-frame: $(addprefix ack-in-open-frame-run-,$(OPEN_FRAME_REL
 	done
 	tail -n 1 $(OPEN_FRAME)/1.4/run.log | grep -qx 'BENCH PASS' || { echo "release 1.4 does not pass"; exit 1; }
 	@echo "ACK inside our open frame: 1.0 to 1.3 send the freed retransmission, 1.4 passes"
+
+# A frame left open after a drop (design review I7) on release 1.4
+
+# The first fix of G9 in release 1.4 could leave our frame open without bound
+# when its drop left nothing to follow a CRC beat sent without end. Its RTL
+# patch is kept in eco/1.4/before_i7, where the ECO's wildcard does not see
+# it. check-eco-open-frame-ends asks release 1.4's ack_in_open_frame run for
+# that fault as the first failure on the first fix, and for BENCH PASS on
+# the current 1.4, whose run is that of check-eco-ack-in-open-frame.
+OPEN_FRAME_ENDS       := build/ack_in_open_frame_ends
+OPEN_FRAME_ENDS_PATCH := eco/1.4/before_i7/rtl.patch
+OPEN_FRAME_ENDS_FAULT := ^BENCH FAIL: .*: data frame not ended within [0-9]* cycles
+
+.PHONY: check-eco-open-frame-ends open-frame-ends-run
+
+# The first fix's RTL beside release 1.4's bench and model, and one run
+open-frame-ends-run: $(ECO_1_3_SOURCE)/design.json $(ECO_1_4_SOURCE)/design.json $(OPEN_FRAME_ENDS_PATCH)
+	rm -rf $(OPEN_FRAME_ENDS)
+	mkdir -p $(OPEN_FRAME_ENDS)
+	cp -r $(ECO_1_3_SOURCE)/rtl $(OPEN_FRAME_ENDS)/rtl
+	patch -d $(OPEN_FRAME_ENDS) -p1 --no-backup-if-mismatch < $(OPEN_FRAME_ENDS_PATCH)
+	cp -r $(ECO_1_4_SOURCE)/tb $(ECO_1_4_SOURCE)/model $(OPEN_FRAME_ENDS)/
+	$(call bench_run,$(OPEN_FRAME_ENDS),$(OPEN_FRAME_RUN),run.log) || true
+	grep -m 1 "^BENCH FAIL" $(OPEN_FRAME_ENDS)/run.log || tail -n 1 $(OPEN_FRAME_ENDS)/run.log
+
+check-eco-open-frame-ends: open-frame-ends-run ack-in-open-frame-run-1.4
+	grep -m 1 "^BENCH FAIL" $(OPEN_FRAME_ENDS)/run.log | grep -q "$(OPEN_FRAME_ENDS_FAULT)" || \
+		{ echo "first 1.4 fix: the open frame is not the first failure"; exit 1; }
+	tail -n 1 $(OPEN_FRAME)/1.4/run.log | grep -qx 'BENCH PASS' || { echo "release 1.4 does not pass"; exit 1; }
+	@echo "frame left open after a drop: the first 1.4 fix leaves it open, 1.4 ends it with the close beat"
