@@ -56,7 +56,7 @@ layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # The ECO's own targets, derived in the specification: no cell is added,
 # removed, resized or moved, and the router lays again at most four nets for
-# each of the 35 whose pins the plan changes.
+# each of the 59 whose pins the plan changes.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -75,4 +75,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 140
+max = 236

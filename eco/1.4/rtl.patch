@@ -1,6 +1,14 @@
 --- a/rtl/cheddar_mac.v
 +++ b/rtl/cheddar_mac.v
-@@ -127,6 +127,7 @@
+@@ -92,6 +92,7 @@
+     wire        tx_new_allowed;
+     wire        tx_new_issue;
+     wire        tx_new_hold;
++    wire        tx_host_stop;
+     wire        agg_valid;
+     wire [63:0] agg_data;
+     wire        agg_header;
+@@ -127,6 +128,7 @@
      wire [63:0] rx_ack_bitmap;
      wire        rx_ack_sync;
      wire        link_hold;
@@ -8,7 +16,15 @@
      wire        ack_valid;
      wire [63:0] ack_data;
      wire        ack_last;
-@@ -261,6 +262,7 @@
+@@ -198,6 +200,7 @@
+         .tx_new_allowed     (tx_new_allowed),
+         .tx_new_issue       (tx_new_issue),
+         .tx_new_hold        (tx_new_hold),
++        .tx_host_stop       (tx_host_stop),
+         .agg_valid          (agg_valid),
+         .agg_data           (agg_data),
+         .agg_header         (agg_header),
+@@ -261,6 +264,7 @@
          .tx_waiting      (tx_waiting),
          .ev_tx_timeout   (ev_tx_timeout),
          .ev_ack_received (ev_ack_received),
@@ -16,7 +32,15 @@
          .ev_ack_ignored  (ev_ack_ignored)
      );
  
-@@ -296,6 +298,7 @@
+@@ -279,6 +283,7 @@
+         .agg_ready        (agg_ready),
+         .agg_host_open    (agg_host_open),
+         .tx_new_hold      (tx_new_hold),
++        .tx_host_stop     (tx_host_stop),
+         .retry_read_start (retry_read_start),
+         .retry_read_abort (retry_read_abort),
+         .retry_read_slot  (retry_read_slot),
+@@ -296,6 +301,7 @@
          .tx_waiting       (tx_waiting),
          .tx_base          (tx_base),
          .link_hold        (link_hold),
@@ -41,9 +65,38 @@
          end else if (issue & (read_beat == 5'd31)) begin
              reading <= 1'b0;
          end
+--- a/rtl/mac_tx_aggregator.v
++++ b/rtl/mac_tx_aggregator.v
+@@ -18,6 +18,7 @@
+     input         tx_new_allowed,
+     output        tx_new_issue,
+     input         tx_new_hold,
++    input         tx_host_stop,
+ 
+     output        agg_valid,
+     output [63:0] agg_data,
+@@ -160,7 +161,9 @@
+     always @(posedge clk) begin
+         if (!rst_n) begin
+             host_tx_ready <= 1'b0;
+-        end else if (in_final) begin
++        end else if (in_final | tx_host_stop) begin
++            // tx_host_stop comes only between subframes, where it acts as
++            // tx_new_hold; release 1.4's gates take it before the branches
+             host_tx_ready <= 1'b0;
+         end else if (between) begin
+             host_tx_ready <= tx_new_allowed & ~tx_new_hold & room;
 --- a/rtl/mac_tx_mux.v
 +++ b/rtl/mac_tx_mux.v
-@@ -40,6 +40,7 @@
+@@ -21,6 +21,7 @@
+     output        agg_ready,
+     input         agg_host_open,
+     output        tx_new_hold,
++    output        tx_host_stop,
+ 
+     output        retry_read_start,
+     output        retry_read_abort,
+@@ -40,6 +41,7 @@
      input         tx_waiting,
      input  [11:0] tx_base,
      input         link_hold,
@@ -51,7 +104,7 @@
  
      input         ack_valid,
      input  [63:0] ack_data,
-@@ -153,6 +154,28 @@
+@@ -153,6 +155,29 @@
      wire out_free = ~out_valid | phy_tx_ready;
      wire preempt  = link_hold | ack_valid;
  
@@ -77,10 +130,34 @@
 +    wire ack_drop    = (ack_applying | drop_owed) & ~peeked & retx_next;
 +    wire m_present   = m_valid & ~(ack_applying & ~peeked & header_retx);
 +
++
      // Fixed headers
      wire [63:8] sync_fields = {SIGNATURE, TYPE_SYNC, 12'd0, 12'd0, 1'b0, 11'd0};
      wire [7:0]  sync_check;
-@@ -252,12 +275,12 @@
+@@ -177,6 +202,22 @@
+     wire data_ok     = start_clear & ~tx_waiting & ~sync_request & (park_valid | (m_valid & m_header));
+     wire dp_next     = (m_valid & m_header) | (agg_valid & agg_header) | retx_loaded | retx_valid;
+ 
++    // A frame that nothing follows
++    // A drop can leave our open frame with nothing to follow the CRC beat
++    // that went without end (design review I7), and so can an ACK or a frame
++    // delivered inside it that takes away the queued retransmission that was
++    // to follow. The frame is then ended with the close beat (end alone, data
++    // 0), as after a reset: in a cycle with the data path empty between
++    // subframes and no subframe certain to follow, the host is stopped
++    // (tx_host_stop) as the CRC beat holds it off, and once no first beat can
++    // be accepted from it the state goes to CLOSE. Until the PHY accepts the
++    // close beat, closing keeps the host stopped, and its acceptance ends our
++    // data frame, so waiting for ack starts there. With a PHY that keeps its contract the data path
++    // is never empty in DATA between subframes, so this never happens.
++    reg  closing;
++    wire end_pending = (state == DATA) & ~held_owed & ~m_present & (source == SOURCE_NONE) & ~dp_next;
++    wire close_now   = end_pending & ~agg_host_open;
++
+     always @(*) begin
+         u_valid    = 1'b0;
+         u_data     = 64'd0;
+@@ -252,14 +293,17 @@
              end
  
              DATA: begin
@@ -94,8 +171,37 @@
 +                if (~held_owed & m_present & u_ready & m_last) begin
                      state_next = DATA_CRC;
                  end
++                if (close_now) begin
++                    state_next = CLOSE;
++                end
              end
-@@ -421,11 +444,18 @@
+ 
+             ACK_CRC, SYNC_CRC: begin
+@@ -384,13 +428,22 @@
+     assign ev_tx_retransmit = retx_crc_accepted;
+     assign ack_sent         = ack_crc_accepted;
+     assign ev_ack_sent      = ack_crc_accepted;
+-    assign tx_data_end      = data_end_accepted;
++    assign tx_data_end      = closing ? end_accepted : data_end_accepted;
+     assign tx_sync_end      = sync_end_accepted;
+     assign tx_sent_seq      = crc_seq;
+     assign tx_busy          = state != IDLE;
+     assign tx_new_hold      = ((state == DATA_CRC) & ~dp_next) | (state == DATA_END);
++    assign tx_host_stop     = end_pending | closing;
+     assign ack_ready        = u_ack & u_take;
+ 
++    always @(posedge clk) begin
++        if (!rst_n) begin
++            closing <= 1'b0;
++        end else begin
++            closing <= close_now | (closing & ~end_accepted);
++        end
++    end
++
+     // Running CRC
+     wire [31:0] crc_seed = u_header ? 32'hFFFFFFFF : crc_state;
+     wire [31:0] crc_update;
+@@ -421,11 +474,18 @@
      // Inside an open frame the next retransmission is taken from the queue as
      // soon as the retry buffer is free. Between frames it is only looked at:
      // its queued bit stays set until the PHY accepts its first beat.
@@ -117,7 +223,7 @@
  
      assign retry_read_start = prefetch | peek;
      assign retry_read_slot  = retx_seq[5:0];
-@@ -488,7 +518,7 @@
+@@ -488,7 +548,7 @@
  
      // Data path loading
      wire m_take           = u_take & u_from_m;
@@ -126,7 +232,7 @@
      wire drop_retx        = abort & (source == SOURCE_RETX);
      wire new_header_ready = (source == SOURCE_NONE) & agg_valid & agg_header;
      wire load_new_header  = m_free & new_header_ready;
-@@ -542,10 +572,13 @@
+@@ -542,10 +602,13 @@
              retx_loaded  <= 1'b0;
              pending_take <= 1'b0;
          end else begin
