@@ -134,22 +134,19 @@
      // Fixed headers
      wire [63:8] sync_fields = {SIGNATURE, TYPE_SYNC, 12'd0, 12'd0, 1'b0, 11'd0};
      wire [7:0]  sync_check;
-@@ -177,6 +202,22 @@
+@@ -177,6 +202,19 @@
      wire data_ok     = start_clear & ~tx_waiting & ~sync_request & (park_valid | (m_valid & m_header));
      wire dp_next     = (m_valid & m_header) | (agg_valid & agg_header) | retx_loaded | retx_valid;
  
 +    // A frame that nothing follows
-+    // A drop can leave our open frame with nothing to follow the CRC beat
-+    // that went without end (design review I7), and so can an ACK or a frame
-+    // delivered inside it that takes away the queued retransmission that was
-+    // to follow. The frame is then ended with the close beat (end alone, data
-+    // 0), as after a reset: in a cycle with the data path empty between
-+    // subframes and no subframe certain to follow, the host is stopped
-+    // (tx_host_stop) as the CRC beat holds it off, and once no first beat can
-+    // be accepted from it the state goes to CLOSE. Until the PHY accepts the
-+    // close beat, closing keeps the host stopped, and its acceptance ends our
-+    // data frame, so waiting for ack starts there. With a PHY that keeps its contract the data path
-+    // is never empty in DATA between subframes, so this never happens.
++    // A drop can leave our open frame with nothing to follow a CRC beat that
++    // went without end (design review I7), so we end it with the close beat
++    // (end alone, data 0) as after a reset. While the data path is empty
++    // between subframes and nothing is certain, the host is stopped as at a
++    // CRC beat, and once no first beat can arrive the state goes to CLOSE.
++    // closing keeps the host stopped until the close beat is accepted, and
++    // that acceptance ends our data frame, so waiting for ack starts there.
++    // With a PHY that keeps its contract this never happens.
 +    reg  closing;
 +    wire end_pending = (state == DATA) & ~held_owed & ~m_present & (source == SOURCE_NONE) & ~dp_next;
 +    wire close_now   = end_pending & ~agg_host_open;
@@ -157,7 +154,7 @@
      always @(*) begin
          u_valid    = 1'b0;
          u_data     = 64'd0;
-@@ -252,14 +293,17 @@
+@@ -252,14 +290,17 @@
              end
  
              DATA: begin
@@ -177,7 +174,7 @@
              end
  
              ACK_CRC, SYNC_CRC: begin
-@@ -384,13 +428,22 @@
+@@ -384,13 +425,22 @@
      assign ev_tx_retransmit = retx_crc_accepted;
      assign ack_sent         = ack_crc_accepted;
      assign ev_ack_sent      = ack_crc_accepted;
@@ -201,7 +198,7 @@
      // Running CRC
      wire [31:0] crc_seed = u_header ? 32'hFFFFFFFF : crc_state;
      wire [31:0] crc_update;
-@@ -421,11 +474,18 @@
+@@ -421,11 +471,18 @@
      // Inside an open frame the next retransmission is taken from the queue as
      // soon as the retry buffer is free. Between frames it is only looked at:
      // its queued bit stays set until the PHY accepts its first beat.
@@ -223,7 +220,7 @@
  
      assign retry_read_start = prefetch | peek;
      assign retry_read_slot  = retx_seq[5:0];
-@@ -488,7 +548,7 @@
+@@ -488,7 +545,7 @@
  
      // Data path loading
      wire m_take           = u_take & u_from_m;
@@ -232,7 +229,7 @@
      wire drop_retx        = abort & (source == SOURCE_RETX);
      wire new_header_ready = (source == SOURCE_NONE) & agg_valid & agg_header;
      wire load_new_header  = m_free & new_header_ready;
-@@ -542,10 +602,13 @@
+@@ -542,10 +599,13 @@
              retx_loaded  <= 1'b0;
              pending_take <= 1'b0;
          end else begin
