@@ -480,8 +480,8 @@ second review's, of the patch as changed.
        ACK queues it again if it stays unacknowledged; behind a
        retransmission still in the retry buffer the drop is owed on a spare
        flop (specification, "Release 1.4"; the rows from I1). Releases 1.0 to
-       1.3 keep it. The fix can leave the frame open without bound (row I7,
-       open).
+       1.3 keep it. A frame that the drop leaves with nothing to follow is
+       ended with the close beat (row I7).
      - Release 1.4's bench run ``ack_in_open_frame``, and ``make
        check-eco-ack-in-open-frame``, which requires it to fail on 1.0 to
        1.3 and to pass on 1.4
@@ -839,13 +839,20 @@ the masks by an XOR of its own, and the goals.
        sends 4094 and closes the frame at 321. 10 to 20 of 1,200 runs per
        PHY behaviour.
      - High
-     - Open in release 1.4. A later release must either drop only while a
-       beat of the subframe ahead is still in the data path (the CRC beat
-       not yet decided), which lets a freed retransmission go in some
-       positions (16 of 1,200 runs with a stalling PHY in the review's RTL
-       trial), or end the frame itself. Both need new spares and a new plan.
-     - Not covered: the bench always offers one more host subframe. A test
-       must require an end beat within a bound with no further subframe
+     - The mux ends such a frame with the close beat. Dropping only while
+       a beat of the subframe ahead is still in the data path was rejected,
+       because it lets a freed retransmission go in some positions (16 of
+       1,200 runs with a stalling PHY in the review's RTL trial). In DATA,
+       with the data path empty between subframes and nothing certain to
+       follow, the host is stopped; once it cannot be open the state goes
+       to CLOSE, and the flop ``closing`` makes the close beat's acceptance
+       the end of our data frame (specification, "The fix"). Eleven more
+       spares, one of them a flop on chain 1.
+     - The run ``ack_in_open_frame``, whose cases with no further
+       subframe require the frame's end within a bound, and ``make
+       check-eco-open-frame-ends``, which requires that to fail on the
+       first form and to pass. Every bench run fails on a close beat inside
+       a frame where the PHY delivered nothing
    * - I8
      - The plan's fill argument quoted release 1.3's bound of 0.10 ns on
        the 500 worst endpoints; release 1.4's fill costs up to 0.124 ns
@@ -860,3 +867,64 @@ the masks by an XOR of its own, and the goals.
      - Low
      - Wording corrected; the compare is not used.
      - Documents
+
+The fix of row I7 (specification, "The fix", the frame's own end) was
+reviewed by a second reviewer who had no part in it, with the requirements,
+the specification, the interface, the RTL patch, the gate plan and the
+layout of run M5. The review worked, and found holding: the I7 case with a
+ready and three stalling PHYs (the close beat accepted from R + 7 to
+R + 10, the first form still open past edge 3,000), a host offering a
+subframe from R − 12 to R + 40 (no host beat accepted between the drop and
+the peer's ACK or the timer, each subframe sent once with its number), a
+SYNC, data or garbage frame inside ours in 2,892 runs (never a close), a core
+reset from R to R + 14, one ``tx_data_end`` for each data frame and the timer
+restart at the close beat's acceptance, ``end_pending`` low through about
+290,000 edges of honest bench runs, the project's equivalence tool proving
+the netlist equal to the patched RTL (and rejecting a broken copy), every
+spare pin left on a tie-low net, the next state's bits 0 and 3 low whenever
+``close_now`` holds but for a withdrawn start (IDLE in gates and RTL alike),
+scan shift through chain 1 at 482, the four-state reset check, and the port
+streams of the routed netlist equal to the RTL's in 3,214 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I10
+     - Chain 1 is now 482 flops long, the only longest chain, but the
+       integration notes, the README and release notes 1.4 still gave a
+       scan load of 481 cycles. The scan testbench fails with 481 shifts
+       on chain 1 (34 bits wrong), so a test program written from the notes
+       would load it wrongly.
+     - Medium
+     - The documents give 482. Keeping 481 would need ``closing`` on a
+       480-flop chain, the nearest 224 um away on another clock leaf.
+     - Documents. No check compares the documented length with the
+       layout's chains
+   * - I11
+     - A number that the ACK leaves queued always misses the closed frame,
+       because ``close_now`` falls in the cycle after R + 4 while the queue
+       search is stale (849 of 849 close decisions in the review's sweeps);
+       the documents said it "may". With an ACK of SSN 4093 and bitmap 0 the
+       frame closes with six numbers queued, which go after the peer's
+       answer (R + 53) or, with that lost, 513 cycles after the close.
+     - Low
+     - Documents say so, next to row I5; a metal fix would need a spare of
+       ``mac_tx_window``'s group and is not worth it for a PHY fault.
+     - ``ack_in_open_frame``'s case with the dropped number left
+       unacknowledged, which requires it in the next frame
+   * - I12
+     - Two timing statements of the plan did not match the layout: the hold
+       slack at ``closing``'s data input is 0.354 ns from the core reset
+       input, not 0.405 ns, and ``end_part`` also loads ``_02454_`` on the
+       CRC path, which loses 0.145 ns (state[3] to ``crc_state``), not the
+       0.037 ns that the table gave for the CRC.
+     - Low
+     - The table lists the path through ``_02454_`` and the hold figure is
+       corrected; every path still meets.
+     - The specification's table, sign-off X13 and the timing with fill

@@ -22,7 +22,7 @@ Release 1.1 is an ECO on release 1.0's layout that adds the register
 ACKS_IGNORED, release 1.2 an ECO on release 1.1's layout that fixes the
 transmit window's fault L2, and release 1.3 an ECO on release 1.2's layout
 that adds spare cells, capture timing and metal fill, and release 1.4 a
-metal-only ECO on release 1.3's layout that fixes design review G9 with 14
+metal-only ECO on release 1.3's layout that fixes design review G9 with 25
 spare cells (*Cheddar-MAC release notes*). The outline, the pins and their
 order, and every cell of the release before stay where they are, so the chip
 replaces the block's views without moving anything around it. Release 1.4
@@ -57,9 +57,9 @@ are release 1.0's. Releases 1.1 to 1.4 differ in these:
        481 cycles
      - as release 1.1
      - as release 1.1; 22 spare flops on no chain
-     - chain 1 holds 481 flops, ``drop_owed`` (a spare) between
-       ``u_tx_mux.state[1]`` and ``state[2]``; a load still takes 481
-       cycles; 21 spare flops on no chain
+     - chain 1 holds 482 flops, ``drop_owed`` and ``closing`` (spares)
+       between ``u_tx_mux.state[1]`` and ``state[2]``; a load takes 482
+       cycles; 20 spare flops on no chain
    * - Setup and hold slack inside the block
      - +0.375 and +0.040 ns
      - +0.247 and +0.054 ns
@@ -645,8 +645,8 @@ Scan and test
      - Eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``
 
 Every flop is a scan flop. Each chain lies within one clock tree, and none
-inverts its data. A load takes 481 ``scan_clk`` cycles, set by the longest
-chain.
+inverts its data. A load takes 481 ``scan_clk`` cycles up to release 1.3
+and 482 from release 1.4, set by the longest chain.
 
 .. list-table:: Scan chains of the final layout, run W5
    :header-rows: 1
@@ -739,12 +739,11 @@ fill near the new wires, and no base layer. The spares are in the netlists
 and the Liberty views like any cell. They add 5,030 um² of cells and no
 switching power.
 
-Release 1.4 put 14 of them to use, 13 of ``mac_tx_mux``'s group and a
-``mux2`` of ``mac_tx_window``'s, one of them a scan flop now on chain 1
-(*Cheddar-MAC specification*, section "Release 1.4"). ``mac_tx_mux``'s group
-has left one flop, two ``xor2``, three ``xnor2``, an ``a22oi``, an
-``a221oi``, an ``o21ai``, a ``mux2``, a ``nand2``, a ``nor3`` and a
-``buf_2``.
+Release 1.4 put 25 of them to use, 22 of ``mac_tx_mux``'s group, two
+``mux2`` of ``mac_tx_window``'s and one of ``mac_ack_generator``'s, two of
+them scan flops now on chain 1 (*Cheddar-MAC specification*, section
+"Release 1.4"). ``mac_tx_mux``'s group has left two ``xor2``, an ``xnor2``
+and a ``buf_2``.
 
 Hand-off views
 ==============

@@ -255,6 +255,13 @@ After each core reset ends, the first beat the MAC offers is the close beat:
 is accepted. A PHY that still has a frame open from before the reset closes
 that frame with it, and any other PHY discards it.
 
+From release 1.4 the close beat can also end one of our data frames, right
+after the CRC beat of a complete subframe, when the PHY has delivered an ACK
+inside our open frame and a drop leaves nothing to follow (row "Block ack
+inside our open frame (a PHY fault)"). Its acceptance is then the end of our data
+frame, and a receiver takes the frame as one that ends after its last
+complete subframe.
+
 PHY receive
 ===========
 
@@ -709,11 +716,15 @@ Requests that meet
        presented at the port and at most one beat behind it, so a number the
        ACK freed can reach the port only as one of the two beats after the
        last beat accepted at or before R + 3, and only if a beat is presented
-       in the cycle after R + 3. A drop that leaves nothing to follow a CRC
-       beat sent without end keeps the frame open, with idle cycles, until
-       the next subframe or retransmission; if the ACK freed every number,
-       only a new host subframe or a core reset ends it (design review I7,
-       open). Releases 1.0 to 1.3 send the
+       in the cycle after R + 3. If a drop leaves nothing to follow a CRC
+       beat sent without end, the MAC stops the host and ends the frame with
+       the close beat, presented at most three cycles after R + 4 or after
+       the acceptance of the frame's previous beat, whichever is later.
+       Waiting for ack starts at its acceptance. The queue offers nothing in
+       the cycle after R + 4, where the close is decided, so a number that
+       the ACK leaves queued or queues again always goes in the next frame,
+       after the peer's answer to this one or, if that is lost, after the
+       ack timer. Releases 1.0 to 1.3 send the
        retransmission in every case, also outside [base, next) (design
        review G9).
    * - Block ack covering a subframe in flight

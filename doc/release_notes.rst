@@ -21,10 +21,12 @@ breaks its contract and delivers a block ack inside our open frame, releases
 after that ACK freed it, outside [base, next) (design review G9). Release 1.4
 drops such a retransmission at the edge at which the window applies the ACK,
 if it is still loaded or its header still waits in the data path, and the
-ACK queues it again if it stays unacknowledged (*Cheddar-MAC specification*,
-section "Release 1.4"). Every outcome with an honest PHY, the ports, the
-registers, the rate and both latencies stay as in release 1.3. The fix uses
-14 of release 1.3's spare cells, so the base masks and every cell stay.
+ACK queues it again if it stays unacknowledged. A frame that the drop
+leaves with nothing to follow is ended with the close beat
+(*Cheddar-MAC specification*, section "Release 1.4"). Every outcome with an
+honest PHY, the ports, the registers, the rate and both latencies stay as in
+release 1.3. The fix uses 25 of release 1.3's spare cells, so the base masks
+and every cell stay.
 
 What changed
 ------------
@@ -41,19 +43,28 @@ What changed
        waits in the data path register in the cycle before the apply edge,
        holds that header back, and owes the drop on one flop
        (``drop_owed``) while the retransmission before it is still in the
-       retry buffer
+       retry buffer. If the drop leaves nothing to follow a CRC beat sent
+       without end, the mux stops the host and ends the frame with the close
+       beat; the flop ``closing`` makes its acceptance the end of the data
+       frame, and ``mac_tx_aggregator`` takes the new stop
+       (``tx_host_stop``)
    * - Interface
      - New row "Block ack inside our open frame (a PHY fault)" in
-       *Cheddar-MAC interface*, section "Requests that meet"
+       *Cheddar-MAC interface*, section "Requests that meet", and the close
+       beat as the end of a data frame after such a fault (section "PHY
+       transmit")
    * - Bench
      - ``eco/1.4/bench.patch``: a PHY that delivers ACKs inside our open
        frame, and the run ``ack_in_open_frame`` (the run ``wrap`` now runs
-       at its start, since sign-off takes at most 12 runs)
+       at its start, since sign-off takes at most 12 runs), whose cases
+       must end their frame without a further host subframe; every run fails
+       on a close beat inside a frame where the PHY delivered nothing
    * - Cells
-     - 14 spares rewired from their tie nets: 13 of ``mac_tx_mux``'s group
-       and a MUX2 of ``mac_tx_window``'s, one of them a scan flop on chain
-       1 (481 flops, as long as the longest). No cell added, removed,
-       resized or moved; fillers and decaps stay
+     - 25 spares rewired from their tie nets: 22 of ``mac_tx_mux``'s group,
+       two MUX2 of ``mac_tx_window``'s and one of ``mac_ack_generator``'s,
+       two of them scan flops on chain 1 (482 flops, one more than the
+       longest chain of release 1.3). No cell added, removed, resized or
+       moved; fillers and decaps stay
    * - Masks
      - Metal1 to Metal5 and Via1 to Via4 (below); every other mask is
        release 1.3's
@@ -70,7 +81,7 @@ Masks to make again
 
 The masks of release 1.4 against release 1.3, from a comparison of the two
 filled GDS files layer by layer, placements of via and standard cells
-included (``make check-eco-masks-1.4``, on the build of run X12). A changed
+included (``make check-eco-masks-1.4``, on the build of run X13). A changed
 shape is one that is in one file and not in the other, so a moved wire
 counts twice. Every mask not listed is release 1.3's exactly: Activ,
 GatPoly, Cont, nSD, pSD, NWell, TopVia1, TopMetal1, TopVia2, TopMetal2 and
@@ -85,45 +96,46 @@ the device and top-metal fill.
      - Of them fill
      - Make again
    * - Metal1
-     - 211
-     - 44
+     - 297
+     - 6
      - yes
    * - Via1
-     - 105
+     - 177
      - –
      - yes
    * - Metal2
-     - 1,170
-     - 487
+     - 1,589
+     - 551
      - yes
    * - Via2
-     - 236
+     - 343
      - –
      - yes
    * - Metal3
-     - 1,145
-     - 510
+     - 1,539
+     - 507
      - yes
    * - Via3
-     - 107
+     - 213
      - –
      - yes
    * - Metal4
-     - 1,168
-     - 898
+     - 1,687
+     - 1,145
      - yes
    * - Via4
-     - 51
+     - 113
      - –
      - yes
    * - Metal5
-     - 418
-     - 317
+     - 1,270
+     - 1,070
      - yes
 
 Every changed fill shape lies within 5 um of a changed wire on its layer or
-the metal beside it. The changed wires belong to 39 nets: the 35 whose pins
-the fix changed and 4 that the router moved aside.
+the metal beside it. The changed wires belong to 72 nets: the 59 whose pins
+the fix changed, and a tie net and 12 signal nets that the router moved
+aside.
 
 Sign-off
 --------
@@ -210,10 +222,9 @@ Known limits
 The limits of releases 1.0 to 1.3 below hold for release 1.4 too, except
 that a later base-layer ECO now keeps the decaps. Besides them:
 
-* A drop that leaves nothing to follow a CRC beat sent without end keeps the
-  frame open, with idle cycles, until the next subframe or retransmission.
-  With a PHY fault only. When nothing follows at all, this is the open item
-  above.
+* With a PHY fault only, a frame can end with the close beat instead of a
+  CRC beat. A receiver takes it as an aggregate that ends after its last
+  complete subframe, as after a core reset of ours.
 * With a PHY fault only, an ACK that arrives at a subframe boundary can end
   the aggregate while a retransmission is still queued, because the pick
   waits for the ACK; transmit rule 8 assumes that cannot happen. The bench
@@ -222,10 +233,12 @@ that a later base-layer ECO now keeps the decaps. Besides them:
   beat after R + 3. Releases 1.0 to 1.3 can send a header that was still in
   the data path at R + 3 there, so the bench tells that case apart only for
   an acknowledged number.
-* Release 1.4 used 14 of the 286 spares. ``mac_tx_mux``'s group has one
-  scan flop, two XOR, three XNOR, an A22OI, an A221OI, an O21AI, a MUX2, a
-  NAND2, a NOR3 and a buffer left, and no NOR2, inverter, NAND4 or A21OI;
-  ``mac_tx_window``'s has one MUX2 left.
+* Release 1.4 used 25 of the 286 spares. ``mac_tx_mux``'s group has two XOR,
+  an XNOR and a buffer left, and neither it nor ``mac_tx_window``'s group
+  has a MUX2 left; the nearest groups with free gates of every kind are
+  ``mac_ack_generator``'s, ``mac_rx_scoreboard``'s and
+  ``mac_tx_aggregator``'s. Scan chain 1 is 482 flops long, so a scan load
+  takes one cycle more than on release 1.3.
 * A base-layer ECO whose patch brings no new cell stops in the stage (no
   cell to pad); every release so far brought cells.
 * Of a further mutant draw of the patched units (seed 5), ``mac_tx_mux``'s

@@ -1655,14 +1655,52 @@ queues it again if it stays in [base, next) unacknowledged. It is then sent
 again later with the new base. A retransmission only looked at between
 frames (not taken) keeps the rules between frames, which withdraw it when a
 frame arrives. The interface row "Block ack inside our open frame" gives the
-promise at the ports. A drop that leaves nothing to follow a CRC beat sent
-without end keeps the frame open with idle cycles until the next subframe or
-retransmission. The ack timer does not run while our frame is open, and an
-ACK that freed every number leaves nothing to retransmit, so then only a
-new host subframe or a core reset ends the frame, and our ACKs and SYNC
-answers wait with it. This is open (design review I7): the fix must either
-drop only before the CRC beat ahead is decided, which lets some freed
-retransmissions go, or close the frame itself.
+promise at the ports.
+
+A drop can leave nothing to follow a CRC beat that went without end, because
+the CRC beat ahead was decided while the dropped retransmission was still
+certain to follow. The first form of the patch then kept the frame open with
+idle cycles, and when the ACK had freed every number and the host was idle,
+nothing ended it: the ack timer does not run while our frame is open, and our
+ACKs and SYNC answers wait for its end (design review I7). The mux now ends
+such a frame itself, with the close beat that it offers after a core reset
+(``phy_tx_end`` alone, data 0). A receiver closes an aggregate there after its
+last complete subframe, as it would for a frame cut by our reset. The mux
+decides it as it decides the end at a CRC beat:
+
+* ``end_pending`` holds in DATA while the data path register is empty
+  (``m_present`` low), no held beat is owed, no subframe is being loaded
+  (source NONE) and no subframe is certain (``dp_next`` low). It stops the
+  host (``tx_host_stop``, which holds ``host_tx_ready`` low at its next
+  edge), as ``tx_new_hold`` does at a CRC beat that might end the frame.
+* Once no first beat can be accepted from the host (``agg_host_open`` low),
+  ``close_now`` moves the state from DATA to CLOSE. CLOSE offers the close
+  beat and goes through CTRL_END to IDLE when the PHY has accepted it.
+* The flop ``closing`` is set by ``close_now`` and cleared by the close
+  beat's acceptance. While it is set the host stays stopped, and the
+  window's ``tx_data_end`` is ``end_accepted`` rather than
+  ``data_end_accepted``, so the close beat's acceptance is the end of our
+  data frame: waiting for ack starts there and the ack timer restarts, as
+  rule 7 asks.
+
+If a retransmission or host subframe appears before ``close_now``, the frame
+goes on with it. The queue search is stale in the cycle after R + 4, and
+``close_now`` falls in that cycle, so a number still queued then, or queued
+again by the ACK, always finds the frame closed. It goes in the next frame,
+after the peer's answer to the closed frame or, if that is lost, after the
+ack timer, as at a CRC beat (design review I5). The bench's sweep sees the close beat 2 cycles after R + 4 with a
+ready PHY, or 2 cycles after the previous beat's acceptance when the PHY
+holds the frame back; the interface promises three. With a PHY that
+keeps its contract ``end_pending`` never holds, because in DATA between
+subframes the next subframe is always in the data path, loaded or certain:
+``dp_next`` falls only when that subframe's header is in the data path
+register, and a queued retransmission leaves the queue only when it is
+taken, unless an ACK is applied or a frame is received, neither of which
+can happen while our frame is open. The bench checks this in every run: a
+close beat inside a frame fails the run unless the PHY delivered a frame
+inside it. A received data frame inside ours (rather than an ACK) never led
+to a close in the bench's 150 positions: the queue offers nothing while the
+frame is received, and the CRC beat ahead carries the end.
 
 A compare of the loaded number against base would also tell whether the ACK
 freed it, and 7 bits are enough. The number L was in [base, next) when it
@@ -1690,18 +1728,27 @@ or a core reset. The data path register counts as empty (``m_present``)
 while ``ack_applying``, not peeked and ``header_retx`` hold. The frame
 decisions (``data_ok``, ``dp_next``) still read the raw ``m_valid``, because
 they sit on the CRC path, the worst in the mux (0.59 ns of slack through
-``m_valid``).
+``m_valid``). The frame's own end adds ``end_pending``, ``close_now`` and
+the flop ``closing`` to ``mac_tx_mux``, whose new output ``tx_host_stop``
+clears ``host_tx_ready`` in ``mac_tx_aggregator`` ahead of its other
+branches. The gates clear it there, and ``end_pending`` only holds between
+host subframes, where ``tx_new_hold`` has the same effect.
 
 The cells
 ~~~~~~~~~
 
-The patch is fourteen cells, one of them a flop. Each was mapped by
-``flow/spare_select.py`` to the nearest free spare of its kind, measured from
-the middle of the pins it connects to, a wide net counting with its pin
-nearest to the gate. Thirteen came from the group of ``mac_tx_mux``, and
-one multiplexer from the group of ``mac_tx_window``, since it reads two
-flops at the east end of the mux and feeds only the owed flop's input.
-Distances are from run M3, the stage at eight threads.
+The patch is 25 cells, two of them flops: fourteen for the drop and eleven
+for the frame's own end. Each was mapped by ``flow/spare_select.py`` to the
+nearest free spare of its kind, measured from the middle of the pins it
+connects to, a wide net counting with its pin nearest to the gate. The
+group of ``mac_tx_mux`` gives 22 of them, and its multiplexers then run out.
+One multiplexer of the drop comes from the group of ``mac_tx_window``,
+since it reads two flops at the east end of the mux and feeds only the
+owed flop's input. The two multiplexers that stop the host come from the
+groups of ``mac_tx_window`` (beside ``host_tx_ready``'s input) and
+``mac_ack_generator``. The drop's cells and distances are those of run M3,
+and the end's are from run M5, which maps the drop's cells to the same
+spares.
 
 .. list-table::
    :header-rows: 1
@@ -1768,13 +1815,64 @@ Distances are from run M3, the stage at eight threads.
      - inverter on its tie net, a 1 for the flop's ``RESET_B``
      - ``eco_1_3_spare_tx_mux_inv_1_0``
      - 28 um
+   * - end_part
+     - ¬(``_01997_`` ∨ ``_02454_`` ∨ ``dp_next``): DATA, data path empty,
+       no held beat, nothing certain
+     - ``eco_1_3_spare_tx_mux_nor3_1_0``
+     - 86 um
+   * - pending_n
+     - ¬(end_part ∧ source NONE)
+     - ``eco_1_3_spare_tx_mux_nand2_1_0``
+     - 202 um
+   * - pending
+     - ``end_pending``, XNOR with its tied input
+     - ``eco_1_3_spare_tx_mux_xnor2_1_0``
+     - 17 um
+   * - stop
+     - ¬((pending_n ∨ (``agg_host_open`` ∧ ¬``dp_next``)) ∧ ¬core reset):
+       core reset or ``close_now``, the reset term of ``state[1]`` and
+       ``state[2]``
+     - ``eco_1_3_spare_tx_mux_o21ai_1_1``
+     - 106 um
+   * - accepted_n
+     - ¬``end_accepted``, XNOR with its tied input
+     - ``eco_1_3_spare_tx_mux_xnor2_1_2``
+     - 158 um
+   * - closing_n
+     - ¬(``closing`` ∧ accepted_n ∨ stop)
+     - ``eco_1_3_spare_tx_mux_a22oi_1_1``
+     - 30 um
+   * - closing_next
+     - ¬(closing_n ∨ core reset), the reset on C1 from ``net4383``
+     - ``eco_1_3_spare_tx_mux_a221oi_1_0``
+     - 34 um
+   * - closing
+     - ``closing``, scan flop on chain 1
+     - ``eco_1_3_spare_tx_mux_sdfrbpq_1_1``
+     - 17 um
+   * - data_end
+     - ``closing`` ? ``end_accepted`` : ``data_end_accepted``, the window's
+       ``tx_data_end``
+     - ``eco_1_3_spare_tx_mux_mux2_1_1``
+     - 84 um
+   * - stop_host
+     - ``closing`` ? 1 : ``end_pending`` (``tx_host_stop``)
+     - ``eco_1_3_spare_ack_generator_mux2_1_1``
+     - 197 um
+   * - host_ready
+     - ``tx_host_stop`` ? 0 : old data of ``host_tx_ready`` (its A1 on the
+       tie net)
+     - ``eco_1_3_spare_tx_window_mux2_1_0``
+     - 163 um
 
 The group sits at the west end of the mux, 100 to 350 um from the signals
 it reads, so the distance costs wire on the inputs: ``source[1]`` and
 ``retx_loaded`` grow to 580 um of half perimeter, ``ack_apply`` to 448 um,
-which makes the window's flop's output 0.28 ns later. The slack of the
-paths that the patch joins, on the project's extraction of run M3's layout
-against release 1.3's (slow corner, func):
+which makes the window's flop's output 0.28 ns later. The host stop is the
+longest new net (538 um), from the mux to the multiplexer beside
+``host_tx_ready``. The slack of the paths that the patch joins, on the
+project's extraction of run M5's layout against release 1.3's (slow corner,
+func):
 
 .. list-table::
    :header-rows: 1
@@ -1785,45 +1883,70 @@ against release 1.3's (slow corner, func):
      - Slack, 1.4
      - Margin used
    * - Abort (through ``_06175_``) to ``m_data``
-     - 1.864 ns
-     - 0.690 ns
-     - 1.174 ns
+     - 1.694 ns
+     - 0.533 ns
+     - 1.161 ns
    * - ``m_valid``'s four other loads, now on ``m_present``
-     - 2.735 ns
-     - 0.413 ns
-     - 2.322 ns
+     - 2.621 ns
+     - 0.180 ns
+     - 2.441 ns
    * - ``ack_apply`` to the window's entries
-     - 1.509 ns
-     - 1.065 ns
-     - 0.444 ns
+     - 1.654 ns
+     - 1.201 ns
+     - 0.453 ns
    * - ``m_valid`` and ``m_header`` to the CRC (``_17279_``)
-     - 0.594 ns
-     - 0.601 ns
-     - none
+     - 0.429 ns
+     - 0.392 ns
+     - 0.037 ns
+   * - ``state[3]`` to the CRC (through ``_02454_``)
+     - 0.329 ns
+     - 0.184 ns
+     - 0.145 ns
+   * - Into ``host_tx_ready``
+     - 1.852 ns
+     - 0.734 ns
+     - 1.118 ns
+   * - Into ``state[1]`` and ``state[2]``
+     - 2.538 and 2.428 ns
+     - 2.262 and 2.135 ns
+     - 0.3 ns
    * - Into and out of ``drop_owed``
      - –
-     - 2.244 ns and 2.276 ns
+     - 2.195 ns and 2.108 ns
+     - –
+   * - Into and out of ``closing``
+     - –
+     - 1.824 ns and 4.475 ns
      - –
 
-The worst setup slack of the block goes from 0.215 to 0.211 ns. The fill
-keeps release 1.3's keep-outs, so the patch's paths get the dense fill
-beside them: with fill (run FC4) the abort path to ``m_data`` goes from
-0.413 to 0.360 ns, ``m_header``'s input loses 0.214 ns of its 2.86 ns, and
-fill costs the 500 worst endpoints at most 0.124 ns, against 0.10 ns on
-release 1.3. Every path still meets, +0.205 ns the worst.
+The ``m_present`` chain and the CRC path through ``_02454_`` are the
+tightest paths the patch touches. ``end_part`` reads ``_01997_`` and
+``_02454_``, which lie on them, and the load of its 91 um branch costs each
+about 0.1 ns; the extra sink on ``clknet_leaf_51__00515_`` makes
+``state[3]``'s clock about 13 ps later. Into ``host_tx_ready`` the end
+pending comes from the mux through the 538 um host stop and a 270 um detour
+to the multiplexer beside the flop. On sign-off's extraction (run X13)
+these paths have more room: ``m_data[30]`` +0.313 ns, ``crc_state[29]``
++0.325 ns and ``host_tx_ready`` +0.754 ns. The worst setup slack of the
+block goes from 0.215 ns to 0.210 ns, on the window's path to
+``ack_ignore``, which the patch does not touch.
 
-The flop joins scan chain 1 between ``u_tx_mux.state[1]`` and
-``u_tx_mux.state[2]``: its scan input takes ``state[1]``, its scan enable the
-net of its neighbours (``net4530``), and ``state[2]``'s scan input moves to
-its output. Chain 1 grows from 480 to 481 flops, as long as the longest, so a
-scan load still takes 481 cycles. Its clock comes from tree leaf
-``clknet_leaf_51__00515_``, 16 um away, which had 6 sinks of the 8 allowed.
-Its ``RESET_B`` takes a 1 from a spare inverter on its tie net, and its reset
-is the synchronous core reset on its data input, as for every other
-register. At the fast corner its hold slack is 0.356 ns at its data input,
-0.221 ns at its scan input and 0.208 ns at the scan input of ``state[2]``
-behind it, the same in func, shift and capture (project's extraction of run
-M3's layout); the other new paths are checked with the rest of the block.
+The drop's flop joins scan chain 1 between ``u_tx_mux.state[1]`` and
+``u_tx_mux.state[2]``, and ``closing`` joins behind it: ``drop_owed``'s scan
+input takes ``state[1]``, ``closing``'s takes ``drop_owed``, both take the
+scan enable of their neighbours (``net4530``), and ``state[2]``'s scan input
+moves to ``closing``'s output. Chain 1 grows from 480 to 482 flops, one more
+than the longest chain of release 1.3, so a scan load takes 482 cycles
+instead of 481. Both clocks come from tree leaf ``clknet_leaf_51__00515_``,
+16 um away, which had 6 sinks of the 8 that Liberty's fanout limit allows
+and now has 8. Their ``RESET_B`` takes a 1 from a spare inverter on its tie
+net, and their reset is the synchronous core reset on the data input, as
+for every other register. At the fast corner the hold slack is 0.355 ns at
+``drop_owed``'s data input and 0.223 ns at its scan input, 0.354 ns at
+``closing``'s data input (from the core reset input, 0.360 ns in func) and
+0.211 ns at its scan input, and 0.269 ns at the scan input of ``state[2]``
+behind them, in func, shift and capture (project's extraction of run M5's
+layout); the other new paths are checked with the rest of the block.
 
 The masks
 ~~~~~~~~~
@@ -1858,9 +1981,9 @@ release 1.3's device and top-metal fill.
      - A metal-only change. Spares are release 1.3's cells, and their
        fillers and decaps stay
    * - Nets rerouted
-     - 140
-     - The plan changes the pins of 35 nets: the 14 new ones, 11 that gain
+     - 236
+     - The plan changes the pins of 59 nets: the 25 new ones, 21 that gain
        or lose a pin (among them a clock leaf, the core reset and a scan
-       enable), and 10 tie nets that lose inputs. Routing release 1.3's
+       enable), and 13 tie nets that lose inputs. Routing release 1.3's
        spares moved 2.8 neighbours for each new net, so the bound allows
-       four nets for each of the 35
+       four nets for each of the 59

@@ -213,9 +213,80 @@ The review of the final plan reproduced row I1 on the first form (60 of
 1,200 runs with a stalling PHY) and found it gone with the owed drop. It
 found one new fault, design review I7: with an ACK that frees every number
 and an idle host, a drop after the CRC beat ahead went without end leaves
-the frame open without bound (10 to 20 of 1,200 runs per PHY behaviour). It
-stays open in release 1.4; the bench does not cover it, since its runs always
-offer one more host subframe.
+the frame open without bound (10 to 20 of 1,200 runs per PHY behaviour). The
+bench did not see it, since its runs always offered one more host subframe.
+
+The frame's own end (runs M4, M5, X13)
+--------------------------------------
+
+The mux now ends such a frame with the close beat (specification, "The
+fix"), with eleven more spares: ``end_part``, ``pending_n``, ``pending``,
+``stop``, ``accepted_n``, ``closing_n``, ``closing_next``, the scan flop
+``closing`` behind ``drop_owed`` on chain 1, ``data_end`` and the two
+multiplexers of the host stop. The drop's fourteen cells kept their spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 14 15 15
+
+   * - Run
+     - What it did
+     - Nets
+     - Setup (ns)
+     - Hold (ns)
+   * - M4
+     - Rewires 25 spares, routes the 59 nets whose pins changed, no repair;
+       sign-off's equivalence, rtl and frozen pass, but ``electrical``
+       fails: ``closing_next`` took both B pins of its A221OI on the core
+       reset ``net3304``, which then drove nine loads against Liberty's 8
+     - 59 changed, 34 old wires taken up
+     - +0.080 (the stage's timing)
+     - +0.040
+   * - M5
+     - As M4, with ``closing_next``'s reset on its C1 pin from ``net4383``
+       (which lost two loads to ``stop``), the B pins left on their tie
+       net; 29 router violations in the first pass, 0 after the second, 0
+       antenna violations
+     - 59 changed
+     - +0.080
+     - +0.040, capture +0.040
+
+A sign-off of M5 with every check but the bench's (``--only``, run S15)
+passed all 23 checks it ran; its goals failed only on the throughput and
+latency figures that come from the bench. The 72 nets whose pins or wires
+differ from release 1.3's DEF are the 25 new ones, 21 existing nets that
+gained or lost a pin (``_01323_``, ``_01993_``, ``_01994_``, ``_01997_``,
+``_02454_``, ``_04946_``, ``_06171_``, ``_06175_``, ``_16314_``, the clock
+leaf, ``net3304``, ``net4383``, ``net4530``, ``data_end_accepted``,
+``end_accepted``, ``m_header``, ``m_valid``, ``retx_loaded``,
+``source[1]``, ``state[1]``, ``ack_apply``), 14 tie nets (13 lost inputs)
+and 12 signal nets that the router moved aside.
+
+The bench (``eco/1.4/bench.patch``, written by a helper who did not write
+the RTL) now accepts the close beat only right after a CRC beat of a frame
+that the PHY delivered into, requires the next beat after a CRC beat sent
+without end within 16 cycles of the later of R + 4 and that beat's
+acceptance, checks rule 7 after a close beat, and no longer offers a
+further host subframe after each case. ``make check-eco-open-frame-ends``
+runs ``ack_in_open_frame`` on the first form, where it fails as it must::
+
+    BENCH FAIL: cycle 160230: data frame not ended within 16 cycles: nothing presented after
+    the CRC beat accepted at edge 160213 (R + 4 at edge 160213)
+
+and passes on release 1.4. The close beat came 2 cycles after R + 4 with a
+ready PHY and at most 2 cycles after the previous beat's acceptance with the
+others. Coverage of the patched units is 784 of 786 lines and 366 of 372
+branches; every mutant of sign-off's draw was caught, and of ten hand-made
+mutants of the close logic eight were caught and two are terms redundant in
+every reachable state.
+
+A second review of the change (design review rows I10 to I12) found no
+functional fault; it corrected the scan load length in the documents (482),
+the wording on numbers queued at the close, and two timing figures.
+
+**The 'tool:' row, tried again (FP4).** FP2's ``--only parasitics`` run on
+the DEF with 20,000 fill squares, repeated on signoff 1.6d: the three SPEFs
+equal FP3's but for the date, so the row ``fill_parasitics`` stays.
 
 Not checked
 -----------

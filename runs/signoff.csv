@@ -82,10 +82,10 @@ cheddar_mac_eco_1_4,die_area_um2,3.11525e+06
 cheddar_mac_eco_1_4,die_aspect_ratio,1.60124
 cheddar_mac_eco_1_4,excepted_endpoints,0
 cheddar_mac_eco_1_4,exceptions,6
-cheddar_mac_eco_1_4,hold_slack_ns,0.055196
+cheddar_mac_eco_1_4,hold_slack_ns,0.055085
 cheddar_mac_eco_1_4,period_ns,8.7
-cheddar_mac_eco_1_4,power_mw,31.4862
-cheddar_mac_eco_1_4,setup_slack_ns,0.21145
-cheddar_mac_eco_1_4,synth_cells,19265
-cheddar_mac_eco_1_4,timed_endpoints,22952
-cheddar_mac_eco_1_4,wire_length_um,1.97433e+06
+cheddar_mac_eco_1_4,power_mw,31.4924
+cheddar_mac_eco_1_4,setup_slack_ns,0.210362
+cheddar_mac_eco_1_4,synth_cells,19449
+cheddar_mac_eco_1_4,timed_endpoints,22958
+cheddar_mac_eco_1_4,wire_length_um,1.97729e+06
