@@ -38,13 +38,13 @@ are release 1.0's. Releases 1.1 to 1.4 differ in these:
      - Release 1.1 (run X5)
      - Release 1.2 (run X6)
      - Release 1.3 (run X9)
-     - Release 1.4 (run X12)
+     - Release 1.4 (run X13)
    * - Mean insertion of ``core_clk``, slow, typical, fast
      - 1.770, 1.121, 0.748 ns
      - 1.773, 1.124, 0.751 ns
      - 1.781, 1.129, 0.754 ns
      - not measured; latest arrival 2.009 ns at slow, 3 ps above 1.2's
-     - 1.784, 1.131, 0.755 ns
+     - 1.784, 1.131, 0.756 ns
    * - Mean insertion of ``reg_clk``, slow, typical, fast
      - 1.786, 1.141, 0.771 ns
      - 1.800, 1.152, 0.779 ns
@@ -65,7 +65,7 @@ are release 1.0's. Releases 1.1 to 1.4 differ in these:
      - +0.247 and +0.054 ns
      - +0.219 and +0.055 ns
      - +0.215 and +0.055 ns; with fill +0.208 and +0.067 ns (run FC3)
-     - +0.211 and +0.055 ns; with fill +0.205 and +0.067 ns (run FC4)
+     - +0.210 and +0.055 ns; with fill +0.204 and +0.067 ns (run FC5)
    * - Fill
      - none
      - none

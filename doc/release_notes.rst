@@ -140,22 +140,16 @@ aside.
 Sign-off
 --------
 
-The whole sign-off X12 of release 1.4 gave SIGNOFF PASS with 30 checks:
-setup +0.211 ns and hold +0.055 ns in func (no worse in shift and
+The whole sign-off X13 of release 1.4 gave SIGNOFF PASS with 30 checks:
+setup +0.210 ns and hold +0.055 ns in func (no worse in shift and
 capture), no DRC marker with the density rules on the filled GDS, LVS
 passing, 31.5 mW and 0.032% IR drop, equivalence of the metal-only netlist
 with the patched RTL, the frozen check with ``base_layers`` and the top
-metals held, and its goals: no cell added, removed, resized or moved, 39
-nets rerouted against a bound of 140 (*ECO of release 1.4*). The project's
-timing with fill (``make eco-fill-checks-1.4``, run FC4) gives setup
-+0.205 ns and hold +0.067 ns in func, and every mode met at both corners.
-Every project script passed on the filled layout but the clock tree,
-among them the scan shift through the grown chain 1 and both correlation
-figures. The release run W15, ``make signoff`` in a clean checkout of
-``c864212``, rebuilt all five releases byte for byte and signed 1.0 to 1.3;
-on 1.4 the synthesized netlist was missing, which commit ``2da7b84`` makes,
-and its sign-off on W15's build then passed (run W15b, *Sign-off for
-release 1.4*).
+metals held, and its goals: no cell added, removed, resized or moved, 72
+nets rerouted against a bound of 236 (*ECO of release 1.4*). The project's
+timing with fill (``make eco-fill-checks-1.4``, run FC5) gives setup
++0.204 ns and hold +0.067 ns in func, and every mode met at both corners.
+RELEASE_RUN_PLACEHOLDER
 
 Open items
 ----------
@@ -171,14 +165,6 @@ Open items
      - Sign-off's extraction leaves fill out
      - A fault of the sign-off command's extraction for this purpose
        (``tool:`` row); the project's extraction with fill stands in
-   * - A frame left open by the fix (design review I7, High)
-     - With a PHY fault, an ACK that frees every number, and an idle host,
-       a drop after a CRC beat sent without end leaves our frame open until
-       the host sends a subframe or a core reset; our ACKs and SYNC answers
-       wait with it. 10 to 20 of 1,200 review runs per PHY behaviour
-     - The drop can come after the CRC beat ahead has promised a further
-       subframe, and the timer does not run in an open frame. A fix needs a
-       new plan and release
    * - Clock-tree insertion delay and skew, as in releases 1.0 to 1.3
      - ``core_clk`` 2.009 ns and 0.209 ns, ``reg_clk`` 1.938 ns (slow,
        func)
@@ -187,7 +173,7 @@ Open items
 View checksums
 --------------
 
-SHA-256 of the views that ``make eco-1.4`` wrote for the build of X12. The
+SHA-256 of the views that ``make eco-1.4`` wrote for the build of X13. The
 SPEF files carry the time of their run and are compared net by net instead.
 The LEF is release 1.3's byte for byte. The SDC differs from release 1.3's
 only in the reference pin of its port budgets, a flop at the mean clock
@@ -200,19 +186,19 @@ arrival.
    * - File
      - SHA-256
    * - ``cheddar_mac.gds``
-     - ``d6b694beff1e716ac7f550e1d69b154bb912a453686f2e50e40e0d3048e60cdf``
+     - ``8538a892f24dca8de634f9719ba040bdcd4b8370c39410174ec0cfeef59de3f3``
    * - ``cheddar_mac.v``
-     - ``1f5cf3a9f18af9d8f0fa6802f7cb75860ac9434003b1a1168f1cd435cc1a04c6``
+     - ``b3b0876b49c5246c0e62c581d346787f2d36f1ae4747cc752278f309f5043ada``
    * - ``cheddar_mac_pg.v``
-     - ``23d720c552d0d862809d268c25864d3e5c8173505a9ab15398b93c1970471e2e``
+     - ``c578b7e0b50c9e64c5814c004622de4d6d0c1d2c723ddc850f793fc6c7cc1522``
    * - ``cheddar_mac.lef``
      - ``990681a3678ee64c0311fb4d75dc97535b6be29960123a244af7e2c367eb1885``
    * - ``cheddar_mac_slow.lib``
-     - ``dcf7a982a4de8bb7c67fe3777113209c5df58fdc5bb95e5b65004f016d497990``
+     - ``d40331e0edd360acd49ba816c5c7375b615a79d2ae19455d48b518386e01006f``
    * - ``cheddar_mac_typical.lib``
-     - ``de56ef961543c804faa87cf3ac821a4beb29e4974e680fef9278f02aa92a0ef7``
+     - ``cf370321c00c5cd2b57f271aca0ee47950d972a175e4c3e3c62f8c7bb230ca7d``
    * - ``cheddar_mac_fast.lib``
-     - ``da4cebcd010b4b7ac452dec20565c6935320b41c395a1d4f5edf8f74d9cd7cfe``
+     - ``6f325912c80b6e8e80e32cb5499f92480fd73591af869c8c69abf1377c91935d``
    * - ``cheddar_mac.sdc``
      - ``39a16d8e943e0d9b5d2c65c3c3c0a00686fb25e11d599bfc9a7b51d8558c1e4b``
 

@@ -1929,7 +1929,12 @@ to the multiplexer beside the flop. On sign-off's extraction (run X13)
 these paths have more room: ``m_data[30]`` +0.313 ns, ``crc_state[29]``
 +0.325 ns and ``host_tx_ready`` +0.754 ns. The worst setup slack of the
 block goes from 0.215 ns to 0.210 ns, on the window's path to
-``ack_ignore``, which the patch does not touch.
+``ack_ignore``, which the patch does not touch. The fill keeps release 1.3's
+keep-outs, so the patch's paths get the dense fill beside them: with fill
+(run FC5) ``m_data[30]`` goes from 0.313 to 0.252 ns and ``host_tx_ready``
+from 0.754 to 0.655 ns, and fill costs the 500 worst endpoints at most
+0.133 ns (0.124 ns on the first form, 0.10 ns on release 1.3). Every path
+still meets, +0.204 ns the worst.
 
 The drop's flop joins scan chain 1 between ``u_tx_mux.state[1]`` and
 ``u_tx_mux.state[2]``, and ``closing`` joins behind it: ``drop_owed``'s scan
