@@ -728,3 +728,84 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - –
+   * - M4
+     - release 1.4's stage with the frame's own end (design review I7), 25 spares, 59 nets with changed pins; sign-off ``--only`` without the bench: ``electrical`` fails, the core reset ``net3304`` with nine loads (``closing_next`` on both B pins)
+     - +0.080 (the stage's timing)
+     - 0
+     - +0.040
+     - –
+     - 0
+     - 446,584
+     - ECO of release 1.4
+   * - M5
+     - as M4 with ``closing_next``'s reset on C1 from ``net4383``; 29 router violations in the first pass, 0 after the second, 0 antenna violations
+     - +0.080 (the stage's timing)
+     - 0
+     - +0.040
+     - –
+     - 0
+     - 446,584
+     - ECO of release 1.4
+   * - F11
+     - fill of M5 with F10's settings: masks pass, Metal1 to Metal5 and Via1 to Via4 only, every changed fill shape within 5 um of a changed wire
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ECO of release 1.4
+   * - S15
+     - sign-off of M5 and F11 with every check but the bench's (``--only``): 23 pass, goals fail only on the bench's figures
+     - +0.210
+     - 0
+     - +0.055
+     - –
+     - 0, density included
+     - 446,584
+     - ECO of release 1.4
+   * - B15
+     - the bench for I7 (helper): close beat only after a PHY fault and a CRC beat, the frame's end within 16 cycles, rule 7 after it; ``make check-eco-open-frame-ends`` fails on the first form and passes on 1.4; coverage 784/786 lines, 366/372 branches; mutants all caught
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ECO of release 1.4
+   * - X13
+     - whole sign-off of M5 and F11, build of ``d4120a1``, with ``--record``: SIGNOFF PASS, 30 checks; 0 cells added, removed, resized or moved, 72 nets rerouted (bound 236); 32.4 min on 8 threads
+     - +0.210; +0.204 with fill
+     - 0
+     - +0.055; +0.067 with fill
+     - –
+     - 0, density included
+     - 446,584
+     - ECO of release 1.4
+   * - FC5
+     - ``make eco-fill-checks-1.4`` on X13's build: timing with fill met in func, shift and capture at both corners, unfilled equal to sign-off to the picosecond; fill adds 5.16% of wire capacitance and costs the 500 worst endpoints at most 0.133 ns; ``make eco-checks-1.4`` passes but the clock tree (3,518 scan flops, chain 1 at 482, correlation 0.176 ns at both checkpoints)
+     - +0.210 / +0.204 with fill
+     - 0
+     - +0.055 / +0.067 with fill
+     - –
+     - –
+     - –
+     - ECO of release 1.4
+   * - FP4
+     - the ``tool:`` row tried again: FP2's ``--only parasitics`` run on the DEF with 20,000 fill squares, signoff 1.6d; SPEFs equal to FP3's but for the date
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ECO of release 1.4
+   * - C8
+     - CI, ``bash .ci/run`` in a clean clone of ``bd5230d`` with an empty HOME: passes in 11.7 min on 8 threads; the 1.4 bench's build (a 39.5 MB generated file) takes 218 s of it, mutants 410 s
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
