@@ -280,6 +280,14 @@ branches; every mutant of sign-off's draw was caught, and of ten hand-made
 mutants of the close logic eight were caught and two are terms redundant in
 every reachable state.
 
+Verilator, which sign-off's bench check uses, inlines each task at every
+call, and the bench's 75 calls of its case task made one generated file
+39.5 MB long: the bench check took 218 s in CI run C8 against 20 s for
+release 1.3, and CI 11.7 min. A helper then made the run build a queue of
+its cases in the same order and run them through one call (B16): the file
+is 6.56 MB, the bench check 23 s, every run's log the same but for its
+statistics, and CI takes 6.1 min again (C9).
+
 A second review of the change (design review rows I10 to I12) found no
 functional fault; it corrected the scan load length in the documents (482),
 the wording on numbers queued at the close, and two timing figures.

@@ -809,3 +809,21 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - –
+   * - B16
+     - the 1.4 bench's cases run from one queue through one call of ``open_frame_case`` (helper): the largest generated file 39.2 to 6.56 MB, sign-off's bench check 197 to 23 s (1.3: 18 s), mutants 54 s; every run's log the same but for its statistics, both make targets as before
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ECO of release 1.4
+   * - C9
+     - CI, ``bash .ci/run`` in a clean clone of ``d701ead`` (the release commit of release 1.4) with an empty HOME: passes in 6.1 min on 8 threads
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
