@@ -1687,20 +1687,22 @@ If a retransmission or host subframe appears before ``close_now``, the frame
 goes on with it. The queue search is stale in the cycle after R + 4, and
 ``close_now`` falls in that cycle, so a number still queued then, or queued
 again by the ACK, always finds the frame closed. It goes in the next frame,
-after the peer's answer to the closed frame or, if that is lost, after the
-ack timer, as at a CRC beat (design review I5). The bench's sweep sees the close beat 2 cycles after R + 4 with a
-ready PHY, or 2 cycles after the previous beat's acceptance when the PHY
-holds the frame back; the interface promises three. With a PHY that
-keeps its contract ``end_pending`` never holds, because in DATA between
-subframes the next subframe is always in the data path, loaded or certain:
-``dp_next`` falls only when that subframe's header is in the data path
-register, and a queued retransmission leaves the queue only when it is
-taken, unless an ACK is applied or a frame is received, neither of which
-can happen while our frame is open. The bench checks this in every run: a
-close beat inside a frame fails the run unless the PHY delivered a frame
-inside it. A received data frame inside ours (rather than an ACK) never led
-to a close in the bench's 150 positions: the queue offers nothing while the
-frame is received, and the CRC beat ahead carries the end.
+after the peer's answer to the closed frame or, if that is lost, after the ack
+timer, as at a CRC beat (design review I5). The bench's sweep sees the close
+beat 2 cycles after R + 4 with a ready PHY, or 2 cycles after the previous
+beat's acceptance when the PHY holds the frame back; the interface promises
+three.
+
+With a PHY that keeps its contract ``end_pending`` never holds, because in
+DATA between subframes the next subframe is always in the data path, loaded or
+certain: ``dp_next`` falls only when that subframe's header is in the data
+path register, and a queued retransmission leaves the queue only when it is
+taken, unless an ACK is applied or a frame is received, neither of which can
+happen while our frame is open. The bench checks this in every run: a close
+beat inside a frame fails the run unless the PHY delivered a frame inside it.
+A received data frame inside ours (rather than an ACK) never led to a close in
+the bench's 150 positions, because the queue offers nothing while the frame is
+received and the CRC beat ahead carries the end.
 
 A compare of the loaded number against base would also tell whether the ACK
 freed it, and 7 bits are enough. The number L was in [base, next) when it
