@@ -149,7 +149,11 @@ metals held, and its goals: no cell added, removed, resized or moved, 72
 nets rerouted against a bound of 236 (*ECO of release 1.4*). The project's
 timing with fill (``make eco-fill-checks-1.4``, run FC5) gives setup
 +0.204 ns and hold +0.067 ns in func, and every mode met at both corners.
-RELEASE_RUN_PLACEHOLDER
+Every project script passed on the filled layout but the clock tree, among
+them the scan shift through the grown chain 1 and both correlation figures.
+The release run W16, ``make signoff`` in a clean checkout of ``d701ead``,
+rebuilt all five releases byte for byte and signed off each of them
+(*Sign-off for release 1.4*).
 
 Open items
 ----------

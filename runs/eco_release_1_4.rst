@@ -9,7 +9,9 @@ mode (*Cheddar-MAC flow*, section "ECO stage"). The figures below are from
 run M3 (the stage at eight threads), the fill run F10 on it, the whole
 sign-off X12 (``signoff run signoff/cheddar_mac_eco_1_4.toml --record``) and
 ``make eco-fill-checks-1.4`` (run FC4) and ``make eco-checks-1.4`` on the
-same build, of commit ``6327672``.
+same build, of commit ``6327672``. That first form left a frame open in one
+case (design review I7); the fix and its figures (runs M4, M5, F11, S15,
+X13, FC5) are in the section "The frame's own end" below.
 
 The first plan
 --------------
@@ -291,6 +293,40 @@ statistics, and CI takes 6.1 min again (C9).
 A second review of the change (design review rows I10 to I12) found no
 functional fault; it corrected the scan load length in the documents (482),
 the wording on numbers queued at the close, and two timing figures.
+
+Before and after, on the final form:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First form (X12, FC4)
+     - Final form (X13, FC5)
+   * - Setup, func slow
+     - +0.211 ns; +0.205 ns with fill
+     - +0.210 ns; +0.204 ns with fill
+   * - Hold, func fast
+     - +0.055 ns; +0.067 ns with fill
+     - +0.055 ns; +0.067 ns with fill
+   * - Spares used, nets rerouted
+     - 14, 39 (bound 140)
+     - 25, 72 (bound 236)
+   * - Registers, longest chain
+     - 3,517, 481
+     - 3,518, 482
+   * - Fill's cost on the 500 worst endpoints
+     - at most 0.124 ns
+     - at most 0.133 ns
+   * - Changed shapes, Metal1 to Metal5
+     - 211, 1,170, 1,145, 1,168, 418
+     - 297, 1,589, 1,539, 1,687, 1,270
+   * - Power, IR drop
+     - 31.49 mW, 0.032%
+     - 31.49 mW, 0.032%
+
+Release run W16 on ``d701ead`` then rebuilt all five releases byte for byte
+and signed off each (*Sign-off for release 1.4*).
 
 **The 'tool:' row, tried again (FP4).** FP2's ``--only parasitics`` run on
 the DEF with 20,000 fill squares, repeated on signoff 1.6d: the three SPEFs

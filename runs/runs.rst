@@ -827,3 +827,12 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - –
+   * - W16
+     - release run of release 1.4 after the fix of I7, make signoff from a clean checkout of ``d701ead``: all five layouts at their checksums, SIGNOFF PASS on 1.0 to 1.4 with the records unchanged; the project's scripts pass on all five but the clock tree; ``check-eco-ack-in-open-frame``, ``check-eco-open-frame-ends``, the masks and the chip fill pass; 148.3 min on 8 threads
+     - +0.375 / +0.247 / +0.219 / +0.215 / +0.210
+     - 0
+     - +0.040 / +0.054 / +0.055 / +0.055 / +0.055
+     - –
+     - 0 (kit deck, density on 1.3 and 1.4)
+     - 434,066 / 439,669 / 441,554 / 446,584 / 446,584
+     - Sign-off for release 1.4

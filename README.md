@@ -61,7 +61,10 @@ are in `doc/release_notes.rst`.
 
 Release 1.4's whole sign-off X13 gave SIGNOFF PASS with 30 checks, its
 frozen check with `base_layers`, its goals and the density rules among them.
-RELEASE_RUN_PLACEHOLDER
+Its release run W16, `make signoff` in a clean checkout of the release
+commit `d701ead` (148.3 min), rebuilt all five layouts byte for byte and
+gave SIGNOFF PASS for releases 1.0 to 1.4, with every recorded figure
+unchanged (`runs/signoff_release_1_4.rst`).
 
 Closed on release 1.4: bench (twelve runs, `ack_in_open_frame` among them),
 coverage (99.7% of lines, 98.4% of branches), mutants (all drawn caught),
