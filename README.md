@@ -38,7 +38,7 @@ are in `doc/release_notes.rst`.
 | Target | Release 1.4 | Status |
 |---|---|---|
 | Core clock 8.70 ns at the slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | setup slack +0.210 ns; +0.204 ns with fill | met |
-| Register clock 17.40 ns, scan shift and capture 40 ns | shift and capture setup +16.08 ns | met |
+| Register clock 17.40 ns, scan shift and capture 40 ns | shift and capture setup +16.07 ns | met |
 | Hold at the fast corner, 50 ps uncertainty | +0.055 ns in func, shift and capture; +0.067 ns with fill (grounded fill helps hold, so the unfilled figure is the bound) | met |
 | Port budgets: PHY 3.5 ns, host 4.35 ns, AXI4-Lite 7.8 ns, others 50% | sign-off `sdc`, `slack` and `clocks` pass in three modes; port skew 0.099 ns | met |
 | Modes func, shift and capture, full scan, clock gating | 3,518 scan flops in 8 chains, longest 482 (chain 1, with the two spare flops), all shifted through in simulation; 33 clock gates | met |
