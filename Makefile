@@ -123,6 +123,7 @@ $(HANDOFF)/cheddar_mac.sdc: $(LAYOUT)/7_final.sdc $(LAYOUT)/7_final.odb
 -include flow/fill.mk
 -include scripts/fill_checks.mk
 -include scripts/eco_bench.mk
+-include flow/release_2_0.mk
 
 check-floorplan: $(LAYOUT)/3_place.odb
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log

@@ -126,10 +126,38 @@ foreach {pattern side} $pin_sides {
         dict lappend pins_by_region $region $name
     }
 }
-dict for {region names} $pins_by_region {
-    set_io_pin_constraint -pin_names $names -region $region
+if {$pin_table eq ""} {
+    dict for {region names} $pins_by_region {
+        set_io_pin_constraint -pin_names $names -region $region
+    }
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+    # A release that drops into an earlier one's place takes that release's
+    # pin shapes as they are, and every signal port must have one
+    set tech [$db getTech]
+    set file [open $pin_table]
+    set placed {}
+    foreach line [split [read $file] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign $line name layer_name x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pin table $pin_table names $name, which is no port"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus PLACED
+        lappend placed $name
+    }
+    close $file
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getName] ni $placed} {
+            error "port [$bterm getName] has no pin in $pin_table"
+        }
+    }
+    puts "[llength $placed] pins placed from $pin_table"
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Scan flops
 source flow/scan_swap.tcl

@@ -23,6 +23,10 @@ source flow/scan_stitch.tcl
 # Repair and legalisation
 estimate_parasitics -placement
 repair_design
+if {$place_repair_setup} {
+    set_gate_early_clock $place_gate_early
+    repair_timing -setup -setup_margin $tech(margin,place)
+}
 detailed_placement
 global_connect
 check_placement -verbose

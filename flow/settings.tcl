@@ -40,6 +40,9 @@ set pin_sides {
 }
 set pin_layer_horizontal Metal3
 set pin_layer_vertical   Metal2
+# Empty: the pins are placed by the sides above. A table of flow/pin_table.py
+# gives each pin the shape that an earlier release's database has.
+set pin_table           ""
 
 # The clock pins keep to the middle of the south edge but lie under the gap
 # between the SRAM columns, so that the clock trunk runs straight up the gap
@@ -62,6 +65,14 @@ set clock_roots         {core_clk reg_clk}
 # Placement
 set place_density       0.55
 set place_timing_driven 1
+
+# Release 1.0 legalises after the design repair and leaves setup repair to
+# the clock tree stage. A release that sets place_repair_setup repairs setup
+# at placement to the stage's margin, with each clock gate's clock pin
+# place_gate_early ns ahead of the registers' ideal clock, as the planned
+# tree clocks it.
+set place_repair_setup  0
+set place_gate_early    0.0
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf drives at

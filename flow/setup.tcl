@@ -104,3 +104,19 @@ proc check_macros {} {
     }
     puts "[llength $macros] macros are fixed, inside the core and apart"
 }
+
+# Before the tree, each clock gate's clock pin takes the planned tree's lead
+# over the registers, early ns, and its gated clock returns to the
+# registers' ideal clock, so that enable paths are timed against the gate's
+# early edge and the gated registers are not.
+proc set_gate_early_clock {early} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::tech(clock_gate)} continue
+        set name [string map {[ \\[ ] \\]} [$inst getName]]
+        set_clock_latency [expr {-$early}] [get_pins $name/CLK]
+        set_clock_latency 0 [get_pins $name/GCLK]
+        incr count
+    }
+    puts [format "%d clock gates clocked %.2f ns early" $count $early]
+}

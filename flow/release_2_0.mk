@@ -1,0 +1,73 @@
+# Release 2.0: the 125 MHz speed grade, a new tape-out database built in one
+# pass of the flow
+
+# Release 2.0 starts from release 1.4's RTL (the patches of 1.1, 1.2 and 1.4)
+# with its own patch on top, and runs the whole flow in a folder laid out
+# like the project's root: the patched copy's RTL, bench and model, the
+# 125 MHz constraints under the functional mode's name, release 2.0's
+# layout settings, and the project's flow, scripts and tools as they are.
+# Its build folder is its own, but for the technology set-up, which it
+# shares.
+R20_DIR      := build/release_2_0
+R20_PATCHES  := $(ECO_PATCHES_1.4) $(sort $(wildcard eco/2.0/*.patch))
+R20_SOURCE   := $(R20_DIR)/source
+R20_ROOT     := $(R20_DIR)/root
+R20_SETTINGS := flow/settings_2_0.tcl
+R20_FUNC_SDC := constraints/cheddar_mac_func_125mhz.sdc
+R20_CONFIG   := signoff/cheddar_mac_2_0.toml
+R20_SIGNOFF  ?= build/signoff/cheddar_mac_2_0
+
+.PHONY: source-2.0 synth-2.0 place-2.0 final-2.0
+
+source-2.0: $(R20_SOURCE)/design.json
+
+# Patched copy, whose design file names the copy. The functional mode's
+# constraints are the 125 MHz file.
+$(R20_SOURCE)/design.json: $(R20_PATCHES) $(R20_FUNC_SDC) design.json rtl/files.f $(RTL_FILES) $(wildcard tb/* model/* constraints/*)
+	rm -rf $(R20_SOURCE)
+	mkdir -p $(R20_SOURCE)
+	cp -r $(ECO_COPIED) $(R20_SOURCE)/
+	for patch in $(R20_PATCHES); do patch -d $(R20_SOURCE) -p1 --no-backup-if-mismatch < $$patch; done
+	cp $(R20_FUNC_SDC) $(R20_SOURCE)/constraints/cheddar_mac_func.sdc
+	python3 -c 'import json, sys; \
+		design = json.load(open(sys.argv[1])); \
+		copy = lambda path: sys.argv[2] + "/" + path; \
+		design["files"] = [copy(path) for path in design["files"]]; \
+		design["inc"] = [copy(path) for path in design["inc"]]; \
+		design["model"] = copy(design["model"]); \
+		design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
+		design["bench"]["inc"] = [copy(path) for path in design["bench"]["inc"]]; \
+		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(R20_SOURCE)
+
+# The root, whose build folder holds release 2.0's results
+$(R20_ROOT)/.made: $(R20_SOURCE)/design.json
+	rm -rf $(R20_ROOT)
+	mkdir -p $(R20_ROOT)/build
+	for item in Makefile flow scripts tools tests signoff doc eco; do \
+		ln -s $(CURDIR)/$$item $(R20_ROOT)/$$item; done
+	for item in rtl tb model constraints design.json; do \
+		ln -s $(abspath $(R20_SOURCE))/$$item $(R20_ROOT)/$$item; done
+	ln -s $(abspath $(TECH_DIR)) $(R20_ROOT)/build/tech
+	touch $@
+
+# The make of the root, with release 2.0's settings. The technology set-up
+# is release 1.0's, made here.
+r20_make = $(MAKE) -C $(R20_ROOT) -o build/tech/tech.tcl -o build/tech/layer_rc.txt FLOW_SETTINGS=$(R20_SETTINGS)
+
+synth-2.0: $(R20_ROOT)/.made $(TECH_DIR)/tech.tcl
+	$(r20_make) synth
+
+place-2.0: synth-2.0
+	$(r20_make) place
+
+final-2.0: synth-2.0
+	$(r20_make) final
+
+# Release 1.4's pins, as the floorplan of release 2.0 takes them. The table
+# is committed, so that release 2.0 builds without release 1.4's layout;
+# make pin-table-2.0 writes it anew from release 1.4's final database, and
+# sign-off's frozen check compares release 2.0's pins with that database.
+.PHONY: pin-table-2.0
+pin-table-2.0: $(ECO_DIR_1.4)/layout/8_eco.def
+	python3 flow/pin_table.py --def $< --out flow/pins_1_4.txt \
+		--source "release 1.4's final database ($<, make eco-1.4)"

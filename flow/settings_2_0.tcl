@@ -1,0 +1,16 @@
+# Layout settings of release 2.0, the 125 MHz speed grade: release 1.0's
+# settings with the changes below
+
+source flow/settings.tcl
+
+# Placement repairs setup to its margin. The planned tree clocks the clock
+# gates ahead of the registers: in release 1.4's routed tree each gate's
+# clock pin came 0.43 to 0.72 ns (mean 0.63) before the mean register
+# arrival at the slow corner, and the registers that launch the enables
+# spread 0.10 ns either side of that mean, so the gates are timed 0.80 ns
+# early.
+set place_repair_setup  1
+set place_gate_early    0.80
+
+# The pins are release 1.4's, so that release 2.0 drops into its place
+set pin_table           flow/pins_1_4.txt
