@@ -20,7 +20,7 @@ LOGS := $(LAYOUT)/logs
 NETLIST := build/synth/cheddar_mac.v
 TECH_SETUP := build/tech/tech.tcl
 FUNC_SDC := constraints/cheddar_mac_func.sdc
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(TECH_SETUP)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_SETTINGS) $(TECH_SETUP)
 
 .PHONY: floorplan pdn place picture check-floorplan check-floorplan-broken clean
 .PHONY: cts grt drt final handoff
@@ -38,7 +38,8 @@ $(LAYOUT)/2_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(LAYOUT)/1_floorplan.odb
 	mkdir -p $(LOGS)
 	$(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_pdn.log
 
-$(LAYOUT)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FUNC_SDC) $(LAYOUT)/2_pdn.odb
+$(LAYOUT)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(wildcard flow/spares*.tcl) \
+		$(FLOW_COMMON) $(FUNC_SDC) $(LAYOUT)/2_pdn.odb
 	mkdir -p $(LOGS)
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
@@ -69,7 +70,14 @@ $(LAYOUT)/5_grt.odb: flow/grt.tcl $(BACKEND_COMMON) $(LAYOUT)/4_cts.odb
 $(LAYOUT)/6_drt.odb: flow/drt.tcl $(BACKEND_COMMON) $(LAYOUT)/5_grt.odb
 	$(PNR_RUN) flow/drt.tcl 2>&1 | tee $(LOGS)/6_drt.log
 
-$(LAYOUT)/7_final.odb: flow/final.tcl $(BACKEND_COMMON) $(LAYOUT)/6_drt.odb
+# A release whose settings give route_eco_rounds repairs the routed layout
+# before the final stage, and names that stage here
+FINAL_INPUT ?= 6_drt
+
+$(LAYOUT)/6_eco.odb: flow/route_eco.tcl $(BACKEND_COMMON) $(LAYOUT)/6_drt.odb
+	$(PNR_RUN) flow/route_eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+
+$(LAYOUT)/7_final.odb: flow/final.tcl $(BACKEND_COMMON) $(LAYOUT)/$(FINAL_INPUT).odb
 	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/7_final.log
 
 $(LAYOUT)/final.gds: scripts/merge_gds.py $(LAYOUT)/7_final.odb

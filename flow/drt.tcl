@@ -11,8 +11,10 @@ source $tech_setup
 keep_clock_cells
 
 # Fill
-# Decap cells break the kit's M1.b rule, so the rows take spacer cells only.
-filler_placement $tech(fillers)
+# Decap cells placed after routing break the kit's M1.b rule, so release
+# 1.0 takes spacer cells only. Placed here, ahead of the router, they are
+# clean.
+filler_placement [expr {[llength $row_fill_cells] ? $row_fill_cells : $tech(fillers)}]
 global_connect
 check_placement -verbose
 

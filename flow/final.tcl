@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 
-read_db $layout_dir/6_drt.odb
+read_db $layout_dir/[expr {$route_eco_rounds > 0 ? "6_eco" : "6_drt"}].odb
 source flow/timing.tcl
 define_shift_scenes
 source $tech_setup

@@ -17,7 +17,10 @@ if {$place_timing_driven} {
     global_placement -density $place_density
 }
 
-# Scan chains
+# Spares, then the scan chains
+if {$spare_plan ne ""} {
+    source flow/spare_cells.tcl
+}
 source flow/scan_stitch.tcl
 
 # Repair and legalisation

@@ -52,7 +52,8 @@ $(R20_ROOT)/.made: $(R20_SOURCE)/design.json
 
 # The make of the root, with release 2.0's settings. The technology set-up
 # is release 1.0's, made here.
-r20_make = $(MAKE) -C $(R20_ROOT) -o build/tech/tech.tcl -o build/tech/layer_rc.txt FLOW_SETTINGS=$(R20_SETTINGS)
+r20_make = $(MAKE) -C $(R20_ROOT) -o build/tech/tech.tcl -o build/tech/layer_rc.txt FLOW_SETTINGS=$(R20_SETTINGS) \
+	FINAL_INPUT=6_eco
 
 synth-2.0: $(R20_ROOT)/.made $(TECH_DIR)/tech.tcl
 	$(r20_make) synth

@@ -74,6 +74,10 @@ set place_timing_driven 1
 set place_repair_setup  0
 set place_gate_early    0.0
 
+# Spare cells come with the ECO of release 1.3 there. A one-pass tape-out
+# database names its plan here, and gets the spares after global placement.
+set spare_plan          ""
+
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf drives at
 # most 8 sinks. The builder's skew limit includes its reserve for routing.
@@ -116,3 +120,17 @@ set grt_layer_adjustments {
     Metal5 0.15
 }
 set antenna_diode   sg13g2_antennanp
+
+# Row fill
+# Release 1.0 fills the rows with spacers alone. A list here replaces the
+# technology's filler list before detailed routing.
+set row_fill_cells  {}
+
+# Modes timed and repaired beside func and shift; capture joins from
+# release 1.3 on, in the ECO there
+set capture_sdc     ""
+
+# Routed ECO
+# A release that sets route_eco_rounds repairs the routed layout on its
+# extraction, in at most that many rounds, before the final stage.
+set route_eco_rounds 0

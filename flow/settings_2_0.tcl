@@ -14,3 +14,15 @@ set place_gate_early    0.80
 
 # The pins are release 1.4's, so that release 2.0 drops into its place
 set pin_table           flow/pins_1_4.txt
+
+# Spare cells with the layout, their flops on the chains
+set spare_plan          flow/spares_2_0.tcl
+
+# Decaps ahead of the router, in every gap of four sites or more
+set row_fill_cells      {sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Capture is timed and repaired with func and shift
+set capture_sdc         constraints/cheddar_mac_capture.sdc
+
+# The routed layout is repaired on its extraction before the final stage
+set route_eco_rounds    3

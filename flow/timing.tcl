@@ -16,6 +16,11 @@ proc define_shift_scenes {} {
     set_mode shift
     define_scene shift_slow -mode shift -liberty $::slow_libraries
     define_scene shift_fast -mode shift -liberty $::fast_libraries
+    if {$::capture_sdc ne ""} {
+        set_mode capture
+        define_scene capture_slow -mode capture -liberty $::slow_libraries
+        define_scene capture_fast -mode capture -liberty $::fast_libraries
+    }
     set_mode func
 }
 
@@ -64,8 +69,8 @@ proc sram_clock_pins {} {
 proc read_constraints {} {
     set ::scan_enable_free 1
     set modes [lmap mode [get_modes] {get_name $mode}]
-    foreach {mode sdc} [list func $::func_sdc shift $::shift_sdc] {
-        if {$mode ni $modes} continue
+    foreach {mode sdc} [list func $::func_sdc shift $::shift_sdc capture $::capture_sdc] {
+        if {$mode ni $modes || $sdc eq ""} continue
         read_sdc -mode $mode $sdc
         set_mode $mode
         set_clock_uncertainty -setup 0.26 [sram_clock_pins]
