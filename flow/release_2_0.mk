@@ -21,9 +21,10 @@ R20_SIGNOFF  ?= build/signoff/cheddar_mac_2_0
 
 source-2.0: $(R20_SOURCE)/design.json
 
-# Patched copy, whose design file names the copy. The functional mode's
-# constraints are the 125 MHz file.
-$(R20_SOURCE)/design.json: $(R20_PATCHES) $(R20_FUNC_SDC) design.json rtl/files.f $(RTL_FILES) $(wildcard tb/* model/* constraints/*)
+# Patched copy, whose design file names the copy and gives the 125 MHz
+# periods, so that the bench and the power workload run at them. The
+# functional mode's constraints are the 125 MHz file.
+$(R20_SOURCE)/design.json: flow/release_2_0.mk $(R20_PATCHES) $(R20_FUNC_SDC) design.json rtl/files.f $(RTL_FILES) $(wildcard tb/* model/* constraints/*)
 	rm -rf $(R20_SOURCE)
 	mkdir -p $(R20_SOURCE)
 	cp -r $(ECO_COPIED) $(R20_SOURCE)/
@@ -37,7 +38,11 @@ $(R20_SOURCE)/design.json: $(R20_PATCHES) $(R20_FUNC_SDC) design.json rtl/files.
 		design["model"] = copy(design["model"]); \
 		design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
 		design["bench"]["inc"] = [copy(path) for path in design["bench"]["inc"]]; \
-		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(R20_SOURCE)
+		periods = {"core_clk": 8.0, "reg_clk": 16.0}; \
+		[clock.update(period_ns=periods[clock["port"]], target_ns=periods[clock["port"]]) \
+			for clock in design["clocks"] if clock["port"] in periods]; \
+		design["flow"]["sdc"] = [sys.argv[3]]; \
+		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(R20_SOURCE) $(R20_FUNC_SDC)
 
 # The root, whose build folder holds release 2.0's results
 $(R20_ROOT)/.made: $(R20_SOURCE)/design.json
