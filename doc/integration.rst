@@ -648,24 +648,78 @@ Every flop is a scan flop. Each chain lies within one clock tree, and none
 inverts its data. A load takes 481 ``scan_clk`` cycles up to release 1.3
 and 482 from release 1.4, set by the longest chain.
 
-.. list-table:: Scan chains of the final layout, run W5
+.. list-table:: Scan chain lengths by release
    :header-rows: 1
 
-   * - Chains
-     - Tree
-     - Length (flops)
-   * - 0, 1, 3, 5
-     - core
-     - 480 each
-   * - 2, 4, 7
-     - core
-     - 481 each
+   * - Chain
+     - 1.0
+     - 1.1
+     - 1.2
+     - 1.3
+     - 1.4
+     - 2.0
+   * - 0
+     - 480
+     - 480
+     - 480
+     - 480
+     - 480
+     - 488
+   * - 1
+     - 480
+     - 480
+     - 480
+     - 480
+     - 482
+     - 489
+   * - 2
+     - 481
+     - 481
+     - 481
+     - 481
+     - 481
+     - 489
+   * - 3
+     - 480
+     - 480
+     - 480
+     - 480
+     - 480
+     - 488
+   * - 4
+     - 481
+     - 481
+     - 481
+     - 481
+     - 481
+     - 489
+   * - 5
+     - 480
+     - 480
+     - 480
+     - 480
+     - 480
+     - 489
    * - 6
-     - register
      - 119
-   * - All eight
-     -
-     - 3,482
+     - 153
+     - 153
+     - 153
+     - 153
+     - 121
+   * - 7
+     - 481
+     - 481
+     - 481
+     - 481
+     - 481
+     - 489
+
+Chain 6 holds the flops of the register tree and the others those of the
+core tree. The table is the one that ``make check-scan-lengths`` compares
+with each release's final layout. Release 2.0 stitches its chains anew, its
+24 spare flops among them, two of ``mac_regs`` on chain 6 and the others on
+the core chains.
 
 The block is timed in two modes up to release 1.2 and in three from release
 1.3. In ``func`` both ``scan_mode`` and ``scan_en`` are 0 and only

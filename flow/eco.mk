@@ -233,7 +233,7 @@ eco-views$(2): $(ECO_DIR_$(1))/root/.made
 eco-checks$(2): $(ECO_DIR_$(1))/root/.made eco-views$(2) $(if $(ECO_FILL_$(1)),eco-fill-checks$(2))
 	checkpoints="$$$$(ls $(ECO_DIR_$(1))/layout/reports | sed -n 's/^\(8_eco_grt[0-9]\)\.endpoints\.txt$$$$/\1/p' | tr '\n' ' ')" && \
 	test -n "$$$$checkpoints" && \
-	$$(call eco_make,$(1)) -k checks SIGNOFF_OUT=$$(ECO_SIGNOFF_$(1)) HANDOFF_SIGNOFF=$$(ECO_SIGNOFF_$(1)) \
+	$$(call eco_make,$(1)) -k checks SIGNOFF_OUT=$$(ECO_SIGNOFF_$(1)) HANDOFF_SIGNOFF=$$(ECO_SIGNOFF_$(1)) SCAN_RELEASE=$(1) \
 		CHECKPOINTS="$$$${checkpoints}8_eco" $(if $(ECO_FILL_$(1)),FILL_METAL=$(abspath $(ECO_FILL_$(1))) \
 		CORRELATION_REFERENCE=$(abspath $(ECO_FILL_CHECKS_$(1)))/filled/func_slow.endpoints.txt \
 		HANDOFF_PARASITICS=$(abspath $(ECO_FILL_CHECKS_$(1)))/parasitics)

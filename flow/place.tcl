@@ -53,4 +53,15 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
     -digits 3 > $report_dir/3_place_paths.rpt
 report_design_area
 
+# Every endpoint's slack with scan_en held low, as sign-off times func, for
+# the correlation of this checkpoint with sign-off
+set_case_analysis 0 [get_ports scan_en]
+set slacks {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend slacks [format "%s %.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set file [open $report_dir/3_place.endpoints.txt w]
+puts $file [join $slacks \n]
+close $file
+
 write_checkpoint_files 3_place

@@ -31,7 +31,7 @@ CHECKPOINTS = $(sort $(notdir $(basename $(wildcard build/layout/[4-9]_*.odb))))
 # Plusargs of the scan testbench from a chain table
 chain_plusargs = $$(awk '!/^\#/ { printf "+length%d=%d +inverted%d=%d ", $$1, $$2, $$1, $$3 }' $(1))
 
-CHECK_TARGETS := check-scan check-reset-rtl check-reset-netlist check-clock-slew check-topmetal2 check-handoff \
+CHECK_TARGETS := check-scan check-scan-lengths check-reset-rtl check-reset-netlist check-clock-slew check-topmetal2 check-handoff \
 	check-utilization check-clock-tree check-layer-rc check-slack-correlation
 
 .PHONY: signoff checks checks-selftest $(CHECK_TARGETS)
@@ -103,6 +103,12 @@ check-scan: $(CHECKS)/scan_chains.txt scripts/scan_shift_tb.v $(FINAL_NETLIST)
 	$(call sim_netlist,scan_shift_tb,$(CELL_MODELS) $(FINAL_NETLIST) scripts/scan_shift_tb.v,$(call chain_plusargs,$<)) \
 		2>&1 | tee $(CHECKS)/scan_shift.log
 	grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan_shift.log
+
+# Chain lengths as the integration notes give them for the release
+SCAN_RELEASE ?= 1.0
+check-scan-lengths: scripts/scan_chain_lengths.py $(CHECKS)/scan_chains.txt doc/integration.rst
+	$(PYTHON) scripts/scan_chain_lengths.py --doc doc/integration.rst --release $(SCAN_RELEASE) \
+		--chains $(CHECKS)/scan_chains.txt 2>&1 | tee $(CHECKS)/scan_chain_lengths.log
 
 # Control outputs known after reset, from an all-X start
 check-reset-rtl: scripts/reset_outputs_tb.v $(CHECK_RTL)
@@ -193,6 +199,9 @@ checks-selftest: check-handoff-selftest $(CHECKS)/scan_chains.txt $(CHECKS)/rout
 	$(call sim_netlist,scan_shift_tb,$(CELL_MODELS) $(SELFTEST)/scan_cut.v scripts/scan_shift_tb.v,$(call chain_plusargs,$(CHECKS)/scan_chains.txt)) \
 		> $(SELFTEST)/scan_shift.log 2>&1; test $$? -eq 1
 	grep "^SCAN SHIFT FAIL" $(SELFTEST)/scan_shift.log
+	$(PYTHON) scripts/scan_chain_lengths.py --doc doc/integration.rst --release 1.1 --chains $(CHECKS)/scan_chains.txt \
+		> $(SELFTEST)/scan_chain_lengths.log 2>&1; test $$? -eq 1
+	grep "^SCAN CHAIN LENGTHS FAIL: release 1.1: chain 6 holds 119 flops, the notes say 153" $(SELFTEST)/scan_chain_lengths.log
 
 	mkdir -p $(SELFTEST)/reset
 	cp -r rtl $(SELFTEST)/reset/
