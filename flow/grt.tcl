@@ -28,7 +28,10 @@ report_worst_slack -min -digits 3
 # Repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $tech(margin,grt)
+set grt_worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+if {!$grt_repair_short_only || $grt_worst < $tech(margin,grt)} {
+    repair_timing -setup -setup_margin $tech(margin,grt)
+}
 repair_timing -hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion.rpt

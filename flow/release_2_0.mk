@@ -53,11 +53,12 @@ $(R20_ROOT)/.made: $(R20_SOURCE)/design.json
 	for item in rtl tb model constraints design.json; do \
 		ln -s $(abspath $(R20_SOURCE))/$$item $(R20_ROOT)/$$item; done
 	ln -s $(abspath $(TECH_DIR)) $(R20_ROOT)/build/tech
+	ln -s $(abspath build/signoff) $(R20_ROOT)/build/signoff
 	touch $@
 
 # The make of the root, with release 2.0's settings. The technology set-up
 # is release 1.0's, made here.
-r20_make = $(MAKE) -C $(R20_ROOT) -o build/tech/tech.tcl -o build/tech/layer_rc.txt FLOW_SETTINGS=$(R20_SETTINGS) \
+r20_make = $(MAKE) -C $(R20_ROOT) FLOW_SETTINGS=$(R20_SETTINGS) \
 	FINAL_INPUT=6_eco
 
 synth-2.0: $(R20_ROOT)/.made $(TECH_DIR)/tech.tcl
@@ -68,6 +69,33 @@ place-2.0: synth-2.0
 
 final-2.0: synth-2.0
 	$(r20_make) final
+
+# Views for the chip, with the extraction of the filled layout, and the
+# project's checks against release 2.0's sign-off. The correlation covers
+# the checkpoints from the clock tree on, the routed repair among them, and
+# the timing with fill stands in for sign-off's, which leaves the fill out.
+R20_FILL        := $(R20_DIR)/fill/fill_metal.txt
+R20_FILL_CHECKS := $(R20_DIR)/fill_checks
+
+.PHONY: views-2.0 checks-2.0 place-correlation-2.0
+
+views-2.0: final-2.0 $(R20_FILL)
+	$(r20_make) handoff FILL_METAL=$(abspath $(R20_FILL))
+
+checks-2.0: views-2.0 fill-checks-2.0
+	$(r20_make) -k checks SIGNOFF_OUT=$(R20_SIGNOFF) HANDOFF_SIGNOFF=$(R20_SIGNOFF) SCAN_RELEASE=2.0 \
+		FILL_METAL=$(abspath $(R20_FILL)) \
+		CORRELATION_REFERENCE=$(abspath $(R20_FILL_CHECKS))/filled/func_slow.endpoints.txt \
+		HANDOFF_PARASITICS=$(abspath $(R20_FILL_CHECKS))/parasitics
+
+# The placement checkpoint's figure, which sets the placement margin. It is
+# measured, not held to the 0.26 ns of the later checkpoints, so the table
+# is written whatever it shows.
+place-correlation-2.0: final-2.0
+	-$(r20_make) check-slack-correlation SIGNOFF_OUT=$(R20_SIGNOFF) CHECKPOINTS=3_place \
+		CHECKS=build/checks/place_correlation \
+		CORRELATION_REFERENCE=$(abspath $(R20_FILL_CHECKS))/filled/func_slow.endpoints.txt
+	cat $(R20_ROOT)/build/checks/place_correlation/slack_correlation.txt
 
 # Release 1.4's pins, as the floorplan of release 2.0 takes them. The table
 # is committed, so that release 2.0 builds without release 1.4's layout;

@@ -121,6 +121,12 @@ set grt_layer_adjustments {
 }
 set antenna_diode   sg13g2_antennanp
 
+# Setup repair at global route resizes cells of paths that met too, for
+# area, after the clock tree's checkpoint has timed them. A release that
+# sets grt_repair_short_only repairs here only when a path is short of the
+# margin.
+set grt_repair_short_only 0
+
 # Row fill
 # Release 1.0 fills the rows with spacers alone. A list here replaces the
 # technology's filler list before detailed routing.

@@ -7,7 +7,7 @@ design = "build/release_2_0/source/design.json"
 [files]
 synth = "build/release_2_0/root/build/synth/cheddar_mac.v"
 def = "build/release_2_0/root/build/layout/7_final.def"
-gds = "build/release_2_0/root/build/layout/final.gds"
+gds = "build/release_2_0/fill/final.gds"
 
 # The PDK's views, because the platform's copy gives A_DOUT a max_capacitance
 # of "6.4e-14" in pF, which no net can meet.
