@@ -1994,3 +1994,198 @@ release 1.3's device and top-metal fill.
        enable), and 13 tie nets that lose inputs. Routing release 1.3's
        spares moved 2.8 neighbours for each new net, so the bound allows
        four nets for each of the 59
+
+Release 2.0
+===========
+
+Release 2.0 is the 125 MHz speed grade. The core clock runs at 8.00 ns and
+the register clock, divided by two, at 16.00 ns. Scan shift and capture stay
+at 40 ns. Corners, derates, uncertainty, the neighbours' port delays in
+nanoseconds, layers, IR drop, the cycle counts and the outline are those of
+releases 1.0 to 1.4. One subframe every 34 cycles each way is 7.5 Gb/s at
+125 MHz. The die, its pins and their order are release 1.4's, so release 2.0
+takes release 1.4's place on the chip. Its RTL is release 1.4's, with the
+fixes of releases 1.1, 1.2 and 1.4, and its layout is a new tape-out database
+built in one pass of the flow, with its own base masks.
+
+Trial at 8.00 ns
+----------------
+
+Release 1.4's RTL was synthesized at 8.00 ns and taken through placement with
+scan flops, clock gates, the 5% derates and the 0.26 ns uncertainty. The
+placement stage repairs setup to its margin and times each clock gate's
+enable against the gate's early clock (*Cheddar-MAC flow*, section "Stage
+margins"). The table gives the worst setup path of each class at placement
+and after routing (the flow's extraction at the slow corner), from
+``scripts/path_classes.tcl`` on the build of run R1. Cell and wire are the
+two parts of the data path's delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 33
+
+   * - Class (launch to capture)
+     - Placement (ns)
+     - Routed (ns)
+     - Cell / wire (ns)
+     - Worst path
+   * - ``mac_rx_deaggregator`` to itself
+     - +0.619
+     - +0.317
+     - 6.45 / 0.05
+     - ``crc_state[5]`` to ``ev_rx_crc_error``, the CRC-32 compare
+   * - ``mac_tx_mux`` to itself
+     - +0.716
+     - +0.322
+     - 6.50 / 0.04
+     - ``m_header`` to ``crc_state[13]``, the CRC-32 update
+   * - SRAM read, reorder buffer
+     - +0.651
+     - +0.489
+     - 6.77 / 0.00
+     - ``A_DOUT`` to its capture register, bank 1
+   * - SRAM read, retry buffer
+     - +0.652
+     - +0.583
+     - 6.77 / 0.00
+     - ``A_DOUT`` to its capture register, bank 3
+   * - ``mac_tx_window`` to itself
+     - +0.801
+     - +0.526
+     - 6.45 / 0.03
+     - ``base[0]`` to ``head_index[0]``, the queue pick
+   * - ``mac_rx_scoreboard`` to itself
+     - over +1.0
+     - +0.579
+     - 6.03 / 0.02
+     - ``head[2]`` to ``header_accept``
+   * - Host port to ``mac_rx_release``
+     - over +1.0
+     - +0.783
+     - 1.99 / 0.02
+     - ``host_rx_ready`` to ``host_rx_last``
+   * - Clock-gate enables
+     - over +1.0
+     - over +1.0
+     - –
+     - timed against the gate's clock, 0.80 ns early at placement
+
+Of the 7,882 endpoints in func mode none is under 0 ns and none under
++0.26 ns at placement. After routing none is under 0 ns. Without the setup
+repair at placement the worst path was +0.428 ns (the same CRC compare), so
+the repair gained 0.19 ns. Sign-off of run R1's layout gave +0.404 ns of
+setup and +0.064 ns of hold.
+
+Every class is led by logic depth, about 40 gates and 6.0 to 6.5 ns of cell
+delay, while wires take under 0.1 ns. That is the plan's intent, since every
+long trip across the die has a register at each end. No class needs an RTL
+pipeline stage, and none is added. A stage in the CRC paths would cost a
+cycle in both budgets: the transmit latency would go from 5 to 6 of its 6
+cycles and the block-ack turnaround from 5 to 6 of its 10. Release 2.0 keeps 5
+of 6 and 5 of 10. The floorplan and the tree stay as in release 1.4, and the
+fixes are in the flow alone (below). No exception is added or widened, and the
+crossings between ``core_clk`` and ``reg_clk`` are timed in one core cycle of
+8.00 ns as before.
+
+SRAM read path at 8.00 ns
+-------------------------
+
+The plan's budget leaves 8.70 − 7.39 = 1.31 ns at 8.70 ns (section "SRAM read
+path"), so about 0.61 ns at 8.00 ns. The tree costs part of that. Each SRAM
+clock pin sits behind eight buffers after the root mux, and its capture
+registers behind the clock gate of its wrapper and four buffers, so the
+registers are clocked 0.25 ns before the SRAM. The shared part of the two
+clock paths gives back 0.10 ns of derate. The worst bank of run R1 (reorder
+buffer, bank 1, the flow's extraction at the slow corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Clock period
+     - 8.00
+   * - Setup uncertainty
+     - −0.26
+   * - SRAM clock to ``A_DOUT``, with the 5% late derate
+     - −6.77
+   * - Setup of the capture flop
+     - −0.33
+   * - Capture clock before the SRAM clock (1.787 against 2.039 ns)
+     - −0.25
+   * - Clock reconvergence pessimism returned
+     - +0.10
+   * - Slack
+     - +0.49
+
+The other seven banks have +0.55 to +0.63 ns. A tree that put the capture
+registers level with their SRAM would give the 0.61 ns of the plan.
+
+Fixes in the flow
+-----------------
+
+Three weaknesses of the flow were fixed at their cause. Each is a setting of
+``flow/settings_2_0.tcl``, and releases 1.0 to 1.4 keep the behaviour they were
+built with, so they rebuild byte for byte.
+
+* Placement repairs setup to its margin. Release 1.0's placement stage set a
+  margin and never used it. Before the tree, each clock gate's clock pin is
+  set 0.80 ns early and its gated clock back to the registers' ideal clock,
+  so that the enable paths are timed against the gate's early edge (release
+  1.4's routed tree clocked the gates 0.43 to 0.72 ns before the mean
+  register). The margin itself was derived again from the gap measured at
+  the placement checkpoint: 0.442 ns on the first layout, so 0.45 ns in place
+  of 0.40 ns, and 0.354 ns on run R1.
+* Global route repairs only when a path is short of its margin. Its repair
+  sized every cell for slack and area, and on the first layout it resized
+  3,177 cells of paths that met, 1,049 of them down, after the clock tree's
+  checkpoint had timed them. That checkpoint then read
+  ``u_tx_window.head_index[0]`` 0.32 ns optimistic, over the 0.26 ns that
+  the correlation allows. On run R1 the largest gap from the clock tree on
+  is 0.104 ns.
+* The tape-out database is built in one pass: spares after global placement,
+  decaps ahead of detailed routing, capture timed and repaired beside func
+  and shift, a repair stage on the routed extraction, and the fill stage
+  (section "Tape-out database in one pass").
+
+Tape-out database in one pass
+-----------------------------
+
+Releases 1.3 and 1.4 reached the tape-out database through a chain of ECOs on
+release 1.0. Release 2.0 is built from its RTL by ``make final-2.0`` and
+filled by the fill stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - Release 2.0
+   * - Spare cells
+     - Release 1.3's group of 26 beside each of the 11 units, and a second
+       group beside ``mac_tx_mux``, since release 1.4's fix took 22 of that
+       unit's 26. 312 cells, placed after global placement at the centre of
+       their unit's registers. Gate inputs are tied low and gates are kept
+       from repair
+   * - Spare flops
+     - 24, on the scan chains from the start. Each is clocked from its
+       unit's ungated clock net, takes ``scan_en``, has its data input tied
+       low and its reset tied high, and is stitched with the other flops
+   * - Decaps
+     - ``sg13g2_decap_4`` in every gap of four sites or more, placed ahead
+       of detailed routing, where they leave Metal1 clean (159,525 on run R1)
+   * - Capture
+     - Timed and repaired at both corners beside func and shift at the
+       clock tree, global route and the routed repair
+   * - Routed repair
+     - Up to three rounds on the routed extraction, each with the other
+       cells locked, until setup has the ECO margin and hold is met in every
+       mode (one round on run R1, for hold)
+   * - Fill
+     - The fill stage, with every layer, as for release 1.3
+
+The chains are stitched anew, so their lengths differ from release 1.4's (the
+longest is 489 flops). *Cheddar-MAC integration notes*, section "Scan", gives
+each chain's length, and ``make check-scan-lengths`` compares them with the
+layout of every release.
