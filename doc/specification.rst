@@ -2186,6 +2186,6 @@ filled by the fill stage.
      - The fill stage, with every layer, as for release 1.3
 
 The chains are stitched anew, so their lengths differ from release 1.4's (the
-longest is 489 flops). *Cheddar-MAC integration notes*, section "Scan", gives
+longest is 489 flops). *Cheddar-MAC integration notes*, section "Scan and test", gives
 each chain's length, and ``make check-scan-lengths`` compares them with the
 layout of every release.
