@@ -153,9 +153,10 @@ SIGNOFF_CONFIG := signoff/cheddar_mac.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-eco-function ci-eco-function-1.2 ci-eco-function-1.3 ci-eco-function-1.4 ci-flow ci-equiv ci-early ci-early-1.3
-.PHONY: ci-proofs
+.PHONY: ci-proofs ci-function-2.0 ci-early-2.0
 
-ci: ci-function ci-eco-function ci-eco-function-1.2 ci-eco-function-1.3 ci-eco-function-1.4 ci-flow ci-equiv ci-early ci-early-1.3 ci-proofs
+ci: ci-function ci-eco-function ci-eco-function-1.2 ci-eco-function-1.3 ci-eco-function-1.4 ci-flow ci-equiv ci-early ci-early-1.3 \
+	ci-proofs ci-function-2.0 ci-early-2.0
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function -j $(THREADS)
@@ -172,6 +173,16 @@ ci-eco-function-1.3: $(ECO_SOURCE_1.3)/design.json
 
 ci-eco-function-1.4: $(ECO_SOURCE_1.4)/design.json
 	signoff run $(ECO_CONFIG_1.4) --only $(CI_CHECKS) --out build/signoff/ci_eco_1_4_function -j $(THREADS)
+
+# Release 2.0's RTL is release 1.4's, so its bench runs at the 125 MHz
+# periods and its coverage and mutants are release 1.4's
+ci-function-2.0: $(R20_SOURCE)/design.json
+	signoff run $(R20_CONFIG) --only lock,design,bench --out build/signoff/ci_2_0_function -j $(THREADS)
+
+# Release 2.0's flow through placement, with its spares, pins and repair,
+# and the constraints of its three modes on that placement
+ci-early-2.0: place-2.0
+	signoff run $(R20_CONFIG) --early $(R20_ROOT)/build/layout/3_place.def --out build/signoff/ci_early_2_0 -j $(THREADS)
 
 ci-flow: place check-floorplan check-floorplan-broken
 
