@@ -111,7 +111,10 @@ $(HANDOFF)/cheddar_mac_%.spef: $(HANDOFF)/cheddar_mac.lef ;
 $(HANDOFF)/cheddar_mac_%.lib: flow/timing_model.tcl $(HANDOFF)/cheddar_mac_%.spef
 	CORNER=$* $(PNR_RUN) flow/timing_model.tcl 2>&1 | tee $(LOGS)/handoff_$*.log
 
-$(HANDOFF)/cheddar_mac.gds: $(LAYOUT)/final.gds
+# A filled release names its filled GDS here
+HANDOFF_GDS ?= $(LAYOUT)/final.gds
+
+$(HANDOFF)/cheddar_mac.gds: $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF)
 	cp $< $@
 

@@ -79,12 +79,14 @@ R20_FILL_CHECKS := $(R20_DIR)/fill_checks
 
 .PHONY: views-2.0 checks-2.0 place-correlation-2.0
 
+R20_GDS         := $(R20_DIR)/fill/final.gds
+
 views-2.0: final-2.0 $(R20_FILL)
-	$(r20_make) handoff FILL_METAL=$(abspath $(R20_FILL))
+	$(r20_make) handoff FILL_METAL=$(abspath $(R20_FILL)) HANDOFF_GDS=$(abspath $(R20_GDS))
 
 checks-2.0: views-2.0 fill-checks-2.0
 	$(r20_make) -k checks SIGNOFF_OUT=$(R20_SIGNOFF) HANDOFF_SIGNOFF=$(R20_SIGNOFF) SCAN_RELEASE=2.0 \
-		FILL_METAL=$(abspath $(R20_FILL)) \
+		FILL_METAL=$(abspath $(R20_FILL)) HANDOFF_GDS=$(abspath $(R20_GDS)) FINAL_GDS=$(abspath $(R20_GDS)) \
 		CORRELATION_REFERENCE=$(abspath $(R20_FILL_CHECKS))/filled/func_slow.endpoints.txt \
 		HANDOFF_PARASITICS=$(abspath $(R20_FILL_CHECKS))/parasitics
 
@@ -105,3 +107,7 @@ place-correlation-2.0: final-2.0
 pin-table-2.0: $(ECO_DIR_1.4)/layout/8_eco.def
 	python3 flow/pin_table.py --def $< --out flow/pins_1_4.txt \
 		--source "release 1.4's final database ($<, make eco-1.4)"
+
+# Everything that release 2.0's sign-off reads
+.PHONY: release-2.0
+release-2.0: final-2.0 fill-2.0 views-2.0

@@ -44,7 +44,7 @@ CHECK_TARGETS := check-scan check-scan-lengths check-reset-rtl check-reset-netli
 # exits 0. The sub-make has a line of its own, because make -n runs every
 # line that calls it. SIGNOFF_FLAGS=--record renews the record of the main
 # figures in the same run, after a change that moves them.
-signoff: final eco eco-1.2 eco-1.3 eco-1.4
+signoff: final eco eco-1.2 eco-1.3 eco-1.4 release-2.0
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.misses
 	flock build/signoff.lock signoff run signoff/cheddar_mac.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log; \
@@ -69,6 +69,12 @@ signoff: final eco eco-1.2 eco-1.3 eco-1.4
 	$(MAKE) check-eco-open-frame-ends || echo "frame left open after a drop" >> $(CHECKS)/signoff.misses
 	$(MAKE) check-eco-masks-1.4 check-eco-masks-broken-1.4 || echo "ECO 1.4 masks" >> $(CHECKS)/signoff.misses
 	$(MAKE) check-fill-chip-1.4 check-fill-chip-broken-1.4 || echo "ECO 1.4 chip fill" >> $(CHECKS)/signoff.misses
+	flock build/signoff.lock signoff run $(R20_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_2_0.log; \
+	tail -n 1 $(CHECKS)/signoff_2_0.log | grep -q "^SIGNOFF PASS" || echo "2.0 sign-off" >> $(CHECKS)/signoff.misses
+	$(MAKE) fill-checks-2.0 || echo "2.0 timing with fill" >> $(CHECKS)/signoff.misses
+	$(MAKE) -k checks-2.0 || echo "2.0 checks" >> $(CHECKS)/signoff.misses
+	$(MAKE) check-fill-chip-2.0 check-fill-chip-broken-2.0 check-fill-topmetal2-2.0 || echo "2.0 chip fill" >> $(CHECKS)/signoff.misses
+	$(MAKE) place-correlation-2.0 || echo "2.0 placement correlation" >> $(CHECKS)/signoff.misses
 	cat $(CHECKS)/signoff.misses 2>/dev/null || true
 	test ! -s $(CHECKS)/signoff.misses
 
