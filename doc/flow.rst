@@ -60,6 +60,57 @@ clock-tree attempt, which took 0.21 ns off the insertion delay but failed the
 checkpoint slack correlation and was not adopted (*Clock tree, fourth
 attempt*). A new block can start from either.
 
+One-pass tape-out database
+--------------------------
+
+Release 2.0 runs the same stages with the settings of
+``flow/settings_2_0.tcl``, which add what releases 1.3 and 1.4 got from
+ECOs. ``make final-2.0`` builds it in ``build/release_2_0/root``, a folder laid
+out like the project's root with release 2.0's RTL and the 125 MHz constraints
+under the functional mode's name, and ``make release-2.0`` adds its fill and
+views. Every setting below keeps its release 1.0 value in
+``flow/settings.tcl``, so releases 1.0 to 1.4 build as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Stage
+     - Setting
+     - Release 2.0
+   * - Floorplan
+     - ``pin_table``
+     - Pins from ``flow/pins_1_4.txt``, release 1.4's pin shapes, written by
+       ``make pin-table-2.0`` (``flow/pin_table.py``)
+   * - Placement
+     - ``place_repair_setup``, ``place_gate_early``
+     - Setup repaired to the stage's margin, each clock gate clocked
+       0.80 ns ahead of the registers
+   * - Placement
+     - ``spare_plan``
+     - Spare cells after global placement, their flops stitched into the
+       chains (``flow/spare_cells.tcl``, ``flow/spares_2_0.tcl``)
+   * - Clock tree, global route, routed repair
+     - ``capture_sdc``
+     - Capture timed and repaired at both corners beside func and shift
+   * - Global route
+     - ``grt_repair_short_only``
+     - Setup repaired only when a path is short of the margin
+   * - Detailed route
+     - ``row_fill_cells``
+     - ``sg13g2_decap_4`` ahead of the router, spacers in the narrower gaps
+   * - Routed repair
+     - ``route_eco_rounds``
+     - ``flow/route_eco.tcl`` between detailed route and the final stage,
+       checkpoint ``6_eco``
+
+The routed repair reads the detailed route's extraction and runs while setup
+is short of the ECO margin or hold is negative in any mode, three rounds at
+most. A round takes out the fillers and decaps, locks every placed cell,
+repairs design rules, setup and hold, places the new and resized cells, puts
+fillers and decaps back in the gaps, takes up the wires of each net whose
+pins changed, and routes those nets again.
+
 ``make tech``, ``make synth`` and ``make equiv`` build the first two stages
 and prove a netlist equal to the RTL. ``make equiv EQUIV_NETLIST=FILE``
 proves a later netlist, for example the placed and stitched one. Synthesis
@@ -1093,6 +1144,53 @@ Two points still do not rest on the data:
 * Detailed route repairs nothing either, so its 0.08 ns is not used. The
   routed checkpoint reads up to 0.127 ns pessimistic, which would make a
   repair there do needless work.
+
+Release 2.0 closes both points for the flow that later blocks inherit. Its
+placement repairs setup to the margin, times each clock gate's enable against
+the gate's early clock (``place_gate_early``), and writes
+``3_place.endpoints.txt``. On its first layout the placement checkpoint read
+at most 0.442 ns optimistic, so the margin was derived again as 0.45 ns. The
+same layout showed why the clock tree's checkpoint can drift: the global-route
+repair sized all cells for area and slack, 1,049 of them down, after the tree
+had timed them, and one endpoint read 0.32 ns optimistic. Global route now
+repairs only when a path is short of its margin (``grt_repair_short_only``).
+
+.. list-table:: Stage margins against the measured gap, release 2.0, run R1 (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Used by its repair
+     - Largest gap
+     - Mean gap
+   * - Placement
+     - 0.45
+     - yes
+     - +0.354
+     - +0.087
+   * - Clock tree
+     - 0.25
+     - yes
+     - +0.104
+     - +0.006
+   * - Global route
+     - 0.25
+     - only when short
+     - +0.104
+     - +0.006
+   * - Detailed route
+     - 0.08
+     - no
+     - −0.114 (pessimistic)
+     - −0.010
+   * - Routed repair
+     - 0.04
+     - yes
+     - −0.114 (pessimistic)
+     - −0.011
+
+Run R1 measures against sign-off's timing of the unfilled layout. The other
+margins and the RC table stand, since no measurement asks for a change.
 
 Correlation
 -----------
