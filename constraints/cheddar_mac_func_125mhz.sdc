@@ -11,6 +11,12 @@ create_clock -name core_clk -period 8.00 [get_ports core_clk]
 create_generated_clock -name reg_clk -source [get_ports core_clk] -divide_by 2 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# The chip may deliver reg_clk up to 0.18 ns before or after core_clk, as it may for release 1.4, so the
+# crossings carry that skew on top of the uncertainty.
+foreach {launch capture} {core_clk reg_clk reg_clk core_clk} {
+    set_clock_uncertainty -setup 0.44 -from [get_clocks $launch] -to [get_clocks $capture]
+    set_clock_uncertainty -hold 0.23 -from [get_clocks $launch] -to [get_clocks $capture]
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

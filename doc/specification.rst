@@ -2066,7 +2066,7 @@ two parts of the data path's delay.
      - ``host_rx_ready`` to ``host_rx_last``
    * - Clock-gate enables
      - over +1.0
-     - over +1.0
+     - +0.966
      - –
      - timed against the gate's clock, 0.80 ns early at placement
 

@@ -31,6 +31,8 @@ repair_design
 set grt_worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
 if {!$grt_repair_short_only || $grt_worst < $tech(margin,grt)} {
     repair_timing -setup -setup_margin $tech(margin,grt)
+} else {
+    puts [format "setup repair left out: worst slack %.3f ns, margin %.2f ns" $grt_worst $tech(margin,grt)]
 }
 repair_timing -hold
 detailed_placement
