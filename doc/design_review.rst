@@ -928,3 +928,99 @@ streams of the routed netlist equal to the RTL's in 3,214 runs.
      - The table lists the path through ``_02454_`` and the hold figure is
        corrected; every path still meets.
      - The specification's table, sign-off X13 and the timing with fill
+
+Release 2.0
+===========
+
+The plan of release 2.0 (specification, section "Release 2.0") was reviewed
+by a reviewer with no part in it, with the specification, the interface, the
+integration notes, the flow's scripts and settings, and the layout and
+sign-off timing of run R1. Release 2.0's RTL is release 1.4's, so the cases
+of an ACK in each cycle around an added stage and of a reset in the cycle of
+a moved register do not arise. The review worked, and found holding, the
+paths between the two clocks at 8.00 and 16.00 ns (no exception exists or is
+needed, and the domains exchange levels and one toggle at the same ratio of
+periods as before), shift and capture through the 24 spare flops (each on
+its unit's ungated clock, data tied low, reset tied high, no chain
+inverted), transmit latency and turnaround at 5 of 6 and 5 of 10 cycles in
+the bench at 8.00 ns, a full window of 64 with the retry buffer full (no
+count in the RTL depends on the period), the early clock on the clock gates
+(it does not reach the gated registers), the spare flops' clock trees and
+release 1.4's pins, equal shape for shape.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The integration notes let the chip deliver ``reg_clk`` within
+       0.18 ns of ``core_clk`` either way, but on R1 the hold from
+       ``u_regs.cfg_ack_timeout[4]`` to ``u_tx_window.timeout_limit[4]`` had
+       only +0.131 ns at the fast corner, so an early ``reg_clk`` within the
+       notes could miss hold by 0.05 ns.
+     - High
+     - Release 2.0's constraints add the 0.18 ns to the uncertainty of the
+       crossings in both directions (0.44 ns setup, 0.23 ns hold), so the
+       flow repairs them and sign-off holds them to the same allowance as
+       release 1.4.
+     - Sign-off ``slack`` and ``sdc`` of release 2.0
+   * - K2
+     - The routed repair started a round on hold misses at the fast corner
+       only, although hold is also checked at the slow corner, where the
+       SRAM inputs bind.
+     - Medium
+     - Every scene counts for hold.
+     - The routed repair's log (``6_eco.log``)
+   * - K3
+     - The routed repair put decaps back after routing wherever a round left
+       a gap (950 new decap sites on R1), where they can break the Metal1
+       spacing rule ``M1.b``.
+     - Medium
+     - Fillers and decaps go back only where they stood before the round,
+       and only spacers fill the rest.
+     - Sign-off ``drc`` on the filled GDS
+   * - K4
+     - The routed repair kept resized cells locked through legalisation, so
+       an upsized cell could overlap a neighbour, and afterwards freed every
+       locked cell by a list of handles.
+     - Low
+     - A cell whose master changed is freed before legalisation, and the
+       statuses are restored by name.
+     - ``check_placement`` in each round
+   * - K5
+     - Only timing was signed off on R1's layout.
+     - Low
+     - The release is signed off whole, with the project's checks.
+     - The release run of 2.0
+   * - K6
+     - The interface and the integration notes still gave the 115 MHz
+       periods, a 482-cycle scan load, a 4.35 ns budget for ``scan_en`` and
+       spare cells of release 1.3 alone.
+     - Low
+     - Both documents give release 2.0's periods, its 489-cycle load, the
+       4.00 ns budget and its spare cells beside release 1.4's.
+     - ``make check-scan-lengths``, and the documents
+   * - K7
+     - Times that software sees are cycle counts, so they shrink by 8.00 /
+       8.70: the ACK timeout's reset value is 4.10 us instead of 4.45 us,
+       its floor 512 ns, and a subframe counter wraps after 19.5 min.
+     - Low
+     - The interface gives them for release 2.0.
+     - Documents
+   * - K8
+     - The specification's table gave the clock-gate enables over +1.0 ns
+       after routing. They have +0.966 ns in the flow and +0.931 ns at
+       sign-off, and all meet.
+     - Low
+     - The table gives +0.966 ns.
+     - Documents
+   * - K9
+     - Global route logged nothing when it left setup repair out.
+     - Low
+     - It prints the worst slack, the margin and the decision.
+     - ``5_grt.log``
