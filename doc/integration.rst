@@ -170,10 +170,10 @@ Clocks
      - Period
      - Source and relation
    * - ``core_clk``
-     - 8.70 ns
+     - 8.70 ns, 8.00 ns in release 2.0
      - From the PHY's PLL
    * - ``reg_clk``
-     - 17.40 ns
+     - 17.40 ns, 16.00 ns in release 2.0
      - ``core_clk`` divided by two in the chip's clock unit. It must rise
        with every other rising edge of ``core_clk``
    * - ``scan_clk``
@@ -645,8 +645,8 @@ Scan and test
      - Eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``
 
 Every flop is a scan flop. Each chain lies within one clock tree, and none
-inverts its data. A load takes 481 ``scan_clk`` cycles up to release 1.3
-and 482 from release 1.4, set by the longest chain.
+inverts its data. A load takes 481 ``scan_clk`` cycles up to release 1.3,
+482 in release 1.4 and 489 in release 2.0, set by the longest chain.
 
 .. list-table:: Scan chain lengths by release
    :header-rows: 1
@@ -769,8 +769,8 @@ faster, and capture at speed is not supported.
 
 ``scan_mode`` and ``scan_en`` are held constant in every mode, so their
 switching is not timed at sign-off. The layout flow's checkpoints time
-``scan_en`` as an input of ``core_clk`` with the 4.35 ns budget, far inside a
-``scan_clk`` period. ``scan_mode`` switches the root muxes, which are plain
+``scan_en`` as an input of ``core_clk`` with half the core period as its
+budget (4.35 ns, 4.00 ns in release 2.0), far inside a ``scan_clk`` period. ``scan_mode`` switches the root muxes, which are plain
 multiplexers and can glitch the trees, so the chip should change it only
 with both resets asserted or the clocks stopped.
 
@@ -798,6 +798,17 @@ Release 1.4 put 25 of them to use, 22 of ``mac_tx_mux``'s group, two
 them scan flops now on chain 1 (*Cheddar-MAC specification*, section
 "Release 1.4"). ``mac_tx_mux``'s group has left two ``xor2``, an ``xnor2``
 and a ``buf_2``.
+
+Release 2.0 has spares of its own, placed with its layout: the same group
+beside each of the eleven units and a second one beside ``mac_tx_mux``, 312
+cells named ``spare_UNIT_CELL_N`` (for example ``spare_tx_mux_mux2_1_3``),
+tied by ``spare_UNIT_low_N`` and ``spare_UNIT_high_N``. Its 24 spare flops
+are clocked from their unit's ungated tree and stand on the scan chains,
+with data tied low and ``RESET_B`` tied high, so they load 0 at every edge
+and draw clock power. A fix that uses one gives it a new data input and,
+where it needs one, a reset, and keeps it on its chain, so the chain's
+length stays. Their places are listed by ``make check-scan`` in the chain
+table of release 2.0.
 
 Hand-off views
 ==============

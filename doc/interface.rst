@@ -32,12 +32,13 @@ The ports are listed in the order of the module header. The parameter
      - in
      - 1
      -
-     - Core clock, 8.70 ns
+     - Core clock, 8.70 ns (8.00 ns in release 2.0)
    * - ``reg_clk``
      - in
      - 1
      -
-     - Register clock, 17.40 ns, ``core_clk`` divided by two
+     - Register clock, 17.40 ns (16.00 ns in release 2.0), ``core_clk``
+       divided by two
    * - ``core_rst_n``
      - in
      - 1
@@ -473,7 +474,9 @@ the core domain and are read across directly.
      - RW
      - 0x0000_0200
      - [15:0] ack timeout in ``core_clk`` cycles. A value below 64 acts as
-       64 and reads back as written. Other bits read 0
+       64 and reads back as written. Other bits read 0. At 8.70 ns the reset
+       value is 4.45 us and the floor 557 ns, at 8.00 ns (release 2.0)
+       4.10 us and 512 ns
    * - 0x00C
      - COMMAND
      - WO
@@ -555,7 +558,10 @@ the core domain and are read across directly.
 The ID reads "CHMA" in ASCII. TX_STATUS and RX_STATUS show the window state of
 the specification's window rules. RX_STATUS reads 0x0000_1000 after a core
 reset because a restarted receiver is fresh. The counters are 32 bits wide and
-wrap. They are cleared by a core reset and by a write of 1 to COMMAND[0].
+wrap. They are cleared by a core reset and by a write of 1 to COMMAND[0]. At
+one subframe every 34 cycles a subframe counter wraps after 21.2 minutes at
+8.70 ns and 19.5 minutes at 8.00 ns (release 2.0), so software that keeps
+totals must read them more often than that.
 
 ACKS_IGNORED was added in release 1.1. It counts the valid ACKs that the
 transmit side ignores under the specification's transmit rules 1 and 4, so
