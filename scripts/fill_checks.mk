@@ -37,11 +37,21 @@ FILL_RESULTS = $(foreach extraction,unfilled filled,$(foreach mode,$(FILL_MODES)
 	$(FILL_DIR)/$(extraction)/$(mode)_$(corner).txt)))
 
 .PHONY: check-fill-timing check-fill-capacitance check-fill-layer-rc fill-checks fill-checks-selftest fill-metal-given
+.PHONY: fill-signoff-given
 
-fill-checks: check-fill-timing check-fill-capacitance check-fill-layer-rc
+fill-checks: fill-signoff-given check-fill-timing check-fill-capacitance check-fill-layer-rc
 
 fill-metal-given:
 	@test -n "$(FILL_METAL)" || { echo "FILL TIMING FAIL: no fill list, give FILL_METAL=FILE"; false; }
+
+# The unfilled timing is held to sign-off's slack, so the sign-off run must
+# have read this very DEF
+fill-signoff-given:
+	@$(PYTHON) -c 'import hashlib, json, sys; \
+		inputs = json.load(open(sys.argv[1]))["inputs"]; \
+		sys.exit(inputs.get(sys.argv[2]) != hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest())' \
+		$(FILL_SIGNOFF)/report.json $(FILL_DEF) 2>/dev/null \
+		|| { echo "FILL TIMING FAIL: $(FILL_SIGNOFF)/report.json is no sign-off of $(FILL_DEF)"; false; }
 
 # A fill list for trials before the layout has its own, 1 um squares over
 # the whole die
