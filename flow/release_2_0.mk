@@ -105,3 +105,32 @@ place-correlation-2.0: final-2.0
 pin-table-2.0: $(ECO_DIR_1.4)/layout/8_eco.def
 	python3 flow/pin_table.py --def $< --out flow/pins_1_4.txt \
 		--source "release 1.4's final database ($<, make eco-1.4)"
+
+# Fill
+
+# Release 2.0 is filled on every layer from its routed layout, with the
+# critical nets timed at 125 MHz. The layout comes from the root's make, so
+# its files wait for final-2.0.
+R20_LAYOUT            := $(R20_ROOT)/build/layout
+FILL_DIR_2.0          := $(R20_DIR)/fill
+FILL_DEF_2.0          := $(R20_LAYOUT)/7_final.def
+FILL_NETLIST_2.0      := $(R20_LAYOUT)/7_final.v
+FILL_GDS_2.0          := $(R20_LAYOUT)/final.gds
+FILL_CRITICAL_SDC_2.0 := $(R20_FUNC_SDC)
+
+$(FILL_DEF_2.0) $(FILL_NETLIST_2.0) $(FILL_GDS_2.0): | final-2.0 ;
+
+$(eval $(call fill_release,2.0))
+
+# Timing with fill in every mode, against sign-off's slack of the same
+# unfilled layout in R20_SIGNOFF, for which signoff run
+# signoff/cheddar_mac_2_0.toml --only slack,parasitics is enough. The views
+# take the filled extraction from parasitics/.
+.PHONY: fill-checks-2.0
+fill-checks-2.0: $(R20_FILL)
+	$(MAKE) fill-checks FILL_METAL=$(R20_FILL) FILL_DEF=$(FILL_DEF_2.0) FILL_NETLIST=$(FILL_NETLIST_2.0) \
+		FILL_CONFIG=$(R20_CONFIG) FILL_SIGNOFF=$(R20_SIGNOFF) FILL_DIR=$(R20_FILL_CHECKS) FILL_SDC_func=$(R20_FUNC_SDC)
+	mkdir -p $(R20_FILL_CHECKS)/parasitics
+	ln -sfn ../filled/rcx_slow.spef $(R20_FILL_CHECKS)/parasitics/slow_1p08V_125C.spef
+	ln -sfn ../filled/rcx.spef $(R20_FILL_CHECKS)/parasitics/typ_1p20V_25C.spef
+	ln -sfn ../filled/rcx_fast.spef $(R20_FILL_CHECKS)/parasitics/fast_1p32V_m40C.spef
