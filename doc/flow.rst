@@ -1148,11 +1148,12 @@ Two points still do not rest on the data:
 Release 2.0 closes both points for the flow that later blocks inherit. Its
 placement repairs setup to the margin, times each clock gate's enable against
 the gate's early clock (``place_gate_early``), and writes
-``3_place.endpoints.txt``. On its first layout the placement checkpoint read
-at most 0.442 ns optimistic, so the margin was derived again as 0.45 ns. The
-same layout showed why the clock tree's checkpoint can drift: the global-route
-repair sized all cells for area and slack, 1,049 of them down, after the tree
-had timed them, and one endpoint read 0.32 ns optimistic. Global route now
+``3_place.endpoints.txt``. On its first one-pass layout (run L1) the
+placement checkpoint read at most 0.442 ns optimistic, so the margin was
+derived again as 0.45 ns. The next layout (run L2) showed why the clock
+tree's checkpoint can drift: the global-route repair sized all cells for area
+and slack, 1,049 of them down, after the tree had timed them, and one
+endpoint read 0.32 ns optimistic. Global route now
 repairs only when a path is short of its margin (``grt_repair_short_only``).
 
 .. list-table:: Stage margins against the measured gap, release 2.0, run R1 (ns)

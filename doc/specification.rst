@@ -2135,10 +2135,10 @@ built with, so they rebuild byte for byte.
   so that the enable paths are timed against the gate's early edge (release
   1.4's routed tree clocked the gates 0.43 to 0.72 ns before the mean
   register). The margin itself was derived again from the gap measured at
-  the placement checkpoint: 0.442 ns on the first layout, so 0.45 ns in place
-  of 0.40 ns, and 0.354 ns on run R1.
+  the placement checkpoint: 0.442 ns on the first one-pass layout (run L1),
+  so 0.45 ns in place of 0.40 ns, and 0.354 ns on run R1.
 * Global route repairs only when a path is short of its margin. Its repair
-  sized every cell for slack and area, and on the first layout it resized
+  sized every cell for slack and area, and on run L2 it resized
   3,177 cells of paths that met, 1,049 of them down, after the clock tree's
   checkpoint had timed them. That checkpoint then read
   ``u_tx_window.head_index[0]`` 0.32 ns optimistic, over the 0.26 ns that

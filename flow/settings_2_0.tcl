@@ -28,7 +28,7 @@ set capture_sdc         constraints/cheddar_mac_capture.sdc
 set route_eco_rounds    3
 
 # Global route leaves the clock tree's sizing alone unless a path is short
-# of its margin. In the first run its repair resized 3,177 cells of paths
+# of its margin. On run L2 its repair resized 3,177 cells of paths
 # that met, 1,049 of them down, and the clock tree's checkpoint then read
 # u_tx_window.head_index[0] 0.32 ns optimistic.
 set grt_repair_short_only 1

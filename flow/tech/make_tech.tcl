@@ -159,9 +159,10 @@ set hold_buffers [lmap entry [lsort -real -decreasing -index 1 $hold] { lindex $
 # Setup margin per stage
 # Each covers what that checkpoint cannot see yet of the sign-off timing, in ns.
 # Global route times on the placement estimate, as the clock tree does, so
-# it keeps the clock tree's margin. Placement's 0.45 ns is the largest gap
-# measured at its checkpoint on release 2.0's final run (0.442 ns), once
-# clock-gate enables were timed against the gate's early clock.
+# it keeps the clock tree's margin. Placement's 0.45 ns covers the largest
+# gap measured at its checkpoint on release 2.0's first one-pass layout
+# (0.442 ns), once clock-gate enables were timed against the gate's early
+# clock.
 set margins {place 0.45 cts 0.25 grt 0.25 drt 0.08 eco 0.04}
 
 # Lists
