@@ -836,3 +836,48 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck, density on 1.3 and 1.4)
      - 434,066 / 439,669 / 441,554 / 446,584 / 446,584
      - Sign-off for release 1.4
+   * - T1
+     - release 2.0's trial: release 1.4's RTL through the whole flow at 8.00 ns with placement repairing to its margin and the clock gates clocked early, no spares or decaps yet (``b451196``); sign-off timing only
+     - +0.285 (flow), +0.362 (sign-off)
+     - 0
+     - −0.042 (flow), +0.004 (sign-off)
+     - 0
+     - 0 (router)
+     - –
+     - Release 2.0
+   * - L1
+     - release 2.0 in one pass: spares with their flops on the chains, decaps ahead of routing, capture in repair, routed repair; placement margin 0.40 ns; sign-off of most checks (power 34.67 mW, IR 0.046%); placement checkpoint 0.442 ns optimistic
+     - +0.216 (flow), +0.337 (sign-off)
+     - 0
+     - +0.019 (flow), +0.030 (sign-off)
+     - 0
+     - 0 (router)
+     - –
+     - Release 2.0
+   * - L2
+     - as L1 with the placement margin at 0.45 ns; the clock tree's checkpoint 0.320 ns optimistic after global route resized 3,177 cells
+     - +0.254 (flow), +0.357 (sign-off)
+     - 0
+     - +0.010 (flow), +0.025 (sign-off)
+     - 0
+     - 0 (router)
+     - –
+     - Release 2.0
+   * - R1
+     - as L2 with global route repairing only when short of its margin (``0c9f268``); largest gap from the tree on 0.104 ns
+     - +0.317 (flow), +0.404 (sign-off)
+     - 0
+     - +0.050 (flow), +0.064 (sign-off)
+     - 0
+     - 0 (router)
+     - –
+     - Release 2.0
+   * - R2
+     - as R1 with the crossings carrying 0.18 ns of skew and the routed repair's fixes (``5cdf4cb``)
+     - +0.224 (flow), +0.331 (sign-off)
+     - 0
+     - +0.033 (flow), +0.054 (sign-off)
+     - 0
+     - 0 (router)
+     - –
+     - Release 2.0
