@@ -330,10 +330,13 @@ The fill comes from the kit's own generator, ``filler.py`` with its three
 macros, run from the installed PDK. It fills only inside the hole of a seal
 ring (EdgeSeal) and keeps out of the nofill layers (datatype 23), so the
 stage prepares an input for it, runs it, and takes its fill into a copy of
-the release's GDS. The database keeps no fill. ``make fill-1.3`` runs these
-steps in ``build/eco_1_3/fill/``, on release 1.3's ``8_eco.def`` and GDS
-(``make fill-1.2`` is the trial on release 1.2's layout, in
-``build/fill_1_2/``):
+the release's GDS. The database keeps no fill. ``flow/fill.py`` runs the
+steps in order, the three generator steps side by side, and ``flow/fill.mk``
+calls it once for each release with that release's inputs and settings.
+``make fill-1.3`` fills release 1.3's ``8_eco.def`` and GDS in
+``build/eco_1_3/fill/``, ``make fill-2.0`` release 2.0's ``7_final.def`` in
+``build/release_2_0/fill/``, and ``make fill-1.2`` is the trial on release
+1.2's layout, in ``build/fill_1_2/``:
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +347,7 @@ steps in ``build/eco_1_3/fill/``, on release 1.3's ``8_eco.def`` and GDS
      - Result
    * - The project's extraction of the unfilled layout (equal to
        sign-off's), and the nets of the setup paths under
-       ``FILL_CRITICAL_SLACK`` on it at the slow corner in func
+       ``--critical-slack`` on it at the slow corner in func
      - ``scripts/extract_routed.tcl``, ``flow/fill_critical_nets.tcl``
      - ``critical/rcx_slow.spef``, ``critical/nets.txt``
    * - The block's GDS with a seal-ring frame around the die and nofill
@@ -352,9 +355,9 @@ steps in ``build/eco_1_3/fill/``, on release 1.3's ``8_eco.def`` and GDS
        nofill box for each instance, for the Activ and GatPoly step
      - ``flow/fill_prepare.py``
      - ``work/metal_in.gds``, ``work/activ_in.gds``
-   * - The kit's generator on each input (``make -j3`` runs the steps at
-       once): Activ and GatPoly, Metal1 to Metal5 with the distances of
-       its dialog, and the top metals in passes
+   * - The kit's generator on each input, the three steps at once: Activ
+       and GatPoly, Metal1 to Metal5 with the distances of its dialog, and
+       the top metals in passes
      - ``filler.py``, ``flow/fill_distances.rb``, ``flow/fill_passes.py``
      - ``work/activ_out.gds``, ``work/metal_out.gds``, ``work/top_out.gds``
    * - Fill shapes (datatype 22) flat into the top cell of a copy of the
@@ -378,7 +381,7 @@ kit's density minima on every metal (run F3). ``flow/fill_distances.rb``
 runs the generator unchanged from the PDK in batch mode and stands in for the
 dialog's Qt widgets (the application reports a main window, the dialog's
 fields take the given distances and its ``exec`` accepts), so the
-generator's own code reads ``FILL_METAL_DISTANCES`` as if typed and raises
+generator's own code reads ``--metal-distances`` as if typed and raises
 any value under its rule M*Fil.b (0.42 um) to 0.42. The script fails if the
 generator shows no dialog or one with another number of fields, so a new
 version of the kit's macro cannot silently fall back to its batch distances.
@@ -386,8 +389,8 @@ Its distance from drawn metal stays the generator's 0.42 um.
 
 Dense fill costs setup where it lands beside weakly driven long wires. The
 stage therefore lists the nets of every setup path under
-``FILL_CRITICAL_SLACK`` (one path an endpoint, on the unfilled extraction
-that equals sign-off's) and keeps ``FILL_CRITICAL_KEEPOUT`` of fill-free room
+``--critical-slack`` (one path an endpoint, on the unfilled extraction
+that equals sign-off's) and keeps ``--critical-keepout`` of fill-free room
 around their wires, on their own layer and the layers above and below, where
 fill would face them across the dielectric. On release 1.3 that is 4,116
 nets of 1,353 paths, and the keep-out costs 3.0 points of Metal4 density
@@ -408,61 +411,60 @@ second pass on a shifted copy found no room left on Metal1 to Metal5.
 name in the technology LEF (``Metal1`` to ``Metal5``, ``TopMetal1``,
 ``TopMetal2``), then x1, y1, x2 and y2 in units of 1/1000 um.
 
-The settings are make variables, which a release can set for itself as
-``FILL_NAME_RELEASE``:
+The settings are options of ``flow/fill.py``, whose defaults below serve every
+release but 1.4, which sets its own in ``FILL_OPTIONS_1.4``:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 14 56
 
-   * - Variable
+   * - Option
      - Default
      - Meaning
-   * - ``FILL_STAGE_LAYERS``
+   * - ``--layers``
      - all nine
      - Layers whose fill is taken, from ``Activ GatPoly Metal1`` to
        ``TopMetal2``. A step with none of its layers listed is skipped
-   * - ``FILL_EDGE``
+   * - ``--edge``
      - 3.05 um
      - Fill-free margin inside the die edge
-   * - ``FILL_CLOCK_KEEPOUT``
+   * - ``--clock-keepout``
      - 2.0 um
      - Clear space around the wires of every net that the DEF marks
        ``USE CLOCK``, on the wire's own layer
-   * - ``FILL_MACRO_LAYERS``
+   * - ``--macro-layers``
      - Metal1 to Metal4
      - Layers kept clear over each SRAM
-   * - ``FILL_MACRO_PIN_BAND``
+   * - ``--macro-pin-band``
      - 10 um
      - Depth of the band kept clear on Metal1 to Metal5 outside each
        SRAM's pin edge (the bottom edge of the macro as drawn)
-   * - ``FILL_DEVICE_MARGIN``
+   * - ``--device-margin``
      - 1.5 um
      - Growth of each instance's device layers for the Activ and GatPoly
        step
-   * - ``FILL_TOP_PASSES``
+   * - ``--top-passes``
      - 5
      - Passes of the top-metal step, each shifted by that share of the grid
-   * - ``FILL_METAL_DISTANCES``
+   * - ``--metal-distances``
      - 0.45 um five times
      - Fill-to-fill distance of the Metal step on Metal1 to Metal5, given
        through the generator's dialog; empty runs the generator's batch
        mode as it is
-   * - ``FILL_CRITICAL_SLACK``
+   * - ``--critical-slack``
      - 2.0 ns
-     - Setup slack under which a path's nets keep fill further off; empty
-       for none
-   * - ``FILL_CRITICAL_KEEPOUT``
+     - Setup slack under which a path's nets keep fill further off
+   * - ``--critical-keepout``
      - 2.0 um
      - Clear space around those nets' wires, on their layer and the layers
        above and below
-   * - ``FILL_REUSE``, ``FILL_REUSE_LAYERS``
+   * - ``--reuse``, ``--reuse-layers``
      - none
      - Filled GDS of the release before, and the layers whose fill is taken
        from it as it is. Release 1.4 keeps release 1.3's Activ, GatPoly,
-       TopMetal1 and TopMetal2 fill and sets ``FILL_STAGE_LAYERS`` to Metal1
+       TopMetal1 and TopMetal2 fill and sets ``--layers`` to Metal1
        to Metal5
-   * - ``FILL_CRITICAL_KEPT``, ``FILL_CRITICAL_BEFORE``
+   * - ``--critical-kept``, ``--critical-before``
      - none
      - Keep-out net list and DEF of the release before. This release's own
        list is cut to the nets whose pins or wires differ from that DEF
