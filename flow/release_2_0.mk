@@ -131,7 +131,8 @@ $(eval $(call fill_release,2.0))
 .PHONY: fill-checks-2.0
 fill-checks-2.0: $(R20_FILL)
 	$(MAKE) fill-checks FILL_METAL=$(R20_FILL) FILL_DEF=$(FILL_DEF_2.0) FILL_NETLIST=$(FILL_NETLIST_2.0) \
-		FILL_CONFIG=$(R20_CONFIG) FILL_SIGNOFF=$(R20_SIGNOFF) FILL_DIR=$(R20_FILL_CHECKS) FILL_SDC_func=$(R20_FUNC_SDC)
+		FILL_CONFIG=$(R20_CONFIG) FILL_SIGNOFF=$(R20_SIGNOFF) FILL_DIR=$(R20_FILL_CHECKS) FILL_SDC_func=$(R20_FUNC_SDC) \
+		FILL_RC_PART=flow/tech/fill_rc_2_0.txt
 	mkdir -p $(R20_FILL_CHECKS)/parasitics
 	ln -sfn ../filled/rcx_slow.spef $(R20_FILL_CHECKS)/parasitics/slow_1p08V_125C.spef
 	ln -sfn ../filled/rcx.spef $(R20_FILL_CHECKS)/parasitics/typ_1p20V_25C.spef

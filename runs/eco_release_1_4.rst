@@ -116,7 +116,9 @@ F10's masks against release 1.3 (``make check-eco-masks-1.4``)::
 other mask, the device and top-metal fill included, is release 1.3's. The
 densities are release 1.3's within 0.2 points (whole die / lowest 800 um
 window, %): Metal2 38.8/27.2, Metal3 39.0/29.4, Metal4 44.5/33.3, Metal5
-48.9/39.2, the rest unchanged. The mask check fails as it must on release
+48.8/39.1, the rest unchanged (the density table of the final layout, after
+the fix of I7; an earlier note gave 48.9/39.2 for Metal5 from the first
+form's fill). The mask check fails as it must on release
 1.3 against 1.2 (``make check-eco-masks-broken-1.4``: Activ, GatPoly, Cont,
 pSD, NWell and the top metals changed).
 
