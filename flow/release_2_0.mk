@@ -24,25 +24,13 @@ source-2.0: $(R20_SOURCE)/design.json
 # Patched copy, whose design file names the copy and gives the 125 MHz
 # periods, so that the bench and the power workload run at them. The
 # functional mode's constraints are the 125 MHz file.
-$(R20_SOURCE)/design.json: flow/release_2_0.mk $(R20_PATCHES) $(R20_FUNC_SDC) design.json rtl/files.f $(RTL_FILES) $(wildcard tb/* model/* constraints/*)
+$(R20_SOURCE)/design.json: flow/patched_copy.py $(R20_PATCHES) $(R20_FUNC_SDC) design.json rtl/files.f $(RTL_FILES) $(wildcard tb/* model/* constraints/*)
 	rm -rf $(R20_SOURCE)
 	mkdir -p $(R20_SOURCE)
 	cp -r $(ECO_COPIED) $(R20_SOURCE)/
 	for patch in $(R20_PATCHES); do patch -d $(R20_SOURCE) -p1 --no-backup-if-mismatch < $$patch; done
 	cp $(R20_FUNC_SDC) $(R20_SOURCE)/constraints/cheddar_mac_func.sdc
-	python3 -c 'import json, sys; \
-		design = json.load(open(sys.argv[1])); \
-		copy = lambda path: sys.argv[2] + "/" + path; \
-		design["files"] = [copy(path) for path in design["files"]]; \
-		design["inc"] = [copy(path) for path in design["inc"]]; \
-		design["model"] = copy(design["model"]); \
-		design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
-		design["bench"]["inc"] = [copy(path) for path in design["bench"]["inc"]]; \
-		periods = {"core_clk": 8.0, "reg_clk": 16.0}; \
-		[clock.update(period_ns=periods[clock["port"]], target_ns=periods[clock["port"]]) \
-			for clock in design["clocks"] if clock["port"] in periods]; \
-		design["flow"]["sdc"] = [sys.argv[3]]; \
-		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(R20_SOURCE) $(R20_FUNC_SDC)
+	python3 flow/patched_copy.py $@ $(R20_SOURCE) --period core_clk=8.0 --period reg_clk=16.0 --sdc $(R20_FUNC_SDC)
 
 # The root, whose build folder holds release 2.0's results
 $(R20_ROOT)/.made: $(R20_SOURCE)/design.json
