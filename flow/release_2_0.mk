@@ -40,16 +40,33 @@ $(R20_ROOT)/.made: $(R20_SOURCE)/design.json
 		ln -s $(CURDIR)/$$item $(R20_ROOT)/$$item; done
 	for item in rtl tb model constraints design.json; do \
 		ln -s $(abspath $(R20_SOURCE))/$$item $(R20_ROOT)/$$item; done
-	ln -s $(abspath $(TECH_DIR)) $(R20_ROOT)/build/tech
+	ln -s $(abspath $(R20_TECH_DIR)) $(R20_ROOT)/build/tech
 	ln -s $(abspath build/signoff) $(R20_ROOT)/build/signoff
 	touch $@
 
 # The make of the root, with release 2.0's settings. The technology set-up
 # is release 1.0's, made here.
-r20_make = $(MAKE) -C $(R20_ROOT) FLOW_SETTINGS=$(R20_SETTINGS) \
+r20_make = $(MAKE) -C $(R20_ROOT) FLOW_SETTINGS=$(R20_SETTINGS) TECH_TRACK_SHARE="$(R20_TRACK_SHARE)" \
 	FINAL_INPUT=6_eco
 
-synth-2.0: $(R20_ROOT)/.made $(TECH_DIR)/tech.tcl
+# Release 2.0's technology set-up. Its routing fills Metal3 more densely than
+# release 1.0's: the layer fit of run X15's routed nets put Metal3 at
+# 0.1576 fF/um, 10.3% over the sparse bundle of the table and 12.7% of the
+# way to the full bundle, so Metal3 takes an eighth of the way.
+R20_TECH_DIR    := build/tech_2_0
+R20_TRACK_SHARE := Metal3 0.125
+
+.PHONY: tech-2.0
+tech-2.0: $(R20_TECH_DIR)/tech.tcl
+
+$(R20_TECH_DIR)/layer_rc.txt: $(TECH_DIR)/layer_rc.txt
+	mkdir -p $(R20_TECH_DIR)
+	cp -p $< $@
+
+$(R20_TECH_DIR)/tech.tcl: flow/tech/make_tech.tcl $(R20_TECH_DIR)/layer_rc.txt
+	TECH_DIR=$(R20_TECH_DIR) TECH_TRACK_SHARE="$(R20_TRACK_SHARE)" $(PNR_RUN) $< 2>&1 | tee $(R20_TECH_DIR)/make_tech.log
+
+synth-2.0: $(R20_ROOT)/.made $(R20_TECH_DIR)/tech.tcl
 	$(r20_make) synth
 
 place-2.0: synth-2.0
@@ -120,7 +137,7 @@ $(eval $(call fill_release,2.0))
 fill-checks-2.0: $(R20_FILL)
 	$(MAKE) fill-checks FILL_METAL=$(R20_FILL) FILL_DEF=$(FILL_DEF_2.0) FILL_NETLIST=$(FILL_NETLIST_2.0) \
 		FILL_CONFIG=$(R20_CONFIG) FILL_SIGNOFF=$(R20_SIGNOFF) FILL_DIR=$(R20_FILL_CHECKS) FILL_SDC_func=$(R20_FUNC_SDC) \
-		FILL_RC_PART=flow/tech/fill_rc_2_0.txt
+		FILL_RC_PART=flow/tech/fill_rc_2_0.txt FILL_TECH=$(R20_TECH_DIR)/tech.tcl
 	mkdir -p $(R20_FILL_CHECKS)/parasitics
 	ln -sfn ../filled/rcx_slow.spef $(R20_FILL_CHECKS)/parasitics/slow_1p08V_125C.spef
 	ln -sfn ../filled/rcx.spef $(R20_FILL_CHECKS)/parasitics/typ_1p20V_25C.spef

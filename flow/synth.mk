@@ -19,7 +19,7 @@ $(TECH_DIR)/layer_rc.txt: flow/tech/extract_rc.tcl
 	TECH_DIR=$(TECH_DIR) $(RCX) $< 2>&1 | tee $(TECH_DIR)/extract_rc.log
 
 $(TECH_DIR)/tech.tcl: flow/tech/make_tech.tcl $(TECH_DIR)/layer_rc.txt
-	TECH_DIR=$(TECH_DIR) $(PNR_RUN) $< 2>&1 | tee $(TECH_DIR)/make_tech.log
+	TECH_DIR=$(TECH_DIR) TECH_TRACK_SHARE="$(TECH_TRACK_SHARE)" $(PNR_RUN) $< 2>&1 | tee $(TECH_DIR)/make_tech.log
 
 synth: $(SYNTH_DIR)/cheddar_mac.v
 

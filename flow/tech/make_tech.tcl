@@ -58,6 +58,10 @@ set fillers [lmap entry [lsort -integer -decreasing -index 0 $fillers] { lindex 
 # bundle on every second track. Metal1 holds short pin-access pieces beside the cells' own
 # Metal1 and takes the mean of the two bundles. Slow corners take the capacitance 12% higher
 # and fast ones 12% lower.
+# A block whose routed layer sits between the two bundles names the layer and
+# the share of the way from the sparse to the full bundle in
+# TECH_TRACK_SHARE, as measured by the layer fit of its routed nets.
+set track_share [expr {[info exists ::env(TECH_TRACK_SHARE)] ? $::env(TECH_TRACK_SHARE) : ""}]
 set file [open $out/layer_rc.txt]
 set layer_rc {}
 set via_rc {}
@@ -66,6 +70,9 @@ foreach line [split [read $file] \n] {
     if {[llength $line] == 4} {
         lassign $line layer ohms full sparse
         set capacitance [expr {$layer eq "Metal1" ? ($full + $sparse) / 2 : $sparse}]
+        if {[dict exists $track_share $layer]} {
+            set capacitance [expr {$sparse + [dict get $track_share $layer] * ($full - $sparse)}]
+        }
         dict set layer_rc $layer [list [expr {$ohms / 1000.0}] [expr {$capacitance / 1000.0}]]
     } else {
         dict set via_rc [lindex $line 0] [expr {[lindex $line 1] / 1000.0}]
