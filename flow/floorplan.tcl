@@ -134,7 +134,7 @@ if {$pin_table eq ""} {
 } else {
     # A release that drops into an earlier one's place takes that release's
     # pin shapes as they are, and every signal port must have one
-    set tech [$db getTech]
+    set technology [$db getTech]
     set file [open $pin_table]
     set placed {}
     foreach line [split [read $file] \n] {
@@ -145,7 +145,7 @@ if {$pin_table eq ""} {
             error "pin table $pin_table names $name, which is no port"
         }
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+        odb::dbBox_create $bpin [$technology findLayer $layer_name] $x1 $y1 $x2 $y2
         $bpin setPlacementStatus PLACED
         lappend placed $name
     }
