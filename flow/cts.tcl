@@ -61,13 +61,13 @@ foreach cell $sinks {
 }
 set root_x [expr {$sum_x / [llength $sinks]}]
 set root_y [expr {min(max($sum_y / [llength $sinks], $middle_bottom + 10 * $row_height), $middle_top - 10 * $row_height)}]
-# The hand-built tree puts them in the south channel at the mouth of the
-# gap instead, next to the clock pins, and the root buffer beside each one
-# drives the trunk.
+# The hand-built and inverter trees put them in the south channel at the
+# mouth of the gap instead, next to the clock pins, and the first cells of
+# each tree beside them drive the trunk.
 set channel_y [expr {$outer_top + $sram_halo_y + $row_height}]
 set offset 0
 foreach clock $clock_roots {
-    if {$cts_tree eq "hand"} {
+    if {$cts_tree in {hand inverter}} {
         place_inst -name [root_mux $clock] -location [list [expr {$gap_x + $offset - 10}] $channel_y] -status PLACED
     } else {
         place_inst -name [root_mux $clock] -location [list [expr {$root_x + $offset}] $root_y] -status PLACED
@@ -80,9 +80,13 @@ puts [format "root muxes at %.1f %.1f um, clock pins under the gap at %.1f um" $
 # Each clock pin gets a strong buffer in the south channel at the mouth of
 # the gap, the nearest rows to the pin, which drives the wire up the gap to
 # the root muxes. A second buffer where the gap opens into the middle region
-# only added its own delay.
+# only added its own delay. The inverter tree keeps the buffer on the scan
+# clock alone, because sign-off wants a buffer behind every input that is
+# not a clock.
 set trunk_cells {}
-foreach port [expr {$cts_tree eq "hand" ? {} : $gap_pins}] {
+set trunk_ports [expr {$cts_tree eq "hand" ? {} : $cts_tree eq "inverter" ? [lmap port $gap_pins {
+    expr {$port in $clock_roots ? [continue] : $port}}] : $gap_pins}]
+foreach port $trunk_ports {
     lappend trunk_cells [insert_buffer -net [get_nets -of_objects [get_ports $port]] \
         -buffer_cell $tech(clock_root_buffer) -location [list $gap_x $channel_y] \
         -buffer_name ${port}_port_buffer -net_name ${port}_trunk]
@@ -111,10 +115,12 @@ foreach inst [$block getInsts] {
 set root_nets [lmap port $clock_roots {get_full_name [root_mux_net $port]}]
 set tree_options [list -buf_list $tech(clock_buffers) -root_buf $tech(clock_root_buffer) \
     -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones]
-if {$cts_tree ne "builder"} {
+if {$cts_tree in {hand gated}} {
     source flow/cts_hand.tcl
+} elseif {$cts_tree eq "inverter"} {
+    source flow/cts_inverter.tcl
 }
-if {$cts_tree ne "hand"} {
+if {$cts_tree in {builder gated}} {
     estimate_parasitics -placement
     if {$cts_tree eq "builder"} {
         clock_tree_synthesis -clk_nets $gate_nets {*}$tree_options
@@ -149,7 +155,7 @@ if {abs($gap) >= $cts_balance_tolerance} {
 
 # Repair resizes and removes buffers that were placed by hand unless they
 # are kept
-if {$cts_tree eq "hand"} {
+if {$cts_tree in {hand inverter}} {
     foreach cell [concat $tree_cells $balance_cells] {
         set_dont_touch [get_cells [$cell getName]]
     }

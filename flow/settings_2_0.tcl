@@ -14,3 +14,40 @@ set place_gate_early    0.80
 
 # The pins are release 1.4's, so that release 2.0 drops into its place
 set pin_table           flow/pins_1_4.txt
+
+# Clock tree
+# Release 2.0 takes the inverter trees of the fifth clock-tree attempt, and
+# CTS_TREE=builder gives back the tree builder's.
+set cts_tree [expr {[info exists ::env(CTS_TREE)] ? $::env(CTS_TREE) : "inverter"}]
+
+# Cells by level. Each inverter is then sized to carry its load within a
+# stage effort of 4.5. Balance may size an inverter or buffer down, but not
+# past an effort of 8. Without that limit one branch drove 0.45 pF with an
+# sg13g2_inv_4, and its edge took 0.71 ns at sign-off (run T5d).
+set cts_leaf_inverter      sg13g2_inv_4
+set cts_gate_inverter      sg13g2_inv_8
+set cts_branch_inverter    sg13g2_inv_16
+set cts_root_inverter      sg13g2_inv_4
+set cts_gate_buffer        sg13g2_buf_8
+set cts_inverters          {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set cts_stage_effort       4.5
+set cts_stage_effort_limit 8
+
+# Groups
+# A leaf spans at most 150 um (x plus y), because a few leaves of eight
+# registers spread over 500 um set the skew.
+set cts_leaf_span          150
+set cts_region_size        4
+set cts_centre_size        4
+set cts_trunk_size         3
+
+# Balance buffers, fastest first. The hold cells give an ungated branch the
+# 0.3 to 0.45 ns that a gate and its driver take, and the trim buffer behind
+# fills the steps between them. A gate gets a buffer when it is early by
+# more than 0.10 ns, the least buffer's delay, and loses it when the buffer
+# leaves it within 0.02 ns of the latest register.
+set cts_pad_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set cts_trim_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_pad_least          0.10
+set cts_pad_keep           0.02
