@@ -202,12 +202,20 @@ Other sign-off runs of the inverter tree:
      - No trim buffers and no effort limit on balance
      - 1.759
      - 0.215
+   * - T5f
+     - A gate that loses its pad never gets one again, six rounds
+     - 1.759
+     - 0.222
 
 T5d is the fastest, but balance left one branch with an ``sg13g2_inv_4`` on
 0.45 pF, whose edge took 712 ps at sign-off. T5b followed the extraction,
 which gave the tree's nets 10 to 17% more capacitance than the estimate on
 the latest path of an earlier run, and T5c copied the builder's spacing
-rule. Both came out worse.
+rule. Both came out worse. T5f stopped gates from gaining and losing their
+pads in every round, which brought the gates and branches from 0.15 to
+0.14 ns apart at the checkpoint, but not the skew at sign-off. Repeated runs
+with such small changes moved the sign-off figures by 0.03 to 0.05 ns either
+way, so none of them is counted as a gain.
 
 What limits it
 --------------
