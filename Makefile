@@ -60,7 +60,7 @@ grt: $(LAYOUT)/5_grt.odb
 drt: $(LAYOUT)/6_drt.odb
 final: $(LAYOUT)/7_final.odb $(LAYOUT)/final.gds $(LAYOUT)/7_final.png
 
-$(LAYOUT)/4_cts.odb: flow/cts.tcl $(BACKEND_COMMON) $(LAYOUT)/3_place.odb
+$(LAYOUT)/4_cts.odb: flow/cts.tcl $(wildcard flow/cts_*.tcl) $(BACKEND_COMMON) $(LAYOUT)/3_place.odb
 	mkdir -p $(LOGS)
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
