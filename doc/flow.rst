@@ -1158,7 +1158,7 @@ and slack, 1,049 of them down, after the tree had timed them, and one
 endpoint read 0.32 ns optimistic. Global route now
 repairs only when a path is short of its margin (``grt_repair_short_only``).
 
-.. list-table:: Stage margins against the measured gap, release 2.0, run R1 (ns)
+.. list-table:: Stage margins against the measured gap, release 2.0, run R3 (ns)
    :header-rows: 1
 
    * - Stage
@@ -1169,31 +1169,41 @@ repairs only when a path is short of its margin (``grt_repair_short_only``).
    * - Placement
      - 0.45
      - yes
-     - +0.354
-     - +0.087
+     - +0.125
+     - +0.081
    * - Clock tree
      - 0.25
      - yes
-     - +0.104
-     - +0.006
+     - −0.069 (pessimistic)
+     - −0.007
    * - Global route
      - 0.25
      - only when short
-     - +0.104
-     - +0.006
+     - −0.069 (pessimistic)
+     - −0.007
    * - Detailed route
      - 0.08
      - no
-     - −0.114 (pessimistic)
-     - −0.010
+     - −0.106 (pessimistic)
+     - −0.005
    * - Routed repair
      - 0.04
      - yes
-     - −0.114 (pessimistic)
-     - −0.011
+     - −0.106 (pessimistic)
+     - −0.005
 
-Run R1 measures against sign-off's timing of the unfilled layout. The other
-margins and the RC table stand, since no measurement asks for a change.
+Run R3 measures against sign-off's timing of the unfilled layout. On run R1,
+before release 2.0 had its own Metal3 value, the placement gap was +0.354 ns
+and the clock tree's +0.104 ns. The other margins stand, since no
+measurement asks for a change.
+
+Release 2.0's table differs from release 1.0's in one value. Its routing
+fills Metal3 more densely, and on its layout R2 the layer fit put Metal3's
+capacitance 10.3% over the table, past the requirement's 10%. The table
+then takes Metal3 an eighth of the way from the bundle on every second track
+to the bundle on every track: ``TECH_TRACK_SHARE`` names the layer and the
+share for ``flow/tech/make_tech.tcl``, and ``make tech-2.0`` writes the
+set-up into ``build/tech_2_0/``. On R3 every layer lies within 6.1%.
 
 Correlation
 -----------

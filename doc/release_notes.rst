@@ -9,8 +9,58 @@ one register, release 1.2 an ECO on release 1.1's layout that fixes a fault
 of the transmit window, release 1.3, the tape-out database, an ECO on
 release 1.2's layout that adds spare cells, timing of scan capture and metal
 fill, and release 1.4 a metal-only ECO on release 1.3's that fixes design
-review G9 with the spares. All five releases are rebuilt by ``make signoff``
-from a clean checkout.
+review G9 with the spares. Release 2.0 is the 125 MHz speed grade, a new
+tape-out database in release 1.4's outline and pins. All six releases are
+rebuilt by ``make signoff`` from a clean checkout.
+
+Release 2.0
+===========
+
+Release 2.0 runs the core clock at 8.00 ns (125 MHz) and the register clock
+at 16.00 ns. Its logic, ports, registers and cycle counts are release 1.4's,
+so one subframe every 34 cycles each way is now 7.5 Gb/s, and the die, the
+pins and their order are release 1.4's, so it takes release 1.4's place on
+the chip. Its layout is new and was built in one pass of the flow, with its
+own base masks, spares, decaps and fill (*Cheddar-MAC specification*,
+section "Release 2.0").
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - Change
+   * - RTL and bench
+     - None. Release 1.4's RTL and its locked bench, which runs at the 125
+       MHz periods
+   * - Constraints
+     - ``constraints/cheddar_mac_func_125mhz.sdc``: 8.00 ns, half-period
+       budgets of 4.00 ns for the resets and scan ports, the neighbours' port
+       delays as before, and 0.18 ns of chip skew on the crossings between
+       the two clocks (design review K1). Shift and capture as before
+   * - Layout
+     - A new database in release 1.4's outline, with release 1.4's pins
+       (``flow/pins_1_4.txt``) and SRAM places, 25,767 placed cells, 312
+       spare cells with 24 spare flops on the scan chains, 159,525 decaps
+       and fill on every layer
+   * - Scan
+     - Chains stitched anew, the longest 489 flops, so a load takes 489
+       cycles (*Cheddar-MAC integration notes*, section "Scan and test")
+   * - Flow
+     - Placement repairs setup to a margin of 0.45 ns with clock gates
+       clocked early, global route repairs only when short of its margin, a
+       repair stage on the routed extraction, the one-pass tape-out settings
+       (``flow/settings_2_0.tcl``), the fill stage as one script
+       (``flow/fill.py``), fill's part of the RC table for release 2.0
+       (``flow/tech/fill_rc_2_0.txt``), and release 2.0's sign-off
+       configuration (``signoff/cheddar_mac_2_0.toml``)
+
+For software, every time that the block counts in cycles is shorter by 8.00
+/ 8.70: the ACK timeout's reset value is 4.10 us and its floor 512 ns, and a
+subframe counter wraps after 19.5 minutes at full rate.
 
 Release 1.4
 ===========

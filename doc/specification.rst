@@ -2144,6 +2144,14 @@ built with, so they rebuild byte for byte.
   ``u_tx_window.head_index[0]`` 0.32 ns optimistic, over the 0.26 ns that
   the correlation allows. On run R1 the largest gap from the clock tree on
   is 0.104 ns.
+* Release 2.0 has its own technology set-up. On its layout R2 the layer fit
+  of the routed nets put Metal3 at 0.1576 fF/um, 10.3% over the table's
+  0.1414 fF/um, so the requirement's 10% did not hold. Release 1.0's Metal3
+  is 0.1501 fF/um, within 5.8%. Release 2.0's routing fills Metal3 more
+  densely, and its table takes Metal3 an eighth of the way from the bundle
+  on every second track to the bundle on every track (0.1574 fF/um). On run
+  R3, built with it, Metal3 lies within 3.5% and every layer within 6.1%.
+  No other value of the table changes.
 * The tape-out database is built in one pass: spares after global placement,
   decaps ahead of detailed routing, capture timed and repaired beside func
   and shift, a repair stage on the routed extraction, and the fill stage

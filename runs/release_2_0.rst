@@ -91,6 +91,60 @@ skew to the crossings' uncertainty, and R2 meets it. R2 also has the routed
 repair's fixes: hold at both corners, resized cells freed for legalisation,
 and decaps back only where they stood before routing.
 
+The whole sign-off X14 of R2 passed every check but the record, which a
+first run of a configuration cannot pass, and X15, with ``--record``, gave
+SIGNOFF PASS. The project's layer RC check then failed on R2::
+
+    Metal3    793488   42.1   0.4409   0.4419    -0.2   0.1414   0.1576   -10.3  FAIL
+
+The table takes Metal3 at the bundle with a free track beside every wire,
+which release 1.0's routing matched within 5.8%, but R2's Metal3 sits 12.7%
+of the way to the full bundle. Release 2.0 now has its own technology
+set-up, in which Metal3 takes an eighth of the way (``R20_TRACK_SHARE`` in
+``flow/release_2_0.mk``). Its fill's part of the RC table was measured on
+R2's fill (run FC6), since release 1.3's part missed Metal3 by 2.2 points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 13 13 13 13
+
+   * - Run
+     - Change
+     - Setup, flow (ns)
+     - Setup and hold, sign-off (ns)
+     - Placement gap (ns)
+     - Largest gap from the tree on (ns)
+   * - R3
+     - Release 2.0's technology set-up, Metal3 at 0.1574 fF/um
+     - +0.395
+     - +0.478, +0.012
+     - +0.125
+     - −0.069 (pessimistic)
+
+.. list-table:: Layer fit of the routed nets against the table, C (%)
+   :header-rows: 1
+
+   * - Layer
+     - Release 1.0 (W5)
+     - R2
+     - R3
+   * - Metal2
+     - +2.2
+     - +3.0
+     - +6.1
+   * - Metal3
+     - −5.8
+     - −10.3
+     - −3.5
+   * - Metal4
+     - +4.8
+     - +7.0
+     - +1.0
+   * - Metal5
+     - −1.4
+     - −2.3
+     - −4.3
+
 Not checked
 -----------
 
