@@ -881,3 +881,12 @@ record of each run that decided something is named in the last column.
      - 0 (router)
      - –
      - Release 2.0
+   * - FP5
+     - the ``tool:`` row tried again in release 2.0's work: FP2's ``--only parasitics`` run on the DEF with 20,000 fill squares, signoff 1.6d; the three SPEFs equal to FP4's but for the date, so sign-off still times without fill
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - Release 2.0
