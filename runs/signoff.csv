@@ -22,19 +22,19 @@ cheddar_mac_2_0,bench_aggregate_turnaround_cycles,1111.5
 cheddar_mac_2_0,bench_rx_cycles_per_subframe,33.98
 cheddar_mac_2_0,bench_tx_cycles_per_subframe,34
 cheddar_mac_2_0,bench_tx_latency_cycles,4
-cheddar_mac_2_0,cell_area_um2,447400
+cheddar_mac_2_0,cell_area_um2,448282
 cheddar_mac_2_0,core_area_um2,2.94354e+06
 cheddar_mac_2_0,die_area_um2,3.11525e+06
 cheddar_mac_2_0,die_aspect_ratio,1.60124
 cheddar_mac_2_0,excepted_endpoints,0
 cheddar_mac_2_0,exceptions,6
-cheddar_mac_2_0,hold_slack_ns,0.054131
+cheddar_mac_2_0,hold_slack_ns,0.011774
 cheddar_mac_2_0,period_ns,8
-cheddar_mac_2_0,power_mw,34.59
-cheddar_mac_2_0,setup_slack_ns,0.330652
-cheddar_mac_2_0,synth_cells,19846
+cheddar_mac_2_0,power_mw,34.885
+cheddar_mac_2_0,setup_slack_ns,0.477507
+cheddar_mac_2_0,synth_cells,19900
 cheddar_mac_2_0,timed_endpoints,23030
-cheddar_mac_2_0,wire_length_um,1.88467e+06
+cheddar_mac_2_0,wire_length_um,1.86988e+06
 cheddar_mac_eco,bench_ack_turnaround_cycles,5
 cheddar_mac_eco,bench_aggregate_turnaround_cycles,1111.5
 cheddar_mac_eco,bench_rx_cycles_per_subframe,33.98
