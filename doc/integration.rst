@@ -86,6 +86,79 @@ release 1.4 from ``make eco-1.4``, with the same file names as release
 1.0's. The GDS of releases 1.3 and 1.4 holds the fill, and their SPEF and
 Liberty come from the extraction with fill.
 
+Release 2.0
+===========
+
+Release 2.0 is the 125 MHz speed grade: ``core_clk`` at 8.00 ns and
+``reg_clk`` at 16.00 ns. Its die, pins and pin order are release 1.4's shape
+for shape, so its LEF outline and pins equal release 1.4's and the chip
+replaces the views in place. Everything inside is new: cells, routing, base
+masks, spares, decaps and fill. Its views come from ``make release-2.0`` in
+``build/release_2_0/root/build/handoff/``, under the same file names, and its
+GDS, SPEF and Liberty hold or come from its fill. The sections below give
+release 1.0's figures unless they name release 2.0. Release 2.0 differs in
+these (whole sign-off X16, timing with fill FC7):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Figure
+     - Release 2.0
+   * - Setup and hold slack inside the block
+     - +0.478 and +0.012 ns; with fill +0.461 and +0.014 ns
+   * - Scan chains
+     - stitched anew with its 24 spare flops, the longest 489 flops, so a
+       load takes 489 cycles (section "Scan and test")
+   * - Spare cells
+     - 312, named ``spare_UNIT_CELL_N`` (section "Spare cells")
+   * - Row fillers
+     - 159,525 decap cells, placed before routing
+   * - Power on the workload
+     - 34.89 mW at 125 MHz (release 1.4: 31.49 mW at 115 MHz)
+
+The crossings between the two clocks carry the chip's skew in the
+constraints themselves: release 2.0's functional constraints add 0.18 ns to
+their uncertainty in both directions, so sign-off holds them to the same
+allowance as release 1.4's. The table gives the worst register-to-register
+crossings of X16's layout with that skew included, and the skew the chip may
+add on top of the 0.05 ns of hold uncertainty.
+
+.. list-table:: Worst slack of the crossing paths, release 2.0, func mode, run X16 (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Setup, core to reg
+     - Setup, reg to core
+     - Hold, core to reg
+     - Hold, reg to core
+     - ``reg_clk`` may lag by
+     - ``reg_clk`` may lead by
+   * - slow
+     - 3.539
+     - 3.518
+     - 0.529
+     - 0.536
+     - 0.71
+     - 0.72
+   * - typical
+     - 5.209
+     - 5.144
+     - 0.194
+     - 0.275
+     - 0.37
+     - 0.46
+   * - fast
+     - 6.113
+     - 6.032
+     - 0.012
+     - 0.135
+     - 0.19
+     - 0.32
+
+So release 2.0, like release 1.4, needs ``reg_clk`` within 0.18 ns of
+``core_clk`` at its pins, either way, at every corner.
+
 Outline and pins
 ================
 

@@ -43,8 +43,8 @@ What changed
        the two clocks (design review K1). Shift and capture as before
    * - Layout
      - A new database in release 1.4's outline, with release 1.4's pins
-       (``flow/pins_1_4.txt``) and SRAM places, 25,767 placed cells, 312
-       spare cells with 24 spare flops on the scan chains, 159,525 decaps
+       (``flow/pins_1_4.txt``) and SRAM places, 25,925 placed cells, 312
+       spare cells with 24 spare flops on the scan chains, 159,943 decaps
        and fill on every layer
    * - Scan
      - Chains stitched anew, the longest 489 flops, so a load takes 489
@@ -61,6 +61,100 @@ What changed
 For software, every time that the block counts in cycles is shorter by 8.00
 / 8.70: the ACK timeout's reset value is 4.10 us and its floor 512 ns, and a
 subframe counter wraps after 19.5 minutes at full rate.
+
+Sign-off
+--------
+
+The whole sign-off X16 of release 2.0 (``signoff run
+signoff/cheddar_mac_2_0.toml --record``, on the build of run R3) gave
+SIGNOFF PASS with 30 checks: setup +0.478 ns and hold +0.012 ns in func,
+shift and capture at every corner, the crossings between the clocks
+included with the chip's 0.18 ns of skew, no DRC marker with the density
+rules on the filled GDS, LVS passing, 34.89 mW on the workload at 125 MHz
+(release 1.4: 31.49 mW at 115 MHz) and 0.030% IR drop, equivalence of the
+final netlist with the RTL, the bench at the 125 MHz periods (34.0 and 33.98
+cycles per subframe, latency 5 of 6 and turnaround 5 of 10 cycles), 99.7% of
+lines and 98.4% of branches covered, every drawn mutant caught, and the
+frozen check of release 1.4's outline, pins and pin order. The project's
+timing with fill (``make fill-checks-2.0``, run FC7) gives setup +0.461 ns
+and hold +0.014 ns, every mode met at both corners. The project's checks
+(``make checks-2.0``) pass but the clock tree: scan chains, shift and their
+documented lengths, reset outputs, clock slew, TopMetal2, utilization, the
+layer RC (every layer within 6.1%), the slack correlation from the clock
+tree on (largest gap 0.108 ns, pessimistic) and the read-back of the views.
+The placement checkpoint's gap is 0.125 ns against its 0.45 ns margin. The
+release run, ``make signoff`` in a clean checkout of the release commit, is
+still to be made.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Figure
+     - Cause
+   * - Clock-tree insertion delay, a fifth attempt made
+     - ``core_clk`` 2.081 ns, skew 0.126 ns, ``reg_clk`` 2.107 ns, balance
+       0.050 ns (slow, func); the limits are 1.5, 0.15 and 0.15 ns
+     - The port, the root mux and a clock gate take about 0.8 ns before
+       the 2.2 mm trip to the registers. The inverter trees of the fifth
+       attempt (``CTS_TREE=inverter``) reach 1.786 ns but with 0.199 ns of
+       skew, so the tree builder's trees stay (*Clock tree, fifth attempt*)
+   * - Timing with fill at sign-off
+     - Sign-off's extraction leaves fill out
+     - As for releases 1.3 and 1.4 (``tool:`` row, tried again in FP5); the
+       project's extraction with fill stands in
+   * - Release run
+     - Not yet made
+     - The release run of 2.0, with releases 1.0 to 1.4, follows the
+       release commit
+
+View checksums
+--------------
+
+SHA-256 of the views that ``make release-2.0`` wrote for the build of X16.
+The SPEF files carry the time of their run and are compared net by net
+instead. The LEF has release 1.4's outline, pins and obstructions, and
+differs from it only in the pins' antenna areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - SHA-256
+   * - ``cheddar_mac.gds``
+     - ``00da7425fcf37bdef72611cdaa65828a148862fae8d46bd58d9ca2d53eb118c0``
+   * - ``cheddar_mac.v``
+     - ``8373c6d9255e4155fe69bbaff5c12fb0143d6aa9c87101f6653d81c5c6859f32``
+   * - ``cheddar_mac_pg.v``
+     - ``a3f6b9d8650992941a158d0eeb36a04549bb839ad8c893ddae4ba2b0271f7c85``
+   * - ``cheddar_mac.lef``
+     - ``949207bead0ae3c34b059679940b2cb85cde26d7a5d173dca34b2e9f44700d4a``
+   * - ``cheddar_mac_slow.lib``
+     - ``9b6eea9bdf25dbd84caf197f3854a94725a348b14fdaf367758edb8853a5484a``
+   * - ``cheddar_mac_typical.lib``
+     - ``80baf7689df75e80b1e9ddae29eac2a1e7d9b2a8dc5aa905a2bdcc565cb48b01``
+   * - ``cheddar_mac_fast.lib``
+     - ``fc8579bea7bc6b3e406ff93ca95126be0cd0e21e2b66bf0767b114f9fd439e20``
+   * - ``cheddar_mac.sdc``
+     - ``0be33973ef4092677c64b596e59d2c8380e22b7afeda82218dd641068f480514``
+
+Known limits
+------------
+
+The limits of release 1.4 hold for release 2.0 too, except those of the
+spares, since release 2.0 has spares of its own. Besides them:
+
+* Hold inside the block is +0.012 ns at the fast corner, on a crossing from
+  ``core_clk`` to ``reg_clk`` that carries the chip's 0.18 ns of skew, so
+  the chip must keep that allowance.
+* A scan load takes 489 cycles, seven more than on release 1.4.
+* The spare flops are clocked and on the chains, so they draw clock power in
+  every cycle.
 
 Release 1.4
 ===========

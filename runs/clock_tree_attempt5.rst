@@ -7,9 +7,13 @@ slow corner, with 0.155 ns of skew, and the last ``reg_clk`` register at
 2.059 ns. Our limits are 1.5 ns of insertion, 0.15 ns of skew and 0.15 ns
 between the mean arrivals of the two trees. This attempt builds both trees by
 hand from inverters. The script is ``flow/cts_inverter.tcl`` under
-``cts_tree`` = ``inverter``, which release 2.0's settings select.
-``CTS_TREE=builder make final-2.0`` gives back the builder's trees, and
-releases 1.0 to 1.4 keep them (release 1.0 still rebuilds at ``6ea2e2db``).
+``cts_tree`` = ``inverter``, and ``CTS_TREE=inverter make final-2.0`` builds
+them. The inverter trees miss both limits too, with more skew than the
+builder's, so release 2.0 keeps the builder's trees, and releases 1.0 to 1.4
+keep theirs (release 1.0 still rebuilds at ``6ea2e2db``). The runs below were
+made on release 2.0's layout before its spares and decaps existed. On the
+final layout (run X16) the builder's trees read 2.081 ns and 0.126 ns for
+``core_clk`` and 2.107 ns for ``reg_clk``.
 
 All runs are full layouts of release 2.0 judged with sign-off's slack, clocks
 and electrical groups and the project's ``check-clock-tree`` and
@@ -242,10 +246,7 @@ Not tried or not checked
 * In shift mode ``scan_clk`` is 0.17 ns later than ``core_clk``, since it
   passes its port buffer. Our check holds only the functional trees to the
   limits.
-* The layout make does not rebuild the clock-tree stage after a change of
-  ``flow/cts_inverter.tcl``, ``flow/cts_hand.tcl`` or the release's settings.
-  Remove ``build/release_2_0/root/build/layout/4_cts.odb`` first.
-* The floorplan stopped on release 2.0's pin table, because the pin loop
-  overwrote the ``tech`` array. It was fixed in its own commit.
+* The inverter trees were not built on the final layout with its spares,
+  decaps and Metal3 value.
 * DRC, LVS, power, IR, slack correlation and the other sign-off groups were
   not run on T5e.
