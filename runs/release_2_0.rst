@@ -145,8 +145,51 @@ R2's fill (run FC6), since release 1.3's part missed Metal3 by 2.2 points.
      - −2.3
      - −4.3
 
+The release's build
+-------------------
+
+Run R3, the build of ``70d76d6``, is release 2.0's candidate. Its whole
+sign-off X16 (``signoff run signoff/cheddar_mac_2_0.toml --record``, 29.0 min
+on eight threads) gave::
+
+    figures: ... synth_cells=19900 ... power_mw=34.885 period_ns=8 setup_slack_ns=0.47751
+      hold_slack_ns=0.011774 ...
+    SIGNOFF PASS cheddar_mac_2_0: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its fill (run F12, 5.9 min) meets every density rule, the lowest 800 um window
+at 26.2% (Metal2). The timing with fill (run FC7, ``make fill-checks-2.0``)::
+
+    mode     corner     setup    filled     cost      hold    filled     cost
+    func     slow     +0.4775   +0.4609  -0.0166   +0.1362   +0.1488  +0.0127
+    func     fast     +2.2857   +2.2847  -0.0009   +0.0118   +0.0189  +0.0071
+    shift    slow    +16.7299  +16.6898  -0.0401   +0.1379   +0.1508  +0.0129
+    shift    fast    +18.5539  +18.5421  -0.0117   +0.0183   +0.0141  -0.0042
+    capture  slow    +16.7299  +16.6898  -0.0401   +0.1379   +0.1508  +0.0129
+    capture  fast    +18.5539  +18.5421  -0.0117   +0.0183   +0.0141  -0.0042
+
+Fill adds 4.91% of the wire capacitance, and the unfilled figures equal
+sign-off's to the picosecond. ``make checks-2.0`` passes every check but the
+clock tree: scan chains, the shift through them and their documented lengths,
+reset outputs from the RTL and the netlist, clock slew (233 ps at most),
+TopMetal2, utilization (53.8% at the start), layer RC (within 6.1%, and 5.4%
+with the fill part), the slack correlation against the timing with fill
+(largest gap −0.108 ns from the clock tree on), the LEF, Liberty and SPEF
+read-backs and the identity of the views with what sign-off checked. The
+clock tree reads::
+
+    func   slow     core_clk    3421   1.955   2.031   2.081   0.126
+    func   slow     reg_clk      121   2.056   2.082   2.107   0.052
+    CLOCK TREE FAIL: func slow: core_clk insertion delay 2.081 ns over 1.50,
+      reg_clk insertion delay 2.107 ns over 1.50
+
+The chip's fill around the filled block puts no fill over it, and without the
+markers it does, as it must. The same flow rebuilt releases 1.0 to 1.4 at
+their release checksums (``6ea2e2db``, ``75cb8281``, ``e0f7f581``, filled
+``227e05ea`` and ``8538a892``, netlist ``b3b0876b``).
+
 Not checked
 -----------
 
-The runs above time the unfilled layout. The whole sign-off, the timing with
-fill and the project's checks of the release follow below.
+The release run, ``make signoff`` in a clean checkout of the release commit,
+is not yet made. The inverter trees of the fifth clock-tree attempt were not
+built on this layout.

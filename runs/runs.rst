@@ -890,3 +890,39 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - Release 2.0
+   * - X14
+     - whole sign-off of release 2.0 on R2: every check passes but ``record``, which a configuration's first run cannot pass; 29.4 min on 8 threads
+     - +0.331
+     - 0
+     - +0.054
+     - 0
+     - 0 (kit deck, density)
+     - 447,400
+     - Release 2.0
+   * - X15
+     - X14 again with ``--record``: SIGNOFF PASS, 30 checks; then the layer RC check failed on Metal3 (C −10.3%) and release 1.3's fill part on Metal3 (FC6)
+     - +0.331
+     - 0
+     - +0.054
+     - 0
+     - 0 (kit deck, density)
+     - 447,400
+     - Release 2.0
+   * - R3
+     - release 2.0 with its own technology set-up (Metal3 an eighth of the way to the full bundle), build of ``70d76d6``; every layer within 6.1%, every checkpoint within 0.26 ns
+     - +0.395 (flow), +0.478 (sign-off)
+     - 0
+     - +0.005 (flow), +0.012 (sign-off)
+     - 0
+     - 0 (router)
+     - 448,282
+     - Release 2.0
+   * - X16
+     - whole sign-off of R3 with ``--record``: SIGNOFF PASS, 30 checks; 34.89 mW, IR 0.030%; then FC7 (timing with fill met in every mode at both corners, +0.461 / +0.014 ns) and ``make checks-2.0``, passing but the clock tree (core_clk 2.081 ns); 29.0 min on 8 threads
+     - +0.478
+     - 0
+     - +0.012
+     - 0
+     - 0 (kit deck, density)
+     - 448,282
+     - Release 2.0
