@@ -182,8 +182,11 @@ clock tree reads::
     CLOCK TREE FAIL: func slow: core_clk insertion delay 2.081 ns over 1.50,
       reg_clk insertion delay 2.107 ns over 1.50
 
-The chip's fill around the filled block puts no fill over it, and without the
-markers it does, as it must. The same flow rebuilt releases 1.0 to 1.4 at
+The placement checkpoint reads at most 0.159 ns optimistic against the
+timing with fill (``make place-correlation-2.0``), inside its 0.45 ns
+margin. The chip's fill around the filled block puts no fill over it (86,818
+shapes around it), and without the markers it puts 35,949 over it, as it
+must. The same flow rebuilt releases 1.0 to 1.4 at
 their release checksums (``6ea2e2db``, ``75cb8281``, ``e0f7f581``, filled
 ``227e05ea`` and ``8538a892``, netlist ``b3b0876b``).
 

@@ -56,7 +56,7 @@ are in `doc/release_notes.rst`.
 | Cells | 19,449 synthesized | 19,900 synthesized, 25,925 placed | met |
 | Power on the workload | 31.49 mW | 34.89 mW | reported |
 | Pre-route per-layer R and C within 10% of OpenRCX | R within 0.9%, C within 5.5% | R within 1.2%, C within 6.1%; with fill within 5.4% | met |
-| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint from the clock tree on | 0.176 ns | 0.108 ns (pessimistic); placement 0.125 ns against its 0.45 ns margin | met |
+| Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint from the clock tree on | 0.176 ns | 0.108 ns (pessimistic); placement 0.159 ns against its 0.45 ns margin | met |
 | Clock skew 0.15 ns, insertion 1.5 ns, balance 0.15 ns (planning limits of the specification) | core_clk 0.209 and 2.009 ns, reg_clk 1.938 ns | core_clk 0.126 and 2.081 ns, reg_clk 2.107 ns, balance 0.050 ns | open, see `runs/clock_tree_attempt5.rst` |
 | Hand-off views read back as the chip reads them | pass | pass | met |
 | Release run, `make signoff` from a clean checkout | W16 on `d701ead`, 148.3 min | not yet made | open for 2.0 |
