@@ -135,6 +135,18 @@ as a grounded net and times it with sign-off's constraints::
     capture  fast    +18.3405  +18.3354  -0.0051   +0.0555   +0.0667  +0.0112
     FILL TIMING PASS: setup and hold met in 3 modes at 2 corners with and without fill
 
+This excerpt of FC4 leaves out the rows of shift and capture at the slow
+corner, and FC4's table was not kept, so they cannot be given. The whole
+table of FC5, the timing with fill of the final form (X13's build), is::
+
+    mode     corner     setup    filled     cost      hold    filled     cost
+    func     slow     +0.2104   +0.2041  -0.0062   +0.2375   +0.2858  +0.0484
+    func     fast     +2.7546   +2.7498  -0.0048   +0.0551   +0.0666  +0.0115
+    shift    slow    +16.0727  +16.0632  -0.0094   +0.2379   +0.2862  +0.0483
+    shift    fast    +18.3404  +18.3353  -0.0052   +0.0554   +0.0667  +0.0113
+    capture  slow    +16.0727  +16.0632  -0.0094   +0.2379   +0.2862  +0.0483
+    capture  fast    +18.3404  +18.3353  -0.0052   +0.0554   +0.0667  +0.0113
+
 The unfilled figures equal sign-off's to the picosecond. Fill adds 5.18% of
 the wire capacitance (release 1.3: 5.21%). Layer RC with the fill and the
 table's fill part passes (C within 5.5%), and the fill part measured on this
