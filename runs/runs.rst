@@ -926,3 +926,12 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck, density)
      - 448,282
      - Release 2.0
+   * - C10
+     - CI, ``bash .ci/run`` in a clean clone of ``78ccc4c`` with an empty HOME, now with release 2.0's bench at 125 MHz and its early check on the one-pass placement: passes in 6.8 min on 8 threads
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
