@@ -156,6 +156,9 @@ spares, since release 2.0 has spares of its own. Besides them:
 * A scan load takes 489 cycles, seven more than on release 1.4.
 * The spare flops are clocked and on the chains, so they draw clock power in
   every cycle.
+* Every figure of the interface is in cycles, so in time it shrinks with the
+  period (the ack turnaround of 10 cycles is 80 ns). Whether the PHY or a
+  peer at 115 MHz needs any of them in nanoseconds was not checked.
 
 Release 1.4
 ===========
