@@ -83,7 +83,8 @@ documented lengths, reset outputs, clock slew, TopMetal2, utilization, the
 layer RC (every layer within 6.1%), the slack correlation from the clock
 tree on (largest gap 0.108 ns, pessimistic) and the read-back of the views.
 The placement checkpoint's gap is 0.159 ns against the timing with fill
-(``make place-correlation-2.0``), inside its 0.45 ns margin. The
+(``make place-correlation-2.0``), inside its 0.45 ns margin. A build from a
+clean checkout (run B17) gave the signed layout and views byte for byte. The
 release run, ``make signoff`` in a clean checkout of the release commit, is
 still to be made.
 

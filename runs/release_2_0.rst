@@ -190,6 +190,12 @@ must. The same flow rebuilt releases 1.0 to 1.4 at
 their release checksums (``6ea2e2db``, ``75cb8281``, ``e0f7f581``, filled
 ``227e05ea`` and ``8538a892``, netlist ``b3b0876b``).
 
+A build from a clean checkout of ``cc937a2`` with an empty HOME (run B17,
+``make final eco eco-1.2 eco-1.3 eco-1.4 release-2.0``, 24.8 min) gave
+releases 1.0 to 1.4 at their checksums and release 2.0 byte for byte as X16
+signed it (DEF ``902646ac…``, filled GDS ``00da7425…``, netlist
+``8373c6d9…``).
+
 Not checked
 -----------
 

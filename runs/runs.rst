@@ -935,3 +935,12 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - –
+   * - B17
+     - clean-checkout build of ``cc937a2`` with an empty HOME (``make final eco eco-1.2 eco-1.3 eco-1.4 release-2.0``, no sign-off): releases 1.0 to 1.4 at their checksums (``6ea2e2db``, ``75cb8281``, ``e0f7f581``, filled ``227e05ea`` and ``8538a892``, netlist ``b3b0876b``), and release 2.0 equal to X16's build (DEF ``902646ac``, filled GDS ``00da7425``, netlist ``8373c6d9``); 24.8 min on 8 threads
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - Release 2.0
