@@ -278,8 +278,8 @@ leaf, ``net3304``, ``net4383``, ``net4530``, ``data_end_accepted``,
 ``source[1]``, ``state[1]``, ``ack_apply``), 14 tie nets (13 lost inputs)
 and 12 signal nets that the router moved aside.
 
-The bench (``eco/1.4/bench.patch``, written by a helper who did not write
-the RTL) now accepts the close beat only right after a CRC beat of a frame
+The bench (``eco/1.4/bench.patch``, written from the specification apart
+from the RTL) now accepts the close beat only right after a CRC beat of a frame
 that the PHY delivered into, requires the next beat after a CRC beat sent
 without end within 16 cycles of the later of R + 4 and that beat's
 acceptance, checks rule 7 after a close beat, and no longer offers a
@@ -299,7 +299,7 @@ every reachable state.
 Verilator, which sign-off's bench check uses, inlines each task at every
 call, and the bench's 75 calls of its case task made one generated file
 39.5 MB long: the bench check took 218 s in CI run C8 against 20 s for
-release 1.3, and CI 11.7 min. A helper then made the run build a queue of
+release 1.3, and CI 11.7 min. The run now builds a queue of
 its cases in the same order and run them through one call (B16): the file
 is 6.56 MB, the bench check 23 s, every run's log the same but for its
 statistics, and CI takes 6.1 min again (C9).

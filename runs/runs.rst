@@ -765,7 +765,7 @@ record of each run that decided something is named in the last column.
      - 446,584
      - ECO of release 1.4
    * - B15
-     - the bench for I7 (helper): close beat only after a PHY fault and a CRC beat, the frame's end within 16 cycles, rule 7 after it; ``make check-eco-open-frame-ends`` fails on the first form and passes on 1.4; coverage 784/786 lines, 366/372 branches; mutants all caught
+     - the bench for I7: close beat only after a PHY fault and a CRC beat, the frame's end within 16 cycles, rule 7 after it; ``make check-eco-open-frame-ends`` fails on the first form and passes on 1.4; coverage 784/786 lines, 366/372 branches; mutants all caught
      - –
      - –
      - –
@@ -810,7 +810,7 @@ record of each run that decided something is named in the last column.
      - –
      - –
    * - B16
-     - the 1.4 bench's cases run from one queue through one call of ``open_frame_case`` (helper): the largest generated file 39.2 to 6.56 MB, sign-off's bench check 197 to 23 s (1.3: 18 s), mutants 54 s; every run's log the same but for its statistics, both make targets as before
+     - the 1.4 bench's cases run from one queue through one call of ``open_frame_case``: the largest generated file 39.2 to 6.56 MB, sign-off's bench check 197 to 23 s (1.3: 18 s), mutants 54 s; every run's log the same but for its statistics, both make targets as before
      - –
      - –
      - –
