@@ -300,7 +300,7 @@ Verilator, which sign-off's bench check uses, inlines each task at every
 call, and the bench's 75 calls of its case task made one generated file
 39.5 MB long: the bench check took 218 s in CI run C8 against 20 s for
 release 1.3, and CI 11.7 min. The run now builds a queue of
-its cases in the same order and run them through one call (B16): the file
+its cases in the same order and runs them through one call (B16): the file
 is 6.56 MB, the bench check 23 s, every run's log the same but for its
 statistics, and CI takes 6.1 min again (C9).
 
