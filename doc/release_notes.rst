@@ -107,8 +107,8 @@ Open items
        skew, so the tree builder's trees stay (*Clock tree, fifth attempt*)
    * - Timing with fill at sign-off
      - Sign-off's extraction leaves fill out
-     - As for releases 1.3 and 1.4 (``tool:`` row, tried again in FP5); the
-       project's extraction with fill stands in
+     - As for releases 1.3 and 1.4 (``tool:`` row, tried again in FP5 and
+       FP6); the project's extraction with fill stands in
    * - Release run
      - Not yet made
      - The release run of 2.0, with releases 1.0 to 1.4, follows the

@@ -944,3 +944,12 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - Release 2.0
+   * - FP6
+     - the ``tool:`` row tried again at the start of release 2.0's release run: FP2's ``--only parasitics`` run on the DEF with 20,000 fill squares, signoff 1.6d, 4 threads; the three SPEFs equal to FP5's but for the date, so sign-off still times without fill
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - Release 2.0

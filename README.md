@@ -77,9 +77,9 @@ missed on every release, so `make signoff` ends with an error on the
 project's clock-tree check; release 2.0's fifth attempt with inverter trees
 cut the insertion to 1.786 ns but raised the skew, and was not adopted.
 Sign-off's extraction leaves fill out (a `tool:` row in `signoff/pending`,
-tried again in FP5); the project's timing with fill stands in. Releases 1.0
-and 1.1 keep design review L2, and 1.0 to 1.3 keep G9, as errata that
-`doc/release_notes.rst` describes with the other known limits.
+tried again in FP5 and FP6); the project's timing with fill stands in.
+Releases 1.0 and 1.1 keep design review L2, and 1.0 to 1.3 keep G9, as
+errata that the release notes describe with the other known limits.
 
 ## Building
 
