@@ -861,16 +861,16 @@ Figures of releases 1.0 to 1.3
 These are the targets against the figures of each release, as the README
 held them until release 1.4. Release 1.0's figures are from its release run
 W8, ``make signoff`` in a clean checkout of its release commit ``f828ca7``
-(``runs/signoff_release.rst``), which rebuilt the final layout of commit
+(run record *Sign-off for release 1.0*), which rebuilt the final layout of commit
 ``24b81a4`` byte for byte. Release 1.1's are from run X5, the ECO's whole
 sign-off of commit ``1a693ac``, and from ``make eco-checks`` on the same
-build (``runs/eco_release_1_1.rst``). Release 1.2's are from run X6, the
+build (run record *ECO of release 1.1*). Release 1.2's are from run X6, the
 whole sign-off of its ECO built from commit ``4718748``, and from ``make
-eco-checks-1.2`` on the same build (``runs/eco_release_1_2.rst``). Release
+eco-checks-1.2`` on the same build (run record *ECO of release 1.2*). Release
 1.3's are from run X9, the whole sign-off of its ECO (with decaps) and fill
 built from commit ``148dde6``, from the fill stage's run F6 on the same
 build, and from ``make eco-fill-checks-1.3`` (run FC3) and ``make
-eco-checks-1.3`` on it (``runs/eco_release_1_3.rst``). The bench figures are
+eco-checks-1.3`` on it (run record *ECO of release 1.3*). The bench figures are
 the largest over all runs of each release's bench (ten for 1.0 and 1.1,
 twelve for 1.2 and 1.3). Figures "with fill" are the project's own
 extraction and timing of the filled layout, which stand in because
@@ -1036,7 +1036,8 @@ sign-off's extraction leaves fill out.
      - core_clk 0.211 ns and 2.001 ns, reg_clk 1.928 ns
      - core_clk 0.211 ns and 2.006 ns, reg_clk 1.934 ns
      - core_clk 0.211 ns and 2.009 ns, reg_clk 1.937 ns
-     - open after four attempts, see ``runs/clock_tree_attempt4.rst``
+     - open after four attempts, see run record *Clock tree, fourth
+       attempt*
    * - Hand-off views read back as the chip reads them
      - LEF, Liberty within 5 ps of flat timing at three corners, SPEF equal
        to sign-off's, netlists and GDS equal to what sign-off checked
@@ -1171,7 +1172,8 @@ Testbench
   holds data back, the end of a retransmission read up to four beats ahead
   of the PHY, a release up to eight beats ahead of the host, and an ack timer
   expiry that shows at no port assumed twelve cycles after its count.
-  The list is in ``tb/README.rst``, section "Limits of the bench".
+  The list is in the bench's own document, *Cheddar-MAC top
+  testbench*, section "Limits of the bench".
 * The repeat tolerance after a resync is granted whenever the predictor
   applies one, so a repeat that the design should not make in that window
   would pass.

@@ -350,6 +350,6 @@ Not checked
 -----------
 
 The bench reaches the drop in each cycle that the plan names, with both PHY
-models (see the bench's record in ``tb/README.rst``). A core reset in the
+models (see the bench's own document, *Cheddar-MAC top testbench*). A core reset in the
 cycle of the drop is worked by reasoning only: the owed flop has a
 synchronous reset on its data input like every other register.

@@ -140,7 +140,7 @@ the time-out after 15 minutes with 10 of its 12 assertions proved. The
 team's equivalence checker gave no answer on the same cut. It found no
 relation between the registers that excludes the unreachable state with
 ``drain_active`` at 1 and ``issue_active`` at 0 (exit 2,
-``tools/README.rst``). SymbiYosys stands in for it at this step.
+*Team tools*). SymbiYosys stands in for it at this step.
 
 Negative case
 -------------

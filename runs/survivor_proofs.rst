@@ -172,7 +172,7 @@ question for each unit. It proves ``offset[5]`` and ``held_owed`` equivalent
 after one reset tick, and finds ``answer`` not equivalent at
 ``ack_request``. The job holds only the first reset to two ticks, and a
 later reset of one edge shows the stale value. It cannot hold every reset
-to two cycles, so SymbiYosys proves mutant 4 (``tools/README.rst``).
+to two cycles, so SymbiYosys proves mutant 4 (*Team tools*).
 
 Mutant 102 is visible
 ---------------------

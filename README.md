@@ -34,10 +34,10 @@ Release 1.4's figures are from its whole sign-off X13 on the build of
 Release 2.0's are from its whole sign-off X16 (`signoff run
 signoff/cheddar_mac_2_0.toml --record`) on the build of `70d76d6`, its
 timing with fill FC7 (`make fill-checks-2.0`) and `make checks-2.0` on the
-same build (`runs/release_2_0.rst`). Figures "with fill" are the project's own
+same build (run record *Release 2.0*). Figures "with fill" are the project's own
 extraction and timing of the filled layout, which stand in because
 sign-off's extraction leaves fill out. The figures of releases 1.0 to 1.3
-are in `doc/release_notes.rst`.
+are in the release notes.
 
 | Target | Release 1.4 (115 MHz) | Release 2.0 (125 MHz) | Status |
 |---|---|---|---|
@@ -57,7 +57,7 @@ are in `doc/release_notes.rst`.
 | Power on the workload | 31.49 mW | 34.89 mW | reported |
 | Pre-route per-layer R and C within 10% of OpenRCX | R within 0.9%, C within 5.5% | R within 1.2%, C within 6.1%; with fill within 5.4% | met |
 | Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint from the clock tree on | 0.176 ns | 0.108 ns (pessimistic); placement 0.159 ns against its 0.45 ns margin | met |
-| Clock skew 0.15 ns, insertion 1.5 ns, balance 0.15 ns (planning limits of the specification) | core_clk 0.209 and 2.009 ns, reg_clk 1.938 ns | core_clk 0.126 and 2.081 ns, reg_clk 2.107 ns, balance 0.050 ns | open, see `runs/clock_tree_attempt5.rst` |
+| Clock skew 0.15 ns, insertion 1.5 ns, balance 0.15 ns (planning limits of the specification) | core_clk 0.209 and 2.009 ns, reg_clk 1.938 ns | core_clk 0.126 and 2.081 ns, reg_clk 2.107 ns, balance 0.050 ns | open, see run record *Clock tree, fifth attempt* |
 | Hand-off views read back as the chip reads them | pass | pass | met |
 | Release run, `make signoff` from a clean checkout | W16 on `d701ead`, 148.3 min | not yet made | open for 2.0 |
 
@@ -69,7 +69,7 @@ the density rules among them. Its timing with fill meets setup and hold in
 every mode at both corners, both correlation figures hold, and the project's
 checks pass but the clock tree. Releases 1.0 to 1.4 rebuild byte for byte at
 their release checksums from this flow (build of `70d76d6`), and release
-1.4's release run W16 signed each of them off (`runs/signoff_release_1_4.rst`).
+1.4's release run W16 signed each of them off (run record *Sign-off for release 1.4*).
 
 Open: the release run of release 2.0, `make signoff` in a clean checkout of
 its release commit, is not yet made. The clock tree's planning limits are
@@ -85,8 +85,8 @@ errata that the release notes describe with the other known limits.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the team's synthesis, layout, simulation and equivalence tools, which are
-named only in `tools/` (see `tools/README.rst` for their versions and the step
-each runs). Open tools (OpenROAD for the wire table and pictures, KLayout for
+named only in `tools/` (see *Team tools* in `tools/` for their versions and the
+step each runs). Open tools (OpenROAD for the wire table and pictures, KLayout for
 the GDS merge, the fill and the mask comparison, Rumur for the protocol
 models, SymbiYosys for the proofs of mutant survivors) do the rest. The kit is
 read at run time from `$PDK_ROOT/ihp-sg13g2`.
