@@ -96,11 +96,15 @@ checks-2.0: views-2.0 fill-checks-2.0
 		HANDOFF_PARASITICS=$(abspath $(R20_FILL_CHECKS))/parasitics
 
 # The placement checkpoint's figure, which sets the placement margin. It is
-# measured, not held to the 0.26 ns of the later checkpoints, so the table
-# is written whatever it shows.
+# held to that margin (margin,place of the technology set-up), not to the
+# 0.26 ns of the later checkpoints. A missing margin, a crash or a gap over
+# the margin fails the target.
 place-correlation-2.0: final-2.0
-	-$(r20_make) check-slack-correlation SIGNOFF_OUT=$(R20_SIGNOFF) CHECKPOINTS=3_place \
-		CHECKS=build/checks/place_correlation \
+	rm -rf $(R20_ROOT)/build/checks/place_correlation
+	margin=$$(awk '$$1 == "margin,place" { print $$2 }' $(R20_TECH_DIR)/tech.tcl); \
+	test -n "$$margin" || { echo "SLACK CORRELATION FAIL: no margin,place in $(R20_TECH_DIR)/tech.tcl"; exit 1; }; \
+	$(r20_make) check-slack-correlation SIGNOFF_OUT=$(R20_SIGNOFF) CHECKPOINTS=3_place \
+		CHECKS=build/checks/place_correlation CORRELATION_LIMIT=$$margin \
 		CORRELATION_REFERENCE=$(abspath $(R20_FILL_CHECKS))/filled/func_slow.endpoints.txt
 	cat $(R20_ROOT)/build/checks/place_correlation/slack_correlation.txt
 

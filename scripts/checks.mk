@@ -182,10 +182,13 @@ check-layer-rc: scripts/layer_rc_fit.py $(CHECKS)/routed_nominal.spef build/tech
 
 # Checkpoint slack against sign-off on the 500 worst endpoints
 # With CORRELATION_REFERENCE, the endpoints of the timing with fill stand in
-# for sign-off's, which does not count the fill.
+# for sign-off's, which does not count the fill. CORRELATION_LIMIT replaces
+# the 0.26 ns of the checkpoints from the clock tree on.
 check-slack-correlation: scripts/slack_correlation.py
+	mkdir -p $(CHECKS)
 	$(PYTHON) scripts/slack_correlation.py --signoff $(SIGNOFF_SLOW) --signoff-def $(SIGNOFF_OUT)/layout/final.def \
 		$(if $(CORRELATION_REFERENCE),--reference $(CORRELATION_REFERENCE)) \
+		$(if $(CORRELATION_LIMIT),--limit $(CORRELATION_LIMIT)) \
 		--def $(FINAL_DEF) --reports build/layout/reports $(addprefix --checkpoint ,$(CHECKPOINTS)) \
 		--table $(CHECKS)/slack_correlation.txt --details $(CHECKS)/slack_correlation \
 		2>&1 | tee $(CHECKS)/slack_correlation.log

@@ -61,7 +61,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the flow's final DEF")
     parser.add_argument("--table", required=True)
     parser.add_argument("--details", required=True, help="folder for the per-endpoint lists")
+    parser.add_argument("--limit", type=float, default=LIMIT_NS,
+                        help=f"largest gap in ns (default {LIMIT_NS}, the requirements' figure from the clock tree "
+                        "on); the placement checkpoint is held to its stage margin instead")
     args = parser.parse_args()
+    limit = args.limit
 
     try:
         # The checkpoints and sign-off must come from one run of the flow.
@@ -103,7 +107,7 @@ def main():
                     difference = slacks[endpoint] - reference
                     differences.append((abs(difference), difference, endpoint))
                     detail.write(f"{endpoint} {reference:.4f} {slacks[endpoint]:.4f} {difference:+.4f}\n")
-                elif floor - reference > LIMIT_NS:
+                elif floor - reference > limit:
                     proven.append(endpoint)
                     detail.write(f"{endpoint} {reference:.4f} >{floor:.4f} >{floor - reference:+.4f}\n")
                 else:
@@ -111,14 +115,14 @@ def main():
                     detail.write(f"{endpoint} {reference:.4f} >{floor:.4f} unknown\n")
         largest, signed, where = max(differences) if differences else (0.0, 0.0, "-")
         mean = sum(item[1] for item in differences) / len(differences) if differences else 0.0
-        over = sum(1 for item in differences if item[0] > LIMIT_NS) + len(proven)
+        over = sum(1 for item in differences if item[0] > limit) + len(proven)
         verdict = "pass" if over == 0 and not undecided and differences else "FAIL"
         rows.append(
             f"{checkpoint:<10} {len(worst):5d} {len(differences):6d} {mean:+8.3f} {signed:+8.3f} {over:5d} "
             f"{len(undecided):6d}  {verdict}  {where}"
         )
         if over:
-            failures.append(f"{checkpoint}: {over} endpoints off by more than {LIMIT_NS} ns, largest {signed:+.3f} ns at {where}")
+            failures.append(f"{checkpoint}: {over} endpoints off by more than {limit} ns, largest {signed:+.3f} ns at {where}")
         if undecided:
             failures.append(
                 f"{checkpoint}: {len(undecided)} of the {len(worst)} endpoints are not in its list of {len(slacks)}"
@@ -128,7 +132,7 @@ def main():
 
     with open(args.table, "w") as table:
         table.write(
-            f"# {len(worst)} worst sign-off setup endpoints ({facts}), limit {LIMIT_NS} ns\n"
+            f"# {len(worst)} worst sign-off setup endpoints ({facts}), limit {limit} ns\n"
             "# checkpoint compared listed mean_ns largest_ns over unlisted verdict endpoint_of_largest\n"
         )
         table.write("\n".join(rows) + "\n")
@@ -137,7 +141,7 @@ def main():
     if failures:
         print(f"SLACK CORRELATION FAIL: {'; '.join(failures)}, see {args.table}")
         return 1
-    print(f"SLACK CORRELATION PASS: {len(lists)} checkpoints within {LIMIT_NS} ns on the {len(worst)} worst sign-off endpoints")
+    print(f"SLACK CORRELATION PASS: {len(lists)} checkpoints within {limit} ns on the {len(worst)} worst sign-off endpoints")
     return 0
 
 
