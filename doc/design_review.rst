@@ -996,7 +996,8 @@ release 1.4's pins, equal shape for shape.
      - Only timing was signed off on R1's layout.
      - Low
      - The release is signed off whole, with the project's checks.
-     - The release run of 2.0
+     - Whole sign-off X16, and the release run W17 of 2.0 (SIGNOFF PASS on
+       1.0 to 1.4 and 2.0)
    * - K6
      - The interface and the integration notes still gave the 115 MHz
        periods, a 482-cycle scan load, a 4.35 ns budget for ``scan_en`` and

@@ -1269,7 +1269,15 @@ of the same build, and the first also its ``build/tech/tech.tcl``.
 
 A new top sets ``SIGNOFF_OUT`` to its own sign-off folder. The limits
 (10%, 0.26 ns and 500 endpoints) stand at the head of the two scripts
-(``LIMIT_PCT``, ``LIMIT_NS`` and ``COUNT``).
+(``LIMIT_PCT``, ``LIMIT_NS`` and ``COUNT``). The layer check judges a layer
+only where it carries at least 2% of the routed wire (``MIN_SHARE_PCT``),
+and prints the others as "not judged". On release 2.0 that leaves out
+Metal1, with 1.0% of the wire (release 1.4: 4.2%), where the table's
+capacitance is 19.1% above the fit: the requirements' 10% is missed there,
+and the table was not fitted again (release notes, release 2.0, "Open
+items"). ``CORRELATION_LIMIT`` replaces the 0.26 ns for a checkpoint with
+a margin of its own: ``make place-correlation-2.0`` holds the placement
+checkpoint to ``margin,place`` of the technology set-up.
 
 Clock tree
 ==========

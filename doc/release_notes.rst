@@ -65,9 +65,18 @@ subframe counter wraps after 19.5 minutes at full rate.
 Sign-off
 --------
 
+The release commit is ``573ac96``. The release run W17 is ``make signoff``
+in a clean checkout of it with an empty HOME (192.3 min on eight threads):
+it rebuilt releases 1.0 to 1.4 at their checksums and release 2.0 byte for
+byte as X16 below signed it, and gave SIGNOFF PASS on all six with every
+recorded figure unchanged; the project's scripts passed on all six but the
+clock tree (run record *Sign-off for release 2.0*). Later commits change
+only the placement correlation's target (run W17b), run records and
+documents.
+
 The whole sign-off X16 of release 2.0 (``signoff run
 signoff/cheddar_mac_2_0.toml --record``, on the build of run R3) gave
-SIGNOFF PASS with 30 checks: setup +0.478 ns and hold +0.012 ns in func,
+SIGNOFF PASS with 30 checks and the record written: setup +0.478 ns and hold +0.012 ns in func,
 shift and capture at every corner, the crossings between the clocks
 included with the chip's 0.18 ns of skew, no DRC marker with the density
 rules on the filled GDS, LVS passing, 34.89 mW on the workload at 125 MHz
@@ -80,13 +89,12 @@ timing with fill (``make fill-checks-2.0``, run FC7) gives setup +0.461 ns
 and hold +0.014 ns, every mode met at both corners. The project's checks
 (``make checks-2.0``) pass but the clock tree: scan chains, shift and their
 documented lengths, reset outputs, clock slew, TopMetal2, utilization, the
-layer RC (every layer within 6.1%), the slack correlation from the clock
-tree on (largest gap 0.108 ns, pessimistic) and the read-back of the views.
-The placement checkpoint's gap is 0.159 ns against the timing with fill
-(``make place-correlation-2.0``), inside its 0.45 ns margin. A build from a
-clean checkout (run B17) gave the signed layout and views byte for byte. The
-release run, ``make signoff`` in a clean checkout of the release commit, is
-still to be made.
+layer RC (Metal2 to Metal5 within 6.1%; Metal1 not judged, see the open
+items), the slack correlation from the clock tree on (largest gap 0.108 ns,
+pessimistic) and the read-back of the views. The placement checkpoint's gap
+is 0.159 ns against the timing with fill (``make place-correlation-2.0``),
+inside its 0.45 ns margin. A build from a clean checkout (run B17) and the
+release run W17 gave the signed layout and views byte for byte.
 
 Open items
 ----------
@@ -109,10 +117,14 @@ Open items
      - Sign-off's extraction leaves fill out
      - As for releases 1.3 and 1.4 (``tool:`` row, tried again in FP5 and
        FP6); the project's extraction with fill stands in
-   * - Release run
-     - Not yet made
-     - The release run of 2.0, with releases 1.0 to 1.4, follows the
-       release commit
+   * - Metal1 in the RC table
+     - Metal1 carries 1.0% of the routed wire (release 1.4: 4.2%), and its
+       table's C is 19.1% above OpenRCX's fit (22.8% with the fill); R
+       equal
+     - The layer RC check judges a layer only from 2% of the wire, so it
+       passes, but the requirements' 10% is missed on Metal1; the table is
+       pessimistic there, and Metal1's value was not fitted again for
+       release 2.0
 
 View checksums
 --------------

@@ -171,8 +171,10 @@ Fill adds 4.91% of the wire capacitance, and the unfilled figures equal
 sign-off's to the picosecond. ``make checks-2.0`` passes every check but the
 clock tree: scan chains, the shift through them and their documented lengths,
 reset outputs from the RTL and the netlist, clock slew (233 ps at most),
-TopMetal2, utilization (53.8% at the start), layer RC (within 6.1%, and 5.4%
-with the fill part), the slack correlation against the timing with fill
+TopMetal2, utilization (53.8% at the start), layer RC (Metal2 to Metal5
+within 6.1%, and 5.4% with the fill part; Metal1, with 1.0% of the routed
+wire under the check's share of 2%, is not judged; the table's C is 19.1%
+above its fit), the slack correlation against the timing with fill
 (largest gap −0.108 ns from the clock tree on), the LEF, Liberty and SPEF
 read-backs and the identity of the views with what sign-off checked. The
 clock tree reads::
@@ -196,9 +198,23 @@ releases 1.0 to 1.4 at their checksums and release 2.0 byte for byte as X16
 signed it (DEF ``902646ac…``, filled GDS ``00da7425…``, netlist
 ``8373c6d9…``).
 
+The release run
+---------------
+
+The release run W17, ``make signoff`` in a clean checkout of the release
+commit ``573ac96`` with an empty HOME (192.3 min), rebuilt all six layouts
+at their checksums, release 2.0 byte for byte as X16 signed it, and gave
+SIGNOFF PASS on releases 1.0 to 1.4 and 2.0 with every recorded figure
+unchanged. The timing with fill and the project's scripts passed on 2.0 but
+the clock tree, as above. Its placement correlation read the same 0.159 ns
+but could not write its log in a clean checkout and ignored errors; commit
+``6b39e08`` fixed that and holds the figure to the placement margin, and run
+W17b passed it on W17's build and saw it fail with a limit of 0.10 ns.
+Run record *Sign-off for release 2.0* has the run.
+
 Not checked
 -----------
 
-The release run, ``make signoff`` in a clean checkout of the release commit,
-is not yet made. The inverter trees of the fifth clock-tree attempt were not
-built on this layout.
+The inverter trees of the fifth clock-tree attempt were not built on this
+layout. Metal1's capacitance in release 2.0's table was not fitted again,
+since Metal1 carries too little of the wire for the check to judge it.

@@ -953,3 +953,21 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - Release 2.0
+   * - W17
+     - release run of release 2.0, make signoff from a clean checkout of ``573ac96`` with an empty HOME: all six layouts at their checksums (2.0 as X16 signed it), SIGNOFF PASS on 1.0 to 1.4 and 2.0 with the records unchanged; timing with fill met on 1.3, 1.4 and 2.0; the project's scripts pass on all six but the clock tree; the placement correlation of 2.0 read 0.159 ns but could not write its log and ignored errors; 192.3 min on 8 threads
+     - +0.375 / +0.247 / +0.219 / +0.215 / +0.210 / +0.478
+     - 0
+     - +0.040 / +0.054 / +0.055 / +0.055 / +0.055 / +0.012
+     - –
+     - 0 (kit deck, density on 1.3, 1.4 and 2.0)
+     - 434,066 / 439,669 / 441,554 / 446,584 / 446,584 / 448,282
+     - Sign-off for release 2.0
+   * - W17b
+     - W17's clone after ``6b39e08``: ``make place-correlation-2.0`` held to the 0.45 ns placement margin passes (0.159 ns); with a limit of 0.10 ns the check fails on 241 endpoints, as it must
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - Sign-off for release 2.0

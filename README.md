@@ -34,8 +34,9 @@ Release 1.4's figures are from its whole sign-off X13 on the build of
 Release 2.0's are from its whole sign-off X16 (`signoff run
 signoff/cheddar_mac_2_0.toml --record`) on the build of `70d76d6`, its
 timing with fill FC7 (`make fill-checks-2.0`) and `make checks-2.0` on the
-same build (run record *Release 2.0*). Figures "with fill" are the project's own
-extraction and timing of the filled layout, which stand in because
+same build (run record *Release 2.0*), and its release run W17 on `573ac96`
+(run record *Sign-off for release 2.0*), which gave the same figures.
+Figures "with fill" are the project's own extraction and timing of the filled layout, which stand in because
 sign-off's extraction leaves fill out. The figures of releases 1.0 to 1.3
 are in the release notes.
 
@@ -55,31 +56,34 @@ are in the release notes.
 | Latency at most 6 cycles, block ack at most 10 cycles | 5 and 5 | 5 and 5 | met |
 | Cells | 19,449 synthesized | 19,900 synthesized, 25,925 placed | met |
 | Power on the workload | 31.49 mW | 34.89 mW | reported |
-| Pre-route per-layer R and C within 10% of OpenRCX | R within 0.9%, C within 5.5% | R within 1.2%, C within 6.1%; with fill within 5.4% | met |
+| Pre-route per-layer R and C within 10% of OpenRCX | R within 0.9%, C within 5.5% | Metal2 to Metal5: R within 1.2%, C within 6.1%, with fill within 5.4%; Metal1 (1.0% of the wire, not judged by the check): the table's C 19.1% above OpenRCX's fit | met on 1.4; open on 2.0 for Metal1 |
 | Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint from the clock tree on | 0.176 ns | 0.108 ns (pessimistic); placement 0.159 ns against its 0.45 ns margin | met |
 | Clock skew 0.15 ns, insertion 1.5 ns, balance 0.15 ns (planning limits of the specification) | core_clk 0.209 and 2.009 ns, reg_clk 1.938 ns | core_clk 0.126 and 2.081 ns, reg_clk 2.107 ns, balance 0.050 ns | open, see run record *Clock tree, fifth attempt* |
 | Hand-off views read back as the chip reads them | pass | pass | met |
-| Release run, `make signoff` from a clean checkout | W16 on `d701ead`, 148.3 min | not yet made | open for 2.0 |
+| Release run, `make signoff` from a clean checkout | W16 on `d701ead`, 148.3 min | W17 on `573ac96`, 192.3 min: all six releases at their checksums, SIGNOFF PASS on each | met |
 
 ## What is closed and what is open
 
 SIGNOFF PASS is the sign-off. Release 2.0's whole sign-off X16 gave SIGNOFF
 PASS with 30 checks, its frozen check of release 1.4's outline and pins and
 the density rules among them. Its timing with fill meets setup and hold in
-every mode at both corners, both correlation figures hold, and the project's
-checks pass but the clock tree. Releases 1.0 to 1.4 rebuild byte for byte at
-their release checksums from this flow (build of `70d76d6`), and release
-1.4's release run W16 signed each of them off (run record *Sign-off for release 1.4*).
+every mode at both corners, both correlation figures hold on every layer
+that the layer check judges (Metal1 on 2.0 is outside, see below), and the
+project's checks pass but the clock tree. Its release run W17, `make signoff` in a
+clean checkout of the release commit `573ac96`, rebuilt releases 1.0 to 1.4
+at their release checksums and 2.0 byte for byte, and gave SIGNOFF PASS on
+all six (run record *Sign-off for release 2.0*). Later commits change only
+the placement correlation's target (run W17b), run records and documents.
 
-Open: the release run of release 2.0, `make signoff` in a clean checkout of
-its release commit, is not yet made. The clock tree's planning limits are
-missed on every release, so `make signoff` ends with an error on the
-project's clock-tree check; release 2.0's fifth attempt with inverter trees
-cut the insertion to 1.786 ns but raised the skew, and was not adopted.
+Open: the clock tree's planning limits are missed on every release, so
+`make signoff` ends with an error on the project's clock-tree check;
+release 2.0's fifth attempt with inverter trees cut the insertion to 1.786 ns but raised the skew, and was not adopted.
 Sign-off's extraction leaves fill out (a `tool:` row in `signoff/pending`,
 tried again in FP5 and FP6); the project's timing with fill stands in.
-Releases 1.0 and 1.1 keep design review L2, and 1.0 to 1.3 keep G9, as
-errata that the release notes describe with the other known limits.
+On release 2.0 Metal1 carries only 1.0% of the routed wire, which the layer
+RC check does not judge, and the table's capacitance is 19.1% above
+OpenRCX's fit there, outside the requirements' 10%. Releases 1.0 and 1.1 keep design review
+L2, and 1.0 to 1.3 keep G9, as errata that the release notes describe with the other known limits.
 
 ## Building
 
