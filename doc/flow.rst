@@ -1275,7 +1275,10 @@ and prints the others as "not judged". On release 2.0 that leaves out
 Metal1, with 1.0% of the wire (release 1.4: 4.2%), where the table's
 capacitance is 19.1% above the fit: the requirements' 10% is missed there,
 and the table was not fitted again (release notes, release 2.0, "Open
-items"). ``CORRELATION_LIMIT`` replaces the 0.26 ns for a checkpoint with
+items"). Release 2.0 places its decaps before routing, and each
+``sg13g2_decap_4`` covers most of its site with Metal1 supply shapes, so a
+block built that way should take Metal1's value from a structure with
+decaps beside it; that cause is reasoned, not measured. ``CORRELATION_LIMIT`` replaces the 0.26 ns for a checkpoint with
 a margin of its own: ``make place-correlation-2.0`` holds the placement
 checkpoint to ``margin,place`` of the technology set-up.
 

@@ -124,7 +124,10 @@ Open items
      - The layer RC check judges a layer only from 2% of the wire, so it
        passes, but the requirements' 10% is missed on Metal1; the table is
        pessimistic there, and Metal1's value was not fitted again for
-       release 2.0
+       release 2.0. Release 2.0 places its decaps before routing, and
+       ``sg13g2_decap_4`` covers most of its site with Metal1 supply
+       shapes, which leaves Metal1 little beyond pin access (a cause
+       reasoned from the cell's layout, not measured)
 
 View checksums
 --------------
