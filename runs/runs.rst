@@ -971,3 +971,12 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - Sign-off for release 2.0
+   * - C11
+     - CI, ``bash .ci/run`` in a clean clone of ``071a60c`` (release 2.0's release run recorded) with an empty HOME: passes in 6.5 min on 8 threads
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
