@@ -71,8 +71,8 @@ it rebuilt releases 1.0 to 1.4 at their checksums and release 2.0 byte for
 byte as X16 below signed it, and gave SIGNOFF PASS on all six with every
 recorded figure unchanged; the project's scripts passed on all six but the
 clock tree (run record *Sign-off for release 2.0*). Later commits change
-only the placement correlation's target (run W17b), run records and
-documents.
+only the placement correlation's target (run W17b), the wording of the fill
+row in ``signoff/pending``, run records and documents.
 
 The whole sign-off X16 of release 2.0 (``signoff run
 signoff/cheddar_mac_2_0.toml --record``, on the build of run R3) gave

@@ -136,7 +136,7 @@ With a limit of 0.10 ns on the same build the check fails as it must::
 
     SLACK CORRELATION FAIL: 3_place: 241 endpoints off by more than 0.1 ns, largest +0.159 ns at u_tx_mux.crc_state[23]$_DFFE_PP_/D
 
-The layouts and every other check of W17 are untouched by the commit,
-whose only other files are run records and documents. So all six releases
+The commit changes no layout and no other check, so the layouts and every
+other result of W17 stand. So all six releases
 sign off in one clean run of the release commit; the clock-tree check stays
 open in ``signoff/pending``.

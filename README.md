@@ -73,7 +73,8 @@ project's checks pass but the clock tree. Its release run W17, `make signoff` in
 clean checkout of the release commit `573ac96`, rebuilt releases 1.0 to 1.4
 at their release checksums and 2.0 byte for byte, and gave SIGNOFF PASS on
 all six (run record *Sign-off for release 2.0*). Later commits change only
-the placement correlation's target (run W17b), run records and documents.
+the placement correlation's target (run W17b), the wording of the fill row
+in `signoff/pending`, run records and documents.
 
 Open: the clock tree's planning limits are missed on every release, so
 `make signoff` ends with an error on the project's clock-tree check;
