@@ -287,7 +287,10 @@ each subframe and 0 on the others. The MAC counts beats itself, so a subframe
 is always 32 beats. A wrong ``host_tx_last`` increments HOST_FRAMING and
 changes nothing else. ``host_tx_ready`` is low between subframes whenever the
 specification's transmit rules hold new data back, and at full rate the MAC
-takes 32 beats in every 34 cycles.
+takes 32 beats in every 34 cycles. A condition that starts with an input
+takes effect one edge later: a first host beat can still be accepted at the
+edge after the one that samples the ``phy_rx_start`` beat or completes the
+CONTROL write. The hold after our own frame's last beat has no such lag.
 
 Host receive (``host_rx_*``). Subframes are delivered exactly in sequence
 order, whole, with ``host_rx_last`` on the 32nd beat. ``host_rx_valid`` may be
@@ -333,7 +336,7 @@ down to bit 8. This is the common SMBus CRC-8, whose check value for the ASCII
 string "123456789" is 0xF4.
 
 A header is valid when the signature, type, zero fields and header check are
-right, bits [31:20] are 0 for ACK, bits [31:19] are 0 for SYNC, and
+right, bits [31:20] are 0 for ACK, bits [43:19] are 0 for SYNC, and
 ``phy_rx_error`` was 0 on the header beat. Bit 19 of an ACK may take either
 value.
 
@@ -404,7 +407,7 @@ The receiver classes every frame by its length:
      - Outcome
    * - 3 beats, valid ACK or SYNC header, CRC passes
      - Control frame
-   * - 3 beats, header check or CRC fails
+   * - 3 beats, header not a valid ACK, SYNC or DATA header, or CRC fails
      - Dropped, counted in RX_CRC_ERRORS and in RX_DROPPED
    * - 34 beats or more
      - Data frame, answered by an ACK
@@ -424,7 +427,7 @@ counters, whatever becomes of the frame:
 
    * - Complete subframe
      - Counted in
-   * - Header invalid, or CRC beat fails
+   * - Header not a valid DATA header, or CRC beat fails
      - RX_CRC_ERRORS
    * - Header valid and CRC passes, but not written (receive rule 4c)
      - RX_DROPPED
@@ -432,8 +435,8 @@ counters, whatever becomes of the frame:
      - RX_SUBFRAMES
 
 A subframe refused under receive rule 4c whose CRC also fails is therefore
-counted in RX_CRC_ERRORS only. A subframe with an invalid header is skipped
-whole. A partial subframe at the end of a frame, or one cut short by a new
+counted in RX_CRC_ERRORS only. A subframe without a valid DATA header is
+skipped whole. A partial subframe at the end of a frame, or one cut short by a new
 ``phy_rx_start``, is never marked and is not counted.
 
 After a core reset the receiver is fresh (RX_STATUS[12]) until it takes a
@@ -531,7 +534,7 @@ the core domain and are read across directly.
      - RX_CRC_ERRORS
      - RO
      - 0
-     - Subframes and 3-beat frames failing their header check or CRC
+     - Subframes and 3-beat frames with an invalid header or a failing CRC
    * - 0x03C
      - RX_DROPPED
      - RO
@@ -562,6 +565,11 @@ wrap. They are cleared by a core reset and by a write of 1 to COMMAND[0]. At
 one subframe every 34 cycles a subframe counter wraps after 21.2 minutes at
 8.70 ns and 19.5 minutes at 8.00 ns (release 2.0), so software that keeps
 totals must read them more often than that.
+
+Every counter but TX_TIMEOUTS, ACKS_RECEIVED and ACKS_IGNORED changes at
+most four ``core_clk`` edges after the edge of its event at the ports: the
+PHY's acceptance of the CRC or last beat, the edge that samples the received
+CRC or end beat, or the acceptance of the host beat.
 
 ACKS_IGNORED was added in release 1.1. It counts the valid ACKs that the
 transmit side ignores under the specification's transmit rules 1 and 4, so
@@ -727,10 +735,11 @@ Requests that meet
        the close beat, presented at most three cycles after R + 4 or after
        the acceptance of the frame's previous beat, whichever is later.
        Waiting for ack starts at its acceptance. The queue offers nothing in
-       the cycle after R + 4, where the close is decided, so a number that
-       the ACK leaves queued or queues again always goes in the next frame,
-       after the peer's answer to this one or, if that is lost, after the
-       ack timer. Releases 1.0 to 1.3 send the
+       the cycle after R + 4, where the close is decided. A number that the
+       ACK leaves queued or queues again goes once more at a later subframe
+       boundary of this frame if the frame goes on, and otherwise in the
+       next frame, after the peer's answer to this one or, if that is lost,
+       after the ack timer. Releases 1.0 to 1.3 send the
        retransmission in every case, also outside [base, next) (design
        review G9).
    * - Block ack covering a subframe in flight

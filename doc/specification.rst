@@ -202,8 +202,10 @@ entry is empty.
    such ACK sets base and next to the SSN and makes the transmitter synced,
    and its bitmap is ignored. From release 1.1 each ignored ACK counts in
    ACKS_IGNORED. Nothing new is numbered while unsynced. A SYNC
-   that has already started when the answer to the previous one is applied
-   is still sent in full. This is harmless, because the peer clears its
+   that has been offered at the port or has started when the answer to the
+   previous one is applied is still sent in full, unless a received frame
+   makes the MAC withdraw it before its first beat is accepted. This is
+   harmless, because the peer clears its
    scoreboard before any subframe of the new session reaches it, and a
    synced transmitter takes the answer as an ordinary ACK.
 2. A new subframe takes the number next when the host's first beat of it is
@@ -236,10 +238,12 @@ entry is empty.
    transmitter is waiting for an ack, or is unsynced, or has next ≠ base with
    nothing queued. On expiry an unsynced transmitter sends SYNC. Otherwise, if
    any entry is sent and not acked, all such entries are queued. Otherwise, if
-   next ≠ base, the entry at base is queued as a probe, which carries the
-   retry flag. Each expiry counts one in TX_TIMEOUTS. The expiry may come up
-   to two cycles after the count is reached, which leaves room to pipeline
-   the timer.
+   next ≠ base and the entry at base has been sent, it is queued as a probe,
+   which carries the retry flag. Each expiry counts one in TX_TIMEOUTS. The
+   expiry may come up to two cycles after the count is reached, which leaves
+   room to pipeline the timer. A write that lowers ACK_TIMEOUT below the
+   running count makes a running timer expire at most two ``core_clk`` edges
+   after the edge that completes the write.
 
    While the close beat or a SYNC waits at the PHY port for
    ``phy_tx_ready``, a frame is being sent, so the timer neither runs nor
@@ -260,18 +264,26 @@ entry is empty.
    * while unsynced, while the window is closed, while CONTROL.tx_enable is
      0, and while any entry is queued or a retransmission is being read.
 
+   A condition that starts with an input takes effect one edge later: a
+   first host beat can still be accepted at the edge after the one that
+   samples the ``phy_rx_start`` beat or completes the CONTROL write. The
+   hold after our own frame's last beat has no such lag.
+
    An ACK owed to the peer may always go. The conditions of the third item
    hold back new subframes only. While CONTROL.tx_enable is 0, the window is
    closed or an entry is queued, retransmissions, probes, SYNC and ACKs
    still go.
-8. Between frames an owed ACK goes first, then SYNC, then data. Inside a data
+8. Between frames an owed ACK goes first, then SYNC, then data, and a data
+   frame opens with a new subframe whose first beat the host has already
+   handed over before any queued retransmission. Inside a data
    frame, at each subframe boundary the next subframe is the first that
    applies of: a new subframe whose first beat the host has already handed
    over, a queued retransmission, a new subframe if rule 2 allows one. If
    none applies, the aggregate ends with ``phy_tx_end`` on the CRC beat just
-   sent. Retransmissions and new subframes may share an aggregate. Since no
-   ACK or expiry can come while a frame is open, each entry goes at most once
-   per aggregate, and an aggregate holds at most WINDOW subframes.
+   sent. Retransmissions and new subframes may share an aggregate. With a PHY
+   that keeps its contract no ACK or expiry can come while a frame is open,
+   so each entry goes at most once per aggregate. An aggregate holds at most
+   WINDOW subframes.
 
 An example of rule 4: base = 10, next = 14, and 10 to 13 have been sent. An
 ACK with SSN 12 and bitmap 0b10 frees 10 and 11, moves base to 12, queues 12
@@ -307,7 +319,7 @@ will see one. The transmitter then behaves as follows:
 Only one write can put an entry for a number that base has already passed,
 and release 1.2 closes it: the set of sent at the CRC beat. The other writes
 cannot. acked and queued are written by an ACK for sent entries inside its
-own range, and by an expiry for sent entries or the entry at base. A
+own range, and by an expiry for sent entries. A
 retransmission's pick only clears queued. The retry buffer's slot s mod 64
 is still written to the end of the subframe, but the next number that uses
 the slot is s + 64, whose first host beat comes after every beat of s. On
@@ -374,8 +386,8 @@ and no release is in progress.
    its slot holds a marked subframe of the old window, and is sent again
    later.
 
-   A subframe with an invalid header is skipped whole (34 beats) and counted
-   as a CRC error. A partial subframe at the end of a frame is dropped.
+   A subframe without a valid DATA header is skipped whole (34 beats) and
+   counted as a CRC error. A partial subframe at the end of a frame is dropped.
 
    A receiver that is still fresh when a data frame ends, because none of
    its subframes carried a valid DATA header, leaves the frame unanswered and

@@ -44,8 +44,8 @@ $(R20_ROOT)/.made: $(R20_SOURCE)/design.json
 	ln -s $(abspath build/signoff) $(R20_ROOT)/build/signoff
 	touch $@
 
-# The make of the root, with release 2.0's settings. The technology set-up
-# is release 1.0's, made here.
+# The make of the root, with release 2.0's settings and its own technology
+# set-up (below), which the root's build/tech links to.
 r20_make = $(MAKE) -C $(R20_ROOT) FLOW_SETTINGS=$(R20_SETTINGS) TECH_TRACK_SHARE="$(R20_TRACK_SHARE)" \
 	FINAL_INPUT=6_eco
 
