@@ -251,6 +251,17 @@ The PHY holds ``phy_tx_ready`` low while it receives (the link is half
 duplex), and it never delivers a received frame while a transmitted frame is
 open.
 
+The PHY decides which end sends next. The MAC offers a frame that it owes
+(its first beat presented) at most 9 cycles after the PHY accepts the last
+beat of our ACK, SYNC or close beat, and at most 13 cycles after the edge
+that samples the ``phy_rx_end`` beat of a received frame that needs no
+answer. Where both apply, the later bound holds. The slowest owed frame is
+a retransmission, whose first beat is read from the retry buffer's SRAM.
+After our data frame the MAC owes nothing until an ACK is accepted or the
+ack timer expires, and a frame that the timer makes can come whenever the
+link is idle. A PHY that starts delivering sooner can hold our frames back
+without end, so it must leave the MAC that turn.
+
 After each core reset ends, the first beat the MAC offers is the close beat:
 ``phy_tx_end`` = 1, ``phy_tx_start`` = 0, data 0. It stays presented until it
 is accepted. A PHY that still has a frame open from before the reset closes
