@@ -134,7 +134,9 @@ $(HANDOFF)/cheddar_mac.sdc: $(LAYOUT)/7_final.sdc $(LAYOUT)/7_final.odb
 -include flow/fill.mk
 -include scripts/fill_checks.mk
 -include scripts/eco_bench.mk
+-include scripts/bench_2_1.mk
 -include flow/release_2_0.mk
+-include flow/release_2_1.mk
 
 check-floorplan: $(LAYOUT)/3_place.odb
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -156,10 +158,10 @@ SIGNOFF_CONFIG := signoff/cheddar_mac.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-eco-function ci-eco-function-1.2 ci-eco-function-1.3 ci-eco-function-1.4 ci-flow ci-equiv ci-early ci-early-1.3
-.PHONY: ci-proofs ci-function-2.0 ci-early-2.0
+.PHONY: ci-proofs ci-function-2.0 ci-early-2.0 ci-function-2.1 ci-early-2.1
 
 ci: ci-function ci-eco-function ci-eco-function-1.2 ci-eco-function-1.3 ci-eco-function-1.4 ci-flow ci-equiv ci-early ci-early-1.3 \
-	ci-proofs ci-function-2.0 ci-early-2.0
+	ci-proofs ci-function-2.0 ci-early-2.0 ci-function-2.1 ci-early-2.1 check-2.1-repairs
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function -j $(THREADS)
@@ -181,6 +183,13 @@ ci-eco-function-1.4: $(ECO_SOURCE_1.4)/design.json
 # periods and its coverage and mutants are release 1.4's
 ci-function-2.0: $(R20_SOURCE)/design.json
 	signoff run $(R20_CONFIG) --only lock,design,bench --out build/signoff/ci_2_0_function -j $(THREADS)
+
+# Release 2.1's RTL is new, so its coverage and mutants are its own
+ci-function-2.1: $(R21_SOURCE)/design.json
+	signoff run $(R21_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_2_1_function -j $(THREADS)
+
+ci-early-2.1: place-2.1
+	signoff run $(R21_CONFIG) --early $(R21_ROOT)/build/layout/3_place.def --out build/signoff/ci_early_2_1 -j $(THREADS)
 
 # Release 2.0's flow through placement, with its spares, pins and repair,
 # and the constraints of its three modes on that placement
