@@ -39,10 +39,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion.rpt
 
 # Global route stops with an error where edges lack tracks. Edges over the
-# adjusted capacity alone still have free tracks and are only counted.
-set report [open $report_dir/5_grt_congestion.rpt]
-puts "gcell edges over the adjusted capacity: [regexp -all -line {^violation type} [read $report]]"
-close $report
+# adjusted capacity alone still have free tracks and are only counted. The
+# router writes no report when no edge is over.
+set over 0
+if {[file exists $report_dir/5_grt_congestion.rpt]} {
+    set report [open $report_dir/5_grt_congestion.rpt]
+    set over [regexp -all -line {^violation type} [read $report]]
+    close $report
+}
+puts "gcell edges over the adjusted capacity: $over"
 
 # Antennas
 repair_antennas $antenna_diode
