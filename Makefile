@@ -137,6 +137,7 @@ $(HANDOFF)/cheddar_mac.sdc: $(LAYOUT)/7_final.sdc $(LAYOUT)/7_final.odb
 -include scripts/bench_2_1.mk
 -include flow/release_2_0.mk
 -include flow/release_2_1.mk
+-include scripts/proofs_2_1.mk
 
 check-floorplan: $(LAYOUT)/3_place.odb
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -209,4 +210,5 @@ ci-early-1.3: ci-flow $(ECO_SOURCE_1.3)/design.json
 	signoff run $(ECO_CONFIG_1.3) --early $(LAYOUT)/3_place.def --out build/signoff/ci_early_1_3 -j $(THREADS)
 
 ci-proofs: prove-release-drain prove-release-drain-broken prove-scoreboard-offset prove-scoreboard-offset-broken \
-	prove-tx-held prove-tx-held-broken prove-rx-answer prove-rx-answer-broken show-release-slot show-release-slot-broken
+	prove-tx-held prove-tx-held-broken prove-rx-answer prove-rx-answer-broken show-release-slot show-release-slot-broken \
+	prove-scoreboard-pending-2.1 prove-scoreboard-pending-2.1-broken
