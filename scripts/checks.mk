@@ -79,9 +79,10 @@ signoff: final eco eco-1.2 eco-1.3 eco-1.4 release-2.0 release-2.1
 	cat $(CHECKS)/signoff.misses 2>/dev/null || true
 	test ! -s $(CHECKS)/signoff.misses
 
-# Release 2.1's part of the whole sign-off, which also runs alone
+# Release 2.1's part of the whole sign-off, which also runs alone. Its
+# frozen check reads release 1.4's final database, hence eco-1.4.
 .PHONY: signoff-2.1
-signoff-2.1: release-2.1
+signoff-2.1: release-2.1 eco-1.4
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff_2_1.misses
 	flock build/signoff.lock signoff run $(R21_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_2_1.log; \
