@@ -565,7 +565,11 @@ does so yet: release 1.3's ECO estimated its few new wires before the fill,
 on the table without the part, which reads −14.8% on Metal3 against the
 filled extraction. The parts hold for the stage's settings of release 1.3
 only; a fill with other distances or keep-outs, or other routing, must be
-measured again.
+measured again. Releases 2.0 and 2.1 are two layouts of one flow with the
+same settings, seven flops apart, and their parts differ by up to 3.6
+points (Metal4 +8.9% and +12.5%, ``flow/tech/fill_rc_2_0.txt`` and
+``fill_rc_2_1.txt``), so the part belongs to the routed layout, and a stage
+that used it would need about 4 points of margin.
 
 Fill's part of the stage margins is the setup that fill takes from the
 endpoints that repair works on. With the keep-outs of release 1.3 it is at
