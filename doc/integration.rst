@@ -719,7 +719,8 @@ Scan and test
 
 Every flop is a scan flop. Each chain lies within one clock tree, and none
 inverts its data. A load takes 481 ``scan_clk`` cycles up to release 1.3,
-482 in release 1.4 and 489 in release 2.0, set by the longest chain.
+482 in release 1.4, 489 in release 2.0 and 490 in release 2.1, set by the
+longest chain.
 
 .. list-table:: Scan chain lengths by release
    :header-rows: 1
@@ -731,6 +732,7 @@ inverts its data. A load takes 481 ``scan_clk`` cycles up to release 1.3,
      - 1.3
      - 1.4
      - 2.0
+     - 2.1
    * - 0
      - 480
      - 480
@@ -738,6 +740,7 @@ inverts its data. A load takes 481 ``scan_clk`` cycles up to release 1.3,
      - 480
      - 480
      - 488
+     - 489
    * - 1
      - 480
      - 480
@@ -745,6 +748,7 @@ inverts its data. A load takes 481 ``scan_clk`` cycles up to release 1.3,
      - 480
      - 482
      - 489
+     - 490
    * - 2
      - 481
      - 481
@@ -752,6 +756,7 @@ inverts its data. A load takes 481 ``scan_clk`` cycles up to release 1.3,
      - 481
      - 481
      - 489
+     - 490
    * - 3
      - 480
      - 480
@@ -759,6 +764,7 @@ inverts its data. A load takes 481 ``scan_clk`` cycles up to release 1.3,
      - 480
      - 480
      - 488
+     - 489
    * - 4
      - 481
      - 481
@@ -766,6 +772,7 @@ inverts its data. A load takes 481 ``scan_clk`` cycles up to release 1.3,
      - 481
      - 481
      - 489
+     - 490
    * - 5
      - 480
      - 480
@@ -773,6 +780,7 @@ inverts its data. A load takes 481 ``scan_clk`` cycles up to release 1.3,
      - 480
      - 480
      - 489
+     - 121
    * - 6
      - 119
      - 153
@@ -780,6 +788,7 @@ inverts its data. A load takes 481 ``scan_clk`` cycles up to release 1.3,
      - 153
      - 153
      - 121
+     - 490
    * - 7
      - 481
      - 481
@@ -787,12 +796,14 @@ inverts its data. A load takes 481 ``scan_clk`` cycles up to release 1.3,
      - 481
      - 481
      - 489
+     - 490
 
 Chain 6 holds the flops of the register tree and the others those of the
-core tree. The table is the one that ``make check-scan-lengths`` compares
-with each release's final layout. Release 2.0 stitches its chains anew, its
-24 spare flops among them, two of ``mac_regs`` on chain 6 and the others on
-the core chains.
+core tree, but in release 2.1 chain 5 holds the register tree. The table is
+the one that ``make check-scan-lengths`` compares with each release's final
+layout. Releases 2.0 and 2.1 stitch their chains anew, their 24 spare flops
+among them, two of ``mac_regs`` on the register tree's chain and the others
+on the core chains.
 
 The block is timed in two modes up to release 1.2 and in three from release
 1.3. In ``func`` both ``scan_mode`` and ``scan_en`` are 0 and only

@@ -35,6 +35,24 @@ cheddar_mac_2_0,setup_slack_ns,0.477507
 cheddar_mac_2_0,synth_cells,19900
 cheddar_mac_2_0,timed_endpoints,23030
 cheddar_mac_2_0,wire_length_um,1.86988e+06
+cheddar_mac_2_1,bench_ack_turnaround_cycles,5
+cheddar_mac_2_1,bench_aggregate_turnaround_cycles,1111.5
+cheddar_mac_2_1,bench_rx_cycles_per_subframe,33.98
+cheddar_mac_2_1,bench_tx_cycles_per_subframe,34
+cheddar_mac_2_1,bench_tx_latency_cycles,4
+cheddar_mac_2_1,cell_area_um2,449079
+cheddar_mac_2_1,core_area_um2,2.94354e+06
+cheddar_mac_2_1,die_area_um2,3.11525e+06
+cheddar_mac_2_1,die_aspect_ratio,1.60124
+cheddar_mac_2_1,excepted_endpoints,0
+cheddar_mac_2_1,exceptions,6
+cheddar_mac_2_1,hold_slack_ns,0.01631
+cheddar_mac_2_1,period_ns,8
+cheddar_mac_2_1,power_mw,34.8287
+cheddar_mac_2_1,setup_slack_ns,0.399901
+cheddar_mac_2_1,synth_cells,19965
+cheddar_mac_2_1,timed_endpoints,23072
+cheddar_mac_2_1,wire_length_um,1.9021e+06
 cheddar_mac_eco,bench_ack_turnaround_cycles,5
 cheddar_mac_eco,bench_aggregate_turnaround_cycles,1111.5
 cheddar_mac_eco,bench_rx_cycles_per_subframe,33.98
