@@ -1025,3 +1025,93 @@ release 1.4's pins, equal shape for shape.
      - Low
      - It prints the worst slack, the margin and the decision.
      - ``5_grt.log``
+
+Release 2.1
+===========
+
+Three faults of release 2.0's RTL, shown at the ports with a PHY that keeps
+its contract, are rows N1 to N3. Releases 1.0 to 2.0 all have them, and
+release 2.1 mends them. The mends were then reviewed by a reviewer with no
+part in them, with the specification, the interface, release 2.1's RTL and
+port-level benches of the reviewer's own (rows N4 to N6). The review worked,
+and found holding, every path by which a fresh receiver answers (19 frame
+shapes, among them a passing subframe one or two cycles before the end
+beat, cuts by a new ``phy_rx_start`` and by a SYNC, and RX_DROPPED counted
+once), the aggregate bound with an ACK inside our open frame at 36 positions
+and with random ``phy_tx_ready`` stalls at WINDOW 32 and 64, the drop at the
+bound and the close beat of release 1.4, the slot exclusion of receive rule
+4c with releases during a pending subframe, the 12-bit wrap, and 690 random
+receive runs at both windows without a corrupted, duplicated or
+out-of-order delivery.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - After a core reset and the SYNC exchange, a 34-beat data frame whose
+       only subframe has a valid DATA header but fails its CRC beat (or
+       carries ``phy_rx_error`` on beat 9) is answered by an ACK with SSN 0.
+       A peer whose window spans 0 takes it and frees subframes that our
+       host never received. The frame's answer followed every complete
+       subframe with a valid DATA header, while ``fresh`` clears only at a
+       passing CRC beat.
+     - High
+     - A fresh receiver answers only a frame in which a subframe with a
+       valid DATA header passed its CRC beat, the adoption's own condition.
+     - ``test=cases``, case ``fresh_receiver``; ``make check-2.1-repairs``
+   * - N2
+     - An ACK that frees the subframe whose frame start waits at the port
+       (a stale ACK that passes both CRCs) makes room in the window for
+       WINDOW more, and the aggregate carries WINDOW + 1 subframes.
+       Nothing counted the subframes of an open aggregate.
+     - High
+     - The mux counts them and ends the aggregate with the WINDOW-th. A
+       retransmission already taken for the closed boundary is dropped and
+       queued again by the ACK or expiry that ends waiting for ack.
+     - ``test=cases``, case ``aggregate_bound``; ``make check-2.1-repairs``
+   * - N3
+     - Head H marked, no release in progress, and a frame of H with base H
+       and H + 1 with base H + 1. H's mark lands as H + 1's header is judged
+       against head H, which takes base H + 1 as outside the window. The
+       release was held while that header was judged and pending, so the
+       resync at its CRC beat cleared H before it was released.
+     - High
+     - The release is no longer held. The slot exclusion of rule 4c holds
+       without it, because a release during a pending subframe takes an
+       entry marked before its header, and rule 4c refuses a subframe whose
+       entry is marked. A move whose base the releases have reached is
+       dropped, so head never moves back.
+     - ``test=cases``, case ``marked_head``; ``make check-2.1-repairs``
+   * - N4
+     - Head 500 releasing with ``host_rx_ready`` held low for 50 cycles,
+       then a frame of 501 with base 501 and 502 with base 502. 501 is
+       marked, but its release cannot start while 500's is in progress, and
+       502's resync at its CRC beat clears it. The host gets 500 and 502 and
+       the ACK frees 501 at the peer. The case needs an ACK that was stale
+       or corrupted at the peer, as N3 does, and back-pressure. Receive rule
+       4b requires this resync as written.
+     - Medium
+     - Open. A fix leaves the window where it is when every entry from head
+       up to the base is marked, so that releases bring head there. That
+       changes receive rule 4b, so it goes to the protocol model first and
+       into a later release.
+     - Reviewer's bench; release notes, known limits
+   * - N5
+     - The flag that drops a move once releases reach the base was a cycle
+       late. A release that landed on the commit edge let the resync go on
+       and clear a later mark (no loss, one retransmission).
+     - Low
+     - The commit edge's own compare joins the flag.
+     - Reviewer's bench
+   * - N6
+     - That flag had no reset, against the specification's reset rule for
+       scoreboard state.
+     - Low
+     - It is cleared by the core reset.
+     - Review of the RTL alone, since no check reads that flop

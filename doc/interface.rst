@@ -450,11 +450,13 @@ counted in RX_CRC_ERRORS only. A subframe without a valid DATA header is
 skipped whole. A partial subframe at the end of a frame, or one cut short by a new
 ``phy_rx_start``, is never marked and is not counted.
 
-After a core reset the receiver is fresh (RX_STATUS[12]) until it takes a
-valid DATA header or a valid SYNC. A data frame that ends while the receiver
-is still fresh had no valid DATA header in it, and it is left unanswered
-because the receiver's head still holds its reset value. A SYNC is always
-answered.
+After a core reset the receiver is fresh (RX_STATUS[12]) until a subframe
+with a valid DATA header passes its CRC beat, or a valid SYNC arrives. A
+data frame that ends while the receiver is still fresh had no such subframe
+in it, and it is left unanswered because the receiver's head still holds its
+reset value. Releases 1.0 to 2.0 answer it with SSN 0 when a subframe with a
+valid DATA header failed its CRC beat (release notes, release 2.1). A SYNC
+is always answered.
 
 Registers
 =========

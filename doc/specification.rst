@@ -283,7 +283,13 @@ entry is empty.
    sent. Retransmissions and new subframes may share an aggregate. With a PHY
    that keeps its contract no ACK or expiry can come while a frame is open,
    so each entry goes at most once per aggregate. An aggregate holds at most
-   WINDOW subframes.
+   WINDOW subframes. The mux counts the subframes of the open aggregate and
+   ends it with the WINDOW-th, whatever an ACK has done to the window
+   meanwhile, and a retransmission already taken for the boundary that the
+   count closes is dropped, to be queued again by the ACK or expiry that
+   ends waiting for ack. Releases 1.0 to 2.0 count nothing, so after an ACK
+   that frees the subframe whose frame start waits they send WINDOW + 1
+   subframes in one aggregate (release notes, release 2.1).
 
 An example of rule 4: base = 10, next = 14, and 10 to 13 have been sent. An
 ACK with SSN 12 and bitmap 0b10 frees 10 and 11, moves base to 12, queues 12
@@ -366,7 +372,9 @@ and no release is in progress.
       receiver is no longer fresh. A restarted receiver adopts the first valid
       base it sees, whatever its range.
    b. Otherwise, if the base lies outside [head − WINDOW, head], the scoreboard
-      is cleared, head becomes the base, and a resync is counted.
+      is cleared, head becomes the base, and a resync is counted. If
+      releases during the subframe bring head to the base, nothing moves
+      and no resync is counted.
    c. The 32 data beats are written to the reorder buffer only if
       seq − head < WINDOW, the entry is clear in the current scoreboard (also
       when steps a or b would clear it), and the slot (seq mod 64) is not the
@@ -389,11 +397,13 @@ and no release is in progress.
    A subframe without a valid DATA header is skipped whole (34 beats) and
    counted as a CRC error. A partial subframe at the end of a frame is dropped.
 
-   A receiver that is still fresh when a data frame ends, because none of
-   its subframes carried a valid DATA header, leaves the frame unanswered and
-   counts it in RX_DROPPED. Its head is still the reset value and says
-   nothing about the peer's window, and an ACK carrying it could free
-   subframes that this receiver has never delivered.
+   A receiver that is still fresh when a data frame ends, because no
+   subframe of the frame had a valid DATA header and a passing CRC beat,
+   leaves the frame unanswered and counts it in RX_DROPPED. Its head is
+   still the reset value and says nothing about the peer's window, and an ACK carrying it could free
+   subframes that this receiver has never delivered. Releases 1.0 to 2.0
+   answer such a frame when a subframe in it had a valid DATA header and
+   failed its CRC beat (release notes, release 2.1).
 5. When the entry at head is marked and no release is in progress, a release
    starts. The entry is cleared, head increments at once, and the 32 beats of
    that slot stream to the host. A resync or SYNC during a release does not
@@ -403,6 +413,17 @@ and no release is in progress.
    their way to the host (four in the return buffer and one in the output
    register). So two slots can be excluded from writes at once, the one
    being released and the one still draining.
+
+   A release starts also while a subframe that moves the window is pending.
+   That subframe is never written to the slot that such a release takes,
+   because the release takes an entry marked before the subframe's header
+   was judged, and step 4c refuses a subframe whose entry is marked.
+   Releases 1.0 to 2.0 hold the release while such a subframe is judged or
+   pending, so a resync at its CRC beat clears a head entry marked just
+   before its header. A frame of subframe H with base H and H + 1 with base
+   H + 1 then loses H (release notes, release 2.1). In every release a
+   marked head entry whose release waits behind one in progress is still
+   cleared by such a resync, as rule 4b requires (design review N4).
 6. For each answered data frame and each valid SYNC, a snapshot of head and
    the scoreboard is taken once the last subframe's mark has settled. The ACK
    has SSN = head and bitmap bit i = entry head + i for i < WINDOW, and bits
@@ -2209,3 +2230,67 @@ The chains are stitched anew, so their lengths differ from release 1.4's (the
 longest is 489 flops). *Cheddar-MAC integration notes*, section "Scan and test", gives
 each chain's length, and ``make check-scan-lengths`` compares them with the
 layout of every release.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with three faults of its RTL mended (design
+review N1 to N3), built into a new tape-out database by the same one-pass
+flow, settings, technology set-up and spare plan, in release 1.4's outline
+and pins. The periods, limits and cycle counts are release 2.0's.
+
+Fresh receiver
+--------------
+
+A fresh receiver answered every data frame that held a complete subframe
+with a valid DATA header, whatever its CRC, while ``fresh`` clears only when
+such a subframe passes. The answer now follows the adoption's condition:
+``mac_rx_deaggregator`` answers while ``rx_fresh`` is 0, or when the frame's
+last subframe passed at the end beat or one cycle before it, which
+``rx_fresh`` shows only two cycles after the CRC beat. The flop
+``frame_headed`` goes.
+
+Aggregate bound
+---------------
+
+An ACK that frees the subframe whose frame start waits, or an ACK inside our
+open frame, makes room in the window for more than WINDOW subframes, and
+nothing limited the aggregate itself. ``mac_tx_mux`` now counts the CRC
+beats of the open frame (``frame_count``, six bits at WINDOW 64) and sets
+``frame_full`` at the (WINDOW − 1)-th, so the WINDOW-th CRC beat carries
+``phy_tx_end`` and whatever follows opens the next frame. The flag is a
+register ORed into the CRC beat's end, so nothing joins the path from
+``dp_next``. A retransmission taken from the queue for the boundary that
+the bound closes is dropped as release 1.4 drops one behind an ACK inside
+our frame, and the ACK or expiry that ends waiting for ack queues it again.
+Without the drop it would wait through waiting for ack and go ahead of the
+timer's queue, out of order.
+
+Release during a pending move
+-----------------------------
+
+``mac_rx_scoreboard`` held every release while a header that moves the
+head was judged or pending. Releases now go on. The slot exclusion of
+receive rule 4c needs no hold, because no mark is set while a subframe is
+pending, so a release in that time takes an entry marked before the header
+was judged, and the header is refused on a marked entry. A move whose base
+the releases reach before the CRC beat must not take head back, so
+``base_reached`` is set when head equals the pending base and cleared by
+the next header, and the commit edge compares head with the base itself.
+The flop has the core reset, as all scoreboard state.
+
+With 3,525 registers release 2.1 has seven more than release 2.0: the
+count, its flag and ``base_reached`` added, ``frame_headed`` gone.
+
+Technology set-up
+-----------------
+
+Release 2.1 has a set-up of its own, release 2.0's with Metal4 fitted
+again. Its first layout with release 2.0's set-up (run R6) put the table's
+Metal4 capacitance 10.0% above the layer fit of its routed nets, and 10.0%
+with the fill's part, at the requirement's limit. Release 1.0, runs R2 and
+R3 (release 2.0) had read +4.8%, +7.0% and +1.0%, so Metal4 moves by
+several points between layouts of one flow. It now takes the mean of the
+four fits, 0.1237 fF/um, 5.3% below the sparse bundle. Metal4 carries the
+clock trunks and about an eighth of the signal wire, and enters the
+placement estimate only through the clock wires' mean of Metal4 and Metal5.
