@@ -159,6 +159,37 @@ add on top of the 0.05 ns of hold uncertainty.
 So release 2.0, like release 1.4, needs ``reg_clk`` within 0.18 ns of
 ``core_clk`` at its pins, either way, at every corner.
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with three faults of its RTL mended (release
+notes, release 2.1). Ports, registers, periods and cycle counts are release
+2.0's, and its die, pins and pin order are release 1.4's, so the chip
+replaces the views in place as for release 2.0. The layout is new again.
+Its views come from ``make release-2.1`` in
+``build/release_2_1/root/build/handoff/``. It differs from release 2.0 in
+these (whole sign-off X18, timing with fill FC9):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Figure
+     - Release 2.1
+   * - Setup and hold slack inside the block
+     - +0.400 and +0.016 ns; with fill +0.411 and +0.010 ns
+   * - Hold on the crossings between the clocks, with the chip's 0.18 ns
+     - +0.030 ns at the fast corner (``u_counters`` to ``u_regs.axi_rdata``),
+       so ``reg_clk`` must stay within 0.18 ns of ``core_clk`` as for release
+       2.0. The per-corner table above was not measured again
+   * - Scan chains
+     - stitched anew, the longest 490 flops, and the register tree on chain
+       5 (section "Scan and test")
+   * - Row fillers
+     - 159,748 decap cells, placed before routing
+   * - Power on the workload
+     - 34.83 mW at 125 MHz
+
 Outline and pins
 ================
 
@@ -892,7 +923,8 @@ with data tied low and ``RESET_B`` tied high, so they load 0 at every edge
 and draw clock power. A fix that uses one gives it a new data input and,
 where it needs one, a reset, and keeps it on its chain, so the chain's
 length stays. Their places are listed by ``make check-scan`` in the chain
-table of release 2.0.
+table of release 2.0. Release 2.1 has the same plan, with cells of the same
+names placed with its own layout.
 
 Hand-off views
 ==============

@@ -10,8 +10,183 @@ of the transmit window, release 1.3, the tape-out database, an ECO on
 release 1.2's layout that adds spare cells, timing of scan capture and metal
 fill, and release 1.4 a metal-only ECO on release 1.3's that fixes design
 review G9 with the spares. Release 2.0 is the 125 MHz speed grade, a new
-tape-out database in release 1.4's outline and pins. All six releases are
-rebuilt by ``make signoff`` from a clean checkout.
+tape-out database in release 1.4's outline and pins, and release 2.1 the
+same grade with three faults of the RTL mended, in another new database in
+that outline. All seven releases are rebuilt by ``make signoff`` from a
+clean checkout.
+
+Release 2.1
+===========
+
+Release 2.1 mends three faults that releases 1.0 to 2.0 share (design
+review N1 to N3). Two of them lose subframes. It is release 2.0's speed
+grade, 125 MHz, with release 2.0's periods, cycle counts, registers and
+ports, and a new tape-out database built by release 2.0's one-pass flow in
+release 1.4's outline and pins, so it takes the place of releases 1.4 and
+2.0 on the chip.
+
+Faults mended
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Fault
+     - Case and harm
+     - Releases with it
+   * - A fresh receiver answers a data frame whose only valid DATA header
+       failed its CRC
+     - After a core reset the ACK carries SSN 0, and a peer whose window
+       spans 0 frees subframes that our host never received
+     - 1.0 to 2.0
+   * - An aggregate of WINDOW + 1 subframes
+     - An ACK that frees the subframe whose frame start waits (a stale ACK
+       that passes both CRCs) lets WINDOW more follow it in the frame, which
+       breaks the interface's bound
+     - 1.0 to 2.0
+   * - A marked head subframe lost behind a header one ahead
+     - A frame of H with base H and H + 1 with base H + 1, which a
+       transmitter sends after such a stale ACK, loses H when no release is
+       in progress
+     - 1.0 to 2.0
+
+``make check-2.1-repairs`` runs each case alone on the RTL of every earlier
+release and finds its own fault first, and passes on release 2.1.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - Change
+   * - RTL
+     - ``eco/2.1/rtl.patch`` on release 2.0's RTL: the fresh receiver's
+       answer, the aggregate count in ``mac_tx_mux`` and the release during
+       a pending move in ``mac_rx_scoreboard`` (*Cheddar-MAC
+       specification*, section "Release 2.1"). 3,525 registers, seven more
+       than release 2.0
+   * - Bench
+     - ``eco/2.1/bench.patch``: six cases in ``test=cases``, three for the
+       faults and three for the new logic, still twelve runs
+   * - Flow
+     - Release 2.1's technology set-up, with Metal4 at 0.1237 fF/um
+       (``R21_TRACK_SHARE`` in ``flow/release_2_1.mk``), fill's part of the
+       RC table measured on its layout (``flow/tech/fill_rc_2_1.txt``), and
+       global route that no longer stops when the router writes no
+       congestion report. Settings, spares and pins are release 2.0's
+   * - Layout
+     - A new database: 25,799 placed cells, 312 spare cells with 24 spare
+       flops, 159,748 decaps, fill on every layer
+   * - Scan
+     - Chains stitched anew, the longest 490 flops, so a load takes 490
+       cycles; the register tree's chain is chain 5 (*Cheddar-MAC
+       integration notes*, section "Scan and test")
+
+Sign-off
+--------
+
+The whole sign-off X18 of release 2.1 (``signoff run
+signoff/cheddar_mac_2_1.toml --record``, on run R7) gave SIGNOFF PASS with
+30 checks and the record written: setup +0.400 ns (func, slow,
+``u_tx_mux.state[3]`` to ``crc_state[28]``) and hold +0.016 ns (shift,
+fast, ``axi_araddr[10]`` to ``u_regs.read_address[10]``; +0.030 ns on the
+crossings between the clocks with the chip's 0.18 ns of skew) in func,
+shift and capture at every corner, no DRC marker with the density rules on
+the filled GDS, LVS passing, 34.83 mW on the workload and 0.037% IR drop,
+equivalence of the final netlist with the RTL, the bench at the 125 MHz
+periods (34.0 and 33.98 cycles per subframe), 99.7% of lines and 98.4% of
+branches covered, 29 of 30 drawn mutants caught and the 30th proved to
+change no output (``make prove-scoreboard-pending-2.1``), and the frozen
+check of release 1.4's outline, pins and pin order. The project's timing
+with fill (``make fill-checks-2.1``, run FC9) gives setup +0.411 ns and hold
++0.010 ns, every mode met at both corners. The project's checks (``make
+checks-2.1``) pass but the clock tree: scan chains, shift and their
+documented lengths, reset outputs, clock slew, TopMetal2, utilization, the
+layer RC with release 2.1's own set-up (Metal2 to Metal5 within 8.3%, 8.4%
+with fill), the slack correlation from the clock tree on (largest gap
+0.129 ns, pessimistic) and the read-back of the views. The placement
+checkpoint's gap is 0.284 ns, inside its 0.45 ns margin. The chip's fill
+leaves the block alone with the no-fill markers and covers it without them.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Figure
+     - Cause
+   * - Clock tree
+     - ``core_clk`` 1.910 ns, skew 0.153 ns, ``reg_clk`` 1.932 ns,
+       balance 0.089 ns (slow, func); the limits are 1.5, 0.15 and 0.15 ns
+     - As for release 2.0. The skew now misses by 3 ps as well
+   * - Timing with fill at sign-off
+     - Sign-off's extraction leaves fill out
+     - As for releases 1.3 to 2.0 (``tool:`` row, tried again in FP7); the
+       project's extraction with fill stands in
+   * - Metal1 in the RC table
+     - Metal1 carries 1.1% of the routed wire, and the table's C is 18.6%
+       above OpenRCX's fit
+     - As for release 2.0
+   * - A marked head entry whose release waits behind one in progress
+     - A frame of H with base H and H + 1 with base H + 1, while the release
+       of H − 1 is held by the host, loses H
+     - Receive rule 4b requires the resync that clears H. The case needs a
+       stale ACK at the peer and back-pressure (design review N4); a fix
+       changes the rule
+
+View checksums
+--------------
+
+SHA-256 of the views that ``make release-2.1`` wrote for the build of X18.
+The SPEF files carry the time of their run and are compared net by net
+instead. The LEF has release 1.4's outline, pins and obstructions, and
+differs from it and from release 2.0's only in the pins' antenna areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - SHA-256
+   * - ``cheddar_mac.gds``
+     - ``2232579c7af3b86f7f3eb924c41db75c86675a3e79e11b85d35f45414a1b72f7``
+   * - ``cheddar_mac.v``
+     - ``31bc9cda8a440701641bb9df40ada329fe6b51b0987a7d1811080711aa2a0580``
+   * - ``cheddar_mac_pg.v``
+     - ``1c55bdc264f4f8c5f910bb0869a281f78441bdae4a37e41e637d242176b79248``
+   * - ``cheddar_mac.lef``
+     - ``48ee423f11e1fc63760fe2f8c88317b080e7550cb14933b550692374e1c8a117``
+   * - ``cheddar_mac_slow.lib``
+     - ``3703e610d8c11d717371a7b59fb7c0ac538d5a6b71d283d1ecd9b138acfa5334``
+   * - ``cheddar_mac_typical.lib``
+     - ``a1280bc5684c05ee38df083cb1b63bfd3de06db2a7265ce38886042ad526a720``
+   * - ``cheddar_mac_fast.lib``
+     - ``e9a91d01a05de2057853cc0ac5fa020434093e83acb166ce41a325b7fb86316d``
+   * - ``cheddar_mac.sdc``
+     - ``dd72e6b820aa2fa7a650e3adb5843dabdd09e271c6776c5947d9f88bd39cabb4``
+
+Known limits
+------------
+
+The limits of release 2.0 hold for release 2.1 too, but for the three
+faults it mends. Besides them:
+
+* Hold inside the block is +0.016 ns at the fast corner in shift, and
+  +0.030 ns on a crossing from ``core_clk`` to ``reg_clk`` that carries the
+  chip's 0.18 ns of skew, so the chip must keep that allowance.
+* A scan load takes 490 cycles, one more than on release 2.0, and the
+  register tree's chain is chain 5.
+* An aggregate that reaches WINDOW subframes ends there even when the host
+  has more to send, so the next subframe waits for the peer's ACK or the
+  ack timer. With an honest PHY and peer the window holds the aggregate to
+  WINDOW already, so this happens only after a stale ACK.
 
 Release 2.0
 ===========
@@ -164,7 +339,9 @@ Known limits
 ------------
 
 The limits of release 1.4 hold for release 2.0 too, except those of the
-spares, since release 2.0 has spares of its own. Besides them:
+spares, since release 2.0 has spares of its own. Like releases 1.0 to 1.4,
+release 2.0 has the three faults that release 2.1 mends (section "Release
+2.1", "Faults mended"). Besides them:
 
 * Hold inside the block is +0.012 ns at the fast corner, on a crossing from
   ``core_clk`` to ``reg_clk`` that carries the chip's 0.18 ns of skew, so

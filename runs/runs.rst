@@ -980,3 +980,57 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - –
+   * - B18
+     - clean build of release 2.0 on a new machine (``make release-2.0``): DEF, filled GDS, netlist and every view at release 2.0's checksums
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+   * - FP7
+     - the ``tool:`` row tried again on release 2.0's layout: its DEF with 20,000 of its own Metal3 and Metal4 fill squares, ``--only parasitics`` against the DEF without them, signoff 1.6d, 4 threads; sign-off's exported database kept the fills, and the three SPEFs are equal but for the date
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - Release 2.1
+   * - R4
+     - release 2.1, stopped: synthesized from an RTL patch that changed during the run
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - Release 2.1
+   * - R5
+     - release 2.1, the first whole patch, routed and filled; sign-off ``--only slack,parasitics``
+     - +0.424
+     - 0
+     - +0.018
+     - –
+     - –
+     - –
+     - Release 2.1
+   * - R6
+     - release 2.1 with review findings N5 and N6 mended; whole sign-off X17 SIGNOFF PASS, 30 checks; timing with fill FC8 met, layer RC with fill failed on Metal4 (+10.0%)
+     - +0.413
+     - 0
+     - +0.035
+     - –
+     - 0 (kit deck, density)
+     - 449,068
+     - Release 2.1
+   * - R7
+     - release 2.1 with its own technology set-up (Metal4 0.1237 fF/um); whole sign-off X18 SIGNOFF PASS, 30 checks, record written; timing with fill FC9 +0.411 / +0.010 ns; ``make checks-2.1`` passes but the clock tree
+     - +0.400
+     - 0
+     - +0.016
+     - 0
+     - 0 (kit deck, density)
+     - 449,079
+     - Release 2.1
