@@ -1034,3 +1034,12 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck, density)
      - 449,079
      - Release 2.1
+   * - C12
+     - CI, ``bash .ci/run`` in a clean clone of ``b022043`` (release 2.1 signed off) with an empty HOME, beside the release run W18: passes in 15.2 min on 8 threads, with release 2.1's bench, coverage and mutants, its flow through placement and early check, its proof and ``check-2.1-repairs``
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
