@@ -89,6 +89,15 @@ What changed
 Sign-off
 --------
 
+The release commit is ``b022043``. The release run W18 is ``make
+signoff-2.1`` in a clean checkout of it with an empty HOME (71.9 min on
+eight threads): it rebuilt release 1.4's database, which the frozen check
+reads, and release 2.1 byte for byte as X18 below signed it, and gave
+SIGNOFF PASS with 31 checks and every recorded figure unchanged; the
+project's scripts passed but the clock tree, ``check-2.1-repairs`` among
+them. Later commits change only documents and run records. The whole
+``make signoff`` with all seven releases was not run for this release.
+
 The whole sign-off X18 of release 2.1 (``signoff run
 signoff/cheddar_mac_2_1.toml --record``, on run R7) gave SIGNOFF PASS with
 30 checks and the record written: setup +0.400 ns (func, slow,

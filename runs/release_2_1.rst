@@ -175,6 +175,25 @@ section, ``--only parasitics`` beside the same run on the DEF without them.
 Sign-off's exported database kept the 20,000 fills, and the three SPEFs
 are equal but for their date, so the row stays.
 
+Release run
+-----------
+
+W18 is ``make signoff-2.1`` in a clean clone of ``b022043`` with an empty
+HOME and ``shared`` beside it, 71.9 min on eight threads (CI run C12 ran
+beside it for its first 15 minutes). It built releases 1.0 to 1.4, whose
+last database the frozen check reads, and release 2.1, whose DEF, filled
+GDS, netlist and every view equal X18's build byte for byte (DEF
+``6c07bca5…``, GDS ``2232579c…``, netlist ``31bc9cda…``)::
+
+    SIGNOFF PASS cheddar_mac_2_1: 31 passed; not applicable: rebuilt, levels, faults
+    FILL TIMING PASS: setup and hold met in 3 modes at 2 corners with and without fill
+    CLOCK TREE FAIL: func slow: core_clk skew 0.153 ns over 0.15, core_clk insertion delay 1.910 ns over 1.50, reg_clk insertion delay 1.932 ns over 1.50
+    SLACK CORRELATION PASS: 1 checkpoints within 0.45 ns on the 500 worst sign-off endpoints
+    issue 33: releases 1.0 to 2.0 fail each case with its own fault, release 2.1 passes the cases run
+
+Every other project script passed, so the target ends with an error on the
+pending clock tree alone.
+
 Not run: the whole ``make signoff`` with all seven releases (about four
 hours); the per-corner table of crossing slack in the integration notes was
 not measured again for release 2.1.

@@ -1043,3 +1043,12 @@ record of each run that decided something is named in the last column.
      - –
      - –
      - –
+   * - W18
+     - release run of release 2.1, ``make signoff-2.1`` from a clean checkout of ``b022043`` with an empty HOME: release 1.4's database and release 2.1 built, 2.1 byte for byte as X18 signed it; SIGNOFF PASS, 31 checks, record unchanged; timing with fill met; the project's scripts pass but the clock tree, ``check-2.1-repairs`` among them; 71.9 min on 8 threads
+     - +0.400
+     - 0
+     - +0.016
+     - 0
+     - 0 (kit deck, density)
+     - 449,079
+     - Release 2.1

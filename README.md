@@ -68,7 +68,7 @@ are in the release notes.
 | Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint from the clock tree on | 0.176 ns | 0.108 ns (pessimistic); placement 0.159 ns against its 0.45 ns margin | 0.129 ns (pessimistic); placement 0.284 ns against its 0.45 ns margin | met |
 | Clock skew 0.15 ns, insertion 1.5 ns, balance 0.15 ns (planning limits of the specification) | core_clk 0.209 and 2.009 ns, reg_clk 1.938 ns | core_clk 0.126 and 2.081 ns, reg_clk 2.107 ns, balance 0.050 ns | core_clk 0.153 and 1.910 ns, reg_clk 1.932 ns, balance 0.089 ns | open, see run record *Clock tree, fifth attempt* |
 | Hand-off views read back as the chip reads them | pass | pass | pass | met |
-| Release run, `make signoff` from a clean checkout | W16 on `d701ead`, 148.3 min | W17 on `573ac96`, 192.3 min: all six releases at their checksums, SIGNOFF PASS on each | W18 (`make signoff-2.1`) on `b022043`: see run record *Release 2.1* | met |
+| Release run, `make signoff` from a clean checkout | W16 on `d701ead`, 148.3 min | W17 on `573ac96`, 192.3 min: all six releases at their checksums, SIGNOFF PASS on each | W18 (`make signoff-2.1`) on `b022043`, 71.9 min: release 2.1 at X18's checksums, SIGNOFF PASS, the project's scripts pass but the clock tree | met |
 
 ## What is closed and what is open
 
@@ -83,7 +83,10 @@ run W17, `make signoff` in a clean checkout of `573ac96`, gave SIGNOFF PASS
 on all six releases of that time (run record *Sign-off for release 2.0*).
 The whole `make signoff` with release 2.1 in it (seven releases, about four
 hours) was not run. Release 2.1's part of it, `make signoff-2.1` in a clean
-checkout, is its release run W18 (run record *Release 2.1*).
+checkout of `b022043`, is its release run W18: it rebuilt release 1.4 and
+release 2.1 byte for byte as X18 signed it, gave SIGNOFF PASS with the
+record unchanged, and the project's scripts passed but the clock tree (run
+record *Release 2.1*). Later commits change documents and run records only.
 
 Open: the clock tree's planning limits are missed on every release, so
 `make signoff` ends with an error on the project's clock-tree check;
