@@ -298,10 +298,11 @@ each subframe and 0 on the others. The MAC counts beats itself, so a subframe
 is always 32 beats. A wrong ``host_tx_last`` increments HOST_FRAMING and
 changes nothing else. ``host_tx_ready`` is low between subframes whenever the
 specification's transmit rules hold new data back, and at full rate the MAC
-takes 32 beats in every 34 cycles. A condition that starts with an input
-takes effect one edge later: a first host beat can still be accepted at the
-edge after the one that samples the ``phy_rx_start`` beat or completes the
-CONTROL write. The hold after our own frame's last beat has no such lag.
+takes 32 beats in every 34 cycles. A condition that starts with an input takes
+effect late: a first host beat can still be accepted at the edge after the one
+that samples the ``phy_rx_start`` beat, and up to the third ``core_clk`` edge
+after the one that completes a CONTROL write that clears tx_enable. The hold
+after our own frame's last beat has no such lag.
 
 Host receive (``host_rx_*``). Subframes are delivered exactly in sequence
 order, whole, with ``host_rx_last`` on the 32nd beat. ``host_rx_valid`` may be

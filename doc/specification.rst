@@ -264,10 +264,11 @@ entry is empty.
    * while unsynced, while the window is closed, while CONTROL.tx_enable is
      0, and while any entry is queued or a retransmission is being read.
 
-   A condition that starts with an input takes effect one edge later: a
-   first host beat can still be accepted at the edge after the one that
-   samples the ``phy_rx_start`` beat or completes the CONTROL write. The
-   hold after our own frame's last beat has no such lag.
+   A condition that starts with an input takes effect late: a first host beat
+   can still be accepted at the edge after the one that samples the
+   ``phy_rx_start`` beat, and up to the third ``core_clk`` edge after the one
+   that completes a CONTROL write that clears tx_enable. The hold after our
+   own frame's last beat has no such lag.
 
    An ACK owed to the peer may always go. The conditions of the third item
    hold back new subframes only. While CONTROL.tx_enable is 0, the window is

@@ -1,13 +1,13 @@
 # Release 2.0: the 125 MHz speed grade, a new tape-out database built in one
 # pass of the flow
 
-# Release 2.0 starts from release 1.4's RTL (the patches of 1.1, 1.2 and 1.4)
-# with its own patch on top, and runs the whole flow in a folder laid out
-# like the project's root: the patched copy's RTL, bench and model, the
-# 125 MHz constraints under the functional mode's name, release 2.0's
-# layout settings, and the project's flow, scripts and tools as they are.
-# Its build folder is its own, but for the technology set-up, which it
-# shares.
+# Release 2.0 is release 1.4's RTL (the patches of 1.1, 1.2 and 1.4), with
+# no patch of its own, and runs the whole flow in a folder laid out like the
+# project's root: the patched copy's RTL, bench and model, the 125 MHz
+# constraints under the functional mode's name, release 2.0's layout
+# settings, and the project's flow, scripts and tools as they are. Its build
+# folder is its own, and so is its technology set-up (build/tech_2_0, made
+# by the rules below), to which the root's build/tech links.
 R20_DIR      := build/release_2_0
 R20_PATCHES  := $(ECO_PATCHES_1.4) $(sort $(wildcard eco/2.0/*.patch))
 R20_SOURCE   := $(R20_DIR)/source
