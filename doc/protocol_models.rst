@@ -14,24 +14,59 @@ Message model
 The model has one data direction. End A holds the transmit window (base,
 next, and the ``sent``, ``acked`` and ``queued`` bits of each entry), the
 synced and waiting flags and a pending SYNC. End B holds the receive state
-(fresh, head, scoreboard, reorder slots, the release in progress with its
-slot, and an owed ACK). ACK and SYNC frames use the same medium, which carries
-one frame at a time because the link is half duplex.
+(fresh, head, the skip target, scoreboard, reorder slots, the subframe whose
+header has been judged and whose CRC beat is pending, the release in progress
+with its slot, and an owed ACK). ACK and SYNC frames use the same medium,
+which carries one frame at a time because the link is half duplex.
 
 Every rule of the transmit and receive sides is modelled as the specification
 states it, at subframe granularity. A may build an aggregate from queued
 retransmissions and new subframes, and the host of A may stop offering
-subframes at any time. The medium may lose a whole frame, and each subframe of
-a received data frame may arrive good, with a failing CRC (its data is written
-but its entry stays clear), or with a bad header. The ack timer may expire in
-any state in which it counts. The host of B may stall a release for any number
-of steps. Either end may take a core reset at any point, which closes an open
+subframes at any time. Each subframe carries A's base at the moment it is
+appended, so the first subframe of a frame keeps its base when an ACK comes
+before the frame starts, and later subframes carry the new base. ``sent`` is
+set when the frame closes, and only for numbers still in [base, next). The
+medium may lose a whole frame. Each subframe of a received data frame may
+have a bad header, in which case it is skipped, or a valid one, which is
+judged at once. Its CRC beat then passes or fails in a later step, and
+releases and skips may happen in between. The ack timer may expire in any
+state in which it counts. The host of B may stall a release for any number
+of steps, and a release may start at any step once its entry is marked.
+Either end may take a core reset at any point, which closes an open
 aggregate after its last complete subframe, as the close beat does.
 
+A stale ACK (one that passes both CRCs but belongs to no exchange in
+progress) can reach A up to ``STALE_ACKS`` times, with any SSN and bitmap and
+the sync-answer flag clear. It comes while the medium is idle, or while A's
+frame holds one new subframe whose start is still waiting, and A applies it
+as any ACK. Only SSNs that pass A's range check are tried, since A ignores
+the others. The file has ``STALE_ACKS`` = 0, and ``make model`` runs a copy
+with one.
+
+The receive rules are those of release 2.2 while ``RESYNC_KEEPS_MARKS`` is
+true. A header whose base lies outside [E − ``WINDOW``, E] moves the window.
+If the base lies from head up to E + ``WINDOW`` (base − head at most
+E − head + ``WINDOW``), the base becomes the skip target and every mark is
+kept. Otherwise the scoreboard is cleared and head becomes the base. The
+move is dropped if head has reached the base by the CRC beat. A subframe is
+written only inside the windows of both head and E that the move would give.
+While head is below the skip target, an unmarked entry at head is passed
+over, one entry per step, but not the entry that the pending subframe will
+write, and none once head has reached the base of a pending move. A SYNC and a reset of B end the skip. The ACK carries SSN = E, and its
+bitmap has bits only for entries from E below head + ``WINDOW``. With
+``RESYNC_KEEPS_MARKS`` false, every resync clears the scoreboard, as in
+releases 1.0 to 2.1. A release may start while a move is pending in both
+cases, as from release 2.1.
+
 The data of a subframe is abstracted to the pair (session of A, sequence
-number). A reorder slot holds such a pair or a corrupted value, and the host of
-B reads the slot at the start and at the end of a release. These checks are
-made:
+number). A reorder slot holds such a pair or a corrupted value, and the host
+of B reads the slot at the start and at the end of a release. A slot being
+written holds a corrupted value until the subframe's CRC beat passes.
+
+A number is called skippable when a stale ACK has freed it at A and B has
+not marked it since A issued it (or since B's last core reset, if that came
+later). A stale ACK can make A free numbers that B never had, and B must then
+pass over them. These checks are made:
 
 ===========  ==============================================================
 property     check
@@ -41,10 +76,16 @@ ownership    no write goes into a slot whose data is marked or being
 data         the host receives a good value, both reads of a release agree,
              and the value belongs to the number being delivered
 order        within a session of B, numbers are delivered in sequence with
-             no gap or repeat, and data of an older session of A never
-             follows data of a newer one
+             no repeat, and data of an older session of A never follows
+             data of a newer one. A gap is allowed only if every number in
+             it is skippable and it spans less than half the number space.
 loss         within a session of A, no number is skipped, except the
-             subframe whose release a reset of B cut short
+             subframe whose release a reset of B cut short and skippable
+             numbers
+taken        a number that B has marked stays marked, within the window of
+             head, until its release starts, unless B takes a core reset or
+             a SYNC first. With the data checks, every marked number is
+             therefore delivered.
 progress     from every reachable state, a state can be reached in which A
              is synced, every number is acknowledged and delivered, and the
              link is idle (Rumur liveness, with resets switched off by a
@@ -62,11 +103,20 @@ shows that nothing more is lost:
   subframes that B released but whose numbers no accepted SSN had passed yet
   (at most ``WINDOW``) are delivered again, in order, before new ones.
   Subframes parked at B are not lost, because A keeps them until an SSN
-  passes them and sends them again.
+  passes them and sends them again, unless a stale ACK frees them first.
+
+With stale ACKs, cover statements make the run fail unless B reaches each of
+these cases: a skip forward with a marked head entry waiting behind a
+release (design review N4 under the rule of release 2.2), a skip forward
+with an unmarked entry at head, a pending move whose base head has reached,
+and an owed ACK whose SSN lies above head.
 
 Sizes are ``WINDOW`` = 2, sequence numbers modulo 8 (so the window wraps),
 two reorder slots (one per entry, as at ``WINDOW`` = 64) and one core reset of
-each end.
+each end. The run with a stale ACK in ``make model`` leaves out the reset of
+A, because with it the liveness check alone takes about three minutes. Two
+stale ACKs go beyond the bound of the rule of release 2.2 (see
+"Findings").
 
 Pipeline model
 --------------
@@ -183,6 +233,13 @@ must keep them or the models must be changed with it.
   waiting for ack stays clear, as in the RTL.
 * The sequence number space must be a multiple of ``WINDOW``, since entries
   are indexed by the number modulo ``WINDOW``. 4096 is a multiple of 32 and 64.
+* The message model has one release in progress and no draining slot, and a
+  release may start at any step after its entry is marked. A release held
+  behind the host's stall is thus one that has not started yet.
+* A skip forward ends in the step in which head reaches the target, and the
+  base of a pending move counts as reached from that step. The RTL takes
+  one more cycle to clear the skip, in which E is the target and equals
+  head.
 
 Findings
 --------
@@ -265,36 +322,98 @@ entry is then queued by the next ACK that leaves bit 63 clear, as in row L2.
 Release 1.2 leaves entry 16 empty, and the expiry counts in TX_TIMEOUTS but
 queues nothing.
 
+Releases 1.0 to 2.1 have a fault in receive rule 4b that the message model
+could not reach before it had stale ACKs. It is row N4 of the design review.
+The model used to give every subframe of a frame the frame's base, had no
+ACK from outside the exchange, and checked only for loss within a session of
+A, which a stale ACK breaks on its own. With a base per subframe, stale ACKs
+and the taken check, the model finds the fault in 12 steps on the rule of
+those releases.
+
+**Resync clears a marked head entry.** A is synced at 0 and takes the host's
+first beat of 0, and the start of the frame waits. A stale ACK with SSN 1
+frees 0, so A appends 1 with base 1, and the frame carries 0 with base 0 and
+1 with base 1. B marks 0 and does not start its release yet. In the RTL
+this takes a release still in progress, which the host holds up with
+``host_rx_ready`` low, as in row N4. The base of 1 lies outside [head − 2, head] = [6, 0],
+so at the CRC beat of 1 the resync clears the scoreboard and moves head to 1.
+B never delivers 0, and A has freed it. Fix (release 2.2): a resync to a
+base from head up to ``WINDOW`` past E keeps the marks and skips forward to
+the base (``RESYNC_KEEPS_MARKS``). B then releases 0, head reaches the target 1, and
+the skip ends.
+
+``make model`` builds a copy with ``RESYNC_KEEPS_MARKS`` false and one stale
+ACK and requires it to fail on the taken check, as it does for row L2.
+
+The rule of release 2.2 passes every run below with one stale ACK, and it
+has one limit. A skip starts only for a base up to ``WINDOW`` past E, since
+the peer numbers subframes only below its base + ``WINDOW`` and takes an SSN
+only up to its next number. Two stale ACKs in a row, with the frames between
+them lost, can bring A's base further than that while a number is marked
+and head waits. B then takes the base for a false one, clears the
+scoreboard and loses the marked number, and the taken check fails, modulo 8
+and modulo 16 alike. A bound further out would let a false base make B pass
+over numbers that A still holds (design review N7), which the model cannot
+show, because it has no corrupted header. The specification lists the
+limit.
+
+Three parts of the rule never act in the model. Removing the E window of
+rule 4c, the exclusion of the entry that the pending subframe will write, or
+the exclusion of the base of a pending move leaves the state count of the
+stale run unchanged. A peer sends no number below its base except the first
+subframe of a frame, and that subframe's number is at least every base that
+B has seen before it, so no subframe judged during a skip has a number below
+the skip target. These parts guard timing that the model leaves out.
+
+The new checks were also seen to fail on faulty rules, each in the stale
+run with one thread. A pass-over that ignores marks fails the taken check
+in 13 steps. A skip that does not stop at the target passes over 2, which A
+still holds, and fails the loss check in 22 steps (and the order check on a
+longer path). Without the silent fresh receiver, the loss check still fails,
+although it now allows skippable numbers.
+
 Results
 -------
 
-Runs of this section were made with Rumur 2025.02.02. The first three rows
-are ``make model``, and the others are the same files with the constants
-changed as shown. The failing runs used one thread, so that they give the same
-trace each time, and the others four. The pipeline rows were run again when
-the model gained the subframe in flight, and ``make model`` now takes about
-35 s with compilation.
+Runs of this section were made with Rumur 2025.02.02, and memory is the
+largest resident set of the verifier. The first five rows are ``make
+model``, which takes about 2.5 minutes with compilation, and the others are
+the same files with the constants changed as shown. The failing runs used
+one thread, so that they give the same trace each time, and the others four.
+Rows marked "no liveness" were run without the liveness property, because
+its check takes more than five minutes there. The pipeline rows below the
+first five date from the last change of the pipeline model, and every
+message row was run on the present model.
 
-=========================================  ===========  ======  ======  =======
-model and sizes                            states       time    memory  result
-=========================================  ===========  ======  ======  =======
-messages, W 2, mod 8, 1 + 1 resets         1,088,684    21 s    61 MB   pass
-pipeline, W 3, mod 6                       56,430       17 s    4 MB    pass
-pipeline, CRC beat rule of 1.0 and 1.1     120          0 s             fails
-messages, 4 slots                          1,817,796    35 s    113 MB  pass
-messages, W 3, mod 6, 3 slots              5,598,644    132 s   288 MB  pass
-messages, 2 + 1 resets                     10,745,070   217 s   554 MB  pass
-messages, 2 + 2 resets                     21,015,066   431 s   1.1 GB  pass
-pipeline, W 4, mod 8                       413,160      322 s   28 MB   pass
-pipeline, W 2, mod 4, a cover missed       6,424        0 s             fails
-messages, without SYNC answer flag         13,278       0 s             fails
-messages, without silent fresh receiver    417,947      3 s             fails
-pipeline, without pick hold                1,832        0 s             fails
-=========================================  ===========  ======  ======  =======
+======================================================  ==========  =====  ======  ======
+model and sizes                                         states      time   memory  result
+======================================================  ==========  =====  ======  ======
+messages, W 2, mod 8, 1 + 1 resets                      1,293,632   38 s   79 MB   pass
+pipeline, W 3, mod 6                                    56,430      20 s   4 MB    pass
+pipeline, CRC beat rule of 1.0 and 1.1                  120         0 s            fails
+messages, 1 stale ACK, 0 + 1 resets                     2,519,956   74 s   153 MB  pass
+the same, resync rule of 1.0 to 2.1                     1,165       0 s            fails
+messages, 4 slots                                       2,199,430   70 s   138 MB  pass
+messages, W 3, mod 6, 3 slots                           6,670,460   282 s  502 MB  pass
+messages, 2 + 1 resets, no liveness                     12,902,840  50 s   851 MB  pass
+messages, 2 + 2 resets, no liveness                     25,171,662  104 s  1.7 GB  pass
+messages, 1 stale ACK, 1 + 0 resets                     5,489,534   188 s  326 MB  pass
+messages, 1 stale ACK, 1 + 1 resets, no liveness        33,618,284  143 s  1.7 GB  pass
+messages, 2 stale ACKs, mod 16, no resets, no liveness  32,040      0 s            fails
+messages, 2 stale ACKs, mod 8, no resets                21,682      0 s            fails
+pipeline, W 4, mod 8                                    413,160     322 s  28 MB   pass
+pipeline, W 2, mod 4, a cover missed                    6,424       0 s            fails
+messages, without SYNC answer flag                      15,985      0 s            fails
+messages, without silent fresh receiver                 497,688     7 s            fails
+pipeline, without pick hold                             1,832       0 s            fails
+======================================================  ==========  =====  ======  ======
 
-The run with two resets of each end exceeds the five-minute limit, so
-``make model`` uses one reset of each end. The pipeline model at ``WINDOW`` =
-4 exceeds it as well, mostly in the liveness check.
+Both runs with two stale ACKs fail on the taken check, the limit described
+under "Findings". With one reset of A and none of B, the stale run reaches a
+SYNC during a skip, and with one reset of B it reaches a reset during a
+skip. The message run with 2 + 1 resets explores all its states in 52 s but
+does not finish the liveness check within five minutes. The pipeline model
+at ``WINDOW`` = 4 exceeds that limit as well, mostly in the liveness check.
 
 What the models leave out
 -------------------------
@@ -308,6 +427,18 @@ What the models leave out
   answering a received frame is not checked.
 * More than one reset of each end in the checked run, resets of the register
   domain, ``CONTROL.tx_enable`` and the counters.
+* The cycle timing of the receive side. The skip passes over one entry per
+  step, but a step is not a cycle, so the model cannot show that a skip
+  keeps pace with the subframes or how long the ACKs carry the target as
+  SSN. The draining slot of rule 5, the merging of owed ACKs (rule 6) and
+  the cycles in which the RTL holds the skip (the cycle that judges a header
+  and the SYNC's clear) are left out.
+* The clearing branch of rule 4b. With one stale ACK, A's base never falls
+  behind E − ``WINDOW`` within a session, so only the wrap described in
+  "Findings" reaches that branch.
+* Stale ACKs with the sync-answer flag set, and ACKs inside our own open
+  frame. A stale ACK also never meets an unsynced transmitter, which
+  ignores it.
 * The ack timer's value. Expiry is a free choice wherever the timer counts.
 * In the pipeline model, core resets, SYNC and the unsynced state, the SRAM
   bank conflicts of the retry buffer and the length of a subframe (a CRC beat
