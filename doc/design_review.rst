@@ -1097,11 +1097,11 @@ out-of-order delivery.
        or corrupted at the peer, as N3 does, and back-pressure. Receive rule
        4b requires this resync as written.
      - Medium
-     - Open. A fix leaves the window where it is when every entry from head
-       up to the base is marked, so that releases bring head there. That
-       changes receive rule 4b, so it goes to the protocol model first and
-       into a later release.
-     - Reviewer's bench; release notes, known limits
+     - Mended in release 2.2: a resync to a base from head up to WINDOW
+       past the effective head keeps the marks and skips forward, so the
+       marked entries go to the host first (receive rule 4b, changed
+       through the protocol model).
+     - ``test=cases``, case ``held_release``; ``make check-2.2-repairs``
    * - N5
      - The flag that drops a move once releases reach the base was a cycle
        late. A release that landed on the commit edge let the resync go on
@@ -1115,3 +1115,56 @@ out-of-order delivery.
      - Low
      - It is cleared by the core reset.
      - Review of the RTL alone, since no check reads that flop
+
+Release 2.2
+===========
+
+Release 2.2 mends row N4 by changing receive rule 4b. The change was
+reviewed by a reviewer with no part in it, with the specification, release
+2.2's RTL, a bench of the scoreboard, the release unit and the ACK source
+against a model of the new rules (120 runs of 500,000 cycles at WINDOW 64
+and 32, every mark, skip, ACK and count checked each cycle), directed cases
+at the ports, and a closed loop of 400 runs with a peer whose base jumps
+ahead as a stale ACK makes it, with lost ACKs, failing CRCs, host stalls up
+to 300 cycles and the 12-bit wrap. The first form of the change, in which
+any base up to 2,047 ahead of head started a skip, gave row N7, mended
+before release 2.2's final layout. With the mend, 200 runs of the closed
+loop at WINDOW 64 and 32 delivered every subframe once and in order, where
+release 2.1 lost 484 marked subframes in its first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N7
+     - A false base more than WINDOW past head (a corrupted DATA header that
+       passes both CRCs) started a skip. The skip passed a missing number
+       that the peer still held, the peer sent it again under its own base,
+       which then lay behind head, and the resync moved head back. The host
+       got 102 to 104, then 101, then 102 to 104 again.
+     - High
+     - A skip starts only for a base from head up to WINDOW past the
+       effective head, the furthest the peer's own base can lie after one
+       stale ACK. A base further on clears as before.
+     - The reviewer's bench (false bases 166, 170, 1,000 and 2,148 at
+       WINDOW 64); ``test=errors``, ``test=cases`` and
+       ``test=peer_reset``, whose injected far bases showed it
+   * - N8
+     - The bench's runs reached no skip but those at injected false bases,
+       so neither the N4 mend nor the ACK's bitmap mask was checked.
+     - Low
+     - Directed cases for N4, a gap of unmarked entries, a SYNC during a
+       skip and the ACK during a skip, and the predictor on release 2.2's
+       rules.
+     - ``test=cases``
+   * - N9
+     - The specification's unit table and ACK timing table still named
+       head where the ACK now uses the effective head.
+     - Low
+     - Both name the effective head.
+     - Reading

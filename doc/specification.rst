@@ -353,8 +353,13 @@ pick started in the next cycle sees the queued bits the ACK left.
 Receive rules
 -------------
 
-After a core reset the receiver is fresh, head = 0, the scoreboard is clear
-and no release is in progress.
+After a core reset the receiver is fresh, head = 0, the scoreboard is clear,
+no release is in progress and the receiver is not skipping forward.
+
+Head is the next number owed to the host. While the receiver skips forward
+(rule 4b), it also holds a skip target, the base that the peer has shown and
+head has not reached yet. The effective head E is the skip target while the
+receiver skips forward, and head otherwise. Numbers are modulo 4096.
 
 1. A frame of exactly 3 beats whose header is a valid ACK or SYNC and whose
    CRC passes is a control frame. A frame of 34 beats or more is a data frame
@@ -362,9 +367,9 @@ and no release is in progress.
    frame is dropped unanswered.
 2. A valid ACK is passed to the transmit side (SSN, bitmap and sync-answer
    flag) when its CRC beat has been checked.
-3. A valid SYNC clears the scoreboard, makes the receiver not fresh, keeps
-   head, and is answered by an ACK with SSN = head, bitmap 0 and the
-   sync-answer flag set. Every other ACK has the flag clear. A SYNC is
+3. A valid SYNC clears the scoreboard, ends a skip forward, makes the
+   receiver not fresh, keeps head, and is answered by an ACK with SSN =
+   head, bitmap 0 and the sync-answer flag set. Every other ACK has the flag clear. A SYNC is
    answered whether or not the receiver was fresh.
 4. Each subframe at offset 34k of a data frame whose header is a valid DATA
    header is taken as follows:
@@ -372,15 +377,40 @@ and no release is in progress.
    a. If the receiver is fresh, head becomes the header's base and the
       receiver is no longer fresh. A restarted receiver adopts the first valid
       base it sees, whatever its range.
-   b. Otherwise, if the base lies outside [head − WINDOW, head], the scoreboard
-      is cleared, head becomes the base, and a resync is counted. If
-      releases during the subframe bring head to the base, nothing moves
-      and no resync is counted.
+   b. Otherwise, if the base lies outside [E − WINDOW, E], a resync is
+      counted, and:
+
+      * If the base lies from head up to E + WINDOW (base − head at most
+        E − head + WINDOW), the receiver skips forward to it: the base
+        becomes the skip target and the scoreboard keeps every mark. The
+        peer frees a number only below its base or when an ACK showed it
+        received, so the marked entries from head up to the base go to the
+        host first, in order, and the numbers there that never arrived are
+        passed over (rule 5).
+      * Otherwise the scoreboard is cleared, head becomes the base, and a
+        skip forward ends.
+
+      If head is at the base when the header is judged, or releases and
+      skips during the subframe bring it there, nothing moves and no resync
+      is counted, and a skip forward ends at the subframe's CRC beat.
+
+      The peer numbers subframes only below its base + WINDOW and takes an
+      SSN only up to its next number, and every SSN we send is at most E.
+      So its base lies beyond E + WINDOW only if it took two stale ACKs
+      before sending a frame under the first one's base. A base further on,
+      or behind head, is taken for a corrupted header that passes both
+      CRCs or a peer that started anew. Passing over numbers for it could
+      skip subframes that the peer still holds, so it clears as in earlier
+      releases.
    c. The 32 data beats are written to the reorder buffer only if
-      seq − head < WINDOW, the entry is clear in the current scoreboard (also
-      when steps a or b would clear it), and the slot (seq mod 64) is not the
-      one being released. Otherwise the subframe is dropped and counted,
-      and the frame is still answered.
+      seq − head < WINDOW and seq − E < WINDOW, the entry is clear in the
+      current scoreboard (also when steps a or b would clear it), and the
+      slot (seq mod 64) is not the one being released. Head and E are the
+      ones that steps a and b would give if the subframe moved the window,
+      so a base outside [E − WINDOW, E] gives E = base, also when step b
+      then moves nothing because head is at the base. Otherwise the
+      subframe is dropped and counted, and the frame is still answered. So
+      no number below the effective head is written.
    d. The entry is marked when the CRC beat passes. A subframe that was
       written but failed its CRC leaves the entry clear, so a later copy
       overwrites it.
@@ -415,6 +445,16 @@ and no release is in progress.
    register). So two slots can be excluded from writes at once, the one
    being released and the one still draining.
 
+   While the receiver skips forward and head is below the skip target, an
+   entry at head that is not marked is passed over: head increments with
+   no release, one entry a cycle, also while a release is in progress. An
+   entry is not passed over while the subframe being received will write
+   it. Once head has reached the base of a pending subframe that moves the
+   window, no entry is passed over until that subframe's CRC beat, or the
+   end of the frame that cuts it, even when a release has carried head past
+   the base. The skip forward ends
+   when head reaches the skip target.
+
    A release starts also while a subframe that moves the window is pending.
    That subframe is never written to the slot that such a release takes,
    because the release takes an entry marked before the subframe's header
@@ -422,13 +462,21 @@ and no release is in progress.
    Releases 1.0 to 2.0 hold the release while such a subframe is judged or
    pending, so a resync at its CRC beat clears a head entry marked just
    before its header. A frame of subframe H with base H and H + 1 with base
-   H + 1 then loses H (release notes, release 2.1). In every release a
-   marked head entry whose release waits behind one in progress is still
-   cleared by such a resync, as rule 4b requires (design review N4).
+   H + 1 then loses H (release notes, release 2.1).
+
+   A resync to a base ahead of head keeps the marks because the peer has
+   freed the numbers below its base, so a subframe that the receiver has
+   taken and not yet released is never sent again. Releases 1.0 to 2.1
+   clear the scoreboard at every resync and lose such subframes: a marked
+   head entry whose release waits behind one in progress (the host holding
+   ``host_rx_ready`` low), cleared by the resync of a header one ahead,
+   is the case of design review N4 (release notes, release 2.2).
 6. For each answered data frame and each valid SYNC, a snapshot of head and
    the scoreboard is taken once the last subframe's mark has settled. The ACK
-   has SSN = head and bitmap bit i = entry head + i for i < WINDOW, and bits
-   from WINDOW up are 0. ACKs that fall due close together are merged. If
+   has SSN = E and bitmap bit i = entry E + i for i < WINDOW − (E − head),
+   and the other bits are 0, so no bit stands for an entry below E. While
+   the receiver does not skip forward, E = head and the bits below WINDOW
+   are those of entries head to head + WINDOW − 1. ACKs that fall due close together are merged. If
    the ACK header is still waiting to be taken by the transmit mux when a
    new snapshot is due, it is replaced by the newer snapshot. A request that
    comes after the header has been taken is held and served with a new
@@ -438,9 +486,12 @@ and no release is in progress.
 7. The reorder buffer never stalls a write. When a write and a release read
    meet in one bank, the read waits a cycle.
 
-Examples of receive rule 4b with WINDOW = 64 and head = 100: a base from 36 to 100 is
-taken as it is, while a base of 30 or of 1,000 makes the receiver resync to
-that base.
+Examples of receive rule 4b with WINDOW = 64, head = 100 and no skip in
+progress: a base from 36 to 100 is taken as it is. A base of 101 or of 164
+makes the receiver skip forward to it: the marked entries from 100 up are
+released in order, the others passed over, and the ACKs meanwhile carry the
+base as SSN. A base of 30 or of 165 clears the scoreboard and makes head
+the base.
 
 .. include:: protocol_models.rst
 
@@ -481,8 +532,9 @@ Units
        skid buffer on ``host_rx_ready``, and keeps the released slot from
        writes
    * - ``mac_ack_generator``
-     - Snapshots the scoreboard, aligns it to head with a 64-bit rotate in two
-       stages, and offers the ACK's header and bitmap beats to the mux
+     - Snapshots the scoreboard, aligns it to the effective head with a
+       64-bit rotate in two stages, and offers the ACK's header and bitmap
+       beats to the mux
    * - ``mac_regs``
      - AXI4-Lite slave and register file in the ``reg_clk`` domain, with the
        register side of the command toggle
@@ -626,8 +678,8 @@ the edge that samples the last beat:
    * - r + 2
      - Scoreboard entry marked, end of frame seen, ACK requested
    * - r + 3
-     - Snapshot of head and scoreboard, ACK header and its check built
-       (SSN = head), first rotate stage
+     - Snapshot of the effective head and scoreboard, ACK header and its
+       check built (SSN = E), first rotate stage
    * - r + 4
      - Header offered to the transmit mux, second rotate stage
    * - r + 5
@@ -2295,3 +2347,50 @@ several points between layouts of one flow. It now takes the mean of the
 four fits, 0.1237 fF/um, 5.3% below the sparse bundle. Metal4 carries the
 clock trunks and about an eighth of the signal wire, and enters the
 placement estimate only through the clock wires' mean of Metal4 and Metal5.
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with receive rule 4b changed so that a resync to
+a base ahead of head keeps the marks (design review N4), built into a new
+tape-out database by release 2.1's flow, settings, technology set-up and
+spare plan, in release 1.4's outline and pins. The periods, limits and
+cycle counts are release 2.0's.
+
+Skip forward
+------------
+
+A resync cleared every mark and moved head to the base at once. When the
+host held back the release before a marked head entry, the resync of a
+header one ahead cleared that entry although the peer had freed it, and the
+subframe was lost. ``mac_rx_scoreboard`` now keeps a skip target (12 bits)
+and a ``skipping`` flag. A base outside the window of the effective head
+that lies from head up to WINDOW past the effective head loads the target
+at the CRC beat and leaves the marks alone. While head is below the target, a marked
+entry at head is released as usual and an unmarked one is passed over, one
+a cycle, by the increment that a release uses. The skip waits in the cycle
+that judges a header, whose decision is registered only at the next edge,
+on the entry that the pending subframe writes, and from the base of a
+pending move on once head has reached it, so head never passes a number
+that is still to be written or that the pending base says the peer still
+holds. The
+base-reached flag is now also set at the judging edge when head already
+equals the base, since a move onto the head itself is now possible (a base
+at head while the target lies further on). A base behind head still clears
+the scoreboard and moves head there.
+
+The header is judged against the effective head, and the write window is
+the intersection of the windows of head and of the effective head that the
+move would give. Every number that can be marked therefore lies in
+[head, head + WINDOW), and each mark stands for one number.
+
+``mac_ack_generator`` takes the effective head and the gap to head (seven
+bits, WINDOW at most). It builds the SSN and the rotation from the
+effective head as it did from head, registers WINDOW minus the gap with the
+snapshot, and clears the bitmap bits from there up on the way into the
+output register, because those bits would show entries below the effective
+head under numbers WINDOW higher. RX_STATUS still shows head.
+
+In the case of design review N4 the skip covers one number. Each move of
+the skip target adds at most WINDOW to the distance from head, and an
+unmarked entry is passed over in one cycle.
