@@ -135,8 +135,10 @@ $(HANDOFF)/cheddar_mac.sdc: $(LAYOUT)/7_final.sdc $(LAYOUT)/7_final.odb
 -include scripts/fill_checks.mk
 -include scripts/eco_bench.mk
 -include scripts/bench_2_1.mk
+-include scripts/bench_2_2.mk
 -include flow/release_2_0.mk
 -include flow/release_2_1.mk
+-include flow/release_2_2.mk
 -include scripts/proofs_2_1.mk
 
 check-floorplan: $(LAYOUT)/3_place.odb
@@ -159,10 +161,11 @@ SIGNOFF_CONFIG := signoff/cheddar_mac.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-eco-function ci-eco-function-1.2 ci-eco-function-1.3 ci-eco-function-1.4 ci-flow ci-equiv ci-early ci-early-1.3
-.PHONY: ci-proofs ci-function-2.0 ci-early-2.0 ci-function-2.1 ci-early-2.1
+.PHONY: ci-proofs ci-function-2.0 ci-early-2.0 ci-function-2.1 ci-early-2.1 ci-function-2.2 ci-early-2.2
 
 ci: ci-function ci-eco-function ci-eco-function-1.2 ci-eco-function-1.3 ci-eco-function-1.4 ci-flow ci-equiv ci-early ci-early-1.3 \
-	ci-proofs ci-function-2.0 ci-early-2.0 ci-function-2.1 ci-early-2.1 check-2.1-repairs
+	ci-proofs ci-function-2.0 ci-early-2.0 ci-function-2.1 ci-early-2.1 check-2.1-repairs \
+	ci-function-2.2 ci-early-2.2 check-2.2-repairs
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function -j $(THREADS)
@@ -191,6 +194,13 @@ ci-function-2.1: $(R21_SOURCE)/design.json
 
 ci-early-2.1: place-2.1
 	signoff run $(R21_CONFIG) --early $(R21_ROOT)/build/layout/3_place.def --out build/signoff/ci_early_2_1 -j $(THREADS)
+
+# Release 2.2's RTL is new as well
+ci-function-2.2: $(R22_SOURCE)/design.json
+	signoff run $(R22_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_2_2_function -j $(THREADS)
+
+ci-early-2.2: place-2.2
+	signoff run $(R22_CONFIG) --early $(R22_ROOT)/build/layout/3_place.def --out build/signoff/ci_early_2_2 -j $(THREADS)
 
 # Release 2.0's flow through placement, with its spares, pins and repair,
 # and the constraints of its three modes on that placement

@@ -44,7 +44,7 @@ CHECK_TARGETS := check-scan check-scan-lengths check-reset-rtl check-reset-netli
 # exits 0. The sub-make has a line of its own, because make -n runs every
 # line that calls it. SIGNOFF_FLAGS=--record renews the record of the main
 # figures in the same run, after a change that moves them.
-signoff: final eco eco-1.2 eco-1.3 eco-1.4 release-2.0 release-2.1
+signoff: final eco eco-1.2 eco-1.3 eco-1.4 release-2.0 release-2.1 release-2.2
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.misses
 	flock build/signoff.lock signoff run signoff/cheddar_mac.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log; \
@@ -76,6 +76,7 @@ signoff: final eco eco-1.2 eco-1.3 eco-1.4 release-2.0 release-2.1
 	$(MAKE) check-fill-chip-2.0 check-fill-chip-broken-2.0 check-fill-topmetal2-2.0 || echo "2.0 chip fill" >> $(CHECKS)/signoff.misses
 	$(MAKE) place-correlation-2.0 || echo "2.0 placement correlation" >> $(CHECKS)/signoff.misses
 	$(MAKE) signoff-2.1 || echo "release 2.1" >> $(CHECKS)/signoff.misses
+	$(MAKE) signoff-2.2 || echo "release 2.2" >> $(CHECKS)/signoff.misses
 	cat $(CHECKS)/signoff.misses 2>/dev/null || true
 	test ! -s $(CHECKS)/signoff.misses
 
@@ -94,6 +95,22 @@ signoff-2.1: release-2.1 eco-1.4
 	$(MAKE) check-2.1-repairs || echo "2.1 repairs" >> $(CHECKS)/signoff_2_1.misses
 	cat $(CHECKS)/signoff_2_1.misses 2>/dev/null || true
 	test ! -s $(CHECKS)/signoff_2_1.misses
+
+# Release 2.2's part of the whole sign-off, which also runs alone. Its
+# frozen check reads release 1.4's final database, hence eco-1.4.
+.PHONY: signoff-2.2
+signoff-2.2: release-2.2 eco-1.4
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/signoff_2_2.misses
+	flock build/signoff.lock signoff run $(R22_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_2_2.log; \
+	tail -n 1 $(CHECKS)/signoff_2_2.log | grep -q "^SIGNOFF PASS" || echo "2.2 sign-off" >> $(CHECKS)/signoff_2_2.misses
+	$(MAKE) fill-checks-2.2 || echo "2.2 timing with fill" >> $(CHECKS)/signoff_2_2.misses
+	$(MAKE) -k checks-2.2 || echo "2.2 checks" >> $(CHECKS)/signoff_2_2.misses
+	$(MAKE) check-fill-chip-2.2 check-fill-chip-broken-2.2 check-fill-topmetal2-2.2 || echo "2.2 chip fill" >> $(CHECKS)/signoff_2_2.misses
+	$(MAKE) place-correlation-2.2 || echo "2.2 placement correlation" >> $(CHECKS)/signoff_2_2.misses
+	$(MAKE) check-2.2-repairs || echo "2.2 repairs" >> $(CHECKS)/signoff_2_2.misses
+	cat $(CHECKS)/signoff_2_2.misses 2>/dev/null || true
+	test ! -s $(CHECKS)/signoff_2_2.misses
 
 checks: $(CHECK_TARGETS)
 
