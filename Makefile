@@ -140,6 +140,7 @@ $(HANDOFF)/cheddar_mac.sdc: $(LAYOUT)/7_final.sdc $(LAYOUT)/7_final.odb
 -include flow/release_2_1.mk
 -include flow/release_2_2.mk
 -include scripts/proofs_2_1.mk
+-include scripts/proofs_2_2.mk
 
 check-floorplan: $(LAYOUT)/3_place.odb
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -221,4 +222,5 @@ ci-early-1.3: ci-flow $(ECO_SOURCE_1.3)/design.json
 
 ci-proofs: prove-release-drain prove-release-drain-broken prove-scoreboard-offset prove-scoreboard-offset-broken \
 	prove-tx-held prove-tx-held-broken prove-rx-answer prove-rx-answer-broken show-release-slot show-release-slot-broken \
-	prove-scoreboard-pending-2.1 prove-scoreboard-pending-2.1-broken
+	prove-scoreboard-pending-2.1 prove-scoreboard-pending-2.1-broken \
+	show-scoreboard-pending-2.2 show-scoreboard-pending-2.2-broken prove-tx-retry-2.2 prove-tx-retry-2.2-broken
