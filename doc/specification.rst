@@ -392,7 +392,8 @@ receiver skips forward, and head otherwise. Numbers are modulo 4096.
 
       If head is at the base when the header is judged, or releases and
       skips during the subframe bring it there, nothing moves and no resync
-      is counted, and a skip forward ends at the subframe's CRC beat.
+      is counted, and a skip forward ends at the subframe's CRC beat if
+      it passes. After a failing CRC beat the skip goes on.
 
       The peer numbers subframes only below its base + WINDOW and takes an
       SSN only up to its next number, and every SSN we send is at most E.
@@ -2352,7 +2353,8 @@ Release 2.2
 ===========
 
 Release 2.2 is release 2.1 with receive rule 4b changed so that a resync to
-a base ahead of head keeps the marks (design review N4), built into a new
+a base from head up to WINDOW past the effective head keeps the marks
+(design review N4), built into a new
 tape-out database by release 2.1's flow, settings, technology set-up and
 spare plan, in release 1.4's outline and pins. The periods, limits and
 cycle counts are release 2.0's.

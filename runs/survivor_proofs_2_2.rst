@@ -18,7 +18,8 @@ output of the transmit mux.
      - ``rtl/mac_rx_scoreboard.v:98: the value after 'pending <= 1'b0;'
        stuck at 1, in the logic of u_rx_scoreboard.pending``
      - Visible at the host and PHY ports
-       (``make show-scoreboard-pending-2.2``). Needs a test
+       (``make show-scoreboard-pending-2.2``). Caught by the case
+       ``failed_move`` of ``test=cases``
    * - 94 (control)
      - ``rtl/mac_tx_mux.v:473: u_tx_mux.u_take stuck at 1 in 'u_take &
        u_header', in the logic of u_tx_mux.subframe_retry``
@@ -219,7 +220,7 @@ Before and after
    * - ``pending``'s clear stuck at 1
      - Proved hidden in release 2.1
      - Visible in release 2.2 at ``host_rx_data`` and in the ACK bitmap,
-       shown by two benches. Needs a test
+       shown by two benches. Caught by ``failed_move``
    * - ``u_take`` stuck at 1 in the pair's load
      - Not decided by the sign-off
      - k-induction, all outputs of the mux equal after the first reset
@@ -227,8 +228,13 @@ Before and after
 What failed or went unchecked
 -----------------------------
 
-* Mutant 1 has no test yet. The sign-off will keep counting it until the
-  testbench sends such frames.
+* Mutant 1 is caught by the case ``failed_move`` of ``test=cases``, which
+  sends the same kind of frames at numbers the bench reaches (h + 58 under
+  base h + 64, h + 59 under base h + 128, h + 60 under base h + 50 failing
+  its CRC, then h + 128): the mutant's ACK carries bitmap 0 where the
+  specification gives 1. With it, sign-off's mutant check on the final
+  bench catches all 30 of the first draw and 19 of 20 of the second, the
+  20th being mutant 94.
 * Whether a peer that keeps the protocol can send a base that goes back
   more than WINDOW below the target was not checked, nor was the argument
   that bases that never go back hide the mutant.
