@@ -750,8 +750,8 @@ Scan and test
 
 Every flop is a scan flop. Each chain lies within one clock tree, and none
 inverts its data. A load takes 481 ``scan_clk`` cycles up to release 1.3,
-482 in release 1.4, 489 in release 2.0 and 490 in release 2.1, set by the
-longest chain.
+482 in release 1.4, 489 in release 2.0, 490 in release 2.1 and 493 in
+release 2.2, set by the longest chain.
 
 .. list-table:: Scan chain lengths by release
    :header-rows: 1
@@ -764,6 +764,7 @@ longest chain.
      - 1.4
      - 2.0
      - 2.1
+     - 2.2
    * - 0
      - 480
      - 480
@@ -772,6 +773,7 @@ longest chain.
      - 480
      - 488
      - 489
+     - 492
    * - 1
      - 480
      - 480
@@ -780,6 +782,7 @@ longest chain.
      - 482
      - 489
      - 490
+     - 493
    * - 2
      - 481
      - 481
@@ -788,6 +791,7 @@ longest chain.
      - 481
      - 489
      - 490
+     - 493
    * - 3
      - 480
      - 480
@@ -796,6 +800,7 @@ longest chain.
      - 480
      - 488
      - 489
+     - 492
    * - 4
      - 481
      - 481
@@ -804,6 +809,7 @@ longest chain.
      - 481
      - 489
      - 490
+     - 493
    * - 5
      - 480
      - 480
@@ -812,6 +818,7 @@ longest chain.
      - 480
      - 489
      - 121
+     - 493
    * - 6
      - 119
      - 153
@@ -820,6 +827,7 @@ longest chain.
      - 153
      - 121
      - 490
+     - 121
    * - 7
      - 481
      - 481
@@ -828,11 +836,12 @@ longest chain.
      - 481
      - 489
      - 490
+     - 493
 
 Chain 6 holds the flops of the register tree and the others those of the
 core tree, but in release 2.1 chain 5 holds the register tree. The table is
 the one that ``make check-scan-lengths`` compares with each release's final
-layout. Releases 2.0 and 2.1 stitch their chains anew, their 24 spare flops
+layout. Releases 2.0, 2.1 and 2.2 stitch their chains anew, their 24 spare flops
 among them, two of ``mac_regs`` on the register tree's chain and the others
 on the core chains.
 
