@@ -53,6 +53,24 @@ cheddar_mac_2_1,setup_slack_ns,0.399901
 cheddar_mac_2_1,synth_cells,19965
 cheddar_mac_2_1,timed_endpoints,23072
 cheddar_mac_2_1,wire_length_um,1.9021e+06
+cheddar_mac_2_2,bench_ack_turnaround_cycles,5
+cheddar_mac_2_2,bench_aggregate_turnaround_cycles,1111.5
+cheddar_mac_2_2,bench_rx_cycles_per_subframe,33.98
+cheddar_mac_2_2,bench_tx_cycles_per_subframe,34
+cheddar_mac_2_2,bench_tx_latency_cycles,4
+cheddar_mac_2_2,cell_area_um2,459402
+cheddar_mac_2_2,core_area_um2,2.94354e+06
+cheddar_mac_2_2,die_area_um2,3.11525e+06
+cheddar_mac_2_2,die_aspect_ratio,1.60124
+cheddar_mac_2_2,excepted_endpoints,0
+cheddar_mac_2_2,exceptions,6
+cheddar_mac_2_2,hold_slack_ns,0.047084
+cheddar_mac_2_2,period_ns,8
+cheddar_mac_2_2,power_mw,35.0494
+cheddar_mac_2_2,setup_slack_ns,0.297966
+cheddar_mac_2_2,synth_cells,20610
+cheddar_mac_2_2,timed_endpoints,23198
+cheddar_mac_2_2,wire_length_um,1.92151e+06
 cheddar_mac_eco,bench_ack_turnaround_cycles,5
 cheddar_mac_eco,bench_aggregate_turnaround_cycles,1111.5
 cheddar_mac_eco,bench_rx_cycles_per_subframe,33.98

@@ -30,7 +30,9 @@ $(PENDING_2_2)/mutant_broken.v: tests/cases/scoreboard_pending_2_2_reverted.patc
 	mv $@.tmp $@
 
 # The whole block with the mutant scoreboard in place of the original
-PENDING_2_2_BLOCK     := $(addprefix $(R22_SOURCE)/,$(filter-out rtl/mac_rx_scoreboard.v,$(shell cat $(R22_SOURCE)/rtl/files.f 2>/dev/null)))
+# The patches add no file, so the root's list names the copy's files too,
+# and it is there before make has written the copy
+PENDING_2_2_BLOCK     := $(addprefix $(R22_SOURCE)/,$(filter-out rtl/mac_rx_scoreboard.v,$(shell cat rtl/files.f)))
 PENDING_2_2_BLOCK_SIM := $(PENDING_2_2_BLOCK) $(BENCH_MODELS) formal/scoreboard_pending_2_2_block_tb.v
 
 $(PENDING_2_2)/block/mac_rx_scoreboard.v: $(PENDING_2_2)/mutant.v
@@ -39,7 +41,7 @@ $(PENDING_2_2)/block/mac_rx_scoreboard.v: $(PENDING_2_2)/mutant.v
 
 # The pair side by side, then the block, whose host must get subframe 130
 # from release 2.2 and must not from the mutant
-show-scoreboard-pending-2.2: $(PENDING_2_2)/mutant.v $(PENDING_2_2)/block/mac_rx_scoreboard.v $(PENDING_2_2_SIM) \
+show-scoreboard-pending-2.2: $(R22_SOURCE)/design.json $(PENDING_2_2)/mutant.v $(PENDING_2_2)/block/mac_rx_scoreboard.v $(PENDING_2_2_SIM) \
 		formal/scoreboard_pending_2_2_tb.v formal/scoreboard_pending_2_2_block_tb.v formal/scoreboard_pending_2_2_frames.vh
 	$(call sim_rtl,scoreboard_pending_2_2_tb,$(PENDING_2_2_SIM) $(PENDING_2_2)/mutant.v formal/scoreboard_pending_2_2_tb.v) \
 		2>&1 | tee $(PENDING_2_2)/show.log
