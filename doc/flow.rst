@@ -73,7 +73,9 @@ views. Every setting below keeps its release 1.0 value in
 runs the same settings on its own RTL in ``build/release_2_1/root`` (``make
 final-2.1``, ``make release-2.1``), with a technology set-up of its own in
 which Metal4 takes the mean of four layouts' fits (``R21_TRACK_SHARE`` in
-``flow/release_2_1.mk``).
+``flow/release_2_1.mk``). Release 2.2 runs them on its own RTL in
+``build/release_2_2/root`` (``make final-2.2``, ``make release-2.2``) with
+release 2.1's technology set-up and fill part.
 
 .. list-table::
    :header-rows: 1
@@ -1279,9 +1281,10 @@ A new top sets ``SIGNOFF_OUT`` to its own sign-off folder. The limits
 (10%, 0.26 ns and 500 endpoints) stand at the head of the two scripts
 (``LIMIT_PCT``, ``LIMIT_NS`` and ``COUNT``). The layer check judges a layer
 only where it carries at least 2% of the routed wire (``MIN_SHARE_PCT``),
-and prints the others as "not judged". On releases 2.0 and 2.1 that leaves
-out Metal1, with 1.0% and 1.1% of the wire (release 1.4: 4.2%), where the
-table's capacitance is 19.1% and 18.6% above the fit: the requirements' 10% is missed there,
+and prints the others as "not judged". On releases 2.0, 2.1 and 2.2 that
+leaves out Metal1, with 1.0%, 1.1% and 1.2% of the wire (release 1.4:
+4.2%), where the table's capacitance is 19.1%, 18.6% and 10.2% above the
+fit: the requirements' 10% is missed there,
 and the table was not fitted again (release notes, release 2.0, "Open
 items"). Release 2.0 places its decaps before routing, and each
 ``sg13g2_decap_4`` covers most of its site with Metal1 supply shapes, so a

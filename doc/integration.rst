@@ -190,6 +190,40 @@ these (whole sign-off X18, timing with fill FC9):
    * - Power on the workload
      - 34.83 mW at 125 MHz
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with receive rule 4b changed (release notes,
+release 2.2). Ports, registers, periods and cycle counts are release 2.0's,
+and its die, pins and pin order are release 1.4's, so the chip replaces the
+views in place as for release 2.0. The layout is new again. Its views come
+from ``make release-2.2`` in ``build/release_2_2/root/build/handoff/``. It
+differs from release 2.1 in these (whole sign-off X21, timing with fill
+FC10):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Figure
+     - Release 2.2
+   * - Setup and hold slack inside the block
+     - +0.298 and +0.047 ns; with fill +0.313 and +0.038 ns
+   * - Hold on the crossings between the clocks, with the chip's 0.18 ns
+     - +0.052 ns at the fast corner (``u_counters`` to ``u_regs.axi_rdata``),
+       so ``reg_clk`` must stay within 0.18 ns of ``core_clk`` as for release
+       2.0. The per-corner table above was not measured again
+   * - Scan chains
+     - stitched anew, the longest 493 flops, and the register tree on
+       chain 6 (section "Scan and test")
+   * - Row fillers
+     - 158,264 decap cells, placed before routing
+   * - Power on the workload
+     - 35.05 mW at 125 MHz
+   * - RX_STATUS
+     - shows head, which lags the ACKs' SSN while the receiver skips
+       forward after a resync
+
 Outline and pins
 ================
 

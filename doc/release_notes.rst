@@ -10,10 +10,187 @@ of the transmit window, release 1.3, the tape-out database, an ECO on
 release 1.2's layout that adds spare cells, timing of scan capture and metal
 fill, and release 1.4 a metal-only ECO on release 1.3's that fixes design
 review G9 with the spares. Release 2.0 is the 125 MHz speed grade, a new
-tape-out database in release 1.4's outline and pins, and release 2.1 the
-same grade with three faults of the RTL mended, in another new database in
-that outline. All seven releases are rebuilt by ``make signoff`` from a
-clean checkout.
+tape-out database in release 1.4's outline and pins, release 2.1 the same
+grade with three faults of the RTL mended, and release 2.2 the same grade
+with a fourth mended, each in a new database in that outline. All eight
+releases are rebuilt by ``make signoff`` from a clean checkout.
+
+Release 2.2
+===========
+
+Release 2.2 mends a fault that releases 1.0 to 2.1 share (design review
+N4): a marked subframe whose release waits behind one the host holds back is
+lost to the resync of a header one ahead. It is release 2.1's speed grade,
+125 MHz, with release 2.0's periods, cycle counts, registers and ports, in
+a new tape-out database built by release 2.1's flow in release 1.4's
+outline and pins, so it takes the place of releases 1.4, 2.0 and 2.1 on the
+chip.
+
+Fault mended
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Fault
+     - Case and harm
+     - Releases with it
+   * - A marked head subframe lost behind a release the host holds back
+     - With ``host_rx_ready`` low, a frame of H with base H and H + 1 with
+       base H + 1, which a transmitter sends after a stale ACK that freed
+       H, marks H, and the resync at H + 1 clears the mark. The host gets
+       H − 1 and H + 1, never H, and the peer has freed H
+     - 1.0 to 2.1
+
+``make check-2.2-repairs`` runs the case alone on the RTL of every earlier
+release and finds the fault first, and passes on release 2.2.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - Change
+   * - Receive rule 4b
+     - A resync to a base from head up to WINDOW past the effective head
+       keeps the marks and skips forward: the marked entries up to the base
+       go to the host in order, the others are passed over, one a cycle,
+       and the ACKs carry the base as SSN. A base further on or behind head
+       clears the scoreboard as before (*Cheddar-MAC specification*,
+       section "Receive rules")
+   * - RTL
+     - ``eco/2.2/rtl.patch`` on release 2.1's RTL: the skip target and the
+       skip in ``mac_rx_scoreboard``, the ACK from the effective head with
+       its bitmap masked in ``mac_ack_generator`` (section "Release 2.2").
+       3,546 registers, 21 more than release 2.1. RX_STATUS still
+       shows head
+   * - Protocol model
+     - Stale ACKs, a base for each subframe and the taken check; the rule
+       of releases 1.0 to 2.1 fails it, release 2.2's passes (*Protocol
+       models*)
+   * - Bench
+     - ``eco/2.2/bench.patch``: the reference model and predictor on the new
+       rule, and eleven cases in ``test=cases``, still twelve runs
+   * - Layout
+     - A new database: 26,745 placed cells, 158,264 decaps, fill on
+       every layer; the flow, settings, spares, technology set-up and fill
+       part are release 2.1's
+   * - Scan
+     - Chains stitched anew, the longest 493 flops, so a load takes
+       493 cycles; the register tree's chain is chain 6
+       (*Cheddar-MAC integration notes*, section "Scan and test")
+
+Sign-off
+--------
+
+The whole sign-off X21 of release 2.2 (``signoff run
+signoff/cheddar_mac_2_2.toml --record``, on run R11) gave SIGNOFF PASS with
+30 checks and the record written: setup +0.298 ns (func, slow,
+``u_ack_generator.phase[1]`` to ``u_tx_mux.crc_state[20]``) and hold
++0.047 ns (func and shift, fast, ``host_tx_data[10]`` to
+``u_tx_aggregator.in_data[10]``; +0.052 ns on the crossings between the
+clocks with the chip's 0.18 ns of skew) in func, shift and capture at every
+corner, no DRC marker with the density rules on the filled GDS, LVS
+passing, 35.05 mW on the workload and 0.033% IR drop, equivalence of the
+final netlist with the RTL, the bench at the 125 MHz periods (34.0 and
+33.98 cycles per subframe), 99.75% of lines and 98.45% of branches
+covered, all 30 mutants of the first draw and 19 of 20 of the second
+caught, the 20th proved to change no output (``make prove-tx-retry-2.2``),
+and the frozen check of release 1.4's outline, pins and pin order. The
+project's timing with fill (``make fill-checks-2.2``, run FC10, on R12, a
+rebuild equal to R11 byte for byte) gives setup +0.313 ns and hold
++0.038 ns, every mode met at both corners. The project's checks (``make
+checks-2.2``) pass but the clock tree: scan chains, shift and their
+documented lengths, reset outputs, clock slew, TopMetal2, utilization, the
+layer RC with release 2.1's set-up (Metal2 to Metal5 within 7.6%, 6.9% with
+fill), the slack correlation from the clock tree on (largest gap 0.138 ns,
+optimistic) and the read-back of the views. The placement checkpoint's gap
+is 0.375 ns, inside its 0.45 ns margin. The chip's fill leaves the block
+alone with the no-fill markers and covers it without them.
+
+The release run W19 (``make signoff-2.2`` in a clean checkout of
+``1382c56``) had not ended at this commit.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Figure
+     - Cause
+   * - Clock tree
+     - ``core_clk`` 1.989 ns, skew 0.208 ns, ``reg_clk`` 1.867 ns,
+       balance 0.025 ns (slow, func); the limits are 1.5, 0.15 and 0.15 ns
+     - As for release 2.0. The skew misses by 58 ps
+   * - Timing with fill at sign-off
+     - Sign-off's extraction leaves fill out
+     - As for releases 1.3 to 2.1 (``tool:`` row, tried again in FP8); the
+       project's extraction with fill stands in
+   * - Metal1 in the RC table
+     - Metal1 carries 1.2% of the routed wire, and the table's C is 10.2%
+       above OpenRCX's fit (12.1% with fill)
+     - As for release 2.0
+
+View checksums
+--------------
+
+SHA-256 of the views that ``make release-2.2`` wrote for the build of X21
+(run R11). The SPEF files carry the time of their run and are compared net
+by net instead. The LEF has release 1.4's outline, pins and obstructions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - SHA-256
+   * - ``cheddar_mac.gds``
+     - ``5e3177cbf1a630f6bb665891154b6ffd6c5112d5c533e906475de8e313b911c0``
+   * - ``cheddar_mac.v``
+     - ``4493f10d387f62e984abf7c7fd75361c98ce7cd72136e0df52abf6a2c06eabea``
+   * - ``cheddar_mac_pg.v``
+     - ``15d926b71cb3b182044497c242b48761eccda9c357e4747b2fe3051fb1ff47e8``
+   * - ``cheddar_mac.lef``
+     - ``087ff70c9469e4c2411114044405a3d36d78cdf4e62ccf00854770e656ae726a``
+   * - ``cheddar_mac_slow.lib``
+     - ``b8561b33089d799ab88730b0d763002d8c07b4be0b1cb0150b4e99507b1a428b``
+   * - ``cheddar_mac_typical.lib``
+     - ``d6f16779e6b33d7ce5732cb684d751c23c9b2a5483ad836a48bfb1b1651d72f7``
+   * - ``cheddar_mac_fast.lib``
+     - ``ff0c1a2563040290ccd696f6188a7ca7a06b56f837be20a2313aacf6a3dda663``
+   * - ``cheddar_mac.sdc``
+     - ``99f8da11dbb7873f41d3f546a21ca1b9e115224cd70ed2923def673f93c18deb``
+
+The final DEF's is ``9b32cd9e33e3b2ce708fa00822f61cb0da921f5e20a3f62973f28182bc8b0325``.
+
+Known limits
+------------
+
+The limits of release 2.1 hold for release 2.2 too, but for the fault it
+mends. Besides them:
+
+* A base more than WINDOW past the effective head, or behind head, still
+  clears the scoreboard. The peer's own base lies there only after two
+  stale ACKs before it sends a frame under the first one's base, and then
+  a marked subframe whose release the host holds back is lost as before.
+  A base from head up to WINDOW past the effective head that is not the
+  peer's (a corrupted header that passes both CRCs) makes the receiver
+  pass over numbers that the peer still holds.
+* While the receiver skips forward, RX_STATUS shows head, which lags the
+  SSN of the ACKs, and subframes numbered head + WINDOW or more are refused
+  and sent again.
+* Hold inside the block is +0.047 ns at the fast corner, and +0.052 ns on a
+  crossing from ``core_clk`` to ``reg_clk`` with the chip's 0.18 ns of
+  skew, so the chip must keep that allowance.
+* A scan load takes 493 cycles, three more than on release 2.1, and the
+  register tree's chain is chain 6 again.
 
 Release 2.1
 ===========
@@ -146,9 +323,9 @@ Open items
    * - A marked head entry whose release waits behind one in progress
      - A frame of H with base H and H + 1 with base H + 1, while the release
        of H − 1 is held by the host, loses H
-     - Receive rule 4b requires the resync that clears H. The case needs a
-       stale ACK at the peer and back-pressure (design review N4); a fix
-       changes the rule
+     - Receive rule 4b of releases 1.0 to 2.1 requires the resync that
+       clears H. The case needs a stale ACK at the peer and back-pressure
+       (design review N4). Release 2.2 mends it
 
 View checksums
 --------------

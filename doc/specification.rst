@@ -369,8 +369,8 @@ receiver skips forward, and head otherwise. Numbers are modulo 4096.
    flag) when its CRC beat has been checked.
 3. A valid SYNC clears the scoreboard, ends a skip forward, makes the
    receiver not fresh, keeps head, and is answered by an ACK with SSN =
-   head, bitmap 0 and the sync-answer flag set. Every other ACK has the flag clear. A SYNC is
-   answered whether or not the receiver was fresh.
+   head, bitmap 0 and the sync-answer flag set. Every other ACK has the
+   flag clear. A SYNC is answered whether or not the receiver was fresh.
 4. Each subframe at offset 34k of a data frame whose header is a valid DATA
    header is taken as follows:
 
@@ -453,8 +453,7 @@ receiver skips forward, and head otherwise. Numbers are modulo 4096.
    it. Once head has reached the base of a pending subframe that moves the
    window, no entry is passed over until that subframe's CRC beat, or the
    end of the frame that cuts it, even when a release has carried head past
-   the base. The skip forward ends
-   when head reaches the skip target.
+   the base. The skip forward ends when head reaches the skip target.
 
    A release starts also while a subframe that moves the window is pending.
    That subframe is never written to the slot that such a release takes,
@@ -465,20 +464,21 @@ receiver skips forward, and head otherwise. Numbers are modulo 4096.
    before its header. A frame of subframe H with base H and H + 1 with base
    H + 1 then loses H (release notes, release 2.1).
 
-   A resync to a base ahead of head keeps the marks because the peer has
-   freed the numbers below its base, so a subframe that the receiver has
-   taken and not yet released is never sent again. Releases 1.0 to 2.1
+   A resync to a base from head up to WINDOW past E keeps the marks
+   because the peer has freed the numbers below its base, so a subframe
+   that the receiver has taken and not yet released is never sent again. Releases 1.0 to 2.1
    clear the scoreboard at every resync and lose such subframes: a marked
    head entry whose release waits behind one in progress (the host holding
    ``host_rx_ready`` low), cleared by the resync of a header one ahead,
    is the case of design review N4 (release notes, release 2.2).
-6. For each answered data frame and each valid SYNC, a snapshot of head and
-   the scoreboard is taken once the last subframe's mark has settled. The ACK
-   has SSN = E and bitmap bit i = entry E + i for i < WINDOW − (E − head),
-   and the other bits are 0, so no bit stands for an entry below E. While
-   the receiver does not skip forward, E = head and the bits below WINDOW
-   are those of entries head to head + WINDOW − 1. ACKs that fall due close together are merged. If
-   the ACK header is still waiting to be taken by the transmit mux when a
+6. For each answered data frame and each valid SYNC, a snapshot of E, head
+   and the scoreboard is taken once the last subframe's mark has settled.
+   The ACK has SSN = E and bitmap bit i = entry E + i for
+   i < WINDOW − (E − head), and the other bits are 0, so no bit stands for
+   an entry below E. While the receiver does not skip forward, E = head and
+   the bits below WINDOW are those of entries head to head + WINDOW − 1.
+   ACKs that fall due close together are merged. If the ACK header is still
+   waiting to be taken by the transmit mux when a
    new snapshot is due, it is replaced by the newer snapshot. A request that
    comes after the header has been taken is held and served with a new
    snapshot once the ACK has been sent. In both cases the sync-answer flags

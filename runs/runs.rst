@@ -1052,3 +1052,84 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck, density)
      - 449,079
      - Release 2.1
+   * - B19
+     - releases 1.4 (filled GDS ``8538a892…``, netlist ``b3b0876b…``) and 2.1 (DEF ``6c07bca5…``, filled GDS ``2232579c…``) rebuilt on this machine at their checksums
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+   * - R8
+     - release 2.2, the first form of the rule (a skip for any base up to 2,047 ahead of head); whole sign-off X19: every layout check passes, the bench fails three runs with release 2.1's predictor
+     - +0.378
+     - 0
+     - +0.019
+     - –
+     - 0 (kit deck, density)
+     - 458,680
+     - Release 2.2
+   * - R9
+     - release 2.2 with review finding N7 mended (a skip only up to WINDOW past the effective head); whole sign-off X20 stopped before DRC
+     - +0.458
+     - 0
+     - +0.060
+     - –
+     - –
+     - –
+     - Release 2.2
+   * - R10
+     - release 2.2, the skip stopped at a reached pending base; built, not signed
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - Release 2.2
+   * - FP8
+     - the ``tool:`` row tried again as FP7 (release 2.0's layout with 20,000 of its own Metal3 and Metal4 fill squares, ``--only parasitics`` against the DEF without them), signoff 1.6d, 4 threads; the exported database kept the fills, and the three SPEFs are equal but for the date
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - Release 2.2
+   * - R11
+     - release 2.2, R10's RTL in a new patched copy, byte for byte R10; whole sign-off X21 SIGNOFF PASS, 30 checks, record written
+     - +0.298
+     - 0
+     - +0.047
+     - 0
+     - 0 (kit deck, density)
+     - 459,402
+     - Release 2.2
+   * - C13
+     - CI in a clean clone of ``f266058`` with an empty HOME: failed in ``show-scoreboard-pending-2.2``, whose block bench read the patched copy's file list before make had written the copy (fixed in ``1382c56``)
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - Release 2.2
+   * - C14
+     - CI, ``bash .ci/run`` in a clean clone of ``1382c56`` (release 2.2 signed off) with an empty HOME, beside the release run W19: passes in 20.1 min on 8 threads, with release 2.2's bench, coverage and mutants (one survivor, mutant 94, proved equal), its flow through placement and early check, the survivors' proofs and ``check-2.2-repairs``
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - Release 2.2
+   * - R12
+     - release 2.2 rebuilt from ``1382c56`` on this machine, byte for byte R11 but for the SPEFs' dates; timing with fill FC10 +0.313 / +0.038 ns, every mode met; ``make checks-2.2`` passes but the clock tree; placement checkpoint 0.375 ns against its 0.45 ns margin
+     - +0.298
+     - 0
+     - +0.047
+     - 0
+     - 0 (kit deck, density)
+     - 459,402
+     - Release 2.2
