@@ -98,9 +98,11 @@ corner, no DRC marker with the density rules on the filled GDS, LVS
 passing, 35.05 mW on the workload and 0.033% IR drop, equivalence of the
 final netlist with the RTL, the bench at the 125 MHz periods (34.0 and
 33.98 cycles per subframe), 99.75% of lines and 98.45% of branches
-covered, all 30 mutants of the first draw and 19 of 20 of the second
-caught, the 20th proved to change no output (``make prove-tx-retry-2.2``),
-and the frozen check of release 1.4's outline, pins and pin order. The
+covered, and the frozen check of release 1.4's outline, pins and pin order.
+Its mutant check ran on the bench of that time and left four survivors, so
+three cases joined the bench and the fourth is proved to change no output
+(``make prove-tx-retry-2.2``); on the final bench the release run W19
+catches all 30 mutants of the first draw and 19 of 20 of the second. The
 project's timing with fill (``make fill-checks-2.2``, run FC10, on R12, a
 rebuild equal to R11 byte for byte) gives setup +0.313 ns and hold
 +0.038 ns, every mode met at both corners. The project's checks (``make
@@ -112,8 +114,16 @@ optimistic) and the read-back of the views. The placement checkpoint's gap
 is 0.375 ns, inside its 0.45 ns margin. The chip's fill leaves the block
 alone with the no-fill markers and covers it without them.
 
-The release run W19 (``make signoff-2.2`` in a clean checkout of
-``1382c56``) had not ended at this commit.
+The release commit is ``1382c56``. The release run W19 is ``make
+signoff-2.2`` in a clean checkout of it with an empty HOME (78 min on eight
+threads): it rebuilt release 1.4's database, which the frozen check reads,
+and release 2.2 byte for byte as X21 signed it (DEF ``9b32cd9e…``, filled
+GDS ``5e3177cb…``, netlist ``4493f10d…``, every view but the dated SPEFs),
+and gave SIGNOFF PASS with 31 checks and every recorded figure unchanged;
+the project's scripts passed but the clock tree, ``check-2.2-repairs``
+among them. Later commits change only documents, run records and the
+wording of the pending list. The whole
+``make signoff`` with all eight releases was not run for this release.
 
 Open items
 ----------

@@ -91,6 +91,11 @@ the check catches all 30 of the first draw and 19 of 20 of the second.
 Layouts
 -------
 
+Release 2.2 is a one-pass build, as release 2.1 is, not an ECO: the skip
+adds 21 flops and changes the scoreboard's update, and the flow builds a
+whole database in about fifteen minutes with its fill. No ECO script or
+patch was made for it.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 44 12 20 16
@@ -181,4 +186,25 @@ for their date, so the row stays.
 Release run
 -----------
 
-W19, ``make signoff-2.2`` in a clean clone of ``1382c56`` with an empty HOME, had not ended at this commit.
+W19 is ``make signoff-2.2`` in a clean clone of ``1382c56`` with an empty
+HOME and ``shared`` beside it, 78 min on eight threads (CI run C14 ran
+beside it for its first 20 minutes). It built releases 1.0 to 1.4, whose
+last database the frozen check reads (1.4's filled GDS ``8538a892…``), and
+release 2.2, whose DEF, filled GDS, netlist and every view but the dated
+SPEFs equal X21's build byte for byte (DEF ``9b32cd9e…``, GDS
+``5e3177cb…``, netlist ``4493f10d…``)::
+
+    SIGNOFF PASS cheddar_mac_2_2: 31 passed; not applicable: rebuilt, levels, faults
+    note: survivor 94 (control): build/release_2_2/source/rtl/mac_tx_mux.v:473: u_tx_mux.u_take stuck at 1 ...
+    FILL TIMING PASS: setup and hold met in 3 modes at 2 corners with and without fill
+    CLOCK TREE FAIL: func slow: core_clk skew 0.208 ns over 0.15, core_clk insertion delay 1.989 ns over 1.50, reg_clk insertion delay 1.867 ns over 1.50
+    SLACK CORRELATION PASS: 1 checkpoints within 0.45 ns on the 500 worst sign-off endpoints
+    issue 37: releases 1.0 to 2.1 lose the held release, release 2.2 passes the cases run
+
+On the final bench the mutant check catches all 30 of the first draw and
+19 of 20 of the second. Every other project script passed, so the target
+ends with an error on the pending clock tree alone.
+
+Not run: the whole ``make signoff`` with all eight releases (about four
+and a half hours); the per-corner table of crossing slack in the
+integration notes was not measured again for release 2.2.

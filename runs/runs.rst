@@ -1133,3 +1133,12 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck, density)
      - 459,402
      - Release 2.2
+   * - W19
+     - release run of release 2.2, ``make signoff-2.2`` from a clean checkout of ``1382c56`` with an empty HOME: release 1.4's database and release 2.2 built, 2.2 byte for byte as X21 signed it; SIGNOFF PASS, 31 checks, record unchanged; mutants 30 of 30 and 19 of 20 (the 20th proved equal); timing with fill met; the project's scripts pass but the clock tree, ``check-2.2-repairs`` among them; 78 min on 8 threads
+     - +0.298
+     - 0
+     - +0.047
+     - 0
+     - 0 (kit deck, density)
+     - 459,402
+     - Release 2.2

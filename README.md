@@ -45,7 +45,8 @@ its timing with fill FC9 (`make fill-checks-2.1`) and `make checks-2.1` on
 the same build (run record *Release 2.1*). Release 2.2's are from its whole
 sign-off X21 (`signoff run signoff/cheddar_mac_2_2.toml --record`) on run
 R11, the build of `4208d6d`, and from the timing with fill FC10 and `make
-checks-2.2` on R12, a rebuild of `1382c56` equal to R11 byte for byte (run
+checks-2.2` on R12, a rebuild of `1382c56` equal to R11 byte for byte, and
+from its release run W19 on `1382c56`, which gave the same figures (run
 record *Release 2.2*). Figures "with fill" are the project's own extraction and timing of
 the filled layout, which stand in because sign-off's extraction leaves fill
 out. The figures of releases 1.0 to 1.3 and 2.0 are in the release notes.
@@ -70,13 +71,13 @@ out. The figures of releases 1.0 to 1.3 and 2.0 are in the release notes.
 | Setup slack of the 500 worst endpoints within 0.26 ns of sign-off at each checkpoint from the clock tree on | 0.176 ns | 0.129 ns (pessimistic); placement 0.284 ns against its 0.45 ns margin | 0.138 ns (optimistic, at the tree); placement 0.375 ns against its 0.45 ns margin | met |
 | Clock skew 0.15 ns, insertion 1.5 ns, balance 0.15 ns (planning limits of the specification) | core_clk 0.209 and 2.009 ns, reg_clk 1.938 ns | core_clk 0.153 and 1.910 ns, reg_clk 1.932 ns, balance 0.089 ns | core_clk 0.208 and 1.989 ns, reg_clk 1.867 ns, balance 0.025 ns | open, see run record *Clock tree, fifth attempt* |
 | Hand-off views read back as the chip reads them | pass | pass | pass | met |
-| Release run from a clean checkout | W16 (`make signoff`) on `d701ead`, 148.3 min | W18 (`make signoff-2.1`) on `b022043`, 71.9 min: release 2.1 at X18's checksums, SIGNOFF PASS, the project's scripts pass but the clock tree | W19 (`make signoff-2.2`) on `1382c56`: running at this commit | met |
+| Release run from a clean checkout | W16 (`make signoff`) on `d701ead`, 148.3 min | W18 (`make signoff-2.1`) on `b022043`, 71.9 min: release 2.1 at X18's checksums, SIGNOFF PASS, the project's scripts pass but the clock tree | W19 (`make signoff-2.2`) on `1382c56`, 78 min: release 2.2 at X21's checksums, SIGNOFF PASS with 31 checks and the record unchanged, the project's scripts pass but the clock tree | met |
 
 ## What is closed and what is open
 
 SIGNOFF PASS is the sign-off. Release 2.2's whole sign-off X21 gave SIGNOFF
 PASS with 30 checks, its frozen check of release 1.4's outline and pins and
-the density rules among them, and wrote its record. Its timing with fill (FC10, on R12, a rebuild equal to R11 byte for byte) meets setup and hold in every mode at both corners, both correlation figures hold on every layer that the layer check judges, and the project's checks pass but the clock tree. The release run W19 had not ended at this commit. `make
+the density rules among them, and wrote its record. Its timing with fill (FC10, on R12, a rebuild equal to R11 byte for byte) meets setup and hold in every mode at both corners, both correlation figures hold on every layer that the layer check judges, and the project's checks pass but the clock tree. Its release run W19, `make signoff-2.2` in a clean checkout of `1382c56`, rebuilt release 1.4 and release 2.2 byte for byte as X21 signed it, gave SIGNOFF PASS with 31 checks and the record unchanged, caught all 30 mutants of the first draw and 19 of 20 of the second on the final bench (the 20th proved equal), and the project's scripts passed but the clock tree (run record *Release 2.2*). Later commits change documents, run records and the wording of `signoff/pending` only. `make
 check-2.2-repairs` shows the fault of issue 37 on releases 1.0 to 2.1 and
 none on 2.2, and the protocol model finds it on the old receive rule and
 passes the new one with a stale ACK (`make model`, outside CI). Release
