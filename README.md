@@ -77,15 +77,25 @@ out. The figures of releases 1.0 to 1.3 and 2.0 are in the release notes.
 
 SIGNOFF PASS is the sign-off. Release 2.2's whole sign-off X21 gave SIGNOFF
 PASS with 30 checks, its frozen check of release 1.4's outline and pins and
-the density rules among them, and wrote its record. Its timing with fill (FC10, on R12, a rebuild equal to R11 byte for byte) meets setup and hold in every mode at both corners, both correlation figures hold on every layer that the layer check judges, and the project's checks pass but the clock tree. Its release run W19, `make signoff-2.2` in a clean checkout of `1382c56`, rebuilt release 1.4 and release 2.2 byte for byte as X21 signed it, gave SIGNOFF PASS with 31 checks and the record unchanged, caught all 30 mutants of the first draw and 19 of 20 of the second on the final bench (the 20th proved equal), and the project's scripts passed but the clock tree (run record *Release 2.2*). Later commits change documents, run records and the wording of `signoff/pending` only. `make
-check-2.2-repairs` shows the fault of issue 37 on releases 1.0 to 2.1 and
-none on 2.2, and the protocol model finds it on the old receive rule and
-passes the new one with a stale ACK (`make model`, outside CI). Release
-2.1's release run W18 (`make signoff-2.1` in a clean checkout of `b022043`)
-and release 2.0's W17 (`make signoff` in a clean checkout of `573ac96`,
-all six releases of that time) gave SIGNOFF PASS (run records *Release 2.1*
-and *Sign-off for release 2.0*). The whole `make signoff` with all eight
-releases (about four and a half hours) was not run.
+the density rules among them, and wrote its record. Its timing with fill
+(FC10, on R12, a rebuild equal to R11 byte for byte) meets setup and hold in
+every mode at both corners, both correlation figures hold on every layer
+that the layer check judges, and the project's checks pass but the clock
+tree. Its release run W19, `make signoff-2.2` in a clean checkout of
+`1382c56`, rebuilt release 1.4 and release 2.2 byte for byte as X21 signed
+it, gave SIGNOFF PASS with 31 checks and the record unchanged, caught all 30
+mutants of the first draw and 19 of 20 of the second on the final bench (the
+20th proved equal), and the project's scripts passed but the clock tree (run
+record *Release 2.2*). Later commits change documents, run records and the
+wording of `signoff/pending` only. `make check-2.2-repairs` shows the fault
+of issue 37 on releases 1.0 to 2.1 and none on 2.2, and the protocol model
+finds it on the old receive rule and passes the new one with a stale ACK
+(`make model`, outside CI). Release 2.1's release run W18 (`make
+signoff-2.1` in a clean checkout of `b022043`) and release 2.0's W17 (`make
+signoff` in a clean checkout of `573ac96`, all six releases of that time)
+gave SIGNOFF PASS (run records *Release 2.1* and *Sign-off for release
+2.0*). The whole `make signoff` with all eight releases (about four and a
+half hours) was not run.
 
 Open: the clock tree's planning limits are missed on every release, so
 `make signoff` and `make signoff-2.2` end with an error on the project's
