@@ -779,12 +779,15 @@ Requests that meet
        whole subframe. Its slot takes no writes until the host has taken the
        last beat, so a subframe arriving for that slot meanwhile is dropped,
        counted in RX_DROPPED and sent again by the peer later.
-   * - Resync to a base ahead of head while the host holds back a release
+   * - Resync to a base from head up to WINDOW past the effective head
+       (receive rule 4b) while the host holds back a release
      - The subframes taken and not yet released still reach the host, whole
        and in order, and the numbers below the base that never arrived are
        skipped (from release 2.2). Meanwhile the ACKs carry the base as SSN
        and RX_STATUS shows head, which lags it. Releases 1.0 to 2.1 lose the
-       held subframes (release notes, release 2.2).
+       held subframes (release notes, release 2.2). A base further on, or
+       behind head, clears the scoreboard, and of the held subframes only
+       the release in progress reaches the host.
    * - ACK owed while a new subframe's first beat waits unaccepted
      - The ACK goes first. The waiting beat is withdrawn or replaced by the ACK
        header, and the data frame starts after the ACK when the transmit rules
