@@ -1142,3 +1142,21 @@ record of each run that decided something is named in the last column.
      - 0 (kit deck, density)
      - 459,402
      - Release 2.2
+   * - FP9
+     - the ``tool:`` row tried again as FP8 (release 2.0's layout with 20,000 of its own Metal3 and Metal4 fill squares, ``--only parasitics`` against the DEF without them), signoff 1.6d, 4 threads; the exported database kept the fills, and the three SPEFs are equal but for the date, and equal to FP8's
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+   * - C15
+     - CI, ``bash .ci/run`` in a clean clone of ``cae3bf0`` (issue 41, documents only) with an empty HOME: passes in 17 min on 8 threads
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –

@@ -102,7 +102,7 @@ Open: the clock tree's planning limits are missed on every release, so
 clock-tree check; release 2.0's fifth attempt with inverter trees cut the
 insertion to 1.786 ns but raised the skew, and was not adopted. Sign-off's
 extraction leaves fill out (a `tool:` row in `signoff/pending`, tried again
-in FP5 to FP8); the project's timing with fill stands in. On releases 2.0
+in FP5 to FP9); the project's timing with fill stands in. On releases 2.0
 to 2.2 Metal1 carries only about 1% of the routed wire, which the layer RC
 check does not judge, and the table's capacitance is 19.1%, 18.6% and
 10.2% above OpenRCX's fit there, outside the requirements' 10%. Release 2.2
